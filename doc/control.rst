@@ -216,10 +216,15 @@ checks the lane depth.
 Configuration copies
 --------------------
 
-Geometry and thresholds pass three registers on their way from ``u_regs``:
+Geometry and thresholds are written into the written set of ``u_regs``,
+which reads return. A CTRL write with ``commit`` set loads all 74 bits of the
+committed set through one gated clock at one ``aclk`` edge, and only the
+committed set leaves ``u_regs``. An SOF that falls between two writes of an
+update therefore samples the last commit whole. From there the values pass
+three registers:
 
-- The sample is loaded from the register block in the cycle after an SOF beat
-  was accepted, and serves the stream checks. A write whose B response came
+- The sample is loaded from the committed set in the cycle after an SOF beat
+  was accepted, and serves the stream checks. A commit whose B response came
   after the acceptance edge cannot reach it, because a register and its B
   response change at the same ``aclk`` edge.
 - The frame copy in ``u_seq`` is loaded from the sample in the cycle after the
@@ -257,7 +262,7 @@ Clock crossings
 ======================  ============  =========================================
 Signal                  Direction     Mechanism
 ======================  ============  =========================================
-geometry, thresholds    aclk to clk   levels, sampled at an SOF
+geometry, thresholds    aclk to clk   committed levels, sampled at an SOF
 ``hold``                aclk to clk   level
 kernel request          aclk to clk   one ``aclk`` cycle, taken once with the
                                       phase flag

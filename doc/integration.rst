@@ -77,4 +77,9 @@ Software
 A kernel load sets ``CTRL.hold``, waits for ``STATUS.held``, writes
 ``KCLASS`` and then seven ``KDATA`` words per class (1,792 writes for all 256
 classes), and clears ``hold``. Geometry and thresholds can be written at any
-time and reach the next frame whose SOF comes after the write's response.
+time. They reach the core only with a CTRL write that sets ``commit``, and
+then the next frame whose SOF comes after that write's response, all together.
+Between stripes, software writes the next stripe's geometry and commits it
+while the current stripe runs. Around a kernel load, the write that clears
+``hold`` also commits, so the first frame after the load gets its new kernels
+and settings together.

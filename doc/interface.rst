@@ -57,11 +57,19 @@ Pixel streams
 Both streams transfer a beat at a rising ``clk`` edge at which valid and ready
 are both high. The input may offer beats with gaps, and the receiver may hold
 ``out_ready`` low for any time. ``in_ready`` can be low in any cycle, and the
-block makes no promise on when it rises, apart from the reset rules below. With
+block makes no promise on when it rises, apart from the reset rules below and
+the hold rule that follows. With
 ``out_ready`` held high and beats offered without gaps, the steady phase of a
 frame moves one beat per cycle on both streams. Once ``out_valid`` is high it
 stays high, with the beat unchanged, until the beat is taken. It never waits
 for ``out_ready`` to rise.
+
+``in_ready`` falls in the cycle after a frame's last beat is taken and stays
+low until the frame has left the line buffers. If ``hold`` is set by then, it
+stays low until ``hold`` is cleared, so no beat of the next frame, its SOF
+included, is taken while the block is held. A CTRL write that sets ``hold``
+and whose B response is given before a frame's last beat is taken therefore
+stops the stream at that frame's end.
 
 An output frame starts with ``out_sof`` on its first beat. ``out_eol`` marks
 the last beat of each output row. The output has ``Wo/2`` beats a row and
@@ -98,6 +106,8 @@ Bits   Field       Access  Reset  Description
 =====  ==========  ======  =====  ==================================================
 0      ``hold``    RW      0      finish the frame in progress, then take no SOF
 1      ``irq_en``  RW      0      drive ``irq`` from the error bits
+2      ``commit``  W       0      write 1 to pass the written geometry and
+                                  thresholds to the core, reads 0
 =====  ==========  ======  =====  ==================================================
 
 STATUS
@@ -145,10 +155,20 @@ THRESH1   12:0   ``t2``  1024   third strength threshold
 THRESH1   28:16  ``t3``  128    texture threshold
 ========  =====  ======  =====  =========================================
 
-Geometry and thresholds are sampled when the core takes a frame's SOF beat. A
-write whose B response was given before the SOF beat is first offered applies
-to that frame. A write whose B response comes after the SOF beat was taken
-applies to the next frame. For a write in between, either outcome is allowed.
+A write of GEOM, HEIGHT, THRESH0 or THRESH1 changes the written set, which
+reads return and the core never sees. A write of CTRL with ``commit`` set
+copies the whole written set at once into the committed set, and the core
+samples the committed set when it takes a frame's SOF beat. A frame therefore
+gets all of an update or none of it, in whatever order and at whatever spacing
+the writes come, and wherever its SOF falls among them. The committed set
+changes at the edge that gives the commit's B response. A commit applies to a
+frame when that edge is at or before the ``clk`` edge that takes the frame's
+SOF beat, and to the next frame otherwise. A commit made while ``hold`` keeps
+a waiting SOF out therefore applies to the frame behind that SOF.
+
+The same CTRL write sets ``hold`` and ``irq_en``, so one write can commit an
+update and clear ``hold``. Both sets take the reset values at ``aresetn``, so
+frames that follow a reset with no commit run with the reset values.
 
 KCLASS and KDATA
 ~~~~~~~~~~~~~~~~
@@ -188,7 +208,16 @@ coefficients.
 
 A full load of 256 classes is 1,792 writes, starting with a write of 0 to
 KCLASS. Software sets ``CTRL.hold``, waits for ``STATUS.held``, loads or
-checks the kernels, and clears ``hold``.
+checks the kernels, writes the geometry and thresholds that go with them, and
+clears ``hold`` with a CTRL write that also sets ``commit``. The first frame
+taken after that runs with the new kernels and the new settings together.
+
+``STATUS.idle``, and so ``held``, stays 0 from the cycle in which a frame's
+SOF beat is taken until the frame's last output beat has left, even where the
+input pauses or the frame is still filling its line buffers and the pipeline
+is empty. A frame that a stream error ends counts as ended once the output
+beats that it released have left. A kernel access in that time answers
+SLVERR.
 
 AXI4-Lite behaviour
 -------------------

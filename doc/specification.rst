@@ -334,20 +334,38 @@ stream never stops on an error.
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
-The geometry and the thresholds are written freely into the register block and
-copied twice. ``u_seq`` loads a pending copy when it takes a frame's SOF beat,
-and the working copy that the classifier and the output flags use loads from
-it at the frame's first release, when the previous frame has left the
-classifier. A frame therefore runs with one consistent set of values, whatever
-is written during it.
+Software writes the geometry and the thresholds into a written set in the
+register block, in any order and at any time. A commit (``CTRL.commit``)
+copies the whole written set in one ``aclk`` edge into the committed set, which
+is the only set that the core reads. Inside the core the values pass through
+three more copies, each loaded when the previous frame no longer needs the one
+before:
+
+- ``u_seq`` samples the committed set in the cycle after a frame's SOF beat is
+  taken into its input buffer. The stream checks count that frame's beats
+  against this sample from its first beat on.
+- The frame copy loads from the sample when the sequencer takes the SOF beat
+  out of the input buffer. It gives the sequencer its row length and edge
+  flags, again from the frame's first beat on.
+- The working thresholds load from the frame copy at the frame's first
+  release, when the previous frame has left the classifier.
+
+A frame therefore runs with one committed set, whatever is written or
+committed during it, and an SOF that falls between two writes of an update
+gets the previous commit in full. The first frame after ``aresetn`` runs with
+the reset values unless a commit came first.
 
 Hold and idle
 ~~~~~~~~~~~~~
 
 The control bit ``hold`` makes ``u_seq`` finish the frame in progress and then
-keep ``in_ready`` low instead of taking the next SOF. The status bit ``idle``
-is set while no frame is in progress and the pipeline, the FIFO and the output
-register are empty. The status bit ``held`` is set while ``hold`` has taken
+keep ``in_ready`` low instead of taking the next SOF. ``in_ready`` falls anyway
+after a frame's last beat and stays low through the flush, so the next SOF
+cannot slip into the input buffer before ``hold`` is seen. The status bit
+``idle`` is set while no frame is in progress and the pipeline, the FIFO and
+the output register are empty. A frame is in progress from the cycle in which
+its SOF beat is taken until its last output beat has left, through the fill
+phase and any pause of the input, when the pipeline itself may be empty. The status bit ``held`` is set while ``hold`` has taken
 effect and ``idle`` is set; it stays set until ``hold`` is cleared. After a
 stream error the block is between frames, so ``hold`` also stops it from
 taking and dropping beats. Kernel
@@ -368,8 +386,13 @@ rules:
 
 - A one-cycle ``clk`` event that ``aclk`` must see is held for two ``clk``
   cycles or sent as a toggle.
-- A toggle receiver is reset to its sender's current value, never to a
-  constant, so that a reset of one side alone creates no event.
+- A toggle receiver follows its sender's current value in every cycle, and
+  is never reset to a constant. A reset of the receiver's side alone therefore
+  creates no event. A reset of the sender's side returns the sender to 0,
+  which after an odd number of events is a change: while the sender's domain
+  is in reset, its receivers load the sender's value and raise no event. The
+  core-in-reset level that marks this rises at the same ``clk`` edge as the
+  senders return to 0, and falls two ``clk`` cycles after they are released.
 - An ``aclk`` event is taken in the core once, qualified by a ``clk``-domain
   phase flag that marks the ``clk`` edge aligned with an ``aclk`` edge.
 
