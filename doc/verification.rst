@@ -27,17 +27,28 @@ arithmetic is exact and easy to compare with the RTL.
 - The register block has the reset values, field masks, byte strobes, W1C
   bits, SLVERR for unmapped addresses and the KCLASS and KDATA pointer rules of
   the interface document, section Registers.
-- The stream side takes beats in order, samples the geometry and thresholds
-  at each SOF beat, checks SOF and EOL, and appends the released output beats
-  of each frame to the expected stream.
+- GEOM, HEIGHT, THRESH0 and THRESH1 hold two sets. A write changes the
+  written set, which reads return. A CTRL write with ``commit`` set and byte 0
+  strobed copies the written set into the committed set, before any frame
+  that the same write releases from hold is taken. ``aresetn`` returns both
+  sets to the reset values.
+- The stream side takes beats in order, samples the committed set at each SOF
+  beat, checks SOF and EOL, and appends the released output beats of each
+  frame to the expected stream.
 
 The model has no clock. It does not time ``STATUS.idle``, ``held`` or
-``core_reset``, and the generator only polls these bits. The exception is a
-stretch in which the generator holds ``out_ready`` low with a beat waiting at
-the output. It then marks the model busy, so ``idle`` and ``held`` read 0 and
-a kernel access is refused. The generator also orders its commands so that the
-model's order of events is the only possible one on the RTL (see Ordering
-rules).
+``core_reset``, and the generator only polls these bits, with two exceptions
+in which ``idle`` and ``held`` are known to be 0 and a kernel access is
+refused:
+
+- The generator holds ``out_ready`` low with a beat waiting at the output and
+  marks the model busy.
+- A frame has taken its SOF and every beat queued so far, but not its last
+  beat. The interface document keeps ``idle`` at 0 from the SOF until the last
+  output beat, even where the pipeline has drained.
+
+The generator also orders its commands so that the model's order of events is
+the only possible one on the RTL (see Ordering rules).
 
 Frames that end early
 ~~~~~~~~~~~~~~~~~~~~~
@@ -98,9 +109,14 @@ Other decisions
   staging register.
 - The core reports each stream error by toggling a level, which a core reset
   returns to 0. The model counts the errors since the last core reset, so that
-  the resets case can check that a short reset invents no error.
+  the resets case can check that a reset after an odd count invents no error.
 - Hold stops ``in_ready`` at the first frame boundary after it is set. The
   cases never offer beats without SOF while the block is held.
+- A frame waiting behind hold offers its SOF before the CTRL write that
+  commits and clears ``hold``. The window rule of the interface document,
+  section THRESH0 and THRESH1, would then allow either set, but the kernel
+  loading procedure in section KCLASS and KDATA promises the new one. The
+  model follows the promise, and the kernel case checks it.
 - ``out_valid`` rises once a beat is ready, whatever ``out_ready`` does, as
   the AXI4-Stream rules require of a sender. The interface document does not
   state it, and the fifo case checks it with ``expect_valid``.
@@ -165,6 +181,8 @@ Command              Action
 ``irq V``            check ``irq`` now
 ``expect_ready``     fail unless ``in_ready`` is high in this cycle (written right
                      after a core reset while ``hold`` is clear)
+``expect_in N``      fail unless exactly N (decimal) input beats have been taken
+                     since the start
 ``expect_valid``     fail unless ``out_valid`` is high in this cycle
 ``align``            wait for the falling ``clk`` edge at which ``aclk`` is high, so
                      that the next rising ``clk`` edge falls between ``aclk`` edges
@@ -181,12 +199,21 @@ Ordering rules
 The generator refuses a script in which the RTL could legally do something
 other than the model:
 
-- A write of GEOM, HEIGHT or THRESH0/1 is placed with ``wait_in`` halfway into
-  the last queued frame, after its SOF was taken, and the next frame is queued
-  only after the write response. This keeps every write out of the window
-  around an SOF in which the interface document, section GEOM and HEIGHT,
-  allows either outcome. The same rule holds for setting ``hold`` and for
-  ``rst_axi``.
+- A commit is placed with ``wait_in`` halfway into the last queued frame,
+  after its SOF was taken, and the next frame is queued only after the write
+  response. The model has no clock, so this keeps every commit clear of the
+  edge at which the interface document, section THRESH0 and THRESH1, decides
+  between two frames.
+  The same rule holds for setting ``hold`` and for ``rst_axi``. Writes of
+  GEOM, HEIGHT and THRESH0/1 reach the core only through a commit, so they may
+  fall anywhere.
+- Once ``STATUS.held`` was polled, no SOF is taken until ``hold`` is cleared.
+  A commit, including one in the write that clears ``hold``, may then follow
+  with the next frame already queued.
+- ``hold`` may also be set with the next frame queued right behind the frame
+  in progress, while that frame still has at least 64 beats to go. The write
+  response then comes before its last beat is taken, so ``in_ready`` stays low
+  at its end. The model is offered the next frame only after the write.
 - STATUS error bits are read only after every queued beat was taken, and
   first with ``poll``, because a bit may lag its beat by four ``aclk``
   cycles. ``irq`` is checked 10 ``clk`` cycles after the bit settles.
@@ -200,8 +227,8 @@ other than the model:
   after it was taken, and to a KDATA read taken at the same edge as the write
   that clears ``hold``. Both leave the kernel pointer unknown, so the generator
   writes KCLASS before the next kernel access.
-- The read-only STATUS bits are read directly only while the output is
-  blocked with a beat waiting, which keeps ``idle`` and ``held`` at 0.
+- The read-only STATUS bits are read directly only in the two stretches
+  named under Reference model, in which ``idle`` and ``held`` are 0.
 
 Cases
 -----
@@ -212,7 +239,7 @@ scaled by one gain per Bayer colour. Most kernels are smooth with a centre tap
 that brings their sum to 64. About one class in eight has random coefficients,
 coefficients of only -128 and 127, or all taps at one extreme.
 
-The findings R1 to R11 of the design review (*Rysy-RMSC design review*) are
+The findings R1 to R16 of the design review (*Rysy-RMSC design review*) are
 covered as follows. R8 (hold buffer budget) and R9 (line buffers against core
 height) are checked by layout and floorplan runs and have no case here.
 
@@ -223,34 +250,52 @@ Case           Content                                                          
                over output rows 2 to 9
 ``stalls``     four small frames with random back pressure on both streams,      R1, R11
                B and R at 50%, then two frames with every ready held high
-``single``     one frame, then silence until ``STATUS.idle``                     R2
-``geometry``   W 16 to 768, H 8 to 28, all four edge-flag combinations, frames   R4, R5
-               back to back with the geometry written during the frame before
-``stripes``    frames of 80 and 96 columns sent whole, then as two and three     R5
+``single``     one frame, then silence until ``STATUS.idle``, then a frame       R2, R12
+               paused in its fill rows and again in the steady phase after
+               the output has drained, with ``hold`` set in each pause:
+               ``idle`` and ``held`` read 0, a word-6 KDATA write and a read
+               are refused with ``word`` unchanged, the rest of the frame
+               uses the old kernels, and the staged word is stored once held
+``geometry``   W 16 to 768, H 8 to 28, all four edge-flag combinations, frames   R4, R5, R16
+               back to back with the geometry committed during the frame
+               before, W 768 followed at once by W 16
+``stripes``    frames of 80 and 96 columns sent whole, then as two and three     R5, R13, R16
                stripes with overlap columns, the generator asserting equal
-               columns
+               columns, then a frame of 1,272 columns as stripes of 768 and
+               512 back to back, the GEOM write of the second stripe's
+               update before the first stripe's SOF and the threshold writes
+               and commit after it
 ``classes``    five frames that reach every angle, strength, texture and phase   none
                bin, unordered thresholds, flat areas under extreme kernels
-``shadow``     five frames back to back, geometry and thresholds written in      R4
+``shadow``     five frames back to back, geometry and thresholds committed in    R4, R13
                the middle of the frame before, the generator asserting that
-               each change moves classes
-``kernel``     load of the classes in use, ``hold`` set in mid-frame with a      R6
-               KDATA write refused and the next frame queued, a load of all
-               256 classes while that frame waits, read-back of both lanes
-               across the class wrap, KDATA write and read taken at one edge,
-               ``hold`` cleared at the edge of a KDATA read, refused accesses
-               without hold
+               each change moves classes, and all four registers rewritten
+               without a commit and read back while the third frame waits
+               to start, with that frame and a repeat of it run on the
+               committed set
+``kernel``     load of the classes in use, ``hold`` set in mid-frame with the    R6, R13, R15
+               next frame queued right behind and a KDATA write refused, the
+               input count checked once held and again after a load of all
+               256 classes, read-back of both lanes across the class wrap,
+               KDATA write and read taken at one edge, new thresholds
+               written while held, one CTRL write that commits them and
+               clears ``hold`` at the edge of a KDATA read, the next frame
+               on the new kernels and thresholds, refused accesses without
+               hold
 ``errors``     missing SOF, SOF in mid-frame, early and missing EOL, sticky      R2, R4
                bits, W1C with and without strobes and of one bit while both
                are set, ``irq`` with ``irq_en``, partial output of every cut
                frame, SOF of a stripe with other geometry taken while the cut
                frame waits behind a blocked output
-``resets``     one-cycle core reset between ``aclk`` edges with both error       R3, R7, R10
-               levels high, core and AXI reset after a sticky error, core
-               reset before and during a word-6 write and a KDATA read in the
-               core, AXI reset in mid-frame, each reset alone with registers
-               written, core reset in mid-frame with SOF in the first cycle
-               after release
+``resets``     one-cycle core reset between ``aclk`` edges with both error       R3, R7, R10,
+               levels high, core and AXI reset after a sticky error, with        R14, R16
+               ``irq_en`` set one SOF error and then one EOL error cleared
+               before a core reset alone with ``sof_err``, ``eol_err`` and
+               ``irq`` checked after it, core reset before and during a
+               word-6 write and a KDATA read in the core, AXI reset in
+               mid-frame, each reset alone with registers written, the
+               first frame after an AXI reset at W 32, core reset in
+               mid-frame with SOF in the first cycle after release and W 48
 ``fifo``       ``out_ready`` low until the FIFO is full and the input stalls,    R11
                from the start with ``out_valid`` checked, in the steady phase
                with the head in entry 0 and in the flush, sparse
@@ -259,7 +304,8 @@ Case           Content                                                          
 ``axi``        reset values, unmapped addresses, address bits 1:0, strobes       R1
                on every register, unused and read-only bits, KDATA refused
                without hold, partial strobes on KDATA, overlapping requests
-               and runs of requests offered early, with toggled readies
+               and runs of requests offered early, with toggled readies, a
+               commit without byte 0 of CTRL ignored by the last frame
 =============  ================================================================  ===============
 
 The generator stops with an error if a check fails:
@@ -267,8 +313,13 @@ The generator stops with an error if a check fails:
 - stripe outputs differ from the columns of the whole frame,
 - a bin of angle, strength, texture or phase is missing from the classes
   case,
-- a threshold change in the shadow case leaves the classes unchanged,
-- the second kernel set leaves the kernel case's frame unchanged,
+- a threshold change in the shadow case leaves the classes unchanged, or the
+  uncommitted thresholds would leave them unchanged,
+- the thresholds of the split update in the stripes case leave the 512
+  stripe's classes unchanged,
+- the second kernel set or the new thresholds leave the kernel case's frame
+  unchanged,
+- the kernel staged in the single case leaves the paused frame unchanged,
 - no output is clamped at 0 or at 1023 over all cases,
 - the estimated run time or the size of the cases exceeds its budget.
 
@@ -277,31 +328,31 @@ Run size
 
 All runs together must simulate in well under 40 s on a design of about
 50,000 cells, which we take as 400,000 ``clk`` cycles. The frames are small
-except one frame of the full width in each of ``workload``, ``geometry`` and
-``resets``. Each run loads only the classes its frames use, under one hold, and
-most of the run time is these AXI writes. The generator estimates each run at
+except one frame of the full width in each of ``workload``, ``geometry``,
+``stripes`` and ``resets``. Each run loads only the classes its frames use,
+under one hold, and most of the run time is these AXI writes. The generator estimates each run at
 10 ``clk`` cycles per AXI access at full rate and one cycle per beat, and
 prints the estimate:
 
 =============  ======  ========  =========  =======  ================  ====
 Case           Frames  Beats in  Beats out  Classes  Estimated cycles  KB
 =============  ======  ========  =========  =======  ================  ====
-``workload``   1       4608      4608       186      19020             120
-``stalls``     6       1120      1048       180      28877             52
-``single``     1       192       192        106      8164              22
-``geometry``   10      4408      4168       181      19076             114
-``stripes``    12      2832      2592       148      14816             78
-``classes``    5       3008      2968       218      19438             94
-``shadow``     5       1552      1456       197      16158             61
-``kernel``     3       1152      1152       114      29190             86
-``errors``     20      2393      1686       197      18729             74
-``resets``     6       4278      4224       199      22082             120
-``fifo``       6       1600      1600       154      15764             58
-``axi``        1       64        64         32       10133             10
-total                  27207     25758               221447            887
+``workload``   1       4608      4608       186      19030             120
+``stalls``     6       1120      1048       180      28977             52
+``single``     2       480       480        157      12838             36
+``geometry``   10      4408      4168       181      19176             114
+``stripes``    14      7952      7680       206      25976             187
+``classes``    5       3008      2968       218      19488             94
+``shadow``     6       1808      1696       197      16660             67
+``kernel``     3       1152      1152       138      29220             86
+``errors``     20      2393      1686       197      18779             74
+``resets``     8       4444      4336       199      22900             123
+``fifo``       6       1600      1600       154      15794             58
+``axi``        1       64        64         32       10193             10
+total                  33037     31486               239031            1021
 =============  ======  ========  =========  =======  ================  ====
 
-The cases hold about 15,700 AXI writes in all. If the testbench needs more
+The cases hold about 16,600 AXI writes in all. If the testbench needs more
 than about 20 ``clk`` cycles for one write, the total passes the budget, and
 the images should then be simplified to use fewer classes.
 
@@ -325,11 +376,17 @@ Limits
 
 - ``STATUS.core_reset`` is only seen returning to 0. The command set has no way
   to read it at a known point inside a reset.
-- ``in_ready`` staying low under hold is checked indirectly. A frame taken
-  during the kernel load would use a half-loaded store and fail the compare,
-  and ``STATUS`` must read idle and held just before hold is cleared. In the
-  kernel case hold is set in mid-frame with the next frame queued right
-  behind, so ``in_ready`` must drop at the frame end.
+- ``in_ready`` staying low under hold is checked through the input count
+  (``expect_in``) in the kernel case, once ``held`` is seen and again after
+  the kernel load. The count shows that no beat of the next frame was taken,
+  not the cycle in which ``in_ready`` fell.
+- No commit is made within a few cycles of an SOF being taken, so the edge
+  rule of the interface document that decides between two frames is not
+  tested at that edge. The atomic copy is checked only against SOFs taken
+  well before or after the commit.
+- The mid-frame ``idle`` check is made at two pauses of one frame, in the
+  fill rows and in the steady phase. A pause of the input cannot fall in the
+  stall or flush phases, which need no input.
 - The response of a KDATA access cut by ``rst_n`` after it was taken, and of a
   KDATA read that meets the write clearing ``hold``, is accepted either way.
   A design that answered OKAY in these cases would pass.

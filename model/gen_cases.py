@@ -3,25 +3,30 @@ import argparse
 import os
 import random
 import sys
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rmsc_model import (CTRL, CTRL_HOLD, CTRL_IRQ_EN, GEOM, HEIGHT, KCLASS,
-                        KDATA, OKAY, SLVERR, STATUS, STATUS_CORE_RESET,
-                        STATUS_EOL_ERR, STATUS_HELD, STATUS_IDLE,
-                        STATUS_SOF_ERR, THRESH0, THRESH1, Config, Rmsc,
-                        beats_to_rows, class_map, frame_beats, kernel_to_words,
-                        split_class)
+from rmsc_model import (CONFIG_REGISTERS, CTRL, CTRL_COMMIT, CTRL_HOLD,
+                        CTRL_IRQ_EN, GEOM, HEIGHT, KCLASS, KDATA, OKAY, SLVERR,
+                        STATUS, STATUS_CORE_RESET, STATUS_EOL_ERR, STATUS_HELD,
+                        STATUS_IDLE, STATUS_SOF_ERR, THRESH0, THRESH1, Config,
+                        KernelStore, Rmsc, beats_to_rows, class_map,
+                        frame_beats, kernel_to_words, render, split_class)
 
 ROOT = Path(__file__).resolve().parent.parent
 ERRORS = STATUS_SOF_ERR | STATUS_EOL_ERR
-CONFIG_REGISTERS = (GEOM, HEIGHT, THRESH0, THRESH1)
 
 # Rough clk cycles of one AXI access with the ready held high, used only for
 # the run-time estimate in the summary
 AXI_CYCLES = 10
 POLL_CYCLES = 40
+
+# Input beats that the frame in progress must still have to go when hold is
+# set with the next frame queued behind it. The CTRL write is answered within
+# a few aclk cycles, and the block takes at most one beat a cycle.
+HOLD_MARGIN = 64
 
 
 class GeneratorError(Exception):
@@ -158,6 +163,13 @@ def classes_of(plans):
     return used
 
 
+def rendered(image, config, kernels):
+    store = KernelStore()
+    for index, kernel in enumerate(kernels):
+        store.write(index, kernel)
+    return render(image, config, store)
+
+
 # RUN BUILDER
 
 class Run:
@@ -175,6 +187,7 @@ class Run:
         self.waited_out = 0
         self.counts_known = True
         self.pointer_known = True
+        self.held_known = False
         self.coverage = None
         self.cycles = 0
         self.rate(inrate=100, outrate=100, brate=100, rrate=100)
@@ -194,8 +207,10 @@ class Run:
         return AXI_CYCLES * 100 // max(self.rates[channel], 1)
 
     def write(self, address, data, strobe=0xF, post=False, either=False):
-        self._check_config_write(address, data)
+        self._check_race(address, data, strobe)
         self._check_pointer(address, write=True)
+        if address & 0xFFC == CTRL and strobe & 1 and not data & CTRL_HOLD:
+            self.held_known = False
         response = self.model.write(address, data, strobe)
         command = "post" if post else "write"
         line = f"{command} {address:03x} {data:08x} {strobe:x} {response:x}"
@@ -209,8 +224,10 @@ class Run:
     def read(self, address, mask=0xFFFF_FFFF, fetch=False, either=False):
         status_bits = STATUS_IDLE | STATUS_HELD | STATUS_CORE_RESET
         if address & 0xFFC == STATUS and mask & status_bits:
-            # The output held back makes idle and held known, as long as it stays blocked
-            if not self.model.busy or mask & STATUS_CORE_RESET:
+            # Idle and held are known to be 0 while the output is held back, and
+            # while a frame whose beats were all taken still lacks its end
+            known = self.model.busy or self._frame_open()
+            if not known or mask & STATUS_CORE_RESET:
                 raise GeneratorError("idle, held and core_reset are only polled")
         if address & 0xFFC == STATUS and mask & ERRORS:
             self._check_settled("error bits read")
@@ -247,6 +264,8 @@ class Run:
             self._check_settled("error bits polled")
         self.stim.append(f"poll {STATUS:03x} {mask:08x} {value:08x} {count}")
         self.cycles += POLL_CYCLES
+        if mask & value & STATUS_HELD:
+            self.held_known = True
 
     def cycles_wait(self, count):
         self.stim.append(f"cycles {count}")
@@ -266,6 +285,14 @@ class Run:
 
     def wait_all_in(self):
         self.wait_in(self.queued)
+
+    def expect_in(self):
+        # The count is the model's, so a beat that hold should keep out shows
+        self._check_counts("expect_in")
+        taken = self.queued - len(self.model.queue)
+        if taken < self.waited_in:
+            raise GeneratorError(f"{self.name}: expect_in {taken} below wait_in {self.waited_in}")
+        self.stim.append(f"expect_in {taken}")
 
     def wait_out(self, count):
         self._check_counts("wait_out")
@@ -290,25 +317,33 @@ class Run:
     def _pending_sof(self):
         return bool(self.sofs) and self.sofs[-1] >= self.waited_in
 
+    def _frame_open(self):
+        return (self.model.state == "frame" and not self.model.queue
+                and self.waited_in >= self.queued)
+
     def settle(self):
-        # A geometry or threshold write must get its response after the SOF
-        # it must miss was taken and before the SOF it must hit is offered.
-        # Writes are therefore placed halfway into the last queued frame,
-        # and the next frame is queued only after them.
+        # A commit must get its response after the SOF it must miss was taken
+        # and before the SOF it must hit is offered. Commits are therefore
+        # placed halfway into the last queued frame, and the next frame is
+        # queued only after them.
         if not self._pending_sof():
             return
         if self.model.hold:
-            raise GeneratorError(f"{self.name}: frame waits behind hold, write would race its SOF")
+            raise GeneratorError(f"{self.name}: frame waits behind hold, commit would race its SOF")
         last = self.sofs[-1]
         self.wait_in(last + max(1, (self.queued - last) // 2))
 
-    def _check_config_write(self, address, data):
-        if not self._pending_sof():
+    def _check_race(self, address, data, strobe):
+        # GEOM, HEIGHT and THRESH0/1 reach the core only through a commit, so
+        # only a commit and the setting of hold can race a queued SOF. Once
+        # held was seen, no SOF is taken before hold is cleared.
+        if not self._pending_sof() or self.held_known:
             return
-        address &= 0xFFC
-        setting_hold = address == CTRL and data & CTRL_HOLD and not self.model.hold
-        if address in CONFIG_REGISTERS or setting_hold:
-            raise GeneratorError(f"{self.name}: write of {address:03x} races a queued SOF")
+        if address & 0xFFC != CTRL or not strobe & 1:
+            return
+        setting_hold = data & CTRL_HOLD and not self.model.hold
+        if data & CTRL_COMMIT or setting_hold:
+            raise GeneratorError(f"{self.name}: CTRL write {data:x} races a queued SOF")
 
     def _check_counts(self, what):
         if not self.counts_known:
@@ -328,11 +363,21 @@ class Run:
 
     def configure(self, config):
         self.settle()
+        self.write_set(config)
+        if self.model.config() != config:
+            self.commit()
+
+    def write_set(self, config):
         for address, value in config.registers().items():
             if self.model.registers[address] != value:
                 self.write(address, value)
 
-    def beats(self, beats, note=""):
+    def commit(self):
+        if not self.held_known:
+            self.settle()
+        self.write(CTRL, self.model.registers[CTRL] | CTRL_COMMIT)
+
+    def beats(self, beats, note="", offer=True):
         name = f"f{len(self.files):02d}.beats"
         self.files[name] = "".join(f"{data:05x} {sof} {eol}\n" for data, sof, eol in beats)
         self.sofs += [self.queued + i for i, beat in enumerate(beats) if beat[1]]
@@ -345,7 +390,8 @@ class Run:
         # it stays blocked is counted with its cycles command
         pace = 100 / (min(self.rates["inrate"], self.rates["outrate"]) or 100)
         self.cycles += int(len(beats) * pace) + 3 * config.width // 2 + 20
-        self.model.offer(beats)
+        if offer:
+            self.model.offer(beats)
 
     def send(self, image, config=None, note=""):
         if config is not None:
@@ -363,6 +409,19 @@ class Run:
         self.write(CTRL, ctrl)
         if on and wait:
             self.poll(STATUS_HELD | STATUS_CORE_RESET, STATUS_HELD, count)
+
+    def hold_behind(self, beats):
+        # Sets hold in the frame in progress while the next frame, queued
+        # with offer=False, waits right behind it. The model sees that frame
+        # only after the write, as the block must.
+        current, following = self.sofs[-2], self.sofs[-1]
+        self.wait_in(max(self.waited_in, current + (following - current) // 2))
+        if following - self.waited_in < HOLD_MARGIN:
+            raise GeneratorError(f"{self.name}: hold set too close to the end of the frame")
+        ctrl = self.model.registers[CTRL] | CTRL_HOLD
+        self.stim.append(f"write {CTRL:03x} {ctrl:08x} f {self.model.write(CTRL, ctrl):x}")
+        self.cycles += self._axi_cycles("brate")
+        self.model.offer(beats)
 
     def load(self, classes, kernels=None):
         kernels = kernels or self.kernels
@@ -399,6 +458,7 @@ class Run:
         self._core_reset_begin()
         self.stim.append(f"rst_core {cycles}")
         self.model.reset_core_end()
+        self.held_known = False
         if not self.model.registers[CTRL] & CTRL_HOLD:
             self.stim.append("expect_ready")
         self.cycles += cycles
@@ -425,6 +485,7 @@ class Run:
             self.pointer_known = False
         self.stim.append(f"rst_core {cycles}")
         self.model.reset_core_end()
+        self.held_known = False
         self.cycles += cycles + AXI_CYCLES
 
     def rst_axi(self, cycles):
@@ -432,6 +493,7 @@ class Run:
             raise GeneratorError(f"{self.name}: AXI reset races a queued SOF")
         self.stim.append(f"rst_axi {cycles}")
         self.model.reset_axi()
+        self.held_known = False
         self.cycles += 2 * cycles
 
     def read_registers(self, label):
@@ -544,13 +606,66 @@ def case_single():
     run = Run("single", 103)
     config = Config(48, 8)
     image = make_image(run.rng, 48, 8)
-    run.load_for([(image, config)])
+    paused = make_image(run.rng, 48, 12)
+    paused_config = Config(48, 12, t0=90, t1=300, t2=800, t3=100)
+    run.load_for([(image, config), (paused, paused_config)])
     run.say("a single frame, then silence until idle")
     run.send(image, config)
     run.wait_all_in()
     run.wait_all_out()
     run.poll(STATUS_IDLE, STATUS_IDLE, 200)
     run.read(STATUS, ERRORS)
+
+    # Words 0 to 5 of another kernel are staged for the class the paused frame
+    # uses most, so a word-6 write taken in mid-frame would change its output
+    used = Counter(index for row in class_map(paused, paused_config) for index in row)
+    target = used.most_common(1)[0][0]
+    other = make_kernel(run.rng, "extreme")
+    changed = list(run.kernels)
+    changed[target] = other
+    if rendered(paused, paused_config, changed) == rendered(paused, paused_config, run.kernels):
+        raise GeneratorError("single: the staged kernel does not change the paused frame")
+    words = kernel_to_words(other)
+    run.say(f"words 0 to 5 of another kernel staged for class {target}")
+    run.hold(True)
+    run.write(KCLASS, target)
+    for word in words[:6]:
+        run.write(KDATA, word)
+    run.hold(False)
+
+    def refused():
+        run.read(STATUS, STATUS_IDLE | STATUS_HELD)
+        run.write(KDATA, words[6])
+        run.read(KDATA)
+        run.read(KCLASS)
+
+    beats = frame_beats(paused)
+    fill = 24 + 16
+    steady = 5 * 24 + 10
+    run.say("input paused in the fill rows, hold set: not idle, not held, kernel access refused")
+    run.configure(paused_config)
+    run.beats(beats[:fill], "SOF, row 0 and part of row 1")
+    run.wait_all_in()
+    run.cycles_wait(60)
+    run.hold(True, wait=False)
+    refused()
+    run.hold(False)
+
+    run.say("input paused in the steady phase until the pipeline, FIFO and output are empty")
+    run.beats(beats[fill:steady], "up to part of row 5")
+    run.wait_all_in()
+    run.cycles_wait(150)
+    run.hold(True, wait=False)
+    refused()
+    run.beats(beats[steady:], "rest of the frame, with the old kernels")
+    run.wait_all_out()
+    run.poll(STATUS_HELD | STATUS_CORE_RESET, STATUS_HELD, 200)
+
+    run.say("held after the frame: word 6 completes the staged kernel")
+    run.write(KDATA, words[6])
+    run.read(KCLASS)
+    run.readback(target, 1)
+    run.hold(False)
     run.end()
     return run
 
@@ -585,6 +700,15 @@ def case_stripes():
                 plans.append((crop(image, first, last),
                               Config(last - first + 1, height, int(first == 0),
                                      int(last == width - 1))))
+    broad = make_image(run.rng, 1272, 8, bands=5)
+    left = crop(broad, 0, 767)
+    right = crop(broad, 760, 1271)
+    left_config = Config(768, 8, 1, 0, t0=40, t1=180, t2=900, t3=70)
+    right_config = Config(512, 8, 0, 1, t0=120, t1=500, t2=1500, t3=200)
+    mixed = Config(512, 8, 0, 1, left_config.t0, left_config.t1, left_config.t2, left_config.t3)
+    if class_map(right, right_config) == class_map(right, mixed):
+        raise GeneratorError("stripes: the split update's thresholds do not show in the classes")
+    plans += [(left, left_config), (right, right_config)]
     run.load_for(plans)
 
     for image, (width, height, splits) in zip(images, frames):
@@ -600,6 +724,18 @@ def case_stripes():
                     rows[r] += out[r]
             if rows != whole:
                 raise GeneratorError("stripes differ from the whole frame")
+
+    # The SOF of the 768 stripe falls between the GEOM write and the threshold
+    # writes of the 512 stripe's update, so it must run with the commit before
+    run.say("frame of 1272 columns as stripes of 768 and 512 back to back, "
+            "the second stripe's update split around the first stripe's SOF")
+    run.configure(left_config)
+    run.write(GEOM, right_config.registers()[GEOM])
+    run.read(GEOM)
+    run.send(left, None, "columns 0 to 767 with the previous commit")
+    run.configure(right_config)
+    run.read(THRESH1)
+    run.send(right, None, "columns 760 to 1271 with the new commit")
     run.end()
     return run
 
@@ -655,11 +791,22 @@ def case_shadow():
                        previous.t0, previous.t1, previous.t2, previous.t3)
         if class_map(image, config) == class_map(image, other):
             raise GeneratorError("shadow: threshold change does not show in the classes")
+    unused = Config(16, 20, 0, 0, t0=1, t1=2, t2=3, t3=4)
+    again, kept = plans[2]
+    if class_map(again, kept) == class_map(again, Config(kept.width, kept.height, kept.left_edge,
+                                                         kept.right_edge, 1, 2, 3, 4)):
+        raise GeneratorError("shadow: uncommitted thresholds do not show in the classes")
     run.load_for(plans)
     run.say("each frame's values are written halfway through the frame before it")
-    for image, config in plans:
+    for number, (image, config) in enumerate(plans):
         run.send(image, config, f"W {config.width} H {config.height} "
                                 f"T {config.t0} {config.t1} {config.t2} {config.t3}")
+        if number == 2:
+            run.say("every register rewritten without a commit, reads return the new values")
+            run.write_set(unused)
+            for address in CONFIG_REGISTERS:
+                run.read(address)
+            run.send(again, None, "same frame again with the committed set")
     run.end()
     return run
 
@@ -674,19 +821,22 @@ def case_kernel():
     second = make_kernels(run.rng)
     second[255] = [127] * 25
     second[254] = [-128] * 25
-    run.say("hold set in mid-frame, kernel write refused while the frame runs")
-    run.hold(True, wait=False)
-    if run.waited_in >= run.queued:
-        raise GeneratorError("kernel: frame over before hold was set")
+    retuned = Config(64, 12, t0=30, t1=150, t2=600, t3=60)
+    if rendered(image, retuned, second) in (rendered(image, config, second),
+                                            rendered(image, config, run.kernels)):
+        raise GeneratorError("kernel: the new kernels or thresholds do not change the frame")
+
+    run.say("the frame queued again right behind, hold set in mid-frame, kernel write refused")
+    following = frame_beats(image)
+    run.beats(following, "queued behind, taken only after the load", offer=False)
+    run.hold_behind(following)
     run.model.busy = True
     run.write(KDATA, 0x0102_0304)
     run.read(KCLASS)
     run.model.busy = False
-    run.say("the frame offered again at once must wait behind hold for the load of all 256 classes")
-    run.send(image, None, "offered under hold, taken after the load")
-    if not run.model.queue:
-        raise GeneratorError("kernel: frame was not held back")
     run.poll(STATUS_HELD | STATUS_CORE_RESET, STATUS_HELD)
+    run.expect_in()
+    run.say("load of all 256 classes while the next SOF waits")
     run.write(KCLASS, 0)
     run.load(range(256), second)
     run.read(KCLASS)
@@ -719,22 +869,22 @@ def case_kernel():
     run.read(KCLASS)
     run.readback(after, 1)
 
+    run.say("new thresholds written while held")
+    run.write_set(retuned)
     run.poll(STATUS_IDLE | STATUS_HELD, STATUS_IDLE | STATUS_HELD, 10)
-    run.say("hold cleared with a KDATA read taken at the same edge, which may or may not be refused")
-    start = len(run.model.log)
+    run.expect_in()
+    run.say("one write commits the thresholds and clears hold, with a KDATA read taken "
+            "at the same edge, which may or may not be refused")
     run.together()
-    run.write(CTRL, 0, post=True)
+    run.write(CTRL, CTRL_COMMIT, post=True)
     run.read(KDATA, fetch=True, either=True)
     run.sync()
     run.pointer_known = False
     run.wait_all_out()
-    first_out = [entry for entry in run.model.log[:start] if entry[0] == "beat"]
-    second_out = [entry for entry in run.model.log[start:] if entry[0] == "beat"]
-    if first_out == second_out:
-        raise GeneratorError("kernel: the new kernels do not change the frame")
 
     run.say("kernel access without hold answers SLVERR and changes nothing")
-    target = sorted(classes)[len(classes) // 2]
+    final = sorted(classes_of([(image, retuned)]))
+    target = final[len(final) // 2]
     run.write(KCLASS, target)
     run.write(KDATA, 0x5A5A5A5A)
     run.read(KDATA)
@@ -892,7 +1042,10 @@ def case_resets():
     images = [make_image(run.rng, 48, 12) for _ in range(4)]
     wide = make_image(run.rng, 768, 8, bands=4)
     wide_config = Config(768, 8)
-    run.load_for([(image, config) for image in images] + [(wide, wide_config)],
+    # drawn apart, so that the kernels drawn later stay as they were
+    after = make_image(random.Random(1110), 32, 8)
+    after_config = Config(32, 8, 0, 1, t0=50, t1=220, t2=700, t3=90)
+    run.load_for([(image, config) for image in images] + [(wide, wide_config), (after, after_config)],
                  extra=(3, 200))
     size = 48 * 12 // 2
 
@@ -923,6 +1076,30 @@ def case_resets():
     run.poll(STATUS_CORE_RESET, 0, 50)
     run.read(STATUS, ERRORS)
     run.write(STATUS, ERRORS)
+
+    # After one error the level is high, and the reset returns it to 0
+    run.write(CTRL, CTRL_IRQ_EN)
+    errors = {"sof": (STATUS_SOF_ERR, drop_sof(frame_beats(images[0]))[:8]),
+              "eol": (STATUS_EOL_ERR, set_eol(frame_beats(images[1]), 1, 0, 48, 1)[:30])}
+    for kind, (bit, beats) in errors.items():
+        run.say(f"irq enabled, one {kind.upper()} error cleared, then a core reset alone")
+        run.beats(beats, f"one {kind.upper()} error")
+        run.wait_all_in()
+        run.poll(ERRORS, bit)
+        run.cycles_wait(10)
+        run.irq(1)
+        run.write(STATUS, bit)
+        run.read(STATUS, ERRORS)
+        run.cycles_wait(10)
+        run.irq(0)
+        if run.model.toggles != {"sof": int(kind == "sof"), "eol": int(kind == "eol")}:
+            raise GeneratorError(f"resets: {kind} level is not the only one high before the reset")
+        run.rst_core(10)
+        run.poll(STATUS_CORE_RESET, 0, 50)
+        run.read(STATUS, ERRORS)
+        run.cycles_wait(10)
+        run.irq(0)
+    run.write(CTRL, 0)
 
     run.say("core reset while a word-6 write waits for the core")
     run.hold(True)
@@ -990,8 +1167,9 @@ def case_resets():
     run.cycles_wait(10)
     run.irq(0)
     run.wait_all_out()
-    run.say("next frame takes the reset geometry and thresholds, height rewritten")
+    run.say("next frame takes the reset geometry and thresholds, height rewritten and committed")
     run.write(HEIGHT, 8)
+    run.commit()
     if run.model.config() != wide_config:
         raise GeneratorError("resets: wide frame does not use the reset values")
     run.send(wide)
@@ -1009,6 +1187,8 @@ def case_resets():
     run.read_registers("reset values after the AXI reset")
     run.read(STATUS, ERRORS)
     run.irq(0)
+    run.send(after, after_config, "first frame after the AXI reset, committed width 32")
+    run.wait_all_out()
 
     # Input and output counts are unknown after a reset that cuts a frame,
     # so this part comes last and uses no wait_in or wait_out after the cut
@@ -1200,6 +1380,9 @@ def case_axi():
 
     run.say("geometry for a small frame, then the frame")
     run.configure(Config(16, 8, t0=config.t0, t1=config.t1, t2=config.t2, t3=config.t3))
+    run.say("other values written, and a commit without byte 0 of CTRL, which is ignored")
+    run.write_set(Config(20, 12, 0, 1, t0=1, t1=2, t2=3, t3=4))
+    run.write(CTRL, CTRL_COMMIT, 0xE)
     run.send(image)
     run.wait_all_out()
     run.write(CTRL, 0)

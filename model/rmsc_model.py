@@ -36,6 +36,7 @@ FIELD_MASKS = {
 
 CTRL_HOLD = 0x1
 CTRL_IRQ_EN = 0x2
+CTRL_COMMIT = 0x4
 STATUS_IDLE = 0x001
 STATUS_HELD = 0x002
 STATUS_CORE_RESET = 0x004
@@ -46,6 +47,8 @@ CLASSES = 256
 TAPS = 25
 KERNEL_WORDS = 7
 PIXEL_MAX = 1023
+
+CONFIG_REGISTERS = (GEOM, HEIGHT, THRESH0, THRESH1)
 
 
 class ModelError(Exception):
@@ -437,6 +440,7 @@ class Rmsc:
 
     def reset_axi(self):
         self.registers = dict(RESET_VALUES)
+        self.committed = {address: RESET_VALUES[address] for address in CONFIG_REGISTERS}
         self.word = 0
         self.staging = [None] * KERNEL_WORDS
         self.sof_err = 0
@@ -473,7 +477,14 @@ class Rmsc:
         return self.registers[KCLASS] >> 8 & 1
 
     def config(self):
+        return Config.from_registers(self.committed)
+
+    def written_config(self):
         return Config.from_registers(self.registers)
+
+    def commit(self):
+        for address in CONFIG_REGISTERS:
+            self.committed[address] = self.registers[address]
 
     def write(self, address, data, strobe=0xF):
         address &= 0xFFC
@@ -498,6 +509,10 @@ class Rmsc:
         if address == KCLASS:
             self.word = 0
         if address == CTRL:
+            # The commit lands at the same edge as a change of hold, so a frame
+            # released by this write already takes the new set
+            if strobe & 1 and data & CTRL_COMMIT:
+                self.commit()
             self._drain()
         return OKAY
 

@@ -3,13 +3,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rmsc_model import (CTRL, GEOM, HEIGHT, KCLASS, KDATA, OKAY, SLVERR, STATUS,
-                        THRESH0, THRESH1, Config, KernelStore, ModelError, Rmsc,
-                        angle_bin, beats_to_rows, class_index, classify,
-                        frame_beats, gradients, kernel_to_macros,
-                        kernel_to_words, lane_output, mirror, phase, render,
-                        strength_bin, terms, texture_bin, window,
-                        words_to_kernel)
+from rmsc_model import (CTRL, CTRL_COMMIT, CTRL_HOLD, GEOM, HEIGHT, KCLASS,
+                        KDATA, OKAY, SLVERR, STATUS, THRESH0, THRESH1, Config,
+                        KernelStore, ModelError, Rmsc, angle_bin,
+                        beats_to_rows, class_index, classify, frame_beats,
+                        gradients, kernel_to_macros, kernel_to_words,
+                        lane_output, mirror, phase, render, strength_bin,
+                        terms, texture_bin, window, words_to_kernel)
 
 
 def identity_kernel(center=64):
@@ -221,6 +221,77 @@ def test_kernel_access_rules():
     assert block.write(KDATA, 0) == SLVERR
 
 
+def test_commit_rule():
+    block = Rmsc()
+    config = Config(width=40, height=12, left_edge=0, t0=5, t1=6, t2=7, t3=8)
+    for address, value in config.registers().items():
+        assert block.write(address, value) == OKAY
+        assert block.read(address) == (value, OKAY)
+    assert block.config() == Config()
+    assert block.written_config() == config
+
+    # commit needs byte 0 of the CTRL write, and reads 0
+    block.write(CTRL, CTRL_COMMIT, 0xE)
+    assert block.config() == Config()
+    block.write(CTRL, CTRL_COMMIT | CTRL_HOLD)
+    assert block.config() == config
+    assert block.read(CTRL) == (CTRL_HOLD, OKAY)
+
+    # a later write changes only the written set
+    block.write(THRESH0, 0x00100020)
+    assert block.config() == config and block.read(THRESH0)[0] == 0x00100020
+
+    block.reset_axi()
+    assert block.config() == Config() and block.written_config() == Config()
+
+
+def test_sof_between_writes():
+    store = full_store(lambda index: identity_kernel())
+    old = Config(width=24, height=8)
+    new = Config(width=16, height=8, right_edge=0, t0=10, t1=20, t2=30, t3=40)
+    block = Rmsc()
+    block.store = store
+    run_frame(block, ramp_image(24, 8), old)
+    block.write(GEOM, new.registers()[GEOM])
+    block.offer(frame_beats(ramp_image(24, 8)))
+    block.write(THRESH0, new.registers()[THRESH0])
+    block.write(THRESH1, new.registers()[THRESH1])
+    block.write(CTRL, CTRL_COMMIT)
+    block.offer(frame_beats(ramp_image(16, 8)))
+    assert block.sof_err == 0 and block.eol_err == 0
+    assert block.output_count() == 2 * 12 * 8 + 6 * 8
+
+
+def test_commit_clears_hold():
+    store = full_store(lambda index: [(index + t) % 5 - 2 for t in range(24)] + [64])
+    image = ramp_image(16, 8)
+    old = Config(width=16, height=8)
+    new = Config(width=16, height=8, t0=3000, t1=3000, t2=3000, t3=3000)
+    block = Rmsc()
+    block.store = store
+    run_frame(block, image, old)
+    block.write(CTRL, CTRL_HOLD)
+    block.offer(frame_beats(image))
+    assert block.held and len(block.queue) == 64
+    block.write(THRESH0, new.registers()[THRESH0])
+    block.write(THRESH1, new.registers()[THRESH1])
+    assert len(block.queue) == 64
+    block.write(CTRL, CTRL_COMMIT)
+    assert not block.queue
+    beats = [entry[1:] for entry in block.log if entry[0] == "beat"]
+    assert beats_to_rows(beats[64:], 16) == render(image, new, store)
+    assert beats_to_rows(beats[64:], 16) != render(image, old, store)
+
+
+def test_core_reset_after_odd_errors():
+    block = Rmsc()
+    block.offer([(0, 0, 0)])
+    assert block.toggles == {"sof": 1, "eol": 0}
+    block.write(STATUS, 0x100)
+    block.reset_core()
+    assert block.read(STATUS)[0] & 0x300 == 0 and block.toggles == {"sof": 0, "eol": 0}
+
+
 def test_word6_write_cut_by_core_reset():
     block = Rmsc()
     block.write(CTRL, 1)
@@ -239,6 +310,7 @@ def test_word6_write_cut_by_core_reset():
 def run_frame(block, image, config):
     for address, value in config.registers().items():
         block.write(address, value)
+    block.write(CTRL, block.read(CTRL)[0] | CTRL_COMMIT)
     block.offer(frame_beats(image))
     return [entry for entry in block.log if entry[0] == "beat"]
 
@@ -280,6 +352,7 @@ def test_early_end_releases():
     block.store = store
     for address, value in config.registers().items():
         block.write(address, value)
+    block.write(CTRL, CTRL_COMMIT)
     block.offer(beats[:5 * 8 + 3] + beats)
     out = [entry for entry in block.log if entry[0] == "beat"]
     assert len(out) == 3 * 8 + 2 + 64
@@ -292,6 +365,7 @@ def test_early_end_releases():
     block.store = store
     for address, value in config.registers().items():
         block.write(address, value)
+    block.write(CTRL, CTRL_COMMIT)
     broken = list(beats)
     data, sof, _ = broken[6 * 8]
     broken[6 * 8] = (data, sof, 1)
@@ -305,6 +379,7 @@ def test_early_end_releases():
     block.store = store
     for address, value in config.registers().items():
         block.write(address, value)
+    block.write(CTRL, CTRL_COMMIT)
     broken = list(beats)
     data, sof, _ = broken[3 * 8 + 7]
     broken[3 * 8 + 7] = (data, sof, 0)
@@ -322,7 +397,8 @@ def test_hold_blocks_next_frame():
     block.store = full_store(lambda index: identity_kernel())
     block.write(HEIGHT, 8)
     block.write(GEOM, 16 | 3 << 16)
-    block.write(CTRL, 0)
+    assert len(block.queue) == 64
+    block.write(CTRL, CTRL_COMMIT)
     assert not block.queue and block.output_count() == 64
 
 
