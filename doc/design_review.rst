@@ -1,11 +1,14 @@
 Rysy-RMSC design review
 =======================
 
-The plan was reviewed once, by reading, against the requirements, before any
-design work. The reviewers worked concrete cases through it in three
-directions: ordinary streaming, limits with errors and mode changes, and the
-budgets. Each finding was fixed in the plan, and each has a test or a run that
-covers it. The last column says where that test or run stands.
+The plan was reviewed by reading, against the requirements, before any design
+work. The reviewers worked concrete cases through it in three directions:
+ordinary streaming, limits with errors and mode changes, and the budgets. Each
+finding was fixed in the plan, and each has a test or a run that covers it.
+A second reading of the plan after sign-off gave R12 to R16, on mode changes
+and resets between frames. Four of them the design already handled, and the
+tests now show it. R13 needed a change of the register block. The last column
+says where each test or run stands.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +139,78 @@ covers it. The last column says where that test or run stands.
      - Bench run ``fifo``: back pressure that fills the FIFO exactly, with
        an RTL assertion that no pair is released without a free entry.
      - passing in the bench; the M6 crossing is seen in run ``route-3``
+   * - R12
+     - ``hold`` set while a frame is filling its line buffers, or while the
+       input pauses in mid-frame. The pipeline and the FIFO drain, so an
+       ``idle`` that only looks at them reads 1, and a kernel write is taken
+       while the rest of the frame still has to use the old kernels.
+     - high
+     - ``idle`` also requires that no frame is in progress, from the cycle
+       its SOF beat is taken until its last output beat has left. The RTL
+       already defined it so. The interface document now states it.
+     - Bench run ``single``: ``hold`` set in the fill rows and again in a
+       steady-phase pause of 150 cycles with the output drained. ``idle`` and
+       ``held`` read 0, a kernel write and read answer SLVERR, and the rest of
+       the frame comes out with the old kernels.
+     - passing in the bench; the design was not changed
+   * - R13
+     - Stripes back to back, with the next stripe's width and right-edge
+       flag written in two AXI writes. An SOF taken between them gives the
+       stripe the new width with the old flag, so its last columns are cut
+       without the edge rule. Thresholds can be split in the same way.
+     - high
+     - A commit bit (``CTRL.commit``). Register writes go to a written set,
+       a commit copies the whole set into the committed set in one ``aclk``
+       edge, and the core samples only the committed set.
+     - Bench runs ``stripes`` (a 768-wide and a 512-wide stripe with the
+       next stripe's SOF taken between the writes of its update), ``shadow``
+       (writes without a commit change nothing), ``kernel`` (commit and clear
+       ``hold`` in one write) and ``axi`` (a CTRL write without byte 0
+       commits nothing).
+     - fixed in ``u_regs``; passing in the bench, and the old register block
+       fails ``stripes`` and ``shadow``
+   * - R14
+     - One stream error toggles the error level to 1, software clears the
+       sticky bit, and ``rst_n`` alone returns the sender to 0. A receiver
+       that keeps 1 sees a change and raises a false error and ``irq``.
+     - medium
+     - While the core is in reset its toggle receivers follow the sender and
+       raise no event, and the core-in-reset level rises at the same edge as
+       the senders return to 0. The RTL already did this. The specification
+       now states the rule for the sender's reset.
+     - Bench run ``resets``: with ``irq_en`` set, one SOF error, cleared,
+       then ``rst_n`` alone, and the same for one EOL error. The error bits
+       read 0 and ``irq`` stays low.
+     - passing in the bench; the design was not changed
+   * - R15
+     - ``hold`` set during frame A with frame B queued. A registered
+       ``in_ready`` still high after A's last beat lets B's SOF into the
+       input buffer, where it takes the old settings although software
+       loads new kernels and settings while held.
+     - medium
+     - ``in_ready`` falls in the cycle after a frame's last beat and stays
+       low through the flush, and then while ``hold`` is set, so B's SOF is
+       taken only after ``hold`` is cleared. The RTL already did this. The
+       interface document now promises it, and software commits B's
+       settings with the write that clears ``hold``.
+     - Bench run ``kernel``: frame B queued behind A, ``hold`` set halfway
+       through A. The input count shows that no beat of B is taken while
+       held. New kernels and thresholds are loaded, committed with the write
+       that clears ``hold``, and B comes out with both.
+     - passing in the bench; the design was not changed
+   * - R16
+     - A 768-wide stripe followed by a 512-wide one. A sequencer that counts
+       the new stripe's first rows against a copy loaded at its first release
+       expects the old row length, drops the stripe, and never loads the new
+       width.
+     - medium
+     - The stream checks count against a sample of the committed set taken
+       from the SOF beat. The sequencer's copy loads one cycle after it takes
+       the SOF beat, and the one compare before that (column pair 1) cannot
+       match any width, which an RTL assertion checks. Only the thresholds
+       wait for the first release. The RTL already did this.
+     - Bench runs ``stripes`` (768 then 512 wide), ``geometry`` (768 then
+       16 wide) and ``resets`` (first frames after ``rst_n`` and after
+       ``aresetn`` with widths other than the reset value). The assertion
+       ``a_first_compare`` runs in every bench run.
+     - passing in the bench; the design was not changed
