@@ -122,7 +122,7 @@ close $report
 # macro closest to the target; a few rounds learn the delay of the branch.
 set macro_lead 50.0
 set macro_buffer_master BUFx6f_ASAP7_75t_L
-set macro_buffer_sizes {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_buffer_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Taps are nets that drive tree buffers only, so that no flop's clock moves.
 proc drives_buffers_only {net} {
@@ -241,6 +241,9 @@ foreach name [lsort [dict keys $by_macro]] {
   $input connect $net
 
   # The buffer's size then trims the few picoseconds that the taps leave.
+  # Sizes below BUFx6f are left out: the placement estimate undercounts the
+  # routed wire to the macro pin, and a BUFx5 chosen here came out 17 ps
+  # later than predicted after routing.
   set size [list $error $macro_buffer_master $arrival]
   foreach master $macro_buffer_sizes {
     $buffer swapMaster [[ord::get_db] findMaster $master]

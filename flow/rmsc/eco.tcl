@@ -59,12 +59,95 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
 }
+
+set before [net_signatures]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# MACRO BRANCH TRIM
+# The tree stage sets each macro's branch from placement estimates, which
+# missed the routed arrival of one branch by 17 ps. Each branch buffer whose
+# macro does not lead the flops by 50 ps within the tolerance is sized again
+# here on the extracted wires. A size swap leaves every other wire in place.
+# With both corners loaded, the late arrival is the slow corner's.
+set macro_lead 50.0
+set macro_lead_tolerance 8.0
+set branch_sizes {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc late_flop_mean {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    if {[get_name [get_property $pin clocks]] ne $clock_name} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc branch_arrival {sinks} {
+  set sum 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [get_property [get_pins $sink] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set flop_mean [dict create]
+foreach clock_name {clk aclk} {
+  dict set flop_mean $clock_name [late_flop_mean $clock_name]
+}
+set trim_report [open $stage_dir/macro_trim.rpt w]
+set trimmed 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match clock_macro_* [$inst getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set clock_name [get_name [get_property [get_pins [lindex $sinks 0]] clocks]]
+  set target [expr {[dict get $flop_mean $clock_name] - $macro_lead}]
+  set old_master [[$inst getMaster] getName]
+  set old_arrival [branch_arrival $sinks]
+  set best [list [expr {abs($old_arrival - $target)}] $old_master $old_arrival]
+  if {[lindex $best 0] > $macro_lead_tolerance} {
+    # The tree stage marked the branch buffers dont_touch against the repairs.
+    $inst setDoNotTouch 0
+    foreach master $branch_sizes {
+      $inst swapMaster [$db findMaster $master]
+      set trial [branch_arrival $sinks]
+      if {abs($trial - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $target)}] $master $trial]
+      }
+    }
+    $inst swapMaster [$db findMaster [lindex $best 1]]
+    $inst setDoNotTouch 1
+  }
+  lassign $best error master arrival
+  if {$master ne $old_master} {
+    incr trimmed
+  }
+  puts $trim_report [format "%-16s %-20s -> %-20s lead %5.1f -> %5.1f ps" [$inst getName] \
+    $old_master $master [expr {$target - $old_arrival + $macro_lead}] [expr {$target - $arrival + $macro_lead}]]
+}
+close $trim_report
 
 # REPAIR
 # Only ends that miss on extracted wires are repaired; an ECO that finds
@@ -74,9 +157,7 @@ set eco_hold_margin 0
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set touched {}
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
-  set before [net_signatures]
-  set cells_before [llength [[ord::get_db_block] getInsts]]
+if {$trimmed > 0 || $setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
   global_route -start_incremental
   if {$setup_slack < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
