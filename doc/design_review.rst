@@ -105,10 +105,10 @@ says where each test or run stands.
        ``clk``.
      - Clock tree run: macro and flop arrivals at SS and FF, the ``aclk`` to
        ``clk`` insertion difference and the hold buffer count. In
-       ``route-3`` the macros lead the flops by 43.5 to 53.4 ps at SS,
-       ``aclk`` is 1.3 ps ahead of ``clk``, and 3,812 hold buffers are
-       within the 4,488 cells added after placement.
-     - recorded in runs ``cts-1`` and ``route-3``; ``make clock-check`` holds the figures
+       ``signoff-3`` the macros lead the flops by 35.2 to 49.9 ps at SS,
+       ``aclk`` is 4.2 ps ahead of ``clk``, and 2,335 hold buffers are
+       within the 3,273 cells added after placement.
+     - recorded in runs ``cts-1``, ``route-3`` and ``signoff-3``; ``make clock-check`` holds the figures
    * - R9
      - An 84.0 um kernel macro plus a 33.6 um line buffer needs a core about
        120 um tall, which a small netlist does not give.

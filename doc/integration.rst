@@ -58,7 +58,7 @@ clocks, resets,     south   0.4 ns on ``clk`` for ``rst_n`` and ``scan_*``
 ==================  ======  ======================================================
 
 Budgets count from the mean clock arrival at the port registers, which lie
-within 20.2 ps of it. ``out_ready``, ``s_axi_bready`` and ``s_axi_rready``
+within 27.9 ps of it (run ``signoff-3``). ``out_ready``, ``s_axi_bready`` and ``s_axi_rready``
 reach the output registers' load enables directly, so a receiver's ready has
 the whole budget of its port, not a registered copy.
 
@@ -68,8 +68,8 @@ Power
 The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``. The chip's
 grid should land on the M9 straps. With the block's own power on the
 workload run (52.0 mW, of which 46.2 mW is the SRAMs' figure), the static
-drop from the M9 pins to the cells is 2.54%, so the chip grid above the
-block has about 0.46% of the 3% budget left.
+drop from the M9 pins to the cells is 2.54% (run ``signoff-3``), so the chip
+grid above the block has about 0.46% of the 3% budget left.
 
 Software
 --------

@@ -486,14 +486,14 @@ cut, because they would get no tap.
 Pins
 ~~~~
 
-==========================================  ======
-Ports                                       Edge
-==========================================  ======
-``in_*``                                    west
-``out_*``                                   east
+===========================================  ======
+Ports                                        Edge
+===========================================  ======
+``in_*``                                     west
+``out_*``                                    east
 ``s_axi_*``, ``aclk``, ``aresetn``, ``irq``  north
-``clk``, ``rst_n``, ``scan_*``              south
-==========================================  ======
+``clk``, ``rst_n``, ``scan_*``               south
+===========================================  ======
 
 The clock enters mid-way along the south edge between the kernel pairs, and
 the south pins keep clear of the kernel macros that stand on that edge.
@@ -535,23 +535,28 @@ output register's load enable.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``406eca4``, the last commit that changed
-``rtl/``. Later RTL changes need a reason from a report, a review or a
-failing test, and a change asked for after sign-off is made as an ECO.
+The RTL was first frozen at commit ``406eca4`` and signed off in run
+``signoff-1``. A second reading of the plan then found that an SOF taken
+between two register writes could give a frame half of an update (R13 in the
+design review). The fix, the commit bit of the interface document, adds 74
+flops to the register block. It was made in the RTL at commit ``2f3d1d4``
+and the layout was rebuilt from synthesis on the outline of the first freeze,
+because it corrects the function that the specification asks for. The RTL is
+now frozen at ``2f3d1d4``. Later RTL changes need a reason from a report, a
+review or a failing test, and a change asked for after sign-off is made as an
+ECO.
 
-=======================================  ===========================
-Figure at freeze                         Value
-=======================================  ===========================
-synthesized cells                        24,647 (5,230 flops)
-starting utilization                     55.93%
-core, width x height                     177.984 x 111.24 um
-die, width x height                      182.304 x 115.56 um
-core origin in the die                   (2.16, 2.16) um
-=======================================  ===========================
+=======================================  ======================  ======================
+Figure at freeze                         ``406eca4``             ``2f3d1d4``
+=======================================  ======================  ======================
+synthesized cells                        24,647 (5,230 flops)    25,039 (5,304 flops)
+starting utilization                     55.93%                  56.11%
+core, width x height                     177.984 x 111.24 um     unchanged
+die, width x height                      182.304 x 115.56 um     unchanged
+core origin in the die                   (2.16, 2.16) um         unchanged
+=======================================  ======================  ======================
 
-The outline is the one that the 56% rule gave on the netlist of that commit.
-The floorplan script now keeps it fixed and reports the utilization that a
-netlist gives on it. The placed, routed and signed-off results called for no
-further RTL change: setup has 35.9 ps to spare at SS and hold 7.5 ps at FF,
-global routing has no overflow on real tracks, and the worst read path of the
-register file has 159.8 ps (run ``signoff-1``).
+The outline is the one that the 56% rule gave on the netlist of the first
+freeze. The floorplan script keeps it fixed and reports the utilization that
+a netlist gives on it, and the netlist of ``2f3d1d4`` stays within a point of
+56%. The results of run ``signoff-3`` called for no further RTL change.
