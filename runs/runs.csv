@@ -10,3 +10,7 @@ route-3,2026-12-20,76633de+work,route,35.9,0.0,7.5,0,0,11811.0,59.7,sign-off tim
 signoff-1,2026-12-20,7ddb504,signoff,35.9,0.0,7.5,0,0,11811.0,59.7,SIGNOFF PASS in func and shift at SS TT FF; own checks pass; IR 2.54%; 52 mW
 eqinv-1,2026-12-20,b965c7c,synth,n/a,n/a,n/a,n/a,n/a,n/a,n/a,cross-border builds of the frozen RTL prove equal in 12-15 s; the earlier difference at out_sof came from a stale netlist of an older rmsc_out
 release-1,2026-12-20,7586754,signoff,35.9,0.0,7.5,0,0,11811.0,59.7,signoff --release: SIGNOFF PASS with the record check against runs/signoff.csv; same figures as signoff-1
+synth-2,2026-12-20,2f3d1d4,synth,3.0,n/a,n/a,n/a,n/a,10584.8,n/a,commit bit in u_regs: 25047 cells by synthesis (25039 by the sign-off count) and 5304 flops; slack by the synthesis estimate
+place-3,2026-12-20,2f3d1d4,place,14.3,0.0,12.7,1,n/a,11466.0,58.0,frozen outline; starting utilization 56.11%; ideal clocks; 16 chains of 331-332
+signoff-2,2026-12-20,7a9b0ab,signoff,57.3,0.0,4.8,0,0,11726.9,59.2,SIGNOFF PASS; own clock check failed: u_ks1/u_sram_b leads the flops by 23.0 ps at SS against 35-65
+signoff-3,2026-12-20,633745f,signoff,45.2,0.0,4.8,0,0,11756.6,59.4,SIGNOFF PASS in func and shift at SS TT FF; own checks pass; ECO resized two macro branch buffers; macro lead 35.2-49.9 ps at SS

@@ -1,15 +1,15 @@
 name,figure,value
-rmsc,bench_cycles,20721
+rmsc,bench_cycles,20729
 rmsc,bench_px_per_kcycle,2000
-rmsc,cell_area_um2,4984.17
+rmsc,cell_area_um2,4929.43
 rmsc,core_area_um2,19798.9
 rmsc,die_area_um2,21067.1
 rmsc,excepted_endpoints,0
 rmsc,exceptions,1
-rmsc,hold_slack_ns,0.007518
+rmsc,hold_slack_ns,0.004797
 rmsc,period_ns,1
-rmsc,power_mw,52.0004
-rmsc,setup_slack_ns,0.035914
-rmsc,synth_cells,24647
-rmsc,timed_endpoints,28018
-rmsc,wire_length_um,334561
+rmsc,power_mw,51.9525
+rmsc,setup_slack_ns,0.045207
+rmsc,synth_cells,25039
+rmsc,timed_endpoints,28391
+rmsc,wire_length_um,332753

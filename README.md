@@ -9,42 +9,43 @@ The block is the level `rmsc`, hardened flat on ASAP7 at 1.0 GHz, with eight
 SRAM macros (four kernel-store, four line-buffer), an AXI4-Lite register
 block on a 500 MHz clock, full scan and clock gating.
 
-**Status: signed off.** The whole sign-off run `signoff-1` on the routed
-layout of commit `7ddb504` gave SIGNOFF PASS in both modes (`func` and
+**Status: signed off.** The whole sign-off run `signoff-3` on the routed
+layout of commit `633745f` gave SIGNOFF PASS in both modes (`func` and
 `shift`) at SS, TT and FF, and every own check of the project passed on the
-same layout. The release bars (`signoff run --release`, run `release-1`,
-commit `7586754`) pass as well. The RTL is frozen at commit `406eca4`.
+same layout. The RTL is frozen at commit `2f3d1d4`, which added the
+configuration commit bit (review case R13) to the design first signed off
+in run `signoff-1`.
 
 <img src="doc/img/rmsc_route.png" alt="Routed layout" width="480">
 
-*Routed layout of run `route-3`: kernel-store pairs on the south edge, line
-buffers in the north-west column, signals on M2 to M7.*
+*Routed layout of run `signoff-3`: kernel-store pairs on the south edge, line
+buffers in the west column, signals on M2 to M7.*
 
 ## Targets and results
 
-Every figure is from run `signoff-1` (commit `7ddb504`, `runs/signoff-1.rst`)
+Every figure is from run `signoff-3` (commit `633745f`, `runs/signoff-3.rst`)
 unless the last column names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +35.9 ps | `signoff-1` |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +7.5 ps (`func` and `shift`) | `signoff-1` |
-| Scan shift at 100 MHz | slack >= 0 | +4,816.8 ps setup at SS | `signoff-1` |
-| Port budgets | west 0.4 ns, east 0.45 ns, AXI 1.0 ns | met (sdc and slack checks); port-register skew 20.2 ps | `signoff-1` |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +45.2 ps | `signoff-3` |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +4.8 ps (`func` and `shift`) | `signoff-3` |
+| Scan shift at 100 MHz | slack >= 0 | +4,834.9 ps setup at SS | `signoff-3` |
+| Port budgets | west 0.4 ns, east 0.45 ns, AXI 1.0 ns | met (sdc and slack checks); port skew 27.9 ps | `signoff-3` |
 | Throughput, steady phase | at least 1995 px per 1000 cycles | 2000 | bench run `workload` |
-| Bit-exact against the reference model | every beat, RTL and netlists | 12 of 12 runs on RTL, synthesized and final netlists | `signoff-1` |
-| Coverage | 90% of lines and branches | 100% and 99.7% | `signoff-1` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff-1` |
-| Cells | about 50,000 planned, at most 100,000 | 24,647 synthesized, 33,184 placed without fill | `signoff-1` |
-| Outline | 1.6:1, long side east-west, 56% starting utilization | core 177.98 x 111.24 um, 55.9% at start, 59.7% final | `signoff-1` |
-| Vt mix | SLVT at most 28% of cells | 4.5% | `route-3` |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | `signoff-1` |
-| Static IR drop | at most 3% per rail | 2.54% | `signoff-1` |
-| Clock trees (R8) | macros about 50 ps early, aclk balanced to clk | macros 43.5 to 53.4 ps early at SS, aclk 1.3 ps ahead | `signoff-1` |
-| Register file `u_wrf` | report area and read-path slack at SS | 1,025.4 um2, 5,582 cells, +159.8 ps | `signoff-1` |
-| Scan | 16 chains within 10% | 16 chains of 326 to 327 flops, shift simulated on the final netlist | `signoff-1` |
-| Macro area | at least 6,741 um2 | 6,741.5 um2 | `signoff-1` |
-| DRC, LVS | no marker beyond a stock block's | 0 violations | `signoff-1` |
+| Bit-exact against the reference model | every beat, RTL and netlists | 12 of 12 runs on RTL, synthesized and final netlists | `signoff-3` |
+| Coverage | 90% of lines and branches | 100% and 99.7% | `signoff-3` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff-3` |
+| Cells | about 50,000 planned, at most 100,000 | 25,039 synthesized, 31,897 placed | `signoff-3` |
+| Outline | 1.6:1, long side east-west, 56% starting utilization | core 177.98 x 111.24 um, 56.1% at start, 59.4% final | `signoff-3` |
+| Vt mix | SLVT at most 28% of cells | 12.0% | `signoff-3` |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | `signoff-3` |
+| Static IR drop | at most 3% per rail | 2.54% | `signoff-3` |
+| Clock trees (R8) | macros about 50 ps early, aclk balanced to clk | macros 35.2 to 49.9 ps early at SS, aclk 4.2 ps ahead | `signoff-3` |
+| Register file `u_wrf` | report area and read-path slack at SS | 1,023.9 um2, 5,714 cells, +149.9 ps | `signoff-3` |
+| Scan | 16 chains within 10% | 16 chains of 331 to 332 flops, shift simulated on the final netlist | `signoff-3` |
+| Macro area | at least 6,741 um2 | 6,741.5 um2 | `signoff-3` |
+| DRC, LVS | no marker beyond a stock block's | 0 violations | `signoff-3` |
 
 The planned size was 50,000 cells. The first synthesis of the full RTL with
 two lanes gave about 24,650 cells (run `synth-1`), and `LANES` is already at
@@ -54,10 +55,13 @@ count.
 
 ## RTL freeze
 
-The RTL of commit `406eca4` is frozen: 24,647 synthesized cells, 55.93%
-starting utilization, core 177.984 x 111.24 um and die 182.304 x 115.56 um,
-the core 2.16 um inside the die on every side. The floorplan keeps this
-outline. The specification's section RTL freeze gives the reasons.
+The RTL was first frozen at commit `406eca4` (24,647 synthesized cells,
+55.93% starting utilization), which set the outline: core 177.984 x 111.24
+um and die 182.304 x 115.56 um, the core 2.16 um inside the die on every
+side. The second review's commit bit then changed the register block, and
+the RTL is now frozen at commit `2f3d1d4` (25,039 synthesized cells, 56.11%
+starting utilization on the same outline). The specification's section RTL
+freeze gives the reasons.
 
 ## Limits of these results
 
@@ -69,8 +73,14 @@ outline. The specification's section RTL freeze gives the reasons.
   windows, as the sign-off command draws them.
 - The IR drop is fed over the block's M9 pins; the drop in the grid above
   the block adds to it.
-- Hold at FF has only 7.5 ps to spare.
-- Two mutants survive, neither visible at the ports (`runs/signoff-1.rst`).
+- Hold at FF has only 4.8 ps to spare. The thinnest paths end on the scan
+  inputs of flops, which the `func` mode times with `scan_en` at 0.
+- Kernel macro `u_ks0/u_sram_a` leads the flops by 35.2 ps at SS, 0.2 ps
+  inside the 35 to 65 ps window of the clock check. The ECO stage sizes the
+  macros' branch buffers on routed wires, but cannot move a branch's tap, so
+  another netlist can bring a lead back below the window
+  (`runs/signoff-3.rst`).
+- Two mutants survive, neither visible at the ports (`runs/signoff-3.rst`).
 - The four-state reset check tests control outputs only. `out_data` and
   `s_axi_rdata` stay unknown after reset until their first beat, which a
   four-state simulation of the chip will show.
