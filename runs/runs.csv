@@ -14,3 +14,4 @@ synth-2,2026-12-20,2f3d1d4,synth,3.0,n/a,n/a,n/a,n/a,10584.8,n/a,commit bit in u
 place-3,2026-12-20,2f3d1d4,place,14.3,0.0,12.7,1,n/a,11466.0,58.0,frozen outline; starting utilization 56.11%; ideal clocks; 16 chains of 331-332
 signoff-2,2026-12-20,7a9b0ab,signoff,57.3,0.0,4.8,0,0,11726.9,59.2,SIGNOFF PASS; own clock check failed: u_ks1/u_sram_b leads the flops by 23.0 ps at SS against 35-65
 signoff-3,2026-12-20,633745f,signoff,45.2,0.0,4.8,0,0,11756.6,59.4,SIGNOFF PASS in func and shift at SS TT FF; own checks pass; ECO resized two macro branch buffers; macro lead 35.2-49.9 ps at SS
+release-2,2026-12-20,fe972f2,signoff,45.2,0.0,4.8,0,0,11756.6,59.4,signoff --release on the signoff-3 layout: SIGNOFF PASS with the record check against runs/signoff.csv

@@ -92,6 +92,16 @@ buffers (BUFx4 and BUFx6f) whose routed delay the placement estimate
 misses by up to 20 ps. Sizing the branch buffer cannot reach past that, so
 a lead near the low end of the window can come back with another netlist.
 
+Release bars
+------------
+
+With ``runs/signoff.csv`` committed, ``signoff run signoff/rmsc.toml
+--release`` on the same layout at commit ``fe972f2`` (run ``release-2``)
+passed every check, the record too::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not checked
 --------------------
 

@@ -12,9 +12,10 @@ block on a 500 MHz clock, full scan and clock gating.
 **Status: signed off.** The whole sign-off run `signoff-3` on the routed
 layout of commit `633745f` gave SIGNOFF PASS in both modes (`func` and
 `shift`) at SS, TT and FF, and every own check of the project passed on the
-same layout. The RTL is frozen at commit `2f3d1d4`, which added the
-configuration commit bit (review case R13) to the design first signed off
-in run `signoff-1`.
+same layout. The release bars (`signoff run --release`, run `release-2`,
+commit `fe972f2`) pass as well. The RTL is frozen at commit `2f3d1d4`,
+which added the configuration commit bit (review case R13) to the design
+first signed off in run `signoff-1`.
 
 <img src="doc/img/rmsc_route.png" alt="Routed layout" width="480">
 
