@@ -213,4 +213,7 @@ says where each test or run stands.
        16 wide) and ``resets`` (first frames after ``rst_n`` and after
        ``aresetn`` with widths other than the reset value). The assertion
        ``a_first_compare`` runs in every bench run.
-     - passing in the bench; the design was not changed
+     - passing in the bench; the design was not changed. The assertion fails
+       in the ``geometry`` and ``axi`` runs on a copy of ``u_seq`` whose row
+       count is 4 pairs short, so that the compare at column pair 1 matches
+       at W = 16
