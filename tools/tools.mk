@@ -21,8 +21,9 @@ SIM := poppy sim --threads $(THREADS)
 # scan shift simulation of a netlist
 SCAN_SIM := tools/scan_sim.sh
 
-# equivalence of a netlist with the RTL
+# equivalence of a netlist with the RTL, and of two gate netlists
 EQ := tools/eqcheck.sh
+EQ_NETLISTS := tools/equiv_netlists.sh
 
 # The four tools come with the machine, and the project cannot install them
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
