@@ -11,7 +11,7 @@ from pathlib import Path
 UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.01         # absolute, on the floorplan with scan flops
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02              # relative
+ASPECT_TOLERANCE = 0.005             # relative, on the die
 KERNEL_PIN_CHANNEL = 5.0             # least channel for the farther kernel macro's pins
 ROW_MIN_WIDTH = 14.0                 # shorter rows get no tap
 BAND_MIN_HEIGHT = 120.0              # line buffers above the kernel macros from here
@@ -215,9 +215,12 @@ def check_outline(checker, floorplan, masters):
     utilization = (cell_area + macro_area) / (width * height)
     checker.check("starting utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.4f} (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})")
-    checker.check("aspect, long side east-west",
-                  width > height and abs(width / height / ASPECT - 1) <= ASPECT_TOLERANCE,
-                  f"{width:.2f} x {height:.2f} um, {width / height:.3f}")
+    x0, y0, x1, y1 = floorplan["die"]
+    die_width, die_height = x1 - x0, y1 - y0
+    checker.check("die aspect, long side east-west",
+                  die_width > die_height and abs(die_width / die_height / ASPECT - 1) <= ASPECT_TOLERANCE,
+                  f"die {die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.4f}; "
+                  f"core {width:.3f} x {height:.3f} um")
     return core
 
 
@@ -251,6 +254,8 @@ def check_macros(checker, placed, masters, core, settings):
         checker.check(f"kernel pair {lane} pin channel", channel >= KERNEL_PIN_CHANNEL,
                       f"{channel:.2f} um (at least {KERNEL_PIN_CHANNEL})")
     checker.check("kernel pair 0 west of pair 1", box[kernel[0][1]][2] < box[kernel[1][0]][0])
+    checker.check("kernel pair 1 flush with the east edge",
+                  abs(max(box[n][2] for n in kernel[1]) - core[2]) <= FLUSH_TOLERANCE)
 
     # line buffers
     height = core[3] - core[1]
@@ -485,9 +490,9 @@ def main():
     settings = read_settings(args.settings)
     checker.check("settings hold the targets",
                   math.isclose(float(settings.get("core_utilization", 0)), UTILIZATION) and
-                  math.isclose(float(settings.get("core_aspect", 0)), ASPECT) and
+                  math.isclose(float(settings.get("die_aspect", 0)), ASPECT) and
                   int(settings.get("scan_chains", 0)) == SCAN_CHAINS,
-                  f"utilization {settings.get('core_utilization')}, aspect {settings.get('core_aspect')}")
+                  f"utilization {settings.get('core_utilization')}, die aspect {settings.get('die_aspect')}")
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     core = check_outline(checker, floorplan, masters)

@@ -47,18 +47,24 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
+# The die is 1.6:1 and the core sits a fixed margin inside it, so the core
+# height solves a * (h + 2m) * h - 2m * h = area for the die aspect a.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
+set margin2 [expr {2 * $core_margin}]
+set linear [expr {($die_aspect - 1) * $margin2}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+set core_width [expr {round(($die_aspect * ($core_height + $margin2) - $margin2) / $site_width) * $site_width}]
 puts [format "outline by the 56%% rule: core %.3f x %.3f um" $core_width $core_height]
-if {[info exists core_frozen]} {
-  lassign $core_frozen core_width core_height
-  puts [format "outline fixed at RTL freeze: core %.3f x %.3f um, utilization %.4f" \
-    $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {[info exists die_frozen]} {
+  lassign $die_frozen die_width die_height
+  set core_width [expr {$die_width - $margin2}]
+  set core_height [expr {$die_height - $margin2}]
+  puts [format "outline fixed at RTL freeze: die %.3f x %.3f um, utilization %.4f" \
+    $die_width $die_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + $margin2}]
+set die_height [expr {$core_height + $margin2}]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
@@ -122,10 +128,13 @@ if {$core_height >= $band_min_height} {
 
 # Kernel pair 0 faces east (mirrored), pair 1 faces west; each pair sits on
 # the south edge with the pin channel of its farther macro between the two.
+# Pair 1 stands flush with the east edge. The output stage is small and
+# sits above it with the east pins, so the lanes and the window register
+# file get the whole span between the pairs.
 set kernel0_far $west_width
 set kernel0_near [expr {$west_width + $ram_width + $kernel_pin_channel}]
-set kernel1_near [expr {$core_width - $west_width - 2 * $ram_width - $kernel_pin_channel}]
-set kernel1_far [expr {$core_width - $west_width - $ram_width}]
+set kernel1_near [expr {$core_width - 2 * $ram_width - $kernel_pin_channel}]
+set kernel1_far [expr {$core_width - $ram_width}]
 set macro_places [list \
   [lindex $kernel0 0] $kernel0_near 0 MY \
   [lindex $kernel0 1] $kernel0_far 0 MY \
@@ -146,6 +155,7 @@ foreach {name x y orient} $macro_places {
 }
 
 set report [open $stage_dir/macros.rpt w]
+puts $report "die [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.4f [expr {$die_width / $die_height}]]"
 puts $report "core [format %.3f $core_width] x [format %.3f $core_height] um"
 puts $report "cell_area [format %.1f $cell_area] um2 (flops counted as scan: $flop_count)"
 puts $report "macro_area [format %.1f $macro_area] um2"
@@ -183,7 +193,7 @@ set west_top [expr {$core_margin + $buffer_bottom - 2 * $macro_halo}]
 set_io_pin_constraint -pin_names [ports_matching $pins_west] \
   -region left:[expr {$core_margin + 4}]-$west_top
 set_io_pin_constraint -pin_names [ports_matching $pins_east] \
-  -region right:[expr {0.1 * $die_height}]-[expr {0.9 * $die_height}]
+  -region right:[expr {$core_margin + $ram_height + 2 * $macro_halo}]-[expr {$die_height - 2}]
 set_io_pin_constraint -pin_names [ports_matching $pins_north] \
   -region top:[expr {max($die_width / 2, $core_margin + $buffer_right + 4)}]-[expr {$die_width - 4}]
 set_io_pin_constraint -pin_names [ports_matching $pins_south] -region bottom:*

@@ -21,13 +21,13 @@ set macro_masters [list $ram_master $regfile_master]
 
 # FLOORPLAN
 set core_utilization 0.56                    ;# cells with scan flops, plus macros
-set core_aspect 1.6                          ;# width over height
+set die_aspect 1.6                           ;# die width over height, long side east-west
 set core_margin 2.16                         ;# core to die, on the row, site and M4 grids
 
 # The outline was fixed at RTL freeze from the 56% rule on the netlist of that
 # commit. The floorplan keeps it and reports the utilization that a later
 # netlist gives on it.
-set core_frozen {177.984 111.24}             ;# core width and height, um
+set die_frozen {183.6 114.75}                ;# die width and height, um
 set macro_halo 2.0                           ;# rows kept clear around each macro
 set row_min_width 14.0                       ;# shorter rows get no tap, so they are cut
 set kernel_pin_channel 5.4                   ;# pins of the farther kernel macro
