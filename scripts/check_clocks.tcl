@@ -22,7 +22,7 @@ set flop_skew_limit 40.0                     ;# ps, latest minus earliest flop, 
 set clock_difference_limit 15.0              ;# ps, mean aclk flop minus mean clk flop
 set port_register_limit 30.0                 ;# ps, register on a port path from its clock's mean
 set added_cell_budget 6000                   ;# clock tree, hold and repair cells after placement
-array set macro_lead_window {ss {35.0 65.0} ff {15.0 50.0}}   ;# ps, flop mean minus macro
+array set macro_lead_window {ss {40.0 60.0} ff {15.0 50.0}}   ;# ps, flop mean minus macro
 
 set flow_corners [list $corner]
 flow_read_libraries $macro_masters

@@ -74,6 +74,37 @@ proc flow_set_rc {} {
   source [file join $platform_dir setRC.tcl]
 }
 
+# EXTRACTION
+# The technology LEF gives the cut layers no resistance, so the extractor
+# would count every via as a short. The cuts take the platform's via
+# resistances (its RC settings give them in kohm) before the wires are
+# extracted; without them the clock arrivals came out about 10 ps early
+# against the sign-off extraction.
+proc flow_extract {spef_file} {
+  global platform_dir
+  set channel [open [file join $platform_dir setRC.tcl]]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set tech [ord::get_db_tech]
+  set cuts 0
+  foreach line $lines {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+      set layer [$tech findLayer $cut]
+      if {$layer eq "NULL"} {
+        error "via resistance given for an unknown layer $cut"
+      }
+      $layer setResistance [expr {$kohm * 1000.0}]
+      incr cuts
+    }
+  }
+  if {$cuts == 0} {
+    error "no via resistance found in the platform's RC settings"
+  }
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
 # Cells that repair may not add: the smallest sizes, which the platform bars
 # for congestion, and every flop that has no scan twin.
 proc flow_dont_use {} {

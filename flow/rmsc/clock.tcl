@@ -55,24 +55,7 @@ estimate_parasitics -placement
 
 # ARRIVALS
 proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-
-# Mean late arrival at the flops of a clock, at the slow corner.
-proc flop_mean_arrival {port_name} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![get_property $pin is_register_clock]} {
-      continue
-    }
-    if {[get_name [get_property $pin clocks]] ne $port_name} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
+  return [flow_clock_arrival $name]
 }
 
 # AXI CLOCK BALANCE
@@ -85,14 +68,14 @@ set aclk_box [$aclk_port getBBox]
 set balance_location [list [expr {double([$aclk_box xMin]) / $dbu}] [expr {double([$aclk_box yMin]) / $dbu - 3.0}]]
 set stage_delay 15.0
 for {set step 0} {$step < 16} {incr step} {
-  set gap [expr {[flop_mean_arrival clk] - [flop_mean_arrival aclk]}]
+  set gap [expr {[flow_flop_mean_arrival clk] - [flow_flop_mean_arrival aclk]}]
   if {$gap < $stage_delay / 2} {
     break
   }
   set newest [insert_buffer -net [get_nets [[$aclk_port getNet] getName]] -buffer_cell $balance_master \
     -buffer_name clock_balance_$step -net_name clock_balance_net_$step -location $balance_location]
   estimate_parasitics -placement
-  set stage_delay [expr {$gap - ([flop_mean_arrival clk] - [flop_mean_arrival aclk])}]
+  set stage_delay [expr {$gap - ([flow_flop_mean_arrival clk] - [flow_flop_mean_arrival aclk])}]
 }
 
 # The first buffer of the chain is then sized for the smallest gap left.
@@ -103,79 +86,79 @@ if {$step > 0} {
   foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
     $first swapMaster [$db findMaster $master]
     estimate_parasitics -placement
-    set trial [expr {abs([flop_mean_arrival clk] - [flop_mean_arrival aclk])}]
+    set trial [expr {abs([flow_flop_mean_arrival clk] - [flow_flop_mean_arrival aclk])}]
     if {$trial < [lindex $best 0]} {
       set best [list $trial $master]
     }
   }
   $first swapMaster [$db findMaster [lindex $best 1]]
   estimate_parasitics -placement
-  set gap [expr {[flop_mean_arrival clk] - [flop_mean_arrival aclk]}]
+  set gap [expr {[flow_flop_mean_arrival clk] - [flow_flop_mean_arrival aclk]}]
 }
 set report [open $stage_dir/clock_balance.rpt w]
 puts $report [format "aclk buffers %d clk_minus_aclk %.1f" $step $gap]
 close $report
 
 # MACRO BRANCH
-# One buffer beside each macro drives its clock pins. Its input is tapped
-# from the ungated tree of the same clock at the net whose arrival puts the
-# macro closest to the target; a few rounds learn the delay of the branch.
+# Each macro's clock pins hang on a branch of two cells: a buffer whose
+# input is tapped from the ungated tree of the same clock, and a trim buffer
+# beside the macro that drives the pins. The tap is the tree net whose arrival
+# puts the macro closest to the target, and a few rounds learn the delay of
+# the branch. The trim buffer has a size ladder in the ECO stage, so
+# that the ECO stage can move the macro either way on the extracted wires
+# by a swap that touches the two short branch nets only. The tap wire is
+# long and is never touched again. Routed branches came out up to 10 ps
+# earlier than the placement estimate and seldom later, so the trim starts
+# near the fast end of its ladder, from where it can slow the branch by
+# about 30 ps.
 set macro_lead 50.0
-set macro_buffer_master BUFx6f_ASAP7_75t_L
-set macro_buffer_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_buffer_master BUFx12f_ASAP7_75t_L
+set macro_buffer_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L}
+set macro_trim_master BUFx8_ASAP7_75t_L
 
-# Taps are nets that drive tree buffers only, so that no flop's clock moves.
-proc drives_buffers_only {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] &&
-        ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc tree_taps {port_name} {
-  set block [ord::get_db_block]
-  set start [[$block findBTerm $port_name] getNet]
-  set taps {}
-  set todo [list $start 0]
-  while {[llength $todo] > 0} {
-    set todo [lassign $todo net inverted]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|CKINV)} $master]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      set parity [expr {[string match *INV* $master] ? !$inverted : $inverted}]
-      lappend todo [$output getNet] $parity
-      if {!$parity && [drives_buffers_only [$output getNet]]} {
-        set box [$inst getBBox]
-        lappend taps [list [$output getNet] "[$inst getName]/Y" \
-          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
-  }
-  return $taps
-}
-
+# The trim can slow a branch by about 30 ps but speed it up by a few only,
+# so the tree aims 5 ps early and leaves the rest to the ECO stage.
+set tree_lead [expr {$macro_lead + 5.0}]
 set targets [dict create]
 foreach port {clk aclk} {
-  dict set targets $port [expr {[flop_mean_arrival $port] - $macro_lead}]
+  dict set targets $port [expr {[flow_flop_mean_arrival $port] - $tree_lead}]
 }
 
 # Pins by macro
 set by_macro [dict create]
 foreach entry $macro_pins {
   dict lappend by_macro [[lindex $entry 0] getName] $entry
+}
+
+proc branch_cell {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc branch_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The branch buffer stands half way between the tap's driver and the macro,
+# where it splits the long tap wire in two. The line buffers in the north
+# west are the farthest macros from the root, and with the buffer beside
+# the macro their branches came out 8 ps late even from the root's net.
+proc place_branch_buffer {buffer net pin_x pin_y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {(([$box xMin] + [$box xMax]) / 2 + $pin_x) / 2}]
+      set y [expr {(([$box yMin] + [$box yMax]) / 2 + $pin_y) / 2}]
+      $buffer setLocation $x $y
+      return
+    }
+  }
+  error "tap net [$net getName] has no driver"
 }
 
 set branch_report [open $stage_dir/macro_branch.rpt w]
@@ -195,29 +178,32 @@ foreach name [lsort [dict keys $by_macro]] {
   set pin_y [expr {$sum_y / [llength $entries]}]
 
   set buffer_name clock_macro_$number
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer_master] $buffer_name]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block ${buffer_name}_net]
-  $branch_net setSigType CLOCK
-  [$buffer findITerm Y] connect $branch_net
+  set buffer [branch_cell $buffer_name $macro_buffer_master $pin_x $pin_y]
+  set trim [branch_cell clock_macro_trim_$number $macro_trim_master $pin_x $pin_y]
+  set inner_net [branch_net ${buffer_name}_net]
+  [$buffer findITerm Y] connect $inner_net
+  [$trim findITerm A] connect $inner_net
+  set pin_net [branch_net ${buffer_name}_pins]
+  [$trim findITerm Y] connect $pin_net
   foreach entry $entries {
-    [lindex $entry 1] connect $branch_net
+    [lindex $entry 1] connect $pin_net
   }
   set input [$buffer findITerm A]
   set sink_pin "$name/[[[lindex $entries 0 1] getMTerm] getName]"
 
-  # Start from a branch delay of 25 ps plus 0.3 ps/um, then learn it.
-  set taps [tree_taps $port]
-  set branch_delay 25.0
+  # Start from a branch delay of 40 ps plus 0.15 ps/um, then learn it. A
+  # late branch costs twice an early one, since the trim mends it less.
+  set taps [flow_tree_taps $port]
+  set branch_delay 40.0
   set best {}
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set choice {}
     foreach tap $taps {
       lassign $tap net driver x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set predicted [expr {[pin_arrival $driver] + $branch_delay + 0.3 * $distance}]
-      set cost [expr {abs($predicted - $target) + 0.05 * $distance}]
+      set predicted [expr {[pin_arrival $driver] + $branch_delay + 0.15 * $distance}]
+      set miss [expr {$predicted - $target}]
+      set cost [expr {($miss > 0 ? 2.0 * $miss : -$miss) + 0.02 * $distance}]
       if {$choice eq "" || $cost < [lindex $choice 0]} {
         set choice [list $cost $net $driver $distance]
       }
@@ -225,13 +211,14 @@ foreach name [lsort [dict keys $by_macro]] {
     lassign $choice cost net driver distance
     $input disconnect
     $input connect $net
+    place_branch_buffer $buffer $net $pin_x $pin_y
     estimate_parasitics -placement
     set arrival [pin_arrival $sink_pin]
-    set error [expr {abs($arrival - $target)}]
+    set error [expr {$arrival > $target ? 2.0 * ($arrival - $target) : $target - $arrival}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net $driver $arrival]
     }
-    set branch_delay [expr {$arrival - [pin_arrival $driver] - 0.3 * $distance}]
+    set branch_delay [expr {$arrival - [pin_arrival $driver] - 0.15 * $distance}]
     if {$error < 5.0} {
       break
     }
@@ -239,25 +226,26 @@ foreach name [lsort [dict keys $by_macro]] {
   lassign $best error net driver arrival
   $input disconnect
   $input connect $net
+  place_branch_buffer $buffer $net $pin_x $pin_y
 
-  # The buffer's size then trims the few picoseconds that the taps leave.
-  # Sizes below BUFx6f are left out: the placement estimate undercounts the
-  # routed wire to the macro pin, and a BUFx5 chosen here came out 17 ps
-  # later than predicted after routing.
+  # The branch buffer's size then takes up what the taps leave, since the
+  # nearest taps' arrivals lie 10 to 20 ps apart.
   set size [list $error $macro_buffer_master $arrival]
   foreach master $macro_buffer_sizes {
     $buffer swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     set trial [pin_arrival $sink_pin]
-    if {abs($trial - $target) < [lindex $size 0]} {
-      set size [list [expr {abs($trial - $target)}] $master $trial]
+    set trial_error [expr {$trial > $target ? 2.0 * ($trial - $target) : $target - $trial}]
+    if {$trial_error < [lindex $size 0]} {
+      set size [list $trial_error $master $trial]
     }
   }
   lassign $size error master arrival
   $buffer swapMaster [[ord::get_db] findMaster $master]
   set_dont_touch $buffer_name
-  puts $branch_report [format "%-40s %-4s tap %-32s %-20s arrival %6.1f target %6.1f" \
-    $name $port $driver $master $arrival $target]
+  set_dont_touch clock_macro_trim_$number
+  puts $branch_report [format "%-40s %-4s tap %-32s %-20s trim %-20s arrival %6.1f target %6.1f" \
+    $name $port $driver $master $macro_trim_master $arrival $target]
   incr number
 }
 close $branch_report
@@ -278,7 +266,12 @@ report_checks -path_delay min -corner ff -format end -group_path_count 5 > $stag
 # the scan paths from QN to SI.
 unset_dont_use {HB*xp67_ASAP7*}
 set cts_setup_margin 10
-set cts_hold_margin 20
+
+# A scan hop from QN to the next SI has about 15 to 20 ps of hold slack at
+# FF on its own. A 20 ps margin here put a buffer on half of them (2,525 of
+# 2,669 hold buffers were on scan hops); at 8 ps the route and ECO stages
+# mend the few ends that the routed wires then take below zero.
+set cts_hold_margin 8
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 set cells_before_hold [llength [$block getInsts]]

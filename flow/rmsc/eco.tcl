@@ -27,9 +27,7 @@ proc eco_read_parasitics {tag} {
     }
     return
   }
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-  write_spef $stage_dir/$tag.spef
-  read_spef $stage_dir/$tag.spef
+  flow_extract $stage_dir/$tag.spef
 }
 
 proc eco_timing_report {file_name} {
@@ -66,114 +64,17 @@ proc net_signatures {} {
   return $signatures
 }
 
-set before [net_signatures]
-set cells_before [llength [[ord::get_db_block] getInsts]]
-
-# MACRO BRANCH TRIM
-# The tree stage sets each macro's branch from placement estimates, which
-# missed the routed arrival of one branch by 17 ps. Each branch buffer whose
-# macro does not lead the flops by 50 ps within the tolerance is sized again
-# here on the extracted wires. A size swap leaves every other wire in place.
-# With both corners loaded, the late arrival is the slow corner's.
-set macro_lead 50.0
-set macro_lead_tolerance 8.0
-set branch_sizes {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-
-proc late_flop_mean {clock_name} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![get_property $pin is_register_clock]} {
-      continue
-    }
-    if {[get_name [get_property $pin clocks]] ne $clock_name} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-proc branch_arrival {sinks} {
-  set sum 0.0
-  foreach sink $sinks {
-    set sum [expr {$sum + [get_property [get_pins $sink] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $sinks]}]
-}
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set flop_mean [dict create]
-foreach clock_name {clk aclk} {
-  dict set flop_mean $clock_name [late_flop_mean $clock_name]
-}
-set trim_report [open $stage_dir/macro_trim.rpt w]
-set trimmed 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {![string match clock_macro_* [$inst getName]]} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  set clock_name [get_name [get_property [get_pins [lindex $sinks 0]] clocks]]
-  set target [expr {[dict get $flop_mean $clock_name] - $macro_lead}]
-  set old_master [[$inst getMaster] getName]
-  set old_arrival [branch_arrival $sinks]
-  set best [list [expr {abs($old_arrival - $target)}] $old_master $old_arrival]
-  if {[lindex $best 0] > $macro_lead_tolerance} {
-    # The tree stage marked the branch buffers dont_touch against the repairs.
-    $inst setDoNotTouch 0
-    foreach master $branch_sizes {
-      $inst swapMaster [$db findMaster $master]
-      set trial [branch_arrival $sinks]
-      if {abs($trial - $target) < [lindex $best 0]} {
-        set best [list [expr {abs($trial - $target)}] $master $trial]
-      }
-    }
-    $inst swapMaster [$db findMaster [lindex $best 1]]
-    $inst setDoNotTouch 1
-  }
-  lassign $best error master arrival
-  if {$master ne $old_master} {
-    incr trimmed
-  }
-  puts $trim_report [format "%-16s %-20s -> %-20s lead %5.1f -> %5.1f ps" [$inst getName] \
-    $old_master $master [expr {$target - $old_arrival + $macro_lead}] [expr {$target - $arrival + $macro_lead}]]
-}
-close $trim_report
-
-# REPAIR
-# Only ends that miss on extracted wires are repaired; an ECO that finds
-# nothing leaves the routed database as it is.
-set eco_setup_margin 0
-set eco_hold_margin 0
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-set touched {}
-if {$trimmed > 0 || $setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
-  global_route -start_incremental
-  if {$setup_slack < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin
-  }
-  if {[sta::worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
-  }
-  detailed_placement
-  global_connect
-  set after [net_signatures]
-  dict for {name pins} $after {
+# Wires of the nets whose pins changed are removed and the incremental route
+# that the caller opened is closed, then the router finishes them.
+proc eco_reroute {before} {
+  global stage_dir
+  set block [ord::get_db_block]
+  set touched {}
+  dict for {name pins} [net_signatures] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       lappend touched $name
     }
   }
-  set block [ord::get_db_block]
   foreach name $touched {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -182,18 +83,144 @@ if {$trimmed > 0 || $setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_
   }
   global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
   detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
-  set report [open $stage_dir/changes.rpt w]
-  puts $report "cells [expr {[llength [$block getInsts]] - $cells_before}]"
-  puts $report "touched_nets [llength $touched]"
-  close $report
-  eco_read_parasitics after
-  eco_timing_report $stage_dir/after.rpt
-} else {
-  set report [open $stage_dir/changes.rpt w]
-  puts $report "cells 0"
-  puts $report "touched_nets 0"
-  close $report
+  return [llength $touched]
 }
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set cells_before [llength [$block getInsts]]
+set touched_total 0
+
+# MACRO BRANCHES
+# The tree stage taps each macro's branch from placement estimates, which
+# missed the routed arrival by up to 20 ps. Here each macro is measured on
+# the extracted wires, and one that does not lead the flops by 50 ps within
+# the tolerance gets the size of its trim buffer whose timing on those wires
+# comes closest. The swap touches the two short nets beside the macro only,
+# so no other branch and no flop moves; the touched nets are routed and
+# extracted again, and the next round measures the result.
+set macro_lead 50.0
+set macro_lead_tolerance 3.0
+set macro_rounds 3
+set trim_ladder {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+
+proc pin_arrival {name} {
+  return [flow_clock_arrival $name]
+}
+
+proc trim_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc branch_arrival {sinks} {
+  set sum 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [pin_arrival $sink]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+set trims {}
+foreach inst [$block getInsts] {
+  if {[string match clock_macro_trim_* [$inst getName]]} {
+    lappend trims [$inst getName]
+  }
+}
+set trims [lsort -dictionary $trims]
+if {[llength $trims] != 8} {
+  error "expected 8 macro clock trim buffers, found [llength $trims]"
+}
+
+set branch_report [open $stage_dir/macro_branch.rpt w]
+for {set round 0} {$round <= $macro_rounds} {incr round} {
+  set flop_mean [dict create]
+  foreach clock_name {clk aclk} {
+    dict set flop_mean $clock_name [flow_flop_mean_arrival $clock_name]
+  }
+  set off {}
+  foreach name $trims {
+    set inst [$block findInst $name]
+    set sinks [trim_sinks $inst]
+    set clock_name [get_name [get_property [get_pins [lindex $sinks 0]] clocks]]
+    set lead [expr {[dict get $flop_mean $clock_name] - [branch_arrival $sinks]}]
+    puts $branch_report [format "round %d %-20s %-20s lead %5.1f ps" $round $name \
+      [[$inst getMaster] getName] $lead]
+    if {abs($lead - $macro_lead) > $macro_lead_tolerance} {
+      lappend off $name
+    }
+  }
+  if {[llength $off] == 0 || $round == $macro_rounds} {
+    break
+  }
+
+  global_route -start_incremental
+  set before [net_signatures]
+  set swapped 0
+  foreach name $off {
+    set inst [$block findInst $name]
+    set sinks [trim_sinks $inst]
+    set clock_name [get_name [get_property [get_pins [lindex $sinks 0]] clocks]]
+    set target [expr {[dict get $flop_mean $clock_name] - $macro_lead}]
+    set old_master [[$inst getMaster] getName]
+    set best {}
+    $inst setDoNotTouch 0
+    foreach master $trim_ladder {
+      $inst swapMaster [$db findMaster $master]
+      set arrival [branch_arrival $sinks]
+      if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($arrival - $target)}] $master $arrival]
+      }
+    }
+    lassign $best error master arrival
+    $inst swapMaster [$db findMaster $master]
+    $inst setDoNotTouch 1
+    if {$master ne $old_master} {
+      incr swapped
+    }
+    puts $branch_report [format "  %-20s -> %-20s predicted lead %5.1f ps" $name $master \
+      [expr {$target + $macro_lead - $arrival}]]
+  }
+  detailed_placement
+  incr touched_total [eco_reroute $before]
+  eco_read_parasitics round$round
+  if {$swapped == 0} {
+    break
+  }
+}
+close $branch_report
+
+# REPAIR
+# Only ends that miss on extracted wires are repaired; an ECO that finds
+# nothing leaves the routed database as it is.
+set eco_setup_margin 0
+set eco_hold_margin 0
+if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin} {
+  global_route -start_incremental
+  set before [net_signatures]
+  if {[sta::worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  detailed_placement
+  global_connect
+  incr touched_total [eco_reroute $before]
+  eco_read_parasitics repaired
+}
+set report [open $stage_dir/changes.rpt w]
+puts $report "cells [expr {[llength [$block getInsts]] - $cells_before}]"
+puts $report "touched_nets $touched_total"
+close $report
+eco_timing_report $stage_dir/after.rpt
 
 # CHECKS AND REPORTS
 global_connect

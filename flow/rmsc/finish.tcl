@@ -83,9 +83,7 @@ write_verilog -remove_cells $filler_masters $stage_dir/$design.v
 # extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $stage_dir/$design.spef
-read_spef $stage_dir/$design.spef
+flow_extract $stage_dir/$design.spef
 
 set report [open $stage_dir/summary.rpt w]
 puts $report [format "setup %.2f" [sta::worst_slack -max]]

@@ -25,9 +25,9 @@ report_worst_slack -max > $stage_dir/global_route_wns.rpt
 report_worst_slack -min >> $stage_dir/global_route_wns.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# The tree stage left hold 20 ps in hand, so hold is repaired here only
-# where the routes made it miss; padding every near end again cost about
-# 850 buffers for 6 ps at sign-off. The nets that the repairs change are
+# The tree stage left hold 8 ps in hand, so hold is repaired here only
+# where the routes made it miss; the ECO stage mends what the extracted
+# wires show. The nets that the repairs change are
 # routed again when the incremental route closes.
 global_route -start_incremental
 repair_design
