@@ -155,15 +155,29 @@ $(RMSC_BUILD)/final/rmsc.gds: $(RMSC_BUILD)/final/gds.sha
 	@tail -n 1 $(@D)/gds.log
 
 # HAND-OFF VIEWS
-views: $(RMSC_BUILD)/views/rmsc.lef
+# The GDS, the abstract, a timing model for each corner, the netlist, the
+# parasitics and the constraints of each mode. Each model and each mode's
+# constraints come from a session of their own; the abstract is written
+# last, so that it stands for the whole set.
+VIEW_DIR := $(RMSC_BUILD)/views
+VIEW_FILES := $(addprefix $(VIEW_DIR)/rmsc,.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
 
-$(RMSC_BUILD)/views/inputs.sha: $(RMSC_BUILD)/final/rmsc.odb flow/rmsc/views.tcl $(FLOW_STAGE_COMMON) flow-force
+views: $(RMSC_BUILD)/final/rmsc.gds $(VIEW_DIR)/rmsc.lef
+
+$(VIEW_DIR)/inputs.sha: $(RMSC_BUILD)/final/rmsc.odb $(RMSC_BUILD)/final/rmsc.spef flow/rmsc/views.tcl \
+                        $(FLOW_STAGE_COMMON) flow-force
 	$(flow_hash)
 
-$(RMSC_BUILD)/views/rmsc.lef: $(RMSC_BUILD)/views/inputs.sha
-	$(call flow_stage_with,views,VIEW_CORNER=ss,views_ss)
-	$(call flow_stage_with,views,VIEW_CORNER=ff,views_ff)
-	$(call flow_stage_with,views,VIEW_CORNER=,views)
+# rmsc.sdc is the single SDC that earlier runs wrote.
+$(VIEW_DIR)/rmsc.lef: $(VIEW_DIR)/inputs.sha
+	@rm -f $(VIEW_FILES) $(VIEW_DIR)/rmsc.sdc
+	$(call flow_stage_with,views,VIEW_CORNER=ss VIEW_MODE=,views_ss)
+	$(call flow_stage_with,views,VIEW_CORNER=ff VIEW_MODE=,views_ff)
+	$(call flow_stage_with,views,VIEW_CORNER= VIEW_MODE=func,views_func)
+	$(call flow_stage_with,views,VIEW_CORNER= VIEW_MODE=shift,views_shift)
+	$(call flow_stage_with,views,VIEW_CORNER= VIEW_MODE=,views)
+
+$(filter-out %.lef,$(VIEW_FILES)): $(VIEW_DIR)/rmsc.lef
 
 # ROUTED PICTURE
 route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
@@ -173,6 +187,19 @@ route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
 	  scripts/route_image.tcl > $(RMSC_BUILD)/final/images.log 2>&1 || \
 	  { tail -n 20 $(RMSC_BUILD)/final/images.log; exit 1; }
 
+# CONGESTION MAP
+# The final netlist routed globally once more: a picture of the gcell usage
+# and its figures between the kernel pairs and in the band above them.
+.PHONY: congestion-map
+congestion-map: $(RMSC_BUILD)/final/rmsc.def scripts/congestion_map.tcl
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/rmsc_congestion.png \
+	  LAYOUT_TABLE=$(RMSC_BUILD)/final/congestion.csv \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	  scripts/congestion_map.tcl > $(RMSC_BUILD)/final/congestion.log 2>&1 || \
+	  { tail -n 20 $(RMSC_BUILD)/final/congestion.log; exit 1; }
+	@cat $(RMSC_BUILD)/final/congestion.rpt
+
 # LAYOUT CHECKS
 # Figures that sign-off does not judge: the clock trees against review
 # finding R8, the register file, the Vt mix and the utilization. The clock
@@ -180,7 +207,7 @@ route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
 CHECK_DIR := $(RMSC_BUILD)/checks
 SIGNOFF_PARASITICS ?= $(REPORTS)/rmsc/parasitics
 
-layout-checks: clock-check wrf-check vt-check utilization-check
+layout-checks: clock-check wrf-check vt-check utilization-check views-check
 
 clock-check: $(RMSC_BUILD)/final/rmsc.odb $(RMSC_BUILD)/place/rmsc.def
 	@mkdir -p $(CHECK_DIR)
@@ -200,9 +227,111 @@ wrf-check: $(RMSC_BUILD)/final/rmsc.odb
 	  { tail -n 12 $(CHECK_DIR)/wrf.log; exit 1; }
 	@cat $(CHECK_DIR)/wrf.rpt
 
+# REGISTER-FILE REPORT
+# Figures for the register-file notes, from the final database and the
+# sign-off parasitics at SS and FF of the run named by RUN_NAME. The target
+# reads the layout as it is and never rebuilds it.
+.PHONY: wrf-report
+WRF_REPORT_DIR ?= $(CHECK_DIR)
+WRF_FIGURES ?= doc/register_file_figures.rst
+
+wrf-report:
+	@test -n "$(RUN_NAME)" || { echo "wrf-report: RUN_NAME is not set"; exit 1; }
+	@mkdir -p $(WRF_REPORT_DIR)
+	@CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
+	  CHECK_FF_SPEF=$(SIGNOFF_PARASITICS)/FF.spef CHECK_REPORT=$(WRF_REPORT_DIR)/wrf_report.rpt \
+	  CHECK_FIGURES=$(WRF_REPORT_DIR)/wrf_figures.json \
+	  $(FLOW_ENV) $(PNR) scripts/check_wrf.tcl > $(WRF_REPORT_DIR)/wrf_report.log 2>&1 || \
+	  { tail -n 12 $(WRF_REPORT_DIR)/wrf_report.log; exit 1; }
+	@$(PYTHON) scripts/wrf_report.py --figures $(WRF_REPORT_DIR)/wrf_figures.json \
+	  --run "$(RUN_NAME)" --out $(WRF_FIGURES)
+
 vt-check: $(RMSC_BUILD)/final/rmsc.v
 	$(PYTHON) scripts/check_vt.py $<
 
 utilization-check: $(RMSC_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/final/rmsc.def
 	$(PYTHON) scripts/check_utilization.py --floorplan $(RMSC_BUILD)/floorplan/rmsc.def \
 	  --final $(RMSC_BUILD)/final/rmsc.def --platform $(PLATFORM_DIR)
+
+# HAND-OFF CHECKS
+# The views against the layout that they come from: the abstract's outline,
+# pin edges and supply layers, each timing model's port timing against the
+# block's own at its corner, the netlist against the final one and the
+# parasitics against each of its nets, and each mode's constraints against
+# the repository's. Sign-off judges none of the views.
+VIEW_CHECK_DIR := $(RMSC_BUILD)/checks/views
+
+.PHONY: views-check view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check
+
+views-check: view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check
+
+view-lef-check: $(VIEW_DIR)/rmsc.lef $(VIEW_DIR)/rmsc.v $(RMSC_BUILD)/final/rmsc.def
+	$(PYTHON) scripts/check_lef.py --lef $(VIEW_DIR)/rmsc.lef --def $(RMSC_BUILD)/final/rmsc.def \
+	  --netlist $(VIEW_DIR)/rmsc.v --settings flow/rmsc/setup.tcl
+
+# The block role times the layout, the model role the corner's model in a
+# top of its own, each from the constraints without drivers.
+view-liberty-check: $(VIEW_DIR)/rmsc_ss.lib $(VIEW_DIR)/rmsc_ff.lib $(VIEW_DIR)/rmsc.v \
+                    $(RMSC_BUILD)/final/rmsc.odb $(RMSC_BUILD)/final/rmsc.spef
+	@rm -rf $(VIEW_CHECK_DIR)/liberty && mkdir -p $(VIEW_CHECK_DIR)/liberty
+	@status=0; \
+	for corner in ss ff; do \
+	  for role in block model; do \
+	    log=$(VIEW_CHECK_DIR)/liberty/$${role}_$$corner.log; \
+	    CHECK_ROLE=$$role CHECK_CORNER=$$corner CHECK_WORK=$(VIEW_CHECK_DIR)/liberty \
+	    CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(RMSC_BUILD)/final/rmsc.spef \
+	    CHECK_LIBERTY=$(VIEW_DIR)/rmsc_$$corner.lib CHECK_NETLIST=$(VIEW_DIR)/rmsc.v \
+	    $(FLOW_ENV) $(PNR) scripts/check_liberty.tcl > $$log 2>&1 || { tail -n 12 $$log; status=1; break; }; \
+	  done; \
+	  if [ -f $(VIEW_CHECK_DIR)/liberty/liberty_$$corner.rpt ]; then head -n 20 $(VIEW_CHECK_DIR)/liberty/liberty_$$corner.rpt; fi; \
+	done; \
+	exit $$status
+
+view-netlist-check: $(VIEW_DIR)/rmsc.v $(RMSC_BUILD)/final/rmsc.v
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@$(EQ_NETLISTS) $(RMSC_BUILD)/final/rmsc.v $(VIEW_DIR)/rmsc.v $(VIEW_CHECK_DIR)/equiv \
+	  > $(VIEW_CHECK_DIR)/equiv.log 2>&1 || \
+	  { tail -n 12 $(VIEW_CHECK_DIR)/equiv.log; echo "the hand-off netlist is not proved equal to the final one"; exit 1; }
+	@echo "the hand-off netlist is proved equal to the final one, see $(VIEW_CHECK_DIR)/equiv.log"
+
+view-spef-check: $(VIEW_DIR)/rmsc.v $(VIEW_DIR)/rmsc.spef $(RMSC_BUILD)/final/rmsc.def
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(PYTHON) scripts/check_spef.py --netlist $(VIEW_DIR)/rmsc.v --spef $(VIEW_DIR)/rmsc.spef \
+	  --def $(RMSC_BUILD)/final/rmsc.def $(addprefix --lef ,$(GDS_LEFS)) --report $(VIEW_CHECK_DIR)/spef.rpt
+
+# The repository's constraints are read first, then the hand-off copy, which
+# must hold plain SDC commands and give the same slacks.
+view-sdc-check: $(VIEW_DIR)/rmsc_func.sdc $(VIEW_DIR)/rmsc_shift.sdc \
+                $(RMSC_BUILD)/final/rmsc.odb $(RMSC_BUILD)/final/rmsc.spef
+	@rm -rf $(VIEW_CHECK_DIR)/sdc && mkdir -p $(VIEW_CHECK_DIR)/sdc
+	@status=0; \
+	for mode in func shift; do \
+	  tables=$(VIEW_CHECK_DIR)/sdc/$$mode; \
+	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(RMSC_BUILD)/final/rmsc.spef \
+	  CHECK_SDC=constraints/rmsc_$$mode.sdc CHECK_TABLE=$$tables.repository.tsv \
+	  $(FLOW_ENV) $(PNR) scripts/check_sdc.tcl > $$tables.repository.log 2>&1 || \
+	    { tail -n 12 $$tables.repository.log; status=1; continue; }; \
+	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(RMSC_BUILD)/final/rmsc.spef \
+	  CHECK_SDC=$(VIEW_DIR)/rmsc_$$mode.sdc CHECK_TABLE=$$tables.handoff.tsv \
+	  CHECK_AGAINST=$$tables.repository.tsv CHECK_STANDALONE=1 \
+	  $(FLOW_ENV) $(PNR) scripts/check_sdc.tcl > $$tables.handoff.log 2>&1 || \
+	    { tail -n 12 $$tables.handoff.log; status=1; continue; }; \
+	  grep '^check_sdc:' $$tables.handoff.log; \
+	done; \
+	exit $$status
+
+# TIMING CLASSES
+# The worst paths of each mode (hold at FF, setup at SS) with their class,
+# the hold buffers by what they protect, and the clock skew of the scan
+# hops, for the run records. A report, not a check.
+.PHONY: timing-classes
+timing-classes: $(RMSC_BUILD)/final/rmsc.odb
+	@mkdir -p $(CHECK_DIR)
+	@for mode in func shift; do for corner in ss ff; do \
+	  tag=$$(echo $$corner | tr a-z A-Z); \
+	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$tag.spef \
+	  CHECK_SDC=constraints/rmsc_$$mode.sdc CHECK_CORNER=$$corner \
+	  CHECK_REPORT=$(CHECK_DIR)/timing_$${mode}_$$corner.rpt $(FLOW_ENV) $(PNR) scripts/timing_classes.tcl \
+	    > $(CHECK_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -n 12 $(CHECK_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@echo "timing classes: $(CHECK_DIR)/timing_*.rpt"

@@ -5,10 +5,15 @@ design = "design.json"
 # them is timed as a 1.0 ns path
 related_clocks = [["clk", "aclk"]]
 
+# The layout folder can be named on the command line (-D layout=...), so that
+# a second layout is judged by the same configuration.
+[vars]
+layout = "build/rmsc"
+
 [files]
-synth = "build/rmsc/synth/rmsc.v"
-def = "build/rmsc/final/rmsc.def"
-gds = "build/rmsc/final/rmsc.gds"
+synth = "$layout/synth/rmsc.v"
+def = "$layout/final/rmsc.def"
+gds = "$layout/final/rmsc.gds"
 
 # MODES
 
