@@ -84,7 +84,19 @@ if {[llength $sources] > 0} {
   foreach path [find_timing_paths -from $sources -path_delay max {*}[scene ss] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set pin [$path pin]
-    set inst [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    # A chain that ends on a flop of the file reaches its scan output port.
+    if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} {
+      if {![string match scan_out* [get_full_name $pin]]} {
+        lappend errors "read path ends at the port [get_full_name $pin]"
+      }
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$db_inst eq "NULL"} {
+      lappend errors "read path ends at [get_full_name $pin], which is not a cell of the layout"
+      continue
+    }
+    set inst [$db_inst getName]
     if {[string match $unit/* $inst] || [get_name $pin] in $scan_pins} {
       continue
     }

@@ -194,7 +194,7 @@ foreach row [path_rows $delay $path_count] {
 set counts [dict create]
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![regexp {(^|/)hold\d+$} [$inst getName]]} {
     continue
   }
   incr total
@@ -246,7 +246,7 @@ foreach inst [$block getInsts] {
   set buffered 0
   set net [$si getNet]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp {(^|/)hold\d+$} [[$iterm getInst] getName]]} {
       set buffered 1
     }
   }

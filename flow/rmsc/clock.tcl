@@ -269,8 +269,8 @@ set cts_setup_margin 10
 
 # A scan hop from QN to the next SI has about 15 to 20 ps of hold slack at
 # FF on its own. A 20 ps margin here put a buffer on half of them (2,525 of
-# 2,669 hold buffers were on scan hops); at 8 ps the route and ECO stages
-# mend the few ends that the routed wires then take below zero.
+# 3,176 hold buffers were on scan hops alone); at 8 ps the route and ECO
+# stages mend the few ends that the routed wires then take below zero.
 set cts_hold_margin 8
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -139,6 +139,24 @@ if {[llength $trims] != 8} {
   error "expected 8 macro clock trim buffers, found [llength $trims]"
 }
 
+# AXI CLOCK BALANCE
+# The tree stage balances aclk to clk with buffers at the aclk port, on
+# placement estimates; the routed clk tree came out 12 to 15 ps slower
+# than estimated, and the ECO then padded the aclk to clk paths for hold.
+# The first balance buffer is sized again in the same rounds, on the
+# extracted wires. It drives the aclk tree alone, and its slowest sizes are
+# the delay cells, which drive the one input of the next balance buffer.
+set balance_tolerance 3.0
+set balance_ladder {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L}
+set balance_buffer ""
+foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match clock_balance_* [[$iterm getInst] getName]]} {
+    set balance_buffer [[$iterm getInst] getName]
+  }
+}
+
 set branch_report [open $stage_dir/macro_branch.rpt w]
 for {set round 0} {$round <= $macro_rounds} {incr round} {
   set flop_mean [dict create]
@@ -146,6 +164,14 @@ for {set round 0} {$round <= $macro_rounds} {incr round} {
     dict set flop_mean $clock_name [flow_flop_mean_arrival $clock_name]
   }
   set off {}
+  set gap [expr {[dict get $flop_mean aclk] - [dict get $flop_mean clk]}]
+  if {$balance_buffer ne ""} {
+    puts $branch_report [format "round %d %-20s %-20s aclk_minus_clk %5.1f ps" $round $balance_buffer \
+      [[[$block findInst $balance_buffer] getMaster] getName] $gap]
+    if {abs($gap) > $balance_tolerance} {
+      lappend off $balance_buffer
+    }
+  }
   foreach name $trims {
     set inst [$block findInst $name]
     set sinks [trim_sinks $inst]
@@ -164,6 +190,25 @@ for {set round 0} {$round <= $macro_rounds} {incr round} {
   global_route -start_incremental
   set before [net_signatures]
   set swapped 0
+  if {$balance_buffer in $off} {
+    set inst [$block findInst $balance_buffer]
+    set old_master [[$inst getMaster] getName]
+    set best {}
+    foreach master $balance_ladder {
+      $inst swapMaster [$db findMaster $master]
+      set trial [expr {[flow_flop_mean_arrival aclk] - [dict get $flop_mean clk]}]
+      if {$best eq "" || abs($trial) < [lindex $best 0]} {
+        set best [list [expr {abs($trial)}] $master $trial]
+      }
+    }
+    lassign $best error master trial
+    $inst swapMaster [$db findMaster $master]
+    if {$master ne $old_master} {
+      incr swapped
+    }
+    puts $branch_report [format "  %-20s -> %-20s predicted aclk_minus_clk %5.1f ps" $balance_buffer $master $trial]
+    set off [lsearch -all -inline -not -exact $off $balance_buffer]
+  }
   foreach name $off {
     set inst [$block findInst $name]
     set sinks [trim_sinks $inst]
