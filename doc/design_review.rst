@@ -164,11 +164,15 @@ says where each test or run stands.
        edge, and the core samples only the committed set.
      - Bench runs ``stripes`` (a 768-wide and a 512-wide stripe with the
        next stripe's SOF taken between the writes of its update), ``shadow``
-       (writes without a commit change nothing), ``kernel`` (commit and clear
-       ``hold`` in one write) and ``axi`` (a CTRL write without byte 0
-       commits nothing).
+       (writes without a commit change nothing, and five commits whose B
+       edge falls 2 and 1 ``clk`` edges before the edge that takes the next
+       SOF, at it, and 1 and 2 after it, each frame compared with the set
+       that the edge rule gives it), ``kernel`` (commit and clear ``hold`` in
+       one write) and ``axi`` (a CTRL write without byte 0 commits nothing).
      - fixed in ``u_regs``; passing in the bench, and the old register block
-       fails ``stripes`` and ``shadow``
+       fails ``stripes`` and ``shadow``. The timed commits fail on copies of
+       ``u_seq`` that sample the committed set one cycle early or one cycle
+       late
    * - R14
      - One stream error toggles the error level to 1, software clears the
        sticky bit, and ``rst_n`` alone returns the sender to 0. A receiver
@@ -196,8 +200,13 @@ says where each test or run stands.
      - Bench run ``kernel``: frame B queued behind A, ``hold`` set halfway
        through A. The input count shows that no beat of B is taken while
        held. New kernels and thresholds are loaded, committed with the write
-       that clears ``hold``, and B comes out with both.
-     - passing in the bench; the design was not changed
+       that clears ``hold``, and B comes out with both. In every run the
+       testbench checks ``in_ready`` in each cycle: low in the cycle after a
+       frame's last beat, through the W cycles of its flush rows, and then
+       for as long as a ``hold`` set by then stays set.
+     - passing in the bench; the design was not changed. The ``in_ready``
+       check fails on copies of ``u_seq`` whose ``in_ready`` falls a cycle
+       late, rises in the flush, or rises for one cycle after a held frame
    * - R16
      - A 768-wide stripe followed by a 512-wide one. A sequencer that counts
        the new stripe's first rows against a copy loaded at its first release

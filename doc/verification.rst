@@ -34,7 +34,8 @@ arithmetic is exact and easy to compare with the RTL.
   sets to the reset values.
 - The stream side takes beats in order, samples the committed set at each SOF
   beat, checks SOF and EOL, and appends the released output beats of each
-  frame to the expected stream.
+  frame to the expected stream. It numbers the beats as they are offered and
+  records the beat that completes each frame.
 
 The model has no clock. It does not time ``STATUS.idle``, ``held`` or
 ``core_reset``, and the generator only polls these bits, with two exceptions
@@ -136,13 +137,13 @@ A case folder contains:
   the control thread of the testbench,
 - ``fNN.beats``, the input beats queued by the ``beats`` commands, one beat a
   line as ``DDDDD S E`` (``in_data`` in five hex digits, ``in_sof``,
-  ``in_eol``),
-- ``expect.txt``, the expected output beats of the whole run in the same
-  format, with ``frame K`` before the first beat of each output frame and one
-  ``resync`` line for each ``rst_core`` command.
+  ``in_eol``), with a fourth field ``1`` on the beat that completes a frame,
+- ``expect.txt``, the expected output beats of the whole run in the
+  three-field format, with ``frame K`` before the first beat of each output
+  frame and one ``resync`` line for each ``rst_core`` command.
 
-``#`` starts a comment. Numbers are hex without prefix, except those marked
-decimal.
+``#`` starts a comment, and every file begins with a comment line that names
+the generator. Numbers are hex without prefix, except those marked decimal.
 
 ===================  ===============================================================
 Command              Action
@@ -186,12 +187,45 @@ Command              Action
 ``expect_valid``     fail unless ``out_valid`` is high in this cycle
 ``align``            wait for the falling ``clk`` edge at which ``aclk`` is high, so
                      that the next rising ``clk`` edge falls between ``aclk`` edges
+``skew D``           time the next write, a commit, against the next queued beat,
+                     an SOF: the SOF is taken D (decimal, -2 to 16) ``clk`` edges
+                     after the edge that gives the commit's B response
 ``end``              wait for all expected beats, then 200 cycles, then pass
 ===================  ===============================================================
 
 Before each ``resync`` the model writes the full output of the frame that the
 reset cuts, as if it had not been cut. The testbench checks the beats received
 before the reset against it and discards the rest.
+
+Input ready and timed commits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the output beats, the testbench checks ``in_ready`` in every cycle of
+every run against the rule of the interface document, section Pixel streams.
+Let edge L take a beat marked as the end of a frame, and let W be twice the
+beats of that frame's first row.
+
+- ``in_ready`` is low in the cycle after edge L.
+- It stays low up to edge L + W. The two flush rows still read the line
+  buffers, and they need at least one cycle per column pair.
+- If ``hold`` is set at any time up to edge L + W, including before edge L,
+  ``in_ready`` stays low for as long as ``hold`` stays set.
+
+The testbench follows ``hold`` from the B response of every CTRL write with
+byte 0 strobed. The register changes at the edge at which ``s_axi_bvalid``
+rises, which the testbench sees one ``clk`` edge later. An AXI reset clears
+it, and a core reset ends the check of the frame in progress. On the RTL,
+``in_ready`` rises 2 or 3 cycles after edge L + W when the output runs at full
+rate.
+
+A ``skew`` command closes the input until the commit is under way. The
+testbench offers the commit on both write channels at once with nothing else
+outstanding, plans its B response for the ``aclk`` edge after the handshake,
+and offers the SOF for the edge D ``clk`` edges after that. It fails if the B
+response rises or the SOF is taken at any other edge, so a change of the write
+latency shows as a failure and not as a commit on the wrong side of the SOF.
+The generator gives the model the commit before the frame when D is 0 or
+more, and after the frame's SOF otherwise.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -206,7 +240,9 @@ other than the model:
   between two frames.
   The same rule holds for setting ``hold`` and for ``rst_axi``. Writes of
   GEOM, HEIGHT and THRESH0/1 reach the core only through a commit, so they may
-  fall anywhere.
+  fall anywhere. The timed commits of the shadow case are the exception to
+  this rule. They are made with the input idle and every output taken, and
+  the testbench times them (see Input ready and timed commits).
 - Once ``STATUS.held`` was polled, no SOF is taken until ``hold`` is cleared.
   A commit, including one in the write that clears ``hold``, may then follow
   with the next frame already queued.
@@ -241,7 +277,9 @@ coefficients of only -128 and 127, or all taps at one extreme.
 
 The findings R1 to R16 of the design review (*Rysy-RMSC design review*) are
 covered as follows. R8 (hold buffer budget) and R9 (line buffers against core
-height) are checked by layout and floorplan runs and have no case here.
+height) are checked by layout and floorplan runs and have no case here. The
+``in_ready`` check of the testbench (R15) runs in every case, and the kernel
+case sets ``hold`` before a frame's end with the next frame waiting.
 
 =============  ================================================================  ===============
 Case           Content                                                           Findings
@@ -272,7 +310,10 @@ Case           Content                                                          
                each change moves classes, and all four registers rewritten
                without a commit and read back while the third frame waits
                to start, with that frame and a repeat of it run on the
-               committed set
+               committed set, then five timed commits whose B edge falls 2
+               and 1 ``clk`` edges before the edge that takes the next SOF,
+               at it, and 1 and 2 after it, and a last frame on the last
+               commit
 ``kernel``     load of the classes in use, ``hold`` set in mid-frame with the    R6, R13, R15
                next frame queued right behind and a KDATA write refused, the
                input count checked once held and again after a load of all
@@ -319,6 +360,9 @@ The generator stops with an error if a check fails:
   stripe's classes unchanged,
 - the second kernel set or the new thresholds leave the kernel case's frame
   unchanged,
+- a frame of the shadow case's timed commits comes out the same with the set
+  it must not take, or with the geometry of one set and the thresholds of the
+  other,
 - the kernel staged in the single case leaves the paused frame unchanged,
 - no output is clamped at 0 or at 1023 over all cases,
 - the estimated run time or the size of the cases exceeds its budget.
@@ -338,18 +382,18 @@ prints the estimate:
 Case           Frames  Beats in  Beats out  Classes  Estimated cycles  KB
 =============  ======  ========  =========  =======  ================  ====
 ``workload``   1       4608      4608       186      19030             120
-``stalls``     6       1120      1048       180      28977             52
-``single``     2       480       480        157      12838             36
+``stalls``     6       1120      1048       180      28977             53
+``single``     2       480       480        157      12838             37
 ``geometry``   10      4408      4168       181      19176             114
-``stripes``    14      7952      7680       206      25976             187
+``stripes``    14      7952      7680       206      25976             188
 ``classes``    5       3008      2968       218      19488             94
-``shadow``     6       1808      1696       197      16660             67
+``shadow``     12      2576      2432       201      18396             84
 ``kernel``     3       1152      1152       138      29220             86
-``errors``     20      2393      1686       197      18779             74
-``resets``     8       4444      4336       199      22900             123
+``errors``     20      2393      1686       197      18779             76
+``resets``     8       4444      4336       199      22900             124
 ``fifo``       6       1600      1600       154      15794             58
 ``axi``        1       64        64         32       10193             10
-total                  33037     31486               239031            1021
+total                  33805     32222               240767            1044
 =============  ======  ========  =========  =======  ================  ====
 
 The cases hold about 16,600 AXI writes in all. If the testbench needs more
@@ -376,14 +420,12 @@ Limits
 
 - ``STATUS.core_reset`` is only seen returning to 0. The command set has no way
   to read it at a known point inside a reset.
-- ``in_ready`` staying low under hold is checked through the input count
-  (``expect_in``) in the kernel case, once ``held`` is seen and again after
-  the kernel load. The count shows that no beat of the next frame was taken,
-  not the cycle in which ``in_ready`` fell.
-- No commit is made within a few cycles of an SOF being taken, so the edge
-  rule of the interface document that decides between two frames is not
-  tested at that edge. The atomic copy is checked only against SOFs taken
-  well before or after the commit.
+- The rise of ``in_ready`` after a frame is bounded only from below, at
+  edge L + W, because the interface document gives no time for it. A design
+  that kept ``in_ready`` low for longer would pass.
+- The timed commits are made with the input idle and every ready high. A
+  commit timed against an SOF that waits at the input under back pressure is
+  not tested.
 - The mid-frame ``idle`` check is made at two pauses of one frame, in the
   fill rows and in the steady phase. A pause of the input cannot fall in the
   stall or flush phases, which need no input.
@@ -393,9 +435,26 @@ Limits
 - The steady-phase stop of the fifo case counts the 17 FIFO entries of the
   specification to leave the head in entry 0. A change of depth moves it to
   another entry.
-- Some faults change nothing that the documents fix at the ports: a kernel
-  request taken twice by the core, whose second access repeats the first, and
-  an extra window write at a frame start, which no later read uses.
+- Some faults change nothing that the documents fix at the ports, and no
+  test can see them, because the testbench must not reach inside the design
+  (the sign-off command's rule, which also lets it run on netlists). The
+  mutants check leaves two of them as survivors:
+
+  - ``u_regs.phase`` stuck at 1 takes a kernel request at both ``clk`` edges
+    of its ``aclk`` cycle. The second access repeats the first at the same
+    class, word and data, the two done toggles cancel before the register
+    block samples them again, and the first toggle is seen at the same
+    ``aclk`` edge as before, so the response and its data are unchanged.
+  - ``u_seq.start_now`` stuck at 0 in ``issue_window`` makes an SOF taken in
+    the first or steady phase (an SOF error) also write a column pair into
+    the window register file. Every release addresses its slots back from
+    the write pointer, the next frame writes three rows before its first
+    release, and the pair that the extra write replaces was last read at
+    cycle 7 of a release seven writes back, before the SOF was taken, so no
+    read uses the slot.
+
+  A lockstep run of the RTL against a copy with each fault, over all twelve
+  cases, showed no output port that differed in any cycle.
 - The kernel case holds the input for about 1,900 AXI accesses with no beat
   moving, so the watchdog of the testbench must count AXI responses as
   progress.

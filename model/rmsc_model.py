@@ -429,6 +429,8 @@ class Rmsc:
         self.state = "expect"  # expect, frame or drop
         self.frame = None
         self.frames = 0
+        self.offered = 0  # beats offered so far, which numbers them
+        self.frame_ends = []  # numbers of the beats that completed a frame
         self.core_in_reset = False
         self.busy = False  # set by the caller while it keeps the output blocked
         self.toggles = {"sof": 0, "eol": 0}
@@ -561,8 +563,12 @@ class Rmsc:
 
     # PIXEL STREAM
 
-    def offer(self, beats):
-        self.queue.extend(beats)
+    def offer(self, beats, first=None):
+        # Each beat carries its number in the input stream, so that the beat
+        # that completes a frame can be named
+        first = self.offered if first is None else first
+        self.queue.extend((data, sof, eol, first + i) for i, (data, sof, eol) in enumerate(beats))
+        self.offered = max(self.offered, first + len(beats))
         self._drain()
 
     def _drain(self):
@@ -577,7 +583,7 @@ class Rmsc:
         setattr(self, f"{kind}_err", 1)
         self.toggles[kind] ^= 1
 
-    def _take(self, data, sof, eol):
+    def _take(self, data, sof, eol, number=None):
         if sof:
             if self.state == "frame":
                 self._error("sof")
@@ -598,6 +604,7 @@ class Rmsc:
             return
         self.frame.accept(data)
         if self.frame.complete:
+            self.frame_ends.append(number)
             self._end_frame()
             self.state = "expect"
 
