@@ -440,24 +440,33 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The core is a rectangle of 1.6:1 with its long side east-west, sized for 56%
-starting utilization. The utilization counts the synthesized cells with every
-flop as its scan version, plus the eight macros, over the core area. From the
-first synthesis of the full RTL (run ``synth-1``):
+The die is a rectangle of 1.6:1 with its long side east-west, as the
+integrator sees it in the abstract, and the core sits 2.16 um inside it on
+every side. The core is sized for 56% starting utilization, which counts the
+synthesized cells with every flop as its scan version, plus the eight macros,
+over the core area. With a die aspect ``a`` and a margin ``m``, the core
+height ``h`` solves ``a (h + 2m) h - 2m h = A`` for the core area ``A``, and
+the core width is ``a (h + 2m) - 2m``. From the netlist of the RTL freeze at
+``2f3d1d4``:
 
-========================================  ===================
-Figure                                    Value
-========================================  ===================
-cell area, flops counted as ``SDFH``      4,332 um2
-macro area (4 x 1,404.5 + 4 x 280.9)      6,741.5 um2
-core area, ``(4,332 + 6,741.5) / 0.56``   19,774 um2
-core height, ``sqrt(19,774 / 1.6)``       111.24 um (412 rows)
-core width                                177.98 um
-die, with a 2.16 um margin on each side   182.30 x 115.56 um
-========================================  ===================
+==============================================  ======================
+Figure                                          Value
+==============================================  ======================
+cell area, flops counted as ``SDFH``            4,366.9 um2
+macro area (4 x 1,404.5 + 4 x 280.9)            6,741.5 um2
+core area, ``(4,366.9 + 6,741.5) / 0.56``       19,836 um2
+core height, from the quadratic above           110.54 um, 409 rows
+core height on the row grid                     110.43 um
+core width, ``1.6 x (110.43 + 4.32) - 4.32``    179.28 um (3,320 sites)
+die, width x height                             183.60 x 114.75 um
+die area                                        21,068 um2
+die aspect                                      1.6000
+starting utilization                            56.11%
+==============================================  ======================
 
-The height is rounded to the 0.27 um row and the width to the 0.054 um site.
-The margin keeps the core edge on the row, site and M4 pin grids.
+The height is rounded to the 0.27 um row, and the width follows from the die
+aspect on the 0.054 um site. The margin keeps the core edge on the row, site
+and M4 pin grids. The core itself is 1.62:1.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -465,23 +474,40 @@ Macro placement
 The macros follow the data flow from west to east. Each kernel pair stands
 flush with the south edge. Pair 0 is west of the lanes with both macros
 mirrored so that their pins, on the macro's west edge when unmirrored, face
-east towards lane 0. Pair 1 mirrors it east of the lanes with its pins facing
-west. The nearer macro of a pair faces the lanes, and the farther one keeps a
-5.4 um channel for its pins. The far macro's data crosses the near one on M6,
-the horizontal layer above the macro blockage (M5 and M7 run vertically). The
-lanes, the register file and the classifier sit between the pairs and in the
-band above them, and the output FIFO sits east of pair 1 by the east ports.
+east towards lane 0. Pair 1 stands flush with the east edge with its pins
+facing west towards lane 1. The nearer macro of a pair faces the lanes, and
+the farther one keeps a 5.4 um channel for its pins. The far macro's data
+crosses the near one on M6, the horizontal layer above the macro blockage (M5
+and M7 run vertically). The lanes, the register file and the classifier sit
+between the pairs and in the band above them. The output stage is small (the
+17-entry FIFO and the output register) and sits above pair 1 with the east
+ports.
 
 The four line buffers need a band of 33.6 um plus halos above the 84 um
 kernel macros, which a core under 120 um cannot give. The floorplan script
 chooses by the core height: in a core of 120 um or more they stand in the
 band above pair 0, and below that as two stacked pairs in a column west of
-pair 0, each pair facing an 18.36 um channel for the pack logic. With the
-111.24 um core of ``synth-1`` the column was chosen (review finding R9), and
-the input logic has the rows under it.
+pair 0, each pair facing an 18.36 um channel for the pack logic. The 110.43
+um core takes the column (review finding R9), and the input logic has the
+rows under it.
 
 Every macro has a 2 um halo, and rows shorter than 14 um beside a macro are
 cut, because they would get no tap.
+
+The standard cells need about 40% of the free rows, so the placement leaves
+space where little logic connects. The largest such space is the corner
+under the line-buffer column. It is kept free on purpose. Its only
+neighbours are the west input ports and the line buffers' pins, which face
+their pack channels above it, and the input stage (skid buffer and stream
+tracker) is a few hundred cells. On the first outline, pair 1 also stood a
+column's width in from the east edge, like pair 0, and the strip east of it
+held only the output stage at under 20% density while the band above the
+kernel macros ran at 60 to 80% (run ``signoff-3``). With pair 1 on the east
+edge that strip is gone, and the space between the pairs, where the lanes
+meet the register file's read ports and the two 200-bit kernel buses, grows
+by the strip's width. At placement this cut the gcells over capacity at
+global route from 57 to 2, and the wire on M5 to M7 from 146,600 to
+121,100 um (runs ``place-4a`` and ``place-4b``).
 
 Pins
 ~~~~
@@ -513,11 +539,24 @@ Clock trees
 ~~~~~~~~~~~
 
 ``clk`` and ``aclk`` get trees balanced to each other, so that the 1.0 ns
-paths between them need no hold padding. The eight macros hang on a branch
-about 50 ps earlier than the flops, which helps hold into their inputs and
-gives the macro read paths more time, while their address and write paths
-have more than 0.5 ns to spare. Every macro input needs 50 ps of hold at
-every corner.
+paths between them need no hold padding. The eight macros are clocked about
+50 ps earlier than the mean of the flops, which helps hold into their inputs
+and gives the macro read paths more time, while their address and write
+paths have more than 0.5 ns to spare. Every macro input needs 50 ps of hold
+at every corner.
+
+The macros come off the tree before it is built. Each then hangs on a branch
+of two cells: a branch buffer that is tapped from a net of the ungated tree
+that drives buffers only, so that no flop's clock moves, and a trim buffer
+beside the macro's pins. The branch buffer stands half way along the tap
+wire. The tree stage picks the tap and the branch buffer's size on placement
+estimates, aiming for a lead of 55 ps. The routed arrival differs from that
+estimate by up to 20 ps, so the ECO stage measures every macro on the
+extracted wires and gives the trim buffer the size (BUFx3 to BUFx16f) whose
+timing comes closest to a lead of 50 ps. The swap touches only the two short
+nets of the branch, so no other branch and no flop moves. The lead is the
+mean flop arrival less the macro's arrival, each the mean of the early and
+late arrival at SS. It must lie between 40 and 60 ps at SS.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -551,12 +590,16 @@ Figure at freeze                         ``406eca4``             ``2f3d1d4``
 =======================================  ======================  ======================
 synthesized cells                        24,647 (5,230 flops)    25,039 (5,304 flops)
 starting utilization                     55.93%                  56.11%
-core, width x height                     177.984 x 111.24 um     unchanged
-die, width x height                      182.304 x 115.56 um     unchanged
+core, width x height                     177.984 x 111.24 um     179.28 x 110.43 um
+die, width x height                      182.304 x 115.56 um     183.60 x 114.75 um
 core origin in the die                   (2.16, 2.16) um         unchanged
 =======================================  ======================  ======================
 
-The outline is the one that the 56% rule gave on the netlist of the first
-freeze. The floorplan script keeps it fixed and reports the utilization that
-a netlist gives on it, and the netlist of ``2f3d1d4`` stays within a point of
-56%. The results of run ``signoff-3`` called for no further RTL change.
+The first outline came from the 56% rule with a core of 1.6:1 on the
+netlist of the first freeze, and ``2f3d1d4`` was laid out on it at first
+(runs ``signoff-2`` and ``signoff-3``). When the outline joined the locked
+limits, the aspect of 1.6:1 was set on the die, which the integrator sees,
+so the outline was derived again from the netlist of ``2f3d1d4`` (see
+Outline). The floorplan script keeps the die fixed and reports the
+utilization that a netlist gives on it. No result since ``signoff-3`` has
+called for a further RTL change.
