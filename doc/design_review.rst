@@ -104,11 +104,14 @@ says where each test or run stands.
        macros from a branch about 50 ps early, and balance ``aclk`` to
        ``clk``.
      - Clock tree run: macro and flop arrivals at SS and FF, the ``aclk`` to
-       ``clk`` insertion difference and the hold buffer count. In
-       ``signoff-3`` the macros lead the flops by 35.2 to 49.9 ps at SS,
-       ``aclk`` is 4.2 ps ahead of ``clk``, and 2,335 hold buffers are
-       within the 3,273 cells added after placement.
-     - recorded in runs ``cts-1``, ``route-3`` and ``signoff-3``; ``make clock-check`` holds the figures
+       ``clk`` insertion difference and the hold buffer count. Each macro's
+       branch ends in a trim buffer that the ECO stage sizes on extracted
+       wires. In ``signoff-4`` the macros lead the flops by 44.1 to 53.2 ps
+       at SS (27.5 to 33.8 ps at FF), ``aclk`` is 5.0 ps ahead of ``clk``,
+       and 1,660 hold buffers are within the 2,527 cells added after
+       placement. On the old die the same flow gave 45.4 to 52.9 ps.
+     - recorded in runs ``cts-1``, ``cts-2``, ``signoff-3`` and
+       ``signoff-4``; ``make clock-check`` holds the leads to 40 to 60 ps at SS
    * - R9
      - An 84.0 um kernel macro plus a 33.6 um line buffer needs a core about
        120 um tall, which a small netlist does not give.
@@ -117,7 +120,7 @@ says where each test or run stands.
        kernel macros, or two stacked pairs west of kernel pair 0.
      - First floorplan run records the core size and the arrangement; the
        floorplan check in CI holds it.
-     - recorded in run ``place-1``: column arrangement at a core height of 111.24 um
+     - recorded in runs ``place-1`` and ``place-4``: column arrangement at core heights of 111.24 and 110.43 um
    * - R10
      - ``rst_n`` falls with ``in_valid`` and ``in_ready`` high. With
        registered ports the beat at the sampling edge is taken, so "low

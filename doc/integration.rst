@@ -2,74 +2,192 @@ Rysy-RMSC integration notes
 ===========================
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
-flat hard macro of 182.304 x 115.56 um on ASAP7, with signals on M2 to M7 and
-its supply pins on M8 and M9.
+flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
+with signals on M2 to M7 and its supply pins on M8 and M9. Every figure here
+is from run ``signoff-4`` unless another run is named.
 
 Views
 -----
 
-``make gds views`` builds every view from a clean checkout:
+``make views`` builds every hand-off view from a clean checkout, through
+synthesis and the whole layout flow. The views of release 1.0 come from run
+``release-1.0``, which rebuilt the layout of run ``signoff-4`` exactly:
 
-=================================  ==========================================
-File                               Contents
-=================================  ==========================================
-``build/rmsc/final/rmsc.gds``      layout, with the SRAM macros as empty cells
-``build/rmsc/views/rmsc.lef``      abstract: pins, obstructions, supply pins
-``build/rmsc/views/rmsc_ss.lib``   timing model at SS (0.63 V, 100 C)
-``build/rmsc/views/rmsc_ff.lib``   timing model at FF
-``build/rmsc/views/rmsc.v``        final netlist, fill cells removed
-``build/rmsc/views/rmsc.spef``     parasitics of the final layout
-``build/rmsc/views/rmsc.sdc``      constraints of the functional mode
-=================================  ==========================================
+===================================  ==============================================
+File                                 Contents
+===================================  ==============================================
+``build/rmsc/final/rmsc.gds``        layout, with the SRAM macros as empty cells
+``build/rmsc/views/rmsc.lef``        abstract: outline, pins, obstructions, supply
+                                     pins
+``build/rmsc/views/rmsc_ss.lib``     timing model at SS (0.63 V, 100 C)
+``build/rmsc/views/rmsc_ff.lib``     timing model at FF (0.77 V, 0 C)
+``build/rmsc/views/rmsc.v``          final netlist, fill cells removed
+``build/rmsc/views/rmsc.spef``       parasitics of the final layout
+``build/rmsc/views/rmsc_func.sdc``   constraints of the functional mode
+``build/rmsc/views/rmsc_shift.sdc``  constraints of the scan shift mode
+===================================  ==============================================
 
-Each timing model is written in a session of its own, from constraints
-without ``set_driving_cell``, so that no port driver's delay is counted into
-its arcs and the fast model does not take slow clock-to-output times. The
-SRAM macros of the kit have no layout, so the chip's GDS merge must supply
-them, and the kit's typical-only SRAM timing makes every path through them an
-estimate.
+Each timing model is written in a session of its own with only its corner
+loaded, on the final database with its extracted parasitics, from the
+functional constraints without ``set_driving_cell``. The setup and hold
+values of a model already hold the block's 5% derates. Its clock-to-output
+arcs are nominal and take the chip's cell derate, which with the same 5%
+gives the block's own figures. The models describe the functional mode,
+where ``scan_en`` is held low, so ``scan_en`` has no arcs. Shift timing at
+the chip needs the netlist, the parasitics and ``rmsc_shift.sdc``.
 
-Clocks and resets
------------------
+The two SDC files are written from the repository's constraints after they
+have been read on the final layout. Port lists are expanded and every port
+budget names its reference register by ``-reference_pin``, a register clock
+pin near the mean clock arrival at both corners. The files hold plain SDC
+commands and need no other file. Drivers and loads are those of the block's
+sign-off.
+
+The SRAM macros of the kit have no layout, so the chip's GDS merge must
+supply them, and the kit's typical-only SRAM timing makes every path through
+them an estimate.
+
+View checks
+~~~~~~~~~~~
+
+``make views-check`` holds the views to the layout that they come from. It
+runs within ``make signoff``, after the sign-off command, which reads none
+of the views, and not in CI. Each check was seen to fail on a broken view.
+
+=======================  ====================================================
+Target                   What must hold
+=======================  ====================================================
+``view-lef-check``       The abstract's SIZE is the final DEF's DIEAREA. Every
+                         port of the netlist is a pin with its direction, and
+                         every pin shape touches the edge that the pin table
+                         gives, on M4 (west, east) or M5 (north, south).
+                         ``VDD`` and ``VSS`` lie on M8 and M9 only.
+``view-liberty-check``   At SS and FF, the port timing of each model in a top
+                         of its own is within 5 ps of the block's, port by
+                         port and edge by edge.
+``view-netlist-check``   The hand-off netlist is proved equal to the final
+                         netlist, registers paired one to one, with
+                         ``scan_en`` free and the macros compared at their
+                         pins.
+``view-spef-check``      Every net of the hand-off netlist has a ``*D_NET``
+                         whose pins are those of the netlist, and every
+                         ``*D_NET`` is a net of it.
+``view-sdc-check``       Each mode's SDC holds only SDC commands and object
+                         queries, and gives the same slack at every port and
+                         the same worst slacks at SS and FF as the
+                         repository's constraints.
+=======================  ====================================================
+
+The Liberty check times the block on the final database with the final
+parasitics and the functional constraints without drivers. The top wires
+each model pin straight to a port of its name and reads the same
+constraints. At an input it compares the latest arrival that still meets
+setup (slack plus arrival) and the earliest that still meets hold (arrival
+less slack), so that the reference register of the budgets drops out. At an
+output it compares the latest and earliest arrival, which are the
+clock-to-output times with the SDC's load. The unused address bits 1:0 and
+``scan_en`` are untimed in both. In run ``signoff-4`` every port
+agreed within 0.5 ps at both corners.
+
+The SPEF check leaves out nets on which a single cell output drives no load
+and that have no wire in the final DEF, since the extractor writes no
+``*D_NET`` for them. In run ``signoff-4`` these are 130 nets: 112
+unused read-data bits of the kernel-store macros, 16 of the line-buffer
+macros and two unused carry outputs of full adders. The constant ties are
+tie cells on routed nets, so they are annotated like any other net.
+
+Clocks
+------
 
 - ``clk`` (1.0 GHz) and ``aclk`` (500 MHz) must come from one source with
   aligned rising edges. Paths between them are timed as 1.0 ns paths, so the
-  chip must not add skew between the two roots. Inside the block the
-  ``aclk`` tree is balanced to the ``clk`` tree (1.3 ps apart at SS), with
-  about 244 ps of insertion at SS and 146 ps at FF.
-- ``rst_n`` and ``aresetn`` are synchronous, active low, and must meet the
-  port budgets of their clocks (0.4 ns and 1.0 ns). Either can be asserted
-  alone. The interface document gives the exact edges.
-- In scan mode both clocks run at 10 ns and ``scan_en`` selects shift. A scan
-  test can overwrite the kernel store, so software must load the kernels
-  again after it.
+  chip must not add skew between the two roots.
+- Inside the block the ``aclk`` tree is balanced to the ``clk`` tree. The
+  mean insertion at the flops is 207.1 ps for ``clk`` and 202.1 ps for
+  ``aclk`` at SS, and 125.5 and 117.4 ps at FF. The chip's clock tree should
+  treat both as one sink group with about 205 ps of latency at SS.
+- The skew over the ``clk`` flops is 19.2 ps at SS, the clock slew at most
+  25.7 ps at TT, and the port registers lie within 10.1 ps of the mean
+  arrival that the port budgets count from.
+- The eight SRAM macros are clocked 44.1 to 53.2 ps ahead of the flops at SS
+  and 27.5 to 33.8 ps at FF, which the block needs for hold into them.
+
+Resets
+------
+
+- ``rst_n`` (on ``clk``) and ``aresetn`` (on ``aclk``) are synchronous and
+  active low. Each must meet the port budget of its clock (0.4 ns and
+  1.0 ns). Either can be asserted alone, and no port takes a transfer while
+  the logic behind it is in reset; the interface document gives the exact
+  edges.
 
 Pins and budgets
 ----------------
 
-==================  ======  ======================================================
-Ports               Edge    Budget
-==================  ======  ======================================================
-``in_*``            west    0.4 ns in and out of ``clk``
-``out_*``           east    0.45 ns in and out of ``clk``, 10 fF load
-``s_axi_*``, irq    north   1.0 ns in and out of ``aclk``
-clocks, resets,     south   0.4 ns on ``clk`` for ``rst_n`` and ``scan_*``
-``scan_*``
-==================  ======  ======================================================
+=======================================  ======  ==========================================
+Ports                                    Edge    Budget
+=======================================  ======  ==========================================
+``in_*``                                 west    0.4 ns in and out of ``clk``
+``out_*``                                east    0.45 ns in and out of ``clk``, 10 fF load
+``s_axi_*``, ``irq``, ``aresetn``        north   1.0 ns in and out of ``aclk``
+``aclk``                                 north   clock
+``clk``                                  south   clock
+``rst_n``, ``scan_*``                    south   0.4 ns on ``clk``
+=======================================  ======  ==========================================
 
-Budgets count from the mean clock arrival at the port registers, which lie
-within 27.9 ps of it (run ``signoff-3``). ``out_ready``, ``s_axi_bready`` and ``s_axi_rready``
-reach the output registers' load enables directly, so a receiver's ready has
-the whole budget of its port, not a registered copy.
+The west pins lie below the line-buffer column, the east pins above kernel
+pair 1 on the east edge, the AXI pins on the eastern half of the north
+edge, and ``clk`` mid-way along the south edge. ``out_ready``,
+``s_axi_bready`` and ``s_axi_rready`` reach the output registers' load
+enables directly, so a receiver's ready has the whole budget of its port,
+not a registered copy.
 
-Power
------
+Scan
+----
 
-The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``. The chip's
-grid should land on the M9 straps. With the block's own power on the
-workload run (52.0 mW, of which 46.2 mW is the SRAMs' figure), the static
-drop from the M9 pins to the cells is 2.54% (run ``signoff-3``), so the chip
-grid above the block has about 0.46% of the 3% budget left.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]`` of 331 or 332
+flops each, 5,304 flops in all. Chains 0 to 13 run on ``clk``, chain 15 on
+``aclk``, and chain 14 passes from ``clk`` to ``aclk`` through one lockup
+latch (a DLLx1 on ``clk``). The chains invert, since the kit's scan flop has
+an inverted output only; ``make scan-check`` shifts a pattern through every
+chain of the final netlist. In shift mode both clocks run at 10 ns with
+``scan_en`` high. A scan test changes every flop, the register block's
+configuration included, and can overwrite the kernel store, so software
+must load the kernels and the configuration again after it.
+
+Power and IR drop
+-----------------
+
+The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, and the
+chip's grid should land on the M9 straps. On the workload run the block
+draws 51.7 mW at TT, of which 46.2 mW is the SRAMs' figure from the
+specification. The static drop from the M9 pins to the cells is 2.47% on
+``VDD`` (17.3 mV) and 2.19% on ``VSS``, worst under line buffer 0. The drop
+in the chip's grid above the block adds to this, so the chip has 0.53% of
+the 3% budget left for it.
+
+SRAM layouts
+------------
+
+The kit's ``fakeram_256x128`` (kernel store, 4) and ``fakeregfile_128x64``
+(line buffers, 4) have LEF and typical Liberty only and no layout. They are
+empty cells in the block's GDS, so the chip's GDS merge must supply their
+layouts, and every timing figure through them is an estimate with a 10%
+derate.
+
+Known limits
+------------
+
+- SRAM timing is typical only, and the SRAM power is the specification's
+  figure, so power and IR drop are estimates.
+- ASAP7 has no antenna rules and no LVS deck; sign-off traced the GDS's
+  metal and vias to the cells' pins, and its DRC deck ran on 46 of the die's
+  228 windows.
+- The timing models cover the ``func`` mode only.
+- Hold at FF has 6.9 ps to spare inside the block; a chip-level run with
+  the block's netlist and SPEF sees the same paths.
+- ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
+  first beat.
 
 Software
 --------

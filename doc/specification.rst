@@ -601,5 +601,5 @@ netlist of the first freeze, and ``2f3d1d4`` was laid out on it at first
 limits, the aspect of 1.6:1 was set on the die, which the integrator sees,
 so the outline was derived again from the netlist of ``2f3d1d4`` (see
 Outline). The floorplan script keeps the die fixed and reports the
-utilization that a netlist gives on it. No result since ``signoff-3`` has
+utilization that a netlist gives on it. No result since ``signoff-4`` has
 called for a further RTL change.

@@ -66,25 +66,25 @@ whatever the clock skew between its two flops, and the tree stage repaired
 hold to a 20 ps margin:
 
 ===========================  ========================  ========================
-Tree stage hold margin       20 ps (``place-4b``)      8 ps (this run)
+Tree stage hold margin       20 ps (``place-4b``)      8 ps (``signoff-4``)
 ===========================  ========================  ========================
-hold buffers, all            3,176                     1,416
-on scan hops alone           2,525                     1,009
-on clk to aclk paths         78                        225
-on macro inputs              65                        0
-other and mixed              508                       182
-cells added by the ECO       0                         230 to 296
+hold buffers, all            3,176                     1,660
+on scan hops alone           2,525                     1,005
+on clk to aclk paths         78                        274
+on macro inputs              65                        134
+other                        64                        186
+on chains of several kinds   444                       61
+cells added by the ECO       0                         230
 hold at FF, flow extraction  -3.7 ps                   +7.2 ps
 ===========================  ========================  ========================
 
-Scan hops by their clock skew at FF, with and without a hold buffer on SI,
-before and after::
+Scan hops by their clock skew at FF, with and without a hold buffer on SI::
 
     skew (ps)   margin 20: plain / buffered    margin 8: plain / buffered
-    -10 to -5         176 /   73                      84 /   49
-     -5 to  0       1,195 / 1,184                  2,288 /  248
-      0 to  5         986 / 1,311                  1,920 /  552
-      5 to 10           7 /  248                      15 /  120
+    -10 to -5         176 /   73                      83 /   49
+     -5 to  0       1,195 / 1,184                  2,291 /  247
+      0 to  5         986 / 1,311                  1,921 /  550
+      5 to 10           7 /  248                       6 /  129
 
 The clk to aclk class grew because the routed clk tree came out 14 ps
 slower than the tree stage's estimate, so that aclk led clk by 12.5 ps at

@@ -15,3 +15,8 @@ place-3,2026-12-20,2f3d1d4,place,14.3,0.0,12.7,1,n/a,11466.0,58.0,frozen outline
 signoff-2,2026-12-20,7a9b0ab,signoff,57.3,0.0,4.8,0,0,11726.9,59.2,SIGNOFF PASS; own clock check failed: u_ks1/u_sram_b leads the flops by 23.0 ps at SS against 35-65
 signoff-3,2026-12-20,633745f,signoff,45.2,0.0,4.8,0,0,11756.6,59.4,SIGNOFF PASS in func and shift at SS TT FF; own checks pass; ECO resized two macro branch buffers; macro lead 35.2-49.9 ps at SS
 release-2,2026-12-20,fe972f2,signoff,45.2,0.0,4.8,0,0,11756.6,59.4,signoff --release on the signoff-3 layout: SIGNOFF PASS with the record check against runs/signoff.csv
+place-4a,2026-12-20,93f9170+work,route,45.5,0.0,7.8,57,n/a,11738.0,59.3,1.6:1 die 183.6 x 114.75 um; arrangement of signoff-3; global route 57 gcells over capacity; 146600 um on M5-M7; flow extraction
+place-4b,2026-12-20,93f9170+work,route,45.8,0.0,-3.7,2,n/a,11726.0,59.2,pair 1 flush with the east edge and east pins above it; 2 gcells over capacity; 121100 um on M5-M7; hold miss from the ECO deciding before its resize; kept
+cts-2,2026-12-20,1c0fe11+work,signoff,66.3,0.0,7.2,0,0,11627.0,58.7,trial sign-off: branch trim on extracted wires and tree hold margin 8 ps; macro lead 44.1-53.2 ps SS; 1689 hold buffers; failed only the record and the register file check
+cts-2-olddie,2026-12-20,552ad62+work,eco,52.9,0.0,6.0,0,n/a,11780.0,59.5,same flow on the old die 182.304 x 115.56 and old arrangement; sign-off parasitics: macro lead 45.4-52.9 ps SS and 25.4-36.5 ps FF
+signoff-4,2026-12-20,ba4ad2b,signoff,66.3,0.0,6.9,0,0,11627.0,58.7,clean checkout; SIGNOFF PASS in func and shift at SS TT FF; own checks pass; macro lead 44.1-53.2 ps SS; 1660 hold buffers; IR 2.47%; 51.7 mW

@@ -1,0 +1,81 @@
+Rysy-RMSC release notes
+=======================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of ``rmsc`` to the ISP integration. It is
+the commit tagged ``v1.0``, signed off in run ``release-1.0`` (the sign-off
+command and every own check from a clean checkout of that commit, and the
+release bars with the record check).
+
+Contents
+~~~~~~~~
+
+- The remosaic engine ``rmsc``: line buffers on four 128x64 SRAMs, the
+  window register file, the classifier, two kernel stores of two 256x128
+  SRAMs each, two tap lanes of 25 multiplies, the output FIFO and the
+  AXI4-Lite register block. Two output pixels per cycle at 1.0 GHz.
+- RTL frozen at ``2f3d1d4``, the testbench, the reference model and the
+  bench cases, and the constraints of the ``func`` and ``shift`` modes.
+- The layout flow from synthesis to GDS with its hand-off views: GDS, LEF,
+  Liberty at SS and FF, the final netlist, SPEF and the SDC of each mode
+  (integration notes, Views).
+- The register file report and the integration notes.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+All figures are from run ``signoff-4``, which run ``release-1.0`` repeats
+from a clean checkout of the release commit.
+
+========================================  ==================================  ===================================
+Target                                    Limit                               Result
+========================================  ==================================  ===================================
+core clock at SS, 5% OCV                  1.0 GHz                             +66.3 ps setup slack
+hold at FF                                slack >= 0                          +6.9 ps in ``func`` and ``shift``
+scan shift at 100 MHz                     slack >= 0                          +4,840.5 ps
+throughput                                2.0 Gpixel/s                        2,000 px per 1,000 cycles
+die                                       1.59 to 1.61:1, 21,150 um2          183.60 x 114.75 um, 21,068 um2
+starting utilization                      56%                                 56.11% (58.73% final)
+cells                                     at most 50,000                      25,039 synthesized
+SLVT share                                at most 28%                         3.4%
+static IR drop                            at most 3% per rail                 2.47%
+macro clock lead at SS                    40 to 60 ps                         44.1 to 53.2 ps
+power on the workload run (TT)            none                                51.7 mW
+register file read slack at SS            report                              +215.9 ps, 1,019.0 um2
+coverage, lines and branches              90%                                 100% and 99.7%
+mutants caught, all and control           85% and 70%                         29 of 30, 19 of 20
+========================================  ==================================  ===================================
+
+Changes since the first sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Configuration commit bit: geometry and thresholds reach the core as one
+  set at a CTRL write with ``commit`` (design review R13).
+- The die is 1.6:1 on the locked outline, 183.60 x 114.75 um, and kernel
+  pair 1 stands on the east edge (run ``place-4``).
+- Each macro's clock branch ends in a trim buffer that the ECO stage sizes
+  on extracted wires, and the aclk balance buffer is sized there too (run
+  ``cts-2``).
+- The tree stage repairs hold to an 8 ps margin instead of 20 ps; the final
+  layout has 1,660 hold buffers where ``signoff-3`` had 2,335 (runs
+  ``cts-2`` and ``signoff-4``).
+- The hand-off views are written per corner and per mode, and own checks
+  hold them to the layout.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAM macros have typical-only timing and no layout. Every path
+  through them is an estimate, their power is the specification's figure,
+  and the chip's GDS merge must supply their layouts.
+- ASAP7 has no antenna rules and no LVS deck, and the DRC deck ran on 46 of
+  the die's 228 windows.
+- The timing models cover the ``func`` mode only.
+- The aclk tree leads the clk tree by 5.0 ps at SS; 274 hold buffers sit on
+  the paths between the two clocks.
+- Two mutants survive that change nothing at the ports; the bench may not
+  reach inside the design to see them.
+- ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
+  first beat.
