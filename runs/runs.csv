@@ -20,3 +20,4 @@ place-4b,2026-12-20,93f9170+work,route,45.8,0.0,-3.7,2,n/a,11726.0,59.2,pair 1 f
 cts-2,2026-12-20,1c0fe11+work,signoff,66.3,0.0,7.2,0,0,11627.0,58.7,trial sign-off: branch trim on extracted wires and tree hold margin 8 ps; macro lead 44.1-53.2 ps SS; 1689 hold buffers; failed only the record and the register file check
 cts-2-olddie,2026-12-20,552ad62+work,eco,52.9,0.0,6.0,0,n/a,11780.0,59.5,same flow on the old die 182.304 x 115.56 and old arrangement; sign-off parasitics: macro lead 45.4-52.9 ps SS and 25.4-36.5 ps FF
 signoff-4,2026-12-20,ba4ad2b,signoff,66.3,0.0,6.9,0,0,11627.0,58.7,clean checkout; SIGNOFF PASS in func and shift at SS TT FF; own checks pass; macro lead 44.1-53.2 ps SS; 1660 hold buffers; IR 2.47%; 51.7 mW
+release-1.0,2026-12-20,d0e2579,signoff,66.3,0.0,6.9,0,0,11627.0,58.7,clean checkout of the release commit: make signoff with the record check and signoff --release both SIGNOFF PASS; every own check passes; same figures as signoff-4

@@ -13,9 +13,10 @@ block on a 500 MHz clock, full scan and clock gating.
 from a clean checkout of commit `ba4ad2b`, gave SIGNOFF PASS in both modes
 (`func` and `shift`) at SS, TT and FF on the die of the locked outline, and
 every own check of the project passed on the same layout. Release 1.0 is
-the commit tagged `v1.0`; its run `release-1.0` repeats the sign-off from a
-clean checkout and passes the release bars with the record check. The RTL
-is frozen at commit `2f3d1d4`.
+commit `d0e2579` (tag `v1.0`); its run `release-1.0` repeated the sign-off
+from a clean checkout with the same figures and passed the release bars
+with the record check (`runs/release-1.0.rst`, `doc/release_notes.rst`).
+The RTL is frozen at commit `2f3d1d4`.
 
 <img src="doc/img/rmsc_route.png" alt="Routed layout" width="480">
 
@@ -24,8 +25,9 @@ on the east edge, line buffers in the west column, signals on M2 to M7.*
 
 ## Targets and results
 
-Every figure is from run `signoff-4` (commit `ba4ad2b`, `runs/signoff-4.rst`)
-unless the last column names another run.
+Every figure is from run `signoff-4` (commit `ba4ad2b`, `runs/signoff-4.rst`),
+which run `release-1.0` (commit `d0e2579`) reproduced exactly, unless the
+last column names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
