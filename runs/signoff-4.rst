@@ -19,11 +19,11 @@ Every own check that followed passed: the clock figures at SS and FF, the
 register file check, the Vt mix, the utilization, the five view checks, the
 four-state reset check (which failed as it should without reset), the
 floorplan check (30 of 30) and the scan shift through all 16 chains of the
-final netlist. A trial run on the same layout before the record (commit
-``ba4ad2b``'s parent tree in the working copy) had given the same figures
-and failed only the record, whose figures had changed, and the register
-file check, which then stopped at a scan chain that ends on a flop of the
-file (fixed in ``552ad62``).
+final netlist. A trial run before the record (run ``cts-2``, commit
+``1c0fe11``, before the aclk balance of ``552ad62``) had given the same
+setup slack and failed only the record, whose figures had changed, and the
+register file check, which then stopped at a scan chain that ends on a flop
+of the file (fixed in ``552ad62``).
 
 Figures
 -------
