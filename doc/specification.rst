@@ -558,6 +558,11 @@ nets of the branch, so no other branch and no flop moves. The lead is the
 mean flop arrival less the macro's arrival, each the mean of the early and
 late arrival at SS. It must lie between 40 and 60 ps at SS.
 
+The ``aclk`` tree is balanced to the ``clk`` tree by buffers at the ``aclk``
+port, which the tree stage adds on placement estimates. The routed ``clk``
+tree came out about 14 ps slower than its estimate, so the ECO stage sizes
+the first of these buffers again on the extracted wires.
+
 Timing margins
 ~~~~~~~~~~~~~~
 
