@@ -1,7 +1,7 @@
 # SETTINGS
 set units {rmsc_seq rmsc_lb rmsc_wrf rmsc_cls rmsc_ks rmsc_lane rmsc_out rmsc_regs}
 set settings [dict create top rmsc out build/rmsc/synth sdc constraints/rmsc_func.sdc \
-                          keep $units resets {rst_n aresetn} effort high threads 4]
+                          keep $units resets {rst_n aresetn} effort high threads 4 dont_use {}]
 set rtl_files {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -42,6 +42,9 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 # The kit's flow bars the *xp* and *x1p* sizes as well, and we keep that.
 set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 unset_dont_use ICGx1_ASAP7_75t_R
+if {[dict get $settings dont_use] ne ""} {
+  set_dont_use [split [dict get $settings dont_use] ,]
+}
 
 # DESIGN
 read_rtl -top $top {*}$rtl_files
