@@ -2,23 +2,36 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := synth
 
+# LEVEL
+# rmsc is the 1.0 GHz block of release 1.0; rmsc_1200 is its 1.2 GHz speed grade.
+# Every target builds or judges the level that LEVEL names.
+LEVELS := rmsc rmsc_1200
+LEVEL ?= rmsc
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+CONFIG := signoff/$(LEVEL).toml
+BUILD := build/$(LEVEL)
+RMSC_BUILD := $(BUILD)
+DESIGN := $(if $(filter rmsc,$(LEVEL)),design.json,designs/$(LEVEL).json)
+LEVEL_SDC := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
+LEVEL_TAG := $(if $(filter rmsc,$(LEVEL)),,-$(LEVEL))
+
 include tools/tools.mk
 -include flow/flow.mk
 
 SIGNOFF := signoff
-CONFIG := signoff/rmsc.toml
-BUILD := build/rmsc
 REPORTS := build/signoff
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 ifeq ($(RTL),)
-$(error design.json names no RTL files, or cannot be read)
+$(error $(DESIGN) names no RTL files, or cannot be read)
 endif
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 CASES := $(shell find tests/cases -type f 2>/dev/null | sort)
-SIGNOFF_FILES := $(CONFIG) signoff/rmsc.limits.toml signoff/pending design.json
+SIGNOFF_FILES := $(CONFIG) signoff/$(LEVEL).limits.toml signoff/pending $(DESIGN)
 BENCH_CHECKS := lock,design,bench,coverage
 
 PLACED_DEF := $(BUILD)/place/rmsc.def
@@ -44,7 +57,8 @@ endef
 # SYNTHESIS
 synth:
 	$(call stage,$(BUILD)/synth/stamp,$(RTL) $(SDC) $(SYN_SCRIPT) tools/tools.mk,\
-	  $(SYN_RUN) out=$(BUILD)/synth $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	  $(SYN_RUN) $(SYN_LEVEL_OPTIONS) out=$(BUILD)/synth sdc=constraints/$(LEVEL)_func.sdc $(RTL) \
+	  > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/synth/synth.log; false; })
 
 # The layout starts from the netlist file
@@ -90,17 +104,17 @@ equiv: place
 	  > $(BUILD)/equiv/equiv.log 2>&1 || { tail -n 30 $(BUILD)/equiv/equiv.log; false; })
 
 early: place
-	$(call stage,$(REPORTS)/early.stamp,$(PLACED_DEF) $(SDC) $(SIGNOFF_FILES),\
-	  $(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(REPORTS)/early)
+	$(call stage,$(REPORTS)/early$(LEVEL_TAG).stamp,$(PLACED_DEF) $(SDC) $(SIGNOFF_FILES),\
+	  $(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(REPORTS)/early$(LEVEL_TAG))
 
 # The whole run: the layout to GDS with its views, the sign-off command on every
 # group in both modes, then the project's own checks on the same layout. RECORD=1
-# renews runs/signoff.csv.
-SIGNOFF_RECORD := $(if $(RECORD),--record)
+# renews runs/signoff.csv, and RELEASE=1 applies the release bars.
+SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 signoff: gds views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) --out $(REPORTS)/rmsc || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) --out $(REPORTS)/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory -k layout-checks xcheck floorplan-check \
 	  scan-check SCAN_NETLIST=$(BUILD)/final/rmsc.v || status=1; \
 	exit $$status
@@ -111,7 +125,7 @@ cases:
 
 clean:
 	rm -rf $(BUILD)
-	cd $(REPORTS) 2> /dev/null && rm -rf bench mutants early rmsc *.stamp *.stamp.cmd ci-* || true
+	cd $(REPORTS) 2> /dev/null && rm -rf bench mutants early$(LEVEL_TAG) $(LEVEL) *.stamp *.stamp.cmd ci-* || true
 
 # CI
 # Each step runs in its own make. A step whose inputs failed is counted as failed without
@@ -145,6 +159,12 @@ ci:
 	@$(call ci_step,equiv,place,$(MAKE) --no-print-directory equiv)
 	@$(call ci_step,floorplan-check,place,$(MAKE) --no-print-directory floorplan-check)
 	@$(call ci_step,scan-check,place,$(MAKE) --no-print-directory scan-check)
+	@$(call ci_step,synth-rmsc_1200,,$(MAKE) --no-print-directory synth LEVEL=rmsc_1200)
+	@$(call ci_step,place-rmsc_1200,synth-rmsc_1200,$(MAKE) --no-print-directory place LEVEL=rmsc_1200)
+	@$(call ci_step,early-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory early LEVEL=rmsc_1200)
+	@$(call ci_step,equiv-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory equiv LEVEL=rmsc_1200)
+	@$(call ci_step,floorplan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory floorplan-check LEVEL=rmsc_1200)
+	@$(call ci_step,scan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory scan-check LEVEL=rmsc_1200)
 	@cd $(REPORTS) && passed=$$(wc -l < ci-passed) && failed=$$(wc -l < ci-failed) && \
 	skipped=$$(wc -l < ci-skipped) && \
 	if [ "$$skipped" -gt 0 ]; then echo "$$passed passed, $$failed failed, $$skipped skipped"; \

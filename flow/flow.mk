@@ -9,9 +9,11 @@ RMSC_NETLIST ?= $(RMSC_BUILD)/synth/rmsc.v
 OPENROAD ?= openroad
 PYTHON ?= python3
 
+FLOW_LEVEL ?= $(or $(LEVEL),rmsc)
+FLOW_LEVEL_SETTINGS := $(wildcard flow/$(FLOW_LEVEL)/settings.tcl)
 FLOW_COMMON := $(wildcard flow/lib/*.tcl) flow/rmsc/setup.tcl flow/rmsc/scan.tcl \
-               $(wildcard constraints/*.sdc)
-FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) \
+               $(FLOW_LEVEL_SETTINGS) $(wildcard constraints/*.sdc)
+FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) FLOW_LEVEL=$(FLOW_LEVEL) \
            PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
 
 # A stage's hash file is rewritten only when the content of its inputs, or
@@ -61,14 +63,14 @@ $(RMSC_BUILD)/place/rmsc.def $(RMSC_BUILD)/place/rmsc.v: $(RMSC_BUILD)/place/rms
 # The drawing needs openroad itself; the pictures are small enough to commit.
 layout-images: $(RMSC_BUILD)/place/rmsc.def scripts/layout_image.tcl
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGES=doc/img/rmsc_place \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGES=doc/img/$(FLOW_LEVEL)_place \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	  scripts/layout_image.tcl > $(RMSC_BUILD)/place/images.log 2>&1 || \
 	  { tail -n 20 $(RMSC_BUILD)/place/images.log; exit 1; }
 
 # CHECK
 floorplan-check: $(RMSC_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/place/rmsc.def
-	$(PYTHON) scripts/check_floorplan.py --settings flow/rmsc/setup.tcl \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/rmsc/setup.tcl $(addprefix --settings ,$(FLOW_LEVEL_SETTINGS)) \
 	  --floorplan $(RMSC_BUILD)/floorplan/rmsc.def --placed $(RMSC_BUILD)/place/rmsc.def \
 	  --platform $(PLATFORM_DIR)
 
@@ -80,7 +82,8 @@ $(RMSC_BUILD)/floorplan/rmsc.def: $(RMSC_BUILD)/floorplan/rmsc.odb
 .PHONY: cts route eco finish gds views route-images layout-checks \
         clock-check wrf-check vt-check utilization-check
 
-FLOW_STAGE_COMMON := $(wildcard flow/lib/*.tcl) flow/rmsc/setup.tcl $(wildcard constraints/*.sdc)
+FLOW_STAGE_COMMON := $(wildcard flow/lib/*.tcl) flow/rmsc/setup.tcl $(FLOW_LEVEL_SETTINGS) \
+                     $(wildcard constraints/*.sdc)
 
 # As flow_stage, with more environment ($(2)) and a log of its own name ($(3)).
 define flow_stage_with
@@ -182,7 +185,7 @@ $(filter-out %.lef,$(VIEW_FILES)): $(VIEW_DIR)/rmsc.lef
 # ROUTED PICTURE
 route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/rmsc_route.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/$(FLOW_LEVEL)_route.png \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	  scripts/route_image.tcl > $(RMSC_BUILD)/final/images.log 2>&1 || \
 	  { tail -n 20 $(RMSC_BUILD)/final/images.log; exit 1; }
@@ -193,7 +196,7 @@ route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
 .PHONY: congestion-map
 congestion-map: $(RMSC_BUILD)/final/rmsc.def scripts/congestion_map.tcl
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/rmsc_congestion.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/$(FLOW_LEVEL)_congestion.png \
 	  LAYOUT_TABLE=$(RMSC_BUILD)/final/congestion.csv \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	  scripts/congestion_map.tcl > $(RMSC_BUILD)/final/congestion.log 2>&1 || \
@@ -205,7 +208,7 @@ congestion-map: $(RMSC_BUILD)/final/rmsc.def scripts/congestion_map.tcl
 # finding R8, the register file, the Vt mix and the utilization. The clock
 # and register-file checks read the parasitics of a sign-off run.
 CHECK_DIR := $(RMSC_BUILD)/checks
-SIGNOFF_PARASITICS ?= $(REPORTS)/rmsc/parasitics
+SIGNOFF_PARASITICS ?= $(REPORTS)/$(FLOW_LEVEL)/parasitics
 
 layout-checks: clock-check wrf-check vt-check utilization-check views-check
 
@@ -233,7 +236,7 @@ wrf-check: $(RMSC_BUILD)/final/rmsc.odb
 # reads the layout as it is and never rebuilds it.
 .PHONY: wrf-report
 WRF_REPORT_DIR ?= $(CHECK_DIR)
-WRF_FIGURES ?= doc/register_file_figures.rst
+WRF_FIGURES ?= doc/register_file_figures$(if $(filter rmsc,$(FLOW_LEVEL)),,_$(FLOW_LEVEL)).rst
 
 wrf-report:
 	@test -n "$(RUN_NAME)" || { echo "wrf-report: RUN_NAME is not set"; exit 1; }
@@ -267,7 +270,7 @@ views-check: view-lef-check view-liberty-check view-netlist-check view-spef-chec
 
 view-lef-check: $(VIEW_DIR)/rmsc.lef $(VIEW_DIR)/rmsc.v $(RMSC_BUILD)/final/rmsc.def
 	$(PYTHON) scripts/check_lef.py --lef $(VIEW_DIR)/rmsc.lef --def $(RMSC_BUILD)/final/rmsc.def \
-	  --netlist $(VIEW_DIR)/rmsc.v --settings flow/rmsc/setup.tcl
+	  --netlist $(VIEW_DIR)/rmsc.v --settings flow/rmsc/setup.tcl $(addprefix --settings ,$(FLOW_LEVEL_SETTINGS))
 
 # The block role times the layout, the model role the corner's model in a
 # top of its own, each from the constraints without drivers.
@@ -308,7 +311,7 @@ view-sdc-check: $(VIEW_DIR)/rmsc_func.sdc $(VIEW_DIR)/rmsc_shift.sdc \
 	for mode in func shift; do \
 	  tables=$(VIEW_CHECK_DIR)/sdc/$$mode; \
 	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(RMSC_BUILD)/final/rmsc.spef \
-	  CHECK_SDC=constraints/rmsc_$$mode.sdc CHECK_TABLE=$$tables.repository.tsv \
+	  CHECK_SDC=constraints/$(FLOW_LEVEL)_$$mode.sdc CHECK_TABLE=$$tables.repository.tsv \
 	  $(FLOW_ENV) $(PNR) scripts/check_sdc.tcl > $$tables.repository.log 2>&1 || \
 	    { tail -n 12 $$tables.repository.log; status=1; continue; }; \
 	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(RMSC_BUILD)/final/rmsc.spef \
@@ -330,7 +333,7 @@ timing-classes: $(RMSC_BUILD)/final/rmsc.odb
 	@for mode in func shift; do for corner in ss ff; do \
 	  tag=$$(echo $$corner | tr a-z A-Z); \
 	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$tag.spef \
-	  CHECK_SDC=constraints/rmsc_$$mode.sdc CHECK_CORNER=$$corner \
+	  CHECK_SDC=constraints/$(FLOW_LEVEL)_$$mode.sdc CHECK_CORNER=$$corner \
 	  CHECK_REPORT=$(CHECK_DIR)/timing_$${mode}_$$corner.rpt $(FLOW_ENV) $(PNR) scripts/timing_classes.tcl \
 	    > $(CHECK_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -n 12 $(CHECK_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done

@@ -479,7 +479,8 @@ def check_scan(checker, placed, masters):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the layout to the floorplan and scan targets.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings files, later ones over earlier ones")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--platform", required=True)
@@ -487,7 +488,9 @@ def main():
 
     checker = Checker()
     masters = read_platform(args.platform)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     checker.check("settings hold the targets",
                   math.isclose(float(settings.get("core_utilization", 0)), UTILIZATION) and
                   math.isclose(float(settings.get("die_aspect", 0)), ASPECT) and

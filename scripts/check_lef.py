@@ -227,7 +227,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
     parser.add_argument("--netlist", required=True, help="the hand-off netlist")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--design", default="rmsc")
     args = parser.parse_args()
 
@@ -240,7 +240,9 @@ def main():
     if not ports:
         print(f"FAIL ports of {args.design} in {args.netlist}")
         return 1
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
 
     checker = Checker()
     check_outline(checker, macro, die)

@@ -261,5 +261,28 @@ foreach bin [lsort -integer -unique [lmap key [dict keys $histogram] {lindex $ke
   set padded [expr {[dict exists $histogram "$bin 1"] ? [dict get $histogram "$bin 1"] : 0}]
   puts $report [format "  %4d ps %6d %6d" $bin $plain $padded]
 }
+# PATHS BETWEEN THE CLOCKS
+# Worst path of each direction, and how many endpoints of it fail.
+puts $report ""
+puts $report "paths between the clocks ($title)"
+foreach {from to} {clk aclk aclk clk} {
+  set path_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+                   -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $path_ends] == 0} {
+    puts $report [format "  %-4s to %-4s  no path" $from $to]
+    continue
+  }
+  set worst [lindex $path_ends 0]
+  set failing 0
+  foreach path_end $path_ends {
+    if {[get_property $path_end slack] < 0} {
+      incr failing
+    }
+  }
+  puts $report [format "  %-4s to %-4s  %6d endpoints  worst %8.1f ps  failing %d  %s -> %s" $from $to \
+    [llength $path_ends] [get_property $worst slack] $failing \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+
 close $report
 puts "timing_classes: wrote $::env(CHECK_REPORT)"

@@ -246,7 +246,6 @@ close $branch_report
 # Only ends that miss on extracted wires are repaired; an ECO that finds
 # nothing leaves the routed database as it is.
 set eco_setup_margin 0
-set eco_hold_margin 0
 if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin} {
   global_route -start_incremental
   set before [net_signatures]

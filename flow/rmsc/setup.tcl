@@ -14,6 +14,7 @@ if {[info exists ::env(RMSC_NETLIST)]} {
   set netlist $::env(RMSC_NETLIST)
 }
 set sdc_file constraints/rmsc_func.sdc
+set sdc_by_mode {func constraints/rmsc_func.sdc shift constraints/rmsc_shift.sdc}
 
 set ram_master fakeram_256x128               ;# kernel store, pins on the west edge
 set regfile_master fakeregfile_128x64        ;# line buffers, pins on the west edge
@@ -53,6 +54,18 @@ set clock_layers M4-M7
 
 # POWER GRID
 set supply_pin_layers {M8 M9}
+set supply_strap_pitch 21.6                  ;# M8, um
+set supply_strap_offset 5.4
+set line_buffer_strap_pitch {}               ;# M5 over the line-buffer macros, none beyond the core's
+
+# CLOCK TREES
+# The aclk tree is balanced to the clk tree on placement estimates, with aclk
+# later by this allowance for the routed clk tree's extra delay, in ps.
+set clock_balance_allowance 0.0
+
+# ECO
+# Hold that the extracted wires show under this margin is repaired, in ps.
+set eco_hold_margin 0
 
 # TAPS
 set tap_distance 25.0
@@ -69,3 +82,17 @@ set scan_enable_fanout 24
 # PLACEMENT
 set place_density 0.62
 set setup_margin 0.0
+
+# SPEED GRADE
+# A grade other than rmsc (FLOW_LEVEL) reads its own settings over these.
+set level rmsc
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne ""} {
+  set level $::env(FLOW_LEVEL)
+}
+if {$level ne $design} {
+  set level_settings [file join $flow_dir $level settings.tcl]
+  if {![file exists $level_settings]} {
+    error "no flow settings for level $level ($level_settings)"
+  }
+  source $level_settings
+}

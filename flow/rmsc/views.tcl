@@ -75,7 +75,7 @@ if {$view_corner ne ""} {
   # CONSTRAINTS OF ONE MODE
   # The written file holds plain SDC commands with every port list and
   # reference register resolved, so it reads without the repository's files.
-  set mode_sdc [file join [file dirname $sdc_file] ${design}_$view_mode.sdc]
+  set mode_sdc [dict get $sdc_by_mode $view_mode]
   flow_read_sdc $mode_sdc
   set written $stage_dir/${design}_$view_mode.sdc.tmp
   write_sdc -digits 4 $written

@@ -1,0 +1,60 @@
+# UNITS ARE PS AND FF
+# Speed grade rmsc_1200: scan shift is the same as rmsc's, at 10 ns.
+
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+
+# CLOCKS
+# Both clocks shift at 10 ns with aligned rising edges. The scan enable is left free, so
+# shift paths, capture paths and the clock gates' test enables are all timed here.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name aclk -period 10000 [get_ports aclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories have a typical timing view only, so they carry twice the cells' derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+source [file join [file dirname [info script]] rmsc_ports.sdc]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival aclk]
+
+# pixel input
+set_input_delay {*}$core_clock -max 3000 $pixel_in_inputs
+set_input_delay {*}$core_clock -min 0 $pixel_in_inputs
+set_output_delay {*}$core_clock -max 3000 $pixel_in_outputs
+set_output_delay {*}$core_clock -min 0 $pixel_in_outputs
+
+# pixel output
+set_input_delay {*}$core_clock -max 3000 $pixel_out_inputs
+set_input_delay {*}$core_clock -min 0 $pixel_out_inputs
+set_output_delay {*}$core_clock -max 3000 $pixel_out_outputs
+set_output_delay {*}$core_clock -min 0 $pixel_out_outputs
+
+# AXI4-Lite and irq
+set_input_delay {*}$axi_clock -max 3000 $axi_inputs
+set_input_delay {*}$axi_clock -min 0 $axi_inputs
+set_output_delay {*}$axi_clock -max 3000 $axi_outputs
+set_output_delay {*}$axi_clock -min 0 $axi_outputs
+
+# core reset and scan
+set_input_delay {*}$core_clock -max 3000 $control_inputs
+set_input_delay {*}$core_clock -min 0 $control_inputs
+set_output_delay {*}$core_clock -max 3000 $control_outputs
+set_output_delay {*}$core_clock -min 0 $control_outputs

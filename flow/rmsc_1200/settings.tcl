@@ -1,0 +1,29 @@
+# DESIGN
+if {![info exists ::env(RMSC_BUILD)]} {
+  set build_dir build/rmsc_1200
+  set netlist $build_dir/synth/rmsc.v
+}
+set sdc_file constraints/rmsc_1200_func.sdc
+set sdc_by_mode {func constraints/rmsc_1200_func.sdc shift constraints/rmsc_1200_shift.sdc}
+
+# FLOORPLAN
+# The outline follows from this grade's own netlist by the same rule as rmsc's.
+unset die_frozen
+
+# POWER GRID
+# The grade's drop peaked at the line-buffer macros and in the band of rows
+# above the last M8 strap. M8 carries no signals, so its pitch is halved.
+set supply_strap_pitch 10.8
+set supply_strap_offset 2.7
+set line_buffer_strap_pitch 1.08
+
+# CLOCK TREES
+# The routed clk tree came out 7 ps slower than its estimate, and the
+# smallest step of the ECO's balance sizes is larger than that.
+set clock_balance_allowance 10.0
+
+# ECO
+# The flow, with both corners loaded, takes the port budgets from another
+# reference register than sign-off, which loads one corner, and read the
+# hold of a scan input 4.8 ps better than sign-off did.
+set eco_hold_margin 8

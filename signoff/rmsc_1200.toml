@@ -1,0 +1,60 @@
+include = "signoff/rmsc_1200.limits.toml"
+design = "designs/rmsc_1200.json"
+
+# clk and aclk come from one source with aligned rising edges, and every path between
+# them is timed over one clk period (833.334 ps)
+related_clocks = [["clk", "aclk"]]
+
+# The layout folder can be named on the command line (-D layout=...), so that
+# a second layout is judged by the same configuration.
+[vars]
+layout = "build/rmsc_1200"
+
+[files]
+synth = "$layout/synth/rmsc.v"
+def = "$layout/final/rmsc.def"
+gds = "$layout/final/rmsc.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmsc_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmsc_1200_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched after placement; the RTL holds the scan ports with scan_out tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register block decodes 32-bit words, so address bits 1:0 are ignored, as the interface states"
+
+# POWER
+
+[power]
+mode = "func"
+workload = "case=workload,seed=1"
