@@ -21,3 +21,9 @@ cts-2,2026-12-20,1c0fe11+work,signoff,66.3,0.0,7.2,0,0,11627.0,58.7,trial sign-o
 cts-2-olddie,2026-12-20,552ad62+work,eco,52.9,0.0,6.0,0,n/a,11780.0,59.5,same flow on the old die 182.304 x 115.56 and old arrangement; sign-off parasitics: macro lead 45.4-52.9 ps SS and 25.4-36.5 ps FF
 signoff-4,2026-12-20,ba4ad2b,signoff,66.3,0.0,6.9,0,0,11627.0,58.7,clean checkout; SIGNOFF PASS in func and shift at SS TT FF; own checks pass; macro lead 44.1-53.2 ps SS; 1660 hold buffers; IR 2.47%; 51.7 mW
 release-1.0,2026-12-20,d0e2579,signoff,66.3,0.0,6.9,0,0,11627.0,58.7,clean checkout of the release commit: make signoff with the record check and signoff --release both SIGNOFF PASS; every own check passes; same figures as signoff-4
+start-1200,2026-12-20,e6f4c92+work,signoff,-100.4,-5205.0,6.9,0,n/a,11627.0,58.7,released rmsc layout timed with the 1.2 GHz grade's constraints (slack check only): 172 endpoints miss at SS in u_cls lanes and u_seq inputs; clk to aclk +125.9 and aclk to clk +80.8 ps
+synth-1200,2026-12-20,e6f4c92+work,synth,4.0,n/a,n/a,n/a,n/a,10613.6,n/a,synthesis at 833 ps: 25257 cells and 5304 flops; 319 of 4540 full adders SLVT; trial with full adders barred gave 34633 cells and 11659.8 um2 for 1 ps and was dropped
+signoff-1200-1,2026-12-20,e6f4c92+work,signoff,31.8,0.0,3.0,0,0,11615.0,58.4,first grade layout with rmsc's flow settings: failed only the record (no row) and the own clock check (aclk 15.7 ps ahead of clk); IR 2.95% at line buffer 0; 61.9 mW
+pdn-1200,2026-12-20,e6f4c92+work,ir,n/a,n/a,n/a,n/a,n/a,n/a,n/a,grid trials on the signoff-1200-1 layout with sign-off's drop analysis: 2.95% stock; 2.32% with M5 at 1.08 um over the macros; 1.14% with M5 over the line buffers and M8 at 10.8 um (taken)
+signoff-1200-2,2026-12-20,e6f4c92+work,signoff,n/a,0.0,-1.2,0,n/a,n/a,n/a,grade grid and aclk balance allowance: setup met; hold missed by 1.2 ps at FF on scan_in[5] to u_ks0/acc_rdata[8]/SI where the flow read +3.6 ps; stopped after the slack check
+signoff-1200-3,2026-12-20,5254870,signoff,36.5,0.0,9.6,0,0,11686.5,58.7,SIGNOFF PASS rmsc_1200 in func and shift at SS TT FF with the record written; own checks pass; die 184.032 x 115.02; IR 1.14%; 62.0 mW; SLVT 16.1%; macro lead 40.6-52.1 ps SS; 1987 hold buffers
