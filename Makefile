@@ -73,6 +73,22 @@ mutants: bench
 	$(call stage,$(REPORTS)/mutants.stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(SIGNOFF_FILES),\
 	  $(SIGNOFF) run $(CONFIG) --only mutants --out $(REPORTS)/mutants)
 
+# MUTANT PROOFS
+# Sequential equivalence at the ports from reset of the RTL and a copy with each fault
+# that the mutants check leaves alive; both runs have so far ended with no answer (exit 3).
+# The inverted irq must come back as a difference, which shows that the run can fail.
+MUTANT_PROOF := build/mutant-proof
+
+.PHONY: mutant-proof
+mutant-proof:
+	@status=0; scripts/mutant_proof.sh --boxes fakeram_256x128,fakeregfile_128x64 --seconds 900 \
+	  tests/mutants/irq_inverted.patch $(MUTANT_PROOF)/irq_inverted || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mutant-proof: the inverted irq was not found (exit $$status)"; false; fi
+	scripts/mutant_proof.sh --boxes fakeram_256x128,fakeregfile_128x64 \
+	  tests/mutants/start_now_window.patch $(MUTANT_PROOF)/start_now_window
+	scripts/mutant_proof.sh --boxes fakeregfile_128x64 \
+	  tests/mutants/phase_stuck_high.patch $(MUTANT_PROOF)/phase_stuck_high
+
 # FOUR-STATE RESET CHECK
 # No control output may be unknown after reset. The run without reset must fail,
 # which shows that the check still sees unknown values.

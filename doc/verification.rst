@@ -435,10 +435,10 @@ Limits
 - The steady-phase stop of the fifo case counts the 17 FIFO entries of the
   specification to leave the head in entry 0. A change of depth moves it to
   another entry.
-- Some faults change nothing that the documents fix at the ports, and no
-  test can see them, because the testbench must not reach inside the design
-  (the sign-off command's rule, which also lets it run on netlists). The
-  mutants check leaves two of them as survivors:
+- The mutants check leaves two survivors. The testbench must not reach
+  inside the design (the sign-off command's rule, which also lets it run on
+  netlists), so it can see a fault only at the ports. By our reading of the
+  RTL, neither fault changes a port:
 
   - ``u_regs.phase`` stuck at 1 takes a kernel request at both ``clk`` edges
     of its ``aclk`` cycle. The second access repeats the first at the same
@@ -454,7 +454,24 @@ Limits
     read uses the slot.
 
   A lockstep run of the RTL against a copy with each fault, over all twelve
-  cases, showed no output port that differed in any cycle.
+  cases, showed no output port that differed in any cycle. A sequential
+  equivalence run at the top ports from reset was tried for each fault and
+  gave no answer, so whether some input sequence shows either fault at a
+  port is open:
+
+  - The equivalence check, on gate-level copies of the RTL and of the
+    faulty RTL with the SRAMs as boxes, both resets low for four cycles,
+    ``scan_en`` held at 0 and unpaired registers allowed, ended inconclusive
+    after 496 s (``phase``) and 786 s (``start_now``), finding no relation
+    between the registers of the two copies.
+  - ``make mutant-proof`` builds a miter of the two copies with open tools
+    (one clock, ``aclk`` registers enabled every second cycle, both resets
+    low for four cycles and free after that, registers without reset equal
+    at the start, cut SRAMs with shared outputs and their inputs compared)
+    and runs ABC's ``dprove`` on it. We stopped the runs after 23 minutes
+    (``start_now``) and 17.5 minutes (``phase``, with the kernel SRAMs kept
+    as models), both still in register correspondence. The same miter finds
+    an inverted ``irq`` at cycle 7.
 - The kernel case holds the input for about 1,900 AXI accesses with no beat
   moving, so the watchdog of the testbench must count AXI responses as
   progress.

@@ -83,9 +83,11 @@ reasons.
   the ECO stage's balance, and 274 hold buffers sit on the paths between
   the two clocks (`runs/signoff-4.rst`).
 - Two mutants survive (`u_regs.phase` stuck at 1, `u_seq.start_now` in
-  `u_lb.issue_window`). Neither changes anything at the ports in any bench
-  run, and the bench may not reach inside the design, so no test can see
-  them (`doc/verification.rst`).
+  `u_lb.issue_window`). Neither changes any port in a lockstep run of all
+  twelve bench runs, and the bench may not reach inside the design. A
+  sequential equivalence run at the ports from reset gave no answer for
+  either, so whether an input sequence shows them is open
+  (`doc/verification.rst`, `make mutant-proof`).
 - The timing models describe the `func` mode only; shift timing at the chip
   needs the netlist, the SPEF and the shift SDC.
 - The four-state reset check tests control outputs only. `out_data` and
