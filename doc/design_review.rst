@@ -7,8 +7,9 @@ ordinary streaming, limits with errors and mode changes, and the budgets. Each
 finding was fixed in the plan, and each has a test or a run that covers it.
 A second reading of the plan after sign-off gave R12 to R16, on mode changes
 and resets between frames. Four of them the design already handled, and the
-tests now show it. R13 needed a change of the register block. The last column
-says where each test or run stands.
+tests now show it. R13 needed a change of the register block. The plan of the
+1.2 GHz speed grade ``rmsc_1200`` gave S1 to S3. The last column says where
+each test or run stands.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,42 @@ says where each test or run stands.
        in the ``geometry`` and ``axi`` runs on a copy of ``u_seq`` whose row
        count is 4 pairs short, so that the compare at column pair 1 matches
        at W = 16
+   * - S1
+     - ``clk`` and ``aclk`` periods of the grade that are not exactly 2:1,
+       such as 0.833334 and 1.666667 ns. Every second ``clk`` edge then misses
+       the ``aclk`` edge by a rounding step, and the timer times one
+       direction of the paths between the clocks against about 0.01 ps.
+     - high
+     - The grade's constraints write ``aclk``'s period as twice ``clk``'s
+       (833.334 and 1,666.668 ps), so the paths between the clocks are timed
+       over one ``clk`` period, as in ``rmsc``.
+     - Run ``signoff-1200-3``: the grade's sign-off in ``func`` and
+       ``shift``, and ``make timing-classes LEVEL=rmsc_1200`` on its
+       parasitics. The 61 ``clk`` to ``aclk`` endpoints have +171.6 ps of
+       setup at SS and +25.1 ps of hold at FF, the 540 ``aclk`` to ``clk``
+       endpoints +178.6 and +20.3 ps, all over 833.334 ps.
+     - passing
+   * - S2
+     - The released grid at 1.2 GHz, where all switching power and the
+       macros' figures (2.4 and 1.44 mW) rise about 1.2 times. The drop
+       comes near the 3% limit and leaves the chip's grid almost nothing.
+     - medium
+     - The grade's grid adds M5 straps at 1.08 um over the line-buffer
+       macros and halves the M8 pitch, where the drop peaked (specification,
+       section Speed grade ``rmsc_1200``).
+     - Runs ``signoff-1200-1`` (released grid: 2.95%, worst at the centre of
+       line buffer 0), ``pdn-1200`` (grid trials) and ``signoff-1200-3``:
+       1.14% on ``VDD`` (8.0 mV, worst at the centre of line buffer 1) and
+       1.13% on ``VSS`` at 62.0 mW, so the chip's grid has 1.86% of the 3%.
+     - passing
+   * - S3
+     - An RTL change made for the grade moves the released ``rmsc``.
+     - high
+     - The grade needed no RTL change. Any later one goes behind a parameter
+       or define that the grade's design file sets, with a default that
+       rebuilds release 1.0's netlist.
+     - Run ``release-1.1``: ``rmsc``'s sign-off from a clean checkout with
+       the record check (17 of 17), and the equivalence check of ``rmsc``'s
+       synthesized netlist against the one built from the release 1.0
+       commit.
+     - passing; the two netlists are also identical byte for byte

@@ -189,6 +189,66 @@ Known limits
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
 
+Speed grade rmsc_1200
+---------------------
+
+The 1.2 GHz grade ``rmsc_1200`` is the same design and interface as
+``rmsc``, laid out again for the ISP's top bin. Its figures are from run
+``signoff-1200-3``, which run ``release-1.1`` rebuilt from a clean
+checkout. ``make views LEVEL=rmsc_1200`` writes its views, under the same
+file names, to ``build/rmsc_1200/final/`` and ``build/rmsc_1200/views/``,
+and ``make signoff LEVEL=rmsc_1200`` holds them to the layout with the same
+five view checks. The abstract's macro is called ``rmsc`` in both grades,
+so a chip uses one grade or renames one of them.
+
+Clocks and insertion
+~~~~~~~~~~~~~~~~~~~~
+
+- ``clk`` runs at 1.2 GHz (833.334 ps) and ``aclk`` at 600 MHz, from one
+  source with aligned rising edges. The grade's SDC writes ``aclk``'s
+  period as exactly twice ``clk``'s, and the chip's constraints must do the
+  same, so that the paths between the clocks are timed over one ``clk``
+  period.
+- The mean insertion at the flops is 219.1 ps for ``clk`` and 217.9 ps for
+  ``aclk`` at SS, and 131.7 and 129.2 ps at FF. The skew over the ``clk``
+  flops is 15.1 ps at SS, the clock slew at most 24.3 ps at TT, and the port
+  registers lie within 9.1 ps of the mean arrival.
+- The SRAM macros are clocked 40.6 to 52.1 ps ahead of the flops at SS and
+  27.6 to 34.0 ps at FF.
+
+Budgets, pins and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are ``rmsc``'s in absolute time: 0.4 ns on the west ports,
+0.45 ns on the east ports with a 10 fF load, 1.0 ns on the AXI ports, 0.4 ns
+on the reset and scan ports, so each is a larger share of the shorter
+period. The pins stand on the same edges in the same order (table above).
+The die is 184.032 x 115.02 um (1.6:1, 21,167 um2), 0.43 um wider and
+0.27 um taller than ``rmsc``'s, with the core 2.16 um inside it.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+On the workload run the grade draws 62.0 mW at TT, of which 55.2 mW is the
+SRAMs' figure. Its grid has M8 straps at half ``rmsc``'s pitch, so the
+supply pins are 18 ``VDD`` and 20 ``VSS`` shapes on M8 and M9; the chip's
+grid should land on the M9 straps as for ``rmsc``. The static drop from the
+M9 pins is 1.14% on ``VDD`` (8.0 mV, worst at the centre of line buffer 1)
+and 1.13% on ``VSS``, so the chip has 1.86% of the 3% budget for its own
+grid above the block.
+
+What differs from rmsc
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup slack at SS is +36.5 ps and hold at FF +9.6 ps, against +66.3 and
+  +6.9 ps for ``rmsc``.
+- 16.1% of the cells are SLVT (3.4% in ``rmsc``), and the block has 31,168
+  placed cells and 4,878.8 um2 of cell area, 1.2% more than ``rmsc``.
+- The grid, the die and the hold buffers differ as above, and the clock
+  insertion is about 12 ps longer at SS.
+- Everything else in these notes, the scan chains, resets, SRAM layouts,
+  known limits and software, holds for both grades.
+
 Software
 --------
 

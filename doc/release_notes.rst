@@ -1,6 +1,72 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.2 GHz speed grade ``rmsc_1200`` beside ``rmsc``,
+which stays as released in 1.0. It is the commit tagged ``v1.1``, signed
+off for both levels in run ``release-1.1`` (the sign-off command with the
+release bars and every own check, from a clean checkout of that commit).
+
+Contents
+~~~~~~~~
+
+- The level ``rmsc_1200``: the same RTL and testbench, constraints with
+  ``clk`` at 833.334 ps and ``aclk`` at exactly twice that, and ``rmsc``'s
+  port budgets in absolute time. ``make ... LEVEL=rmsc_1200`` builds and
+  signs it off, and every target without ``LEVEL`` builds ``rmsc``.
+- Its layout flow settings: the outline from its own netlist by the 56%
+  rule, M5 straps at 1.08 um over the line-buffer macros and M8 straps at
+  10.8 um, the aclk tree balanced with an allowance for the routed clk
+  tree, and hold repaired to 8 ps in the ECO stage.
+- Its hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of
+  both modes) under ``build/rmsc_1200``, held by the same view checks, its
+  register file report and a section of the integration notes.
+- A sequential equivalence run for the two surviving mutants
+  (``make mutant-proof``), which has given no answer so far.
+
+Targets and results of rmsc_1200
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from run ``signoff-1200-3``.
+
+========================================  ==================================  ===================================
+Target                                    Limit                               Result
+========================================  ==================================  ===================================
+core clock at SS, 5% OCV                  1.2 GHz                             +36.5 ps setup slack
+hold at FF                                slack >= 0                          +9.6 ps in ``func`` and ``shift``
+paths between the clocks at SS            one ``clk`` period                  +171.6 ps and +178.6 ps
+scan shift at 100 MHz                     slack >= 0                          +4,809.2 ps
+throughput                                2.4 Gpixel/s                        2,000 px per 1,000 cycles
+die                                       1.59 to 1.61:1, 23,175 um2          184.032 x 115.02 um, 21,167 um2
+starting utilization                      56%                                 55.98% (58.74% final)
+cells                                     at most 50,000                      25,257 synthesized
+SLVT share                                at most 28%                         16.1%
+static IR drop                            at most 3% per rail                 1.14%
+macro clock lead at SS                    40 to 60 ps                         40.6 to 52.1 ps
+power on the workload run (TT)            none                                62.0 mW
+register file read slack at SS            report                              +97.8 ps, 1,014.9 um2
+coverage, lines and branches              90%                                 100% and 99.7%
+mutants caught, all and control           85% and 70%                         29 of 30, 19 of 20
+========================================  ==================================  ===================================
+
+Changes for rmsc
+~~~~~~~~~~~~~~~~
+
+None in its function or layout. The flow reads per-level settings whose
+defaults are ``rmsc``'s, and ``rmsc``'s final DEF and netlist rebuild byte
+for byte as released; run ``release-1.1`` repeats its sign-off with the
+record check.
+
+Known limits of rmsc_1200
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Those of release 1.0 below, except the aclk lead, which is 1.2 ps here.
+- The ECO stage's 8 ps hold margin added about 1,100 hold buffers where
+  one input-port path needed repair.
+- The abstract's macro is named ``rmsc`` in both grades.
+
 Release 1.0
 -----------
 
@@ -75,7 +141,8 @@ Known limits
 - The timing models cover the ``func`` mode only.
 - The aclk tree leads the clk tree by 5.0 ps at SS; 274 hold buffers sit on
   the paths between the two clocks.
-- Two mutants survive that change nothing at the ports; the bench may not
-  reach inside the design to see them.
+- Two mutants survive. Neither changed a port in a lockstep run of the
+  twelve bench runs, and the bench may not reach inside the design (see
+  release 1.1 for the equivalence run).
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.

@@ -576,6 +576,111 @@ specification's: 400 ps on the west ports, 450 ps on the east ports with a
 output budget leaves about 520 ps for the path from ``out_ready`` through the
 output register's load enable.
 
+Speed grade ``rmsc_1200``
+-------------------------
+
+The level ``rmsc_1200`` is the same RTL laid out for the ISP's top bin:
+``clk`` at 1.2 GHz and ``aclk`` at 600 MHz from the same source. The
+testbench, its runs and the bench cases are the ones of ``rmsc``, and the
+RTL is built with no parameter or define of its own. ``make LEVEL=rmsc_1200``
+builds and signs off the grade, with its layout in ``build/rmsc_1200``, and
+every target without ``LEVEL`` still builds ``rmsc``.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The constraints of the grade are laid out like ``rmsc``'s. ``clk`` has a
+period of 833.334 ps and ``aclk``'s period is written as exactly twice that,
+1,666.668 ps, so that every second ``clk`` edge falls on an ``aclk`` edge.
+With periods that are not an exact ratio, the timer would time one direction
+of the paths between the clocks against the 0.01 ps or so between two
+nearly aligned edges (review finding S1). A ``clk`` path has 833.3 ps less
+30 ps of setup uncertainty, and the paths between the clocks are timed over
+one ``clk`` period, as in ``rmsc``. The port budgets are ``rmsc``'s in
+absolute time (0.4 ns west, 0.45 ns east, 1.0 ns AXI, 0.4 ns reset and
+scan), because the wires and the neighbours' stages behind them do not
+shrink with the clock. Scan shift is unchanged at 10 ns.
+
+Outline
+~~~~~~~
+
+The outline comes from the grade's own netlist by the rule of the Outline
+section, and the arrangement of the macros, pins and the line-buffer column
+is ``rmsc``'s. The congestion map of the first routed grade layout showed no
+reason to change it.
+
+==============================================  ======================
+Figure                                          Value
+==============================================  ======================
+cell area, flops counted as ``SDFH``            4,395.8 um2
+macro area                                      6,741.5 um2
+core area, ``(4,395.8 + 6,741.5) / 0.56``       19,888 um2
+core height on the row grid                     110.70 um, 410 rows
+core width, ``1.6 x (110.70 + 4.32) - 4.32``    179.712 um (3,328 sites)
+die, width x height                             184.032 x 115.02 um
+die area                                        21,167 um2
+die aspect                                      1.6000
+starting utilization                            55.98%
+==============================================  ======================
+
+The die is 0.47% larger than ``rmsc``'s, because the netlist synthesized at
+833 ps has 29 um2 more cell area.
+
+Power grid
+~~~~~~~~~~
+
+Switching power rises with the clock, and the macros' figures for the IR
+analysis are 2.4 and 1.44 mW. On ``rmsc``'s grid the grade dropped 2.95%
+(run ``signoff-1200-1``), with the worst point at the centre of line buffer
+0, where the analysis feeds a macro's current into its M4 supply bar. Two
+places carried the drop. The line-buffer macros are 8.36 um wide, so their
+bars meet a core M5 strap only every 5.4 um, and the current runs up to
+2.7 um along a 96 nm bar. The rows above the last M8 strap, 17 um below
+the top edge, hold the line-buffer column's pack logic and are fed along
+the M7 straps. The grade's grid therefore differs from ``rmsc``'s in two
+ways:
+
+- The line-buffer macros get M5 straps of their own at a 1.08 um pitch
+  across their bars, joined to the M6 straps above.
+- The M8 straps have half the pitch (10.8 um). M8 carries no signals, so
+  the denser straps take no routing.
+
+Trials on the first grade layout with the same power gave 2.32% for M5
+straps over every macro alone and 1.14% for both changes, and straps over
+the kernel macros gained nothing more (run ``pdn-1200``). The signed-off
+grade drops 1.14% on ``VDD`` and 1.13% on ``VSS`` (run
+``signoff-1200-3``), which leaves the chip's grid 1.86% of the 3% budget.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in ``rmsc``, with the macro branches and their trim,
+and the macros lead the flops by 40 to 60 ps at SS (40.6 to 52.1 ps in run
+``signoff-1200-3``). On the first grade
+layout the routed ``clk`` tree was 7 ps slower than its estimate, and the
+ECO stage's smallest step of the balance buffer was larger than the gap, so
+``aclk`` led ``clk`` by 15.7 ps. The tree stage of the grade now balances
+``aclk`` to arrive 10 ps after ``clk`` on placement estimates, and the ECO
+stage sizes the balance buffer on the extracted wires from there, which
+left the trees 1.2 ps apart at SS.
+
+Closure
+~~~~~~~
+
+The released layout, timed with the grade's constraints, failed 172
+endpoints by up to 100.4 ps at SS (run ``start-1200``). Every failing path
+was a carry chain inside one unit, the classifier's gradient subtractors
+and the lanes' adder trees, with a full adder's sum output as the largest
+stage. Synthesis maps to the grade's own constraints, which puts the long
+chains' full adders into SLVT, and the layout's repair sizes and swaps the
+cells around them. The kit has a single full adder size, and barring the
+full adders gave 10% more area for no gain, so the grade keeps them. The
+grade's ECO stage repairs hold on the extracted wires to 8 ps, because the
+flow, with both corners loaded, reads an input port's hold up to 4.8 ps
+better than sign-off, which takes the port budgets from another reference
+register. The signed-off grade has +36.5 ps of setup at SS and +9.6 ps of
+hold at FF with 16.1% SLVT cells (run ``signoff-1200-3``).
+
 RTL freeze
 ----------
 
@@ -607,4 +712,9 @@ limits, the aspect of 1.6:1 was set on the die, which the integrator sees,
 so the outline was derived again from the netlist of ``2f3d1d4`` (see
 Outline). The floorplan script keeps the die fixed and reports the
 utilization that a netlist gives on it. No result since ``signoff-4`` has
-called for a further RTL change.
+called for a further RTL change. The speed grade ``rmsc_1200`` needed none:
+the timing of the released layout with the grade's constraints (run
+``start-1200``) showed only carry chains inside units, which synthesis and
+the layout closed (run ``signoff-1200-3``). The grade's synthesized netlist
+comes from the same RTL, and ``rmsc``'s netlist is byte for byte the one of
+release 1.0, which the equivalence check also proves (run ``release-1.1``).
