@@ -27,3 +27,4 @@ signoff-1200-1,2026-12-20,e6f4c92+work,signoff,31.8,0.0,3.0,0,0,11615.0,58.4,fir
 pdn-1200,2026-12-20,e6f4c92+work,ir,n/a,n/a,n/a,n/a,n/a,n/a,n/a,grid trials on the signoff-1200-1 layout with sign-off's drop analysis: 2.95% stock; 2.32% with M5 at 1.08 um over the macros; 1.14% with M5 over the line buffers and M8 at 10.8 um (taken)
 signoff-1200-2,2026-12-20,e6f4c92+work,signoff,n/a,0.0,-1.2,0,n/a,n/a,n/a,grade grid and aclk balance allowance: setup met; hold missed by 1.2 ps at FF on scan_in[5] to u_ks0/acc_rdata[8]/SI where the flow read +3.6 ps; stopped after the slack check
 signoff-1200-3,2026-12-20,5254870,signoff,36.5,0.0,9.6,0,0,11686.5,58.7,SIGNOFF PASS rmsc_1200 in func and shift at SS TT FF with the record written; own checks pass; die 184.032 x 115.02; IR 1.14%; 62.0 mW; SLVT 16.1%; macro lead 40.6-52.1 ps SS; 1987 hold buffers
+release-1.1,2026-12-20,51ed853,signoff,36.5,0.0,9.6,0,0,11686.5,58.7,clean checkouts of the release commit (tag v1.1): make signoff RELEASE=1 for rmsc (record 17 of 17; figures and DEF as signoff-4) and for rmsc_1200 (record 17 of 17; as signoff-1200-3) both SIGNOFF PASS; every own check passes; rmsc netlist equal to release 1.0's

@@ -15,8 +15,12 @@ register block on a clock of half the core rate, full scan and clock gating.
 (commit `ba4ad2b`). The grade `rmsc_1200` was signed off in run
 `signoff-1200-3` (commit `5254870`): SIGNOFF PASS in both modes (`func` and
 `shift`) at SS, TT and FF, and every own check of the project on the same
-layout. Release 1.1 ships both grades (`doc/release_notes.rst`). The RTL is
-frozen at commit `2f3d1d4`; the grade needed no RTL change.
+layout. Release 1.1 is commit `51ed853` (tag `v1.1`) and ships both grades:
+its run `release-1.1` signed off each level from a clean checkout with the
+release bars and the record check, `rmsc` with the figures of `signoff-4`
+and `rmsc_1200` with those of `signoff-1200-3` (`runs/release-1.1.rst`,
+`doc/release_notes.rst`). The RTL is frozen at commit `2f3d1d4`; the grade
+needed no RTL change.
 
 <img src="doc/img/rmsc_route.png" alt="Routed layout" width="480">
 
