@@ -463,7 +463,8 @@ Limits
     faulty RTL with the SRAMs as boxes, both resets low for four cycles,
     ``scan_en`` held at 0 and unpaired registers allowed, ended inconclusive
     after 496 s (``phase``) and 786 s (``start_now``), finding no relation
-    between the registers of the two copies.
+    between the registers of the two copies. It ended the same way with the
+    registers that no reset sets chosen alike after reset (699 and 764 s).
   - ``make mutant-proof`` builds a miter of the two copies with open tools
     (one clock, ``aclk`` registers enabled every second cycle, both resets
     low for four cycles and free after that, registers without reset equal
