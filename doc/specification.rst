@@ -606,8 +606,10 @@ Outline
 
 The outline comes from the grade's own netlist by the rule of the Outline
 section, and the arrangement of the macros, pins and the line-buffer column
-is ``rmsc``'s. The congestion map of the first routed grade layout showed no
-reason to change it.
+is ``rmsc``'s. The congestion map of the grade's layout is that of
+``rmsc`` (67.0% mean and 86.1% at the 90th percentile between the kernel
+pairs, none over capacity, run ``signoff-1200-3``), so nothing called for
+another arrangement.
 
 ==============================================  ======================
 Figure                                          Value
