@@ -21,6 +21,9 @@ SIM := poppy sim --threads $(THREADS)
 # scan shift simulation of a netlist
 SCAN_SIM := tools/scan_sim.sh
 
+# bench run on a gate netlist from a drawn or all-ones start
+NETLIST_SIM := tools/netlist_sim.sh
+
 # equivalence of a netlist with the RTL, and of two gate netlists
 EQ := tools/eqcheck.sh
 EQ_NETLISTS := tools/equiv_netlists.sh

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set stage_dir $build_dir/place
 file mkdir $stage_dir
@@ -20,6 +21,10 @@ global_placement -density $place_density -skip_io
 scan_stitch $scan_chains $scan_lockup_master $scan_buffer_master $stage_dir/scan_chains.rpt
 scan_enable_tree $scan_enable $scan_enable_buffer_master $scan_enable_fanout $stage_dir/scan_enable.rpt
 buffer_ports
+
+# SPARES
+# The chains are stitched first, so that no spare flop joins them.
+spare_insert $stage_dir/spares.rpt
 global_connect
 
 # TIMING-DRIVEN PLACEMENT
