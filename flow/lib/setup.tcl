@@ -117,6 +117,40 @@ proc flow_dont_use {} {
 # of dropping a constraint with a warning.
 set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
+# PORT REFERENCE
+# Sign-off times each corner in a session of its own, and there the port
+# budgets count from the register nearest the mean clock arrival of that
+# corner. With both corners loaded, the constraints' helper picks one register
+# for both, and its FF arrival put the flow's port hold up to 13 ps above
+# sign-off's. In such a session the flow takes the register that sign-off takes
+# at FF, where hold is judged; a session with one corner keeps the helper's own.
+set flow_reference_corner ff
+
+proc flow_port_reference {clock} {
+  global flow_reference_corner
+  if {[info commands ::clock_arrival::sinks] eq "" || [info commands ::clock_arrival::mean] eq ""} {
+    error "the constraints' clock-arrival helper has no sink list in this tool"
+  }
+  set found [::clock_arrival::sinks $clock]
+  if {[dict size $found] == 0} {
+    return [list -clock $clock]
+  }
+  set corner $flow_reference_corner
+  if {[dict size $found] == 1} {
+    set corner [lindex [dict keys $found] 0]
+  }
+  if {![dict exists $found $corner]} {
+    error "no clock arrivals of $clock at corner $corner"
+  }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+
 proc flow_read_sdc {sdc_file} {
   global sdc_queries
   foreach query $sdc_queries {
@@ -129,7 +163,22 @@ proc flow_read_sdc {sdc_file} {
       return $found
     }]
   }
+
+  # The helper defines at_mean_arrival each time the constraints source it
+  rename source flow_sdc_source
+  proc source {args} {
+    set status [catch {uplevel 1 [list flow_sdc_source {*}$args]} result options]
+    if {[info commands at_mean_arrival] ne "" && [info procs at_mean_arrival] ne "" &&
+        [string trim [info body at_mean_arrival]] ne {return [flow_port_reference $clock]}} {
+      rename at_mean_arrival {}
+      proc at_mean_arrival {clock} {return [flow_port_reference $clock]}
+    }
+    return -options $options $result
+  }
+
   set status [catch {read_sdc $sdc_file} message]
+  rename source {}
+  rename flow_sdc_source source
   foreach query $sdc_queries {
     rename $query {}
     rename flow_sdc_$query $query

@@ -60,22 +60,22 @@ proc pin_arrival {name} {
 
 # AXI CLOCK BALANCE
 # The aclk tree is far smaller than the clk tree. Buffers at its root bring
-# its flops to the same mean arrival, so the 1.0 ns crossings need no hold
-# padding.
+# its flops to the same mean arrival at FF, where the hold of the crossings is
+# judged, so that they need no hold padding.
 set balance_master BUFx4_ASAP7_75t_L
 set aclk_port [$block findBTerm aclk]
 set aclk_box [$aclk_port getBBox]
 set balance_location [list [expr {double([$aclk_box xMin]) / $dbu}] [expr {double([$aclk_box yMin]) / $dbu - 3.0}]]
 set stage_delay 15.0
 for {set step 0} {$step < 16} {incr step} {
-  set gap [expr {[flow_flop_mean_arrival clk] - [flow_flop_mean_arrival aclk] + $clock_balance_allowance}]
+  set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
   if {$gap < $stage_delay / 2} {
     break
   }
   set newest [insert_buffer -net [get_nets [[$aclk_port getNet] getName]] -buffer_cell $balance_master \
     -buffer_name clock_balance_$step -net_name clock_balance_net_$step -location $balance_location]
   estimate_parasitics -placement
-  set stage_delay [expr {$gap - ([flow_flop_mean_arrival clk] - [flow_flop_mean_arrival aclk] + $clock_balance_allowance)}]
+  set stage_delay [expr {$gap - ([flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance)}]
 }
 
 # The first buffer of the chain is then sized for the smallest gap left.
@@ -86,14 +86,14 @@ if {$step > 0} {
   foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
     $first swapMaster [$db findMaster $master]
     estimate_parasitics -placement
-    set trial [expr {abs([flow_flop_mean_arrival clk] - [flow_flop_mean_arrival aclk] + $clock_balance_allowance)}]
+    set trial [expr {abs([flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance)}]
     if {$trial < [lindex $best 0]} {
       set best [list $trial $master]
     }
   }
   $first swapMaster [$db findMaster [lindex $best 1]]
   estimate_parasitics -placement
-  set gap [expr {[flow_flop_mean_arrival clk] - [flow_flop_mean_arrival aclk] + $clock_balance_allowance}]
+  set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
 }
 set report [open $stage_dir/clock_balance.rpt w]
 puts $report [format "aclk buffers %d clk_minus_aclk %.1f" $step $gap]

@@ -143,9 +143,10 @@ if {[llength $trims] != 8} {
 # The tree stage balances aclk to clk with buffers at the aclk port, on
 # placement estimates; the routed clk tree came out 12 to 15 ps slower
 # than estimated, and the ECO then padded the aclk to clk paths for hold.
-# The first balance buffer is sized again in the same rounds, on the
-# extracted wires. It drives the aclk tree alone, and its slowest sizes are
-# the delay cells, which drive the one input of the next balance buffer.
+# The first two balance buffers are sized again in the same rounds, on the
+# extracted wires at FF, where the hold of the paths between the clocks is
+# judged. The first drives the second alone, and its slowest sizes are the
+# delay cells.
 set balance_tolerance 3.0
 set balance_ladder {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
@@ -156,6 +157,15 @@ foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
     set balance_buffer [[$iterm getInst] getName]
   }
 }
+set balance_second ""
+if {$balance_buffer ne ""} {
+  foreach iterm [[[[$block findInst $balance_buffer] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_balance_* [[$iterm getInst] getName]]} {
+      set balance_second [[$iterm getInst] getName]
+    }
+  }
+}
+set balance_corner ff
 
 set branch_report [open $stage_dir/macro_branch.rpt w]
 for {set round 0} {$round <= $macro_rounds} {incr round} {
@@ -164,7 +174,8 @@ for {set round 0} {$round <= $macro_rounds} {incr round} {
     dict set flop_mean $clock_name [flow_flop_mean_arrival $clock_name]
   }
   set off {}
-  set gap [expr {[dict get $flop_mean aclk] - [dict get $flop_mean clk]}]
+  set balance_clk [flow_flop_mean_arrival clk $balance_corner]
+  set gap [expr {[flow_flop_mean_arrival aclk $balance_corner] - $balance_clk}]
   if {$balance_buffer ne ""} {
     puts $branch_report [format "round %d %-20s %-20s aclk_minus_clk %5.1f ps" $round $balance_buffer \
       [[[$block findInst $balance_buffer] getMaster] getName] $gap]
@@ -191,22 +202,29 @@ for {set round 0} {$round <= $macro_rounds} {incr round} {
   set before [net_signatures]
   set swapped 0
   if {$balance_buffer in $off} {
-    set inst [$block findInst $balance_buffer]
-    set old_master [[$inst getMaster] getName]
-    set best {}
-    foreach master $balance_ladder {
-      $inst swapMaster [$db findMaster $master]
-      set trial [expr {[flow_flop_mean_arrival aclk] - [dict get $flop_mean clk]}]
-      if {$best eq "" || abs($trial) < [lindex $best 0]} {
-        set best [list [expr {abs($trial)}] $master $trial]
-      }
+    set balance_cells [list $balance_buffer]
+    if {$balance_second ne ""} {
+      lappend balance_cells $balance_second $balance_buffer
     }
-    lassign $best error master trial
-    $inst swapMaster [$db findMaster $master]
-    if {$master ne $old_master} {
+    set old_masters [lmap name [lsort -unique $balance_cells] {[[$block findInst $name] getMaster] getName}]
+    foreach name $balance_cells {
+      set inst [$block findInst $name]
+      set best {}
+      foreach master $balance_ladder {
+        $inst swapMaster [$db findMaster $master]
+        set trial [expr {[flow_flop_mean_arrival aclk $balance_corner] - $balance_clk}]
+        if {$best eq "" || abs($trial) < [lindex $best 0]} {
+          set best [list [expr {abs($trial)}] $master $trial]
+        }
+      }
+      lassign $best error master trial
+      $inst swapMaster [$db findMaster $master]
+      puts $branch_report [format "  %-20s -> %-20s predicted aclk_minus_clk %5.1f ps" $name $master $trial]
+    }
+    set new_masters [lmap name [lsort -unique $balance_cells] {[[$block findInst $name] getMaster] getName}]
+    if {$new_masters ne $old_masters} {
       incr swapped
     }
-    puts $branch_report [format "  %-20s -> %-20s predicted aclk_minus_clk %5.1f ps" $balance_buffer $master $trial]
     set off [lsearch -all -inline -not -exact $off $balance_buffer]
   }
   foreach name $off {
@@ -241,6 +259,42 @@ for {set round 0} {$round <= $macro_rounds} {incr round} {
   }
 }
 close $branch_report
+
+# HOLD MARGINS BY CLASS
+# Paths between registers take the general margin from the repair itself.
+# Macro inputs take the rest of theirs as hold uncertainty on the macro clock
+# pins, which replaces the clocks' own, and input ports as a lower minimum
+# input delay. Both are set in this session only.
+set constraints_text [read [set channel [open $sdc_file]]]
+close $channel
+if {![regexp {set_clock_uncertainty -hold (\S+) \[all_clocks\]} $constraints_text -> clock_hold_uncertainty]} {
+  error "no hold uncertainty for all clocks in $sdc_file"
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend macro_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $eco_macro_hold_margin - $eco_hold_margin}] \
+  [get_pins $macro_clock_pins]
+
+set ports_by_clock [dict create]
+foreach port [all_inputs -no_clocks] {
+  set path_ends [find_timing_paths -path_delay min -from $port -group_path_count 1]
+  if {[llength $path_ends] == 0} {
+    continue
+  }
+  dict lappend ports_by_clock [get_name [get_property [lindex $path_ends 0] startpoint_clock]] $port
+}
+dict for {clock_name ports} $ports_by_clock {
+  set_input_delay -add_delay -min [expr {$eco_hold_margin - $eco_port_hold_margin}] \
+    {*}[flow_port_reference $clock_name] $ports
+}
 
 # REPAIR
 # Only ends that miss on extracted wires are repaired; an ECO that finds

@@ -16,14 +16,3 @@ unset die_frozen
 set supply_strap_pitch 10.8
 set supply_strap_offset 2.7
 set line_buffer_strap_pitch 1.08
-
-# CLOCK TREES
-# The routed clk tree came out 7 ps slower than its estimate, and the
-# smallest step of the ECO's balance sizes is larger than that.
-set clock_balance_allowance 10.0
-
-# ECO
-# The flow, with both corners loaded, takes the port budgets from another
-# reference register than sign-off, which loads one corner, and read the
-# hold of a scan input 4.8 ps better than sign-off did.
-set eco_hold_margin 8
