@@ -425,7 +425,23 @@ def check_scan(checker, placed, masters):
                         todo.append(out)
         return found
 
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    # A spare flop waits with its clock on a tie cell and belongs to no chain
+    # until a change in metal stitches it in.
+    def tied_clock(inst):
+        net = net_of.get((inst, "CLK"))
+        for driver, pin in drivers.get(net, []):
+            if master_of(driver).startswith("TIELO") or master_of(driver).startswith("TIEHI"):
+                return True
+        return False
+
+    drivers = {}
+    for (inst, pin), net in net_of.items():
+        if inst in components and pin in ("L", "H"):
+            drivers.setdefault(net, []).append((inst, pin))
+    spare_flops = {n for n, c in components.items()
+                   if c["master"].startswith("SDFH") and re.match(r"^spare_\d+_\d+$", n) and tied_clock(n)}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")} - spare_flops
+    print(f"spare flops with a tied clock, left out of the chains: {len(spare_flops)}")
     plain_flops = [n for n, c in components.items() if re.match(r"DFF", c["master"])]
     checker.check("every flop is a scan flop", not plain_flops, " ".join(plain_flops[:5]))
 

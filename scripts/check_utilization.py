@@ -7,9 +7,11 @@ from pathlib import Path
 # LIMITS
 START_TARGET = 0.56
 START_TOLERANCE = 0.01               # absolute, cells with scan flops and macros over the core
-FINAL_LIMIT = 0.65                   # cells, taps and macros over the core, fillers left out
-PHYSICAL = re.compile(r"^(FILLER|DECAP)")
+FINAL_LIMIT = 0.65                   # function cells, taps and macros over the core
+FILLER = re.compile(r"^FILLER")
+DECAP = re.compile(r"^DECAP")
 TAP = re.compile(r"^TAPCELL")
+SPARE = re.compile(r"^spare_(tie_)?\d+_\d+$")
 
 
 def read_sizes(platform):
@@ -64,7 +66,7 @@ def read_def(path):
                 if ";" in line:
                     words = statement.split()
                     if words and words[0] == "-":
-                        components.append(words[2])
+                        components.append((words[1].replace("\\", ""), words[2]))
                     statement = ""
     if units is None or die is None or not rows:
         raise ValueError(f"{path} has no units, outline or rows")
@@ -82,19 +84,26 @@ def core_of(design):
     return tuple(round(v / units, 4) for v in (x0, y0, x1, y1))
 
 
+# Spare gates and their ties are told by name, decap and fillers by master.
 def areas(design, sizes, blocks):
-    cells = taps = macros = 0.0
+    found = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "spares": 0.0, "decap": 0.0}
     unknown = set()
-    for master in design["components"]:
+    for name, master in design["components"]:
         if master not in sizes:
             unknown.add(master)
         elif master in blocks:
-            macros += sizes[master]
+            found["macros"] += sizes[master]
         elif TAP.match(master):
-            taps += sizes[master]
-        elif not PHYSICAL.match(master):
-            cells += sizes[master]
-    return cells, taps, macros, unknown
+            found["taps"] += sizes[master]
+        elif DECAP.match(master):
+            found["decap"] += sizes[master]
+        elif FILLER.match(master):
+            continue
+        elif SPARE.match(name):
+            found["spares"] += sizes[master]
+        else:
+            found["cells"] += sizes[master]
+    return found, unknown
 
 
 def main():
@@ -114,7 +123,8 @@ def main():
         faults.append(f"outline changed: core {core} to {core_of(final)}, die {floorplan['die']} to {final['die']}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    cells, taps, macros, unknown = areas(floorplan, sizes, blocks)
+    start_areas, unknown = areas(floorplan, sizes, blocks)
+    cells, macros = start_areas["cells"], start_areas["macros"]
     start = (cells + macros) / core_area
     print(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_area:.1f} um2")
     print(f"starting: cells {cells:.1f} um2, macros {macros:.1f} um2, utilization {100 * start:.2f}%")
@@ -122,11 +132,15 @@ def main():
         faults.append(f"starting utilization {100 * start:.2f}% is not {100 * START_TARGET:.0f}% "
                       f"+- {100 * START_TOLERANCE:.0f}")
 
-    final_cells, final_taps, final_macros, final_unknown = areas(final, sizes, blocks)
+    final_areas, final_unknown = areas(final, sizes, blocks)
     unknown |= final_unknown
-    end = (final_cells + final_taps + final_macros) / core_area
-    print(f"final: cells {final_cells:.1f} um2, taps {final_taps:.1f} um2, macros {final_macros:.1f} um2, "
-          f"utilization {100 * end:.2f}% (at most {100 * FINAL_LIMIT:.0f}%)")
+    final_cells = final_areas["cells"]
+    end = (final_cells + final_areas["taps"] + final_areas["macros"]) / core_area
+    total = end + (final_areas["spares"] + final_areas["decap"]) / core_area
+    print(f"final: cells {final_cells:.1f} um2, taps {final_areas['taps']:.1f} um2, "
+          f"macros {final_areas['macros']:.1f} um2, utilization {100 * end:.2f}% (at most {100 * FINAL_LIMIT:.0f}%)")
+    print(f"final with spares {final_areas['spares']:.1f} um2 and decap {final_areas['decap']:.1f} um2: "
+          f"utilization {100 * total:.2f}%")
     print(f"cell area grew {100 * (final_cells / cells - 1):.1f}% from the floorplan")
     if end > FINAL_LIMIT:
         faults.append(f"final utilization {100 * end:.2f}% is over {100 * FINAL_LIMIT:.0f}%")

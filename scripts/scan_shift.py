@@ -51,6 +51,17 @@ def read_netlist(path, top):
     return ports, masters
 
 
+# A spare flop waits with its clock on a tie cell and belongs to no chain
+# until a change in metal stitches it in.
+def tied_spare_flops(text, flop_masters):
+    tied = set(re.findall(r"^\s*TIE(?:LO|HI)\w*\s+\S+\s*\(\s*\.[LH]\((\S+?)\)\s*\)\s*;", text, re.M))
+    count = 0
+    for master, clock in re.findall(r"^\s*(\w+)\s+spare_\d+_\d+\s*\(\s*\.CLK\((\S+?)\)", text, re.M):
+        if master in flop_masters and clock in tied:
+            count += 1
+    return count
+
+
 def read_chain_report(path):
     expected = {}
     line_format = re.compile(r"^chain\s+(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+flops\s+(\d+)")
@@ -547,6 +558,8 @@ def main():
     models = args.work / "cells.v"
     kit_files, flop_masters = write_models(masters, args.platform, macro_models, models)
     flops = sum(count for master, count in masters.items() if master in flop_masters)
+    spares = tied_spare_flops(args.netlist.read_text(), flop_masters)
+    flops -= spares
     longest = max(expected.values()) if expected else flops
     cycles = longest + WINDOW + MARGIN
     seed = (args.seed * 0x9E3779B97F4A7C15 + 0x632BE59BD9B4E019) % (1 << 64) or 1
@@ -555,6 +568,7 @@ def main():
     file_list = args.work / "files.f"
     sources = kit_files + [models, args.netlist, testbench]
     file_list.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
+    print(f"spare flops with a tied clock, left out: {spares}")
     print(f"netlist {args.netlist}: {sum(masters.values())} cells, {flops} flops, {chains} chains, "
           f"{cycles} shift cycles")
 

@@ -11,7 +11,8 @@ proc flow_clock_arrival {pin_name {corner ss}} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Mean arrival at the register clock pins of one clock.
+# Mean arrival at the register clock pins of one clock. Pins that no clock
+# reaches (spare flops, tied low) are passed by.
 proc flow_flop_mean_arrival {clock_name {corner ss}} {
   set sum 0.0
   set count 0
@@ -19,7 +20,8 @@ proc flow_flop_mean_arrival {clock_name {corner ss}} {
     if {![get_property $pin is_register_clock]} {
       continue
     }
-    if {[get_name [get_property $pin clocks]] ne $clock_name} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_name $clocks] ne $clock_name} {
       continue
     }
     set sum [expr {$sum + [flow_clock_arrival [get_full_name $pin] $corner]}]

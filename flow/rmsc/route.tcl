@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 
 set stage_dir $build_dir/route
 file mkdir $stage_dir
@@ -16,10 +17,19 @@ unset_dont_use {HB*xp67_ASAP7*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-# The router's own capacity estimate is kept a quarter below the tracks,
-# as the platform does; an overflow stops the stage here.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The router's capacity estimate is kept a quarter below the tracks on the
+# vertical layers, as the platform does. Release 1.1 ended one track over on
+# a few gcell edges, all horizontal and all with free tracks: in the lanes,
+# and over the line-buffer macros, which block M1 to M4, so that M6 alone
+# carries the horizontal wires there and a quarter left six of its eight
+# tracks where an M6 strap crosses. The horizontal layers keep a fifth, and
+# M6 a tenth.
+foreach {layer share} {M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.25} {
+  set_global_routing_layer_adjustment $layer $share
+}
+file delete -force $stage_dir/congestion.rpt $stage_dir/congestion_incremental.rpt
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+flow_check_overflow $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max > $stage_dir/global_route_wns.rpt
 report_worst_slack -min >> $stage_dir/global_route_wns.rpt
@@ -38,9 +48,16 @@ if {[sta::worst_slack -min] < 0} {
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
+flow_check_overflow $stage_dir/congestion_incremental.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max > $stage_dir/repaired_wns.rpt
 report_worst_slack -min >> $stage_dir/repaired_wns.rpt
+
+# DECAP
+# Placed on the repaired, globally routed design, so that the power map sees
+# the final cells and the detailed router routes around the decap.
+decap_insert $stage_dir/decap.rpt
+check_placement -verbose -report_file_name $stage_dir/check_placement_decap.rpt
 
 # ANTENNAS
 # The technology LEF of ASAP7 carries no antenna rules, so this repair is

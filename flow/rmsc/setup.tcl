@@ -59,13 +59,19 @@ set supply_strap_offset 5.4
 set line_buffer_strap_pitch {}               ;# M5 over the line-buffer macros, none beyond the core's
 
 # CLOCK TREES
-# The aclk tree is balanced to the clk tree on placement estimates, with aclk
-# later by this allowance for the routed clk tree's extra delay, in ps.
-set clock_balance_allowance 0.0
+# The aclk tree is balanced to the clk tree at FF on placement estimates, with
+# aclk later by this allowance for the routed clk tree's extra delay, in ps.
+# Routed, the clk tree came out 6 to 11 ps slower than its estimate at SS in
+# both grades of release 1.1, which scales to about 7 ps at FF.
+set clock_balance_allowance 7.0
 
 # ECO
-# Hold that the extracted wires show under this margin is repaired, in ps.
-set eco_hold_margin 0
+# Hold under these margins on the flow's extracted wires is repaired, in ps.
+# Against sign-off, the flow read hold up to 3.3 ps better between registers,
+# 4.7 ps at macro inputs and 13.2 ps from input ports.
+set eco_hold_margin 3.5
+set eco_macro_hold_margin 5.0
+set eco_port_hold_margin 14.0
 
 # TAPS
 set tap_distance 25.0
@@ -82,6 +88,46 @@ set scan_enable_fanout 24
 # PLACEMENT
 set place_density 0.62
 set setup_margin 0.0
+
+# SPARES
+# Clusters on a grid over the rows, at half the pitch where the control units
+# hold at least the given share of a tile's cells. The pitch is the one of the
+# range that comes closest to the number of spare gates (about 2% of the
+# placed cells at sign-off). Clusters whose centre lies within the distance
+# of the register block's centroid take the near mix, which must add up to
+# at least the near minimum.
+set spare_gates 620
+set spare_pitch_range {14.04 27.0 0.54}      ;# um, lowest, highest, step
+set spare_control_units {u_regs u_seq u_out}
+set spare_dense_share 0.3
+set spare_near_unit u_regs
+set spare_near_distance 22.0                 ;# um
+set spare_reach 2.7                          ;# rows searched above and below a grid point, um
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+set spare_mix {
+  SDFHx1_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
+}
+set spare_near_mix {
+  SDFHx1_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 5
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 2
+}
+# Twice the cells of each type that the change of release 1.2 takes
+set spare_near_minimum {
+  SDFHx1_ASAP7_75t_L 10 INVx1_ASAP7_75t_L 36 NAND2x1_ASAP7_75t_L 42 NOR2x1_ASAP7_75t_L 62
+  AOI21x1_ASAP7_75t_L 2 OAI21x1_ASAP7_75t_L 6 XOR2x1_ASAP7_75t_L 0 BUFx2_ASAP7_75t_L 20
+}
+
+# DECAP
+# The hottest share of the power map's tiles gets decap in at most half of
+# each free gap, before detailed routing.
+set decap_tile 10.8                          ;# um, 200 sites by 40 rows
+set decap_tile_share 0.25
+set decap_fill_share 0.5
+set decap_corner ss
+set decap_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L}
 
 # SPEED GRADE
 # A grade other than rmsc (FLOW_LEVEL) reads its own settings over these.
