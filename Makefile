@@ -4,17 +4,20 @@ SHELL := /bin/bash
 
 # LEVEL
 # rmsc is the 1.0 GHz block of release 1.0; rmsc_1200 is its 1.2 GHz speed grade.
-# Every target builds or judges the level that LEVEL names.
-LEVELS := rmsc rmsc_1200
+# rmsc_eco and rmsc_1200_eco are the metal-only change of release 1.2 on the
+# routed base of each grade. Every target builds or judges the level that LEVEL names.
+LEVELS := rmsc rmsc_1200 rmsc_eco rmsc_1200_eco
 LEVEL ?= rmsc
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
+ECO_BASE := $(patsubst %_eco,%,$(filter %_eco,$(LEVEL)))
+GRADE := $(or $(ECO_BASE),$(LEVEL))
 CONFIG := signoff/$(LEVEL).toml
 BUILD := build/$(LEVEL)
 RMSC_BUILD := $(BUILD)
 DESIGN := $(if $(filter rmsc,$(LEVEL)),design.json,designs/$(LEVEL).json)
-LEVEL_SDC := constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
+LEVEL_SDC := constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc
 LEVEL_TAG := $(if $(filter rmsc,$(LEVEL)),,-$(LEVEL))
 
 include tools/tools.mk
@@ -31,7 +34,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 CASES := $(shell find tests/cases -type f 2>/dev/null | sort)
-SIGNOFF_FILES := $(CONFIG) signoff/$(LEVEL).limits.toml signoff/pending $(DESIGN)
+SIGNOFF_FILES := $(CONFIG) signoff/$(GRADE).limits.toml signoff/pending $(DESIGN)
 BENCH_CHECKS := lock,design,bench,coverage
 
 PLACED_DEF := $(BUILD)/place/rmsc.def
@@ -54,10 +57,29 @@ endef
 
 .PHONY: synth bench mutants xcheck equiv early signoff cases clean ci
 
+# PATCHED SOURCES
+# A change after the freeze is a patch in eco/. It is applied to a copy of the
+# sources, which the change's levels read; the frozen files stay as they are.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py sim/*.sv tb/*.sv)) $(CASES)
+LEVEL_PATCHES := $(if $(ECO_BASE),$(ECO_PATCHES))
+
+.PHONY: eco-src
+eco-src:
+	$(call stage,build/eco/stamp,$(ECO_PATCHES) $(ECO_SOURCES),\
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model sim tb tests $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done)
+
+# The change's levels read the patched copy
+ifneq ($(ECO_BASE),)
+$(RTL): eco-src ;
+endif
+
 # SYNTHESIS
-synth:
+synth: $(if $(ECO_BASE),eco-src)
 	$(call stage,$(BUILD)/synth/stamp,$(RTL) $(SDC) $(SYN_SCRIPT) tools/tools.mk,\
-	  $(SYN_RUN) $(SYN_LEVEL_OPTIONS) out=$(BUILD)/synth sdc=constraints/$(LEVEL)_func.sdc $(RTL) \
+	  $(SYN_RUN) $(SYN_LEVEL_OPTIONS) out=$(BUILD)/synth sdc=constraints/$(GRADE)_func.sdc $(RTL) \
 	  > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/synth/synth.log; false; })
 
@@ -65,13 +87,13 @@ synth:
 $(BUILD)/synth/rmsc.v: synth ;
 
 # BENCH AND MUTANTS
-bench:
-	$(call stage,$(REPORTS)/bench.stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(SIGNOFF_FILES),\
-	  $(SIGNOFF) run $(CONFIG) --only $(BENCH_CHECKS) --out $(REPORTS)/bench)
+bench: $(if $(ECO_BASE),eco-src)
+	$(call stage,$(REPORTS)/bench$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
+	  $(SIGNOFF) run $(CONFIG) --only $(BENCH_CHECKS) --out $(REPORTS)/bench$(LEVEL_TAG))
 
 mutants: bench
-	$(call stage,$(REPORTS)/mutants.stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(SIGNOFF_FILES),\
-	  $(SIGNOFF) run $(CONFIG) --only mutants --out $(REPORTS)/mutants)
+	$(call stage,$(REPORTS)/mutants$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
+	  $(SIGNOFF) run $(CONFIG) --only mutants --out $(REPORTS)/mutants$(LEVEL_TAG))
 
 # MUTANT PROOFS
 # Sequential equivalence at the ports from reset of the RTL and a copy with each fault
@@ -96,7 +118,7 @@ XCHECK := build/xcheck
 XCHECK_FILES := $(RTL) $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   tb/rmsc_xcheck_tb.sv
 
-xcheck:
+xcheck: $(if $(ECO_BASE),eco-src)
 	@mkdir -p $(XCHECK) && printf '%s\n' $(XCHECK_FILES) > $(XCHECK)/files.f
 	@$(SIM) -f $(XCHECK)/files.f --top rmsc_xcheck_tb --seed 1 > $(XCHECK)/reset.log 2>&1 \
 	  && [ "$$(tail -n 1 $(XCHECK)/reset.log)" = "BENCH PASS" ] \
@@ -113,6 +135,39 @@ SCAN_CHAINS ?= $(BUILD)/place/scan_chains.rpt
 scan-check: $(SCAN_NETLIST)
 	SCAN_SIM=$(SCAN_SIM) python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BUILD)/scan
 
+# BENCH RUN ON A NETLIST
+# One bench run on a gate netlist, from three drawn starts and from all ones.
+CASE_NETLIST ?= $(BUILD)/final/rmsc.v
+CASE_RUN ?= +case=held +seed=13
+CASE_ROOT ?= .
+
+.PHONY: netlist-case
+netlist-case:
+	NETLIST_SIM=$(NETLIST_SIM) python3 scripts/netlist_case.py $(CASE_NETLIST) $(CASE_RUN) \
+	  --root $(CASE_ROOT) --work $(BUILD)/netlist-case
+
+# HELD EVENT RUN
+# The bench run that the change adds, on the patched RTL and on the change's
+# final netlist. The sign-off bench takes twelve runs, and this one is the
+# thirteenth; the bench reads its case from the patched copy.
+HELD_RUN := +case=../../$(ECO_SRC)/tests/cases/held +seed=13
+HELD_DIR := $(BUILD)/held-case
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+HELD_FILES := $(RTL) $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  tb/rmsc_tb.sv
+
+.PHONY: held-case held-case-rtl
+held-case: held-case-rtl
+	$(MAKE) --no-print-directory netlist-case CASE_NETLIST=$(BUILD)/final/rmsc.v CASE_ROOT=$(ECO_SRC) \
+	  CASE_RUN="+case=held +seed=13"
+
+held-case-rtl: eco-src
+	@mkdir -p $(HELD_DIR) && printf '%s\n' $(HELD_FILES) > $(HELD_DIR)/files.f
+	@$(SIM) -f $(HELD_DIR)/files.f --top rmsc_tb --seed 1 $(HELD_RUN) +period_ns=$(PERIOD_NS) \
+	  > $(HELD_DIR)/rtl.log 2>&1 && grep -qx "BENCH PASS" $(HELD_DIR)/rtl.log \
+	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the patched RTL"; false; }
+	@echo "held run passed on the patched RTL, see $(HELD_DIR)/rtl.log"
+
 # PLACED DESIGN
 equiv: place
 	$(call stage,$(BUILD)/equiv/stamp,$(PLACED_NETLIST) $(BUILD)/synth/stamp $(RTL) $(EQ),\
@@ -128,11 +183,14 @@ early: place
 # renews runs/signoff.csv, and RELEASE=1 applies the release bars.
 SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
+OWN_CHECKS := layout-checks xcheck floorplan-check scan-check supply-check release-match-check \
+              $(if $(ECO_BASE),held-case)
+FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v $(if $(ECO_BASE),SCAN_CHAINS=$(BUILD)/final/scan_chains.rpt)
+
 signoff: gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) --out $(REPORTS)/$(LEVEL) || status=1; \
-	$(MAKE) --no-print-directory -k layout-checks xcheck floorplan-check \
-	  scan-check SCAN_NETLIST=$(BUILD)/final/rmsc.v || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(FINAL_SCAN) || status=1; \
 	exit $$status
 
 # TEST CASES
@@ -141,14 +199,15 @@ cases:
 
 clean:
 	rm -rf $(BUILD)
-	cd $(REPORTS) 2> /dev/null && rm -rf bench mutants early$(LEVEL_TAG) $(LEVEL) *.stamp *.stamp.cmd ci-* || true
+	cd $(REPORTS) 2> /dev/null && rm -rf bench$(LEVEL_TAG) mutants$(LEVEL_TAG) early$(LEVEL_TAG) $(LEVEL) \
+	  *.stamp *.stamp.cmd ci-* || true
 
 # CI
 # Each step runs in its own make. A step whose inputs failed is counted as failed without
 # running, and the mutants wait for a bench whose every run passes (an open bench row
 # lets the bench step pass).
 BENCH_PASSED = python3 -c 'import json, sys; \
-  report = json.load(open("$(REPORTS)/bench/report.json")); \
+  report = json.load(open("$(REPORTS)/bench$(LEVEL_TAG)/report.json")); \
   sys.exit(report["checks"]["bench"]["status"] != "pass")'
 
 # $(1) step, $(2) step that it needs, $(3) command, $(4) condition to run at all

@@ -10,7 +10,13 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 FLOW_LEVEL ?= $(or $(LEVEL),rmsc)
-FLOW_LEVEL_SETTINGS := $(wildcard flow/$(FLOW_LEVEL)/settings.tcl)
+FLOW_GRADE ?= $(or $(GRADE),$(FLOW_LEVEL))
+FLOW_LEVEL_SETTINGS := $(sort $(wildcard flow/$(FLOW_GRADE)/settings.tcl flow/$(FLOW_LEVEL)/settings.tcl))
+
+# A metal-only change starts from the routed base of its grade, and its checks
+# take the floorplan and placement of that base.
+ECO_BASE_BUILD := $(if $(ECO_BASE),build/$(ECO_BASE))
+START_BUILD := $(or $(ECO_BASE_BUILD),$(RMSC_BUILD))
 FLOW_COMMON := $(wildcard flow/lib/*.tcl) flow/rmsc/setup.tcl flow/rmsc/scan.tcl \
                $(FLOW_LEVEL_SETTINGS) $(wildcard constraints/*.sdc)
 FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) FLOW_LEVEL=$(FLOW_LEVEL) \
@@ -50,7 +56,7 @@ $(RMSC_BUILD)/floorplan/rmsc.odb: $(RMSC_BUILD)/floorplan/inputs.sha
 # PLACEMENT
 place: $(RMSC_BUILD)/place/rmsc.odb
 
-$(RMSC_BUILD)/place/inputs.sha: $(RMSC_BUILD)/floorplan/rmsc.odb flow/rmsc/place.tcl \
+$(RMSC_BUILD)/place/inputs.sha: $(RMSC_BUILD)/floorplan/rmsc.odb flow/rmsc/place.tcl flow/rmsc/spares.tcl \
                                 $(FLOW_COMMON) flow-force
 	$(flow_hash)
 
@@ -69,9 +75,9 @@ layout-images: $(RMSC_BUILD)/place/rmsc.def scripts/layout_image.tcl
 	  { tail -n 20 $(RMSC_BUILD)/place/images.log; exit 1; }
 
 # CHECK
-floorplan-check: $(RMSC_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/place/rmsc.def
+floorplan-check: $(START_BUILD)/floorplan/rmsc.def $(START_BUILD)/place/rmsc.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/rmsc/setup.tcl $(addprefix --settings ,$(FLOW_LEVEL_SETTINGS)) \
-	  --floorplan $(RMSC_BUILD)/floorplan/rmsc.def --placed $(RMSC_BUILD)/place/rmsc.def \
+	  --floorplan $(START_BUILD)/floorplan/rmsc.def --placed $(START_BUILD)/place/rmsc.def \
 	  --platform $(PLATFORM_DIR)
 
 $(RMSC_BUILD)/floorplan/rmsc.def: $(RMSC_BUILD)/floorplan/rmsc.odb
@@ -103,7 +109,8 @@ $(RMSC_BUILD)/cts/rmsc.odb: $(RMSC_BUILD)/cts/inputs.sha
 
 route: $(RMSC_BUILD)/route/rmsc.odb
 
-$(RMSC_BUILD)/route/inputs.sha: $(RMSC_BUILD)/cts/rmsc.odb flow/rmsc/route.tcl $(FLOW_STAGE_COMMON) flow-force
+$(RMSC_BUILD)/route/inputs.sha: $(RMSC_BUILD)/cts/rmsc.odb flow/rmsc/route.tcl flow/rmsc/decap.tcl \
+                                $(FLOW_STAGE_COMMON) flow-force
 	$(flow_hash)
 
 $(RMSC_BUILD)/route/rmsc.odb: $(RMSC_BUILD)/route/inputs.sha
@@ -127,11 +134,32 @@ $(RMSC_BUILD)/eco/rmsc.odb: $(RMSC_BUILD)/eco/inputs.sha
 
 finish: $(RMSC_BUILD)/final/rmsc.odb
 
+ifeq ($(ECO_BASE),)
 $(RMSC_BUILD)/final/inputs.sha: $(RMSC_BUILD)/eco/rmsc.odb flow/rmsc/finish.tcl $(FLOW_STAGE_COMMON) flow-force
 	$(flow_hash)
 
 $(RMSC_BUILD)/final/rmsc.odb: $(RMSC_BUILD)/final/inputs.sha
 	$(call flow_stage,finish)
+else
+# METAL-ONLY CHANGE
+# The change's final layout comes from the routed base of its grade, which a
+# make of that level rebuilds first, by the change's script in spare cells.
+ECO_CHANGE := eco/held_event.tcl
+
+.PHONY: eco-base
+eco-base:
+	@$(MAKE) --no-print-directory finish LEVEL=$(ECO_BASE)
+
+$(ECO_BASE_BUILD)/final/rmsc.odb $(ECO_BASE_BUILD)/place/scan_chains.rpt \
+$(ECO_BASE_BUILD)/floorplan/rmsc.def $(ECO_BASE_BUILD)/place/rmsc.def: eco-base ;
+
+$(RMSC_BUILD)/final/inputs.sha: $(ECO_BASE_BUILD)/final/rmsc.odb $(ECO_BASE_BUILD)/place/scan_chains.rpt \
+                                flow/rmsc/metal_eco.tcl $(ECO_CHANGE) $(FLOW_STAGE_COMMON) flow-force
+	$(flow_hash)
+
+$(RMSC_BUILD)/final/rmsc.odb: $(RMSC_BUILD)/final/inputs.sha
+	$(call flow_stage_with,metal_eco,ECO_BASE_BUILD=$(ECO_BASE_BUILD),metal_eco)
+endif
 
 $(RMSC_BUILD)/final/rmsc.def $(RMSC_BUILD)/final/rmsc.v $(RMSC_BUILD)/final/rmsc.spef: \
   $(RMSC_BUILD)/final/rmsc.odb
@@ -212,12 +240,12 @@ SIGNOFF_PARASITICS ?= $(REPORTS)/$(FLOW_LEVEL)/parasitics
 
 layout-checks: clock-check wrf-check vt-check utilization-check views-check
 
-clock-check: $(RMSC_BUILD)/final/rmsc.odb $(RMSC_BUILD)/place/rmsc.def
+clock-check: $(RMSC_BUILD)/final/rmsc.odb $(START_BUILD)/place/rmsc.def
 	@mkdir -p $(CHECK_DIR)
 	@for corner in ss ff; do \
 	  tag=$$(echo $$corner | tr a-z A-Z); \
 	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$tag.spef \
-	  CHECK_CORNER=$$corner CHECK_PLACED_DEF=$(RMSC_BUILD)/place/rmsc.def \
+	  CHECK_CORNER=$$corner CHECK_PLACED_DEF=$(START_BUILD)/place/rmsc.def \
 	  CHECK_REPORT=$(CHECK_DIR)/clocks_$$corner.rpt $(FLOW_ENV) $(PNR) scripts/check_clocks.tcl \
 	    > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || { tail -n 12 $(CHECK_DIR)/clocks_$$corner.log; exit 1; }; \
 	  cat $(CHECK_DIR)/clocks_$$corner.rpt; \
@@ -252,8 +280,18 @@ wrf-report:
 vt-check: $(RMSC_BUILD)/final/rmsc.v
 	$(PYTHON) scripts/check_vt.py $<
 
-utilization-check: $(RMSC_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/final/rmsc.def
-	$(PYTHON) scripts/check_utilization.py --floorplan $(RMSC_BUILD)/floorplan/rmsc.def \
+# SPARE CHECK
+# The spares of the final layout against the place stage's report of them;
+# SPARE_DEF names another layout to hold to the same report.
+.PHONY: spare-check
+SPARE_DEF ?= $(RMSC_BUILD)/final/rmsc.def
+
+spare-check: $(START_BUILD)/place/rmsc.def $(SPARE_DEF)
+	$(PYTHON) scripts/check_spares.py --report $(START_BUILD)/place/spares.rpt --def $(SPARE_DEF) \
+	  --platform $(PLATFORM_DIR)
+
+utilization-check: $(START_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/final/rmsc.def
+	$(PYTHON) scripts/check_utilization.py --floorplan $(START_BUILD)/floorplan/rmsc.def \
 	  --final $(RMSC_BUILD)/final/rmsc.def --platform $(PLATFORM_DIR)
 
 # HAND-OFF CHECKS
@@ -311,7 +349,7 @@ view-sdc-check: $(VIEW_DIR)/rmsc_func.sdc $(VIEW_DIR)/rmsc_shift.sdc \
 	for mode in func shift; do \
 	  tables=$(VIEW_CHECK_DIR)/sdc/$$mode; \
 	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(RMSC_BUILD)/final/rmsc.spef \
-	  CHECK_SDC=constraints/$(FLOW_LEVEL)_$$mode.sdc CHECK_TABLE=$$tables.repository.tsv \
+	  CHECK_SDC=constraints/$(FLOW_GRADE)_$$mode.sdc CHECK_TABLE=$$tables.repository.tsv \
 	  $(FLOW_ENV) $(PNR) scripts/check_sdc.tcl > $$tables.repository.log 2>&1 || \
 	    { tail -n 12 $$tables.repository.log; status=1; continue; }; \
 	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(RMSC_BUILD)/final/rmsc.spef \
@@ -333,8 +371,49 @@ timing-classes: $(RMSC_BUILD)/final/rmsc.odb
 	@for mode in func shift; do for corner in ss ff; do \
 	  tag=$$(echo $$corner | tr a-z A-Z); \
 	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$tag.spef \
-	  CHECK_SDC=constraints/$(FLOW_LEVEL)_$$mode.sdc CHECK_CORNER=$$corner \
+	  CHECK_SDC=constraints/$(FLOW_GRADE)_$$mode.sdc CHECK_CORNER=$$corner \
 	  CHECK_REPORT=$(CHECK_DIR)/timing_$${mode}_$$corner.rpt $(FLOW_ENV) $(PNR) scripts/timing_classes.tcl \
 	    > $(CHECK_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -n 12 $(CHECK_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	@echo "timing classes: $(CHECK_DIR)/timing_*.rpt"
+
+# HOLD CORRELATION
+# Hold at FF as the ECO stage reads it (both corners, the flow's own
+# extraction) against sign-off's reading (FF alone, the parasitics of a
+# sign-off run), by path class: the report behind the ECO stage's hold
+# margins. A report, not a check.
+.PHONY: hold-correlation
+hold-correlation: $(RMSC_BUILD)/final/rmsc.odb
+	@mkdir -p $(CHECK_DIR)/hold
+	@for session in flow signoff; do \
+	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SDC=constraints/$(FLOW_GRADE)_func.sdc \
+	  CHECK_SESSION=$$session CHECK_SPEF=$(SIGNOFF_PARASITICS)/FF.spef \
+	  CHECK_TABLE=$(CHECK_DIR)/hold/$$session.tsv $(FLOW_ENV) $(PNR) scripts/hold_correlation.tcl \
+	    > $(CHECK_DIR)/hold/$$session.log 2>&1 || { tail -n 12 $(CHECK_DIR)/hold/$$session.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/hold_correlation.py --flow $(CHECK_DIR)/hold/flow.tsv \
+	  --signoff $(CHECK_DIR)/hold/signoff.tsv | tee $(CHECK_DIR)/hold/correlation.rpt
+
+# RELEASE MATCH
+# A change of a grade (level NAME_eco) is made in metal on the grade's base
+# layout and keeps every supply shape of it. A base keeps release 1.1's die,
+# rows, pins, macro places and supply shapes, and its abstract keeps release
+# 1.1's outline and pins. The 1.1 digests were written by the same scripts
+# with --write-digest from the release's final DEF and abstract.
+.PHONY: supply-check release-match-check
+
+RELEASE_DIGESTS ?= signoff/release-1.1
+SUPPLY_BASE_REFERENCE := --reference-def $(ECO_BASE_BUILD)/final/rmsc.def
+SUPPLY_RELEASE_REFERENCE := --reference-digest $(RELEASE_DIGESTS)/$(FLOW_GRADE).digest
+SUPPLY_REFERENCE := $(if $(ECO_BASE_BUILD),$(SUPPLY_BASE_REFERENCE),$(SUPPLY_RELEASE_REFERENCE))
+
+supply-check: $(RMSC_BUILD)/final/rmsc.def
+	$(PYTHON) scripts/check_supply.py $< $(SUPPLY_REFERENCE) $(addprefix --lef ,$(GDS_LEFS))
+
+release-match-check: $(VIEW_DIR)/rmsc.lef $(RMSC_BUILD)/final/rmsc.def
+	@status=0; \
+	$(PYTHON) scripts/check_lef_release.py --lef $(VIEW_DIR)/rmsc.lef \
+	  --digest $(RELEASE_DIGESTS)/$(FLOW_GRADE).lef.digest || status=1; \
+	$(PYTHON) scripts/check_supply.py $(RMSC_BUILD)/final/rmsc.def $(SUPPLY_RELEASE_REFERENCE) \
+	  $(addprefix --lef ,$(GDS_LEFS)) || status=1; \
+	exit $$status

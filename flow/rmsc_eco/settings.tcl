@@ -1,0 +1,10 @@
+# DESIGN
+# The metal-only change of release 1.2, on the routed base of rmsc
+set base_build_dir build/rmsc
+if {[info exists ::env(ECO_BASE_BUILD)]} {
+  set base_build_dir $::env(ECO_BASE_BUILD)
+}
+if {![info exists ::env(RMSC_BUILD)]} {
+  set build_dir build/rmsc_eco
+}
+set eco_change eco/held_event.tcl
