@@ -1,31 +1,31 @@
 name,figure,value
 rmsc,bench_cycles,20729
 rmsc,bench_px_per_kcycle,2000
-rmsc,cell_area_um2,4819.43
+rmsc,cell_area_um2,4930.4
 rmsc,core_area_um2,19797.9
 rmsc,die_area_um2,21068.1
 rmsc,die_aspect,1.6
 rmsc,excepted_endpoints,0
 rmsc,exceptions,1
-rmsc,hold_slack_ns,0.006939
+rmsc,hold_slack_ns,0.007609
 rmsc,period_ns,1
-rmsc,power_mw,51.6915
-rmsc,setup_slack_ns,0.066298
+rmsc,power_mw,51.9006
+rmsc,setup_slack_ns,0.042022
 rmsc,synth_cells,25039
 rmsc,timed_endpoints,28391
-rmsc,wire_length_um,288467
+rmsc,wire_length_um,288686
 rmsc_1200,bench_cycles,20729
 rmsc_1200,bench_px_per_kcycle,2000
-rmsc_1200,cell_area_um2,4878.85
+rmsc_1200,cell_area_um2,4888.5
 rmsc_1200,core_area_um2,19894.1
 rmsc_1200,die_area_um2,21167.4
 rmsc_1200,die_aspect,1.6
 rmsc_1200,excepted_endpoints,0
 rmsc_1200,exceptions,1
-rmsc_1200,hold_slack_ns,0.009636
+rmsc_1200,hold_slack_ns,0.008528
 rmsc_1200,period_ns,0.833334
-rmsc_1200,power_mw,61.9632
-rmsc_1200,setup_slack_ns,0.036514
+rmsc_1200,power_mw,61.8489
+rmsc_1200,setup_slack_ns,0.039428
 rmsc_1200,synth_cells,25257
 rmsc_1200,timed_endpoints,28391
-rmsc_1200,wire_length_um,283715
+rmsc_1200,wire_length_um,283145

@@ -47,6 +47,26 @@ proc clock_arrival {pin} {
   return [expr {($late + $early) / 2.0}]
 }
 
+# A spare flop waits with its clock pin on a tie cell until a change in metal
+# uses it, and is counted apart.
+proc tied_spare_clock {pin_name} {
+  if {![regexp {^(spare_\d+_\d+)/CLK$} $pin_name -> inst_name]} {
+    return 0
+  }
+  set net [[[ord::get_db_block] findInst $inst_name] findITerm CLK]
+  set net [$net getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set tied_spares 0
+
 set flop_arrivals(clk) {}
 set flop_arrivals(aclk) {}
 set macro_arrivals {}
@@ -59,6 +79,10 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 && [tied_spare_clock [get_full_name $pin]]} {
+    incr tied_spares
+    continue
+  }
   if {[llength $clocks] != 1} {
     lappend faults "[get_full_name $pin] is reached by [llength $clocks] clocks"
     continue
@@ -191,6 +215,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set added [expr {$cells - $placed_cells}]
 puts $report "hold_buffers $hold_buffers"
+puts $report "spare_flops_with_tied_clock $tied_spares"
 puts $report "cells_after_placement $added (budget $added_cell_budget)"
 if {$added > $added_cell_budget} {
   lappend faults "$added cells were added after placement, over the budget of $added_cell_budget"
