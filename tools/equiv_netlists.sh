@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-if [ $# -ne 3 ]; then
-  echo "usage: tools/equiv_netlists.sh GOLDEN_NETLIST CANDIDATE_NETLIST WORK" >&2
+if [ $# -ne 3 ] && [ $# -ne 4 ]; then
+  echo "usage: tools/equiv_netlists.sh GOLDEN_NETLIST CANDIDATE_NETLIST WORK [CANDIDATE_TOP]" >&2
   exit 2
 fi
 
 golden=$1
 candidate=$2
 work=$3
+candidate_top=${4:-rmsc}
 
 # eqcheck refuses paths through links and inputs in its own folder
 work=$(realpath -m "$work")
@@ -34,7 +35,7 @@ libs+=("$nldm/fakeram_256x128.lib" "$nldm/fakeregfile_128x64.lib")
 {
   echo "input_paths: ['in/golden.v', 'in/candidate.v']"
   echo "verilog_design1_top: 'rmsc'"
-  echo "verilog_design2_top: 'rmsc'"
+  echo "verilog_design2_top: '$candidate_top'"
   echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
   echo "clock: ['clk', 'aclk']"
   echo "threads: 4"
