@@ -27,7 +27,7 @@ FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) FLOW_LEVEL=$(FL
 # but unchanged input costs nothing.
 define flow_hash
 	@mkdir -p $(@D)
-	@{ echo '$(PNR) $(FLOW_THREADS) $(PLATFORM_DIR)'; \
+	@{ echo '$(PNR) $(FLOW_THREADS) $(PLATFORM_DIR) $(FLOW_HASH_EXTRA)'; \
 	   sha256sum $(sort $(filter-out flow-force,$^)); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
@@ -193,7 +193,22 @@ $(RMSC_BUILD)/final/rmsc.gds: $(RMSC_BUILD)/final/gds.sha
 VIEW_DIR := $(RMSC_BUILD)/views
 VIEW_FILES := $(addprefix $(VIEW_DIR)/rmsc,.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
 
-views: $(RMSC_BUILD)/final/rmsc.gds $(VIEW_DIR)/rmsc.lef
+# The views carry the grade's name as their cell name, so that one chip
+# library can hold both grades; the files keep the design's name.
+VIEW_CELL := $(FLOW_GRADE)
+$(VIEW_DIR)/inputs.sha: FLOW_HASH_EXTRA = view cell $(VIEW_CELL)
+
+views: $(RMSC_BUILD)/final/rmsc.gds $(VIEW_DIR)/rmsc.lef $(VIEW_DIR)/rmsc.gds
+
+$(VIEW_DIR)/gds.sha: $(RMSC_BUILD)/final/rmsc.gds scripts/view_gds.py flow-force
+	$(flow_hash)
+
+$(VIEW_DIR)/gds.sha: FLOW_HASH_EXTRA = view cell $(VIEW_CELL)
+
+$(VIEW_DIR)/rmsc.gds: $(VIEW_DIR)/gds.sha
+	@$(KLAYOUT_PYTHON) scripts/view_gds.py --gds $(RMSC_BUILD)/final/rmsc.gds --cell $(VIEW_CELL) --out $@ \
+	  > $(VIEW_DIR)/gds.log 2>&1 || { rm -f $@; cat $(VIEW_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(VIEW_DIR)/gds.log
 
 $(VIEW_DIR)/inputs.sha: $(RMSC_BUILD)/final/rmsc.odb $(RMSC_BUILD)/final/rmsc.spef flow/rmsc/views.tcl \
                         $(FLOW_STAGE_COMMON) flow-force
@@ -202,11 +217,11 @@ $(VIEW_DIR)/inputs.sha: $(RMSC_BUILD)/final/rmsc.odb $(RMSC_BUILD)/final/rmsc.sp
 # rmsc.sdc is the single SDC that earlier runs wrote.
 $(VIEW_DIR)/rmsc.lef: $(VIEW_DIR)/inputs.sha
 	@rm -f $(VIEW_FILES) $(VIEW_DIR)/rmsc.sdc
-	$(call flow_stage_with,views,VIEW_CORNER=ss VIEW_MODE=,views_ss)
-	$(call flow_stage_with,views,VIEW_CORNER=ff VIEW_MODE=,views_ff)
-	$(call flow_stage_with,views,VIEW_CORNER= VIEW_MODE=func,views_func)
-	$(call flow_stage_with,views,VIEW_CORNER= VIEW_MODE=shift,views_shift)
-	$(call flow_stage_with,views,VIEW_CORNER= VIEW_MODE=,views)
+	$(call flow_stage_with,views,VIEW_CELL=$(VIEW_CELL) VIEW_CORNER=ss VIEW_MODE=,views_ss)
+	$(call flow_stage_with,views,VIEW_CELL=$(VIEW_CELL) VIEW_CORNER=ff VIEW_MODE=,views_ff)
+	$(call flow_stage_with,views,VIEW_CELL=$(VIEW_CELL) VIEW_CORNER= VIEW_MODE=func,views_func)
+	$(call flow_stage_with,views,VIEW_CELL=$(VIEW_CELL) VIEW_CORNER= VIEW_MODE=shift,views_shift)
+	$(call flow_stage_with,views,VIEW_CELL=$(VIEW_CELL) VIEW_CORNER= VIEW_MODE=,views)
 
 $(filter-out %.lef,$(VIEW_FILES)): $(VIEW_DIR)/rmsc.lef
 
@@ -302,13 +317,18 @@ utilization-check: $(START_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/final/rmsc.de
 # the repository's. Sign-off judges none of the views.
 VIEW_CHECK_DIR := $(RMSC_BUILD)/checks/views
 
-.PHONY: views-check view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check
+.PHONY: views-check view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check \
+        view-gds-check
 
-views-check: view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check
+views-check: view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check view-gds-check
+
+view-gds-check: $(VIEW_DIR)/rmsc.gds $(RMSC_BUILD)/final/rmsc.gds
+	$(KLAYOUT_PYTHON) scripts/view_gds.py --gds $(RMSC_BUILD)/final/rmsc.gds --cell $(VIEW_CELL) --check $<
 
 view-lef-check: $(VIEW_DIR)/rmsc.lef $(VIEW_DIR)/rmsc.v $(RMSC_BUILD)/final/rmsc.def
 	$(PYTHON) scripts/check_lef.py --lef $(VIEW_DIR)/rmsc.lef --def $(RMSC_BUILD)/final/rmsc.def \
-	  --netlist $(VIEW_DIR)/rmsc.v --settings flow/rmsc/setup.tcl $(addprefix --settings ,$(FLOW_LEVEL_SETTINGS))
+	  --netlist $(VIEW_DIR)/rmsc.v --settings flow/rmsc/setup.tcl $(addprefix --settings ,$(FLOW_LEVEL_SETTINGS)) \
+	  --design $(VIEW_CELL)
 
 # The block role times the layout, the model role the corner's model in a
 # top of its own, each from the constraints without drivers.
@@ -319,7 +339,7 @@ view-liberty-check: $(VIEW_DIR)/rmsc_ss.lib $(VIEW_DIR)/rmsc_ff.lib $(VIEW_DIR)/
 	for corner in ss ff; do \
 	  for role in block model; do \
 	    log=$(VIEW_CHECK_DIR)/liberty/$${role}_$$corner.log; \
-	    CHECK_ROLE=$$role CHECK_CORNER=$$corner CHECK_WORK=$(VIEW_CHECK_DIR)/liberty \
+	    CHECK_ROLE=$$role CHECK_CORNER=$$corner CHECK_WORK=$(VIEW_CHECK_DIR)/liberty CHECK_CELL=$(VIEW_CELL) \
 	    CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(RMSC_BUILD)/final/rmsc.spef \
 	    CHECK_LIBERTY=$(VIEW_DIR)/rmsc_$$corner.lib CHECK_NETLIST=$(VIEW_DIR)/rmsc.v \
 	    $(FLOW_ENV) $(PNR) scripts/check_liberty.tcl > $$log 2>&1 || { tail -n 12 $$log; status=1; break; }; \
@@ -330,7 +350,7 @@ view-liberty-check: $(VIEW_DIR)/rmsc_ss.lib $(VIEW_DIR)/rmsc_ff.lib $(VIEW_DIR)/
 
 view-netlist-check: $(VIEW_DIR)/rmsc.v $(RMSC_BUILD)/final/rmsc.v
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@$(EQ_NETLISTS) $(RMSC_BUILD)/final/rmsc.v $(VIEW_DIR)/rmsc.v $(VIEW_CHECK_DIR)/equiv \
+	@$(EQ_NETLISTS) $(RMSC_BUILD)/final/rmsc.v $(VIEW_DIR)/rmsc.v $(VIEW_CHECK_DIR)/equiv $(VIEW_CELL) \
 	  > $(VIEW_CHECK_DIR)/equiv.log 2>&1 || \
 	  { tail -n 12 $(VIEW_CHECK_DIR)/equiv.log; echo "the hand-off netlist is not proved equal to the final one"; exit 1; }
 	@echo "the hand-off netlist is proved equal to the final one, see $(VIEW_CHECK_DIR)/equiv.log"
@@ -338,7 +358,8 @@ view-netlist-check: $(VIEW_DIR)/rmsc.v $(RMSC_BUILD)/final/rmsc.v
 view-spef-check: $(VIEW_DIR)/rmsc.v $(VIEW_DIR)/rmsc.spef $(RMSC_BUILD)/final/rmsc.def
 	@mkdir -p $(VIEW_CHECK_DIR)
 	$(PYTHON) scripts/check_spef.py --netlist $(VIEW_DIR)/rmsc.v --spef $(VIEW_DIR)/rmsc.spef \
-	  --def $(RMSC_BUILD)/final/rmsc.def $(addprefix --lef ,$(GDS_LEFS)) --report $(VIEW_CHECK_DIR)/spef.rpt
+	  --def $(RMSC_BUILD)/final/rmsc.def $(addprefix --lef ,$(GDS_LEFS)) --report $(VIEW_CHECK_DIR)/spef.rpt \
+	  --design $(VIEW_CELL)
 
 # The repository's constraints are read first, then the hand-off copy, which
 # must hold plain SDC commands and give the same slacks.

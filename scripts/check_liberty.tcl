@@ -145,7 +145,11 @@ if {$role eq "block"} {
 
   # TOP
   # The top has the block's ports and holds one instance of the model, each
-  # pin wired straight to the port of its name.
+  # pin wired straight to the port of its name. The views carry the grade's
+  # cell name.
+  if {[info exists ::env(CHECK_CELL)] && $::env(CHECK_CELL) ne ""} {
+    set design $::env(CHECK_CELL)
+  }
   set channel [open $::env(CHECK_NETLIST)]
   set text [read $channel]
   close $channel
