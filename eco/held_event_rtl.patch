@@ -1,5 +1,5 @@
 diff --git a/rtl/rmsc_regs.sv b/rtl/rmsc_regs.sv
-index 3841433..7c8c9c4 100644
+index 3841433..9bfe367 100644
 --- a/rtl/rmsc_regs.sv
 +++ b/rtl/rmsc_regs.sv
 @@ -67,6 +67,8 @@ module rmsc_regs (
@@ -43,7 +43,7 @@ index 3841433..7c8c9c4 100644
      end
    end
  
-@@ -272,11 +278,37 @@ module rmsc_regs (
+@@ -272,11 +278,39 @@ module rmsc_regs (
      end
    end
  
@@ -54,8 +54,10 @@ index 3841433..7c8c9c4 100644
 +  logic held_event;
 +  logic held_irq_en;
 +  logic write_events;
++  logic read_events;
 +
 +  assign write_events = write_go && aw_events;
++  assign read_events = read_go && ar_events;
 +
 +  always_ff @(posedge aclk) begin
 +    held_seen <= status_held;
@@ -82,23 +84,31 @@ index 3841433..7c8c9c4 100644
      end
    end
  
-@@ -472,7 +504,7 @@ module rmsc_regs (
-     b_code = OKAY;
-     if (write_go && !kernel_start) begin
-       b_set = 1'b1;
--      b_code = (aw_mapped && (aw_index != A_KDATA || kernel_ok)) ? OKAY : SLVERR;
-+      b_code = ((aw_mapped && (aw_index != A_KDATA || kernel_ok)) || aw_events) ? OKAY : SLVERR;
-     end else if ((kernel_end || kernel_abort) && kernel_we) begin
-       b_set = 1'b1;
-       b_code = kernel_abort ? SLVERR : OKAY;
-@@ -485,7 +517,9 @@ module rmsc_regs (
-     r_value = '0;
-     if (read_go && !kernel_start) begin
-       r_set = 1'b1;
--      if (!ar_mapped || (ar_index == A_KDATA && !kernel_ok)) begin
-+      if (ar_events) begin
-+        r_value = {23'd0, held_event, 7'd0, held_irq_en};
-+      end else if (!ar_mapped || (ar_index == A_KDATA && !kernel_ok)) begin
-         r_code = SLVERR;
-       end else begin
-         case (ar_index)
+@@ -520,13 +554,24 @@ module rmsc_regs (
+       if (r_set) begin
+         s_axi_rresp <= r_code;
+       end
++
++      // The released decode answers SLVERR at 0x02C, and an EVENTS access clears it
++      if (write_events) begin
++        s_axi_bresp[1] <= 1'b0;
++      end
++      if (read_events) begin
++        s_axi_rresp[1] <= 1'b0;
++      end
+     end
+   end
+ 
++  // The released read path returns 0 at 0x02C, and EVENTS is ORed into it
++  logic [31:0] rdata_next;
++
++  assign rdata_next = r_set ? r_value : s_axi_rdata;
++
+   always_ff @(posedge aclk) begin
+-    if (r_set) begin
+-      s_axi_rdata <= r_value;
+-    end
++    s_axi_rdata <= rdata_next | {23'd0, read_events && held_event, 7'd0, read_events && held_irq_en};
+   end
+ 
+   // KERNEL ACCESS TO THE CORE
