@@ -187,7 +187,7 @@ OWN_CHECKS := layout-checks xcheck floorplan-check scan-check supply-check relea
               $(if $(ECO_BASE),held-case)
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v $(if $(ECO_BASE),SCAN_CHAINS=$(BUILD)/final/scan_chains.rpt)
 
-signoff: gds views
+signoff: synth gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) --out $(REPORTS)/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(FINAL_SCAN) || status=1; \
@@ -240,6 +240,8 @@ ci:
 	@$(call ci_step,equiv-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory equiv LEVEL=rmsc_1200)
 	@$(call ci_step,floorplan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory floorplan-check LEVEL=rmsc_1200)
 	@$(call ci_step,scan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory scan-check LEVEL=rmsc_1200)
+	@$(call ci_step,bench-rmsc_eco,,$(MAKE) --no-print-directory bench LEVEL=rmsc_eco)
+	@$(call ci_step,held-case-rtl,,$(MAKE) --no-print-directory held-case-rtl LEVEL=rmsc_eco)
 	@cd $(REPORTS) && passed=$$(wc -l < ci-passed) && failed=$$(wc -l < ci-failed) && \
 	skipped=$$(wc -l < ci-skipped) && \
 	if [ "$$skipped" -gt 0 ]; then echo "$$passed passed, $$failed failed, $$skipped skipped"; \

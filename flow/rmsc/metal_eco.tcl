@@ -424,10 +424,34 @@ foreach name [lsort $touched] {
 }
 close $report
 
-# Spares left by type
+# Spares left by type and by the region of their cluster, for later changes
+set channel [open $base_build_dir/place/spares.rpt]
+set region_of [dict create]
+set cluster_region [dict create]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^cluster\s+(\d+)\s+\S+\s+\S+\s+(\S+)} $line -> cluster region]} {
+    dict set cluster_region $cluster $region
+  } elseif {[regexp {^spare\s+(\S+)\s+\S+\s+\S+\s+\S+\s+\S+\s+cluster\s+(\d+)} $line -> name cluster]} {
+    dict set region_of $name $cluster
+  }
+}
+close $channel
+set regions [lsort -unique [dict values $cluster_region]]
 set report [open $stage_dir/spares_left.rpt w]
+puts $report [format "%-6s %6s %s" type total [join [lmap region $regions {format %12s $region}] ""]]
 dict for {type names} $free {
-  puts $report [format "%-6s %4d" $type [llength $names]]
+  set counts [dict create]
+  foreach name $names {
+    if {![dict exists $region_of $name]} {
+      error "spare $name is not in the base's spare report"
+    }
+    dict incr counts [dict get $cluster_region [dict get $region_of $name]]
+  }
+  set row [format "%-6s %6d" $type [llength $names]]
+  foreach region $regions {
+    append row [format %12d [expr {[dict exists $counts $region] ? [dict get $counts $region] : 0}]]
+  }
+  puts $report $row
 }
 close $report
 
