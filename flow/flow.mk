@@ -438,3 +438,19 @@ release-match-check: $(VIEW_DIR)/rmsc.lef $(RMSC_BUILD)/final/rmsc.def
 	$(PYTHON) scripts/check_supply.py $(RMSC_BUILD)/final/rmsc.def $(SUPPLY_RELEASE_REFERENCE) \
 	  $(addprefix --lef ,$(GDS_LEFS)) || status=1; \
 	exit $$status
+
+# CHANGED PATHS
+# Setup at SS and hold at FF of every path that ends at a flop that the
+# metal change added or rewired, on the sign-off run's parasitics. A report.
+.PHONY: eco-paths
+eco-paths: $(RMSC_BUILD)/final/rmsc.odb
+	@test -n "$(ECO_BASE)" || { echo "eco-paths: $(LEVEL) is not a change level"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@for corner in ss ff; do \
+	  tag=$$(echo $$corner | tr a-z A-Z); \
+	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$tag.spef \
+	  CHECK_CORNER=$$corner CHECK_ENDS=$(RMSC_BUILD)/final/eco_timing.rpt \
+	  CHECK_REPORT=$(CHECK_DIR)/eco_paths_$$corner.rpt $(FLOW_ENV) $(PNR) scripts/eco_paths.tcl \
+	    > $(CHECK_DIR)/eco_paths_$$corner.log 2>&1 || { tail -n 12 $(CHECK_DIR)/eco_paths_$$corner.log; exit 1; }; \
+	  cat $(CHECK_DIR)/eco_paths_$$corner.rpt; \
+	done

@@ -348,25 +348,17 @@ $chain_si disconnect
 $chain_si connect $hop_net
 
 # TIE CELLS
-# A tie cell whose spares are all taken is left with no load; its net goes.
-set ties_freed 0
+# A tie cell whose spares are all taken keeps its net with no load, since a
+# tie cell on no net would count as removed from the base.
+set ties_idle 0
 foreach inst [$block getInsts] {
   if {![string match spare_tie_* [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] == 1} {
-      set protected [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $net setDoNotTouch 0
-      $iterm disconnect
-      $inst setDoNotTouch $protected
-      odb::dbNet_destroy $net
-      incr ties_freed
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 1} {
+      incr ties_idle
     }
   }
 }
@@ -418,7 +410,7 @@ foreach entry $mapping {
 close $report
 set report [open $stage_dir/eco_nets.rpt w]
 puts $report "rerouted [llength $touched]"
-puts $report "ties_freed $ties_freed"
+puts $report "ties_without_load $ties_idle"
 foreach name [lsort $touched] {
   puts $report $name
 }
