@@ -8,8 +8,9 @@ finding was fixed in the plan, and each has a test or a run that covers it.
 A second reading of the plan after sign-off gave R12 to R16, on mode changes
 and resets between frames. Four of them the design already handled, and the
 tests now show it. R13 needed a change of the register block. The plan of the
-1.2 GHz speed grade ``rmsc_1200`` gave S1 to S3. The last column says where
-each test or run stands.
+1.2 GHz speed grade ``rmsc_1200`` gave S1 to S3, and the plan of release 1.2
+(spare cells, decap and a change in metal alone) gave E1 to E3. The last
+column says where each test or run stands.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,53 @@ each test or run stands.
        synthesized netlist against the one built from the release 1.0
        commit.
      - passing; the two netlists are also identical byte for byte
+   * - E1
+     - An enable bit for the held interrupt in a free bit of CTRL or STATUS.
+       The ``axi`` run writes 0xFFFF_FFFE to CTRL and expects 0x0000_0002
+       back under a full mask, and writes 0xFFFF_FFFF to STATUS to clear
+       the errors, so the run fails and software of release 1.1 would turn
+       the interrupt on without asking for it.
+     - high
+     - The event and its enable live in a new register, EVENTS, at 0x02C,
+       which no released run addresses (interface document, section
+       EVENTS).
+     - The twelve released runs on the patched RTL and on the change's final
+       netlists (sign-off bench and gate simulation), and the ``held`` run's
+       writes of ones to CTRL and STATUS with the enable clear
+       (``make held-case``).
+     - passing in runs ``eco-2`` and ``eco-1200-2``: the twelve runs on
+       the patched RTL and on both changes' final netlists, and the held run
+       on both, from three drawn starts and from all ones. The held run fails
+       on the released RTL at its first EVENTS read
+   * - E2
+     - An event bit in STATUS. Firmware of release 1.1 sets ``hold`` and
+       polls STATUS for exactly 0x0000_0003; with the event set on every
+       rise of ``held`` in bit 10 it reads 0x0000_0403 and the poll never ends. The
+       released runs mask every STATUS read, so none would see it.
+     - high
+     - The event lives in EVENTS, which released software never reads.
+       The interface document states that the event is recorded whether
+       the enable is set or not.
+     - The ``held`` run polls STATUS under the full mask through a hold and
+       its release with the enable clear, and reads EVENTS after.
+     - passing in the held run of runs ``eco-2`` and ``eco-1200-2``, on the
+       patched RTL and on both final netlists
+   * - E3
+     - A ``[frozen]`` table that lists the supply layers. Signals route on
+       M2 to M7 and the grid has rails on M1 and M2 and straps on M5 to M9,
+       so a table with M1, M2 or M5 to M7 fails on the first rerouted net,
+       and one without them leaves the claim of an unchanged grid
+       unchecked.
+     - medium
+     - The change's ``[frozen]`` table lists V7, M8, V8 and M9 only, which
+       carry no signal. ``make supply-check`` compares every supply net's
+       shapes (the DEF's special nets) of the change with its base.
+     - The change's sign-off with the frozen check, and the supply check on
+       both changes. The supply check fails on a copy of the base with one
+       M5 strap of ``VDD`` moved by one track, and on one with a V7 via
+       removed.
+     - passing in runs ``eco-2`` and ``eco-1200-2``: the frozen check 7 of 7
+       and the supply check 37 of 37 on both changes. The supply check failed
+       on the changed copies (2 shapes differ for the moved strap, 1 for the
+       removed via)
+

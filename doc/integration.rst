@@ -3,8 +3,12 @@ Rysy-RMSC integration notes
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
 flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
-with signals on M2 to M7 and its supply pins on M8 and M9. Every figure here
-is from run ``signoff-4`` unless another run is named.
+with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.2 ships
+the held interrupt in both grades, made in metal on new bases with spare
+cells and decap; its section below gives what changed for the chip and the
+figures of its runs. Elsewhere every figure is from run ``signoff-4`` of
+release 1.0 unless another run is named; the interface, pins, outline and
+budgets are the same in every release.
 
 Views
 -----
@@ -188,6 +192,83 @@ Known limits
   the block's netlist and SPEF sees the same paths.
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
+
+Release 1.2
+-----------
+
+Release 1.2 hands off the changed designs, ``rmsc_eco`` at 1.0 GHz and
+``rmsc_1200_eco`` at 1.2 GHz, which add the EVENTS register (0x02C) and the
+held interrupt, made in metal on new bases of both grades. For the chip
+nothing changes in the outline, the pins, their shapes and order, the macro
+places or the supply pins: ``make release-match-check`` holds each level's
+abstract and DEF to release 1.1's, and both changes keep every supply shape
+of their base (``make supply-check``). ``irq`` can now also rise for the
+held event, and only once software sets ``EVENTS.held_irq_en``.
+
+``make views LEVEL=rmsc_eco`` and ``LEVEL=rmsc_1200_eco`` write the views of
+the release, under the same file names as before, to ``build/LEVEL/views/``,
+now with the GDS (``rmsc.gds``) among them. The views carry the cell name of
+their grade, so that one chip library can hold both grades side by side:
+
+===================  ===============  =======================================
+Level                Cell name        Views
+===================  ===============  =======================================
+``rmsc_eco``         ``rmsc``         ``build/rmsc_eco/views/rmsc.*``
+``rmsc_1200_eco``    ``rmsc_1200``    ``build/rmsc_1200_eco/views/rmsc.*``
+===================  ===============  =======================================
+
+The cell name is the abstract's macro and FOREIGN name, the timing models'
+cell (libraries ``CELL_ss`` and ``CELL_ff``), the netlist's module, the
+parasitics' design, the SDC's ``current_design`` and the GDS's top cell. In
+release 1.1 both grades' views were called ``rmsc``. The six view checks,
+the five of release 1.1 and one that holds the GDS view to the final
+layout, run on both changes.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+The bases hold 706 (``rmsc``) and 684 (``rmsc_1200``) spare gates in 56 and
+54 clusters on a grid over the rows, 255 of them within 22 um of the
+register block, all LVT, with their inputs and flop clocks on tie cells and
+their outputs open. The change took 89 of them in each grade; 617 and 595
+are left for later fixes in metal, by type and region in the run record
+``runs/eco-1.2.rst``. They belong to the block: a later fix is made in the
+block's own metal and handed off as a new release. The bases also hold 4,059 and 4,217
+decap cells (439.7 and 473.2 um2), almost all in the lanes. Utilization is
+58.86% and 58.38% for the function's cells, and 61.51% and 61.17% with
+spares and decap.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from runs ``eco-2`` (``rmsc_eco``) and ``eco-1200-2``
+(``rmsc_1200_eco``), and ``release-1.2`` rebuilt them from clean checkouts.
+
+==========================================  ======================  ======================
+Figure                                      ``rmsc_eco``            ``rmsc_1200_eco``
+==========================================  ======================  ======================
+setup slack at SS, hold slack at FF         +42.0 ps, +7.6 ps       +39.4 ps, +8.5 ps
+mean flop insertion, SS: clk / aclk         213.6 / 216.8 ps        220.0 / 221.7 ps
+mean flop insertion, FF: clk / aclk         129.2 / 128.2 ps        132.4 / 131.4 ps
+skew over the clk flops, SS                 22.0 ps                 23.0 ps
+clock slew at TT, at most                   25.7 ps                 30.2 ps
+port registers from the mean arrival        11.4 ps                 8.9 ps
+SRAM macros ahead of the flops, SS / FF     45.8-54.0 / 27.6-33.1   46.0-54.3 / 28.5-35.0
+power on the workload run (TT)              51.9 mW                 61.9 mW
+static drop from the M9 pins, VDD / VSS     2.47% / 2.20%           1.14% / 1.16%
+budget left for the chip's grid             0.53%                   1.84%
+==========================================  ======================  ======================
+
+The chip's clock tree can treat ``clk`` and ``aclk`` as one sink group, as
+before, with about 215 ps (``rmsc_eco``) and 221 ps (``rmsc_1200_eco``) of
+latency at SS.
+
+Scan
+~~~~
+
+The five new flops sit in chain 15, on ``aclk``, which has 337 flops in
+both changes; the other chains are as before. The chains still invert at
+every flop.
 
 Speed grade rmsc_1200
 ---------------------

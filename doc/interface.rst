@@ -45,7 +45,7 @@ Port                Dir    Width  Clock   Description
 ``s_axi_rresp``     out    2      aclk    0 OKAY, 2 SLVERR
 ``s_axi_rvalid``    out    1      aclk
 ``s_axi_rready``    in     1      aclk
-``irq``             out    1      aclk    level, high while an enabled error is set
+``irq``             out    1      aclk    level, high while an enabled error or event is set
 ``scan_en``         in     1      clk     scan shift enable, 0 in functional mode
 ``scan_in``         in     16     clk     scan chain inputs
 ``scan_out``        out    16     clk     scan chain outputs
@@ -96,7 +96,12 @@ Offset    Name         Access  Reset value
 0x014     ``THRESH1``  RW      0x0080_0400
 0x018     ``KCLASS``   RW      0x0000_0000
 0x01C     ``KDATA``    RW      none
+0x02C     ``EVENTS``   RW/W1C  0x0000_0000
 ========  ===========  ======  ============
+
+``EVENTS`` exists from release 1.2 on, in the designs that carry the change
+(levels ``rmsc_eco`` and ``rmsc_1200_eco``). In a design of release 1.1, and
+in the bases of release 1.2, offset 0x02C maps no register.
 
 CTRL
 ~~~~
@@ -126,7 +131,37 @@ Bits   Field           Access  Reset  Description
 The read-only bits follow the core within four ``aclk`` cycles. An error bit is
 set within four ``aclk`` cycles of the beat that caused it, and a write of 1
 clears it. An error event that comes in the same cycle as the clearing write
-leaves the bit set. ``irq`` is ``irq_en & (sof_err | eol_err)``, registered.
+leaves the bit set. ``irq`` is ``irq_en & (sof_err | eol_err)``, registered,
+and from release 1.2 on also ``held_irq_en & held_event`` (see EVENTS).
+
+EVENTS
+~~~~~~
+
+=====  ===============  ======  =====  =============================================
+Bits   Field            Access  Reset  Description
+=====  ===============  ======  =====  =============================================
+0      ``held_irq_en``  RW      0      drive ``irq`` from ``held_event``
+8      ``held_event``   W1C     0      ``STATUS.held`` has risen since the bit was
+                                       last cleared
+=====  ===============  ======  =====  =============================================
+
+``held_event`` is set in the ``aclk`` cycle after the one in which
+``STATUS.held`` first reads 1, whether ``held_irq_en`` is set or not, and
+``irq`` follows one cycle later if the enable is set. The registered
+``irq`` is the OR of ``irq_en & (sof_err | eol_err)`` and
+``held_irq_en & held_event``, so either source keeps it high while the
+other is cleared. A write with ``s_axi_wstrb[1]`` and bit 8 set clears the
+event, and a rise of ``held`` in the same cycle as that write leaves it
+set. A write with ``s_axi_wstrb[0]`` sets the enable to bit 0. Software that
+enables the interrupt clears a stale event in the same write (0x0000_0101).
+
+Firmware that loads kernels sets ``CTRL.hold`` and waits for ``irq`` in
+place of polling ``STATUS.held``. Every rise of ``held`` sets the event: a
+hold set again after a frame, and a core reset (``rst_n``) while ``hold``
+stays set, after which ``held`` rises again. A fall of ``held`` never
+clears it. CTRL and STATUS keep every bit of release 1.1, so software of
+that release, which never writes EVENTS, sees the registers and ``irq`` as
+before, and a poll of STATUS for exactly 0x0000_0003 still ends.
 
 GEOM and HEIGHT
 ~~~~~~~~~~~~~~~
@@ -255,7 +290,10 @@ edge R the first one that samples it high again.
   output beat is the first beat of the next frame.
 - ``STATUS.core_reset`` reads 1 from within four ``aclk`` cycles of E until
   two ``clk`` cycles after R, plus up to four ``aclk`` cycles. The register
-  block, the error bits and the kernel store keep their values.
+  block, the error bits and the kernel store keep their values. So does
+  EVENTS; ``STATUS.held`` reads 0 while the core is in reset, and if
+  ``CTRL.hold`` is still set, ``held`` rises again after R and sets
+  ``held_event`` again.
 
 AXI reset
 ~~~~~~~~~
@@ -273,6 +311,9 @@ and edge R the first one that samples it high again.
 - Every register returns to its reset value, with ``word`` at 0. The error bits
   clear, and no event of the core is seen twice or invented by the reset.
 - ``irq`` is low in the first ``aclk`` cycle after E at the latest, and stays
-  low until an enabled error is set again.
+  low until an enabled error or event is set again.
+- ``held_irq_en`` and ``held_event`` clear. A ``held`` that is still high at
+  R is no rise and records no event; ``CTRL.hold`` is clear after the reset,
+  so ``held`` falls soon after.
 - The core finishes the frame in progress with its own copies of the
   geometry and thresholds, and the next frame takes the reset values.

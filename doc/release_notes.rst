@@ -1,6 +1,58 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 ships the held interrupt, made in metal alone, in both grades:
+the designs ``rmsc_eco`` (1.0 GHz) and ``rmsc_1200_eco`` (1.2 GHz). Their
+bases, ``rmsc`` and ``rmsc_1200``, are new layouts of release 1.1's netlists
+with spare cells and decap, on release 1.1's outline, pins, macro places and
+supply grid. It is the commit tagged ``v1.2``, signed off for all four
+levels in run ``release-1.2`` from clean checkouts of that commit.
+
+Contents
+~~~~~~~~
+
+- The EVENTS register at 0x02C with ``held_irq_en`` and ``held_event``, and
+  ``irq`` as the OR of the enabled errors and the enabled event (interface
+  document, section EVENTS). CTRL and STATUS are unchanged, so software of
+  release 1.1 sees the registers and ``irq`` as before.
+- The change as patches in ``eco/`` (RTL, model, and the thirteenth bench
+  run ``held``), which make applies to a copy of the frozen sources, and as
+  a metal stage that connects spare cells on each grade's rebuilt base, with
+  a sign-off configuration per change (``signoff/rmsc_eco.toml``,
+  ``signoff/rmsc_1200_eco.toml``) that freezes the base layers, pins,
+  outline and the M8 and M9 wires, and the supply check of the project.
+- Bases with about 700 spare cells and 4,000 decap cells each, hold
+  repaired by path class, ``aclk`` balanced to ``clk`` at FF, and global
+  routes with no edge over capacity.
+- Views of the two changes under ``build/rmsc_eco`` and
+  ``build/rmsc_1200_eco``, now with the GDS among them. The views carry the
+  cell name of their grade, ``rmsc`` and ``rmsc_1200``, so one chip library
+  can hold both. In release 1.1 both grades' views were called ``rmsc``.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table, where each figure names its run. The changes have
+the timing, power and drop of their bases, to the tenth of a picosecond and
+milliwatt: the new paths have at least 97 ps of setup at SS and 15 ps of
+hold at FF.
+
+Known limits
+~~~~~~~~~~~~
+
+- The bench takes twelve runs, so the held run is an extra bench of the
+  change's sign-off, which counts it for coverage and mutants but not at
+  the release bars; ``make held-case`` runs it on the patched RTL and the
+  final netlists.
+- ``rmsc``'s base has 351 more hold buffers than release 1.1 and 24 ps less
+  setup slack (+42.0 ps); the crossings' gap between the flow and sign-off
+  came out at up to 5.4 ps on the new bases, above their 3.5 ps margin,
+  with +15.1 ps of sign-off hold.
+- Everything listed for release 1.1 below still holds.
+
 Release 1.1
 -----------
 

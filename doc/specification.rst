@@ -683,6 +683,134 @@ better than sign-off, which takes the port budgets from another reference
 register. The signed-off grade has +36.5 ps of setup at SS and +9.6 ps of
 hold at FF with 16.1% SLVT cells (run ``signoff-1200-3``).
 
+Release 1.2: spare cells, decap and a change in metal
+------------------------------------------------------
+
+Release 1.2 makes the base layers of both grades ready for a fix in metal,
+freezes them, and then carries one functional change in metal alone on each
+grade, the held interrupt of the interface document (section EVENTS). The
+bases keep the levels ``rmsc`` and ``rmsc_1200``; the changes are the levels
+``rmsc_eco`` and ``rmsc_1200_eco``, under the same locked limits.
+
+Base
+~~~~
+
+The base of each grade is release 1.1's RTL and synthesized netlist, which
+is byte for byte release 1.1's, on release 1.1's die, core, rows, pins,
+macro places and supply grid. Spares, decap, the hold repair by class and
+the global-route reserves are the only new steps, and the 56% starting
+utilization counts the function's cells alone.
+
+Spare cells stand in clusters on a grid over the rows, placed after the
+first global placement and after the scan chains are stitched, so that no
+spare flop joins a chain. They are fixed and marked dont_touch, so that no
+later repair moves, sizes or removes them. Every input, the flop clock
+included, is on a ``TIELOx1`` of its own cluster (two a cluster, 16 loads at
+most), and every output is open. All spares are LVT, since their Vt cannot
+change later. A change in the register block sits on its ``aclk`` paths,
+which have hundreds of picoseconds to spare in both grades, so SLVT would
+add leakage for nothing there, and LVT is the flavour of most of the
+design's cells.
+
+- A normal cluster holds one ``SDFHx1`` (the design's scan flop), two
+  ``INVx1``, two ``NAND2x1``, two ``NOR2x1`` and one each of ``AOI21x1``,
+  ``OAI21x1``, ``XOR2x1`` and ``BUFx2``.
+- The grid pitch is the one of 14.04 to 27.0 um, in steps of 0.54 um, whose
+  spare gates come closest to 620, about 2% of the placed cells. Tiles in
+  which ``u_regs``, ``u_seq`` and ``u_out`` hold at least 30% of the cells
+  get clusters at half the pitch.
+- Clusters within 22 um of the centroid of ``u_regs`` take a near mix of one
+  ``SDFHx1``, three ``INVx1``, three ``NAND2x1``, five ``NOR2x1``, two
+  ``BUFx2`` and one of each other type. The change needs 5 flops, 18
+  inverters, 21 NAND2, 31 NOR2, 1 AOI21, 3 OAI21 and 10 buffers, and the
+  place stage stops unless the near clusters hold at least twice each.
+
+=========================  ==================  ===================
+Spares                     ``rmsc``            ``rmsc_1200``
+=========================  ==================  ===================
+clusters, pitch            56, 18.90 um        54, 19.44 um
+spare gates, area          706, 84.4 um2       684, 81.7 um2
+tie cells                  127                 123
+near ``u_regs``            255 gates           255 gates
+control tiles, other       253, 198            231, 198
+=========================  ==================  ===================
+
+Decap fills free sites where the switching current is densest. After the
+repairs on global routes, the route stage sums the power of the placed cells
+(SS, default activities, propagated clocks) over tiles of 10.8 um, and puts
+decap into the hottest quarter of the tiles, in at most half of each free
+gap, before detailed routing, so that no wire meets it and every gap keeps
+room for the ECO stage's hold buffers. The hottest tiles lie in the lanes.
+The clock buffers spread their power over every tile and lead none, and the
+register file's cells sit inside lane tiles.
+
+==========================  ======================  ======================
+Decap by region             ``rmsc``                ``rmsc_1200``
+==========================  ======================  ======================
+lanes                       2,783 cells, 308.6 um2  3,051 cells, 349.0 um2
+register file               73 cells, 7.0 um2       0
+clock tree                  0                       0
+other                       1,203 cells, 124.1 um2  1,166 cells, 124.2 um2
+total                       4,059 cells, 439.7 um2  4,217 cells, 473.2 um2
+==========================  ======================  ======================
+
+============================  =============  ===============
+Utilization                   ``rmsc``       ``rmsc_1200``
+============================  =============  ===============
+at the floorplan              56.11%         55.98%
+final, function only          58.86%         58.38%
+final with spares and decap   61.51%         61.17%
+============================  =============  ===============
+
+Hold is repaired where the flow and sign-off differ. In release 1.1 a
+session with both corners loaded took the port budgets from the register
+nearest the mean arrival at both corners, and sign-off, one corner at a
+time, from the one nearest at FF. The flow now takes sign-off's register.
+With that, ``make hold-correlation`` on the released layouts still read the
+flow's hold better than sign-off's by up to 3.3 ps between registers, 4.7
+ps at macro inputs and 13.2 ps from input ports (its own extraction of the
+port nets, and its timing of the port drivers). The ECO stage therefore
+repairs hold to 3.5 ps between registers, 5 ps at macro inputs (as hold
+uncertainty on the macro clock pins) and 14 ps from input ports (as a lower
+minimum input delay), in its own session only, in place of the grade's 8 ps
+everywhere. The tree and ECO stages balance ``aclk`` to ``clk`` at FF, where
+the crossings' hold is judged, with an allowance of 7 ps for the routed
+tree's extra delay, and the ECO stage sizes the first two balance buffers.
+
+The global router keeps a quarter of the vertical layers' tracks in
+reserve, a fifth of M2 and M4 and a tenth of M6. Release 1.1 ended one track
+over on a few gcell edges, every one horizontal and with free tracks: in the
+lanes, and over the line-buffer macros, which block M1 to M4, so that M6
+carries the horizontal wires there alone, and a quarter left six of its
+eight tracks where an M6 strap crosses. The route stage now stops on any
+edge over capacity, and both bases route globally with none.
+
+Change in metal
+~~~~~~~~~~~~~~~
+
+The change's RTL and bench patches stand in ``eco/``. The gates of the
+change are written once, as a list of spare-cell functions
+(``eco/held_event.tcl``), and the metal stage
+(``flow/rmsc/metal_eco.tcl``) maps them to spares on the rebuilt routed base
+of each grade. Each function takes the free spare of its type nearest the
+pins it connects to, the new flops join the clock leaf of a neighbouring
+register, and five D pins (``irq``, ``s_axi_rdata[0]`` and ``[8]``,
+``s_axi_rresp[1]`` and ``s_axi_bresp[1]``) move to new nets that OR or mask
+their old input. The paths from the address ports pass a spare buffer each,
+which gives them the ports' hold margin. The new flops join the ``aclk``
+scan chain ahead of ``u_regs/irq``, each hop through a spare buffer, so
+chain 15 grows from 332 to 337 flops. Tie cells whose spares are all taken
+lose their nets. The touched nets are routed again, and the stage stops if
+any instance of the base, spares, ties, taps, decap and fill included, has
+another master, place or orientation.
+
+The change's sign-off holds it to the base: ``[frozen]`` compares the base
+layers, the pins, the outline and the shapes of V7, M8, V8 and M9, which
+carry no signal, and goals bar any added, removed, resized or moved cell.
+Signals route on M2 to M7, which the supply grid shares, so
+``make supply-check`` compares every supply net's shapes with the base's
+(design review, E3).
+
 RTL freeze
 ----------
 

@@ -367,6 +367,60 @@ The generator stops with an error if a check fails:
 - no output is clamped at 0 or at 1023 over all cases,
 - the estimated run time or the size of the cases exceeds its budget.
 
+The held run of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the EVENTS register (interface document, section EVENTS)
+in the designs that carry the change. The RTL change, the model's change and
+a thirteenth case, ``held``, are patches in ``eco/`` that make applies to a
+copy of the sources (``make eco-src``). The released sources and cases are
+unchanged, and the changed model writes the twelve released cases byte for
+byte as before. The sign-off bench takes twelve runs at most, so the held run
+(``+seed=13``) is an extra bench of the change's sign-off configurations,
+which the coverage and mutant checks count, and ``make held-case`` runs it on
+the patched RTL and, from three drawn starts and from all ones, on the final
+netlist. It takes 3,599 cycles.
+
+- EVENTS: reset value, the enable written through byte 0 and read back, the
+  W1C clear of ``held_event`` through byte 1 with bit 8, writes without the
+  strobe or with bit 8 low that leave the bits alone, unused bits, OKAY
+  responses, and address bits 1:0. Offsets 0x028, 0x030, 0x06C, 0x42C and
+  0x82C answer SLVERR with data 0 and change nothing.
+- Writes of 0xFFFF_FFFE to CTRL and 0xFFFF_FFFF to STATUS, as the ``axi``
+  run makes, with the enable clear: EVENTS and ``irq`` stay unchanged (E1 of
+  the design review).
+- STATUS polled under the full mask through a hold and its release with the
+  enable clear: exactly 0x0000_0003 while held and 0x0000_0001 after, and
+  EVENTS then shows the event (E2).
+- Rises of ``held``: hold set while idle, a frame that ends behind a blocked
+  output (no event before the frame has left), a frame run between two
+  holds, and a core reset with hold set, after which the event is set
+  again. A fall never clears it, and a core reset with hold clear keeps
+  EVENTS.
+- An AXI reset clears both bits, and a one-edge AXI reset, after which
+  ``held`` is still high, records no event.
+- An error and the event together: ``irq`` stays high until both are
+  cleared or disabled, in both orders.
+- A clearing write on the edge that sets the event. After a four-cycle core
+  reset the rise of ``held`` falls on a fixed cycle, and the run first checks
+  that ``irq`` is 0 six cycles later and 1 one cycle after that. A clearing
+  write posted right after a second reset then keeps the event, and one
+  posted an ``aclk`` edge later clears it. The offsets were measured on the
+  RTL, so a change of the reset latency fails the ``irq`` check.
+
+On the released RTL the run fails at its first EVENTS read, which answers
+SLVERR. With the held run, coverage of the patched RTL is 100% of lines and
+99.7% of branches (99.5% and 99.0% with the twelve runs alone). The mutants
+check caught 29 of 30 and 19 of 20 in control logic, with the two survivors
+of release 1.1 (see Limits). Both mutants that the draw placed in the new
+logic were caught, one of them (the held sample stuck at 0 in the rise) by
+the held run alone. The bench cannot sample ``irq`` inside an AXI reset, so
+``irq`` falling in the first ``aclk`` cycle after the reset edge is not
+checked. A second draw (``--seed 2``) left that fault, ``arst_port`` stuck
+at 0 in ``irq``'s reset, as a survivor. The netlist runs are two-state, as
+the sign-off's gate simulation is, so the unknown-value checks of the
+testbench do nothing there.
+
 Run size
 --------
 

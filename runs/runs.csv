@@ -28,3 +28,10 @@ pdn-1200,2026-12-20,e6f4c92+work,ir,n/a,n/a,n/a,n/a,n/a,n/a,n/a,grid trials on t
 signoff-1200-2,2026-12-20,e6f4c92+work,signoff,n/a,0.0,-1.2,0,n/a,n/a,n/a,grade grid and aclk balance allowance: setup met; hold missed by 1.2 ps at FF on scan_in[5] to u_ks0/acc_rdata[8]/SI where the flow read +3.6 ps; stopped after the slack check
 signoff-1200-3,2026-12-20,5254870,signoff,36.5,0.0,9.6,0,0,11686.5,58.7,SIGNOFF PASS rmsc_1200 in func and shift at SS TT FF with the record written; own checks pass; die 184.032 x 115.02; IR 1.14%; 62.0 mW; SLVT 16.1%; macro lead 40.6-52.1 ps SS; 1987 hold buffers
 release-1.1,2026-12-20,51ed853,signoff,36.5,0.0,9.6,0,0,11686.5,58.7,clean checkouts of the release commit (tag v1.1): make signoff RELEASE=1 for rmsc (record 17 of 17; figures and DEF as signoff-4) and for rmsc_1200 (record 17 of 17; as signoff-1200-3) both SIGNOFF PASS; every own check passes; rmsc netlist equal to release 1.0's
+hold-1.2,2026-12-20,be3471f+work,signoff,60.6,0.0,8.4,3,0,n/a,n/a,trial layouts without spares with hold by class and aclk balanced at FF; timing group only; rmsc_1200 +23.4 ps setup +8.5 ps hold with 627 ECO cells (release 1.1: 1200); aclk within 0.4 ps of clk; hold-correlation on release 1.1 gave the class margins
+signoff-5,2026-12-20,5b425b0+work,signoff,42.0,0.0,7.6,0,0,11671.9,58.9,release 1.2 base of rmsc: SIGNOFF PASS func and shift at SS TT FF with the record written; own checks pass; 706 spare gates; 4059 decap; 2011 hold buffers; aclk 1.2 ps ahead at FF; IR 2.47%; 51.9 mW; no global route overflow
+signoff-1200-4,2026-12-20,5b425b0+work,signoff,39.4,0.0,8.5,0,0,11630.0,58.4,release 1.2 base of rmsc_1200: SIGNOFF PASS func and shift at SS TT FF with the record written; own checks pass; 684 spare gates; 4217 decap; 1334 hold buffers (1.1: 1987); IR 1.16%; 61.8 mW; SLVT 18.2%; no global route overflow
+eco-1,2026-12-20,3fd447f+work,signoff,42.0,0.0,7.6,0,0,11671.9,58.9,rmsc_eco first change: SIGNOFF FAIL on the goal of no removed cell (7 tie cells left on no net); the first RTL patch had failed equivalence on 29 registers in eco-1200-1
+eco-1200-1,2026-12-20,5b425b0+work,signoff,39.4,0.0,8.5,0,n/a,n/a,n/a,rmsc_1200_eco first change: equiv failed on 29 registers (RTL patch overrode the released responses where the gates OR into them); stopped
+eco-2,2026-12-20,b5aecb0,signoff,42.0,0.0,7.6,0,0,11671.9,58.9,rmsc_eco: SIGNOFF PASS func and shift at SS TT FF with the record written; frozen 7 of 7; 0 cells added removed resized moved; 167 nets rerouted; 89 spares used; new paths +284 ps setup SS +15.4 ps hold FF at least; held run passes on RTL and final netlist
+eco-1200-2,2026-12-20,b5aecb0,signoff,39.4,0.0,8.5,0,0,11630.0,58.4,rmsc_1200_eco: SIGNOFF PASS func and shift at SS TT FF with the record written; frozen 7 of 7; 0 cells added removed resized moved; 163 nets rerouted; views named rmsc_1200; new paths +96 ps setup SS +19.0 ps hold FF at least

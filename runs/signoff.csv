@@ -29,3 +29,33 @@ rmsc_1200,setup_slack_ns,0.039428
 rmsc_1200,synth_cells,25257
 rmsc_1200,timed_endpoints,28391
 rmsc_1200,wire_length_um,283145
+rmsc_1200_eco,bench_cycles,20729
+rmsc_1200_eco,bench_px_per_kcycle,2000
+rmsc_1200_eco,cell_area_um2,4888.5
+rmsc_1200_eco,core_area_um2,19894.1
+rmsc_1200_eco,die_area_um2,21167.4
+rmsc_1200_eco,die_aspect,1.6
+rmsc_1200_eco,excepted_endpoints,0
+rmsc_1200_eco,exceptions,1
+rmsc_1200_eco,hold_slack_ns,0.008528
+rmsc_1200_eco,period_ns,0.833334
+rmsc_1200_eco,power_mw,61.863
+rmsc_1200_eco,setup_slack_ns,0.03942
+rmsc_1200_eco,synth_cells,25270
+rmsc_1200_eco,timed_endpoints,28416
+rmsc_1200_eco,wire_length_um,284566
+rmsc_eco,bench_cycles,20729
+rmsc_eco,bench_px_per_kcycle,2000
+rmsc_eco,cell_area_um2,4930.4
+rmsc_eco,core_area_um2,19797.9
+rmsc_eco,die_area_um2,21068.1
+rmsc_eco,die_aspect,1.6
+rmsc_eco,excepted_endpoints,0
+rmsc_eco,exceptions,1
+rmsc_eco,hold_slack_ns,0.007609
+rmsc_eco,period_ns,1
+rmsc_eco,power_mw,51.9121
+rmsc_eco,setup_slack_ns,0.042011
+rmsc_eco,synth_cells,24863
+rmsc_eco,timed_endpoints,28416
+rmsc_eco,wire_length_um,290063

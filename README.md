@@ -10,61 +10,64 @@ the level `rmsc` at 1.0 GHz and the level `rmsc_1200` at 1.2 GHz. Each has
 eight SRAM macros (four kernel-store, four line-buffer), an AXI4-Lite
 register block on a clock of half the core rate, full scan and clock gating.
 
-**Status: both grades signed off.** `rmsc` was released as 1.0 (commit
-`d0e2579`, tag `v1.0`, run `release-1.0`) from the sign-off run `signoff-4`
-(commit `ba4ad2b`). The grade `rmsc_1200` was signed off in run
-`signoff-1200-3` (commit `5254870`): SIGNOFF PASS in both modes (`func` and
-`shift`) at SS, TT and FF, and every own check of the project on the same
-layout. Release 1.1 is commit `51ed853` (tag `v1.1`) and ships both grades:
-its run `release-1.1` signed off each level from a clean checkout with the
-release bars and the record check, `rmsc` with the figures of `signoff-4`
-and `rmsc_1200` with those of `signoff-1200-3` (`runs/release-1.1.rst`,
-`doc/release_notes.rst`). The RTL is frozen at commit `2f3d1d4`; the grade
-needed no RTL change.
+**Status: release 1.2 signed off in both grades.** Release 1.2 (tag `v1.2`,
+run `release-1.2`) ships the held interrupt, a register change made in metal
+alone, in both grades: the levels `rmsc_eco` (1.0 GHz) and `rmsc_1200_eco`
+(1.2 GHz). Their bases, the levels `rmsc` and `rmsc_1200`, are release 1.1's
+netlists laid out again with spare cells and decap, on release 1.1's die,
+pins, macro places and supply grid. All four levels gave SIGNOFF PASS in
+both modes (`func` and `shift`) at SS, TT and FF, with every own check of
+the project: bases in runs `signoff-5` and `signoff-1200-4` (commit
+`5b425b0`), changes in runs `eco-2` and `eco-1200-2` (commit `b5aecb0`).
+Release 1.0 is commit `d0e2579` (tag `v1.0`) and release 1.1 commit
+`51ed853` (tag `v1.1`); `doc/release_notes.rst` lists what each contains.
+The RTL is frozen at commit `2f3d1d4`, and the change is a patch in `eco/`.
 
-<img src="doc/img/rmsc_route.png" alt="Routed layout" width="480">
+<img src="doc/img/rmsc_eco_route.png" alt="Routed layout" width="480">
 
-*Routed layout of `rmsc`, run `signoff-4`: kernel-store pairs on the south
+*Routed layout of `rmsc_eco`, run `eco-2`: kernel-store pairs on the south
 edge, pair 1 on the east edge, line buffers in the west column, signals on
-M2 to M7. The grade `rmsc_1200` has the same arrangement
-(`doc/img/rmsc_1200_route.png`).*
+M2 to M7. The grade has the same arrangement
+(`doc/img/rmsc_1200_eco_route.png`).*
 
 ## Targets and results
 
-The `rmsc` figures are from run `signoff-4` (commit `ba4ad2b`,
-`runs/signoff-4.rst`), which run `release-1.0` (commit `d0e2579`)
-reproduced exactly. The `rmsc_1200` figures are from run `signoff-1200-3`
-(commit `5254870`, `runs/signoff-1200-3.rst`). Both grades are bit-exact
-with the same bench.
+Each column names its run; the commits are given above. The changes have
+the timing, power and drop of their bases: the metal change touches only
+the register block's `aclk` paths, whose new paths have at least 280 ps
+(`rmsc_eco`) and 97 ps (`rmsc_1200_eco`) of setup at SS and 15 ps of hold
+at FF. All four are bit-exact with the same bench.
 
-| Target | Limit | `rmsc`, 1.0 GHz (`signoff-4`) | `rmsc_1200`, 1.2 GHz (`signoff-1200-3`) |
-|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 or 1.2 GHz, setup slack >= 0 | +66.3 ps | +36.5 ps |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.9 ps (`func` and `shift`) | +9.6 ps (`func` and `shift`) |
-| Paths between `clk` and `aclk` | one `clk` period, slack >= 0 | +292.6 / +247.5 ps setup, +15.8 / +15.2 ps hold (`clk` to `aclk` / `aclk` to `clk`) | +171.6 / +178.6 ps setup, +25.1 / +20.3 ps hold (`clk` to `aclk` / `aclk` to `clk`) |
-| Scan shift at 100 MHz | slack >= 0 | +4,840.5 ps setup at SS | +4,809.2 ps setup at SS |
-| Port budgets | west 0.4 ns, east 0.45 ns, AXI 1.0 ns (absolute in both) | met; port skew 10.1 ps | met; port skew 9.1 ps |
-| Throughput, steady phase | at least 1995 px per 1000 cycles | 2000 (2.0 Gpixel/s) | 2000 (2.4 Gpixel/s) |
-| Bit-exact against the reference model | every beat, RTL and netlists | 12 of 12 runs on RTL, synthesized and final netlists | 12 of 12 runs on RTL, synthesized and final netlists |
-| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Cells | at most 50,000 (twice the first synthesis) | 25,039 synthesized, 30,794 placed | 25,257 synthesized, 31,168 placed |
-| Outline | die 1.59 to 1.61:1, long side east-west, 56% starting utilization; at most 21,150 um2 (`rmsc`) or 23,175 um2 (`rmsc_1200`) | die 183.60 x 114.75 um (1.600:1, 21,068 um2), 56.11% at start, 58.73% final | die 184.032 x 115.02 um (1.600:1, 21,167 um2), 55.98% at start, 58.74% final |
-| Vt mix | SLVT at most 28% of cells | 3.4% | 16.1% |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M8 and M9 | signals M2 to M7, supply pins on M8 and M9 |
-| Static IR drop | at most 3% per rail | 2.47% | 1.14% |
-| Power on the workload | report | 51.7 mW | 62.0 mW |
-| Clock trees (R8) | macros 40 to 60 ps early at SS, aclk balanced to clk | macros 44.1 to 53.2 ps early, aclk 5.0 ps ahead | macros 40.6 to 52.1 ps early, aclk 1.2 ps ahead |
-| Register file `u_wrf` | report area and read-path slack at SS | 1,019.0 um2, 5,676 cells, +215.9 ps (`doc/register_file.rst`) | 1,014.9 um2, 5,544 cells, +97.8 ps (`doc/register_file_rmsc_1200.rst`) |
-| Scan | 16 chains within 10% | 16 chains of 331 to 332 flops, shift simulated on the final netlist | the same |
-| Macro area | at least 6,741 um2 | 6,741.5 um2 | 6,741.5 um2 |
-| DRC, LVS | no marker beyond a stock block's | 0 violations | 0 violations |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | built by `make views`, held to the layout by `make views-check` | built by `make views LEVEL=rmsc_1200`, held by the same checks |
+| Target | Limit | `rmsc` base (`signoff-5`) | `rmsc_eco` (`eco-2`) | `rmsc_1200` base (`signoff-1200-4`) | `rmsc_1200_eco` (`eco-1200-2`) |
+|---|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 or 1.2 GHz, setup slack >= 0 | +42.0 ps | +42.0 ps | +39.4 ps | +39.4 ps |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +7.6 ps | +7.6 ps | +8.5 ps | +8.5 ps |
+| Scan shift at 100 MHz | slack >= 0 | +4,810.7 ps | +4,810.8 ps | +4,819.8 ps | +4,820.0 ps |
+| Port budgets | west 0.4 ns, east 0.45 ns, AXI 1.0 ns | met | met | met | met |
+| Throughput, steady phase | at least 1995 px per 1000 cycles | 2000 | 2000 | 2000 | 2000 |
+| Bit-exact against the reference model | every beat, RTL and netlists | 12 runs on RTL, synthesized and final netlists | 12 runs as the base, and the held run on the patched RTL and final netlist | 12 runs | 12 and the held run |
+| Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% with the held run (99.3% and 98.7% without) | 100% and 99.7% | the same |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 with the held run (28 of 30 without) | 29 of 30, 19 of 20 | the same |
+| Cells | at most 50,000 | 25,039 synthesized, 32,056 placed | 24,863 synthesized from the patched RTL, 32,056 placed | 25,257 synthesized, 31,057 placed | 25,270 synthesized, 31,057 placed |
+| Outline | die 1.59 to 1.61:1, 56% starting utilization, at most 21,150 or 23,175 um2 | 183.60 x 114.75 um, 56.11% at start, 58.86% final (61.51% with spares and decap) | the base's | 184.032 x 115.02 um, 55.98% at start, 58.38% final (61.17%) | the base's |
+| Spare cells, decap | about 2% of the cells | 706 gates (255 near `u_regs`), 4,059 decap | 89 spares used, 617 left | 684 gates (255 near `u_regs`), 4,217 decap | 89 used, 595 left |
+| Vt mix | SLVT at most 28% of cells | 3.2% | 3.2% | 18.2% | 18.2% |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | the same | the same | the same |
+| Global routing | no gcell edge over capacity | none | none (167 nets rerouted) | none | none (163 nets rerouted) |
+| Static IR drop | at most 3% per rail | 2.47% | 2.47% | 1.16% | 1.16% |
+| Power on the workload | report | 51.9 mW | 51.9 mW | 61.8 mW | 61.9 mW |
+| Clock trees | macros 40 to 60 ps early at SS, aclk balanced to clk | macros 45.8 to 54.0 ps early, aclk 1.2 ps ahead at FF | the same | macros 45.9 to 54.3 ps early, aclk 1.3 ps ahead at FF | the same |
+| Hold buffers | report | 2,011 (release 1.1: 1,660) | the same | 1,334 (release 1.1: 1,987) | the same |
+| Frozen against the base | base layers, pins, outline, M8 and M9 | | 7 of 7, no cell added, removed, resized or moved | | 7 of 7, none |
+| Scan | 16 chains within 10% | 16 chains of 331 to 332 flops | chain 15 of 337 with the 5 new flops | 16 of 331 to 332 | chain 15 of 337 |
+| DRC, LVS | no marker beyond a stock block's | 0 violations | 0 violations | 0 violations | 0 violations |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | cell `rmsc` | cell `rmsc`, the release's | cell `rmsc_1200` | cell `rmsc_1200`, the release's |
 
-The grade was closed from the implementation: synthesis at 833 ps, SLVT
-cells on the long carry chains, sizing, and a power grid with M5 straps over
-the line buffers and M8 straps at half the pitch (`runs/closure-1200.rst`,
-specification section Speed grade `rmsc_1200`).
+The specification's section on release 1.2 derives the spare mix, pitch
+and decap fill, and the hold margins by path class; `runs/base-1.2.rst`
+and `runs/eco-1.2.rst` record the runs. Releases 1.0 and 1.1 stay at their
+tags with the figures of their runs (`runs/signoff-4.rst`,
+`runs/signoff-1200-3.rst`).
 
 The planned size was 50,000 cells. The first synthesis of the full RTL with
 two lanes gave about 24,650 cells (run `synth-1`), and `LANES` is already at
@@ -95,15 +98,19 @@ rule (die 184.032 x 115.02 um, core 179.712 x 110.70 um, 55.98%).
   them.
 - The IR drop is fed over the block's M9 pins; the drop in the grid above
   the block adds to it.
-- Hold at FF has 6.9 ps to spare in `rmsc`. The thinnest paths are scan
-  hops inside the output FIFO. The aclk tree leads the clk tree by 5.0 ps
-  at SS after the ECO stage's balance, and 274 hold buffers sit on the
-  paths between the two clocks (`runs/signoff-4.rst`).
-- In `rmsc_1200` the flow read an input port's hold 4.8 ps better than
-  sign-off, so its ECO stage repairs hold to 8 ps everywhere. That added
-  about 1,100 hold buffers, where a margin on the port paths alone would
-  have needed far fewer (`runs/signoff-1200-3.rst`). The grade has 16.1%
-  SLVT cells against 3.4% in `rmsc`.
+- Hold at FF has 7.6 ps to spare in `rmsc` and 8.5 ps in `rmsc_1200`. The
+  ECO stage repairs hold by path class, to margins that a comparison of the
+  flow's timing with sign-off's justified on release 1.1 (3.5 ps between
+  registers, 5 ps at macro inputs, 14 ps from input ports). On the new
+  bases that comparison gives the paths between the clocks up to 5.4 ps,
+  above their 3.5 ps margin; their sign-off hold is +15.1 ps or more
+  (`runs/base-1.2.rst`). `rmsc` has 351 more hold buffers than in release
+  1.1, most on scan hops, and 24 ps less setup slack.
+- The sign-off bench takes twelve runs, so the change's thirteenth run
+  (`held`) is an extra bench of the change's configurations, which counts
+  for coverage and mutants but not at the release bars, and `make
+  held-case` runs it on the patched RTL and the final netlists. The bench
+  cannot sample `irq` inside an AXI reset.
 - Two mutants survive (`u_regs.phase` stuck at 1, `u_seq.start_now` in
   `u_lb.issue_window`). Neither changes any port in a lockstep run of all
   twelve bench runs, and the bench may not reach inside the design. A
@@ -125,12 +132,12 @@ rule (die 184.032 x 115.02 um, core 179.712 x 110.70 um, 55.98%).
   resets, modes, floorplan and clocking, with the main sizes derived.
 - `doc/interface.rst`: every port and register, the reset edges and the
   order of requests that meet.
-- `doc/design_review.rst`: the review findings R1 to R16 and S1 to S3 and
-  the test or run that covers each.
+- `doc/design_review.rst`: the review findings R1 to R16, S1 to S3 and E1
+  to E3 and the test or run that covers each.
 - `doc/datapath.rst`, `doc/control.rst`: unit notes.
 - `doc/integration.rst`: the hand-off views and their checks, clocks,
   resets, pins, budgets, scan, power and the known limits, for the chip's
-  integration, with a section on the grade `rmsc_1200`.
+  integration, with sections on the grade `rmsc_1200` and on release 1.2.
 - `doc/register_file.rst`, `doc/register_file_rmsc_1200.rst`: the register
   file report of each grade, with figures that `make wrf-report` writes
   from the signed-off layout.
@@ -145,35 +152,48 @@ rule (die 184.032 x 115.02 um, core 179.712 x 110.70 um, 55.98%).
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the lock, design, bench and coverage (and the mutants once every
 bench run passes), the four-state reset check, synthesis, the layout flow
-through placement with scan, the early sign-off on the placed DEF, the
-equivalence check of the placed netlist against the RTL, the floorplan check
-and the scan shift through every chain, for `rmsc` and then from synthesis
-to the scan shift again for `rmsc_1200`. It takes about 20 minutes on four
-threads a step.
+through placement with scan and spares, the early sign-off on the placed
+DEF, the equivalence check of the placed netlist against the RTL, the
+floorplan check and the scan shift through every chain, for `rmsc` and then
+from synthesis to the scan shift again for `rmsc_1200`. It then applies the
+patches of `eco/` to a copy of the sources and runs the change's bench (the
+twelve runs and, for coverage, the held run) and the held run alone on the
+patched RTL. It takes about 20 to 30 minutes on four threads a step.
 
 Every target builds or judges the level that `LEVEL` names, `rmsc` by
-default: `make signoff` signs off `rmsc` and `make signoff LEVEL=rmsc_1200`
-the grade, each from `signoff/LEVEL.toml` with its layout in
-`build/LEVEL`. `make signoff` builds the layout to GDS with its hand-off
+default: `rmsc` and `rmsc_1200` are the bases, and `rmsc_eco` and
+`rmsc_1200_eco` the changes, each signed off from `signoff/LEVEL.toml`
+with its layout in `build/LEVEL`. `make signoff LEVEL=rmsc_eco` rebuilds
+the base of its grade first, then the change's synthesized netlist (for
+the equivalence check), the metal stage on the routed base, the GDS and
+the views. `make signoff` builds the layout to GDS with its hand-off
 views and runs the whole sign-off, then the project's own checks (clock
-figures, register file, Vt mix, utilization, the five view checks, reset
-check, floorplan check, scan shift on the final netlist). `make signoff
+figures, register file, Vt mix, utilization, the six view checks, reset
+check, floorplan check, scan shift on the final netlist, the supply
+shapes against the base or release 1.1, the abstract against release 1.1,
+and for a change the held run on the patched RTL and the final netlist).
+`make signoff
 RECORD=1` renews the level's rows of `runs/signoff.csv`, and `RELEASE=1`
 adds the release bars. `make wrf-report RUN_NAME=...`, `make
 timing-classes` and `make congestion-map` write the reports that the run
-records quote, and `make mutant-proof` runs the sequential equivalence of
+records quote, `make hold-correlation` compares the flow's hold with
+sign-off's by path class, `make eco-paths LEVEL=..._eco` reports the
+changed paths, and `make mutant-proof` runs the sequential equivalence of
 the two surviving mutants.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish`, `gds`, `views`, `bench`, `mutants`, `xcheck`, `equiv`, `early`,
-`floorplan-check`, `scan-check`, `layout-checks`, `layout-images`,
-`route-images` and `cases` (regenerates `tests/cases` from the model). A
+`floorplan-check`, `scan-check`, `spare-check`, `supply-check`,
+`release-match-check`, `eco-src` (the patched copy in `build/eco/src`),
+`held-case`, `layout-checks`, `layout-images`, `route-images` and `cases`
+(regenerates `tests/cases` from the model). A
 stage is rebuilt when the content of its inputs changes. Results go to
 `build/`, which is never committed.
 
-The hand-off views are built by `make views` into `build/LEVEL/final/`
-(GDS) and `build/LEVEL/views/` (LEF, Liberty at SS and FF, final netlist,
-SPEF, and the SDC of `func` and `shift`); `doc/integration.rst` describes
+The hand-off views are built by `make views` into `build/LEVEL/views/`
+(GDS, LEF, Liberty at SS and FF, final netlist, SPEF, and the SDC of `func`
+and `shift`), with the cell name of the level's grade; release 1.2's are
+those of `rmsc_eco` and `rmsc_1200_eco`. `doc/integration.rst` describes
 them and their checks.
 
 Required tools: the machine's `signoff` command, which is the project's
