@@ -410,11 +410,11 @@ netlist. It takes 3,599 cycles.
 
 On the released RTL the run fails at its first EVENTS read, which answers
 SLVERR. With the held run, coverage of the patched RTL is 100% of lines and
-99.7% of branches (99.5% and 99.0% with the twelve runs alone). The mutants
-check caught 29 of 30 and 19 of 20 in control logic, with the two survivors
-of release 1.1 (see Limits). Both mutants that the draw placed in the new
-logic were caught, one of them (the held sample stuck at 0 in the rise) by
-the held run alone. The bench cannot sample ``irq`` inside an AXI reset, so
+99.7% of branches (99.3% and 98.7% with the twelve runs alone, runs
+``eco-2`` and ``eco-1200-2``). The mutants check caught 29 of 30 and 19 of
+20 in control logic, with the two survivors of release 1.1 (see Limits).
+The draw placed one mutant in the new logic, the held sample stuck at 0 in
+the rise, and only the held run caught it. The bench cannot sample ``irq`` inside an AXI reset, so
 ``irq`` falling in the first ``aclk`` cycle after the reset edge is not
 checked. A second draw (``--seed 2``) left that fault, ``arst_port`` stuck
 at 0 in ``irq``'s reset, as a survivor. The netlist runs are two-state, as

@@ -45,12 +45,12 @@ in the grade against 1,200 in release 1.1.
 Global routing
 --------------
 
-Release 1.1's first global route ended 3 (``rmsc``) and 15 (grade) gcell
-edges over capacity by one track, all horizontal and all with free
-tracks. Over the line-buffer macros, which block M1 to M4, M6 carries the
+Release 1.1's first global route ended 4 (``rmsc``) and 15 (grade) gcell
+edges over capacity, and the trial layouts of run ``hold-1.2`` 3 and 17,
+each by one track, all horizontal and all with free tracks. Over the line-buffer macros, which block M1 to M4, M6 carries the
 horizontal wires alone, and a quarter in reserve left six of eight M6
 tracks where an M6 strap crosses. A region adjustment over the line
-buffers made it worse (124 edges over on ``rmsc``, the gcells along the
+buffers made it worse (124 tracks over on 55 gcell edges of ``rmsc``, the gcells along the
 macros' west edge dropping to one track), so we took per-layer reserves: a
 quarter on M3, M5 and M7, a fifth on M2 and M4 and a tenth on M6. Both
 trial layouts then routed globally with no edge over, and the route stage
@@ -99,7 +99,7 @@ SLVT share                                  3.4%                   3.2%         
 cell area, final                            4,819.4 um2            4,930.4 um2            4,878.8 um2            4,888.5 um2
 utilization, final (with spares, decap)     58.73%                 58.86% (61.51%)        58.74%                 58.38% (61.17%)
 spare gates / decap cells                   none                   706 / 4,059            none                   684 / 4,217
-global route, edges over                    3                      0                      15                     0
+global route, edges over                    4                      0                      15                     0
 ==========================================  =====================  =====================  =====================  =====================
 
 ``rmsc`` has 351 more hold buffers than in release 1.1, 295 of them on

@@ -150,3 +150,22 @@ new scan hops, SI (worst)           +1,799.3         +20.8            +1,454.5  
 The slacks are in ps. The paths from the address and valid ports pass a
 spare buffer each; without them the first trial read 4.0 ps of hold at
 ``aw_events`` in the flow, below the 14 ps that port paths get.
+
+Checks seen to fail
+-------------------
+
+Each check that this release adds was run once on a bad input:
+
+- ``make supply-check``: a copy of the base with one ``VDD`` strap on M5
+  moved by one track (2 shapes differ), one with a V7 via removed (1 shape
+  differs) and one with a pin moved.
+- ``make release-match-check``: an abstract with one pin moved by one
+  track.
+- ``make spare-check``: a DEF with one spare moved by a site and one
+  resized, and one with a spare output on a net and an input untied.
+- The route stage's overflow check: the congestion report of a trial with
+  a region adjustment over the line buffers (64 gcell edges over).
+- ``make view-gds-check``: the final GDS, whose top cell keeps the design's
+  name, in place of the grade's view.
+- ``make held-case``: the held run on the released RTL, which fails at its
+  first EVENTS read.

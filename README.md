@@ -64,8 +64,10 @@ at FF. All four are bit-exact with the same bench.
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | cell `rmsc` | cell `rmsc`, the release's | cell `rmsc_1200` | cell `rmsc_1200`, the release's |
 
 The specification's section on release 1.2 derives the spare mix, pitch
-and decap fill, and the hold margins by path class; `runs/base-1.2.rst`
-and `runs/eco-1.2.rst` record the runs. Releases 1.0 and 1.1 stay at their
+and decap fill, and the hold margins by path class; `runs/base-1.2.rst`,
+`runs/eco-1.2.rst` and `runs/release-1.2.rst` record the runs. Run
+`release-1.2` signed off all four levels with the release bars from clean
+checkouts of commit `528c9d2` and rebuilt every layout byte for byte. Releases 1.0 and 1.1 stay at their
 tags with the figures of their runs (`runs/signoff-4.rst`,
 `runs/signoff-1200-3.rst`).
 
