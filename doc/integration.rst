@@ -279,8 +279,9 @@ The 1.2 GHz grade ``rmsc_1200`` is the same design and interface as
 checkout. ``make views LEVEL=rmsc_1200`` writes its views, under the same
 file names, to ``build/rmsc_1200/final/`` and ``build/rmsc_1200/views/``,
 and ``make signoff LEVEL=rmsc_1200`` holds them to the layout with the same
-five view checks. The abstract's macro is called ``rmsc`` in both grades,
-so a chip uses one grade or renames one of them.
+five view checks. In release 1.1 the views of both grades carry the cell
+name ``rmsc``; from release 1.2 on the grade's views carry ``rmsc_1200``
+(section Release 1.2).
 
 Clocks and insertion
 ~~~~~~~~~~~~~~~~~~~~
