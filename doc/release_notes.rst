@@ -37,7 +37,7 @@ Targets and results
 
 See the README's table, where each figure names its run. The changes have
 the timing, power and drop of their bases, to the tenth of a picosecond and
-milliwatt: the new paths have at least 97 ps of setup at SS and 15 ps of
+milliwatt: the new paths have at least 96 ps of setup at SS and 15 ps of
 hold at FF.
 
 Known limits

@@ -34,15 +34,15 @@ M2 to M7. The grade has the same arrangement
 
 Each column names its run; the commits are given above. The changes have
 the timing, power and drop of their bases: the metal change touches only
-the register block's `aclk` paths, whose new paths have at least 280 ps
-(`rmsc_eco`) and 97 ps (`rmsc_1200_eco`) of setup at SS and 15 ps of hold
+the register block's `aclk` paths, whose new paths have at least 284 ps
+(`rmsc_eco`) and 96 ps (`rmsc_1200_eco`) of setup at SS and 15 ps of hold
 at FF. All four are bit-exact with the same bench.
 
 | Target | Limit | `rmsc` base (`signoff-5`) | `rmsc_eco` (`eco-2`) | `rmsc_1200` base (`signoff-1200-4`) | `rmsc_1200_eco` (`eco-1200-2`) |
 |---|---|---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 or 1.2 GHz, setup slack >= 0 | +42.0 ps | +42.0 ps | +39.4 ps | +39.4 ps |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +7.6 ps | +7.6 ps | +8.5 ps | +8.5 ps |
-| Scan shift at 100 MHz | slack >= 0 | +4,810.7 ps | +4,810.8 ps | +4,819.8 ps | +4,820.0 ps |
+| Scan shift at 100 MHz | slack >= 0 | +4,810.7 ps | +4,810.9 ps | +4,819.8 ps | +4,819.8 ps |
 | Port budgets | west 0.4 ns, east 0.45 ns, AXI 1.0 ns | met | met | met | met |
 | Throughput, steady phase | at least 1995 px per 1000 cycles | 2000 | 2000 | 2000 | 2000 |
 | Bit-exact against the reference model | every beat, RTL and netlists | 12 runs on RTL, synthesized and final netlists | 12 runs as the base, and the held run on the patched RTL and final netlist | 12 runs | 12 and the held run |
@@ -67,7 +67,8 @@ The specification's section on release 1.2 derives the spare mix, pitch
 and decap fill, and the hold margins by path class; `runs/base-1.2.rst`,
 `runs/eco-1.2.rst` and `runs/release-1.2.rst` record the runs. Run
 `release-1.2` signed off all four levels with the release bars from clean
-checkouts of commit `528c9d2` and rebuilt every layout byte for byte. Releases 1.0 and 1.1 stay at their
+checkouts of commit `528c9d2` and rebuilt every database and DEF byte for
+byte. Releases 1.0 and 1.1 stay at their
 tags with the figures of their runs (`runs/signoff-4.rst`,
 `runs/signoff-1200-3.rst`).
 
