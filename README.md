@@ -161,7 +161,8 @@ floorplan check and the scan shift through every chain, for `rmsc` and then
 from synthesis to the scan shift again for `rmsc_1200`. It then applies the
 patches of `eco/` to a copy of the sources and runs the change's bench (the
 twelve runs and, for coverage, the held run) and the held run alone on the
-patched RTL. It takes about 20 to 30 minutes on four threads a step.
+patched RTL. Its 17 steps took 17.5 minutes on four threads a step on an
+idle machine (commit `d999bd7`), and about an hour beside two sign-off runs.
 
 Every target builds or judges the level that `LEVEL` names, `rmsc` by
 default: `rmsc` and `rmsc_1200` are the bases, and `rmsc_eco` and
