@@ -3,10 +3,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 # LEVEL
-# rmsc is the 1.0 GHz block of release 1.0; rmsc_1200 is its 1.2 GHz speed grade.
-# rmsc_eco and rmsc_1200_eco are the metal-only change of release 1.2 on the
-# routed base of each grade. Every target builds or judges the level that LEVEL names.
-LEVELS := rmsc rmsc_1200 rmsc_eco rmsc_1200_eco
+# rmsc is the 1.0 GHz block; rmsc_1200 is its 1.2 GHz speed grade. A change in
+# metal alone on the routed base of a grade is a level NAME_eco, with its own
+# configuration signoff/NAME_eco.toml (release 1.2 shipped two, see the README).
+# Every target builds or judges the level that LEVEL names.
+LEVELS := rmsc rmsc_1200 $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
 LEVEL ?= rmsc
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
@@ -58,8 +59,9 @@ endef
 .PHONY: synth bench mutants xcheck equiv early signoff cases clean ci
 
 # PATCHED SOURCES
-# A change after the freeze is a patch in eco/. It is applied to a copy of the
-# sources, which the change's levels read; the frozen files stay as they are.
+# A change in metal after a base is frozen is a patch in eco/. It is applied to a
+# copy of the sources, which the change's levels read; the frozen files stay as
+# they are. Main holds no change at present.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py sim/*.sv tb/*.sv)) $(CASES)
@@ -139,34 +141,39 @@ scan-check: $(SCAN_NETLIST)
 # One bench run on a gate netlist, from three drawn starts and from all ones.
 CASE_NETLIST ?= $(BUILD)/final/rmsc.v
 CASE_RUN ?= +case=held +seed=13
-CASE_ROOT ?= .
+CASE_ROOT ?= $(if $(ECO_BASE),$(ECO_SRC),.)
+NETLIST_CASE_DIR ?= $(BUILD)/netlist-case
 
 .PHONY: netlist-case
 netlist-case:
 	NETLIST_SIM=$(NETLIST_SIM) python3 scripts/netlist_case.py $(CASE_NETLIST) $(CASE_RUN) \
-	  --root $(CASE_ROOT) --work $(BUILD)/netlist-case
+	  --root $(CASE_ROOT) --work $(NETLIST_CASE_DIR)
 
 # HELD EVENT RUN
-# The bench run that the change adds, on the patched RTL and on the change's
-# final netlist. The sign-off bench takes twelve runs, and this one is the
-# thirteenth; the bench reads its case from the patched copy.
-HELD_RUN := +case=../../$(ECO_SRC)/tests/cases/held +seed=13
+# The held-line event run (tests/cases/held). The sign-off bench takes twelve
+# runs, so this thirteenth is an extra bench of each level's configuration;
+# here it runs on the RTL, and on the synthesized and final netlists.
+HELD_RUN := +case=held +seed=13
 HELD_DIR := $(BUILD)/held-case
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 HELD_FILES := $(RTL) $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   tb/rmsc_tb.sv
 
-.PHONY: held-case held-case-rtl
-held-case: held-case-rtl
-	$(MAKE) --no-print-directory netlist-case CASE_NETLIST=$(BUILD)/final/rmsc.v CASE_ROOT=$(ECO_SRC) \
-	  CASE_RUN="+case=held +seed=13"
+.PHONY: held-case held-case-rtl held-case-synth
+held-case: held-case-rtl held-case-synth
+	$(MAKE) --no-print-directory netlist-case CASE_NETLIST=$(BUILD)/final/rmsc.v CASE_ROOT=$(CASE_ROOT) \
+	  CASE_RUN="$(HELD_RUN)" NETLIST_CASE_DIR=$(BUILD)/netlist-case/final
 
-held-case-rtl: eco-src
+held-case-synth: synth
+	$(MAKE) --no-print-directory netlist-case CASE_NETLIST=$(BUILD)/synth/rmsc.v CASE_ROOT=$(CASE_ROOT) \
+	  CASE_RUN="$(HELD_RUN)" NETLIST_CASE_DIR=$(BUILD)/netlist-case/synth
+
+held-case-rtl: $(if $(ECO_BASE),eco-src)
 	@mkdir -p $(HELD_DIR) && printf '%s\n' $(HELD_FILES) > $(HELD_DIR)/files.f
 	@$(SIM) -f $(HELD_DIR)/files.f --top rmsc_tb --seed 1 $(HELD_RUN) +period_ns=$(PERIOD_NS) \
 	  > $(HELD_DIR)/rtl.log 2>&1 && grep -qx "BENCH PASS" $(HELD_DIR)/rtl.log \
-	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the patched RTL"; false; }
-	@echo "held run passed on the patched RTL, see $(HELD_DIR)/rtl.log"
+	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the RTL"; false; }
+	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
 
 # PLACED DESIGN
 equiv: place
@@ -184,7 +191,7 @@ early: place
 SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 OWN_CHECKS := layout-checks xcheck floorplan-check scan-check supply-check release-match-check \
-              $(if $(ECO_BASE),held-case)
+              held-case
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v $(if $(ECO_BASE),SCAN_CHAINS=$(BUILD)/final/scan_chains.rpt)
 
 signoff: synth gds views
@@ -240,8 +247,7 @@ ci:
 	@$(call ci_step,equiv-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory equiv LEVEL=rmsc_1200)
 	@$(call ci_step,floorplan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory floorplan-check LEVEL=rmsc_1200)
 	@$(call ci_step,scan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory scan-check LEVEL=rmsc_1200)
-	@$(call ci_step,bench-rmsc_eco,,$(MAKE) --no-print-directory bench LEVEL=rmsc_eco)
-	@$(call ci_step,held-case-rtl,,$(MAKE) --no-print-directory held-case-rtl LEVEL=rmsc_eco)
+	@$(call ci_step,held-case-rtl,,$(MAKE) --no-print-directory held-case-rtl)
 	@cd $(REPORTS) && passed=$$(wc -l < ci-passed) && failed=$$(wc -l < ci-failed) && \
 	skipped=$$(wc -l < ci-skipped) && \
 	if [ "$$skipped" -gt 0 ]; then echo "$$passed passed, $$failed failed, $$skipped skipped"; \

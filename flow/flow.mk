@@ -144,7 +144,7 @@ else
 # METAL-ONLY CHANGE
 # The change's final layout comes from the routed base of its grade, which a
 # make of that level rebuilds first, by the change's script in spare cells.
-ECO_CHANGE := eco/held_event.tcl
+ECO_CHANGE := $(wildcard eco/*.tcl)
 
 .PHONY: eco-base
 eco-base:

@@ -9,9 +9,11 @@ from pathlib import Path
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rmsc_model import (CONFIG_REGISTERS, CTRL, CTRL_COMMIT, CTRL_HOLD,
-                        CTRL_IRQ_EN, GEOM, HEIGHT, KCLASS, KDATA, OKAY, SLVERR,
-                        STATUS, STATUS_CORE_RESET, STATUS_EOL_ERR, STATUS_HELD,
-                        STATUS_IDLE, STATUS_SOF_ERR, THRESH0, THRESH1, Config,
+                        CTRL_IRQ_EN, EVENTS, EVENTS_HELD_EVENT,
+                        EVENTS_HELD_IRQ_EN, GEOM, HEIGHT, KCLASS, KDATA, OKAY,
+                        SLVERR, STATUS, STATUS_CORE_RESET, STATUS_EOL_ERR,
+                        STATUS_HELD, STATUS_IDLE, STATUS_SOF_ERR, THRESH0,
+                        THRESH1, Config,
                         KernelStore, Rmsc, beats_to_rows, class_map,
                         frame_beats, kernel_to_words, render, split_class)
 
@@ -32,6 +34,15 @@ HOLD_MARGIN = 64
 # A timed commit is offered when the input is idle, so the testbench can take
 # the next SOF from 2 clk edges before the commit's B edge onwards
 SKEW_RANGE = range(-2, 17)
+
+# A core reset of HELD_RESET_CYCLES with hold set and the input idle gives a
+# rise of held at a fixed edge. irq is still 0 HELD_IRQ_CYCLES clk cycles after
+# the reset command and 1 one cycle later, so the event is set one aclk edge
+# before. An EVENTS write posted right after the reset command clears at that
+# same edge. These offsets were measured on the RTL, and the held case checks
+# the irq edge before it relies on the write's.
+HELD_RESET_CYCLES = 4
+HELD_IRQ_CYCLES = 6
 
 
 class GeneratorError(Exception):
@@ -199,6 +210,7 @@ class Run:
         self.counts_known = True
         self.pointer_known = True
         self.held_known = False
+        self.rises_seen = 0
         self.coverage = None
         self.cycles = 0
         self.rate(inrate=100, outrate=100, brate=100, rrate=100)
@@ -242,6 +254,8 @@ class Run:
                 raise GeneratorError("idle, held and core_reset are only polled")
         if address & 0xFFC == STATUS and mask & ERRORS:
             self._check_settled("error bits read")
+        if address & 0xFFC == EVENTS and mask & EVENTS_HELD_EVENT:
+            self._check_rises("held event read")
         self._check_pointer(address)
         data, response = self.model.read(address)
         if either:
@@ -277,12 +291,15 @@ class Run:
         self.cycles += POLL_CYCLES
         if mask & value & STATUS_HELD:
             self.held_known = True
+            self.rises_seen = self.model.held_rises
 
     def cycles_wait(self, count):
         self.stim.append(f"cycles {count}")
         self.cycles += count
 
     def irq(self, value):
+        if self.model.held_irq_en:
+            self._check_rises("irq checked")
         if self.model.irq != value:
             raise GeneratorError(f"{self.name}: irq expected {value}, model has {self.model.irq}")
         self.stim.append(f"irq {value}")
@@ -369,6 +386,11 @@ class Run:
     def _check_settled(self, what):
         if self.waited_in < self.queued:
             raise GeneratorError(f"{self.name}: {what} before every queued beat was taken")
+
+    def _check_rises(self, what):
+        # The model sees a rise of held at once, the block some cycles later
+        if self.rises_seen != self.model.held_rises:
+            raise GeneratorError(f"{self.name}: {what} before the rise of held was polled")
 
     # FRAMES
 
@@ -532,6 +554,43 @@ class Run:
         self.model.reset_core_end()
         self.held_known = False
         self.cycles += cycles + AXI_CYCLES
+
+    def held_reset(self):
+        # The rise of held after the timed core reset, seen at the irq edge
+        if not (self.model.hold and self.model.held_irq_en) or self.model.held_event:
+            raise GeneratorError(f"{self.name}: timed reset needs hold and the enable, no event")
+        self._core_reset_begin()
+        self.align()
+        self.stim.append(f"rst_core {HELD_RESET_CYCLES}")
+        self.cycles_wait(HELD_IRQ_CYCLES)
+        self.irq(0)
+        self.model.reset_core_end()
+        self.rises_seen = self.model.held_rises
+        self.held_known = False
+        self.cycles_wait(1)
+        self.irq(1)
+
+    def held_reset_clear(self, same_edge):
+        # An EVENTS write that clears the event at the edge that sets it, or
+        # one aclk edge later
+        if not self.model.hold or self.model.held_event:
+            raise GeneratorError(f"{self.name}: timed reset needs hold and no event")
+        self._core_reset_begin()
+        self.align()
+        self.stim.append(f"rst_core {HELD_RESET_CYCLES}")
+        data = self.model.held_irq_en | EVENTS_HELD_EVENT
+        if same_edge:
+            self.together()
+            self.write(EVENTS, data, post=True)
+            self.model.reset_core_end()
+        else:
+            self.cycles_wait(2)
+            self.together()
+            self.model.reset_core_end()
+            self.write(EVENTS, data, post=True)
+        self.rises_seen = self.model.held_rises
+        self.held_known = False
+        self.sync()
 
     def rst_axi(self, cycles):
         if self._pending_sof():
@@ -1490,8 +1549,254 @@ def case_axi():
     return run
 
 
+def case_held():
+    run = Run("held", 113)
+    config = Config(16, 8, t0=40, t1=200, t2=800, t3=100)
+    image = make_image(run.rng, 16, 8, ("ramp",))
+    neighbours = (0x028, 0x030, 0x06C, 0x42C, 0x82C)
+
+    run.say("EVENTS from reset: enable by byte 0, unused bits, address bits 1:0 ignored")
+    run.read(EVENTS)
+    run.write(EVENTS, 0x0000_0001, 0x1)
+    run.read(EVENTS)
+    run.read(EVENTS | 3)
+    run.write(EVENTS | 2, 0xFFFF_FFFE, 0xE)
+    run.read(EVENTS)
+    run.write(EVENTS | 1, 0xFFFF_FFFE, 0x1)
+    run.read(EVENTS)
+    run.write(EVENTS, 0xFFFF_FFFF)
+    run.read(EVENTS)
+    run.read(HEIGHT)
+    run.say("0x028, 0x030 and 0x02C with a higher address bit set answer SLVERR")
+    for address in neighbours:
+        run.read(address)
+        run.write(address, 0xFFFF_FFFE)
+    run.read(EVENTS)
+    run.write(EVENTS, 0x0000_0000, 0x1)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+
+    run.say("kernel load under hold, whose rise sets the event with the enable clear")
+    run.load_for([(image, config)])
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+
+    run.say("the event stays through writes without byte 1 or bit 8, and through the neighbours")
+    run.write(EVENTS, 0xFFFF_FFFE, 0xD)
+    run.read(EVENTS)
+    run.write(EVENTS, 0xFFFF_FEFE, 0x2)
+    run.read(EVENTS)
+    for address in neighbours:
+        run.write(address, 0xFFFF_FFFF)
+    run.read(EVENTS)
+
+    run.say("ones written to CTRL and STATUS with the enable clear leave EVENTS and irq")
+    run.write(CTRL, 0xFFFF_FFFE)
+    run.read(CTRL)
+    run.write(STATUS, 0xFFFF_FFFF)
+    run.read(STATUS, ERRORS)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.write(CTRL, 0x0000_0000)
+    run.read(CTRL)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+
+    run.say("enable alone raises irq, a clear by byte 1 alone drops it")
+    run.write(EVENTS, 0x0000_0001, 0x1)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.write(EVENTS, 0x0000_0100, 0x2)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.write(EVENTS, 0x0000_0000, 0x1)
+
+    run.say("STATUS polled whole through a hold and its release, enable clear")
+    run.write(CTRL, CTRL_HOLD)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.write(CTRL, 0)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+
+    run.say("enabled with a stale event cleared in the same write, then held raises irq")
+    run.write(EVENTS, 0x0000_0101)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.write(CTRL, CTRL_HOLD)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.read(EVENTS)
+    run.write(EVENTS, 0x0000_0101)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+
+    run.say("core reset with hold set: held falls and rises, and irq rises at its set edge")
+    run.held_reset()
+    run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD, 50)
+    run.read(EVENTS)
+    run.write(EVENTS, 0x0000_0101)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.say("the clearing write at the edge of the rise leaves the event set")
+    run.held_reset_clear(same_edge=True)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.write(EVENTS, 0x0000_0101)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.say("one aclk edge later it clears the event")
+    run.held_reset_clear(same_edge=False)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.say("a core reset of ten cycles with hold set, the rise seen by the poll")
+    run.rst_core(10)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD, 50)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(1)
+
+    run.say("hold cleared: the fall keeps the event, a core reset keeps the register")
+    run.write(CTRL, 0)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE)
+    run.read(EVENTS)
+    run.rst_core(10)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE, 50)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(1)
+
+    run.say("event cleared, a frame runs, hold set again: a new event")
+    run.write(EVENTS, 0x0000_0101)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.send(image, config)
+    run.wait_all_out()
+    run.write(CTRL, CTRL_HOLD)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.write(EVENTS, 0x0000_0101)
+    run.write(CTRL, 0)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE)
+
+    run.say("hold set in a frame behind a blocked output: no event until the frame has left")
+    run.rate(outrate=0)
+    run.send(image)
+    run.wait_in(run.sofs[-1] + 1)
+    run.cycles_wait(200)
+    run.expect_valid()
+    run.model.busy = True
+    run.write(CTRL, CTRL_HOLD)
+    run.cycles_wait(20)
+    run.read(STATUS, STATUS_IDLE | STATUS_HELD)
+    run.read(EVENTS)
+    run.irq(0)
+    run.rate(outrate=100)
+    run.model.busy = False
+    run.wait_all_out()
+    run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(1)
+
+    run.say("AXI reset of one aclk edge with held high: both bits clear, no event for that held")
+    run.rst_axi(1)
+    run.irq(0)
+    run.read(EVENTS)
+    run.read(CTRL)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE)
+    run.read(EVENTS)
+    run.write(EVENTS, 0x0000_0001, 0x1)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.write(CTRL, CTRL_HOLD)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.say("AXI reset with the enable set and held high for longer")
+    run.rst_axi(4)
+    run.irq(0)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE)
+    run.read(EVENTS)
+    run.read(CTRL)
+
+    run.say("an error and the held event together drive irq until both are cleared")
+    run.configure(config)
+    run.write(CTRL, CTRL_IRQ_EN)
+    run.beats(drop_sof(frame_beats(image))[:8], "no SOF")
+    run.wait_all_in()
+    run.poll(ERRORS, STATUS_SOF_ERR)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.write(EVENTS, 0x0000_0101)
+    run.write(CTRL, CTRL_IRQ_EN | CTRL_HOLD)
+    run.poll(0xFFFF_FFFF, STATUS_SOF_ERR | STATUS_IDLE | STATUS_HELD)
+    run.read(EVENTS)
+    run.write(STATUS, STATUS_SOF_ERR)
+    run.read(STATUS, ERRORS)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.write(EVENTS, 0x0000_0100, 0x2)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+
+    run.say("both again: the errors disabled, then the event")
+    run.write(CTRL, CTRL_IRQ_EN)
+    run.poll(0xFFFF_FFFF, STATUS_IDLE)
+    run.beats(set_eol(frame_beats(image), 1, 0, 16, 1)[:16], "early EOL")
+    run.wait_all_in()
+    run.poll(ERRORS, STATUS_EOL_ERR)
+    run.write(CTRL, CTRL_IRQ_EN | CTRL_HOLD)
+    run.poll(0xFFFF_FFFF, STATUS_EOL_ERR | STATUS_IDLE | STATUS_HELD)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.write(CTRL, CTRL_HOLD)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.write(EVENTS, 0x0000_0000, 0x1)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+    run.write(CTRL, CTRL_IRQ_EN | CTRL_HOLD)
+    run.cycles_wait(10)
+    run.irq(1)
+    run.write(STATUS, STATUS_EOL_ERR)
+    run.write(EVENTS, 0x0000_0100, 0x2)
+    run.read(STATUS, ERRORS)
+    run.read(EVENTS)
+    run.cycles_wait(10)
+    run.irq(0)
+
+    run.say("released, and the frame after the errors")
+    run.write(CTRL, 0)
+    run.send(image)
+    run.wait_all_out()
+    run.poll(0xFFFF_FFFF, STATUS_IDLE)
+    run.end()
+    return run
+
+
 CASES = [case_workload, case_stalls, case_single, case_geometry, case_stripes, case_classes,
-         case_shadow, case_kernel, case_errors, case_resets, case_fifo, case_axi]
+         case_shadow, case_kernel, case_errors, case_resets, case_fifo, case_axi, case_held]
 
 CYCLE_BUDGET = 400_000
 BYTE_BUDGET = 5_000_000

@@ -12,6 +12,7 @@ THRESH0 = 0x010
 THRESH1 = 0x014
 KCLASS = 0x018
 KDATA = 0x01C
+EVENTS = 0x02C
 
 OKAY = 0
 SLVERR = 2
@@ -42,6 +43,8 @@ STATUS_HELD = 0x002
 STATUS_CORE_RESET = 0x004
 STATUS_SOF_ERR = 0x100
 STATUS_EOL_ERR = 0x200
+EVENTS_HELD_IRQ_EN = 0x001
+EVENTS_HELD_EVENT = 0x100
 
 CLASSES = 256
 TAPS = 25
@@ -432,7 +435,9 @@ class Rmsc:
         self.offered = 0  # beats offered so far, which numbers them
         self.frame_ends = []  # numbers of the beats that completed a frame
         self.core_in_reset = False
-        self.busy = False  # set by the caller while it keeps the output blocked
+        self._busy = False  # set by the caller while it keeps the output blocked
+        self.held_seen = False  # held at the last change of the block's state
+        self.held_rises = 0
         self.toggles = {"sof": 0, "eol": 0}
         self.log = []
         self.stats = new_stats()
@@ -447,11 +452,23 @@ class Rmsc:
         self.staging = [None] * KERNEL_WORDS
         self.sof_err = 0
         self.eol_err = 0
+        # Hold is clear now, so a held that was high before the reset gives no event
+        self.held_irq_en = 0
+        self.held_event = 0
         self._drain()
 
     @property
     def hold(self):
         return self.registers[CTRL] & CTRL_HOLD
+
+    @property
+    def busy(self):
+        return self._busy
+
+    @busy.setter
+    def busy(self, value):
+        self._busy = value
+        self._sample_held()
 
     @property
     def idle(self):
@@ -467,8 +484,20 @@ class Rmsc:
                 | self.sof_err << 8 | self.eol_err << 9)
 
     @property
+    def events(self):
+        return self.held_irq_en | self.held_event << 8
+
+    @property
     def irq(self):
-        return int(bool(self.registers[CTRL] & CTRL_IRQ_EN) and bool(self.sof_err or self.eol_err))
+        errors = bool(self.registers[CTRL] & CTRL_IRQ_EN) and bool(self.sof_err or self.eol_err)
+        return int(errors or bool(self.held_irq_en and self.held_event))
+
+    def _sample_held(self):
+        # Every rise of held sets the event, and a fall leaves it alone
+        if self.held and not self.held_seen:
+            self.held_event = 1
+            self.held_rises += 1
+        self.held_seen = self.held
 
     @property
     def kernel_class(self):
@@ -493,6 +522,12 @@ class Rmsc:
         data &= 0xFFFF_FFFF
         if address == KDATA:
             return self._kdata_write(data)
+        if address == EVENTS:
+            if strobe & 1:
+                self.held_irq_en = data & EVENTS_HELD_IRQ_EN
+            if strobe & 2 and data & EVENTS_HELD_EVENT:
+                self.held_event = 0
+            return OKAY
         if address != STATUS and address not in FIELD_MASKS:
             return SLVERR
         bytes_on = 0
@@ -526,6 +561,8 @@ class Rmsc:
             return self.registers[KCLASS] | self.word << 16, OKAY
         if address == KDATA:
             return self._kdata_read()
+        if address == EVENTS:
+            return self.events, OKAY
         if address in self.registers:
             return self.registers[address], OKAY
         return 0, SLVERR
@@ -576,6 +613,7 @@ class Rmsc:
             if self.state != "frame" and self.hold:
                 break
             self._take(*self.queue.popleft())
+        self._sample_held()
 
     def _error(self, kind):
         # The core signals each error by toggling a level, which a core reset
@@ -627,6 +665,7 @@ class Rmsc:
         self.toggles = {"sof": 0, "eol": 0}
         self.queue.clear()
         self.state = "expect"
+        self._sample_held()
 
     def reset_core_end(self):
         self.core_in_reset = False

@@ -3,8 +3,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rmsc_model import (CTRL, CTRL_COMMIT, CTRL_HOLD, GEOM, HEIGHT, KCLASS,
-                        KDATA, OKAY, SLVERR, STATUS, THRESH0, THRESH1, Config,
+from rmsc_model import (CTRL, CTRL_COMMIT, CTRL_HOLD, CTRL_IRQ_EN, EVENTS,
+                        GEOM, HEIGHT, KCLASS, KDATA, OKAY, SLVERR, STATUS,
+                        THRESH0, THRESH1, Config,
                         KernelStore, ModelError, Rmsc, angle_bin,
                         beats_to_rows, class_index, classify, frame_beats,
                         gradients, kernel_to_macros, kernel_to_words,
@@ -400,6 +401,121 @@ def test_hold_blocks_next_frame():
     assert len(block.queue) == 64
     block.write(CTRL, CTRL_COMMIT)
     assert not block.queue and block.output_count() == 64
+
+
+# HELD EVENT
+
+def test_events_register():
+    block = Rmsc()
+    assert block.read(EVENTS) == (0, OKAY)
+    assert block.write(EVENTS, 0xFFFF_FFFF) == OKAY
+    assert block.read(EVENTS) == (0x001, OKAY)
+    assert block.read(EVENTS + 3) == (0x001, OKAY)
+    assert block.write(EVENTS, 0, 0xE) == OKAY
+    assert block.read(EVENTS)[0] == 0x001
+    assert block.write(EVENTS + 2, 0, 0x1) == OKAY
+    assert block.read(EVENTS)[0] == 0
+    for address in (0x028, 0x030, 0x06C, 0x82C):
+        assert block.write(address, 0xFFFF_FFFF) == SLVERR
+        assert block.read(address) == (0, SLVERR)
+    assert block.read(EVENTS)[0] == 0 and block.read(HEIGHT)[0] == 0xBB8
+
+
+def test_held_rise_sets_event():
+    block = Rmsc()
+    block.write(CTRL, CTRL_HOLD)
+    assert block.held and block.read(EVENTS)[0] == 0x100 and block.irq == 0
+    assert block.read(STATUS)[0] == 0x003
+
+    # a write without byte 1 leaves the event, one with it clears the event
+    block.write(EVENTS, 0xFFFF_FFFF, 0xD)
+    assert block.read(EVENTS)[0] == 0x101 and block.irq == 1
+    block.write(EVENTS, 0x0000_0100, 0x2)
+    assert block.read(EVENTS)[0] == 0x001 and block.irq == 0
+
+    # the fall keeps the event, the next rise sets it again
+    block.write(CTRL, 0)
+    assert block.read(STATUS)[0] == 0x001 and block.read(EVENTS)[0] == 0x001
+    block.write(EVENTS, 0x0000_0101)
+    block.write(CTRL, CTRL_HOLD)
+    assert block.read(EVENTS)[0] == 0x101 and block.irq == 1
+    block.write(CTRL, 0)
+    assert block.read(EVENTS)[0] == 0x101 and block.irq == 1
+    assert block.held_rises == 2
+
+
+def test_held_rise_after_frame():
+    block = Rmsc()
+    block.store = full_store(lambda index: identity_kernel())
+    block.write(EVENTS, 0x001)
+    for address, value in Config(width=16, height=8).registers().items():
+        block.write(address, value)
+    block.write(CTRL, CTRL_COMMIT)
+
+    # the output is blocked, so the block is not idle until it is released
+    block.busy = True
+    block.offer(frame_beats(ramp_image(16, 8)))
+    block.write(CTRL, CTRL_HOLD)
+    assert not block.held and block.read(EVENTS)[0] == 0x001 and block.irq == 0
+    block.busy = False
+    assert block.held and block.read(EVENTS)[0] == 0x101 and block.irq == 1
+
+
+def test_ones_to_ctrl_and_status_leave_events():
+    block = Rmsc()
+    block.write(CTRL, CTRL_HOLD)
+    block.write(CTRL, 0)
+    assert block.read(EVENTS)[0] == 0x100
+    block.write(CTRL, 0xFFFF_FFFE)
+    block.write(STATUS, 0xFFFF_FFFF)
+    assert block.read(EVENTS)[0] == 0x100 and block.irq == 0
+    block.write(CTRL, 0x0000_0000)
+    assert block.read(CTRL)[0] == 0 and block.read(EVENTS)[0] == 0x100
+
+
+def test_events_across_resets():
+    block = Rmsc()
+    block.write(CTRL, CTRL_HOLD)
+    block.write(EVENTS, 0x101)
+    assert block.read(EVENTS)[0] == 0x001
+
+    # the core reset drops held, and the rise after it is an event
+    block.reset_core_begin()
+    assert not block.held and block.read(EVENTS)[0] == 0x001
+    block.reset_core_end()
+    assert block.read(EVENTS)[0] == 0x101 and block.irq == 1
+
+    # without hold the core reset keeps the register as it is
+    block.write(CTRL, 0)
+    block.reset_core()
+    assert block.read(EVENTS)[0] == 0x101
+
+    # the AXI reset clears both bits and records no event for held
+    block.write(CTRL, CTRL_HOLD)
+    block.reset_axi()
+    assert block.read(EVENTS)[0] == 0 and block.irq == 0 and not block.held
+    block.write(EVENTS, 0x001)
+    assert block.irq == 0
+
+
+def test_error_and_event_together():
+    block = Rmsc()
+    block.write(CTRL, CTRL_IRQ_EN)
+    block.offer([(0, 0, 0)])
+    block.write(EVENTS, 0x101)
+    block.write(CTRL, CTRL_IRQ_EN | CTRL_HOLD)
+    assert block.sof_err and block.held_event and block.irq == 1
+    block.write(STATUS, 0x100)
+    assert block.irq == 1
+    block.write(EVENTS, 0x100, 0x2)
+    assert block.irq == 0
+    block.write(CTRL, CTRL_IRQ_EN)
+    block.offer([(0, 0, 0)])
+    block.write(CTRL, CTRL_IRQ_EN | CTRL_HOLD)
+    block.write(CTRL, CTRL_HOLD)
+    assert block.irq == 1
+    block.write(EVENTS, 0, 0x1)
+    assert block.irq == 0 and block.read(EVENTS)[0] == 0x100
 
 
 def main():

@@ -58,3 +58,13 @@ reason = "the register block decodes 32-bit words, so address bits 1:0 are ignor
 [power]
 mode = "func"
 workload = "case=workload,seed=1"
+
+# HELD-LINE EVENT RUN
+# The bench takes twelve runs at most, so the held-line event run (EVENTS at
+# 0x02C, made part of the design in release 1.3) runs here as an extra bench.
+
+[[extra_bench]]
+top = "rmsc_tb"
+files = ["tb/rmsc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=held +seed=13"]

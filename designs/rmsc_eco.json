@@ -1,58 +1,0 @@
-{
-  "top": "rmsc",
-  "files": [
-    "build/eco/src/rtl/rmsc_clkgate.sv",
-    "build/eco/src/rtl/rmsc_sram_256x128.sv",
-    "build/eco/src/rtl/rmsc_rf_128x64.sv",
-    "build/eco/src/rtl/rmsc_seq.sv",
-    "build/eco/src/rtl/rmsc_lb.sv",
-    "build/eco/src/rtl/rmsc_wrf.sv",
-    "build/eco/src/rtl/rmsc_cls.sv",
-    "build/eco/src/rtl/rmsc_ks.sv",
-    "build/eco/src/rtl/rmsc_lane.sv",
-    "build/eco/src/rtl/rmsc_out.sv",
-    "build/eco/src/rtl/rmsc_regs.sv",
-    "build/eco/src/rtl/rmsc.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "aclk", "period_ns": 2.0, "target_ns": 2.0}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [
-    {"port": "aresetn", "active": "low", "sync": true}
-  ],
-  "bench": {
-    "top": "rmsc_tb",
-    "files": ["tb/rmsc_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases", "build/eco/src/tests/cases/held"],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+case=workload +seed=1",
-      "+case=stalls +seed=2",
-      "+case=single +seed=3",
-      "+case=geometry +seed=4",
-      "+case=stripes +seed=5",
-      "+case=classes +seed=6",
-      "+case=shadow +seed=7",
-      "+case=kernel +seed=8",
-      "+case=errors +seed=9",
-      "+case=resets +seed=10",
-      "+case=fifo +seed=11",
-      "+case=axi +seed=12"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/rmsc_model.py",
-  "macros": [
-    {"name": "fakeram_256x128", "model": ["sim/fakeram_256x128.sv"]},
-    {"name": "fakeregfile_128x64", "model": ["sim/fakeregfile_128x64.sv"]}
-  ],
-  "platform": "asap7",
-  "flow": {"config": "flow/rmsc/setup.tcl", "sdc": ["constraints/rmsc_func.sdc"]},
-  "goal": {"figure": "bench_px_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
