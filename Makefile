@@ -175,6 +175,19 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the RTL"; false; }
 	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
 
+# EQUIVALENCE WITH A RELEASED LAYOUT
+# The present RTL against a released level's netlists: sign-off's rtl check
+# proves the RTL equal to the release's synthesized netlist, and its equiv
+# check that netlist equal to the release's final one (scan_en held at 0).
+# RELEASED_LAYOUT is a folder with synth/rmsc.v and final/rmsc.def, .v and
+# .gds, such as build/rmsc_eco of a make at the release's commit.
+RELEASED_LAYOUT ?=
+
+.PHONY: release-equiv
+release-equiv:
+	@test -n "$(RELEASED_LAYOUT)" || { echo "release-equiv: set RELEASED_LAYOUT"; exit 1; }
+	$(SIGNOFF) run $(CONFIG) --only equiv,rtl -D layout=$(RELEASED_LAYOUT) --out $(REPORTS)/release-equiv$(LEVEL_TAG)
+
 # PLACED DESIGN
 equiv: place
 	$(call stage,$(BUILD)/equiv/stamp,$(PLACED_NETLIST) $(BUILD)/synth/stamp $(RTL) $(EQ),\

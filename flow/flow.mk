@@ -417,13 +417,15 @@ hold-correlation: $(RMSC_BUILD)/final/rmsc.odb
 
 # RELEASE MATCH
 # A change of a grade (level NAME_eco) is made in metal on the grade's base
-# layout and keeps every supply shape of it. A base keeps release 1.1's die,
-# rows, pins, macro places and supply shapes, and its abstract keeps release
-# 1.1's outline and pins. The 1.1 digests were written by the same scripts
-# with --write-digest from the release's final DEF and abstract.
+# layout and keeps every supply shape of it. A base keeps the last release's
+# die, rows, pins, macro places and supply shapes, and its abstract keeps that
+# release's outline and pins. The digests of release 1.2 were written by the
+# same scripts with --write-digest from the release's final DEF and abstract
+# (those of its metal-only change levels, which it shipped); release 1.1's
+# stay beside them.
 .PHONY: supply-check release-match-check
 
-RELEASE_DIGESTS ?= signoff/release-1.1
+RELEASE_DIGESTS ?= signoff/release-1.2
 SUPPLY_BASE_REFERENCE := --reference-def $(ECO_BASE_BUILD)/final/rmsc.def
 SUPPLY_RELEASE_REFERENCE := --reference-digest $(RELEASE_DIGESTS)/$(FLOW_GRADE).digest
 SUPPLY_REFERENCE := $(if $(ECO_BASE_BUILD),$(SUPPLY_BASE_REFERENCE),$(SUPPLY_RELEASE_REFERENCE))

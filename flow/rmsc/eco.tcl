@@ -262,14 +262,19 @@ close $branch_report
 
 # HOLD MARGINS BY CLASS
 # Paths between registers take the general margin from the repair itself.
-# Macro inputs take the rest of theirs as hold uncertainty on the macro clock
+# Paths between clk and aclk take the rest of theirs as hold uncertainty
+# between the two clocks, macro inputs as hold uncertainty on the macro clock
 # pins, which replaces the clocks' own, and input ports as a lower minimum
-# input delay. Both are set in this session only.
+# input delay. All are set in this session only.
 set constraints_text [read [set channel [open $sdc_file]]]
 close $channel
 if {![regexp {set_clock_uncertainty -hold (\S+) \[all_clocks\]} $constraints_text -> clock_hold_uncertainty]} {
   error "no hold uncertainty for all clocks in $sdc_file"
 }
+set crossing_uncertainty [expr {$clock_hold_uncertainty + $eco_crossing_hold_margin - $eco_hold_margin}]
+set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks aclk] -to [get_clocks clk]
+
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -68,8 +68,10 @@ set clock_balance_allowance 7.0
 # ECO
 # Hold under these margins on the flow's extracted wires is repaired, in ps.
 # Against sign-off, the flow read hold up to 3.3 ps better between registers,
-# 4.7 ps at macro inputs and 13.2 ps from input ports.
+# 4.7 ps at macro inputs and 13.2 ps from input ports. On the bases of release
+# 1.2 it read the paths between clk and aclk up to 5.4 ps better.
 set eco_hold_margin 3.5
+set eco_crossing_hold_margin 5.5
 set eco_macro_hold_margin 5.0
 set eco_port_hold_margin 14.0
 
