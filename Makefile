@@ -165,7 +165,7 @@ held-case: held-case-rtl held-case-synth
 	  CASE_RUN="$(HELD_RUN)" NETLIST_CASE_DIR=$(BUILD)/netlist-case/final
 
 held-case-synth: synth
-	$(MAKE) --no-print-directory netlist-case CASE_NETLIST=$(BUILD)/synth/rmsc.v CASE_ROOT=$(CASE_ROOT) \
+	$(MAKE) --no-print-directory netlist-case CASE_NETLIST=$(BUILD)/synth/rmsc_flat.v CASE_ROOT=$(CASE_ROOT) \
 	  CASE_RUN="$(HELD_RUN)" NETLIST_CASE_DIR=$(BUILD)/netlist-case/synth
 
 held-case-rtl: $(if $(ECO_BASE),eco-src)
