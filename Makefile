@@ -130,6 +130,8 @@ xcheck: $(if $(ECO_BASE),eco-src)
 	@echo "four-state check passed, and failed as it should without reset"
 
 # SCAN SHIFT
+# The tree stage reorders the flops inside each chain, so a netlist from the
+# tree stage on is checked against that stage's chain report.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.rpt
 
@@ -192,7 +194,8 @@ SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 OWN_CHECKS := layout-checks xcheck floorplan-check scan-check supply-check release-match-check \
               held-case
-FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v $(if $(ECO_BASE),SCAN_CHAINS=$(BUILD)/final/scan_chains.rpt)
+FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v \
+              SCAN_CHAINS=$(BUILD)/$(if $(ECO_BASE),final,cts)/scan_chains.rpt
 
 signoff: synth gds views
 	@status=0; \

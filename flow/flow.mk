@@ -101,11 +101,16 @@ endef
 
 cts: $(RMSC_BUILD)/cts/rmsc.odb
 
-$(RMSC_BUILD)/cts/inputs.sha: $(RMSC_BUILD)/place/rmsc.odb flow/rmsc/clock.tcl $(FLOW_STAGE_COMMON) flow-force
+$(RMSC_BUILD)/cts/inputs.sha: $(RMSC_BUILD)/place/rmsc.odb flow/rmsc/clock.tcl flow/rmsc/scan_reorder.tcl \
+                              $(FLOW_STAGE_COMMON) flow-force
 	$(flow_hash)
 
 $(RMSC_BUILD)/cts/rmsc.odb: $(RMSC_BUILD)/cts/inputs.sha
 	$(call flow_stage,clock)
+
+# The tree stage reorders the chains, so its chain report stands for every
+# later netlist.
+$(RMSC_BUILD)/cts/scan_chains.rpt: $(RMSC_BUILD)/cts/rmsc.odb
 
 route: $(RMSC_BUILD)/route/rmsc.odb
 
@@ -150,10 +155,10 @@ ECO_CHANGE := $(wildcard eco/*.tcl)
 eco-base:
 	@$(MAKE) --no-print-directory finish LEVEL=$(ECO_BASE)
 
-$(ECO_BASE_BUILD)/final/rmsc.odb $(ECO_BASE_BUILD)/place/scan_chains.rpt \
+$(ECO_BASE_BUILD)/final/rmsc.odb $(ECO_BASE_BUILD)/cts/scan_chains.rpt \
 $(ECO_BASE_BUILD)/floorplan/rmsc.def $(ECO_BASE_BUILD)/place/rmsc.def: eco-base ;
 
-$(RMSC_BUILD)/final/inputs.sha: $(ECO_BASE_BUILD)/final/rmsc.odb $(ECO_BASE_BUILD)/place/scan_chains.rpt \
+$(RMSC_BUILD)/final/inputs.sha: $(ECO_BASE_BUILD)/final/rmsc.odb $(ECO_BASE_BUILD)/cts/scan_chains.rpt \
                                 flow/rmsc/metal_eco.tcl $(ECO_CHANGE) $(FLOW_STAGE_COMMON) flow-force
 	$(flow_hash)
 
@@ -385,18 +390,23 @@ view-sdc-check: $(VIEW_DIR)/rmsc_func.sdc $(VIEW_DIR)/rmsc_shift.sdc \
 # TIMING CLASSES
 # The worst paths of each mode (hold at FF, setup at SS) with their class,
 # the hold buffers by what they protect, and the clock skew of the scan
-# hops, for the run records. A report, not a check.
+# hops, for the run records. A report, not a check. TIMING_STAGE=cts reads
+# the tree stage's database on placement estimates instead of the final one.
 .PHONY: timing-classes
-timing-classes: $(RMSC_BUILD)/final/rmsc.odb
+TIMING_STAGE ?= final
+TIMING_PREFIX := $(CHECK_DIR)/timing_$(if $(filter final,$(TIMING_STAGE)),,$(TIMING_STAGE)_)
+TIMING_SPEF = $(if $(filter cts,$(TIMING_STAGE)),placement,$(SIGNOFF_PARASITICS)/$$tag.spef)
+
+timing-classes: $(RMSC_BUILD)/$(TIMING_STAGE)/rmsc.odb
 	@mkdir -p $(CHECK_DIR)
 	@for mode in func shift; do for corner in ss ff; do \
 	  tag=$$(echo $$corner | tr a-z A-Z); \
-	  CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$tag.spef \
+	  CHECK_DB=$< CHECK_SPEF=$(TIMING_SPEF) \
 	  CHECK_SDC=constraints/$(FLOW_GRADE)_$$mode.sdc CHECK_CORNER=$$corner \
-	  CHECK_REPORT=$(CHECK_DIR)/timing_$${mode}_$$corner.rpt $(FLOW_ENV) $(PNR) scripts/timing_classes.tcl \
-	    > $(CHECK_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -n 12 $(CHECK_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	  CHECK_REPORT=$(TIMING_PREFIX)$${mode}_$$corner.rpt $(FLOW_ENV) $(PNR) scripts/timing_classes.tcl \
+	    > $(TIMING_PREFIX)$${mode}_$$corner.log 2>&1 || { tail -n 12 $(TIMING_PREFIX)$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@echo "timing classes: $(CHECK_DIR)/timing_*.rpt"
+	@echo "timing classes: $(TIMING_PREFIX)*.rpt"
 
 # HOLD CORRELATION
 # Hold at FF as the ECO stage reads it (both corners, the flow's own

@@ -3,13 +3,19 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 # INPUTS
 # A routed database, one mode's constraints and one corner's parasitics. The
 # report lists the worst paths of the corner and sorts the hold buffers by
-# what they protect.
+# what they protect. CHECK_SPEF=placement times a database that is not yet
+# routed on placement estimates, with the tree stage's clock wires.
 foreach name {CHECK_DB CHECK_SPEF CHECK_SDC CHECK_CORNER CHECK_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "timing_classes: $name is not set"
   }
 }
-foreach file_name [list $::env(CHECK_DB) $::env(CHECK_SPEF) $::env(CHECK_SDC)] {
+set estimated [expr {$::env(CHECK_SPEF) eq "placement"}]
+set inputs [list $::env(CHECK_DB) $::env(CHECK_SDC)]
+if {!$estimated} {
+  lappend inputs $::env(CHECK_SPEF)
+}
+foreach file_name $inputs {
   if {![file exists $file_name]} {
     error "timing_classes: $file_name is missing"
   }
@@ -29,11 +35,16 @@ read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 flow_read_sdc $::env(CHECK_SDC)
 flow_set_rc
-read_spef $::env(CHECK_SPEF)
+if {$estimated} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CHECK_SPEF)
+}
 
 set block [ord::get_db_block]
 set report [open $::env(CHECK_REPORT) w]
-puts $report "corner $corner constraints [file tail $::env(CHECK_SDC)]"
+puts $report "corner $corner constraints [file tail $::env(CHECK_SDC)] parasitics [file tail $::env(CHECK_SPEF)]"
 
 # CLASSES
 # An endpoint is a scan hop (SI pin), a macro input, a crossing between clk

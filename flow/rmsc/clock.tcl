@@ -260,6 +260,7 @@ flow_read_sdc $sdc_file
 estimate_parasitics -placement
 report_checks -path_delay max -corner ss -format end -group_path_count 5 > $stage_dir/tree_setup.rpt
 report_checks -path_delay min -corner ff -format end -group_path_count 5 > $stage_dir/tree_hold.rpt
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # The platform bars the HB delay cells with the other small sizes. Freed for
 # hold repair, they save about a fifth of the hold buffers, most of them on

@@ -456,8 +456,9 @@ write_def $stage_dir/$design.def
 write_verilog -remove_cells $filler_masters $stage_dir/$design.v
 
 # SCAN CHAINS
-# The base's chain report with the aclk chain longer by the new flops
-set channel [open $base_build_dir/place/scan_chains.rpt]
+# The base's chain report, as its tree stage reordered the chains, with the
+# aclk chain longer by the new flops
+set channel [open $base_build_dir/cts/scan_chains.rpt]
 set lines [split [string trimright [read $channel]] "\n"]
 close $channel
 set report [open $stage_dir/scan_chains.rpt w]
