@@ -36,3 +36,4 @@ eco-1200-1,2026-12-20,5b425b0+work,signoff,39.4,0.0,8.5,0,n/a,n/a,n/a,rmsc_1200_
 eco-2,2026-12-20,b5aecb0,signoff,42.0,0.0,7.6,0,0,11671.9,58.9,rmsc_eco: SIGNOFF PASS func and shift at SS TT FF with the record written; frozen 7 of 7; 0 cells added removed resized moved; 167 nets rerouted; 89 spares used; new paths +284 ps setup SS +15.4 ps hold FF at least; held run passes on RTL and final netlist
 eco-1200-2,2026-12-20,b5aecb0,signoff,39.4,0.0,8.5,0,0,11630.0,58.4,rmsc_1200_eco: SIGNOFF PASS func and shift at SS TT FF with the record written; frozen 7 of 7; 0 cells added removed resized moved; 163 nets rerouted; views named rmsc_1200; new paths +96 ps setup SS +19.0 ps hold FF at least
 release-1.2,2026-12-20,528c9d2,signoff,39.4,0.0,7.6,0,0,n/a,n/a,clean checkouts of the release commit (tag v1.2): make signoff RELEASE=1 for rmsc and rmsc_1200 and then for rmsc_eco and rmsc_1200_eco all SIGNOFF PASS with record 17 of 17; frozen 7 of 7 and goals 10 of 10 on the changes; every own check passes; routed and final databases and DEFs of the bases and final DEFs of the changes byte for byte those of signoff-5 signoff-1200-4 eco-2 eco-1200-2
+equiv-1.2,2026-12-20,d2c3015,equiv,n/a,n/a,n/a,n/a,n/a,n/a,n/a,RTL with the held event (d05dba3) against release 1.2's shipped rmsc_eco and rmsc_1200_eco: sign-off rtl (RTL vs release synthesized netlist) and equiv (that vs release final netlist) pass in both grades with scan_en 0; 40 to 42 of 17200 points on random runs; own direct eqcheck inconclusive (exit 2)
