@@ -24,6 +24,9 @@ SCAN_SIM := tools/scan_sim.sh
 # bench run on a gate netlist from a drawn or all-ones start
 NETLIST_SIM := tools/netlist_sim.sh
 
+# activity (SAIF) of a netlist run from a given time, or a value trace of the RTL
+NETLIST_ACTIVITY := tools/netlist_activity.sh
+
 # equivalence of a netlist with the RTL, and of two gate netlists
 EQ := tools/eqcheck.sh
 EQ_NETLISTS := tools/equiv_netlists.sh
