@@ -454,3 +454,17 @@ eco-paths: $(RMSC_BUILD)/final/rmsc.odb
 	    > $(CHECK_DIR)/eco_paths_$$corner.log 2>&1 || { tail -n 12 $(CHECK_DIR)/eco_paths_$$corner.log; exit 1; }; \
 	  cat $(CHECK_DIR)/eco_paths_$$corner.rpt; \
 	done
+
+# POWER BY WINDOW
+# Power at TT of the final layout in windows of the workload run. Another
+# layout can be named, with its own parasitics (POWER_LAYOUT holds final/).
+POWER_LAYOUT ?= $(RMSC_BUILD)
+POWER_SPEF ?= build/signoff/$(FLOW_LEVEL)/parasitics/TT.spef
+POWER_DIR ?= $(RMSC_BUILD)/power-windows
+POWER_SIGNOFF ?= $(wildcard build/signoff/$(FLOW_LEVEL)/report.json)
+
+.PHONY: power-windows
+power-windows:
+	NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PYTHON) scripts/power_windows.py --level $(FLOW_LEVEL) --layout $(POWER_LAYOUT) \
+	  --spef $(POWER_SPEF) --work $(POWER_DIR) $(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF))
