@@ -2,6 +2,7 @@
   "top": "rmsc",
   "files": [
     "rtl/rmsc_clkgate.sv",
+    "rtl/rmsc_macro_clkgate.sv",
     "rtl/rmsc_sram_256x128.sv",
     "rtl/rmsc_rf_128x64.sv",
     "rtl/rmsc_seq.sv",
