@@ -133,17 +133,41 @@ if {[info exists flop_mean(clk)] && [info exists flop_mean(aclk)]} {
 }
 
 # MACROS
+# Each macro clock pin is clocked through its own clock gate, and its lead
+# is taken at the pin, behind the gate and the trim buffer. The gate's
+# enable check (setup at SS, hold at FF) and the slew at the pin are
+# reported beside it.
 lassign $macro_lead_window($corner) lead_low lead_high
 if {[llength $macro_arrivals] != 12} {
   lappend faults "expected 12 macro clock pins, found [llength $macro_arrivals]"
 }
+set gate_check [expr {$corner eq "ss" ? "max" : "min"}]
+set gates {}
 foreach entry $macro_arrivals {
   lassign $entry pin clock arrival
   if {![info exists flop_mean($clock)]} {
     continue
   }
+  set iterm [[ord::get_db_block] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "check_clocks: no pin $pin in $::env(CHECK_DB)"
+  }
+  set gate [flow_macro_gate $iterm]
+  set gate_slack ""
+  if {$gate eq ""} {
+    lappend faults "$pin is not clocked through a clock gate"
+    set gate -
+  } elseif {$gate in $gates} {
+    lappend faults "$pin shares clock gate $gate with another macro clock pin"
+  } else {
+    lappend gates $gate
+    set gate_slack [flow_gate_slack $gate $gate_check]
+  }
+  set slew [get_property [get_pins $pin] slew_max_rise]
   set lead [expr {$flop_mean($clock) - $arrival}]
-  puts $report [format "macro %-50s %-4s arrival %6.1f lead %5.1f" $pin $clock $arrival $lead]
+  puts $report [format "macro %-40s %-4s arrival %6.1f lead %5.1f slew %5.1f gate %-46s %s %s" \
+    $pin $clock $arrival $lead $slew $gate [expr {$corner eq "ss" ? "setup" : "hold"}] \
+    [expr {$gate_slack eq "" ? "-" : [format %.1f $gate_slack]}]]
   if {$lead < $lead_low || $lead > $lead_high} {
     lappend faults [format "%s leads the flops by %.1f ps, outside %.0f to %.0f" $pin $lead $lead_low $lead_high]
   }

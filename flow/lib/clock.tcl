@@ -79,3 +79,48 @@ proc flow_tree_taps {port_name} {
   }
   return $taps
 }
+
+# MACRO CLOCK GATES
+# The clock gate ahead of a macro clock pin, found by walking back from the
+# pin through its buffers. Returns the gate's name, or "" where no gate
+# stands within a few cells of the pin.
+proc flow_macro_gate {iterm} {
+  for {set step 0} {$step < 4} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+# Setup of a gate's enable in one corner and its hold in another, as the
+# worst path to the enable pin.
+proc flow_gate_slack {gate min_max {corner ""}} {
+  set corner_option {}
+  if {$corner ne ""} {
+    set corner_option [list -corner $corner]
+  }
+  set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay $min_max {*}$corner_option]
+  if {[llength $paths] == 0} {
+    error "the enable of clock gate $gate is not timed"
+  }
+  return [get_property [lindex $paths 0] slack]
+}

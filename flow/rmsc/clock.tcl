@@ -18,10 +18,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform's clock wire is 51 ohm/um; the trunks run on M5 at 19.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The macros come off the net before the tree is built and are hung on a
-# branch of their own afterwards, about 50 ps ahead of the flops, where
-# their 50 ps hold is paid by the clock rather than by buffers.
+# MACRO CLOCK GATES
+# Every macro clock pin is alone on the output of its own clock gate, whose
+# clock input is on a clock port's net. The gates come off that net before
+# the tree is built, so that the tree builder takes neither them nor the
+# macros as sinks, and are hung on a branch of their own afterwards, about
+# 50 ps ahead of the flops, where the macros' 50 ps hold is paid by the
+# clock rather than by buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
@@ -30,18 +33,34 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
-        error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not on a clock port"
-      }
-      lappend macro_pins [list $inst $iterm [[lindex [$net getBTerms] 0] getName]]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set gated_net [$iterm getNet]
+    set gate ""
+    if {$gated_net ne "NULL" && [llength [$gated_net getITerms]] == 2} {
+      foreach driver [$gated_net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+    }
+    if {$gate eq ""} {
+      error "macro clock pin $pin_name is not alone on a clock gate's output"
+    }
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [llength [$clock_net getBTerms]] == 0} {
+      error "clock gate [$gate getName] of $pin_name is not on a clock port"
+    }
+    lappend macro_pins [list $inst $iterm $gate [[lindex [$clock_net getBTerms] 0] getName]]
   }
 }
 if {[llength $macro_pins] != 12} {
   error "expected 12 macro clock pins, found [llength $macro_pins]"
+}
+foreach entry $macro_pins {
+  [[lindex $entry 2] findITerm CLK] disconnect
 }
 
 # TREE
@@ -99,31 +118,35 @@ set report [open $stage_dir/clock_balance.rpt w]
 puts $report [format "aclk buffers %d clk_minus_aclk %.1f" $step $gap]
 close $report
 
-# MACRO BRANCH
-# Each macro's clock pins hang on a branch of two cells: a buffer whose
-# input is tapped from the ungated tree of the same clock, and a trim buffer
-# beside the macro that drives the pins. The tap is the tree net whose arrival
-# puts the macro closest to the target, and a few rounds learn the delay of
-# the branch. The trim buffer has a size ladder in the ECO stage, so
-# that the ECO stage can move the macro either way on the extracted wires
-# by a swap that touches the two short branch nets only. The tap wire is
-# long and is never touched again. Routed branches came out up to 10 ps
-# earlier than the placement estimate and seldom later, so the trim starts
-# near the fast end of its ladder, from where it can slow the branch by
-# about 30 ps.
+# MACRO BRANCHES
+# Each macro hangs on a branch buffer whose input is tapped from the ungated
+# tree of the same clock. The buffer drives the macro's clock gates, one for
+# each clock pin, and each gate drives its pin through a trim buffer beside
+# it. A line buffer's read and write gates share the branch buffer, so they
+# take one tap and add no load to the tree; their trim buffers set the two
+# pins apart. The ICGx1 cannot drive the 25 fF macro pin within the clock
+# slew limit itself, which is why the trim buffer stays after the gate.
+#
+# The tap is the tree net whose arrival puts the macro's pins closest to the
+# target, and a few rounds learn the delay of the branch, gate included. The
+# trim buffer has a size ladder in the ECO stage, so that the ECO stage can
+# move each pin either way on the extracted wires by a swap that touches the
+# two short nets around the trim buffer only. The tap wire is long and is
+# never touched again. Routed branches came out up to 10 ps earlier than the
+# placement estimate and seldom later, so the trim starts near the fast end
+# of its ladder, from where it can slow the branch by about 30 ps.
 set macro_lead 50.0
 set macro_buffer_master BUFx12f_ASAP7_75t_L
-set macro_buffer_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L}
+
+# BUFx3 and BUFx4 slow a branch that the root's net makes early by up to
+# 15 ps, and kept the slew at the gates' clock pins under 40 ps at SS.
+set macro_buffer_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_trim_master BUFx8_ASAP7_75t_L
 
 # The trim can slow a branch by about 30 ps but speed it up by a few only,
 # so the tree aims 5 ps early and leaves the rest to the ECO stage.
 set tree_lead [expr {$macro_lead + 5.0}]
-set targets [dict create]
-foreach port {clk aclk} {
-  dict set targets $port [expr {[flow_flop_mean_arrival $port] - $tree_lead}]
-}
 
 # Pins by macro
 set by_macro [dict create]
@@ -144,6 +167,19 @@ proc branch_net {name} {
   return $net
 }
 
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 # The branch buffer stands half way between the tap's driver and the macro,
 # where it splits the long tap wire in two. The line buffers in the north
 # west are the farthest macros from the root, and with the buffer beside
@@ -161,92 +197,166 @@ proc place_branch_buffer {buffer net pin_x pin_y} {
   error "tap net [$net getName] has no driver"
 }
 
-set branch_report [open $stage_dir/macro_branch.rpt w]
+# Branch buffer, then a gate and a trim buffer for each pin
+set branches {}
 set number 0
+set trim_number 0
+set macro_gates {}
 foreach name [lsort [dict keys $by_macro]] {
   set entries [dict get $by_macro $name]
-  set port [lindex $entries 0 2]
-  set target [dict get $targets $port]
+  set port [lindex $entries 0 3]
   set sum_x 0
   set sum_y 0
   foreach entry $entries {
-    set box [[lindex $entry 1] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [pin_centre [lindex $entry 1]] x y
+    incr sum_x $x
+    incr sum_y $y
   }
   set pin_x [expr {$sum_x / [llength $entries]}]
   set pin_y [expr {$sum_y / [llength $entries]}]
 
   set buffer_name clock_macro_$number
   set buffer [branch_cell $buffer_name $macro_buffer_master $pin_x $pin_y]
-  set trim [branch_cell clock_macro_trim_$number $macro_trim_master $pin_x $pin_y]
-  set inner_net [branch_net ${buffer_name}_net]
-  [$buffer findITerm Y] connect $inner_net
-  [$trim findITerm A] connect $inner_net
-  set pin_net [branch_net ${buffer_name}_pins]
-  [$trim findITerm Y] connect $pin_net
+  set branch [branch_net ${buffer_name}_net]
+  [$buffer findITerm Y] connect $branch
+  set sink_pins {}
+  set trim_names {}
   foreach entry $entries {
-    [lindex $entry 1] connect $pin_net
+    lassign $entry inst iterm gate
+    lassign [pin_centre $iterm] x y
+    $gate setLocation $x $y
+    [$gate findITerm CLK] connect $branch
+    set gated_net [$iterm getNet]
+    $gated_net setSigType CLOCK
+    $iterm disconnect
+    set trim_name clock_macro_trim_$trim_number
+    set trim [branch_cell $trim_name $macro_trim_master $x $y]
+    [$trim findITerm A] connect $gated_net
+    set pin_net [branch_net ${trim_name}_pin]
+    [$trim findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    $gate setDoNotTouch 1
+    $trim setDoNotTouch 1
+    lappend macro_gates [$gate getName]
+    lappend sink_pins "$name/[[$iterm getMTerm] getName]"
+    lappend trim_names $trim_name
+    incr trim_number
   }
-  set input [$buffer findITerm A]
-  set sink_pin "$name/[[[lindex $entries 0 1] getMTerm] getName]"
+  lappend branches [list $name $port $buffer $pin_x $pin_y $sink_pins $trim_names]
+  incr number
+}
 
-  # Start from a branch delay of 40 ps plus 0.15 ps/um, then learn it. A
-  # late branch costs twice an early one, since the trim mends it less.
-  set taps [flow_tree_taps $port]
-  set branch_delay 40.0
-  set best {}
-  for {set round 0} {$round < 6} {incr round} {
-    set choice {}
-    foreach tap $taps {
-      lassign $tap net driver x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set predicted [expr {[pin_arrival $driver] + $branch_delay + 0.15 * $distance}]
-      set miss [expr {$predicted - $target}]
-      set cost [expr {($miss > 0 ? 2.0 * $miss : -$miss) + 0.02 * $distance}]
-      if {$choice eq "" || $cost < [lindex $choice 0]} {
-        set choice [list $cost $net $driver $distance]
+# Each tap's long wire slows the tree net that it hangs on, and with it
+# every flop below. Four branches on the root's net moved the flops' mean
+# 13 ps later after the target was taken, so the target is taken again from
+# the tree as it stands before each branch is tuned, and a second pass tunes
+# every branch once more on the tree with all taps in place.
+foreach pass {1 2} {
+  foreach branch_entry $branches {
+    lassign $branch_entry name port buffer pin_x pin_y sink_pins trim_names
+    estimate_parasitics -placement
+    set target [expr {[flow_flop_mean_arrival $port] - $tree_lead}]
+    set input [$buffer findITerm A]
+
+    # Start from a branch delay of 60 ps plus 0.15 ps/um, then learn it. A
+    # late branch costs twice an early one, since the trim mends it less.
+    set taps [flow_tree_taps $port]
+    set branch_delay 60.0
+    set best {}
+    for {set round 0} {$round < 6} {incr round} {
+      set choice {}
+      foreach tap $taps {
+        lassign $tap net driver x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set predicted [expr {[pin_arrival $driver] + $branch_delay + 0.15 * $distance}]
+        set miss [expr {$predicted - $target}]
+        set cost [expr {($miss > 0 ? 2.0 * $miss : -$miss) + 0.02 * $distance}]
+        if {$choice eq "" || $cost < [lindex $choice 0]} {
+          set choice [list $cost $net $driver $distance]
+        }
+      }
+      lassign $choice cost net driver distance
+      $input disconnect
+      $input connect $net
+      place_branch_buffer $buffer $net $pin_x $pin_y
+      estimate_parasitics -placement
+      set arrival [mean_arrival $sink_pins]
+      set error [expr {$arrival > $target ? 2.0 * ($arrival - $target) : $target - $arrival}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $net $driver $arrival]
+      }
+      set branch_delay [expr {$arrival - [pin_arrival $driver] - 0.15 * $distance}]
+      if {$error < 5.0} {
+        break
       }
     }
-    lassign $choice cost net driver distance
+    lassign $best error net driver arrival
+
+    # The branch buffer's size then takes up what the taps leave, since the
+    # nearest taps' arrivals lie 10 to 20 ps apart. A branch that is still
+    # late also tries the best earlier tap with each size, because the gate's
+    # delay left the line buffers in the north west late from the nearest
+    # level of the tree and early from the root's net.
+    set candidates [list [list $net $driver]]
+    if {$arrival > $target} {
+      set earlier {}
+      foreach tap $taps {
+        lassign $tap tap_net tap_driver x y
+        if {[pin_arrival $tap_driver] > [pin_arrival $driver] - 5.0} {
+          continue
+        }
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set predicted [expr {[pin_arrival $tap_driver] + $branch_delay + 0.15 * $distance}]
+        if {$earlier eq "" || abs($predicted - $target) < [lindex $earlier 0]} {
+          set earlier [list [expr {abs($predicted - $target)}] $tap_net $tap_driver]
+        }
+      }
+      if {$earlier ne ""} {
+        lappend candidates [lrange $earlier 1 2]
+      }
+    }
+    set size [list $error $net $driver [[$buffer getMaster] getName] $arrival]
+    foreach candidate $candidates {
+      lassign $candidate tap_net tap_driver
+      $input disconnect
+      $input connect $tap_net
+      place_branch_buffer $buffer $tap_net $pin_x $pin_y
+      foreach master $macro_buffer_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set trial [mean_arrival $sink_pins]
+        set trial_error [expr {$trial > $target ? 2.0 * ($trial - $target) : $target - $trial}]
+        if {$trial_error < [lindex $size 0]} {
+          set size [list $trial_error $tap_net $tap_driver $master $trial]
+        }
+      }
+    }
+    lassign $size error net driver master arrival
     $input disconnect
     $input connect $net
     place_branch_buffer $buffer $net $pin_x $pin_y
-    estimate_parasitics -placement
-    set arrival [pin_arrival $sink_pin]
-    set error [expr {$arrival > $target ? 2.0 * ($arrival - $target) : $target - $arrival}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net $driver $arrival]
-    }
-    set branch_delay [expr {$arrival - [pin_arrival $driver] - 0.15 * $distance}]
-    if {$error < 5.0} {
-      break
-    }
-  }
-  lassign $best error net driver arrival
-  $input disconnect
-  $input connect $net
-  place_branch_buffer $buffer $net $pin_x $pin_y
-
-  # The branch buffer's size then takes up what the taps leave, since the
-  # nearest taps' arrivals lie 10 to 20 ps apart.
-  set size [list $error $macro_buffer_master $arrival]
-  foreach master $macro_buffer_sizes {
     $buffer swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    set trial [pin_arrival $sink_pin]
-    set trial_error [expr {$trial > $target ? 2.0 * ($trial - $target) : $target - $trial}]
-    if {$trial_error < [lindex $size 0]} {
-      set size [list $trial_error $master $trial]
+  }
+}
+foreach branch_entry $branches {
+  [lindex $branch_entry 2] setDoNotTouch 1
+}
+
+set branch_report [open $stage_dir/macro_branch.rpt w]
+estimate_parasitics -placement
+foreach branch_entry $branches {
+  lassign $branch_entry name port buffer pin_x pin_y sink_pins trim_names
+  set target [expr {[flow_flop_mean_arrival $port] - $tree_lead}]
+  set driver ""
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  lassign $size error master arrival
-  $buffer swapMaster [[ord::get_db] findMaster $master]
-  set_dont_touch $buffer_name
-  set_dont_touch clock_macro_trim_$number
-  puts $branch_report [format "%-40s %-4s tap %-32s %-20s trim %-20s arrival %6.1f target %6.1f" \
-    $name $port $driver $master $macro_trim_master $arrival $target]
-  incr number
+  foreach sink $sink_pins trim_name $trim_names {
+    puts $branch_report [format "%-40s %-4s tap %-32s %-16s %-20s trim %-20s arrival %6.1f target %6.1f" \
+      $sink $port $driver [$buffer getName] [[$buffer getMaster] getName] $trim_name [pin_arrival $sink] $target]
+  }
 }
 close $branch_report
 estimate_parasitics -placement
@@ -301,6 +411,12 @@ report_tns -min >> $stage_dir/hold.rpt
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout input_pin net} -digits 1 > $stage_dir/setup_paths.rpt
 report_clock_skew > $stage_dir/clock_skew.rpt
+set report [open $stage_dir/gate_checks.rpt w]
+foreach gate [lsort -dictionary $macro_gates] {
+  puts $report [format "%-50s setup_ss %7.1f hold_ff %7.1f" $gate \
+    [flow_gate_slack $gate max ss] [flow_gate_slack $gate min ff]]
+}
+close $report
 report_clock_latency > $stage_dir/clock_latency.rpt
 report_design_area > $stage_dir/area.rpt
 report_cell_usage -verbose > $stage_dir/cells.rpt

@@ -94,12 +94,14 @@ set touched_total 0
 
 # MACRO BRANCHES
 # The tree stage taps each macro's branch from placement estimates, which
-# missed the routed arrival by up to 20 ps. Here each macro is measured on
-# the extracted wires, and one that does not lead the flops by 50 ps within
-# the tolerance gets the size of its trim buffer whose timing on those wires
-# comes closest. The swap touches the two short nets beside the macro only,
-# so no other branch and no flop moves; the touched nets are routed and
-# extracted again, and the next round measures the result.
+# missed the routed arrival by up to 20 ps. Here each macro clock pin is
+# measured on the extracted wires, and one that does not lead the flops by
+# 50 ps within the tolerance gets the size of its trim buffer whose timing on
+# those wires comes closest. The trim buffer stands between the pin's clock
+# gate and the pin, and the swap touches its two short nets only, so no
+# other pin and no flop moves. The gate's delay follows the trim buffer's
+# input load and is part of what is measured. The touched nets are routed
+# and extracted again, and the next round measures the result.
 set macro_lead 50.0
 set macro_lead_tolerance 3.0
 set macro_rounds 3
@@ -135,8 +137,8 @@ foreach inst [$block getInsts] {
   }
 }
 set trims [lsort -dictionary $trims]
-if {[llength $trims] != 8} {
-  error "expected 8 macro clock trim buffers, found [llength $trims]"
+if {[llength $trims] != 12} {
+  error "expected 12 macro clock trim buffers, found [llength $trims]"
 }
 
 # AXI CLOCK BALANCE
