@@ -129,6 +129,45 @@ xcheck: $(if $(ECO_BASE),eco-src)
 	  tail -n 5 $(XCHECK)/no_reset.log; echo "four-state check passed without reset"; false; fi
 	@echo "four-state check passed, and failed as it should without reset"
 
+# MACRO CLOCK EDGES
+# A macro clock pin may rise only in a cycle that accesses its macro: never in a reset,
+# in shift or at idle. Each patch in tests/macro_edges opens the macro clock gates where
+# they must stay shut, and the RTL with it must fail the check.
+MACRO_EDGES := $(BUILD)/macro-edges
+MACRO_EDGES_BENCH := tests/macro_edges/rmsc_macro_edges_tb.sv
+MACRO_EDGES_PATCHES := $(sort $(wildcard tests/macro_edges/*.patch))
+MACRO_EDGES_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
+MACRO_EDGES_OTHERS := $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(MACRO_EDGES_BENCH)
+MACRO_EDGES_RUN := --top rmsc_macro_edges_tb --seed 1
+MACRO_EDGES_NETLIST ?= $(BUILD)/synth/rmsc_flat.v
+
+.PHONY: macro-edges macro-edges-netlist
+macro-edges: $(if $(ECO_BASE),eco-src)
+	@mkdir -p $(MACRO_EDGES) && printf '%s\n' $(RTL) $(MACRO_EDGES_OTHERS) > $(MACRO_EDGES)/files.f
+	@$(SIM) -f $(MACRO_EDGES)/files.f $(MACRO_EDGES_RUN) > $(MACRO_EDGES)/rtl.log 2>&1 \
+	  && grep -qx "BENCH PASS" $(MACRO_EDGES)/rtl.log \
+	  || { grep -m 20 "BENCH FAIL" $(MACRO_EDGES)/rtl.log || tail -n 20 $(MACRO_EDGES)/rtl.log; \
+	       echo "macro clock edge check failed on the RTL"; false; }
+	@test -n "$(MACRO_EDGES_PATCHES)" || { echo "macro clock edge check: no patch to fail with"; false; }
+	@for patch in $(MACRO_EDGES_PATCHES); do \
+	  work=$(MACRO_EDGES)/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work && cp --parents $(RTL) $$work/ \
+	    && patch -s -d $$work/$(MACRO_EDGES_ROOT) -p1 < $$patch || exit 1; \
+	  printf '%s\n' $(addprefix $$work/,$(RTL)) $(MACRO_EDGES_OTHERS) > $$work/files.f; \
+	  $(SIM) -f $$work/files.f $(MACRO_EDGES_RUN) > $$work/rtl.log 2>&1; \
+	  if grep -qx "BENCH PASS" $$work/rtl.log || ! grep -q "^BENCH FAIL" $$work/rtl.log; then \
+	    tail -n 5 $$work/rtl.log; echo "macro clock edge check did not fail with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(grep -c '^BENCH FAIL' $$work/rtl.log) failures, first: $$(grep -m 1 '^BENCH FAIL' $$work/rtl.log)"; \
+	done
+	@echo "macro clock edge check passed on the RTL, and failed as it should with each patch"
+
+# The same bench on a gate netlist, two-state from drawn starts and from all ones. Give
+# MACRO_EDGES_NETLIST=$(BUILD)/place/rmsc.v for the stitched scan chains.
+macro-edges-netlist: $(if $(filter $(BUILD)/synth/%,$(MACRO_EDGES_NETLIST)),synth)
+	NETLIST_SIM=$(NETLIST_SIM) python3 tests/macro_edges/netlist_edges.py $(MACRO_EDGES_NETLIST) \
+	  --work $(MACRO_EDGES)/$(notdir $(patsubst %/,%,$(dir $(MACRO_EDGES_NETLIST))))
+
 # SCAN SHIFT
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.rpt
