@@ -12,8 +12,9 @@ SYN_SCRIPT := tools/synth.tcl
 SYN_OPTIONS := threads=$(THREADS) effort=high
 SYN_RUN = $(SYN) $(SYN_SCRIPT) $(SYN_OPTIONS)
 
-# the router
+# the router, and the procedures that its own options need
 PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+FLOW_HOOKS := tools/router_hooks.tcl
 
 # the simulator
 SIM := poppy sim --threads $(THREADS)
