@@ -17,9 +17,9 @@ FLOW_LEVEL_SETTINGS := $(sort $(wildcard flow/$(FLOW_GRADE)/settings.tcl flow/$(
 # take the floorplan and placement of that base.
 ECO_BASE_BUILD := $(if $(ECO_BASE),build/$(ECO_BASE))
 START_BUILD := $(or $(ECO_BASE_BUILD),$(RMSC_BUILD))
-FLOW_COMMON := $(wildcard flow/lib/*.tcl) flow/rmsc/setup.tcl flow/rmsc/scan.tcl \
+FLOW_COMMON := $(wildcard flow/lib/*.tcl) $(FLOW_HOOKS) flow/rmsc/setup.tcl flow/rmsc/scan.tcl \
                $(FLOW_LEVEL_SETTINGS) $(wildcard constraints/*.sdc)
-FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) FLOW_LEVEL=$(FLOW_LEVEL) \
+FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) FLOW_LEVEL=$(FLOW_LEVEL) FLOW_HOOKS=$(FLOW_HOOKS) \
            PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
 
 # A stage's hash file is rewritten only when the content of its inputs, or

@@ -187,3 +187,15 @@ proc flow_read_sdc {sdc_file} {
     error "reading $sdc_file: $message"
   }
 }
+
+# HOLD REPAIR
+# Repairs the ends whose hold slack is under the margin, in ps. The router's
+# hooks may replace this with its own form of the same repair.
+proc flow_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
+# ROUTER HOOKS
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}

@@ -276,7 +276,7 @@ set cts_hold_margin 8
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $cts_hold_margin
+flow_repair_hold $cts_hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt

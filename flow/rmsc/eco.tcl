@@ -312,7 +312,7 @@ if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $ec
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[sta::worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    flow_repair_hold $eco_hold_margin
   }
   detailed_placement
   global_connect

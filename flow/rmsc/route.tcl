@@ -43,7 +43,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 0
+  flow_repair_hold 0
 }
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
