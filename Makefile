@@ -168,6 +168,11 @@ macro-edges-netlist: $(if $(filter $(BUILD)/synth/%,$(MACRO_EDGES_NETLIST)),synt
 	NETLIST_SIM=$(NETLIST_SIM) python3 tests/macro_edges/netlist_edges.py $(MACRO_EDGES_NETLIST) \
 	  --work $(MACRO_EDGES)/$(notdir $(patsubst %/,%,$(dir $(MACRO_EDGES_NETLIST))))
 
+# The final netlist, with its scan chains, clock tree and gates
+.PHONY: macro-edges-final
+macro-edges-final:
+	$(MAKE) --no-print-directory macro-edges-netlist MACRO_EDGES_NETLIST=$(BUILD)/final/rmsc.v
+
 # SCAN SHIFT
 # The tree stage reorders the flops inside each chain, so a netlist from the
 # tree stage on is checked against that stage's chain report.
@@ -245,7 +250,7 @@ early: place
 SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 OWN_CHECKS := layout-checks xcheck floorplan-check scan-check supply-check release-match-check \
-              held-case
+              held-case macro-edges macro-edges-final
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v \
               SCAN_CHAINS=$(BUILD)/$(if $(ECO_BASE),final,cts)/scan_chains.rpt
 
@@ -303,6 +308,7 @@ ci:
 	@$(call ci_step,floorplan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory floorplan-check LEVEL=rmsc_1200)
 	@$(call ci_step,scan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory scan-check LEVEL=rmsc_1200)
 	@$(call ci_step,held-case-rtl,,$(MAKE) --no-print-directory held-case-rtl)
+	@$(call ci_step,macro-edges,,$(MAKE) --no-print-directory macro-edges)
 	@cd $(REPORTS) && passed=$$(wc -l < ci-passed) && failed=$$(wc -l < ci-failed) && \
 	skipped=$$(wc -l < ci-skipped) && \
 	if [ "$$skipped" -gt 0 ]; then echo "$$passed passed, $$failed failed, $$skipped skipped"; \

@@ -55,9 +55,16 @@ reason = "the register block decodes 32-bit words, so address bits 1:0 are ignor
 
 # POWER
 
+# The power figure is taken over the steady streaming phase of the workload's
+# full-width frame (the first to the last cycle in which an input and an
+# output beat are both taken), the block's operating power; the run spends
+# most of its cycles on kernel loads with the stream idle. make power-windows
+# gives the other windows.
 [power]
 mode = "func"
 workload = "case=workload,seed=1"
+from_ns = 16887.25
+to_ns = 19956.25
 
 # HELD-LINE EVENT RUN
 # The bench takes twelve runs at most, so the held-line event run (EVENTS at

@@ -380,9 +380,11 @@ set cts_setup_margin 10
 
 # A scan hop from QN to the next SI has about 15 to 20 ps of hold slack at
 # FF on its own. A 20 ps margin here put a buffer on half of them (2,525 of
-# 3,176 hold buffers were on scan hops alone); at 8 ps the route and ECO
-# stages mend the few ends that the routed wires then take below zero.
-set cts_hold_margin 8
+# 3,176 hold buffers were on scan hops alone). The route and ECO stages
+# repair only the ends under their own margins on routed and extracted
+# wires, so this stage keeps 5.5 ps, the crossings' margin, where 8 ps
+# (trial hold-1200) put buffers on 173 reordered hops that had 5 to 8 ps.
+set cts_hold_margin 5.5
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 set cells_before_hold [llength [$block getInsts]]
