@@ -37,3 +37,7 @@ eco-2,2026-12-20,b5aecb0,signoff,42.0,0.0,7.6,0,0,11671.9,58.9,rmsc_eco: SIGNOFF
 eco-1200-2,2026-12-20,b5aecb0,signoff,39.4,0.0,8.5,0,0,11630.0,58.4,rmsc_1200_eco: SIGNOFF PASS func and shift at SS TT FF with the record written; frozen 7 of 7; 0 cells added removed resized moved; 163 nets rerouted; views named rmsc_1200; new paths +96 ps setup SS +19.0 ps hold FF at least
 release-1.2,2026-12-20,528c9d2,signoff,39.4,0.0,7.6,0,0,n/a,n/a,clean checkouts of the release commit (tag v1.2): make signoff RELEASE=1 for rmsc and rmsc_1200 and then for rmsc_eco and rmsc_1200_eco all SIGNOFF PASS with record 17 of 17; frozen 7 of 7 and goals 10 of 10 on the changes; every own check passes; routed and final databases and DEFs of the bases and final DEFs of the changes byte for byte those of signoff-5 signoff-1200-4 eco-2 eco-1200-2
 equiv-1.2,2026-12-20,d2c3015,equiv,n/a,n/a,n/a,n/a,n/a,n/a,n/a,RTL with the held event (d05dba3) against release 1.2's shipped rmsc_eco and rmsc_1200_eco: sign-off rtl (RTL vs release synthesized netlist) and equiv (that vs release final netlist) pass in both grades with scan_en 0; 40 to 42 of 17200 points on random runs; own direct eqcheck inconclusive (exit 2)
+power-1.2,2026-12-20,e92b4d2,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release 1.2 shipped layouts by window at TT: rmsc streaming 65.95 kernel load 47.87 whole 51.92 idle 47.83 mW; rmsc_1200 78.55 57.06 61.87 57.02 mW; 12 macro clock pins take an edge every cycle
+gates-1.3,2026-12-20,c6fb34f,final,53.3,0.0,8.4,0,n/a,n/a,n/a,trial layouts of both grades with the 12 macro clock gates before the RTL merge (P1): macro leads 46.6-51.7 ps at SS; gate enables >=75.8 ps setup SS >=138 ps hold FF; sign-off slack clocks electrical pass (rmsc_1200 +38.8/+7.8 ps)
+reorder-1,2026-12-20,b8a968b,final,50.8,0.0,9.3,0,n/a,n/a,n/a,scan reorder by clock leaf in the tree stage without macro gates; hold buffers after ECO rmsc 2632->1137 (scan hop 1522->237) rmsc_1200 2797->1215 (scan hop 1700->369); flow's own timing
+hold-1200,2026-12-20,875452a,final,75.1,0.0,3.7,0,n/a,n/a,n/a,rmsc_1200 with the reorder and hold repair limited to ends under the margin: 345 hold buffers (scan hop 201 clk-aclk 11 macro 49 other 84); sign-off slack only
