@@ -164,8 +164,11 @@ Power and IR drop
 
 The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, and the
 chip's grid should land on the M9 straps. On the workload run the block
-draws 51.7 mW at TT, of which 46.2 mW is the SRAMs' figure from the
-specification. The static drop from the M9 pins to the cells is 2.47% on
+draws 51.7 mW at TT, of which 46.2 mW is the SRAM macros' share: 12.8 mW
+of the specification's per-macro figures and 33.4 mW of the kit's Liberty
+energy, which the kit's models put on the macro clock pins, clocked then in
+every cycle. Releases 1.1 and 1.2 gave all 46.2 mW as the specification's
+figure, which was wrong; section Release 1.3 gives power by window. The static drop from the M9 pins to the cells is 2.47% on
 ``VDD`` (17.3 mV) and 2.19% on ``VSS``, worst under line buffer 0. The drop
 in the chip's grid above the block adds to this, so the chip has 0.53% of
 the 3% budget left for it.
@@ -182,8 +185,9 @@ derate.
 Known limits
 ------------
 
-- SRAM timing is typical only, and the SRAM power is the specification's
-  figure, so power and IR drop are estimates.
+- SRAM timing is typical only, and the SRAM power is the kit models'
+  clock-pin energy plus the specification's figure per macro, so power and
+  IR drop are estimates.
 - ASAP7 has no antenna rules and no LVS deck; sign-off traced the GDS's
   metal and vias to the cells' pins, and its DRC deck ran on 46 of the die's
   228 windows.
@@ -312,7 +316,9 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 On the workload run the grade draws 62.0 mW at TT, of which 55.2 mW is the
-SRAMs' figure. Its grid has M8 straps at half ``rmsc``'s pitch, so the
+SRAM macros' share: 15.36 mW of the specification's figures and 39.8 mW of
+the kit's Liberty clock-pin energy (releases 1.1 and 1.2 called all of it
+the specification's figure). Its grid has M8 straps at half ``rmsc``'s pitch, so the
 supply pins are 18 ``VDD`` and 20 ``VSS`` shapes on M8 and M9; the chip's
 grid should land on the M9 straps as for ``rmsc``. The static drop from the
 M9 pins is 1.14% on ``VDD`` (8.0 mV, worst at the centre of line buffer 1)

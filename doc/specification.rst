@@ -410,7 +410,9 @@ ASAP7 has no scan flop with an asynchronous reset.
 - The kernel store keeps its contents through both resets.
 
 A synchronous reset must reach flops behind a clock gate, so the clock-gate
-wrapper ORs its enable with its domain's reset.
+wrapper ORs its enable with its domain's reset. The macro clock gates have a
+wrapper of their own without that term (section Macro clock gates), since the
+macros have no reset.
 
 Modes
 ~~~~~
@@ -430,9 +432,11 @@ stand in the RTL with ``scan_out`` tied low, and scan is inserted after
 synthesis. Clock gates are ``ICGx*`` cells behind the wrapper, with ``SE`` on
 ``scan_en``.
 
-The macros' enables are not blocked during a shift, so a scan test can write
-into the kernel store and the line buffers. The kernels must be loaded again
-after a scan test.
+The macro clocks are shut while ``scan_en`` is high, so a shift never
+clocks a macro. In a capture cycle the macros' own enables decide, and they
+come from flops that the shift has loaded, so a scan test can still read or
+write the kernel store and the line buffers. The kernels must be loaded
+again after a scan test.
 
 Floorplan and clocking
 ----------------------
@@ -545,18 +549,25 @@ and gives the macro read paths more time, while their address and write
 paths have more than 0.5 ns to spare. Every macro input needs 50 ps of hold
 at every corner.
 
-The macros come off the tree before it is built. Each then hangs on a branch
-of two cells: a branch buffer that is tapped from a net of the ungated tree
-that drives buffers only, so that no flop's clock moves, and a trim buffer
-beside the macro's pins. The branch buffer stands half way along the tap
-wire. The tree stage picks the tap and the branch buffer's size on placement
-estimates, aiming for a lead of 55 ps. The routed arrival differs from that
-estimate by up to 20 ps, so the ECO stage measures every macro on the
-extracted wires and gives the trim buffer the size (BUFx3 to BUFx16f) whose
-timing comes closest to a lead of 50 ps. The swap touches only the two short
-nets of the branch, so no other branch and no flop moves. The lead is the
-mean flop arrival less the macro's arrival, each the mean of the early and
-late arrival at SS. It must lie between 40 and 60 ps at SS.
+Each of the 12 macro clock pins has a clock gate of its own (section Macro
+clock gates). The gates come off the tree before it is built. Each macro then
+hangs on a branch: a branch buffer that is tapped from a net of the ungated
+tree that drives buffers only, so that no flop's clock moves, then the gate
+of each of its clock pins, placed at the pin, and a trim buffer after each
+gate that drives the pin. A gate cannot drive the 25 fF pin within the clock
+slew limit itself. A line buffer's read and write gates share the branch
+buffer, so the tree keeps eight taps. The branch buffer stands half way
+along the tap wire. The tree stage picks the tap and the branch buffer's
+size (BUFx3 to BUFx16f) on placement estimates, aiming for a lead of 55 ps
+at the pins, with the gate's delay in the branch and the flops' mean taken
+again before each branch is tuned, since a branch on the root's net slows
+the tree below it. The routed arrival differs from that estimate by up to
+20 ps, so the ECO stage measures every macro pin on the extracted wires and
+gives each trim buffer the size (BUFx3 to BUFx16f) whose timing comes
+closest to a lead of 50 ps. The swap touches only the two short nets of the
+trim, so no other branch and no flop moves. The lead is the mean flop
+arrival less the pin's arrival, each the mean of the early and late arrival
+at SS. It must lie between 40 and 60 ps at SS.
 
 The ``aclk`` tree is balanced to the ``clk`` tree by buffers at the ``aclk``
 port, which the tree stage adds on placement estimates. The routed ``clk``

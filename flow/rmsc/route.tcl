@@ -17,14 +17,7 @@ unset_dont_use {HB*xp67_ASAP7*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-# The router's capacity estimate is kept a quarter below the tracks on the
-# vertical layers, as the platform does. Release 1.1 ended one track over on
-# a few gcell edges, all horizontal and all with free tracks: in the lanes,
-# and over the line-buffer macros, which block M1 to M4, so that M6 alone
-# carries the horizontal wires there and a quarter left six of its eight
-# tracks where an M6 strap crosses. The horizontal layers keep a fifth, and
-# M6 a tenth.
-foreach {layer share} {M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.25} {
+foreach {layer share} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 file delete -force $stage_dir/congestion.rpt $stage_dir/congestion_incremental.rpt

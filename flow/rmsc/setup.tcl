@@ -131,6 +131,16 @@ set decap_corner ss
 set decap_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L}
 
+# GLOBAL ROUTE
+# The router's capacity estimate is kept a quarter below the tracks on the
+# vertical layers, as the platform does. Release 1.1 ended one track over on
+# a few gcell edges, all horizontal and all with free tracks: in the lanes,
+# and over the line-buffer macros, which block M1 to M4, so that M6 alone
+# carries the horizontal wires there and a quarter left six of its eight
+# tracks where an M6 strap crosses. The horizontal layers keep a fifth, and
+# M6 a tenth.
+set global_route_adjustments {M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.25}
+
 # SPEED GRADE
 # A grade other than rmsc (FLOW_LEVEL) reads its own settings over these.
 set level rmsc
