@@ -566,7 +566,8 @@ module rmsc_macro_edges_tb;
     repeat (10) @(negedge clk);
     phase_end("after-shift", REPORT);
 
-    // Resets again, which clear what the shifts left
+    // Resets again, which clear what the shifts left. On a netlist with scan chains the
+    // shifted flops also raise the AXI valids, so the handshake counts start again here.
     slot();
     rst_n   = 1'b0;
     aresetn = 1'b0;
@@ -575,6 +576,9 @@ module rmsc_macro_edges_tb;
     rst_n   = 1'b1;
     aresetn = 1'b1;
     repeat (20) @(negedge clk);
+    w_count = aw_count;
+    b_count = aw_count;
+    r_count = ar_count;
 
     // One frame, which writes and reads all four line buffers and reads both kernel stores
     axi_write(A_GEOM, 32'h0003_0000 | WIDTH, 2'd0);
