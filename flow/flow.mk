@@ -47,7 +47,7 @@ flow-force:
 floorplan: $(RMSC_BUILD)/floorplan/rmsc.odb
 
 $(RMSC_BUILD)/floorplan/inputs.sha: $(RMSC_NETLIST) flow/rmsc/floorplan.tcl flow/rmsc/pdn.tcl \
-                                    $(FLOW_COMMON) flow-force
+                                    $(wildcard flow/$(FLOW_GRADE)/pins-*.txt) $(FLOW_COMMON) flow-force
 	$(flow_hash)
 
 $(RMSC_BUILD)/floorplan/rmsc.odb: $(RMSC_BUILD)/floorplan/inputs.sha

@@ -176,66 +176,92 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-proc ports_matching {patterns} {
-  set names {}
+# A revision that drops into a released floorplan takes every signal pin
+# from the release's list; the placement below derived them first.
+if {$pin_list ne ""} {
+  set listed {}
+  set channel [open $pin_list]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 7} {
+      error "cannot read pin list line '$line' in $pin_list"
+    }
+    lassign $line name layer status x y width height
+    set status_flag [expr {$status eq "PLACED" ? "-placed_status" : ""}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      {*}$status_flag
+    lappend listed $name
+  }
+  close $channel
   foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+      error "port [$bterm getName] is not in $pin_list"
+    }
+  }
+} else {
+  proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      foreach pattern $patterns {
+        if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} {
+          lappend names [$bterm getName]
+          break
+        }
       }
     }
+    return $names
   }
-  return $names
-}
 
-set west_top [expr {$core_margin + $buffer_bottom - 2 * $macro_halo}]
-set_io_pin_constraint -pin_names [ports_matching $pins_west] \
-  -region left:[expr {$core_margin + 4}]-$west_top
-set_io_pin_constraint -pin_names [ports_matching $pins_east] \
-  -region right:[expr {$core_margin + $ram_height + 2 * $macro_halo}]-[expr {$die_height - 2}]
-set_io_pin_constraint -pin_names [ports_matching $pins_north] \
-  -region top:[expr {max($die_width / 2, $core_margin + $buffer_right + 4)}]-[expr {$die_width - 4}]
-set_io_pin_constraint -pin_names [ports_matching $pins_south] -region bottom:*
+  set west_top [expr {$core_margin + $buffer_bottom - 2 * $macro_halo}]
+  set_io_pin_constraint -pin_names [ports_matching $pins_west] \
+    -region left:[expr {$core_margin + 4}]-$west_top
+  set_io_pin_constraint -pin_names [ports_matching $pins_east] \
+    -region right:[expr {$core_margin + $ram_height + 2 * $macro_halo}]-[expr {$die_height - 2}]
+  set_io_pin_constraint -pin_names [ports_matching $pins_north] \
+    -region top:[expr {max($die_width / 2, $core_margin + $buffer_right + 4)}]-[expr {$die_width - 4}]
+  set_io_pin_constraint -pin_names [ports_matching $pins_south] -region bottom:*
 
-# The clock enters mid-way along the south edge, between the kernel pairs.
-set clock_x [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names clk -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
+  # The clock enters mid-way along the south edge, between the kernel pairs.
+  set clock_x [expr {$die_width / 2}]
+  set_io_pin_constraint -pin_names clk -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
 
-# South pins stay clear of the kernel macros, which stand on that edge.
-set exclude {}
-set free_stretches [list [expr {$core_margin + 2}]]
-foreach {from to} [list $kernel0_far [expr {$kernel0_near + $ram_width}] \
-                        $kernel1_near [expr {$kernel1_far + $ram_width}]] {
-  set from [expr {$core_margin + $from - $macro_halo}]
-  set to [expr {$core_margin + $to + $macro_halo}]
-  lappend exclude -exclude bottom:$from-$to
-  lappend free_stretches $from $to
-}
-lappend free_stretches [expr {$die_width - $core_margin - 2}]
+  # South pins stay clear of the kernel macros, which stand on that edge.
+  set exclude {}
+  set free_stretches [list [expr {$core_margin + 2}]]
+  foreach {from to} [list $kernel0_far [expr {$kernel0_near + $ram_width}] \
+                          $kernel1_near [expr {$kernel1_far + $ram_width}]] {
+    set from [expr {$core_margin + $from - $macro_halo}]
+    set to [expr {$core_margin + $to + $macro_halo}]
+    lappend exclude -exclude bottom:$from-$to
+    lappend free_stretches $from $to
+  }
+  lappend free_stretches [expr {$die_width - $core_margin - 2}]
 
-# Scan ports go in index order along the free stretches, scan_in[i] beside
-# scan_out[i], so that the chain stitched in the i-th column of flops from
-# the west starts and ends near them.
-set free_length 0
-foreach {from to} $free_stretches {
-  set free_length [expr {$free_length + $to - $from}]
-}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set along [expr {($chain + 0.5) * $free_length / $scan_chains}]
+  # Scan ports go in index order along the free stretches, scan_in[i] beside
+  # scan_out[i], so that the chain stitched in the i-th column of flops from
+  # the west starts and ends near them.
+  set free_length 0
   foreach {from to} $free_stretches {
-    if {$along <= $to - $from} {
-      set x [expr {$from + $along}]
-      break
-    }
-    set along [expr {$along - ($to - $from)}]
+    set free_length [expr {$free_length + $to - $from}]
   }
-  place_pin -pin_name scan_in\[$chain\] -layer $pin_layer_vertical -location [list [expr {$x - 0.5}] 0] \
-    -force_to_die_boundary
-  place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_vertical -location [list [expr {$x + 0.5}] 0] \
-    -force_to_die_boundary
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set along [expr {($chain + 0.5) * $free_length / $scan_chains}]
+    foreach {from to} $free_stretches {
+      if {$along <= $to - $from} {
+        set x [expr {$from + $along}]
+        break
+      }
+      set along [expr {$along - ($to - $from)}]
+    }
+    place_pin -pin_name scan_in\[$chain\] -layer $pin_layer_vertical -location [list [expr {$x - 0.5}] 0] \
+      -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_vertical -location [list [expr {$x + 0.5}] 0] \
+      -force_to_die_boundary
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclude
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclude
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -43,6 +43,7 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_list [file join $flow_dir rmsc pins-1.2.txt]    ;# release 1.2's pins, or "" to derive them
 set pins_west {in_valid in_ready in_data[*] in_sof in_eol}
 set pins_east {out_valid out_ready out_data[*] out_sof out_eol}
 set pins_north {aclk aresetn s_axi_* irq}
