@@ -367,19 +367,19 @@ The generator stops with an error if a check fails:
 - no output is clamped at 0 or at 1023 over all cases,
 - the estimated run time or the size of the cases exceeds its budget.
 
-The held run of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The held run
+~~~~~~~~~~~~
 
-Release 1.2 adds the EVENTS register (interface document, section EVENTS)
-in the designs that carry the change. The RTL change, the model's change and
-a thirteenth case, ``held``, are patches in ``eco/`` that make applies to a
-copy of the sources (``make eco-src``). The released sources and cases are
-unchanged, and the changed model writes the twelve released cases byte for
-byte as before. The sign-off bench takes twelve runs at most, so the held run
-(``+seed=13``) is an extra bench of the change's sign-off configurations,
-which the coverage and mutant checks count, and ``make held-case`` runs it on
-the patched RTL and, from three drawn starts and from all ones, on the final
-netlist. It takes 3,599 cycles.
+The EVENTS register (interface document, section EVENTS) came in release
+1.2 as a change in metal, with its RTL, model and case as patches. From
+release 1.3 on they are part of the design: ``rtl/rmsc_regs.sv``, the model
+and the thirteenth case, ``held``, which the model writes with the twelve
+released cases unchanged byte for byte. The sign-off bench takes twelve
+runs at most, so the held run (``+seed=13``) is an extra bench of each
+level's sign-off configuration, which the coverage and mutant checks count.
+``make held-case`` runs it on the RTL and, from three drawn starts and from
+all ones, on the synthesized and the final netlist of the level. It takes
+3,599 cycles.
 
 - EVENTS: reset value, the enable written through byte 0 and read back, the
   W1C clear of ``held_event`` through byte 1 with bit 8, writes without the
@@ -408,10 +408,10 @@ netlist. It takes 3,599 cycles.
   posted an ``aclk`` edge later clears it. The offsets were measured on the
   RTL, so a change of the reset latency fails the ``irq`` check.
 
-On the released RTL the run fails at its first EVENTS read, which answers
-SLVERR. With the held run, coverage of the patched RTL is 100% of lines and
-99.7% of branches (99.3% and 98.7% with the twelve runs alone, runs
-``eco-2`` and ``eco-1200-2``). The mutants check caught 29 of 30 and 19 of
+On the RTL of release 1.1 the run fails at its first EVENTS read, which
+answers SLVERR. With the held run, coverage is 100% of lines and 99.7% of
+branches (99.3% and 98.7% with the twelve runs alone, runs ``eco-2`` and
+``eco-1200-2``). The mutants check caught 29 of 30 and 19 of
 20 in control logic, with the two survivors of release 1.1 (see Limits).
 The draw placed one mutant in the new logic, the held sample stuck at 0 in
 the rise, and only the held run caught it. The bench cannot sample ``irq`` inside an AXI reset, so
@@ -420,6 +420,48 @@ checked. A second draw (``--seed 2``) left that fault, ``arst_port`` stuck
 at 0 in ``irq``'s reset, as a survivor. The netlist runs are two-state, as
 the sign-off's gate simulation is, so the unknown-value checks of the
 testbench do nothing there.
+
+Macro clock edges
+~~~~~~~~~~~~~~~~~
+
+From release 1.3 on every macro clock pin has a clock gate that opens only
+in a cycle that accesses the macro. The testbench sees only the ports, so an
+own bench (``tests/macro_edges``, ``make macro-edges``) counts the rising
+edges at the 12 macro clock pins, by probes bound to the macro models, so
+that the same bench runs on the RTL and on gate netlists. Each phase must
+give the counts below, with every edge in a cycle whose macro enable is 1:
+
+=========================================  ==========================================
+Phase                                      Edges at the macro clock pins
+=========================================  ==========================================
+both resets low from the start             none
+idle after reset, 600 cycles               none
+register traffic with a refused KDATA      none
+``rst_n`` low alone, its release           none
+``aresetn`` low alone, its release         none
+both resets low after a normal start       none
+shift (``scan_en`` high, ``scan_in``       none
+random) in both resets, in ``rst_n``
+alone, out of reset and in mid-frame
+a kernel write, a kernel read              the addressed kernel-store macros, once
+a 16 x 8 frame                             only the accessed pins, one edge for each
+                                           enabled cycle
+=========================================  ==========================================
+
+A kernel read after the core reset returns the word written before it, so
+the kernels are kept. ``make macro-edges`` also builds the RTL with each
+patch of ``tests/macro_edges`` and must see the check fail: a gate left
+open fails 436 items, and a gate without its ``scan_en`` term fails in the
+mid-frame shift. ``make macro-edges-final`` runs the same bench on the final
+netlist from three drawn starts and from all ones, with its scan chains,
+within ``make signoff``. CI runs it on the RTL.
+
+Two things are not checked. The first two edges after power-up reach the
+macros before the registered reset clears the enables. And on the netlist
+with scan chains, the first capture cycle after a shift clocks the
+kernel-store macros whatever the resets, since the enables then come from
+flops that the shift loaded; a capture is a functional cycle with scanned
+state, so this is expected.
 
 Run size
 --------
