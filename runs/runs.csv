@@ -41,3 +41,8 @@ power-1.2,2026-12-20,e92b4d2,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release 1.2 shipp
 gates-1.3,2026-12-20,c6fb34f,final,53.3,0.0,8.4,0,n/a,n/a,n/a,trial layouts of both grades with the 12 macro clock gates before the RTL merge (P1): macro leads 46.6-51.7 ps at SS; gate enables >=75.8 ps setup SS >=138 ps hold FF; sign-off slack clocks electrical pass (rmsc_1200 +38.8/+7.8 ps)
 reorder-1,2026-12-20,b8a968b,final,50.8,0.0,9.3,0,n/a,n/a,n/a,scan reorder by clock leaf in the tree stage without macro gates; hold buffers after ECO rmsc 2632->1137 (scan hop 1522->237) rmsc_1200 2797->1215 (scan hop 1700->369); flow's own timing
 hold-1200,2026-12-20,875452a,final,75.1,0.0,3.7,0,n/a,n/a,n/a,rmsc_1200 with the reorder and hold repair limited to ends under the margin: 345 hold buffers (scan hop 201 clk-aclk 11 macro 49 other 84); sign-off slack only
+signoff-1200-5a,2026-12-20,dea4107,route,n/a,n/a,n/a,1,n/a,n/a,n/a,rmsc_1200 with macro gates reorder and hold repair at missed ends: global route stopped with one M4 edge one track over in lane 1 (free tracks); grade M4 reserve set to 15%
+signoff-6,2026-12-20,dea4107+work,signoff,40.8,0.0,3.8,0,0,4846.8,n/a,rmsc first 1.3 layout: SIGNOFF PASS func and shift at SS TT FF; streaming power 49.07 mW; IR 1.05%; 169 hold buffers (scan hop 27); own checks failed: release match (pins placed anew: 131 of 194 moved) and the macro edge bench on the final netlist (bench counted AXI handshakes made by shifted flops)
+signoff-1200-5,2026-12-20,8d02687,signoff,33.2,0.0,4.1,0,0,4853.3,n/a,rmsc_1200 first 1.3 layout: SIGNOFF PASS func and shift at SS TT FF; streaming power 58.66 mW; IR 1.08%; 251 hold buffers (scan hop 23); own checks failed as signoff-6
+signoff-7,2026-12-20,c7383e8,signoff,52.3,0.0,3.2,0,0,4853.7,58.5,rmsc release 1.3: SIGNOFF PASS func and shift at SS TT FF with the record written; every own check passes (release match to 1.2 37 of 37 and 7 of 7; held run on RTL synthesized and final netlists; macro edges on RTL and final netlist); streaming power 47.82 mW (1.2: 65.95); IR 0.98%; 143 hold buffers; SLVT 4.7%; macro leads 41.4-52.7 ps SS
+signoff-1200-6,2026-12-20,c7383e8,signoff,39.1,0.0,4.5,0,0,4852.0,58.2,rmsc_1200 release 1.3: SIGNOFF PASS func and shift at SS TT FF with the record written; every own check passes; streaming power 58.75 mW (1.2: 78.55); IR 1.17%; 225 hold buffers; SLVT 21.6%; macro leads 47.6-53.5 ps SS

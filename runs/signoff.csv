@@ -1,34 +1,34 @@
 name,figure,value
 rmsc,bench_cycles,20729
 rmsc,bench_px_per_kcycle,2000
-rmsc,cell_area_um2,4930.4
+rmsc,cell_area_um2,4853.71
 rmsc,core_area_um2,19797.9
 rmsc,die_area_um2,21068.1
 rmsc,die_aspect,1.6
 rmsc,excepted_endpoints,0
 rmsc,exceptions,1
-rmsc,hold_slack_ns,0.007609
+rmsc,hold_slack_ns,0.003213
 rmsc,period_ns,1
-rmsc,power_mw,51.9006
-rmsc,setup_slack_ns,0.042022
-rmsc,synth_cells,25039
-rmsc,timed_endpoints,28391
-rmsc,wire_length_um,288686
+rmsc,power_mw,47.8184
+rmsc,setup_slack_ns,0.05225
+rmsc,synth_cells,25052
+rmsc,timed_endpoints,28449
+rmsc,wire_length_um,306677
 rmsc_1200,bench_cycles,20729
 rmsc_1200,bench_px_per_kcycle,2000
-rmsc_1200,cell_area_um2,4888.5
+rmsc_1200,cell_area_um2,4852.05
 rmsc_1200,core_area_um2,19894.1
 rmsc_1200,die_area_um2,21167.4
 rmsc_1200,die_aspect,1.6
 rmsc_1200,excepted_endpoints,0
 rmsc_1200,exceptions,1
-rmsc_1200,hold_slack_ns,0.008528
+rmsc_1200,hold_slack_ns,0.00454
 rmsc_1200,period_ns,0.833334
-rmsc_1200,power_mw,61.8489
-rmsc_1200,setup_slack_ns,0.039428
-rmsc_1200,synth_cells,25257
-rmsc_1200,timed_endpoints,28391
-rmsc_1200,wire_length_um,283145
+rmsc_1200,power_mw,58.7486
+rmsc_1200,setup_slack_ns,0.039099
+rmsc_1200,synth_cells,25223
+rmsc_1200,timed_endpoints,28449
+rmsc_1200,wire_length_um,314815
 rmsc_1200_eco,bench_cycles,20729
 rmsc_1200_eco,bench_px_per_kcycle,2000
 rmsc_1200_eco,cell_area_um2,4888.5
