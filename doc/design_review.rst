@@ -8,9 +8,11 @@ finding was fixed in the plan, and each has a test or a run that covers it.
 A second reading of the plan after sign-off gave R12 to R16, on mode changes
 and resets between frames. Four of them the design already handled, and the
 tests now show it. R13 needed a change of the register block. The plan of the
-1.2 GHz speed grade ``rmsc_1200`` gave S1 to S3, and the plan of release 1.2
-(spare cells, decap and a change in metal alone) gave E1 to E3. The last
-column says where each test or run stands.
+1.2 GHz speed grade ``rmsc_1200`` gave S1 to S3, the plan of release 1.2
+(spare cells, decap and a change in metal alone) gave E1 to E3, and the
+plan of release 1.3 (the held event in the RTL, gated macro clocks and the
+hold repair) gave P1 to P4. The last column says where each test or run
+stands.
 
 .. list-table::
    :header-rows: 1
@@ -319,4 +321,76 @@ column says where each test or run stands.
        and the supply check 37 of 37 on both changes. The supply check failed
        on the changed copies (2 shapes differ for the moved strap, 1 for the
        removed via)
-
+   * - P1
+     - A macro clock gate beside its macro. The design's ``ICGx1`` gives
+       about 203 ps of transition on a 25 fF macro clock pin at TT, far over
+       the clock slew limit, and about 167 ps from clock to gated clock at
+       SS, so it would need its clock about 220 ps ahead of the flops. The
+       tree stage also hung all pins of a macro on one branch, which would
+       join a line buffer's read and write clocks again.
+     - high
+     - One gate per clock pin, between the macro's branch buffer and a trim
+       buffer that drives the pin. The tree stage takes the gates off the
+       tree, places each at its pin, counts its delay in the branch and
+       takes the flops' mean again before each branch (specification,
+       section Clock trees).
+     - Run ``gates-1.3``: trial layouts of both grades before the RTL change
+       was merged, with each pin's lead at SS and FF and its slew. The own
+       clock check follows every pin through its gate and fails a pin
+       without one.
+     - passing: trial leads 46.6 to 51.7 ps at SS; runs ``signoff-7`` and
+       ``signoff-1200-6`` 41.4 to 52.7 and 47.6 to 53.5 ps, every gate's
+       enable with at least 131 ps of setup at SS and 140 ps of hold at FF
+   * - P2
+     - Reset and test terms on the macro gates. The register gates' wrapper
+       opens with the domain reset and has ``scan_en`` on its test input,
+       so the macros would be clocked through every reset and at 100 MHz in
+       shift. A gate that replaced a macro's own enable would fail the
+       locked bench on the line buffers' read check and lose the kernels
+       through a core reset.
+     - high
+     - The macros' enable pins stay as they were. The macro gates have their
+       own wrapper, ``rmsc_macro_clkgate``, with no reset term, the enable
+       qualified with ``scan_en`` low and the test input tied low.
+     - The ``resets`` and ``kernel`` runs with the gates in. ``make
+       macro-edges`` counts the edges at the 12 macro clock pins in each
+       reset, in shift and at idle on the RTL and the final netlist, and
+       must fail with a gate left open and with one without its
+       ``scan_en`` term.
+     - passing in runs ``signoff-7`` and ``signoff-1200-6``: no edge in any
+       of these phases, one edge for each enabled cycle in a frame, kernels
+       kept through a core reset; 436 and 10 failures with the two faulty
+       gates. The first two edges after power-up are not checked
+   * - P3
+     - A scan reorder after the tree stage's hold repair. The stage repairs
+       hold to its margin right after the tree is built, so a later reorder
+       finds the old hops already buffered, and nothing removes those
+       buffers. CI checks the chains on the placed netlist, which a later
+       reorder would leave stale.
+     - medium
+     - The chains stay stitched at placement, where CI checks them. The tree
+       stage reorders each chain between clock tree synthesis and its hold
+       repair, by clock leaf and placement, and the final scan shift reads
+       the tree stage's chain report. Every hold repair now treats only the
+       ends under its margin.
+     - Hold buffers by class after the tree stage and after the ECO stage,
+       against release 1.2's (``make timing-classes`` with
+       ``TIMING_STAGE=cts`` and without), and the scan shift through all 16
+       chains of the final netlist.
+     - passing: scan-hop buffers after the tree stage 7 and 27 (release 1.2:
+       929 and 416), after the ECO stage 20 and 34 (1,300 and 740); scan
+       shift through 16 chains of 5,309 flops in both grades (runs
+       ``hold-1.3``, ``signoff-7``, ``signoff-1200-6``)
+   * - P4
+     - Hold buffers judged by their total. The grade had 1,334 in release
+       1.2, 740 of them on scan hops and 594 in other classes, so halving
+       the total from scan hops alone is out of reach, and the new crossing
+       margin adds buffers; a total would not say which class missed.
+     - medium
+     - Targets by class: scan hops at most a quarter of release 1.2's, no
+       other class above release 1.2's, and the crossings with their new
+       5.5 ps margin on a line of their own.
+     - ``make timing-classes`` in both grades, by class, in the run records.
+     - passing: ``rmsc`` 143 hold buffers (scan hops 20, crossings 10, macro
+       inputs 0, other 113; release 1.2: 1,300, 363, 172, 176),
+       ``rmsc_1200`` 225 (34, 83, 0, 108; release 1.2: 740, 134, 209, 251)

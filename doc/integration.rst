@@ -3,12 +3,13 @@ Rysy-RMSC integration notes
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
 flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
-with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.2 ships
-the held interrupt in both grades, made in metal on new bases with spare
-cells and decap; its section below gives what changed for the chip and the
-figures of its runs. Elsewhere every figure is from run ``signoff-4`` of
-release 1.0 unless another run is named; the interface, pins, outline and
-budgets are the same in every release.
+with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.3, the
+present one, is a full-layer revision of both grades with the held interrupt
+in the RTL and gated SRAM clocks; its section below gives what changed for
+the chip and the figures of its runs, and the section on release 1.2 gives
+that release's. Elsewhere every figure is from run ``signoff-4`` of release
+1.0 unless another run is named; the interface, pins, outline and budgets
+are the same in every release.
 
 Views
 -----
@@ -197,12 +198,109 @@ Known limits
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
 
+Release 1.3
+-----------
+
+Release 1.3 is a full-layer revision of both grades, ``rmsc`` at 1.0 GHz and
+``rmsc_1200`` at 1.2 GHz, with the same interface, pins, outline and supply
+pins as release 1.2, so the chip's floorplan and abstracts stay as they are.
+``make release-match-check`` holds each grade's abstract (outline and pins)
+and final DEF (die, rows, pins, macro places and every supply shape) to
+release 1.2's, whose digests stand in ``signoff/release-1.2``. For the chip
+three things change:
+
+- The EVENTS register (0x02C) and the held interrupt are now in every
+  netlist, as they were in release 1.2's changed designs. ``irq`` rises for
+  the held event only once software sets ``EVENTS.held_irq_en``.
+- Each of the 12 SRAM clock pins has its own clock gate, open only in a cycle
+  that reads or writes the macro. A macro sees no clock edge at idle, in
+  either reset or in shift; the macros' own enables are unchanged, and the
+  kernels are kept through both resets as before.
+- Sign-off's power figure is now the streaming window of the workload run,
+  and power is reported by window below.
+
+``make views`` and ``make views LEVEL=rmsc_1200`` write the views under the
+file names of release 1.2, with the cell names ``rmsc`` and ``rmsc_1200``.
+The six view checks run on both grades.
+
+Power by window
+~~~~~~~~~~~~~~~
+
+Power at TT from ``make power-windows`` on the final layouts (runs
+``signoff-7`` and ``signoff-1200-6``) against release 1.2's shipped layouts
+(run ``power-1.2``). The streaming window is cycles 16,888 to 19,956 of the
+workload run, in which an input and an output beat are taken every cycle;
+kernel load is the AXI load before the frame, whole is the run, and idle is
+its last 200 cycles with no valid on any channel.
+
+===========================================  =====  ===========  =========  ===========
+Window, mW at TT                             rmsc   release 1.2  rmsc_1200  release 1.2
+===========================================  =====  ===========  =========  ===========
+streaming (operating power)                  47.82  65.95        58.75      78.55
+kernel load                                  15.10  47.87        18.22      57.06
+whole workload run                           22.36  51.92        27.21      61.87
+idle, clocks running                         14.89  47.83        17.97      57.02
+of streaming: SRAM specification figures     12.80  12.80        15.36      15.36
+of streaming: SRAM Liberty clock-pin energy  15.58  32.63        18.74      39.10
+of streaming: cells and leakage              19.44  20.52        24.65      24.09
+===========================================  =====  ===========  =========  ===========
+
+The SRAM figures are the kit models' clock-pin energy (1.345 pJ on each
+edge of each clock pin, with no condition on the enable) plus the
+specification's figure per macro (2.0 mW a kernel-store macro and 1.2 mW a
+line buffer in ``rmsc``; 2.4 and 1.44 mW in ``rmsc_1200``), which the
+analysis adds in every window whatever the access. Most of the saving of this
+release is clock-pin energy of edges in which a macro did nothing. A real
+SRAM draws its energy on an access, with little on an idle edge, so on the
+chip's own memories the saving will be smaller than these figures.
+
+The supply drop at the streaming power is 0.98% (``rmsc``) and
+1.17% (``rmsc_1200``) on ``VDD`` from the M9 pins, with the grids of
+release 1.2.
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from runs ``signoff-7`` and ``signoff-1200-6``, and
+``release-1.3`` rebuilt them from clean checkouts.
+
+==============================================  ========================  ========================
+Figure                                          rmsc                      rmsc_1200
+==============================================  ========================  ========================
+setup slack at SS, hold slack at FF             +52.3 ps, +3.2 ps         +39.1 ps, +4.5 ps
+mean flop insertion, SS: clk / aclk             218.2 / 223.6 ps          221.0 / 226.2 ps
+mean flop insertion, FF: clk / aclk             132.9 / 131.9 ps          133.0 / 132.1 ps
+skew over the clk flops, SS                     14.5 ps                   10.5 ps
+clock slew at the register pins at TT, at most  25.0 ps                   25.1 ps
+SRAM clock pins ahead of the flops, SS / FF     41.4-52.7 / 23.7-37.0 ps  47.6-53.5 / 31.4-38.1 ps
+power, streaming window (TT)                    47.8 mW                   58.7 mW
+static drop from the M9 pins, VDD               0.98%                     1.17%
+budget left for the chip's grid                 2.02%                     1.83%
+==============================================  ========================  ========================
+
+The chip's clock tree can treat ``clk`` and ``aclk`` as one sink group, as
+before, with about 220 ps (``rmsc``) and 224 ps (``rmsc_1200``)
+of latency at SS.
+
+Scan
+~~~~
+
+The chains keep their ports, lengths and lockups. The tree stage now orders
+the flops inside each chain by clock leaf, so the order differs from release
+1.2's; ``make scan-check`` shifts through every chain of the final netlist
+in its final order. The macros take no clock edge while ``scan_en`` is high,
+so a shift no longer writes the kernel store or the line buffers. A capture
+cycle can still access them, and software must load the kernels again after
+a scan test.
+
 Release 1.2
 -----------
 
 Release 1.2 hands off the changed designs, ``rmsc_eco`` at 1.0 GHz and
 ``rmsc_1200_eco`` at 1.2 GHz, which add the EVENTS register (0x02C) and the
-held interrupt, made in metal on new bases of both grades. For the chip
+held interrupt, made in metal on new bases of both grades. These levels are
+built from the release's commit (``528c9d2``, tag ``v1.2``); they have left
+the repository since. For the chip
 nothing changes in the outline, the pins, their shapes and order, the macro
 places or the supply pins: ``make release-match-check`` holds each level's
 abstract and DEF to release 1.1's, and both changes keep every supply shape

@@ -1,6 +1,62 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is a full-layer revision of both grades, ``rmsc`` (1.0 GHz) and
+``rmsc_1200`` (1.2 GHz), on release 1.2's die, pins, macro places and supply
+grid, so it drops into the chip's floorplan as release 1.2 did. It is the
+commit tagged ``v1.3``, signed off for both levels in run ``release-1.3``
+from clean checkouts.
+
+Contents
+~~~~~~~~
+
+- The EVENTS register and the held interrupt of release 1.2, now in the RTL,
+  the model and the bench cases (the held run is an extra bench of each
+  level). The RTL was proved equal to release 1.2's shipped netlists before
+  any other change (run ``equiv-1.2``).
+- A clock gate for each of the 12 SRAM clock pins, open only in a cycle that
+  reads or writes the macro; no SRAM clock edge at idle, in reset or in
+  shift. The tree stage hangs each gate in its macro's branch, and the own
+  clock check measures the 40 to 60 ps lead at the pins through the gates.
+- A clock gate for each of the sequencer's input entries.
+- Scan chains reordered by clock leaf in the tree stage, hold repaired only
+  at the ends under each stage's margin, and the crossings held to 5.5 ps.
+- Power by window (``make power-windows``), with sign-off's power figure on
+  the streaming window from this release on.
+- Signal pins placed from release 1.2's lists, and the release match checks
+  against release 1.2's digests.
+- The change levels ``rmsc_eco`` and ``rmsc_1200_eco`` and their patches
+  have left the repository; the metal stage and the spares stay for a later
+  fix in metal.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table, where each figure names its run. Streaming power fell
+from 65.95 to 47.82 mW in ``rmsc`` (27.5%) and from 78.55 to 58.75 mW in
+``rmsc_1200`` (25.2%); hold buffers fell from 2,011 to 143 and from 1,334 to
+225.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAM power is the kit models' clock-pin energy plus the
+  specification's figure per macro, so on a real SRAM, whose energy follows
+  its accesses, the saving is smaller.
+- Hold at FF has 3.2 ps (``rmsc``) and 4.5 ps (``rmsc_1200``) to spare,
+  against 7.6 and 8.5 ps in release 1.2, since ends that meet their margin
+  are no longer padded.
+- The first two edges after power-up can reach the SRAMs before the
+  registered reset clears their enables, and a capture cycle after a scan
+  shift can access them.
+- As before: typical-only SRAM timing, no antenna rules or LVS deck, black
+  boxes for the SRAMs in the GDS, DRC on a sample of windows, timing models
+  for ``func`` only, and two mutant survivors whose visibility at the ports
+  is undecided.
+
 Release 1.2
 -----------
 

@@ -822,6 +822,147 @@ Signals route on M2 to M7, which the supply grid shares, so
 ``make supply-check`` compares every supply net's shapes with the base's
 (design review, E3).
 
+Release 1.3: the held event in the RTL, power and area recovered
+----------------------------------------------------------------
+
+Release 1.3 is a full-layer revision of both grades on release 1.2's die,
+core, pins, macro places and supply grid, so that it drops into the chip's
+floorplan unchanged. The held event of release 1.2 moves into the RTL, the
+macro clocks are gated by their accesses, and the hold repair is rebuilt at
+its causes. The levels stay ``rmsc`` and ``rmsc_1200``; the change levels of
+release 1.2 and their patches have left the repository (release 1.2 is built
+from its commit).
+
+The held event in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register ``EVENTS`` at 0x02C, its bits and its behaviour are those of
+release 1.2 (interface document, section EVENTS). The RTL, the model's change
+and the held run are the ones that release 1.2 applied as patches, and the
+held run stays an extra bench of each level, since the bench takes twelve
+runs. Before any power change the RTL was proved equal to release 1.2's
+shipped final netlists of both grades (run ``equiv-1.2``).
+
+Power by window
+~~~~~~~~~~~~~~~
+
+Sign-off's power figure of releases 1.0 to 1.2 is the whole workload run,
+three quarters of which are kernel loads over AXI with the stream idle. It
+holds the specification's per-macro figures (12.8 mW in ``rmsc``, 15.36 mW in
+``rmsc_1200``) and the kit's SRAM energy, which the kit's Liberty puts on the
+macro clock pins with no condition on the enable: 1.345 pJ on each edge, so
+2.69 pJ a cycle for each of the 12 pins, and every pin was clocked in every
+cycle. ``make power-windows`` therefore reports power at TT in four windows
+of the workload run: the steady streaming phase of the full-width frame, the
+kernel-load phase, the whole run and the idle tail, each broken into the
+macros' fixed figures, their Liberty energy, the clock tree and gates,
+registers, logic by unit, setup and hold buffers and leakage (run
+``power-1.2`` gives release 1.2's figures). From this release on sign-off's
+``power_mw`` is the streaming window, the block's operating power: cycles
+16,888 to 19,956 of the run, where an input and an output beat are taken in
+every cycle.
+
+In that window release 1.2 drew 65.95 mW in ``rmsc``, of which 32.6 mW was
+the macros' clock-pin energy. Yet a line buffer is read once every three
+cycles while the stream runs (a word holds three column pairs), only one of
+the four is written, once every three cycles, and the kernel store is read
+once a cycle. The line buffers' eight clock pins alone account for 21.5 mW
+of edges, of which about 4.5 mW are accesses.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin gets a clock gate that opens only in a cycle that reads
+or writes the macro (``rmsc_macro_clkgate``): the read and write clocks of a
+line buffer follow ``ren`` and ``wen`` apart, and a kernel-store macro
+follows its ``ce``. The macros' own enable pins stay as they were, so a gate
+only removes edges in which the macro would have done nothing, and the read
+data stays on the macro's outputs between its edges, as it did with the
+enable low. The wrapper has no reset term, the macros having no reset, and
+its enable is qualified with ``scan_en`` low while the gate's test input is
+tied low. A macro therefore sees no edge in shift, in either reset or at idle
+(``make macro-edges``, review finding P2), and the kernels are kept through
+both resets as before.
+
+The gate stands in the macro's clock branch (section Clock trees), so its
+clock arrives ahead of the flops' mean by the macro's lead plus the trim
+buffer and the gate itself, and its enable has that much less than a cycle,
+less the gate's own setup of about 67 ps at SS. The enables come from flops
+through a few gates: in the trial layouts the tightest, the grade's line
+buffer reads, kept 75.8 ps of setup at SS, so no enable is taken from an
+earlier register (run ``gates-1.3``, review finding P1).
+
+Hold repair
+~~~~~~~~~~~
+
+Two causes kept release 1.2's hold buffers high. The router's hold repair
+pads every end up to a slack that it keeps in hand, not only the ends under
+the margin: at one route stage a single end 0.08 ps short took 726 buffers.
+Every hold repair of the flow now goes through one procedure, which the
+router's hook limits to the ends under the margin. And the chains, stitched
+by placement alone, hopped between clock leaves in either direction. They
+are still stitched at placement (membership, ends, lockups and balance,
+which CI checks), and the tree stage now reorders each chain's runs between
+clock tree synthesis and its hold repair: by leaf, latest first, and by
+placement inside a leaf, so that every hop stays in one leaf or goes to an
+earlier one. The final scan shift reads the tree stage's chain report (run
+``hold-1.3``, review finding P3).
+
+The margins are then the ones that each stage needs. The tree stage keeps
+5.5 ps on placement estimates. The route stage repairs only ends below
+zero on the global routes. The ECO stage repairs on extracted wires to
+3.5 ps between registers, 5.5 ps between ``clk`` and ``aclk`` (release 1.2's
+comparison read the crossings up to 5.4 ps better in the flow than in
+sign-off; set as hold uncertainty between the two clocks), 5 ps at macro
+inputs and 14 ps from input ports.
+
+The cells
+~~~~~~~~~
+
+The breakdown of release 1.2 (run ``power-1.2``) showed where the cells
+draw power for nothing. While the stream runs, almost every register
+that is clocked takes new data, and the logic by unit toggles with its
+data. Among the flops clocked in every cycle, the sequencer's three 22-bit
+input entries were the largest group whose data changed one cycle in
+three while streaming and never during kernel loads or at idle; each now
+has a clock gate opened by its own load (``u_seq`` 0.103 to 0.060 mW
+while streaming in ``rmsc``). The rest are small counters and selects of
+the sequencer and the output stage (about 210 flops, 0.3 mW at idle),
+whose enables come from the stream ports with little time to spare, and
+they were left as they are. With the macros gated, the clock tree itself
+is the largest cell figure at idle (0.6 mW in ``rmsc``).
+
+Results
+~~~~~~~
+
+Runs ``signoff-7`` and ``signoff-1200-6`` (release 1.2's figures in
+parentheses, from runs ``power-1.2`` and ``hold-1.3``):
+
+============================================  =====================================  =====================================
+Target of release 1.3                         rmsc                                   rmsc_1200
+============================================  =====================================  =====================================
+streaming power, at least 20% below 1.2       47.82 mW, -27.5% (65.95)               58.75 mW, -25.2% (78.55)
+macro clock edges at idle                     none (14.89 mW)                        none (17.97 mW)
+hold buffers on scan hops, at most a quarter  20 (1,300)                             34 (740)
+other classes, at most release 1.2's          macro inputs 0 (172), other 113 (176)  macro inputs 0 (209), other 108 (251)
+crossings with the 5.5 ps margin              10 (363)                               83 (134)
+setup at SS, hold at FF                       +52.3 ps, +3.2 ps                      +39.1 ps, +4.5 ps
+IR drop, at most 3%                           0.98%                                  1.17%
+============================================  =====================================  =====================================
+
+Die, core, rows, pins, macro places and supply grid are release 1.2's:
+``make release-match-check`` holds the final DEFs and abstracts of both
+grades to release 1.2's digests, and the floorplan places every signal pin
+from the release's list (``flow/GRADE/pins-1.2.txt``, written by
+``scripts/release_pins.py`` from release 1.2's final DEFs), since the pin
+placer follows the netlist and moved 131 of 194 pins in a first layout of
+the grade (run ``signoff-1200-5``). Spares and decap follow release 1.2's
+rules on the new netlists. The grade's global router keeps 15% of M4 in
+reserve instead of 20%: the reordered chains double the scan wire, and its
+first layout ended one M4 track over on one gcell edge in lane 1 with free
+tracks (run ``signoff-1200-5a``).
+
+
 RTL freeze
 ----------
 
@@ -859,3 +1000,23 @@ the timing of the released layout with the grade's constraints (run
 the layout closed (run ``signoff-1200-3``). The grade's synthesized netlist
 comes from the same RTL, and ``rmsc``'s netlist is byte for byte the one of
 release 1.0, which the equivalence check also proves (run ``release-1.1``).
+
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 stands at its commit, so release 1.3 changes the RTL again, each
+change with its reason and bit-exact under the locked bench (the twelve
+runs and the held run on the RTL, the synthesized and the final netlists of
+both grades):
+
+- The held event (EVENTS at 0x02C), the change that firmware asked for and
+  release 1.2 made in metal, is now in ``rmsc_regs``; the RTL was proved
+  equal to release 1.2's shipped netlists before any other change (run
+  ``equiv-1.2``).
+- A clock gate for each macro clock pin (``rmsc_macro_clkgate`` in the
+  macro wrappers): release 1.2's power report put 32.6 of the 65.95 mW of
+  the streaming window on macro clock edges, most of them in cycles that
+  access no macro (run ``power-1.2``).
+- A clock gate for each of the sequencer's three input entries: the same
+  report showed their 66 flops clocked in every cycle, with new data one
+  cycle in three while streaming and none at idle.
