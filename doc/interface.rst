@@ -99,9 +99,9 @@ Offset    Name         Access  Reset value
 0x02C     ``EVENTS``   RW/W1C  0x0000_0000
 ========  ===========  ======  ============
 
-``EVENTS`` exists from release 1.2 on, in the designs that carry the change
-(levels ``rmsc_eco`` and ``rmsc_1200_eco``). In a design of release 1.1, and
-in the bases of release 1.2, offset 0x02C maps no register.
+``EVENTS`` exists in every design from release 1.3 on, and in release 1.2's
+changed designs (levels ``rmsc_eco`` and ``rmsc_1200_eco``). In a design of
+release 1.1, and in the bases of release 1.2, offset 0x02C maps no register.
 
 CTRL
 ~~~~
