@@ -181,7 +181,7 @@ through placement with scan and spares, the early sign-off on the placed
 DEF, the equivalence check of the placed netlist against the RTL, the
 floorplan check and the scan shift through every chain, for `rmsc` and then
 from synthesis to the scan shift again for `rmsc_1200`, and then the held
-run and the macro clock edge bench on the RTL. Its 18 steps run on four
+run and the macro clock edge bench on the RTL. Its 17 steps run on four
 threads a step.
 
 Every target builds or judges the level that `LEVEL` names, `rmsc` by
