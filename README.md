@@ -181,8 +181,9 @@ through placement with scan and spares, the early sign-off on the placed
 DEF, the equivalence check of the placed netlist against the RTL, the
 floorplan check and the scan shift through every chain, for `rmsc` and then
 from synthesis to the scan shift again for `rmsc_1200`, and then the held
-run and the macro clock edge bench on the RTL. Its 17 steps run on four
-threads a step.
+run and the macro clock edge bench on the RTL. Its 17 steps, on four
+threads a step, passed in 19 minutes on a clean clone of commit `22c8704`
+with only `PATH` set and an empty home, beside the two release runs.
 
 Every target builds or judges the level that `LEVEL` names, `rmsc` by
 default, each signed off from `signoff/LEVEL.toml` with its layout in
