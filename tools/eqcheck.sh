@@ -33,7 +33,12 @@ lib_flags=()
 for lib in "${libs[@]}"; do
   lib_flags+=(--lib "$lib")
 done
-gatesyn ref --top rmsc "${lib_flags[@]}" --remove-port scan_out \
+# The level's defines (RTL_DEFINES, NAME=VALUE words) reach the reference too.
+define_flags=()
+for define in ${RTL_DEFINES:-}; do
+  define_flags+=(-D "$define")
+done
+gatesyn ref --top rmsc "${lib_flags[@]}" "${define_flags[@]}" --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
 
 if grep -Eq '^(x|undriven|full_case|parallel_case|z) ' "$work/in/findings.txt"; then

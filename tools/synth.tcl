@@ -1,7 +1,8 @@
 # SETTINGS
 set units {rmsc_seq rmsc_lb rmsc_wrf rmsc_cls rmsc_ks rmsc_lane rmsc_out rmsc_regs}
 set settings [dict create top rmsc out build/rmsc/synth sdc constraints/rmsc_func.sdc \
-                          keep $units resets {rst_n aresetn} effort high threads 4 dont_use {}]
+                          keep $units resets {rst_n aresetn} effort high threads 4 dont_use {} \
+                          defines {}]
 set rtl_files {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -47,7 +48,12 @@ if {[dict get $settings dont_use] ne ""} {
 }
 
 # DESIGN
-read_rtl -top $top {*}$rtl_files
+# defines=NAME=VALUE,... from the level's design file (the lane count of the derivative)
+set define_options {}
+foreach define [split [dict get $settings defines] ,] {
+  if {$define ne ""} { lappend define_options -define $define }
+}
+read_rtl -top $top {*}$define_options {*}$rtl_files
 
 # Each unit keeps a hard module border (u_wrf must keep its own for the layout). The
 # netlist then proves equal to the RTL in seconds, where a build optimised across the

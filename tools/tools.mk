@@ -19,6 +19,13 @@ FLOW_HOOKS := tools/router_hooks.tcl
 # the simulator
 SIM := poppy sim --threads $(THREADS)
 
+# the level's defines (DEFINES, NAME=VALUE words) in each tool's own form
+comma := ,
+empty :=
+space := $(empty) $(empty)
+SYN_DEFINES = $(if $(DEFINES),defines=$(subst $(space),$(comma),$(strip $(DEFINES))))
+SIM_DEFINES = $(addprefix -D,$(DEFINES))
+
 # scan shift simulation of a netlist
 SCAN_SIM := tools/scan_sim.sh
 
