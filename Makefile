@@ -3,11 +3,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 # LEVEL
-# rmsc is the 1.0 GHz block; rmsc_1200 is its 1.2 GHz speed grade. A change in
+# rmsc is the 1.0 GHz block; rmsc_1200 is its 1.2 GHz speed grade; rmsc_l1 is
+# the one-lane derivative at 1.0 GHz (release 1.4). A change in
 # metal alone on the routed base of a grade is a level NAME_eco, with its own
 # configuration signoff/NAME_eco.toml (release 1.2 shipped two, see the README).
 # Every target builds or judges the level that LEVEL names.
-LEVELS := rmsc rmsc_1200 $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
+LEVELS := rmsc rmsc_1200 rmsc_l1 $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
 LEVEL ?= rmsc
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
@@ -31,6 +32,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)
 ifeq ($(RTL),)
 $(error $(DESIGN) names no RTL files, or cannot be read)
 endif
+# The level's defines (NAME=VALUE), read once from its design file and given to
+# every run that reads the RTL: synthesis, the equivalence checks, the
+# four-state reset check, the held run and the macro clock edge bench.
+DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))')
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
@@ -81,7 +86,7 @@ endif
 # SYNTHESIS
 synth: $(if $(ECO_BASE),eco-src)
 	$(call stage,$(BUILD)/synth/stamp,$(RTL) $(SDC) $(SYN_SCRIPT) tools/tools.mk,\
-	  $(SYN_RUN) $(SYN_LEVEL_OPTIONS) out=$(BUILD)/synth sdc=constraints/$(GRADE)_func.sdc $(RTL) \
+	  $(SYN_RUN) $(SYN_DEFINES) out=$(BUILD)/synth sdc=constraints/$(GRADE)_func.sdc $(RTL) \
 	  > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/synth/synth.log; false; })
 
@@ -122,10 +127,10 @@ XCHECK_FILES := $(RTL) $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/as
 
 xcheck: $(if $(ECO_BASE),eco-src)
 	@mkdir -p $(XCHECK) && printf '%s\n' $(XCHECK_FILES) > $(XCHECK)/files.f
-	@$(SIM) -f $(XCHECK)/files.f --top rmsc_xcheck_tb --seed 1 > $(XCHECK)/reset.log 2>&1 \
+	@$(SIM) $(SIM_DEFINES) -f $(XCHECK)/files.f --top rmsc_xcheck_tb --seed 1 > $(XCHECK)/reset.log 2>&1 \
 	  && [ "$$(tail -n 1 $(XCHECK)/reset.log)" = "BENCH PASS" ] \
 	  || { tail -n 20 $(XCHECK)/reset.log; echo "four-state check failed"; false; }
-	@if $(SIM) -f $(XCHECK)/files.f --top rmsc_xcheck_tb --seed 1 +skip_reset > $(XCHECK)/no_reset.log 2>&1; then \
+	@if $(SIM) $(SIM_DEFINES) -f $(XCHECK)/files.f --top rmsc_xcheck_tb --seed 1 +skip_reset > $(XCHECK)/no_reset.log 2>&1; then \
 	  tail -n 5 $(XCHECK)/no_reset.log; echo "four-state check passed without reset"; false; fi
 	@echo "four-state check passed, and failed as it should without reset"
 
@@ -145,7 +150,7 @@ MACRO_EDGES_NETLIST ?= $(BUILD)/synth/rmsc_flat.v
 .PHONY: macro-edges macro-edges-netlist
 macro-edges: $(if $(ECO_BASE),eco-src)
 	@mkdir -p $(MACRO_EDGES) && printf '%s\n' $(RTL) $(MACRO_EDGES_OTHERS) > $(MACRO_EDGES)/files.f
-	@$(SIM) -f $(MACRO_EDGES)/files.f $(MACRO_EDGES_RUN) > $(MACRO_EDGES)/rtl.log 2>&1 \
+	@$(SIM) $(SIM_DEFINES) -f $(MACRO_EDGES)/files.f $(MACRO_EDGES_RUN) > $(MACRO_EDGES)/rtl.log 2>&1 \
 	  && grep -qx "BENCH PASS" $(MACRO_EDGES)/rtl.log \
 	  || { grep -m 20 "BENCH FAIL" $(MACRO_EDGES)/rtl.log || tail -n 20 $(MACRO_EDGES)/rtl.log; \
 	       echo "macro clock edge check failed on the RTL"; false; }
@@ -155,7 +160,7 @@ macro-edges: $(if $(ECO_BASE),eco-src)
 	  rm -rf $$work && mkdir -p $$work && cp --parents $(RTL) $$work/ \
 	    && patch -s -d $$work/$(MACRO_EDGES_ROOT) -p1 < $$patch || exit 1; \
 	  printf '%s\n' $(addprefix $$work/,$(RTL)) $(MACRO_EDGES_OTHERS) > $$work/files.f; \
-	  $(SIM) -f $$work/files.f $(MACRO_EDGES_RUN) > $$work/rtl.log 2>&1; \
+	  $(SIM) $(SIM_DEFINES) -f $$work/files.f $(MACRO_EDGES_RUN) > $$work/rtl.log 2>&1; \
 	  if grep -qx "BENCH PASS" $$work/rtl.log || ! grep -q "^BENCH FAIL" $$work/rtl.log; then \
 	    tail -n 5 $$work/rtl.log; echo "macro clock edge check did not fail with $$patch"; exit 1; fi; \
 	  echo "$$patch: $$(grep -c '^BENCH FAIL' $$work/rtl.log) failures, first: $$(grep -m 1 '^BENCH FAIL' $$work/rtl.log)"; \
@@ -199,7 +204,9 @@ netlist-case:
 # The held-line event run (tests/cases/held). The sign-off bench takes twelve
 # runs, so this thirteenth is an extra bench of each level's configuration;
 # here it runs on the RTL, and on the synthesized and final netlists.
-HELD_RUN := +case=held +seed=13
+# The derivative's vector set stands in tests/cases/l1.
+CASE_PREFIX := $(if $(filter rmsc_l1,$(GRADE)),l1/)
+HELD_RUN := +case=$(CASE_PREFIX)held +seed=13
 HELD_DIR := $(BUILD)/held-case
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 HELD_FILES := $(RTL) $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -216,7 +223,7 @@ held-case-synth: synth
 
 held-case-rtl: $(if $(ECO_BASE),eco-src)
 	@mkdir -p $(HELD_DIR) && printf '%s\n' $(HELD_FILES) > $(HELD_DIR)/files.f
-	@$(SIM) -f $(HELD_DIR)/files.f --top rmsc_tb --seed 1 $(HELD_RUN) +period_ns=$(PERIOD_NS) \
+	@$(SIM) $(SIM_DEFINES) -f $(HELD_DIR)/files.f --top rmsc_tb --seed 1 $(HELD_RUN) +period_ns=$(PERIOD_NS) \
 	  > $(HELD_DIR)/rtl.log 2>&1 && grep -qx "BENCH PASS" $(HELD_DIR)/rtl.log \
 	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the RTL"; false; }
 	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
@@ -237,7 +244,7 @@ release-equiv:
 # PLACED DESIGN
 equiv: place
 	$(call stage,$(BUILD)/equiv/stamp,$(PLACED_NETLIST) $(BUILD)/synth/stamp $(RTL) $(EQ),\
-	  $(EQ) $(PLACED_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv/run $(RTL) \
+	  RTL_DEFINES="$(DEFINES)" $(EQ) $(PLACED_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv/run $(RTL) \
 	  > $(BUILD)/equiv/equiv.log 2>&1 || { tail -n 30 $(BUILD)/equiv/equiv.log; false; })
 
 early: place

@@ -17,8 +17,11 @@ FLOW_LEVEL_SETTINGS := $(sort $(wildcard flow/$(FLOW_GRADE)/settings.tcl flow/$(
 # take the floorplan and placement of that base.
 ECO_BASE_BUILD := $(if $(ECO_BASE),build/$(ECO_BASE))
 START_BUILD := $(or $(ECO_BASE_BUILD),$(RMSC_BUILD))
+# The level's constraints and the files that they source
+FLOW_SDC := $(sort constraints/$(FLOW_GRADE)_func.sdc constraints/$(FLOW_GRADE)_shift.sdc constraints/rmsc_ports.sdc \
+              $(if $(filter rmsc_l1,$(FLOW_GRADE)),constraints/rmsc_func.sdc constraints/rmsc_shift.sdc))
 FLOW_COMMON := $(wildcard flow/lib/*.tcl) $(FLOW_HOOKS) flow/rmsc/setup.tcl flow/rmsc/scan.tcl \
-               $(FLOW_LEVEL_SETTINGS) $(wildcard constraints/*.sdc)
+               $(FLOW_LEVEL_SETTINGS) $(FLOW_SDC)
 FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) FLOW_LEVEL=$(FLOW_LEVEL) FLOW_HOOKS=$(FLOW_HOOKS) \
            PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
 
@@ -89,7 +92,7 @@ $(RMSC_BUILD)/floorplan/rmsc.def: $(RMSC_BUILD)/floorplan/rmsc.odb
         clock-check wrf-check vt-check utilization-check
 
 FLOW_STAGE_COMMON := $(wildcard flow/lib/*.tcl) flow/rmsc/setup.tcl $(FLOW_LEVEL_SETTINGS) \
-                     $(wildcard constraints/*.sdc)
+                     $(FLOW_SDC)
 
 # As flow_stage, with more environment ($(2)) and a log of its own name ($(3)).
 define flow_stage_with

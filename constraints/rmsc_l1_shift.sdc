@@ -1,0 +1,3 @@
+# The one-lane derivative rmsc_l1, mode shift: the mission's clocks, ports and
+# budgets of rmsc, unchanged (specification, section on the derivative).
+source [file join [file dirname [info script]] rmsc_shift.sdc]
