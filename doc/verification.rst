@@ -427,9 +427,13 @@ Macro clock edges
 From release 1.3 on every macro clock pin has a clock gate that opens only
 in a cycle that accesses the macro. The testbench sees only the ports, so an
 own bench (``tests/macro_edges``, ``make macro-edges``) counts the rising
-edges at the 12 macro clock pins, by probes bound to the macro models, so
-that the same bench runs on the RTL and on gate netlists. Each phase must
-give the counts below, with every edge in a cycle whose macro enable is 1:
+edges at the macro clock pins, by probes bound to the macro models, so
+that the same bench runs on the RTL and on gate netlists. The block has 12
+pins with two lanes and 10 with one (``rmsc_l1``), where the second lane's
+kernel store is gone. The bench takes the lane count from ``RMSC_LANES``,
+with the RTL's default of 2, and stops if it finds another number of pins.
+Each phase must give the counts below, with every edge in a cycle whose
+macro enable is 1:
 
 =========================================  ==========================================
 Phase                                      Edges at the macro clock pins
@@ -448,13 +452,19 @@ a 16 x 8 frame                             only the accessed pins, one edge for 
                                            enabled cycle
 =========================================  ==========================================
 
+With one lane the kernel store of lane 0 answers a read of either lane, and
+in a frame it is read twice a pair (128 edges at each kernel-store pin for
+the 16 x 8 frame, against 64 with two lanes).
+
 A kernel read after the core reset returns the word written before it, so
 the kernels are kept. ``make macro-edges`` also builds the RTL with each
 patch of ``tests/macro_edges`` and must see the check fail: a gate left
-open fails 436 items, and a gate without its ``scan_en`` term fails in the
-mid-frame shift. ``make macro-edges-final`` runs the same bench on the final
-netlist from three drawn starts and from all ones, with its scan chains,
-within ``make signoff``. CI runs it on the RTL.
+open fails 436 items with two lanes and 364 with one, and a gate without
+its ``scan_en`` term fails in the mid-frame shift. ``make macro-edges-final``
+runs the same bench on the final netlist from three drawn starts and from
+all ones, with its scan chains, within ``make signoff``. A netlist keeps no
+lane count, so these runs are given the level's defines. CI runs the bench
+on the RTL.
 
 Two things are not checked. The first two edges after power-up reach the
 macros before the registered reset clears the enables. And on the netlist
@@ -462,6 +472,24 @@ with scan chains, the first capture cycle after a shift clocks the
 kernel-store macros whatever the resets, since the enables then come from
 flops that the shift loaded; a capture is a functional cycle with scanned
 state, so this is expected.
+
+Level check
+~~~~~~~~~~~
+
+``make level-check`` counts the macros of the level's synthesized netlist
+by master and compares them with the lane count of the level's design file:
+
+==================  =========  ========
+Master              Two lanes  One lane
+==================  =========  ========
+fakeram_256x128     4          2
+fakeregfile_128x64  4          4
+==================  =========  ========
+
+Both kernel-store macros of every lane must be present by name. A one-lane
+netlist must hold no instance under ``g_lane1``, and a two-lane netlist must
+hold some. ``LEVEL_NETLIST`` names another netlist, and the two-lane netlist
+of ``rmsc`` judged as ``rmsc_l1`` fails.
 
 Run size
 --------

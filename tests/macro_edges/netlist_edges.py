@@ -18,6 +18,7 @@ BENCH_TOP = "rmsc_macro_edges_tb"
 STARTS = "random:1,random:2,ones"
 SIM_TIMEOUT_S = 600
 START = re.compile(r"^(random:\d+|ones)$")
+DEFINE = re.compile(r"^[A-Za-z_]\w*=\S+$")
 
 
 def verdict(log):
@@ -42,6 +43,8 @@ def main():
                         default=Path(os.environ.get("PLATFORM_DIR")
                                      or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
     parser.add_argument("--starts", default=STARTS, help="start states, random:SEED or ones, with commas between them")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the level, such as RMSC_LANES=1, given to the bench")
     args = parser.parse_args()
 
     if not args.simulator:
@@ -53,6 +56,10 @@ def main():
     starts = [start for start in args.starts.split(",") if start]
     if not starts or not all(START.match(start) for start in starts):
         print(f"netlist_edges: cannot read the starts {args.starts}")
+        return 1
+    bad = [define for define in args.define if not DEFINE.match(define)]
+    if bad:
+        print(f"netlist_edges: cannot read the defines {' '.join(bad)}")
         return 1
 
     # MODELS AND FILE LIST
@@ -70,11 +77,16 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
     models = args.work / "cells.v"
     kit_files, _ = write_models(cells, args.platform, [], models)
-    sources = kit_files + [models] + macro_models + [args.netlist, BENCH]
+    # The netlist has no lane count, so the level's defines go ahead of the bench in a file of their own
+    defines = args.work / "defines.sv"
+    defines.write_text("".join(f"`define {name} {value}\n"
+                               for name, value in (define.split("=", 1) for define in args.define)))
+    sources = kit_files + [models] + macro_models + [args.netlist, defines, BENCH]
     file_list = args.work / "files.f"
     file_list.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
     print(f"netlist {args.netlist}: {sum(masters.values())} cells, "
-          f"memories {', '.join(f'{name} x{count}' for name, count in sorted(memories.items()))}")
+          f"memories {', '.join(f'{name} x{count}' for name, count in sorted(memories.items()))}, "
+          f"defines {' '.join(args.define) or 'none'}")
 
     # RUNS
     command = args.simulator.split()

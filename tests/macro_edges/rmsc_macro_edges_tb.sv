@@ -1,6 +1,11 @@
 // Rising edges at the macro clock pins of rmsc, counted in each phase of a scripted run.
 `timescale 1ns/1ps
 
+// The lane count defaults as in the RTL, because a netlist run reads no RTL to set it
+`ifndef RMSC_LANES
+`define RMSC_LANES 2
+`endif
+
 package macro_edges_pkg;
 
   int rises [string];                      // clean 0 to 1 at the pin
@@ -53,7 +58,8 @@ bind fakeram_256x128 macro_edge_probe u_clk_edges (.pin(clk), .enable(ce_in), .s
 
 module rmsc_macro_edges_tb;
 
-  localparam int PINS          = 12;
+  localparam int LANES         = `RMSC_LANES;
+  localparam int PINS          = 8 + 2 * LANES;  // four line buffers, a kernel store a lane
   localparam int SETTLE_CYCLES = 4;        // power-up edges before the reset reaches the enables
   localparam int RESET_CYCLES  = 60;
   localparam int IDLE_CYCLES   = 600;
@@ -424,9 +430,11 @@ module rmsc_macro_edges_tb;
   endtask
 
   // SEQUENCE
+  // With one lane the store of lane 0 also answers a read of lane 1
   localparam string KS0_PINS = "u_ks0.u_sram_a.u_mem.clk u_ks0.u_sram_b.u_mem.clk";
-  localparam string KS1_PINS = "g_lane1.u_ks1.u_sram_a.u_mem.clk g_lane1.u_ks1.u_sram_b.u_mem.clk";
-  localparam string KS_PINS  = {KS0_PINS, " ", KS1_PINS};
+  localparam string KS1_PINS = LANES == 1 ? KS0_PINS
+                             : "g_lane1.u_ks1.u_sram_a.u_mem.clk g_lane1.u_ks1.u_sram_b.u_mem.clk";
+  localparam string KS_PINS  = LANES == 1 ? KS0_PINS : {KS0_PINS, " ", KS1_PINS};
 
   logic [31:0] data;
   string       all_pins;
@@ -481,7 +489,7 @@ module rmsc_macro_edges_tb;
     repeat (20) @(negedge clk);
     phase_end("kernel-write", ACTIVE, KS_PINS);
 
-    // A read of lane 1 touches only that lane's macros
+    // A read of lane 1 touches only the macros of the store that holds it
     axi_write(A_KCLASS, 32'h0000_0100, 2'd0);
     phase_start();
     axi_read(A_KDATA, 2'd0, data);
@@ -580,7 +588,7 @@ module rmsc_macro_edges_tb;
     b_count = aw_count;
     r_count = ar_count;
 
-    // One frame, which writes and reads all four line buffers and reads both kernel stores
+    // One frame, which writes and reads all four line buffers and reads every kernel store
     axi_write(A_GEOM, 32'h0003_0000 | WIDTH, 2'd0);
     axi_write(A_HEIGHT, HEIGHT, 2'd0);
     axi_write(A_CTRL, 32'h0000_0004, 2'd0);
