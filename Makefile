@@ -171,12 +171,21 @@ macro-edges: $(if $(ECO_BASE),eco-src)
 # MACRO_EDGES_NETLIST=$(BUILD)/place/rmsc.v for the stitched scan chains.
 macro-edges-netlist: $(if $(filter $(BUILD)/synth/%,$(MACRO_EDGES_NETLIST)),synth)
 	NETLIST_SIM=$(NETLIST_SIM) python3 tests/macro_edges/netlist_edges.py $(MACRO_EDGES_NETLIST) \
-	  --work $(MACRO_EDGES)/$(notdir $(patsubst %/,%,$(dir $(MACRO_EDGES_NETLIST))))
+	  $(addprefix --define ,$(DEFINES)) --work $(MACRO_EDGES)/$(notdir $(patsubst %/,%,$(dir $(MACRO_EDGES_NETLIST))))
 
 # The final netlist, with its scan chains, clock tree and gates
 .PHONY: macro-edges-final
 macro-edges-final:
 	$(MAKE) --no-print-directory macro-edges-netlist MACRO_EDGES_NETLIST=$(BUILD)/final/rmsc.v
+
+# LEVEL CHECK
+# The macros of the level's synthesized netlist, by master, against the lane count
+# that its design file gives, and no instance of the second lane with one lane.
+LEVEL_NETLIST ?= $(BUILD)/synth/rmsc.v
+
+.PHONY: level-check
+level-check: $(if $(filter $(BUILD)/synth/%,$(LEVEL_NETLIST)),synth)
+	python3 scripts/check_level.py $(LEVEL_NETLIST) --design $(DESIGN)
 
 # SCAN SHIFT
 # The tree stage reorders the flops inside each chain, so a netlist from the
@@ -241,6 +250,33 @@ release-equiv:
 	@test -n "$(RELEASED_LAYOUT)" || { echo "release-equiv: set RELEASED_LAYOUT"; exit 1; }
 	$(SIGNOFF) run $(CONFIG) --only equiv,rtl -D layout=$(RELEASED_LAYOUT) --out $(REPORTS)/release-equiv$(LEVEL_TAG)
 
+# RELEASE DIGESTS
+# The grades are rebuilt byte for byte from later sources: signoff/release-1.3
+# holds the sha256 of release 1.3's synthesized netlist, placed DEF, routed
+# database and DEF and final database, DEF and netlist of each grade, written
+# by release-digests at that release. DIGEST_FILES picks the files to compare
+# (CI takes the two that it builds); DIGEST_BUILD the build to compare.
+RELEASE_FILES := synth/rmsc.v place/rmsc.def route/rmsc.odb route/rmsc.def final/rmsc.odb final/rmsc.def final/rmsc.v
+RELEASE_SHA := signoff/release-1.3/$(LEVEL).sha256
+DIGEST_FILES ?= $(RELEASE_FILES)
+DIGEST_BUILD ?= $(BUILD)
+
+.PHONY: release-digests release-digest-check
+release-digests:
+	@{ echo "# sha256 of $(LEVEL)'s files of release 1.3 (run release-1.3), written by make release-digests"; \
+	   (cd $(BUILD) && sha256sum $(RELEASE_FILES)); } > $(RELEASE_SHA).new && mv $(RELEASE_SHA).new $(RELEASE_SHA)
+
+release-digest-check:
+	@test -f $(RELEASE_SHA) || { echo "release-digest-check: no digests for $(LEVEL)"; exit 1; }
+	@status=0; for file in $(DIGEST_FILES); do \
+	  expected=$$(awk -v file=$$file '$$2 == file {print $$1}' $(RELEASE_SHA)); \
+	  if [ -z "$$expected" ]; then echo "$$file: no release digest"; status=1; continue; fi; \
+	  if [ ! -f $(DIGEST_BUILD)/$$file ]; then echo "$$file: not built"; status=1; continue; fi; \
+	  actual=$$(sha256sum < $(DIGEST_BUILD)/$$file | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$expected" ]; then echo "$$file: equal to release 1.3 ($${actual:0:16})"; \
+	  else echo "$$file: differs from release 1.3 ($${actual:0:16}, release $${expected:0:16})"; status=1; fi; \
+	done; exit $$status
+
 # PLACED DESIGN
 equiv: place
 	$(call stage,$(BUILD)/equiv/stamp,$(PLACED_NETLIST) $(BUILD)/synth/stamp $(RTL) $(EQ),\
@@ -256,7 +292,13 @@ early: place
 # renews runs/signoff.csv, and RELEASE=1 applies the release bars.
 SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
-OWN_CHECKS := layout-checks xcheck floorplan-check scan-check supply-check release-match-check \
+# A released grade is also held to its last release: its supply shapes, its
+# abstract and the files of release 1.3 byte for byte. rmsc_l1 is released
+# first in 1.4 and has no earlier layout to match.
+RELEASED_LEVELS := rmsc rmsc_1200
+RELEASE_CHECKS := $(if $(filter $(GRADE),$(RELEASED_LEVELS)),supply-check release-match-check \
+                    $(if $(ECO_BASE),,release-digest-check))
+OWN_CHECKS := layout-checks xcheck level-check floorplan-check scan-check $(RELEASE_CHECKS) \
               held-case macro-edges macro-edges-final
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v \
               SCAN_CHAINS=$(BUILD)/$(if $(ECO_BASE),final,cts)/scan_chains.rpt
@@ -297,27 +339,44 @@ define ci_step
 	fi
 endef
 
+# The levels run side by side, each in its own make with its own steps, and
+# the grades' synthesized netlists and placed DEFs must equal release 1.3's.
+CI_LEVELS := rmsc rmsc_1200 rmsc_l1
+STEP := $(if $(filter rmsc,$(LEVEL)),,-$(LEVEL))
+
 ci:
-	@mkdir -p $(REPORTS) && cd $(REPORTS) && rm -f ci-passed ci-failed ci-skipped && touch ci-passed ci-failed ci-skipped
-	@$(call ci_step,bench,,$(MAKE) --no-print-directory bench)
-	@$(call ci_step,mutants,bench,$(MAKE) --no-print-directory mutants,$(BENCH_PASSED))
-	@$(call ci_step,xcheck,,$(MAKE) --no-print-directory xcheck)
-	@$(call ci_step,synth,,$(MAKE) --no-print-directory synth)
-	@$(call ci_step,place,synth,$(MAKE) --no-print-directory place)
-	@$(call ci_step,early,place,$(MAKE) --no-print-directory early)
-	@$(call ci_step,equiv,place,$(MAKE) --no-print-directory equiv)
-	@$(call ci_step,floorplan-check,place,$(MAKE) --no-print-directory floorplan-check)
-	@$(call ci_step,scan-check,place,$(MAKE) --no-print-directory scan-check)
-	@$(call ci_step,synth-rmsc_1200,,$(MAKE) --no-print-directory synth LEVEL=rmsc_1200)
-	@$(call ci_step,place-rmsc_1200,synth-rmsc_1200,$(MAKE) --no-print-directory place LEVEL=rmsc_1200)
-	@$(call ci_step,early-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory early LEVEL=rmsc_1200)
-	@$(call ci_step,equiv-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory equiv LEVEL=rmsc_1200)
-	@$(call ci_step,floorplan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory floorplan-check LEVEL=rmsc_1200)
-	@$(call ci_step,scan-check-rmsc_1200,place-rmsc_1200,$(MAKE) --no-print-directory scan-check LEVEL=rmsc_1200)
-	@$(call ci_step,held-case-rtl,,$(MAKE) --no-print-directory held-case-rtl)
-	@$(call ci_step,macro-edges,,$(MAKE) --no-print-directory macro-edges)
+	@mkdir -p $(REPORTS) && cd $(REPORTS) && rm -f ci-passed ci-failed ci-skipped ci-*.log \
+	  && touch ci-passed ci-failed ci-skipped
+	@for level in $(CI_LEVELS); do \
+	  $(MAKE) --no-print-directory ci-level LEVEL=$$level > $(REPORTS)/ci-$$level.log 2>&1 & \
+	done; wait
+	@for level in $(CI_LEVELS); do echo "== $$level"; cat $(REPORTS)/ci-$$level.log; done
 	@cd $(REPORTS) && passed=$$(wc -l < ci-passed) && failed=$$(wc -l < ci-failed) && \
 	skipped=$$(wc -l < ci-skipped) && \
 	if [ "$$skipped" -gt 0 ]; then echo "$$passed passed, $$failed failed, $$skipped skipped"; \
 	else echo "$$passed passed, $$failed failed"; fi && \
 	[ "$$failed" -eq 0 ]
+
+.PHONY: ci-level
+ci-level:
+ifneq ($(filter rmsc rmsc_l1,$(LEVEL)),)
+	@$(call ci_step,bench$(STEP),,$(MAKE) --no-print-directory bench)
+	@$(call ci_step,mutants$(STEP),bench$(STEP),$(MAKE) --no-print-directory mutants,$(BENCH_PASSED))
+	@$(call ci_step,xcheck$(STEP),,$(MAKE) --no-print-directory xcheck)
+	@$(call ci_step,held-case-rtl$(STEP),,$(MAKE) --no-print-directory held-case-rtl)
+	@$(call ci_step,macro-edges$(STEP),,$(MAKE) --no-print-directory macro-edges)
+endif
+ifeq ($(LEVEL),rmsc_l1)
+	@$(call ci_step,cases-compare,,$(MAKE) --no-print-directory cases-compare)
+endif
+	@$(call ci_step,synth$(STEP),,$(MAKE) --no-print-directory synth)
+	@$(call ci_step,level-check$(STEP),synth$(STEP),$(MAKE) --no-print-directory level-check)
+	@$(call ci_step,place$(STEP),synth$(STEP),$(MAKE) --no-print-directory place)
+ifneq ($(filter $(LEVEL),$(RELEASED_LEVELS)),)
+	@$(call ci_step,release-digests$(STEP),place$(STEP),$(MAKE) --no-print-directory release-digest-check \
+	  DIGEST_FILES="synth/rmsc.v place/rmsc.def")
+endif
+	@$(call ci_step,early$(STEP),place$(STEP),$(MAKE) --no-print-directory early)
+	@$(call ci_step,equiv$(STEP),place$(STEP),$(MAKE) --no-print-directory equiv)
+	@$(call ci_step,floorplan-check$(STEP),place$(STEP),$(MAKE) --no-print-directory floorplan-check)
+	@$(call ci_step,scan-check$(STEP),place$(STEP),$(MAKE) --no-print-directory scan-check)

@@ -1,5 +1,5 @@
 include = "signoff/rmsc_l1.limits.toml"
-design = "designs/rmsc_l1.json"
+design = "$design"
 
 # clk and aclk come from one source with aligned rising edges, and every path between
 # them is timed as a 1.0 ns path
@@ -9,6 +9,7 @@ related_clocks = [["clk", "aclk"]]
 # a second layout is judged by the same configuration.
 [vars]
 layout = "build/rmsc_l1"
+design = "designs/rmsc_l1.json"
 
 [files]
 synth = "$layout/synth/rmsc.v"
