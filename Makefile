@@ -310,8 +310,31 @@ signoff: synth gds views
 	exit $$status
 
 # TEST CASES
+# The two-lane set, and the one-lane derivative's set in tests/cases/l1
 cases:
-	$(call stage,$(BUILD)/cases.stamp,$(wildcard model/*.py),python3 model/gen_cases.py --out tests/cases)
+	$(call stage,$(BUILD)/cases.stamp,$(wildcard model/*.py),python3 model/gen_cases.py --out tests/cases \
+	  && python3 model/gen_cases.py --lanes 1 --out tests/cases/l1)
+
+# The one-lane set may differ from the two-lane set only in the timing lines that
+# tests/cases/l1/differences.txt lists. Each patch in tests/cases_compare damages a
+# copy of the sets, and the comparison must fail on it.
+CASES_COMPARE := build/cases-compare
+CASES_COMPARE_PATCHES := $(sort $(wildcard tests/cases_compare/*.patch))
+
+.PHONY: cases-compare
+cases-compare:
+	python3 scripts/compare_cases.py tests/cases tests/cases/l1
+	@test -n "$(CASES_COMPARE_PATCHES)" || { echo "cases-compare: no patch to fail with"; false; }
+	@for patch in $(CASES_COMPARE_PATCHES); do \
+	  work=$(CASES_COMPARE)/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work/tests && cp -r tests/cases $$work/tests/ \
+	    && patch -s -d $$work -p1 < $$patch || exit 1; \
+	  python3 scripts/compare_cases.py $$work/tests/cases $$work/tests/cases/l1 > $$work/compare.log 2>&1; \
+	  if [ $$? -ne 1 ] || ! grep -q "^cases-compare FAIL" $$work/compare.log; then \
+	    tail -n 5 $$work/compare.log; echo "cases-compare did not fail with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(grep -m 1 '^cases-compare FAIL' $$work/compare.log)"; \
+	done
+	@echo "cases-compare passed, and failed as it should with each patch"
 
 clean:
 	rm -rf $(BUILD)

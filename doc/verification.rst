@@ -197,6 +197,48 @@ Before each ``resync`` the model writes the full output of the frame that the
 reset cuts, as if it had not been cut. The testbench checks the beats received
 before the reset against it and discards the rest.
 
+One-lane set
+~~~~~~~~~~~~
+
+The one-lane derivative ``rmsc_l1`` runs the same cases from
+``tests/cases/l1``, which ``python3 model/gen_cases.py --lanes 1`` writes and
+``make cases`` renews together with the two-lane set. The images, kernels,
+register accesses and expected outputs are the same. Only the waits that
+cover stream work change, because one lane takes a beat and gives a pair at
+most every second cycle:
+
+- ``cycles`` waits that let the stream fill the FIFO, stall the input or
+  drain the pipeline are doubled.
+- The fifo case stops the output with the head in entry 0 of the one-lane
+  FIFO, which has 18 entries since the right pixel of a pair comes one cycle
+  after the left one. One beat has left the FIFO beyond those received when
+  ``out_ready`` falls at half rate, and two at full rate.
+
+Waits for the register block, ``irq`` and the resets, and the limits of
+``poll``, stay as they are. Every poll with a limit follows a wait for the
+last output beat, a reset or a held state, so none of them covers stream work.
+The generator lists every changed line of ``stim.txt`` with its cause in
+``tests/cases/l1/differences.txt``.
+
+``make cases-compare`` compares the two sets run by run with
+``scripts/compare_cases.py`` and prints each run that differs, with the
+cause of each changed line. It fails when
+
+- a run or a file stands in one set only,
+- an ``expect.txt`` or ``.beats`` file differs in any byte,
+- a line of ``stim.txt`` differs in anything but the last number of a
+  ``cycles``, ``wait_in``, ``wait_out``, ``expect_in``, ``poll`` or
+  ``figure`` command,
+- such a change is not listed, or a listed line does not differ.
+
+The rule for pixel data is strict because the generator places every cut of a
+stream (a reset, a stream error, hold behind a frame) by beat count and never
+by time, so the lane count cannot move what comes out. A difference in the
+pixel data therefore has no cause in timing. The target then applies each
+patch in ``tests/cases_compare`` to a copy of the sets (a changed pixel, a
+changed read value, an unlisted wait and a listed line that does not differ)
+and fails unless the comparison fails on each.
+
 Input ready and timed commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -247,7 +289,8 @@ other than the model:
   A commit, including one in the write that clears ``hold``, may then follow
   with the next frame already queued.
 - ``hold`` may also be set with the next frame queued right behind the frame
-  in progress, while that frame still has at least 64 beats to go. The write
+  in progress, while that frame still has at least 64 ``clk`` cycles of beats
+  to go (64 beats with two lanes, 32 with one). The write
   response then comes before its last beat is taken, so ``in_ready`` stays low
   at its end. The model is offered the next frame only after the write.
 - STATUS error bits are read only after every queued beat was taken, and
