@@ -57,8 +57,13 @@ def level_settings(root, level):
     macro_mw = tomllib.loads(limits.read_text()).get("power", {}).get("macro_mw", {})
     if not macro_mw:
         raise PowerError(f"{limits} has no [power] macro_mw")
-    design = need(root / settings.get("design", "design.json"), "design file")
-    clocks = json.loads(design.read_text())["clocks"]
+    design_name = settings.get("design", "design.json")
+    if design_name.startswith("$"):
+        design_name = settings.get("vars", {}).get(design_name[1:], "")
+    design = need(root / design_name, "design file")
+    design_text = json.loads(design.read_text())
+    clocks = design_text["clocks"]
+    defines = dict(word.split("=", 1) if "=" in word else (word, "") for word in design_text.get("defines", []))
     workload = settings.get("power", {}).get("workload")
     if not workload:
         raise PowerError(f"{config} names no [power] workload")
@@ -67,7 +72,9 @@ def level_settings(root, level):
     need(root / "constraints" / f"{grade}_func.sdc", "constraints")
     return {
         "design": design,
-        "files": json.loads(design.read_text())["files"],
+        "files": design_text["files"],
+        "defines": defines,
+        "lanes": int(defines.get("RMSC_LANES", 2)),
         "period_ns": clocks[0]["period_ns"],
         "plusargs": plusargs,
         "macro_mw": macro_mw,
@@ -386,9 +393,12 @@ def main():
     netlist_files.write_text("".join(f"{Path(source).resolve()}\n" for source in
                                      kit_files + [work / "cells.v"] + models + [netlist, root / "tb" / "rmsc_tb.sv"]))
     sequential = args.platform / "verilog" / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    # The level's defines stand in a file ahead of the RTL, as the design file gives them.
+    defines_file = work / "defines.sv"
+    defines_file.write_text("".join(f"`define {name} {value}\n" for name, value in settings["defines"].items()))
     rtl_files = work / "rtl.f"
     rtl_files.write_text("".join(f"{Path(source).resolve()}\n" for source in
-                                 [root / name for name in settings["files"]] + models
+                                 [defines_file] + [root / name for name in settings["files"]] + models
                                  + [need(sequential, "cell models"), root / "tb" / "rmsc_tb.sv"]))
 
     # WINDOWS FROM THE RTL RUN
@@ -421,8 +431,10 @@ def main():
         raise PowerError(f"the netlist run lasts {whole_ps} ps and the RTL run {run_ps} ps")
 
     clock_nets = macro_clock_nets(netlist, macros)
-    if len(clock_nets) != 12:
-        raise PowerError(f"found {len(clock_nets)} memory clock pins in {netlist}, not 12")
+    # Eight line-buffer pins and two for each lane's kernel store
+    expected_pins = 8 + 2 * settings["lanes"]
+    if len(clock_nets) != expected_pins:
+        raise PowerError(f"found {len(clock_nets)} memory clock pins in {netlist}, not {expected_pins}")
     names = list(windows)
     for index, name in enumerate(names):
         span = windows[name]
