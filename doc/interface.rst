@@ -71,6 +71,17 @@ included, is taken while the block is held. A CTRL write that sets ``hold``
 and whose B response is given before a frame's last beat is taken therefore
 stops the stream at that frame's end.
 
+The one-lane derivative ``rmsc_l1`` has the same ports and protocol at half the
+rate. Its lane computes the two pixels of a beat one after the other, so over
+the steady phase of a frame it moves one beat every two cycles on both
+streams (1,000 output pixels per 1,000 cycles at full width, the bench's
+``px_per_kcycle``). The rate is an average, not a spacing. At a frame start
+the input takes several beats in consecutive cycles while its buffer fills,
+and after ``out_ready`` returns from back pressure the output FIFO drains at
+one beat a cycle until it is empty. A receiver must therefore accept beats
+back to back, as it must for the two-lane block, and a source must not count
+on ``in_ready`` falling every second cycle.
+
 An output frame starts with ``out_sof`` on its first beat. ``out_eol`` marks
 the last beat of each output row. The output has ``Wo/2`` beats a row and
 ``H`` rows, in raster order. A frame that ends early on a stream error ends

@@ -163,8 +163,11 @@ rounded up.
 
 Lane 0 computes the left pixel of each output pair (even output column) and
 lane 1 the right pixel. With ``LANES = 1`` lane 0 computes both pixels of a
-pair, the left one first, and the block takes at most one beat every two
-cycles.
+pair, the left one first, and over a frame's steady phase the block takes
+and gives one beat every two cycles. That is an average: the input buffer
+takes beats in consecutive cycles at a frame start, and the output FIFO
+drains at one beat a cycle after back pressure (the interface document's
+section on pixel streams).
 
 Kernel store
 ~~~~~~~~~~~~
