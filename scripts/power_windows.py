@@ -160,7 +160,7 @@ def longest(flags):
     return best[1], best[2]
 
 
-def find_windows(cycles, run_ps, figure):
+def find_windows(cycles, run_ps, figure, stride=1):
     period = cycles[1]["time"] - cycles[0]["time"]
     quarter = period // 4
 
@@ -177,15 +177,19 @@ def find_windows(cycles, run_ps, figure):
         raise PowerError("the run streams no beat, or fewer than the bench's figure names")
     windows = {}
 
-    # streaming: the longest stretch with an input and an output beat taken in every cycle
+    # streaming: the longest stretch with an input and an output beat taken in every cycle,
+    # or with one lane in every second cycle (stride 2): in that cycle or the one before
     taken_in, taken_out = set(inputs), set(outputs)
-    both = [index in taken_in and index in taken_out for index in range(len(cycles))]
+    recent = range(stride)
+    both = [any(index - back in taken_in for back in recent) and any(index - back in taken_out for back in recent)
+            for index in range(len(cycles))]
     first, last = longest(both)
     if last - first + 1 < MIN_STREAM_CYCLES:
         raise PowerError(f"no steady stream of {MIN_STREAM_CYCLES} cycles in the run")
     windows["streaming"] = window(first, last)
     first_beat, last_beat = figure
-    windows["streaming"]["note"] = (f"input and output beat in every cycle; the frame's input runs in cycles "
+    pace = "every cycle" if stride == 1 else f"every {stride} cycles"
+    windows["streaming"]["note"] = (f"input and output beat in {pace}; the frame's input runs in cycles "
                                     f"{inputs[0] + 1} to {inputs[-1] + 1} and its output in {outputs[0] + 1} to "
                                     f"{outputs[-1] + 1}; the bench's steady figure spans cycles "
                                     f"{outputs[first_beat] + 1} to {outputs[last_beat] + 1}")
@@ -406,7 +410,7 @@ def main():
     run(simulator + [str(rtl_files), BENCH_TOP, TOP, "rtl", str(vcd), "0"] + plusargs, work / "trace.log", root,
         SIM_TIMEOUT_S)
     cycles, run_ps = read_trace(vcd)
-    windows, period_ps = find_windows(cycles, run_ps, figure)
+    windows, period_ps = find_windows(cycles, run_ps, figure, stride=3 - settings["lanes"])
     vcd.unlink()
 
     # NETLIST ACTIVITY RUNS

@@ -57,15 +57,15 @@ reason = "the register block decodes 32-bit words, so address bits 1:0 are ignor
 # POWER
 
 # The power figure is taken over the steady streaming phase of the workload's
-# full-width frame (the first to the last cycle in which an input and an
-# output beat are both taken), the block's operating power; the run spends
-# most of its cycles on kernel loads with the stream idle. make power-windows
-# gives the other windows.
+# full-width frame (the longest stretch in which an input and an output beat
+# are taken in every second cycle), the block's operating power; the run
+# spends most of its cycles on kernel loads with the stream idle. make
+# power-windows gives the other windows.
 [power]
 mode = "func"
-workload = "case=workload,seed=1"
-from_ns = 16887.25
-to_ns = 19956.25
+workload = "case=l1/workload,seed=1"
+from_ns = 18807.25
+to_ns = 24945.25
 
 # HELD-LINE EVENT RUN
 # The bench takes twelve runs at most, so the held-line event run (EVENTS at
