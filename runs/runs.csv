@@ -47,3 +47,4 @@ signoff-1200-5,2026-12-20,8d02687,signoff,33.2,0.0,4.1,0,0,4853.3,n/a,rmsc_1200 
 signoff-7,2026-12-20,c7383e8,signoff,52.3,0.0,3.2,0,0,4853.7,58.5,rmsc release 1.3: SIGNOFF PASS func and shift at SS TT FF with the record written; every own check passes (release match to 1.2 37 of 37 and 7 of 7; held run on RTL synthesized and final netlists; macro edges on RTL and final netlist); streaming power 47.82 mW (1.2: 65.95); IR 0.98%; 143 hold buffers; SLVT 4.7%; macro leads 41.4-52.7 ps SS
 signoff-1200-6,2026-12-20,c7383e8,signoff,39.1,0.0,4.5,0,0,4852.0,58.2,rmsc_1200 release 1.3: SIGNOFF PASS func and shift at SS TT FF with the record written; every own check passes; streaming power 58.75 mW (1.2: 78.55); IR 1.17%; 225 hold buffers; SLVT 21.6%; macro leads 47.6-53.5 ps SS
 release-1.3,2026-12-20,1c34574,signoff,39.1,0.0,3.2,0,0,n/a,n/a,clean checkouts: make signoff RELEASE=1 for rmsc and rmsc_1200 both SIGNOFF PASS with record 17 of 17 and every own check; synthesized netlists routed and final databases DEFs and netlists byte for byte those of signoff-7 and signoff-1200-6
+l1-two-lane,2026-12-20,23d16d1+work,signoff,52.3,0.0,3.2,0,0,4853.7,n/a,rmsc_l1 configuration on the two-lane build (design.json and rmsc's 1.3 layout): SIGNOFF FAIL as intended on goals bench_px_per_kcycle 2000 (max 1005) and macro_area_um2 6741.5 (max 3933) and die_area_um2 21068 (max 14800); 27 checks passed
