@@ -36,6 +36,7 @@ endif
 # every run that reads the RTL: synthesis, the equivalence checks, the
 # four-state reset check, the held run and the macro clock edge bench.
 DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))')
+LANES := $(or $(patsubst RMSC_LANES=%,%,$(filter RMSC_LANES=%,$(DEFINES))),2)
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))

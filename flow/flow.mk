@@ -298,7 +298,7 @@ wrf-report:
 	  $(FLOW_ENV) $(PNR) scripts/check_wrf.tcl > $(WRF_REPORT_DIR)/wrf_report.log 2>&1 || \
 	  { tail -n 12 $(WRF_REPORT_DIR)/wrf_report.log; exit 1; }
 	@$(PYTHON) scripts/wrf_report.py --figures $(WRF_REPORT_DIR)/wrf_figures.json \
-	  --run "$(RUN_NAME)" --out $(WRF_FIGURES)
+	  --run "$(RUN_NAME)" --out $(WRF_FIGURES) --lanes $(LANES)
 
 vt-check: $(RMSC_BUILD)/final/rmsc.v
 	$(PYTHON) scripts/check_vt.py $<

@@ -143,14 +143,19 @@ def read_def(path):
     return design
 
 
-# The core is the extent of the rows, whose height is their pitch.
-def core_box(design):
+# The core is the extent of the rows, whose height is their pitch, and of
+# the macros, since a macro on the core edge may have no row beside it.
+def core_box(design, masters):
     units = design["units"]
     heights = sorted({y for _, y, *rest in design["rows"]})
     row_height = min(b - a for a, b in zip(heights, heights[1:])) / units
     boxes = []
     for x, y, count_x, count_y, step_x, step_y in design["rows"]:
         boxes.append((x / units, y / units, (x + count_x * step_x) / units, y / units + row_height * count_y))
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master and master["class"] == "BLOCK" and component["place"]:
+            boxes.append(inst_box(component, masters))
     return (min(b[0] for b in boxes), min(b[1] for b in boxes),
             max(b[2] for b in boxes), max(b[3] for b in boxes))
 
@@ -166,6 +171,11 @@ def inst_box(component, masters):
 # Every macro here has its pins on the west edge in R0 (DEF N).
 def pin_edge(orient):
     return {"N": "W", "FS": "W", "S": "E", "FN": "E"}.get(orient, "?")
+
+
+# R0, MX, MY and R180. The macros' supply pins are M4 bars, which only a
+# macro that is not turned brings across the vertical M5 straps.
+UPRIGHT = {"N", "FS", "FN", "S"}
 
 
 # SETTINGS
@@ -198,7 +208,7 @@ class Checker:
 
 # CHECKS
 def check_outline(checker, floorplan, masters):
-    core = core_box(floorplan)
+    core = core_box(floorplan, masters)
     width, height = core[2] - core[0], core[3] - core[1]
     cell_area = 0.0
     macro_area = 0.0
@@ -224,51 +234,74 @@ def check_outline(checker, floorplan, masters):
     return core
 
 
+# A level with one kernel pair stands it west of the lanes, facing east as
+# lane 0's pair does in two, or flush with the east edge facing west.
+def kernel_layout(settings):
+    pairs = int(settings.get("kernel_pairs", 2))
+    if pairs == 2:
+        return [(0, "E"), (1, "W")]
+    return [(0, "E" if settings.get("kernel_side") == "west" else "W")]
+
+
 def check_macros(checker, placed, masters, core, settings):
     halo = float(settings.get("macro_halo", 2.0))
     macros = {name: c for name, c in placed["components"].items()
               if masters[c["master"]]["class"] == "BLOCK"}
+    turned = [f"{n} {c['place'][2]}" for n, c in sorted(macros.items()) if c["place"][2] not in UPRIGHT]
+    checker.check("macros upright (R0, MX, MY or R180)", not turned, "; ".join(turned[:5]))
+    layout = kernel_layout(settings)
     kernel = {lane: sorted((n for n, c in macros.items()
                             if c["master"] == RAM and re.search(rf"(^|[./])u_ks{lane}[./]", n)),
                            key=lambda n: inst_box(macros[n], masters)[0]) for lane in (0, 1)}
     buffers = sorted(n for n, c in macros.items() if c["master"] == REGFILE and re.search(r"(^|[./])u_lb[./]", n))
-    checker.check("macros found", len(kernel[0]) == 2 and len(kernel[1]) == 2 and len(buffers) == 4,
-                  f"kernel {kernel[0]} {kernel[1]}, line buffers {len(buffers)}")
-    if len(kernel[0]) != 2 or len(kernel[1]) != 2 or len(buffers) != 4:
+    expected = {lane: 2 if lane < len(layout) else 0 for lane in (0, 1)}
+    found = all(len(kernel[lane]) == expected[lane] for lane in (0, 1)) and len(buffers) == 4 and \
+        len(macros) == 2 * len(layout) + 4
+    checker.check(f"{2 * len(layout) + 4} macros found", found,
+                  f"kernel {kernel[0]} {kernel[1]}, line buffers {len(buffers)}, macros {len(macros)}")
+    if not found:
         return
     box = {n: inst_box(macros[n], masters) for n in macros}
     edge = {n: pin_edge(macros[n]["place"][2]) for n in macros}
     centre = (core[0] + core[2]) / 2
 
     # kernel pairs
-    for lane, facing in ((0, "E"), (1, "W")):
-        far, near = kernel[lane] if lane == 0 else kernel[lane][::-1]
+    for lane, facing in layout:
+        far, near = kernel[lane] if facing == "E" else kernel[lane][::-1]
         checker.check(f"kernel pair {lane} pins face {facing}",
                       edge[far] == facing and edge[near] == facing,
                       f"{far} {edge[far]}, {near} {edge[near]}")
-        side = box[near][2] <= centre if lane == 0 else box[near][0] >= centre
+        side = box[near][2] <= centre if facing == "E" else box[near][0] >= centre
+        if len(layout) == 1:
+            middle = (box[far][0] + box[far][2] + box[near][0] + box[near][2]) / 4
+            side = middle <= centre if facing == "E" else middle >= centre
         checker.check(f"kernel pair {lane} on its side of the lanes", side)
         flush = all(abs(box[n][1] - core[1]) <= FLUSH_TOLERANCE for n in (far, near))
         checker.check(f"kernel pair {lane} flush with the south edge", flush)
-        channel = box[near][0] - box[far][2] if lane == 0 else box[far][0] - box[near][2]
+        channel = box[near][0] - box[far][2] if facing == "E" else box[far][0] - box[near][2]
         checker.check(f"kernel pair {lane} pin channel", channel >= KERNEL_PIN_CHANNEL,
                       f"{channel:.2f} um (at least {KERNEL_PIN_CHANNEL})")
-    checker.check("kernel pair 0 west of pair 1", box[kernel[0][1]][2] < box[kernel[1][0]][0])
-    checker.check("kernel pair 1 flush with the east edge",
-                  abs(max(box[n][2] for n in kernel[1]) - core[2]) <= FLUSH_TOLERANCE)
+        if facing == "W":
+            checker.check(f"kernel pair {lane} flush with the east edge",
+                          abs(max(box[n][2] for n in kernel[lane]) - core[2]) <= FLUSH_TOLERANCE)
+    if len(layout) == 2:
+        checker.check("kernel pair 0 west of pair 1", box[kernel[0][1]][2] < box[kernel[1][0]][0])
+    kernel_macros = [n for lane, _ in layout for n in kernel[lane]]
 
     # line buffers
     height = core[3] - core[1]
-    kernel_top = max(box[n][3] for n in kernel[0] + kernel[1])
+    kernel_top = max(box[n][3] for n in kernel_macros)
     if height >= BAND_MIN_HEIGHT:
         ok = all(box[n][1] >= kernel_top for n in buffers) and \
             all(abs(box[n][3] - core[3]) <= FLUSH_TOLERANCE for n in buffers)
         checker.check("line buffers in the band above the kernel macros", ok, f"core height {height:.2f} um")
     else:
-        west = min(box[n][0] for n in kernel[0])
+        west = min(box[n][0] for n in kernel_macros)
         ok = all(box[n][2] <= west + FLUSH_TOLERANCE for n in buffers) and \
             sum(abs(box[n][3] - core[3]) <= FLUSH_TOLERANCE for n in buffers) == 2
-        checker.check("line buffers in a column west of kernel pair 0", ok, f"core height {height:.2f} um")
+        ok = ok and abs(min(box[n][0] for n in buffers) - core[0]) <= FLUSH_TOLERANCE
+        checker.check("line buffers in a column on the west edge, west of the kernel macros", ok,
+                      f"core height {height:.2f} um")
     rows = defaultdict(list)
     for name in buffers:
         rows[round(box[name][1], 1)].append(name)
@@ -313,7 +346,7 @@ def check_macros(checker, placed, masters, core, settings):
     checker.check("narrow channels hold no cells", not gaps, "; ".join(gaps[:5]))
 
 
-def check_pins(checker, placed):
+def check_pins(checker, placed, masters, settings):
     x0, y0, x1, y1 = placed["die"]
     wrong = []
     missing = []
@@ -332,6 +365,20 @@ def check_pins(checker, placed):
             wrong.append(f"{name} on {pin['layers']}")
     checker.check("signal pins placed", not missing, " ".join(missing[:5]))
     checker.check("pin sides per interface", not wrong, "; ".join(wrong[:5]))
+
+    # The released grades keep their pins. A level with one kernel pair
+    # keeps its north pins off the span above the pair and its halo.
+    if len(kernel_layout(settings)) == 1:
+        halo = float(settings.get("macro_halo", 2.0))
+        boxes = [inst_box(c, masters) for n, c in placed["components"].items()
+                 if c["master"] == RAM and c["place"] and re.search(r"(^|[./])u_ks0[./]", n)]
+        above = []
+        if boxes:
+            west = min(b[0] for b in boxes) - halo
+            east = max(b[2] for b in boxes) + halo
+            above = [name for name, pin in placed["pins"].items()
+                     if pin["place"] and y1 - pin["place"][1] < 1.0 and west <= pin["place"][0] <= east]
+        checker.check("north pins clear of the kernel pair", bool(boxes) and not above, " ".join(above[:5]))
     supply = {layer for pin in placed["pins"].values() if pin["use"] in ("POWER", "GROUND")
               for layer in pin["layers"]}
     checker.check("supply pins on M8 and M9", supply == SUPPLY_LAYERS, f"{sorted(supply)}")
@@ -516,7 +563,7 @@ def main():
     placed = read_def(args.placed)
     core = check_outline(checker, floorplan, masters)
     check_macros(checker, placed, masters, core, settings)
-    check_pins(checker, placed)
+    check_pins(checker, placed, masters, settings)
     check_layers(checker, placed, settings)
     check_scan(checker, placed, masters)
     print(f"check_floorplan: {checker.passed} passed, {checker.failed} failed")

@@ -26,25 +26,37 @@ gui::dump_heatmap Routing $table
 
 # BETWEEN THE KERNEL PAIRS
 # Gcell usage over the span between the facing edges of the two pairs, up
-# to the top of the kernel macros, and over the band above them.
+# to the top of the kernel macros, and over the band above them. With one
+# pair the span runs from the pair, or from the line-buffer column when the
+# pair faces west, to the far edge of the core.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pair_east {}
 set pair_west {}
+set buffers_east {}
 set kernel_top 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq "fakeregfile_128x64"} {
+    lappend buffers_east [expr {double([$box xMax]) / $dbu}]
+  }
+  if {$master ne "fakeram_256x128"} {
     continue
   }
-  set box [$inst getBBox]
   set kernel_top [expr {max($kernel_top, double([$box yMax]) / $dbu)}]
-  if {[regexp {(^|[./])u_ks0[./]} [$inst getName]]} {
+  if {[$inst getOrient] eq "MY"} {
     lappend pair_east [expr {double([$box xMax]) / $dbu}]
   } else {
     lappend pair_west [expr {double([$box xMin]) / $dbu}]
   }
 }
-if {[llength $pair_east] != 2 || [llength $pair_west] != 2} {
+set core [$block getCoreArea]
+if {[llength $pair_east] + [llength $pair_west] == 2 && [llength $buffers_east] > 0} {
+  lappend pair_east {*}$buffers_east
+  lappend pair_west [expr {double([$core xMax]) / $dbu}]
+}
+if {[llength $pair_east] == 0 || [llength $pair_west] == 0} {
   error "congestion_map: kernel pairs not found"
 }
 set span_west [tcl::mathfunc::max {*}$pair_east]

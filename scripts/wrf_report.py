@@ -267,7 +267,11 @@ def main():
     parser.add_argument("--figures", required=True, help="figures of check_wrf.tcl (JSON)")
     parser.add_argument("--run", required=True, help="name of the run")
     parser.add_argument("--out", required=True, help="rst file to write")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2, help="tap lanes of the level")
     arguments = parser.parse_args()
+    # With one lane there is no lane 1 to read for
+    if arguments.lanes == 1:
+        GROUPS.remove(("lane1", "Lane 1 taps"))
     if not arguments.run.strip():
         fail("the run has no name")
     figures = load(arguments.figures)

@@ -137,8 +137,8 @@ foreach inst [$block getInsts] {
   }
 }
 set trims [lsort -dictionary $trims]
-if {[llength $trims] != 12} {
-  error "expected 12 macro clock trim buffers, found [llength $trims]"
+if {[llength $trims] != $macro_clock_pins} {
+  error "expected $macro_clock_pins macro clock trim buffers, found [llength $trims]"
 }
 
 # AXI CLOCK BALANCE

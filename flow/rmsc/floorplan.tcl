@@ -88,7 +88,12 @@ proc macros_of {master pattern} {
 set kernel0 [macros_of $ram_master {(^|[./])u_ks0[./]}]
 set kernel1 [macros_of $ram_master {(^|[./])u_ks1[./]}]
 set line_buffers [macros_of $regfile_master {(^|[./])u_lb[./]}]
-foreach {group count} [list kernel0 2 kernel1 2 line_buffers 4] {
+set pair_counts [dict create 1 {0 2 1 0} 2 {0 2 1 2}]
+if {![dict exists $pair_counts $kernel_pairs]} {
+  error "kernel_pairs must be 1 or 2, not $kernel_pairs"
+}
+foreach {group count} [list kernel0 [dict get $pair_counts $kernel_pairs 0] \
+                            kernel1 [dict get $pair_counts $kernel_pairs 1] line_buffers 4] {
   if {[llength [set $group]] != $count} {
     error "expected $count macros for $group, found: [set $group]"
   }
@@ -135,11 +140,27 @@ set kernel0_far $west_width
 set kernel0_near [expr {$west_width + $ram_width + $kernel_pin_channel}]
 set kernel1_near [expr {$core_width - 2 * $ram_width - $kernel_pin_channel}]
 set kernel1_far [expr {$core_width - $ram_width}]
-set macro_places [list \
-  [lindex $kernel0 0] $kernel0_near 0 MY \
-  [lindex $kernel0 1] $kernel0_far 0 MY \
-  [lindex $kernel1 0] $kernel1_near 0 R0 \
-  [lindex $kernel1 1] $kernel1_far 0 R0]
+if {$kernel_pairs == 2} {
+  set macro_places [list \
+    [lindex $kernel0 0] $kernel0_near 0 MY \
+    [lindex $kernel0 1] $kernel0_far 0 MY \
+    [lindex $kernel1 0] $kernel1_near 0 R0 \
+    [lindex $kernel1 1] $kernel1_far 0 R0]
+  set kernel_spans [list $kernel0_far [expr {$kernel0_near + $ram_width}] \
+                         $kernel1_near [expr {$kernel1_far + $ram_width}]]
+} elseif {$kernel_side eq "west"} {
+  set macro_places [list \
+    [lindex $kernel0 0] $kernel0_near 0 MY \
+    [lindex $kernel0 1] $kernel0_far 0 MY]
+  set kernel_spans [list $kernel0_far [expr {$kernel0_near + $ram_width}]]
+} elseif {$kernel_side eq "east"} {
+  set macro_places [list \
+    [lindex $kernel0 0] $kernel1_near 0 R0 \
+    [lindex $kernel0 1] $kernel1_far 0 R0]
+  set kernel_spans [list $kernel1_near [expr {$kernel1_far + $ram_width}]]
+} else {
+  error "kernel_side must be west or east, not $kernel_side"
+}
 foreach name $line_buffers {x y orient} $buffer_places {
   lappend macro_places $name $x $y $orient
 }
@@ -172,32 +193,182 @@ close $report
 
 # ROWS AND TAPS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+proc cut_rows_in {west south east north} {
+  global row_min_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name {west south east north} {
+    set $name [expr {round([set $name] * $dbu)}]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $north || [$box yMax] <= $south || [$box xMin] >= $east || [$box xMax] <= $west} {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    set step [$row getSpacing]
+    set pieces [list [$row getName]_w $x [expr {($west - $x) / $step}]]
+    set skip [expr {($east - $x + $step - 1) / $step}]
+    lappend pieces [$row getName]_e [expr {$x + $skip * $step}] [expr {[$row getSiteCount] - $skip}]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    foreach {name origin sites} $pieces {
+      if {$sites * $step >= $row_min_width * $dbu} {
+        odb::dbRow_create $block $name $site $origin $y $orient HORIZONTAL $sites $step
+      }
+    }
+  }
+}
+
+# A strip lower than kernel_cap_min_height between a kernel pair's halo and
+# the north edge of the core has its rows cut as well. It would hold a few
+# rows under the north pins, cut off from the logic by the pair.
+set cap_bottom [expr {$ram_height + $macro_halo}]
+if {$core_height - $cap_bottom < $kernel_cap_min_height} {
+  foreach {from to} $kernel_spans {
+    cut_rows_in [expr {$core_margin + $from - $macro_halo}] [expr {$core_margin + $cap_bottom}] \
+      [expr {$core_margin + $to + $macro_halo}] [expr {$core_margin + $core_height}]
+  }
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
 # A revision that drops into a released floorplan takes every signal pin
-# from the release's list; the placement below derived them first.
-if {$pin_list ne ""} {
-  set listed {}
-  set channel [open $pin_list]
+# from the release's list; the placement below derived them first. A level
+# with a die of its own can take a grade's list as pin_order instead, which
+# keeps each pin's edge and its order along the edge (see below).
+proc read_pin_list {path} {
+  set entries {}
+  set channel [open $path]
   foreach line [split [read $channel] "\n"] {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
       continue
     }
     if {[llength $line] != 7} {
-      error "cannot read pin list line '$line' in $pin_list"
+      error "cannot read pin list line '$line' in $path"
     }
-    lassign $line name layer status x y width height
+    lappend entries $line
+  }
+  close $channel
+  return $entries
+}
+
+# Stretches of lo to hi that no span of the exclusions covers
+proc free_stretches {lo hi exclusions} {
+  set stretches {}
+  foreach {from to} [lsort -real -stride 2 -index 0 $exclusions] {
+    if {$from > $lo} {
+      lappend stretches $lo [expr {min($from, $hi)}]
+    }
+    set lo [expr {max($lo, $to)}]
+  }
+  if {$hi > $lo} {
+    lappend stretches $lo $hi
+  }
+  return $stretches
+}
+
+if {$pin_list ne ""} {
+  set pin_source $pin_list
+  set pin_places [read_pin_list $pin_list]
+} elseif {$pin_order ne ""} {
+  set pin_source $pin_order
+  set pin_places {}
+
+  # Free edge on this die: the west pins under the line-buffer column, the
+  # east pins above the kernel macros, and the north and south pins clear
+  # of the kernel pairs and their halos.
+  set kernel_keepout {}
+  foreach {from to} $kernel_spans {
+    lappend kernel_keepout [expr {$core_margin + $from - $macro_halo}] [expr {$core_margin + $to + $macro_halo}]
+  }
+  set edge_stretches [dict create \
+    W [list [expr {$core_margin + 4}] [expr {$core_margin + $buffer_bottom - 2 * $macro_halo}]] \
+    E [list [expr {$core_margin + $ram_height + 2 * $macro_halo}] [expr {$die_height - 2}]] \
+    N [free_stretches [expr {$core_margin + $buffer_right + 4}] [expr {$die_width - 4}] $kernel_keepout] \
+    S [free_stretches [expr {$core_margin + 2}] [expr {$die_width - $core_margin - 2}] $kernel_keepout]]
+
+  # A pin on a vertical layer lies on the north or south edge, and one on
+  # the horizontal layer on the west or east edge; its centre is half its
+  # depth in from the edge.
+  set by_edge [dict create W {} E {} N {} S {}]
+  foreach entry [read_pin_list $pin_order] {
+    lassign $entry name layer status x y width height
+    if {$layer eq $pin_layer_vertical} {
+      set edge [expr {$y <= $height ? "S" : "N"}]
+      dict lappend by_edge $edge [list $x $name $layer $status $width $height]
+    } else {
+      set edge [expr {$x <= $width ? "W" : "E"}]
+      dict lappend by_edge $edge [list $y $name $layer $status $width $height]
+    }
+  }
+
+  # The listed spacing is kept where the free edge is long enough and
+  # shrunk where it is not, and the set is centred on the free edge. Each
+  # pin then goes onto the nearest free track of its layer, at least two
+  # tracks from the one before it.
+  set tech [$db getTech]
+  dict for {edge pins} $by_edge {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set pins [lsort -real -index 0 $pins]
+    set first [lindex $pins 0 0]
+    set extent [expr {[lindex $pins end 0] - $first}]
+    set stretches [dict get $edge_stretches $edge]
+    set free 0.0
+    foreach {from to} $stretches {
+      set free [expr {$free + $to - $from}]
+    }
+    set scale [expr {$extent > $free ? $free / $extent : 1.0}]
+    set start [expr {($free - $extent * $scale) / 2}]
+    set previous -1e9
+    foreach pin $pins {
+      lassign $pin along name layer status width height
+      set along [expr {$start + ($along - $first) * $scale}]
+      foreach {from to} $stretches {
+        set position [expr {$from + $along}]
+        if {$along <= $to - $from} {
+          break
+        }
+        set along [expr {$along - ($to - $from)}]
+      }
+      set tech_layer [$tech findLayer $layer]
+      set grid [$block findTrackGrid $tech_layer]
+      set direction [expr {$edge in {N S} ? "X" : "Y"}]
+      lassign [$grid getGridPattern$direction 0] origin count step
+      set origin [expr {double($origin) / $dbu}]
+      set step [expr {double($step) / $dbu}]
+      set track [expr {max(round(($position - $origin) / $step), round(($previous - $origin) / $step) + 2)}]
+      set position [expr {$origin + $track * $step}]
+      set previous $position
+      switch $edge {
+        W {set x [expr {$width / 2}]; set y $position}
+        E {set x [expr {$die_width - $width / 2}]; set y $position}
+        S {set x $position; set y [expr {$height / 2}]}
+        N {set x $position; set y [expr {$die_height - $height / 2}]}
+      }
+      lappend pin_places [list $name $layer $status [format %.4f $x] [format %.4f $y] $width $height]
+    }
+  }
+}
+
+if {[info exists pin_places]} {
+  set listed {}
+  foreach entry $pin_places {
+    lassign $entry name layer status x y width height
     set status_flag [expr {$status eq "PLACED" ? "-placed_status" : ""}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
       {*}$status_flag
     lappend listed $name
   }
-  close $channel
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
-      error "port [$bterm getName] is not in $pin_list"
+      error "port [$bterm getName] is not in $pin_source"
     }
   }
 } else {
@@ -230,8 +401,7 @@ if {$pin_list ne ""} {
   # South pins stay clear of the kernel macros, which stand on that edge.
   set exclude {}
   set free_stretches [list [expr {$core_margin + 2}]]
-  foreach {from to} [list $kernel0_far [expr {$kernel0_near + $ram_width}] \
-                          $kernel1_near [expr {$kernel1_far + $ram_width}]] {
+  foreach {from to} $kernel_spans {
     set from [expr {$core_margin + $from - $macro_halo}]
     set to [expr {$core_margin + $to + $macro_halo}]
     lappend exclude -exclude bottom:$from-$to
@@ -261,6 +431,34 @@ if {$pin_list ne ""} {
       -force_to_die_boundary
   }
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclude
+}
+
+# NORTH UNIT
+# A unit named in north_fence is held to the rows under the north pins, over
+# their span and the given depth.
+if {[llength $north_fence] == 2} {
+  lassign $north_fence unit depth
+  set die_top [[$block getDieArea] yMax]
+  set pin_xs {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMax] == $die_top} {
+        lappend pin_xs [$box xMin]
+      }
+    }
+  }
+  set fence [odb::dbRegion_create $block ${unit}_fence]
+  odb::dbBox_create $fence [expr {[tcl::mathfunc::min {*}$pin_xs] - round($macro_halo * $dbu)}] \
+    [expr {round(($core_margin + $core_height - $depth) * $dbu)}] \
+    [expr {[tcl::mathfunc::max {*}$pin_xs] + round($macro_halo * $dbu)}] \
+    [expr {round(($core_margin + $core_height) * $dbu)}]
+  set group [odb::dbGroup_create $fence $unit]
+  foreach inst [$block getInsts] {
+    if {[regexp "^${unit}\[./\]" [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
 }
 
 # ROUTING LAYERS

@@ -19,6 +19,7 @@ set sdc_by_mode {func constraints/rmsc_func.sdc shift constraints/rmsc_shift.sdc
 set ram_master fakeram_256x128               ;# kernel store, pins on the west edge
 set regfile_master fakeregfile_128x64        ;# line buffers, pins on the west edge
 set macro_masters [list $ram_master $regfile_master]
+set macro_clock_pins 12                      ;# two a line buffer, one a kernel macro
 
 # FLOORPLAN
 set core_utilization 0.56                    ;# cells with scan flops, plus macros
@@ -36,6 +37,8 @@ set pack_channel 18.36                       ;# pack logic between a line-buffer
 set band_min_height 120.0                    ;# kernel macros, line buffers and halos
 set west_share 0.08                          ;# input logic west of kernel pair 0
 set west_min_width 16.2
+set kernel_pairs 2                           ;# one per lane
+set kernel_cap_min_height 10.8               ;# rows above a kernel pair, lower strips are cut
 
 # Scan twins of the mapped flops, by drive strength
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -44,6 +47,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_list [file join $flow_dir rmsc pins-1.2.txt]    ;# release 1.2's pins, or "" to derive them
+set pin_order {}                             ;# a list whose edges and order a new die keeps
+set north_fence {}                           ;# unit and depth in um, held under the north pins
 set pins_west {in_valid in_ready in_data[*] in_sof in_eol}
 set pins_east {out_valid out_ready out_data[*] out_sof out_eol}
 set pins_north {aclk aresetn s_axi_* irq}
@@ -57,6 +62,7 @@ set clock_layers M4-M7
 set supply_pin_layers {M8 M9}
 set supply_strap_pitch 21.6                  ;# M8, um
 set supply_strap_offset 5.4
+set supply_m5_pitch 5.4                      ;# core M5 straps, um
 set line_buffer_strap_pitch {}               ;# M5 over the line-buffer macros, none beyond the core's
 
 # CLOCK TREES

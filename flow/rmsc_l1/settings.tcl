@@ -1,0 +1,47 @@
+# DESIGN
+if {![info exists ::env(RMSC_BUILD)]} {
+  set build_dir build/rmsc_l1
+  set netlist $build_dir/synth/rmsc.v
+}
+set sdc_file constraints/rmsc_l1_func.sdc
+set sdc_by_mode {func constraints/rmsc_l1_func.sdc shift constraints/rmsc_l1_shift.sdc}
+
+# FLOORPLAN
+# The outline follows from this level's own netlist by the rule of rmsc's.
+# The one kernel pair stands flush with the east edge facing west, with the
+# output stage beside it. West of the lanes, as lane 0's pair stands in
+# rmsc (kernel_side west), it left 40 ps less setup slack at placement,
+# 30% more wire and an 80% longer kernel bus.
+unset die_frozen
+set kernel_pairs 1
+set kernel_side east                         ;# west or east
+
+# At the first placement the register block drifted south-west to the
+# input stage, away from its AXI pins, so it is fenced under them.
+set north_fence {u_regs 10.8}
+
+# PINS
+# The grades' edges and order on this die
+set pin_list {}
+set pin_order [file join $flow_dir rmsc pins-1.2.txt]
+
+# POWER GRID
+# Each M8 strap pair needs 4.8 um, so at rmsc's 21.6 um pitch this 89.91 um
+# core takes four pairs and leaves 21 um of rows under the north edge on
+# the M7 straps alone. At half the pitch, as in rmsc_1200, eight pairs
+# stand between 4.86 um from the south edge and 4.65 um from the north
+# edge. M8 carries no signals.
+set supply_strap_pitch 10.8
+set supply_strap_offset 4.86
+
+# The drop peaked in the densely packed lane, on the rails between the core
+# M5 straps, so these are twice as dense here.
+set supply_m5_pitch 2.7
+
+# SPARES
+# About 2% of this level's placed cells
+set spare_gates 420
+
+# CLOCK TREE
+# Four line buffers with two clock pins each and one kernel pair
+set macro_clock_pins 10
