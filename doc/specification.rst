@@ -1023,3 +1023,22 @@ both grades):
 - A clock gate for each of the sequencer's three input entries: the same
   report showed their 66 flops clocked in every cycle, with new data one
   cycle in three while streaming and none at idle.
+
+Changes in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The one-lane derivative ``rmsc_l1`` is the same RTL with ``LANES = 1``. The
+top's default for ``LANES`` now comes from the define ``RMSC_LANES``, which
+only the derivative's design file sets, and is 2 without it. The grades'
+synthesized netlists are byte for byte those of release 1.3 (their digests
+in ``signoff/release-1.3``). No other RTL line changed.
+
+The locked bench found no fault of the one-lane RTL: the twelve runs and the
+held run of the derivative's vector set pass on it, and so do the RTL's own
+assertions on the release spacing, the read slots, the credits and the FIFO
+in a build that evaluates them. The one fault that the first one-lane runs
+showed was in the vectors: the ``fifo`` run's point that stops the output
+with the FIFO's head in entry 0 assumed two beats in flight, which holds only
+at the full rate, so with one lane the run passed without reaching that
+state. The generator now places it by the lane count, and the state is held
+for 566 cycles (the verification document's section on the one-lane set).
