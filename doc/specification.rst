@@ -966,6 +966,154 @@ first layout ended one M4 track over on one gcell edge in lane 1 with free
 tracks (run ``signoff-1200-5a``).
 
 
+One-lane derivative ``rmsc_l1``
+-------------------------------
+
+The level ``rmsc_l1`` is the engine for a chip that needs half the rate: one
+lane, one output pixel per cycle, 1.0 Gpixel/s at 1.0 GHz. It is the same
+RTL with ``LANES = 1``, which the define ``RMSC_LANES=1`` of its design file
+sets, and it has the clocks, modes, port budgets, supply layers and IR limit
+of ``rmsc``. ``u_ks1``, ``u_lane1`` and their two ``fakeram_256x128`` go, so
+six macros remain: the four line buffers and lane 0's kernel pair. Lane 0
+computes both pixels of a pair, the left one first, and reads the kernel
+store in every cycle while the stream runs. The ports, the register map,
+the reset behaviour and the bit-exact output are those of ``rmsc``. The
+layout is in ``build/rmsc_l1``, its settings in ``flow/rmsc_l1``, and its
+views carry the cell name ``rmsc_l1``.
+
+The define reaches every run that reads the RTL: synthesis, the equivalence
+checks, the four-state reset check, the held run and the macro clock edge
+bench, and the sign-off command reads it from the design file. A level
+check counts the synthesized macros by master (six here, eight in the
+grades) and finds no ``g_lane1`` in the derivative. The derivative's vector
+set is written by the same generator from the same scenarios and seeds with
+the lane count as its new input, and differs from the two-lane set only in
+the nine waits that cover stream work (the verification document's section
+on the one-lane set).
+
+Synthesis
+~~~~~~~~~
+
+The first synthesis of the derivative (commit ``b66f36b``) against the
+plan's estimate, which took release 1.3's netlist less lane 1 and
+``u_ks1``'s logic:
+
+=====================================  ==============  ==============
+Figure                                 estimate        synthesized
+=====================================  ==============  ==============
+cells                                  about 19,500    19,157
+flops                                  about 4,680     4,474
+cell area, flops counted as ``SDFH``   about 3,500     3,433.3 um2
+macro area                             3,932.5 um2     3,932.5 um2
+=====================================  ==============  ==============
+
+By unit (cells, flops, cell area with the synthesized flops): ``u_wrf``
+5,533, 1,164, 943.1 um2; ``u_lane0`` 5,134, 635, 797.4 um2; ``u_cls`` 3,241,
+732, 507.2 um2; ``u_regs`` 1,401, 497, 215.9 um2; ``u_lb`` 1,203, 338,
+1,279.9 um2 with its macros; ``u_seq`` 1,118, 377, 172.8 um2; ``u_out`` 851,
+469, 183.9 um2; ``u_ks0`` 640, 256, 2,855.6 um2 with its macros. The window
+register file loses lane 1's read ports but keeps its slots. ``u_out`` has
+35 more flops than with two lanes: a FIFO entry more (18, since the credit
+loop is one cycle longer with one lane) and the register that holds a
+pair's left pixel until the right one follows.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the Outline section on this netlist:
+1.6:1, long side east-west, the core 2.16 um inside the die, 56% starting
+utilization.
+
+==============================================  ======================
+Figure                                          Value
+==============================================  ======================
+cell area, flops counted as ``SDFH``            3,433.3 um2
+macro area, 2 x 1,404.5 + 4 x 280.9             3,932.5 um2
+core area, ``(3,433.3 + 3,932.5) / 0.56``       13,153 um2
+core height on the row grid                     89.91 um, 333 rows
+core width, ``1.6 x (89.91 + 4.32) - 4.32``     146.448 um (2,712 sites)
+die, width x height                             150.768 x 94.230 um
+die area                                        14,207 um2 (limit 14,800)
+die aspect                                      1.6000
+starting utilization                            55.94%
+==============================================  ======================
+
+Floorplan
+~~~~~~~~~
+
+The kernel macros are 84 um tall in a core of 89.91 um, so a standing pair
+leaves 4.3 um above it, too little for rows: the floorplan cuts rows over a
+pair where the strip is under 10.8 um. The line buffers stand as two stacked
+pairs in a column at the west edge with the input logic below, as in
+``rmsc``'s column arrangement. Every macro stays upright (R0, MX, MY or R180):
+their supply pins are M4 bars that only cross the vertical M5 straps, and
+the floorplan check rejects a turned macro. The register block is fenced in
+a band 10.8 um deep under the north pins, because at the first placement it
+drifted south-west to the input stage, away from its AXI pins.
+
+Two arrangements of the kernel pair were placed, with scan flops, clock
+gates, OCV and uncertainty in the timing at SS:
+
+- (a) west: the pair flush with the south edge between the line-buffer
+  column and the register file, facing east into the lane as lane 0's pair
+  does in ``rmsc``, with the line-buffer data crossing it on M6.
+- (b) east: the pair flush with the east edge, its pins facing west into
+  the lane, and the output stage and east pins above it.
+
+==============================================  ================  ================
+Figure at placement                             (a) west          (b) east
+==============================================  ================  ================
+setup WNS / TNS at SS                           +22.9 ps / 0      +63.1 ps / 0
+global-route wire estimate                      309,172 um        234,968 um
+routing demand                                  19.3%             14.0%
+congestion over the lanes, mean / p90 / max     64.2 / 82.9 /     62.4 / 80.0 /
+                                                97.1%             100.0%
+congestion above kernel-macro height            48.8 / 80.6 /     41.5 / 56.8 /
+                                                91.2%             79.4%
+line-buffer logic to ``u_wrf``, mean a bit      44.3 um           36.9 um
+tap bus ``u_wrf`` to ``u_lane0``, mean a bit    8.9 um            3.9 um
+kernel bus to ``u_lane0``, mean a bit           50.4 um           28.0 um
+gcells over capacity                            0                 0
+==============================================  ================  ================
+
+We chose (b). In (a) the lane drifts east towards the output pins and away
+from its pair, so the kernel bus is long and the paths from the macros take
+the slack. In (b) the lane sits between the window register file and the
+pair, and the output stage has the east pins beside it. Bus lengths are
+half-perimeter lengths of placed pins (``scripts/bus_lengths.tcl``). The
+setting ``kernel_side west`` rebuilds (a).
+
+Pins
+~~~~
+
+The pins keep the grades' edges and order: pixel input on the west edge,
+output on the east edge, AXI and ``irq`` on the north edge, clocks, resets
+and scan as in ``rmsc``. The floorplan takes the order of ``rmsc``'s pin
+list and spaces the pins of each edge evenly over its free span on this
+die, at least two tracks apart. North and south pins stay off the span
+above the kernel pair and its halo.
+
+Power grid
+~~~~~~~~~~
+
+On ``rmsc``'s grid, with 2.0 mW per ``fakeram_256x128`` and 1.2 mW per
+``fakeregfile_128x64``, this die dropped 5.2% on ``VDD`` in the router's own
+analysis at placement. Two things carried it. At ``rmsc``'s 21.6 um M8 pitch
+only four strap pairs fit the 89.91 um core and left 21 um of rows under the
+north edge on the M7 straps alone. The densest drop was on the rails between
+core M5 straps in the lane, which packs tighter than in the grades. The
+derivative's grid therefore has:
+
+- M8 straps at 10.8 um (eight pairs, from 4.86 um above the core's south
+  edge), as in ``rmsc_1200``. M8 carries no signals.
+- Core M5 straps at 2.7 um, half ``rmsc``'s pitch.
+
+The estimate fell to 4.7% with the M8 change and to 1.9% with both. Every
+macro gets M4 to M5 vias (654 and 763 on the kernel macros' ``VDD``, 132 on
+each line buffer's), and sign-off's ``macros`` and ``grid`` checks pass on
+the placed trial.
+
+
 RTL freeze
 ----------
 
