@@ -138,8 +138,8 @@ if {[info exists flop_mean(clk)] && [info exists flop_mean(aclk)]} {
 # enable check (setup at SS, hold at FF) and the slew at the pin are
 # reported beside it.
 lassign $macro_lead_window($corner) lead_low lead_high
-if {[llength $macro_arrivals] != $macro_clock_pins} {
-  lappend faults "expected $macro_clock_pins macro clock pins, found [llength $macro_arrivals]"
+if {[llength $macro_arrivals] != $macro_clock_pin_count} {
+  lappend faults "expected $macro_clock_pin_count macro clock pins, found [llength $macro_arrivals]"
 }
 set gate_check [expr {$corner eq "ss" ? "max" : "min"}]
 set gates {}

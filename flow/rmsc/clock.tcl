@@ -56,8 +56,8 @@ foreach inst [$block getInsts] {
     lappend macro_pins [list $inst $iterm $gate [[lindex [$clock_net getBTerms] 0] getName]]
   }
 }
-if {[llength $macro_pins] != $macro_clock_pins} {
-  error "expected $macro_clock_pins macro clock pins, found [llength $macro_pins]"
+if {[llength $macro_pins] != $macro_clock_pin_count} {
+  error "expected $macro_clock_pin_count macro clock pins, found [llength $macro_pins]"
 }
 foreach entry $macro_pins {
   [[lindex $entry 2] findITerm CLK] disconnect

@@ -137,8 +137,8 @@ foreach inst [$block getInsts] {
   }
 }
 set trims [lsort -dictionary $trims]
-if {[llength $trims] != $macro_clock_pins} {
-  error "expected $macro_clock_pins macro clock trim buffers, found [llength $trims]"
+if {[llength $trims] != $macro_clock_pin_count} {
+  error "expected $macro_clock_pin_count macro clock trim buffers, found [llength $trims]"
 }
 
 # AXI CLOCK BALANCE
@@ -268,8 +268,17 @@ close $branch_report
 # between the two clocks, macro inputs as hold uncertainty on the macro clock
 # pins, which replaces the clocks' own, and input ports as a lower minimum
 # input delay. All are set in this session only.
-set constraints_text [read [set channel [open $sdc_file]]]
-close $channel
+# A level's constraints may source those of another level beside them.
+proc constraints_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  foreach {match name} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
+    append text "\n" [constraints_text [file join [file dirname $path] $name]]
+  }
+  return $text
+}
+set constraints_text [constraints_text $sdc_file]
 if {![regexp {set_clock_uncertainty -hold (\S+) \[all_clocks\]} $constraints_text -> clock_hold_uncertainty]} {
   error "no hold uncertainty for all clocks in $sdc_file"
 }

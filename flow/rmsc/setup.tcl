@@ -19,7 +19,7 @@ set sdc_by_mode {func constraints/rmsc_func.sdc shift constraints/rmsc_shift.sdc
 set ram_master fakeram_256x128               ;# kernel store, pins on the west edge
 set regfile_master fakeregfile_128x64        ;# line buffers, pins on the west edge
 set macro_masters [list $ram_master $regfile_master]
-set macro_clock_pins 12                      ;# two a line buffer, one a kernel macro
+set macro_clock_pin_count 12                 ;# two a line buffer, one a kernel macro
 
 # FLOORPLAN
 set core_utilization 0.56                    ;# cells with scan flops, plus macros

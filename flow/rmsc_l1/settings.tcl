@@ -44,4 +44,4 @@ set spare_gates 420
 
 # CLOCK TREE
 # Four line buffers with two clock pins each and one kernel pair
-set macro_clock_pins 10
+set macro_clock_pin_count 10
