@@ -213,6 +213,16 @@ most every second cycle:
   FIFO, which has 18 entries since the right pixel of a pair comes one cycle
   after the left one. One beat has left the FIFO beyond those received when
   ``out_ready`` falls at half rate, and two at full rate.
+- The fifo case stops the output after all but one beat of a frame, not all
+  but two, to leave the last beat alone in the output register. ``out_ready``
+  falls one cycle after the wait, and at full rate the beat taken in that
+  cycle is followed at once by the last one. At half rate the output
+  register is empty in every second cycle, so with the two-lane wait the
+  last beat stays in the FIFO and ``idle`` reads 0 whatever the output
+  register holds. The one-lane set then left ``out_pending`` stuck at 0 in
+  ``idle`` as a survivor of the mutants check, which the two-lane set
+  catches. With the later wait the one-lane fifo run reads ``idle`` as 1
+  under that fault and fails at that read.
 
 Waits for the register block, ``irq`` and the resets, and the limits of
 ``poll``, stay as they are. Every poll with a limit follows a wait for the

@@ -1434,8 +1434,12 @@ def case_fifo():
     run.send(*plans[2])
     run.wait_all_out()
 
-    # The flush fills the FIFO, so the last two beats follow each other once
-    # out_ready is high again, and the last one stays in the output register
+    # With two lanes the flush fills the FIFO, so the last two beats follow
+    # each other once out_ready is high again. out_ready falls a cycle after
+    # the wait, so one more beat leaves and the last one stays in the output
+    # register with the FIFO empty. At half rate the register is empty in every
+    # second cycle and the wait ends one beat later, since a last beat still in
+    # the FIFO would keep idle at 0 whatever the output register holds.
     run.say("last beat of a frame held in the output register, hold set meanwhile")
     run.rate(outrate=100)
     run.send(plans[2][0])
@@ -1443,7 +1447,10 @@ def case_fifo():
     run.rate(outrate=0)
     run.cycles_wait(run.stretch(100, "output blocked while the flush fills the FIFO"))
     run.rate(outrate=100)
-    run.wait_out(run.model.output_count() - 2)
+    last = run.model.output_count()
+    run.wait_out(run.lane_point(last - (2 if run.pace == 1 else 1), last - 2,
+                                "output stopped with the last beat alone in the output register, "
+                                "one beat later at half rate"))
     run.rate(outrate=0)
     run.model.busy = True
     run.cycles_wait(40)
