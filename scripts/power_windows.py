@@ -68,6 +68,14 @@ def level_settings(root, level):
     if not workload:
         raise PowerError(f"{config} names no [power] workload")
     plusargs = ["+" + word for word in re.split(r"[,\s]+", workload.replace("+", "")) if word]
+    # A run is named by its case's last folder (case=l1/workload runs as case=workload),
+    # so the bench entry of that name gives the plusargs.
+    for entry in design_text.get("bench", {}).get("plusargs", []):
+        words = entry.split()
+        named = [re.sub(r"^\+case=.*/", "+case=", word) for word in words]
+        if sorted(named) == sorted(plusargs):
+            plusargs = words
+            break
     grade = level.removesuffix("_eco")
     need(root / "constraints" / f"{grade}_func.sdc", "constraints")
     return {

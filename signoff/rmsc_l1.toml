@@ -63,7 +63,7 @@ reason = "the register block decodes 32-bit words, so address bits 1:0 are ignor
 # power-windows gives the other windows.
 [power]
 mode = "func"
-workload = "case=l1/workload,seed=1"
+workload = "case=workload,seed=1"
 from_ns = 18807.25
 to_ns = 24945.25
 
