@@ -59,3 +59,18 @@ rmsc_eco,setup_slack_ns,0.042011
 rmsc_eco,synth_cells,24863
 rmsc_eco,timed_endpoints,28416
 rmsc_eco,wire_length_um,290063
+rmsc_l1,bench_cycles,26490
+rmsc_l1,bench_px_per_kcycle,1000
+rmsc_l1,cell_area_um2,4001.63
+rmsc_l1,core_area_um2,9491.8
+rmsc_l1,die_area_um2,14206.9
+rmsc_l1,die_aspect,1.6
+rmsc_l1,excepted_endpoints,0
+rmsc_l1,exceptions,1
+rmsc_l1,hold_slack_ns,0.002534
+rmsc_l1,period_ns,1
+rmsc_l1,power_mw,27.8779
+rmsc_l1,setup_slack_ns,0.044931
+rmsc_l1,synth_cells,19151
+rmsc_l1,timed_endpoints,23826
+rmsc_l1,wire_length_um,209716

@@ -73,6 +73,10 @@ def read_def(path):
     return {"units": units, "die": tuple(v / units for v in die), "rows": rows, "components": components}
 
 
+# The core sits the same margin inside the die on every side, and the rows
+# start at its south-west corner. Rows may stop short of its other edges
+# where a macro stands flush with them (the one-lane derivative's kernel
+# pair on the east edge), so those edges come from the die.
 def core_of(design):
     units = design["units"]
     heights = sorted({y for _, y, _, _ in design["rows"]})
@@ -81,7 +85,11 @@ def core_of(design):
     y0 = min(y for _, y, _, _ in design["rows"])
     x1 = max(x + width for x, _, width, _ in design["rows"])
     y1 = max(y + row_height * count for _, y, _, count in design["rows"])
-    return tuple(round(v / units, 4) for v in (x0, y0, x1, y1))
+    die = [v * units for v in design["die"]]
+    core = (x0, y0, die[2] - (x0 - die[0]), die[3] - (y0 - die[1]))
+    if x1 > core[2] + 0.5 or y1 > core[3] + 0.5:
+        raise ValueError(f"rows reach past the core ({x1 / units:.3f}, {y1 / units:.3f} um)")
+    return tuple(round(v / units, 4) for v in core)
 
 
 # Spare gates and their ties are told by name, decap and fillers by master.

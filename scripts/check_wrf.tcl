@@ -216,7 +216,7 @@ foreach name [dict keys $mux_sources] {
   if {[string match $unit/g_slot*.pair* $name]} {
     lappend slot_registers $cell
     dict set source_kinds [get_full_name $cell] slot
-  } elseif {[string match $unit/*_sel* $name]} {
+  } elseif {1 in [lmap pattern $wrf_select_registers {string match $unit/$pattern $name}]} {
     lappend select_registers $cell
     dict set source_kinds [get_full_name $cell] select
   } else {

@@ -20,6 +20,7 @@ set ram_master fakeram_256x128               ;# kernel store, pins on the west e
 set regfile_master fakeregfile_128x64        ;# line buffers, pins on the west edge
 set macro_masters [list $ram_master $regfile_master]
 set macro_clock_pin_count 12                 ;# two a line buffer, one a kernel macro
+set wrf_select_registers {*_sel*}            ;# register-file registers that steer its reads
 
 # FLOORPLAN
 set core_utilization 0.56                    ;# cells with scan flops, plus macros

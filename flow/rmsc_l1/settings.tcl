@@ -45,3 +45,9 @@ set spare_gates 420
 # CLOCK TREE
 # Four line buffers with two clock pins each and one kernel pair
 set macro_clock_pin_count 10
+
+# REGISTER FILE
+# With one lane the read of the right pixel is steered by the release's
+# cycle-8 flag as well as by the slot selects (its name with or without
+# escaped brackets).
+set wrf_select_registers {*_sel* {valid\[8\]*} {valid\\\[8\\\]*}}
