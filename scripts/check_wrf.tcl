@@ -26,7 +26,7 @@ foreach file_name $input_files {
   }
 }
 set unit u_wrf
-set consumers {classifier u_cls/* lane0 u_lane0/* lane1 *u_lane1/*}
+set consumers $wrf_consumers
 set scan_pins {SI SE}
 
 set flow_corners {ss}

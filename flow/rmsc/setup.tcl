@@ -21,6 +21,7 @@ set regfile_master fakeregfile_128x64        ;# line buffers, pins on the west e
 set macro_masters [list $ram_master $regfile_master]
 set macro_clock_pin_count 12                 ;# two a line buffer, one a kernel macro
 set wrf_select_registers {*_sel*}            ;# register-file registers that steer its reads
+set wrf_consumers {classifier u_cls/* lane0 u_lane0/* lane1 *u_lane1/*}
 
 # FLOORPLAN
 set core_utilization 0.56                    ;# cells with scan flops, plus macros

@@ -47,7 +47,8 @@ set spare_gates 420
 set macro_clock_pin_count 10
 
 # REGISTER FILE
-# With one lane the read of the right pixel is steered by the release's
-# cycle-8 flag as well as by the slot selects (its name with or without
+# One lane reads the file, and the release's cycle-8 flag steers the read
+# of the right pixel beside the slot selects (its name with or without
 # escaped brackets).
+set wrf_consumers {classifier u_cls/* lane0 u_lane0/*}
 set wrf_select_registers {*_sel* {valid\[8\]*} {valid\\\[8\\\]*}}
