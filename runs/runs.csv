@@ -48,3 +48,6 @@ signoff-7,2026-12-20,c7383e8,signoff,52.3,0.0,3.2,0,0,4853.7,58.5,rmsc release 1
 signoff-1200-6,2026-12-20,c7383e8,signoff,39.1,0.0,4.5,0,0,4852.0,58.2,rmsc_1200 release 1.3: SIGNOFF PASS func and shift at SS TT FF with the record written; every own check passes; streaming power 58.75 mW (1.2: 78.55); IR 1.17%; 225 hold buffers; SLVT 21.6%; macro leads 47.6-53.5 ps SS
 release-1.3,2026-12-20,1c34574,signoff,39.1,0.0,3.2,0,0,n/a,n/a,clean checkouts: make signoff RELEASE=1 for rmsc and rmsc_1200 both SIGNOFF PASS with record 17 of 17 and every own check; synthesized netlists routed and final databases DEFs and netlists byte for byte those of signoff-7 and signoff-1200-6
 l1-two-lane,2026-12-20,23d16d1+work,signoff,52.3,0.0,3.2,0,0,4853.7,n/a,rmsc_l1 configuration on the two-lane build (design.json and rmsc's 1.3 layout): SIGNOFF FAIL as intended on goals bench_px_per_kcycle 2000 (max 1005) and macro_area_um2 6741.5 (max 3933) and die_area_um2 21068 (max 14800); 27 checks passed
+signoff-l1-0a,2026-12-20,ff4b89e,eco,n/a,n/a,n/a,0,n/a,n/a,n/a,rmsc_l1 first layout: stopped in the ECO stage (hold uncertainty read from the text of an SDC that sources rmsc's); the stage now follows the source line
+signoff-l1-0b,2026-12-20,aeff18a,signoff,n/a,n/a,n/a,0,n/a,n/a,n/a,rmsc_l1: stopped in sign-off after power and ir could not run (workload named case=l1/workload; runs are named by the case's last folder)
+signoff-l1-1,2026-12-20,b967eaf,signoff,44.9,0.0,2.5,0,0,4001.6,60.1,rmsc_l1 first sign-off: SIGNOFF PASS func and shift at SS TT FF with the record written; own checks: utilization and register-file checks failed on their one-lane reading and were corrected (layout byte for byte the same); streaming power 27.88 mW; IR 0.36%; 227 hold buffers (scan hop 98); SLVT 2.2%; macro leads 43.4-49.8 ps SS
