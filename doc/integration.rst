@@ -3,11 +3,12 @@ Rysy-RMSC integration notes
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
 flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
-with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.3, the
-present one, is a full-layer revision of both grades with the held interrupt
-in the RTL and gated SRAM clocks; its section below gives what changed for
-the chip and the figures of its runs, and the section on release 1.2 gives
-that release's. Elsewhere every figure is from run ``signoff-4`` of release
+with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.4, the
+present one, adds the one-lane derivative ``rmsc_l1`` on a smaller die and
+keeps both grades as released in 1.3; its section below covers the
+derivative. Release 1.3 was a full-layer revision of both grades with the
+held interrupt in the RTL and gated SRAM clocks, and its section gives what
+changed for the chip and the figures of its runs. Elsewhere every figure is from run ``signoff-4`` of release
 1.0 unless another run is named; the interface, pins, outline and budgets
 are the same in every release.
 
@@ -197,6 +198,103 @@ Known limits
   the block's netlist and SPEF sees the same paths.
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
+
+Release 1.4: the one-lane derivative ``rmsc_l1``
+------------------------------------------------
+
+Release 1.4 adds a third hard macro for a chip that needs half the pixel
+rate: ``rmsc_l1``, the same RTL with one tap lane, at 1.0 GHz on a die of
+its own. The grades ``rmsc`` and ``rmsc_1200`` are those of release 1.3,
+rebuilt byte for byte from the release 1.4 sources (run ``release-1.4``), so
+nothing changes for a chip that uses them. The figures below are from run
+``signoff-l1-1``.
+
+What differs from ``rmsc``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The rate. The lane computes the two pixels of a beat one after the
+  other, so over a frame's steady phase the block takes and gives one beat
+  every two cycles (1,000 output pixels per 1,000 cycles, 1.0 Gpixel/s).
+  This is an average: the input takes several beats in consecutive cycles
+  at a frame start, and the output FIFO (18 entries) drains at one beat a
+  cycle after back pressure, so the receiver must take beats back to back,
+  as with ``rmsc``.
+- The ports, their names and widths, the budgets, the register map (EVENTS
+  included), the resets and the bit-exact output are ``rmsc``'s. Software
+  sees one kernel store: a readback of lane 1 (``KCLASS`` lane bit set)
+  reads lane 0's store, as the interface document says.
+- Six SRAM macros: the four line buffers (``fakeregfile_128x64``) and one
+  kernel pair (``fakeram_256x128``), each clock pin with its own clock gate
+  as in release 1.3. The chip's GDS merge fills six black boxes.
+- The outline, the pin places and the supply grid are the derivative's
+  own (below). The views carry the cell name ``rmsc_l1``, and ``make views
+  LEVEL=rmsc_l1`` writes them under the same file names as the grades'.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 150.768 x 94.230 um (1.6:1, 14,207 um2), the core 2.16 um inside
+it. The kernel pair stands on the east edge, the line buffers in a column on
+the west edge. The pins keep the grades' edges and order:
+
+=======================================  ======  ===============================
+Ports                                    Edge    Place, from the die's corner
+=======================================  ======  ===============================
+``in_*``                                 west    y 12.4 to 14.6 um
+``out_*``                                east    y 90.2 to 92.7 um, above the
+                                                 kernel pair
+``s_axi_*``, ``irq``, ``aresetn``        north   x 53.0 to 96.1 um
+``aclk``                                 north   x 81.9 um
+``clk``                                  south   x 70.7 um
+``rst_n``, ``scan_en``                   south   x 107.8 and 76.4 um
+``scan_in``, ``scan_out``                south   x 4.1 to 106.1 um
+=======================================  ======  ===============================
+
+The signal layers are M2 to M7, and the supply pins the M8 and M9 straps, as
+in the grades. The M8 straps have a 10.8 um pitch here.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The mean flop insertion is 206.0 ps for ``clk`` and 211.4 ps for ``aclk``
+at SS, and 124.7 and 124.9 ps at FF, so the chip's tree can treat both as
+one sink group with about 208 ps of latency at SS. The skew over the
+``clk`` flops is 11.2 ps at SS and the clock slew at most 26.9 ps at TT.
+The ten SRAM clock pins lead the flops by 43.4 to 49.8 ps at SS and 26.1 to
+32.6 ps at FF, and take no edge at idle, in reset or in shift. The 16 scan
+chains hold 4,475 flops with the same ports and lockup as the grades.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power at TT from ``make power-windows LEVEL=rmsc_l1`` (run
+``signoff-l1-1``), beside ``rmsc`` (run ``signoff-7``):
+
+==========================================  ========  ========
+Window, mW at TT                            rmsc_l1   rmsc
+==========================================  ========  ========
+streaming (operating power)                 27.88     47.82
+kernel load                                 10.90     15.10
+whole workload run                          16.76     22.36
+idle, clocks running                        10.78     14.89
+of streaming: SRAM specification figures    8.80      12.80
+of streaming: SRAM Liberty energy           7.77      15.58
+energy per output pixel, streaming          27.9 pJ   23.9 pJ
+==========================================  ========  ========
+
+At half the rate the fixed part weighs more: the six macros' figures, the
+clock tree and the leakage do not halve with the pixel rate, so an output
+pixel costs 17% more energy than in ``rmsc``. The static drop at the
+streaming power is 0.36% on ``VDD`` and 0.35% on ``VSS`` from the M9 pins,
+which leaves the chip's grid 2.64% of the 3% budget.
+
+Known limits of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF has 2.5 ps to spare (the kernel readback words into the
+  register block), against 3.2 ps in ``rmsc``.
+- As in the grades: typical-only SRAM timing and power, timing models for
+  ``func`` only, no antenna rules or LVS deck, black-box SRAMs in the GDS.
 
 Release 1.3
 -----------
