@@ -299,7 +299,7 @@ SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 RELEASED_LEVELS := rmsc rmsc_1200
 RELEASE_CHECKS := $(if $(filter $(GRADE),$(RELEASED_LEVELS)),supply-check release-match-check \
                     $(if $(ECO_BASE),,release-digest-check))
-OWN_CHECKS := layout-checks xcheck level-check floorplan-check scan-check $(RELEASE_CHECKS) \
+OWN_CHECKS := layout-checks xcheck level-check floorplan-check macro-vias-check scan-check $(RELEASE_CHECKS) \
               held-case macro-edges macro-edges-final
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v \
               SCAN_CHAINS=$(BUILD)/$(if $(ECO_BASE),final,cts)/scan_chains.rpt

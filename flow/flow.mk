@@ -428,6 +428,24 @@ hold-correlation: $(RMSC_BUILD)/final/rmsc.odb
 	@$(PYTHON) scripts/hold_correlation.py --flow $(CHECK_DIR)/hold/flow.tsv \
 	  --signoff $(CHECK_DIR)/hold/signoff.tsv | tee $(CHECK_DIR)/hold/correlation.rpt
 
+# MACRO SUPPLY VIAS
+# Every macro takes its supply through M4 to M5 vias where the grid's M5
+# straps cross its M4 bars; a macro turned by 90 degrees would get none. The
+# report counts them by macro and net on the final DEF, and the check must
+# fail on a copy whose M4 to M5 vias are renamed away.
+.PHONY: macro-vias-check
+macro-vias-check: $(RMSC_BUILD)/final/rmsc.def
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_macro_vias.py $< $(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeregfile_128x64.lef,$(GDS_LEFS))) \
+	  --report $(CHECK_DIR)/macro_vias.rpt
+	@sed 's/VIA45/VIA4X/g' $< > $(CHECK_DIR)/macro_vias_removed.def
+	@if $(PYTHON) scripts/check_macro_vias.py $(CHECK_DIR)/macro_vias_removed.def \
+	    $(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeregfile_128x64.lef,$(GDS_LEFS))) \
+	    > $(CHECK_DIR)/macro_vias_removed.log; then \
+	  echo "macro-vias-check passed on a layout without M4 to M5 vias"; rm -f $(CHECK_DIR)/macro_vias_removed.def; exit 1; fi
+	@rm -f $(CHECK_DIR)/macro_vias_removed.def
+	@echo "macro-vias-check failed as it should without the vias: $$(grep -c '^FAULT' $(CHECK_DIR)/macro_vias_removed.log) faults"
+
 # RELEASE MATCH
 # A change of a grade (level NAME_eco) is made in metal on the grade's base
 # layout and keeps every supply shape of it. A base keeps the last release's
