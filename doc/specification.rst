@@ -1110,8 +1110,22 @@ derivative's grid therefore has:
 
 The estimate fell to 4.7% with the M8 change and to 1.9% with both. Every
 macro gets M4 to M5 vias (654 and 763 on the kernel macros' ``VDD``, 132 on
-each line buffer's), and sign-off's ``macros`` and ``grid`` checks pass on
-the placed trial.
+each line buffer's), which ``make macro-vias-check`` counts on the final
+DEF of every level, and sign-off's ``macros`` and ``grid`` checks pass on the
+placed trial.
+
+Clock trees and closure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in the grades: a clock gate for each of the ten
+macro clock pins between the macro's branch buffer and its trim, the scan
+chains reordered by clock leaf in the tree stage before its hold repair,
+``aclk`` balanced to ``clk``, and hold repaired at each class's margin. No
+setting of the tree or the repair differs from ``rmsc``'s. The derivative
+closed on its first layout (run ``signoff-l1-1``): +44.9 ps of setup at SS,
++22.5 ps of hold at SS and +2.5 ps at FF, no global-route overflow, 2.2% SLVT
+cells, the macro pins 43.4 to 49.8 ps ahead of the flops at SS, and a static
+drop of 0.36% at the streaming power of 27.88 mW.
 
 
 RTL freeze

@@ -204,8 +204,8 @@ The one-lane derivative ``rmsc_l1`` runs the same cases from
 ``tests/cases/l1``, which ``python3 model/gen_cases.py --lanes 1`` writes and
 ``make cases`` renews together with the two-lane set. The images, kernels,
 register accesses and expected outputs are the same. Only the waits that
-cover stream work change, because one lane takes a beat and gives a pair at
-most every second cycle:
+cover stream work change, because over the steady phase one lane takes and
+gives a beat every second cycle:
 
 - ``cycles`` waits that let the stream fill the FIFO, stall the input or
   drain the pipeline are doubled.
@@ -248,6 +248,14 @@ pixel data therefore has no cause in timing. The target then applies each
 patch in ``tests/cases_compare`` to a copy of the sets (a changed pixel, a
 changed read value, an unlisted wait and a listed line that does not differ)
 and fails unless the comparison fails on each.
+
+On the derivative's RTL the twelve runs and the held run pass, and its
+sign-off (run ``signoff-l1-1``) passes them on the synthesized and final
+netlists too. Judged in the derivative's configuration, coverage is 100% of
+lines and 99.7% of branches with the held run (99.3% and 98.7% by the
+twelve runs alone; the missed branch is the default of a constant function
+in ``rmsc_lane``), and the mutants check catches 29 of 30 mutants and 19 of
+20 in control logic, the two survivors being those of the grades.
 
 Input ready and timed commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
