@@ -1,6 +1,58 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the one-lane derivative ``rmsc_l1`` for a chip that needs
+half the pixel rate (one lane, 1.0 Gpixel/s at 1.0 GHz, six SRAM macros on
+a die of 150.768 x 94.230 um), and keeps both grades as released in 1.3. It
+is the commit tagged ``v1.4``, signed off at all three levels in run
+``release-1.4`` from clean checkouts of ``2ce6e73``.
+
+Contents
+~~~~~~~~
+
+- The level ``rmsc_l1``: the same RTL with ``LANES = 1``, set by the define
+  ``RMSC_LANES=1`` of its design file, which reaches synthesis, the
+  equivalence checks, the four-state check, the held run and the macro
+  clock edge bench. A level check counts six macros and no ``g_lane1``.
+- The derivative's vector set (``tests/cases/l1``) from the same generator,
+  scenarios and seeds with the lane count as its new input, and ``make
+  cases-compare``, which lists each run whose expected outputs differ from
+  the two-lane set with its cause.
+- Its floorplan in ``flow/rmsc_l1``: the kernel pair flush with the east
+  edge facing west, chosen over a west arrangement at placement; the
+  grades' pin edges and order; a supply grid with M8 at 10.8 um and core M5
+  at 2.7 um.
+- Its hand-off views (cell ``rmsc_l1``), register file report, integration
+  notes section and power by window.
+- ``rmsc`` and ``rmsc_1200`` unchanged: their seven files equal release
+  1.3's, which ``make signoff`` and CI now check against
+  ``signoff/release-1.3``.
+- CI runs the three levels side by side.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table, where each figure names its run. ``rmsc_l1`` has
++44.9 ps of setup at SS and +2.5 ps of hold at FF, draws 27.88 mW while
+streaming (27.9 pJ an output pixel, against 23.9 pJ in ``rmsc``) and drops
+0.36% on its supply.
+
+Known limits
+~~~~~~~~~~~~
+
+- The one-lane rate is an average over the steady phase: the input takes
+  beats back to back at a frame start, and the output FIFO drains at one
+  beat a cycle after back pressure.
+- Hold at FF has 2.5 ps to spare in ``rmsc_l1``. Its scan hops took 98 hold
+  buffers, against 20 in ``rmsc``, for a reason not yet studied.
+- As in release 1.3: typical-only SRAM timing and power, no antenna rules
+  or LVS deck, black boxes for the SRAMs in the GDS, DRC on a sample of
+  windows, timing models for ``func`` only, and two mutant survivors whose
+  visibility at the ports is undecided.
+
 Release 1.3
 -----------
 
