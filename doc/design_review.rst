@@ -11,8 +11,9 @@ tests now show it. R13 needed a change of the register block. The plan of the
 1.2 GHz speed grade ``rmsc_1200`` gave S1 to S3, the plan of release 1.2
 (spare cells, decap and a change in metal alone) gave E1 to E3, and the
 plan of release 1.3 (the held event in the RTL, gated macro clocks and the
-hold repair) gave P1 to P4. The last column says where each test or run
-stands.
+hold repair) gave P1 to P4, and the plan of release 1.4 (the one-lane
+derivative ``rmsc_l1``) gave D1 to D5. The last column says where each test
+or run stands.
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +395,80 @@ stands.
      - passing: ``rmsc`` 143 hold buffers (scan hops 20, crossings 10, macro
        inputs 0, other 113; release 1.2: 1,300, 363, 172, 176),
        ``rmsc_1200`` 225 (34, 83, 0, 108; release 1.2: 740, 134, 209, 251)
+   * - D1
+     - The lane count reaches only the sign-off command. Sign-off applies
+       the design file's defines, but synthesis, the equivalence check, the
+       four-state check, the held run and the macro clock edge bench read
+       the file list alone, so with ``LEVEL=rmsc_l1`` they would run two
+       lanes and pass; with the define the edge bench would stop on ten
+       macro clock pins against twelve.
+     - high
+     - make reads the defines once from the level's design file and passes
+       them to every run that reads the RTL. A level check counts the
+       synthesized macros by master and finds no ``g_lane1`` with one lane.
+       The edge bench takes its pins and lane phases from the lane count.
+     - ``make level-check``, ``xcheck``, ``held-case``, ``macro-edges``,
+       ``macro-edges-final`` and ``equiv`` with ``LEVEL=rmsc_l1``; the level
+       check and the edge bench given the other lane count's netlist.
+     - passing in run ``signoff-l1-1`` and CI: six macros and no
+       ``g_lane1``; four-state check; held run on the RTL, the synthesized
+       and the final netlists; edge bench with ten pins on the RTL and the
+       final netlist, 364 and 7 failures with the two faulty gates; placed
+       netlist proved equal to the one-lane RTL. The level check fails on
+       ``rmsc``'s netlist judged as ``rmsc_l1`` (four ``fakeram_256x128``,
+       5,731 ``g_lane1`` instances)
+   * - D2
+     - The grades guarded at the netlist only. The floorplan script placed
+       two kernel pairs, so the derivative changes shared layout scripts,
+       while the plan compared only the grades' synthesized netlists.
+     - high
+     - The grades are built from the release 1.4 sources, and their
+       synthesized netlist, placed DEF, routed database and DEF and final
+       database, DEF and netlist must equal release 1.3's (digests in
+       ``signoff/release-1.3``, ``make release-digest-check``, part of
+       ``make signoff`` for a grade). The derivative's floorplan is in its
+       own settings, and the shared floorplan script takes one pair only
+       where the settings say so.
+     - ``make signoff RELEASE=1`` for both grades on clean clones of the
+       release commit; CI compares the synthesized netlists and placed
+       DEFs.
+     - passing in run ``release-1.4``: seven of seven files equal to
+       release 1.3's in each grade; CI's two digests of each grade
+   * - D3
+     - The limits could not tell one lane from two: the size check allows
+       1.5 times the cell ceiling, and the macro-area and throughput goals
+       had minimums only, so a two-lane netlist passed under the
+       derivative's limits.
+     - medium
+     - The locked goals hold the macro area to the six macros and the
+       throughput to 995 to 1,005 pixels per 1,000 cycles.
+     - A whole sign-off of the derivative's configuration on the two-lane
+       build (``design.json`` and ``rmsc``'s release 1.3 layout).
+     - passing: run ``l1-two-lane`` fails the throughput goal (2,000) and
+       the macro-area goal (6,741.5 um2), and the die goal (21,068 um2)
+   * - D4
+     - A turned kernel macro cannot reach the grid: its supply pins are
+       horizontal M4 bars, which only the vertical M5 straps cross.
+     - medium
+     - Macros stand in R0, MX, MY or R180 only; the second trial stands the
+       pair at the east edge with its pins facing west.
+     - The floorplan check on a placed DEF with one kernel macro turned;
+       ``make macro-vias-check``, which counts the M4 to M5 vias of each
+       macro by net on the final DEF and must fail on a copy without them;
+       sign-off's ``macros``, ``grid`` and ``ir`` on the layout.
+     - passing: the floorplan check fails on ``u_ks0/u_sram_a.u_mem``
+       turned to E; 654 and 763 vias on the kernel macros' ``VDD``, 132 on
+       each line buffer's, and 12 faults on the copy without vias;
+       ``macros``, ``grid`` and ``ir`` pass on the placed trial (the first
+       two) and in run ``signoff-l1-1`` (drop 0.36% on ``VDD``)
+   * - D5
+     - Three levels in CI would overrun its 20 to 30 minutes, run one
+       after the other.
+     - low
+     - CI runs the three levels side by side, each in a make of its own,
+       with the grades' synthesized netlists and placed DEFs compared with
+       release 1.3's digests.
+     - ``.ci/run`` on a clean clone with an empty home, timed.
+     - passing: 34 steps passed, 0 failed, in 14 minutes on a clean
+       clone of ``fadf5ca``
+
