@@ -2,7 +2,7 @@
 set units {rmsc_seq rmsc_lb rmsc_wrf rmsc_cls rmsc_ks rmsc_lane rmsc_out rmsc_regs}
 set settings [dict create top rmsc out build/rmsc/synth sdc constraints/rmsc_func.sdc \
                           keep $units resets {rst_n aresetn} effort high threads 4 dont_use {} \
-                          defines {}]
+                          defines {} memory_views build/memory]
 set rtl_files {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -18,8 +18,8 @@ set_thread_count [dict get $settings threads]
 
 # LIBRARIES
 # LVT and SLVT logic at SS. The RVT sequential view is read only for the clock gate that the
-# RTL instantiates. The macros come last because the first file sets the time unit (ps) and
-# theirs is in ns.
+# RTL instantiates. The memories' slow views (make memory-views) come last because the first
+# file sets the time unit (ps) and theirs is in ns.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 foreach vt {LVT SLVT} {
@@ -29,8 +29,9 @@ foreach vt {LVT SLVT} {
   read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty $nldm/fakeram_256x128.lib
-read_liberty $nldm/fakeregfile_128x64.lib
+foreach memory {fakeram_256x128 fakeregfile_128x64} {
+  read_liberty [dict get $settings memory_views]/${memory}_slow.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
