@@ -23,6 +23,20 @@ LEVEL_SDC := constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc
 LEVEL_TAG := $(if $(filter rmsc,$(LEVEL)),,-$(LEVEL))
 
 include tools/tools.mk
+
+# MEMORY VIEWS
+# The kit times the memories at the typical corner only. Their slow and fast
+# views are derived at build time from that view and the kit's own corner
+# ratios, and every timing run of every level reads them from here.
+MEMORY_VIEWS := build/memory
+MEMORY_MASTERS := fakeram_256x128 fakeregfile_128x64
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MEMORY_TYPICAL := $(addprefix $(KIT_NLDM)/,$(addsuffix .lib,$(MEMORY_MASTERS)))
+MEMORY_LIBS := $(foreach master,$(MEMORY_MASTERS),$(MEMORY_VIEWS)/$(master)_slow.lib $(MEMORY_VIEWS)/$(master)_fast.lib)
+MEMORY_KIT_FILES := $(sort $(wildcard $(addprefix $(KIT_NLDM)/asap7sc7p5t_,$(foreach group,SEQ INVBUF,\
+                      $(foreach flavour,RVT LVT SLVT SRAM,$(group)_$(flavour)_*_nldm_2*.lib*)))))
+MEMORY_VIEWS_PATCHES := $(sort $(wildcard tests/memory_views/*.patch))
+
 -include flow/flow.mk
 
 SIGNOFF := signoff
@@ -84,10 +98,35 @@ ifneq ($(ECO_BASE),)
 $(RTL): eco-src ;
 endif
 
+# MEMORY VIEWS
+.PHONY: memory-views memory-views-check
+memory-views:
+	$(call stage,$(MEMORY_VIEWS)/stamp,scripts/memory_views.py $(MEMORY_TYPICAL) $(MEMORY_KIT_FILES),\
+	  python3 scripts/memory_views.py --kit $(KIT_NLDM) $(addprefix --memory ,$(MEMORY_TYPICAL)) \
+	    --out $(MEMORY_VIEWS))
+
+$(MEMORY_LIBS): memory-views ;
+
+# Each patch in tests/memory_views damages a copy of a typical view, and the
+# derivation must refuse it.
+memory-views-check: memory-views
+	@test -n "$(MEMORY_VIEWS_PATCHES)" || { echo "memory-views-check: no patch to fail with"; false; }
+	@for patch in $(MEMORY_VIEWS_PATCHES); do \
+	  work=$(MEMORY_VIEWS)/check/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work && cp $(MEMORY_TYPICAL) $$work/ \
+	    && patch -s -d $$work -p1 < $$patch || exit 1; \
+	  python3 scripts/memory_views.py --kit $(KIT_NLDM) $(addprefix --memory $$work/,$(addsuffix .lib,$(MEMORY_MASTERS))) \
+	    --out $$work/out > $$work/derive.log 2>&1; \
+	  if [ $$? -ne 1 ] || ! grep -q "^memory_views: " $$work/derive.log; then \
+	    cat $$work/derive.log; echo "memory-views-check: no failure with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(head -n 1 $$work/derive.log)"; \
+	done
+	@echo "memory-views-check: the views were derived, and each damaged copy was refused"
+
 # SYNTHESIS
-synth: $(if $(ECO_BASE),eco-src)
-	$(call stage,$(BUILD)/synth/stamp,$(RTL) $(SDC) $(SYN_SCRIPT) tools/tools.mk,\
-	  $(SYN_RUN) $(SYN_DEFINES) out=$(BUILD)/synth sdc=constraints/$(GRADE)_func.sdc $(RTL) \
+synth: $(if $(ECO_BASE),eco-src) memory-views
+	$(call stage,$(BUILD)/synth/stamp,$(RTL) $(SDC) $(SYN_SCRIPT) tools/tools.mk $(MEMORY_LIBS),\
+	  $(SYN_RUN) $(SYN_DEFINES) out=$(BUILD)/synth sdc=constraints/$(GRADE)_func.sdc memory_views=$(MEMORY_VIEWS) $(RTL) \
 	  > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/synth/synth.log; false; })
 

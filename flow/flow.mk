@@ -21,7 +21,7 @@ START_BUILD := $(or $(ECO_BASE_BUILD),$(RMSC_BUILD))
 FLOW_SDC := $(sort constraints/$(FLOW_GRADE)_func.sdc constraints/$(FLOW_GRADE)_shift.sdc constraints/rmsc_ports.sdc \
               $(if $(filter rmsc_l1,$(FLOW_GRADE)),constraints/rmsc_func.sdc constraints/rmsc_shift.sdc))
 FLOW_COMMON := $(wildcard flow/lib/*.tcl) $(FLOW_HOOKS) flow/rmsc/setup.tcl flow/rmsc/scan.tcl \
-               $(FLOW_LEVEL_SETTINGS) $(FLOW_SDC)
+               $(FLOW_LEVEL_SETTINGS) $(FLOW_SDC) $(MEMORY_LIBS)
 FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) FLOW_LEVEL=$(FLOW_LEVEL) FLOW_HOOKS=$(FLOW_HOOKS) \
            PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
 
@@ -92,7 +92,7 @@ $(RMSC_BUILD)/floorplan/rmsc.def: $(RMSC_BUILD)/floorplan/rmsc.odb
         clock-check wrf-check vt-check utilization-check
 
 FLOW_STAGE_COMMON := $(wildcard flow/lib/*.tcl) flow/rmsc/setup.tcl $(FLOW_LEVEL_SETTINGS) \
-                     $(FLOW_SDC)
+                     $(FLOW_SDC) $(MEMORY_LIBS)
 
 # As flow_stage, with more environment ($(2)) and a log of its own name ($(3)).
 define flow_stage_with

@@ -184,7 +184,7 @@ if {$role eq "block"} {
     error "check_liberty: $::env(CHECK_LIBERTY) holds no library ${design}_$corner"
   }
   foreach master $macro_masters {
-    read_liberty [file join $lib_dir $master.lib]
+    read_liberty [flow_macro_lib $master $corner]
   }
   read_verilog $top_file
   link_design ${design}_top

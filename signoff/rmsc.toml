@@ -26,13 +26,17 @@ name = "shift"
 sdc = ["constraints/rmsc_shift.sdc"]
 
 # MACROS
+# The slow and fast views are derived from the kit's typical view by make
+# memory-views, outside the layout folder, so that any layout reads the same.
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/memory/fakeram_256x128_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "build/memory/fakeram_256x128_fast.lib" }
 model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "build/memory/fakeregfile_128x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/memory/fakeregfile_128x64_fast.lib" }
 model = ["sim/fakeregfile_128x64.sv"]
 
 # SCAN

@@ -41,7 +41,28 @@ proc flow_read_lefs {macro_masters} {
   }
 }
 
-# The macros have a typical view only, so each corner reads the same file.
+# MEMORY VIEWS
+# The kit times the memories at typical only. The slow and fast corners read
+# the views that make memory-views derives from it; MEMORY_VIEWS=typical gives
+# the kit's typical view at every corner, the model of releases 1.0 to 1.4.
+set memory_views build/memory
+if {[info exists ::env(MEMORY_VIEWS)] && $::env(MEMORY_VIEWS) ne ""} {
+  set memory_views $::env(MEMORY_VIEWS)
+}
+array set memory_view_role {ss slow ff fast}
+
+proc flow_macro_lib {master corner} {
+  global lib_dir memory_views memory_view_role
+  if {$corner eq "tt" || $memory_views eq "typical"} {
+    return [file join $lib_dir $master.lib]
+  }
+  set view [file join $memory_views ${master}_$memory_view_role($corner).lib]
+  if {![file exists $view]} {
+    error "no $memory_view_role($corner) view of $master in $memory_views (make memory-views)"
+  }
+  return $view
+}
+
 proc flow_read_libraries {macro_masters} {
   global lib_dir vt_flavours lib_groups flow_corners corner_tag
   if {[llength $flow_corners] > 1} {
@@ -64,7 +85,7 @@ proc flow_read_libraries {macro_masters} {
       }
     }
     foreach master $macro_masters {
-      read_liberty {*}$corner_option [file join $lib_dir $master.lib]
+      read_liberty {*}$corner_option [flow_macro_lib $master $corner]
     }
   }
 }
