@@ -290,31 +290,38 @@ release-equiv:
 	@test -n "$(RELEASED_LAYOUT)" || { echo "release-equiv: set RELEASED_LAYOUT"; exit 1; }
 	$(SIGNOFF) run $(CONFIG) --only equiv,rtl -D layout=$(RELEASED_LAYOUT) --out $(REPORTS)/release-equiv$(LEVEL_TAG)
 
-# RELEASE DIGESTS
-# The grades are rebuilt byte for byte from later sources: signoff/release-1.3
-# holds the sha256 of release 1.3's synthesized netlist, placed DEF, routed
-# database and DEF and final database, DEF and netlist of each grade, written
-# by release-digests at that release. DIGEST_FILES picks the files to compare
-# (CI takes the two that it builds); DIGEST_BUILD the build to compare.
-RELEASE_FILES := synth/rmsc.v place/rmsc.def route/rmsc.odb route/rmsc.def final/rmsc.odb final/rmsc.def final/rmsc.v
-RELEASE_SHA := signoff/release-1.3/$(LEVEL).sha256
-DIGEST_FILES ?= $(RELEASE_FILES)
+# REFERENCE DIGESTS
+# Every level is rebuilt byte for byte from its sources: signoff/digests holds
+# the sha256 of each level's synthesized netlist, placed DEF, routed database
+# and DEF and final database, DEF and netlist, from the signed-off run that
+# each file's first line names. A landing that changes a layout on purpose
+# renews them (make digests DIGEST_RUN=name) with a run record that gives the
+# cause. DIGEST_FILES picks the files to compare (CI takes the two that it
+# builds); DIGEST_BUILD the build to compare.
+DIGEST_FILES_ALL := synth/rmsc.v place/rmsc.def route/rmsc.odb route/rmsc.def final/rmsc.odb final/rmsc.def final/rmsc.v
+DIGEST_SHA := signoff/digests/$(LEVEL).sha256
+DIGEST_FILES ?= $(DIGEST_FILES_ALL)
 DIGEST_BUILD ?= $(BUILD)
+DIGEST_RUN ?=
 
-.PHONY: release-digests release-digest-check
-release-digests:
-	@{ echo "# sha256 of $(LEVEL)'s files of release 1.3 (run release-1.3), written by make release-digests"; \
-	   (cd $(BUILD) && sha256sum $(RELEASE_FILES)); } > $(RELEASE_SHA).new && mv $(RELEASE_SHA).new $(RELEASE_SHA)
+.PHONY: digests digest-check
+digests:
+	@test -n "$(DIGEST_RUN)" || { echo "digests: set DIGEST_RUN to the run that built $(BUILD)"; exit 1; }
+	@mkdir -p $(dir $(DIGEST_SHA))
+	@{ echo "# sha256 of $(LEVEL)'s files of run $(DIGEST_RUN) (commit $$(git rev-parse --short HEAD)), written by make digests"; \
+	   (cd $(BUILD) && sha256sum $(DIGEST_FILES_ALL)); } > $(DIGEST_SHA).new && mv $(DIGEST_SHA).new $(DIGEST_SHA)
 
-release-digest-check:
-	@test -f $(RELEASE_SHA) || { echo "release-digest-check: no digests for $(LEVEL)"; exit 1; }
-	@status=0; for file in $(DIGEST_FILES); do \
-	  expected=$$(awk -v file=$$file '$$2 == file {print $$1}' $(RELEASE_SHA)); \
-	  if [ -z "$$expected" ]; then echo "$$file: no release digest"; status=1; continue; fi; \
+digest-check:
+	@test -f $(DIGEST_SHA) || { echo "digest-check: no digests for $(LEVEL)"; exit 1; }
+	@run=$$(sed -n '1s/.* of run \([^ ]*\) .*/\1/p' $(DIGEST_SHA)); \
+	test -n "$$run" || { echo "digest-check: $(DIGEST_SHA) names no run"; exit 1; }; \
+	status=0; for file in $(DIGEST_FILES); do \
+	  expected=$$(awk -v file=$$file '$$2 == file {print $$1}' $(DIGEST_SHA)); \
+	  if [ -z "$$expected" ]; then echo "$$file: no committed digest"; status=1; continue; fi; \
 	  if [ ! -f $(DIGEST_BUILD)/$$file ]; then echo "$$file: not built"; status=1; continue; fi; \
 	  actual=$$(sha256sum < $(DIGEST_BUILD)/$$file | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$expected" ]; then echo "$$file: equal to release 1.3 ($${actual:0:16})"; \
-	  else echo "$$file: differs from release 1.3 ($${actual:0:16}, release $${expected:0:16})"; status=1; fi; \
+	  if [ "$$actual" = "$$expected" ]; then echo "$$file: equal to run $$run ($${actual:0:16})"; \
+	  else echo "$$file: differs from run $$run ($${actual:0:16}, committed $${expected:0:16})"; status=1; fi; \
 	done; exit $$status
 
 # PLACED DESIGN
@@ -332,12 +339,12 @@ early: place
 # renews runs/signoff.csv, and RELEASE=1 applies the release bars.
 SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
-# A released grade is also held to its last release: its supply shapes, its
-# abstract and the files of release 1.3 byte for byte. rmsc_l1 is released
-# first in 1.4 and has no earlier layout to match.
+# A grade is also held to release 1.2's supply shapes and abstract, which no
+# later release has changed; rmsc_l1 is released first in 1.4 and has no
+# earlier layout to match. Every level is held to its committed digests.
 RELEASED_LEVELS := rmsc rmsc_1200
-RELEASE_CHECKS := $(if $(filter $(GRADE),$(RELEASED_LEVELS)),supply-check release-match-check \
-                    $(if $(ECO_BASE),,release-digest-check))
+RELEASE_CHECKS := $(if $(filter $(GRADE),$(RELEASED_LEVELS)),supply-check release-match-check) \
+                  $(if $(ECO_BASE),,digest-check)
 OWN_CHECKS := layout-checks xcheck level-check floorplan-check macro-vias-check scan-check $(RELEASE_CHECKS) \
               held-case macro-edges macro-edges-final
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v \
@@ -403,7 +410,8 @@ define ci_step
 endef
 
 # The levels run side by side, each in its own make with its own steps, and
-# the grades' synthesized netlists and placed DEFs must equal release 1.3's.
+# each level's synthesized netlist and placed DEF must equal its committed
+# digests.
 CI_LEVELS := rmsc rmsc_1200 rmsc_l1
 STEP := $(if $(filter rmsc,$(LEVEL)),,-$(LEVEL))
 
@@ -435,10 +443,8 @@ endif
 	@$(call ci_step,synth$(STEP),,$(MAKE) --no-print-directory synth)
 	@$(call ci_step,level-check$(STEP),synth$(STEP),$(MAKE) --no-print-directory level-check)
 	@$(call ci_step,place$(STEP),synth$(STEP),$(MAKE) --no-print-directory place)
-ifneq ($(filter $(LEVEL),$(RELEASED_LEVELS)),)
-	@$(call ci_step,release-digests$(STEP),place$(STEP),$(MAKE) --no-print-directory release-digest-check \
+	@$(call ci_step,digests$(STEP),place$(STEP),$(MAKE) --no-print-directory digest-check \
 	  DIGEST_FILES="synth/rmsc.v place/rmsc.def")
-endif
 	@$(call ci_step,early$(STEP),place$(STEP),$(MAKE) --no-print-directory early)
 	@$(call ci_step,equiv$(STEP),place$(STEP),$(MAKE) --no-print-directory equiv)
 	@$(call ci_step,floorplan-check$(STEP),place$(STEP),$(MAKE) --no-print-directory floorplan-check)
