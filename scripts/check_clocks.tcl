@@ -23,6 +23,9 @@ set clock_difference_limit 15.0              ;# ps, mean aclk flop minus mean cl
 set port_register_limit 30.0                 ;# ps, register on a port path from its clock's mean
 set added_cell_budget 6000                   ;# clock tree, hold and repair cells after placement
 array set macro_lead_window {ss {40.0 60.0} ff {15.0 50.0}}   ;# ps, flop mean minus macro
+if {[info exists ::env(CHECK_LEAD_WINDOW)] && $::env(CHECK_LEAD_WINDOW) ne ""} {
+  set macro_lead_window($corner) $::env(CHECK_LEAD_WINDOW)
+}
 
 set flow_corners [list $corner]
 flow_read_libraries $macro_masters
@@ -143,6 +146,7 @@ if {[llength $macro_arrivals] != $macro_clock_pin_count} {
 }
 set gate_check [expr {$corner eq "ss" ? "max" : "min"}]
 set gates {}
+set lead_entries {}
 foreach entry $macro_arrivals {
   lassign $entry pin clock arrival
   if {![info exists flop_mean($clock)]} {
@@ -171,6 +175,87 @@ foreach entry $macro_arrivals {
   if {$lead < $lead_low || $lead > $lead_high} {
     lappend faults [format "%s leads the flops by %.1f ps, outside %.0f to %.0f" $pin $lead $lead_low $lead_high]
   }
+  if {$gate_slack ne ""} {
+    lappend lead_entries [list $pin $lead $gate_slack]
+  }
+}
+
+# LEAD WINDOW
+# The lead that each macro clock pin could take before one of three groups
+# runs out of slack: the paths into the macro and its clock gate's enable
+# (a larger lead takes their time at SS) and the paths out of it (a smaller
+# lead takes theirs). At FF the paths out of the macro and the gate's enable
+# bound it for hold the other way round. Hold into the macro at FF is
+# reported but bounds nothing, because it is repaired by buffers, which a
+# smaller lead would add to. The window of the design must lie inside.
+proc macro_pin_groups {pin_name} {
+  set cut [string last / $pin_name]
+  set inst [string range $pin_name 0 [expr {$cut - 1}]]
+  set clock_pin [string range $pin_name [expr {$cut + 1}] end]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -quiet $inst/*] {
+    set name [get_property $pin lib_pin_name]
+    if {$name in {clk rclk wclk}} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    # The line buffers' write pins belong to wclk, the rest to rclk
+    set write_pin [regexp {^(waddr|wdata|wen)_in} $name]
+    if {$clock_pin eq "clk" || ($clock_pin eq "wclk") == $write_pin} {
+      if {$direction eq "input"} {
+        lappend inputs $pin
+      } elseif {$direction eq "output" && $clock_pin ne "wclk"} {
+        lappend outputs $pin
+      }
+    }
+  }
+  return [list $inputs $outputs]
+}
+
+proc worst_slack {min_max args} {
+  set paths [find_timing_paths -path_delay $min_max -sort_by_slack -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set window_low -1e9
+set window_high 1e9
+puts $report "lead window by macro clock pin (ps): into, out of, gate enable slack, then the lead range they allow"
+foreach entry $lead_entries {
+  lassign $entry pin lead gate_slack
+  lassign [macro_pin_groups $pin] inputs outputs
+  if {[llength $inputs] == 0} {
+    lappend faults "$pin: no macro input found for the lead window"
+    continue
+  }
+  set in_slack [worst_slack $gate_check -to $inputs]
+  set out_slack [expr {[llength $outputs] > 0 ? [worst_slack $gate_check -through $outputs] : ""}]
+  if {$in_slack eq "" || ([llength $outputs] > 0 && $out_slack eq "")} {
+    lappend faults "$pin: a path group of the lead window is not timed"
+    continue
+  }
+  if {$corner eq "ss"} {
+    set high [expr {$lead + min($in_slack, $gate_slack)}]
+    set low [expr {$out_slack eq "" ? -1e9 : $lead - $out_slack}]
+  } else {
+    set low [expr {$lead - $gate_slack}]
+    set high [expr {$out_slack eq "" ? 1e9 : $lead + $out_slack}]
+  }
+  set window_low [expr {max($window_low, $low)}]
+  set window_high [expr {min($window_high, $high)}]
+  puts $report [format "lead %-40s lead %5.1f into %6.1f out %6s gate %6.1f allows %s to %s" $pin $lead $in_slack \
+    [expr {$out_slack eq "" ? "-" : [format %.1f $out_slack]}] $gate_slack \
+    [expr {$low < -1e8 ? "any" : [format %.1f $low]}] [expr {$high > 1e8 ? "any" : [format %.1f $high]}]]
+}
+puts $report [format "lead_window derived %s to %s, design %.0f to %.0f" \
+  [expr {$window_low < -1e8 ? "any" : [format %.1f $window_low]}] \
+  [expr {$window_high > 1e8 ? "any" : [format %.1f $window_high]}] $lead_low $lead_high]
+if {$lead_low < $window_low || $lead_high > $window_high} {
+  lappend faults [format "the design's lead window %.0f to %.0f ps is not inside the derived one %.1f to %.1f" \
+    $lead_low $lead_high $window_low $window_high]
 }
 
 # PORT REGISTERS
