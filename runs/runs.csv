@@ -52,3 +52,4 @@ signoff-l1-0a,2026-12-20,ff4b89e,eco,n/a,n/a,n/a,0,n/a,n/a,n/a,rmsc_l1 first lay
 signoff-l1-0b,2026-12-20,aeff18a,signoff,n/a,n/a,n/a,0,n/a,n/a,n/a,rmsc_l1: stopped in sign-off after power and ir could not run (workload named case=l1/workload; runs are named by the case's last folder)
 signoff-l1-1,2026-12-20,b967eaf,signoff,44.9,0.0,2.5,0,0,4001.6,60.1,rmsc_l1 first sign-off: SIGNOFF PASS func and shift at SS TT FF with the record written; own checks: utilization and register-file checks failed on their one-lane reading and were corrected (layout byte for byte the same); streaming power 27.88 mW; IR 0.36%; 227 hold buffers (scan hop 98); SLVT 2.2%; macro leads 43.4-49.8 ps SS
 release-1.4,2026-12-20,2ce6e73,signoff,44.9,0.0,2.5,0,0,n/a,n/a,clean checkouts: make signoff RELEASE=1 for rmsc rmsc_1200 and rmsc_l1 all SIGNOFF PASS with record 17 of 17 and every own check; grades' seven files equal to release-1.3's digests; rmsc_l1's seven files byte for byte those of signoff-l1-1; WNS and hold columns are rmsc_l1's
+memory-gap,2026-12-21,0177fff,timing,52.25,0.0,3.21,n/a,n/a,n/a,n/a,release 1.4's three layouts timed by sign-off's timing group on the derived memory views: all pass (rmsc_1200 +39.10/+4.54; rmsc_l1 +44.93/+2.53); memory paths by class in runs/memory-gap.rst; kernel read arc 373.5 ps SS against 239.8 on the 10% model; WNS and hold columns are rmsc's
