@@ -310,10 +310,14 @@ def category(name, master, macros):
         return "hold buffers"
     if name.startswith(REPAIR_PREFIX):
         return "setup buffers"
+    return unit_of(name) or "other"
+
+
+def unit_of(name):
     for unit, prefix in UNITS:
         if name.startswith(prefix):
             return unit
-    return "other"
+    return None
 
 
 CLOCK_PINS = "of which register clock pins"
@@ -324,7 +328,9 @@ INSTANCE_LINE = re.compile(r"^(\S+)\t(\S+)\t" + "\t".join([NUMBER] * 3) + "$")
 
 
 def read_instances(path, macros):
+    """Power by row, and the units that hold at least one instance."""
     rows = {row: 0.0 for row in ROWS}
+    units = set()
     count = 0
     for line in path.read_text().splitlines()[1:]:
         match = INSTANCE_LINE.match(line)
@@ -334,10 +340,11 @@ def read_instances(path, macros):
         internal, switching, leakage = (float(value) for value in match.group(3, 4, 5))
         rows[category(name, master, macros)] += (internal + switching) * 1e3
         rows["leakage"] += leakage * 1e3
+        units.add(unit_of(name))
         count += 1
     if count == 0:
         raise PowerError(f"{path} lists no instance")
-    return rows
+    return rows, units
 
 
 def read_clock_pins(path):
@@ -479,8 +486,10 @@ def main():
 
     fixed = sum(mw * masters.get(master, 0) for master, mw in settings["macro_mw"].items())
     table = {}
+    units = set()
     for index, name in enumerate(names):
-        rows = read_instances(need(work / f"window{index}.power.tsv", "power report"), macros)
+        rows, window_units = read_instances(need(work / f"window{index}.power.tsv", "power report"), macros)
+        units |= window_units
         rows["macros, fixed"] = fixed
         rows[CLOCK_PINS] = read_clock_pins(need(work / f"window{index}.clock.tsv", "power report"))
         table[name] = rows
@@ -499,7 +508,11 @@ def main():
     totals = {name: sum(value for row, value in table[name].items() if row != CLOCK_PINS)
               for name in names}
     lines.append("| total, mW | " + " | ".join(f"**{totals[name]:.2f}**" for name in names) + " |")
+    # A unit that the level does not contain (the second lane of rmsc_l1) gets no row
+    absent = {unit for unit, _ in UNITS} - units
     for row in ROWS:
+        if row in absent:
+            continue
         lines.append(f"| {row} | " + " | ".join(f"{table[name][row]:.3f}" for name in names) + " |")
     for pin in sorted(clock_nets):
         lines.append(f"| edges {pin} | " + " | ".join(str(windows[name]["edges"][pin]) for name in names) + " |")
