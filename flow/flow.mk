@@ -204,14 +204,18 @@ VIEW_FILES := $(addprefix $(VIEW_DIR)/rmsc,.lef _ss.lib _ff.lib .v .spef _func.s
 # The views carry the grade's name as their cell name, so that one chip
 # library can hold both grades; the files keep the design's name.
 VIEW_CELL := $(FLOW_GRADE)
-$(VIEW_DIR)/inputs.sha: FLOW_HASH_EXTRA = view cell $(VIEW_CELL)
+$(VIEW_DIR)/inputs.sha: private FLOW_HASH_EXTRA = view cell $(VIEW_CELL)
 
-views: $(RMSC_BUILD)/final/rmsc.gds $(VIEW_DIR)/rmsc.lef $(VIEW_DIR)/rmsc.gds
+# The derived slow and fast views of the memories go with the block, since
+# its timing models and constraints were written against them.
+VIEW_MEMORY_LIBS := $(addprefix $(VIEW_DIR)/,$(notdir $(MEMORY_LIBS)))
+
+views: $(RMSC_BUILD)/final/rmsc.gds $(VIEW_DIR)/rmsc.lef $(VIEW_DIR)/rmsc.gds $(VIEW_MEMORY_LIBS)
 
 $(VIEW_DIR)/gds.sha: $(RMSC_BUILD)/final/rmsc.gds scripts/view_gds.py flow-force
 	$(flow_hash)
 
-$(VIEW_DIR)/gds.sha: FLOW_HASH_EXTRA = view cell $(VIEW_CELL)
+$(VIEW_DIR)/gds.sha: private FLOW_HASH_EXTRA = view cell $(VIEW_CELL)
 
 $(VIEW_DIR)/rmsc.gds: $(VIEW_DIR)/gds.sha
 	@$(KLAYOUT_PYTHON) scripts/view_gds.py --gds $(RMSC_BUILD)/final/rmsc.gds --cell $(VIEW_CELL) --out $@ \
@@ -232,6 +236,15 @@ $(VIEW_DIR)/rmsc.lef: $(VIEW_DIR)/inputs.sha
 	$(call flow_stage_with,views,VIEW_CELL=$(VIEW_CELL) VIEW_CORNER= VIEW_MODE=,views)
 
 $(filter-out %.lef,$(VIEW_FILES)): $(VIEW_DIR)/rmsc.lef
+
+# MEMORY VIEWS
+$(VIEW_DIR)/memory.sha: $(MEMORY_LIBS) flow-force
+	$(flow_hash)
+
+$(VIEW_DIR)/memory.sha: private FLOW_HASH_EXTRA = memory views
+
+$(VIEW_MEMORY_LIBS): $(VIEW_DIR)/%.lib: $(VIEW_DIR)/memory.sha
+	@cp $(MEMORY_VIEWS)/$*.lib $@
 
 # ROUTED PICTURE
 route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
@@ -326,9 +339,10 @@ utilization-check: $(START_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/final/rmsc.de
 VIEW_CHECK_DIR := $(RMSC_BUILD)/checks/views
 
 .PHONY: views-check view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check \
-        view-gds-check
+        view-gds-check view-memory-check
 
-views-check: view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check view-gds-check
+views-check: view-lef-check view-liberty-check view-netlist-check view-spef-check view-sdc-check view-gds-check \
+             view-memory-check
 
 view-gds-check: $(VIEW_DIR)/rmsc.gds $(RMSC_BUILD)/final/rmsc.gds
 	$(KLAYOUT_PYTHON) scripts/view_gds.py --gds $(RMSC_BUILD)/final/rmsc.gds --cell $(VIEW_CELL) --check $<
@@ -389,6 +403,38 @@ view-sdc-check: $(VIEW_DIR)/rmsc_func.sdc $(VIEW_DIR)/rmsc_shift.sdc \
 	  grep '^check_sdc:' $$tables.handoff.log; \
 	done; \
 	exit $$status
+
+# The worst kernel read path to coef_q on the hand-off set alone (netlist,
+# parasitics, functional constraints and the memory views of the views
+# folder) against sign-off's slack at the same endpoint, setup at SS and hold
+# at FF. SIGNOFF_RUN names the sign-off run. The kit's typical memory view
+# in place of the derived ones must fail at both corners.
+SIGNOFF_RUN ?= $(REPORTS)/$(FLOW_LEVEL)
+VIEW_MEMORY_RUN = CHECK_NETLIST=$(VIEW_DIR)/rmsc.v CHECK_SPEF=$(VIEW_DIR)/rmsc.spef \
+                  CHECK_SDC=$(VIEW_DIR)/rmsc_func.sdc CHECK_CELL=$(VIEW_CELL) \
+                  $(FLOW_ENV) $(PNR) scripts/check_memory_view.tcl
+
+view-memory-check: $(VIEW_DIR)/rmsc.v $(VIEW_DIR)/rmsc.spef $(VIEW_DIR)/rmsc_func.sdc $(VIEW_MEMORY_LIBS)
+	@rm -rf $(VIEW_CHECK_DIR)/memory && mkdir -p $(VIEW_CHECK_DIR)/memory
+	@status=0; \
+	for corner in ss ff; do \
+	  tag=$$(echo $$corner | tr a-z A-Z); work=$(VIEW_CHECK_DIR)/memory/$$corner; \
+	  MEMORY_VIEWS=$(VIEW_DIR) CHECK_CORNER=$$corner CHECK_SIGNOFF=$(SIGNOFF_RUN)/timing/func/$$tag/sta.tsv \
+	  CHECK_REPORT=$$work.rpt $(VIEW_MEMORY_RUN) > $$work.log 2>&1 || \
+	    { grep -m 1 -o 'check_memory_view: .*' $$work.log || tail -n 12 $$work.log; status=1; }; \
+	  if [ -f $$work.rpt ]; then cat $$work.rpt; fi; \
+	done; \
+	exit $$status
+	@for corner in ss ff; do \
+	  tag=$$(echo $$corner | tr a-z A-Z); work=$(VIEW_CHECK_DIR)/memory/typical_$$corner; \
+	  MEMORY_VIEWS=typical CHECK_CORNER=$$corner CHECK_SIGNOFF=$(SIGNOFF_RUN)/timing/func/$$tag/sta.tsv \
+	  CHECK_REPORT=$$work.rpt $(VIEW_MEMORY_RUN) > $$work.log 2>&1; \
+	  if [ $$? -eq 0 ] || ! grep -q 'on the hand-off set' $$work.log; then \
+	    tail -n 5 $$work.log; echo "view-memory-check did not fail with the kit's typical memory view at $$corner"; exit 1; fi; \
+	  echo "typical view at $$corner: $$(grep -m 1 '^arc' $$work.rpt)"; \
+	  grep -m 1 -o 'check_memory_view: .*' $$work.log; \
+	done
+	@echo "view-memory-check passed, and failed as it should with the kit's typical memory view"
 
 # TIMING CLASSES
 # The worst paths of each mode (hold at FF, setup at SS) with their class,
