@@ -3,11 +3,16 @@
 # late arrival in one corner, as the clock check takes it. With both corners
 # loaded, the plain pin properties mix them (the early arrival would be the
 # fast corner's), so the arrivals are read from the corner's own report.
-proc flow_clock_arrival {pin_name {corner ss}} {
+proc flow_clock_arrival_range {pin_name {corner ss}} {
   with_output_to_variable text {report_arrival -scene $corner [get_pins $pin_name]}
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising clock arrival at $pin_name in corner $corner"
   }
+  return [list $early $late]
+}
+
+proc flow_clock_arrival {pin_name {corner ss}} {
+  lassign [flow_clock_arrival_range $pin_name $corner] early late
   return [expr {($early + $late) / 2.0}]
 }
 

@@ -178,19 +178,104 @@ dict for {leaf count} $leaf_count {
   dict set leaf_arrival $leaf [expr {[dict get $leaf_sum $leaf] / $count}]
 }
 
+# WHERE CLOCK PATHS PART
+# Two leaves that arrive together still cost a hop between them the derate
+# on every clock cell and wire below the point where their paths part, as
+# the pessimism removed covers the shared part only. Hops between leaves
+# that part at the root lost 15 to 23 ps of hold at FF this way, which the
+# mean arrivals do not show. Each leaf keeps its path from the root down,
+# and each clock cell its late arrival at FF.
+proc reorder_clock_path {leaf} {
+  set inst [[ord::get_db_block] findInst $leaf]
+  set path {}
+  for {set depth 0} {$depth < 32 && $inst ne "NULL"} {incr depth} {
+    set path [linsert $path 0 [$inst getName]]
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set inst "NULL"
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  return $path
+}
+
+proc reorder_output_pin {name} {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "clock cell $name has no output"
+}
+
+set leaf_path [dict create]
+set cell_late [dict create]
+foreach leaf [dict keys $leaf_count] {
+  set path [reorder_clock_path $leaf]
+  dict set leaf_path $leaf $path
+  foreach cell $path {
+    if {![dict exists $cell_late $cell]} {
+      dict set cell_late $cell [lindex [flow_clock_arrival_range [reorder_output_pin $cell] $reorder_corner] 1]
+    }
+  }
+}
+
+# Clock cells that two leaves share from the root down
+proc reorder_shared {from to leaf_path} {
+  set shared 0
+  foreach cell [dict get $leaf_path $from] other [dict get $leaf_path $to] {
+    if {$cell ne $other} {
+      break
+    }
+    incr shared
+  }
+  return $shared
+}
+
+# Hops to another leaf whose clock path parts from the launching leaf's at
+# the root, or shares no cell with it
+proc reorder_root_hops {segments leaf_of leaf_path} {
+  set count 0
+  foreach segment $segments {
+    set previous ""
+    foreach inst [lindex $segment 1] {
+      set leaf [dict get $leaf_of [$inst getName]]
+      if {$previous ne "" && $leaf ne $previous && [reorder_shared $previous $leaf $leaf_path] <= 1} {
+        incr count
+      }
+      set previous $leaf
+    }
+  }
+  return $count
+}
+
 set hold_limits {0.0 4.0 8.0}
 set hold_before [reorder_hold_counts $all_flops $hold_limits]
 set length_before 0
+set root_hops_before 0
 foreach segments $chains {
   incr length_before [reorder_hop_length $segments]
+  incr root_hops_before [reorder_root_hops $segments $leaf_of $leaf_path]
 }
 
 # NEW ORDER
-# The next leaf is the nearest of those that arrive no more than the
-# tolerance before the latest leaf left, so that no hop captures later than
-# it launches by more than the tolerance. Within a leaf the flops follow the
-# nearest neighbour from the element before them.
-set reorder_tolerance 0.0                    ;# ps
+# The next leaf is taken from those that arrive no more than the tolerance
+# before the latest leaf left, so that no hop captures later than it
+# launches by more than the tolerance. Of these it is the one whose clock
+# path parts latest from the last leaf's, and then the nearest. With no
+# tolerance the nearest is taken, of leaves that arrive together. Within a
+# leaf the flops follow the nearest neighbour from the element before them.
+set reorder_tolerance $scan_reorder_tolerance
 
 proc reorder_nearest {here points} {
   set best 0
@@ -205,7 +290,7 @@ proc reorder_nearest {here points} {
   return [list $best $best_distance]
 }
 
-proc reorder_segment {source flops leaf_of leaf_arrival tolerance} {
+proc reorder_segment {source flops leaf_of leaf_arrival tolerance leaf_path cell_late} {
   set by_leaf [dict create]
   foreach inst $flops {
     dict lappend by_leaf [dict get $leaf_of [$inst getName]] [list $inst [reorder_center $inst]]
@@ -231,18 +316,29 @@ proc reorder_segment {source flops leaf_of leaf_arrival tolerance} {
   }
 
   set ordered {}
+  set current ""
   while {[llength $leaves] > 0} {
     set floor [expr {[lindex $leaves 0 1] - $tolerance}]
     set choice 0
-    set choice_distance ""
+    set choice_key ""
     for {set index 0} {$index < [llength $leaves] && [lindex $leaves $index 1] >= $floor} {incr index} {
-      set distance [lindex [reorder_nearest $here [dict get $by_leaf [lindex $leaves $index 0]]] 1]
-      if {$choice_distance eq "" || $distance < $choice_distance} {
+      set leaf [lindex $leaves $index 0]
+      set distance [lindex [reorder_nearest $here [dict get $by_leaf $leaf]] 1]
+      set parting -1.0e9
+      if {$current ne "" && $tolerance > 0.0} {
+        set shared [reorder_shared $current $leaf $leaf_path]
+        if {$shared > 0} {
+          set parting [dict get $cell_late [lindex [dict get $leaf_path $leaf] [expr {$shared - 1}]]]
+        }
+      }
+      if {$choice_key eq "" || $parting > [lindex $choice_key 0] ||
+          ($parting == [lindex $choice_key 0] && $distance < [lindex $choice_key 1])} {
         set choice $index
-        set choice_distance $distance
+        set choice_key [list $parting $distance]
       }
     }
-    set left [dict get $by_leaf [lindex $leaves $choice 0]]
+    set current [lindex $leaves $choice 0]
+    set left [dict get $by_leaf $current]
     set leaves [lreplace $leaves $choice $choice]
     while {[llength $left] > 0} {
       set best [lindex [reorder_nearest $here $left] 0]
@@ -269,7 +365,7 @@ foreach segments $chains {
   set new_segments {}
   foreach segment $segments {
     lassign $segment source flops sink
-    set ordered [reorder_segment $source $flops $leaf_of $leaf_arrival $reorder_tolerance]
+    set ordered [reorder_segment $source $flops $leaf_of $leaf_arrival $reorder_tolerance $leaf_path $cell_late]
     set net $source
     foreach inst $ordered {
       reorder_connect [$inst findITerm SI] $net
@@ -348,6 +444,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   incr length_after [reorder_hop_length $traced]
 }
+set root_hops_after 0
+foreach segments $reordered {
+  incr root_hops_after [reorder_root_hops $segments $leaf_of $leaf_path]
+}
 set hold_after [reorder_hold_counts $all_flops $hold_limits]
 
 # REPORTS
@@ -391,4 +491,5 @@ puts $report "hop_length_um before [format %.0f [expr {double($length_before) / 
   after [format %.0f [expr {double($length_after) / $dbu}]]"
 puts $report "scan_in_hold_below_ps $hold_limits before $hold_before after $hold_after"
 puts $report "buffers_removed $removed"
+puts $report "leaf_changes_parting_at_root before $root_hops_before after $root_hops_after"
 close $report

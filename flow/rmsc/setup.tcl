@@ -95,6 +95,7 @@ set scan_lockup_master DLLx1_ASAP7_75t_R
 set scan_buffer_master BUFx2_ASAP7_75t_L
 set scan_enable_buffer_master BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
+set scan_reorder_tolerance 0.0               ;# ps, how much later a reordered hop may capture
 
 # PLACEMENT
 set place_density 0.62

@@ -46,6 +46,16 @@ set spare_gates 420
 # Four line buffers with two clock pins each and one kernel pair
 set macro_clock_pin_count 10
 
+# SCAN REORDER
+# The output stage's entry gates hang on clk branches that part at the root
+# on this die. Ordered by arrival alone, the chains crossed between them at
+# nearly every change of leaf, and the derate on the unshared clock path
+# took 15 to 23 ps of hold from each such hop (57 of the 74 padded hops of
+# release 1.4 at the tree stage). The leaves under these gates arrive within
+# about 1 ps of each other, so a 2 ps tolerance lets the reorder finish one
+# branch before it crosses to the next.
+set scan_reorder_tolerance 2.0
+
 # REGISTER FILE
 # One lane reads the file, and the release's cycle-8 flag steers the read
 # of the right pixel beside the slot selects (its name with or without
