@@ -114,6 +114,54 @@ if {$step > 0} {
   estimate_parasitics -placement
   set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
 }
+
+# The chain stops within half a stage of the target, and sizing its first
+# buffer moves it by a few ps only. Where more than the tolerance is left,
+# one more stage, sized in the same way, is kept if it comes closer; the
+# crossings pay for every ps left in hold buffers.
+proc balance_size_first {inst masters} {
+  global clock_balance_allowance
+  set db [ord::get_db]
+  set best {}
+  foreach master $masters {
+    $inst swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set trial [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
+    if {$best eq "" || abs($trial) < abs([lindex $best 0])} {
+      set best [list $trial $master]
+    }
+  }
+  $inst swapMaster [$db findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  return [lindex $best 0]
+}
+
+set balance_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+if {$step > 0 && abs($gap) > $clock_balance_tolerance} {
+  set extra [insert_buffer -net [get_nets [[$aclk_port getNet] getName]] -buffer_cell $balance_master \
+    -buffer_name clock_balance_$step -net_name clock_balance_net_$step -location $balance_location]
+  estimate_parasitics -placement
+  set extra_inst [$block findInst [get_full_name $extra]]
+  set extra_gap [balance_size_first $extra_inst $balance_masters]
+  if {abs($extra_gap) < abs($gap)} {
+    set gap $extra_gap
+    incr step
+  } else {
+    # Back to the chain as it was: the extra buffer's loads return to the port's net
+    set input_net [[$extra_inst findITerm A] getNet]
+    set output_net [[$extra_inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $extra_inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $extra_inst
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
+  }
+}
 set report [open $stage_dir/clock_balance.rpt w]
 puts $report [format "aclk buffers %d clk_minus_aclk %.1f" $step $gap]
 close $report

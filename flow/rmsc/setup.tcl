@@ -73,6 +73,7 @@ set line_buffer_strap_pitch {}               ;# M5 over the line-buffer macros, 
 # Routed, the clk tree came out 6 to 11 ps slower than its estimate at SS in
 # both grades of release 1.1, which scales to about 7 ps at FF.
 set clock_balance_allowance 7.0
+set clock_balance_tolerance 2.0              ;# ps left after the chain before one more stage is tried
 
 # ECO
 # Hold under these margins on the flow's extracted wires is repaired, in ps.
