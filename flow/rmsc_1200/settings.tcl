@@ -20,8 +20,12 @@ set line_buffer_strap_pitch 1.08
 # GLOBAL ROUTE
 # The reordered scan chains double the scan wire, much of it across the
 # lanes. The grade's lane 1 then ended one M4 track over on one gcell edge
-# with free tracks (run signoff-1200-5a), so M4 keeps 15% here.
-set global_route_adjustments {M2 0.20 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
+# with free tracks (run signoff-1200-5a), so M4 keeps 15% here. Laid out
+# again on the derived memory views, the incremental route after the repair
+# left three vertical edges in lane 0's adders at the south edge one track
+# over, with free tracks (run signoff-1200-7a). M5, the least used vertical
+# layer (16%), keeps 20%.
+set global_route_adjustments {M2 0.20 M3 0.25 M4 0.15 M5 0.20 M6 0.10 M7 0.25}
 
 # PINS
 set pin_list [file join $flow_dir rmsc_1200 pins-1.2.txt]
