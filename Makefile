@@ -418,6 +418,7 @@ STEP := $(if $(filter rmsc,$(LEVEL)),,-$(LEVEL))
 ci:
 	@mkdir -p $(REPORTS) && cd $(REPORTS) && rm -f ci-passed ci-failed ci-skipped ci-*.log \
 	  && touch ci-passed ci-failed ci-skipped
+	@$(call ci_step,memory-views,,$(MAKE) --no-print-directory memory-views-check)
 	@for level in $(CI_LEVELS); do \
 	  $(MAKE) --no-print-directory ci-level LEVEL=$$level > $(REPORTS)/ci-$$level.log 2>&1 & \
 	done; wait

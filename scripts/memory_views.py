@@ -416,15 +416,19 @@ def main():
             for view, corner in (('slow', 'slow'), ('fast', 'fast')):
                 text, counts = derive(memory, view, factors[view], kit_conditions(args.kit, corner))
                 target = os.path.join(args.out, '%s_%s.lib' % (name, view))
-                with open(target + '.new', 'w') as channel:
+                # A private temporary name, since levels built side by side may derive at once
+                temporary = '%s.%d.new' % (target, os.getpid())
+                with open(temporary, 'w') as channel:
                     channel.write(text)
-                os.replace(target + '.new', target)
+                os.replace(temporary, target)
                 check = read_liberty(target)
                 if find_cell(check, name) is None:
                     raise ViewError('%s: the written view lost its cell' % target)
                 report.append('%s\t%s\t%s' % (name, view, ' '.join('%s %d' % item for item in sorted(counts.items()))))
-        with open(os.path.join(args.out, 'ratios.tsv'), 'w') as channel:
+        temporary = os.path.join(args.out, 'ratios.tsv.%d.new' % os.getpid())
+        with open(temporary, 'w') as channel:
             channel.write('\n'.join(report) + '\n')
+        os.replace(temporary, os.path.join(args.out, 'ratios.tsv'))
     except (ViewError, OSError, ValueError, IndexError) as error:
         print('memory_views: %s' % error, file=sys.stderr)
         return 1
