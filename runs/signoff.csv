@@ -1,34 +1,34 @@
 name,figure,value
 rmsc,bench_cycles,20729
 rmsc,bench_px_per_kcycle,2000
-rmsc,cell_area_um2,4853.71
+rmsc,cell_area_um2,4825.47
 rmsc,core_area_um2,19797.9
 rmsc,die_area_um2,21068.1
 rmsc,die_aspect,1.6
 rmsc,excepted_endpoints,0
 rmsc,exceptions,1
-rmsc,hold_slack_ns,0.003213
+rmsc,hold_slack_ns,0.001454
 rmsc,period_ns,1
-rmsc,power_mw,47.8184
-rmsc,setup_slack_ns,0.05225
-rmsc,synth_cells,25052
+rmsc,power_mw,48.693
+rmsc,setup_slack_ns,0.047364
+rmsc,synth_cells,25037
 rmsc,timed_endpoints,28449
-rmsc,wire_length_um,306677
+rmsc,wire_length_um,307585
 rmsc_1200,bench_cycles,20729
 rmsc_1200,bench_px_per_kcycle,2000
-rmsc_1200,cell_area_um2,4852.05
+rmsc_1200,cell_area_um2,4897.41
 rmsc_1200,core_area_um2,19894.1
 rmsc_1200,die_area_um2,21167.4
 rmsc_1200,die_aspect,1.6
 rmsc_1200,excepted_endpoints,0
 rmsc_1200,exceptions,1
-rmsc_1200,hold_slack_ns,0.00454
+rmsc_1200,hold_slack_ns,0.003929
 rmsc_1200,period_ns,0.833334
-rmsc_1200,power_mw,58.7486
-rmsc_1200,setup_slack_ns,0.039099
-rmsc_1200,synth_cells,25223
+rmsc_1200,power_mw,59.5131
+rmsc_1200,setup_slack_ns,0.054811
+rmsc_1200,synth_cells,24876
 rmsc_1200,timed_endpoints,28449
-rmsc_1200,wire_length_um,314815
+rmsc_1200,wire_length_um,313091
 rmsc_1200_eco,bench_cycles,20729
 rmsc_1200_eco,bench_px_per_kcycle,2000
 rmsc_1200_eco,cell_area_um2,4888.5
@@ -61,16 +61,16 @@ rmsc_eco,timed_endpoints,28416
 rmsc_eco,wire_length_um,290063
 rmsc_l1,bench_cycles,26490
 rmsc_l1,bench_px_per_kcycle,1000
-rmsc_l1,cell_area_um2,4001.63
+rmsc_l1,cell_area_um2,3758.21
 rmsc_l1,core_area_um2,9491.8
 rmsc_l1,die_area_um2,14206.9
 rmsc_l1,die_aspect,1.6
 rmsc_l1,excepted_endpoints,0
 rmsc_l1,exceptions,1
-rmsc_l1,hold_slack_ns,0.002534
+rmsc_l1,hold_slack_ns,0.005053
 rmsc_l1,period_ns,1
-rmsc_l1,power_mw,27.8779
-rmsc_l1,setup_slack_ns,0.044931
-rmsc_l1,synth_cells,19151
+rmsc_l1,power_mw,27.8397
+rmsc_l1,setup_slack_ns,0.047055
+rmsc_l1,synth_cells,19155
 rmsc_l1,timed_endpoints,23826
-rmsc_l1,wire_length_um,209716
+rmsc_l1,wire_length_um,194064
