@@ -11,8 +11,9 @@ tests now show it. R13 needed a change of the register block. The plan of the
 1.2 GHz speed grade ``rmsc_1200`` gave S1 to S3, the plan of release 1.2
 (spare cells, decap and a change in metal alone) gave E1 to E3, and the
 plan of release 1.3 (the held event in the RTL, gated macro clocks and the
-hold repair) gave P1 to P4, and the plan of release 1.4 (the one-lane
-derivative ``rmsc_l1``) gave D1 to D5. The last column says where each test
+hold repair) gave P1 to P4, the plan of release 1.4 (the one-lane
+derivative ``rmsc_l1``) gave D1 to D5, and the plan of release 1.5 (the
+memories timed at the corners on derived views) gave M1 to M4. The last column says where each test
 or run stands.
 
 .. list-table::
@@ -471,4 +472,69 @@ or run stands.
      - ``.ci/run`` on a clean clone with an empty home, timed.
      - passing: 34 steps passed, 0 failed, in 14 minutes on a clean
        clone of ``fadf5ca``
-
+   * - M1
+     - CI and the grades' digest check compare with run ``release-1.3``, so
+       the first landing that changes a grade's netlist or placed DEF, and
+       every re-closure's ``make signoff``, would fail; a reference taken
+       from run ``release-1.5`` would compare that run with itself.
+     - high
+     - The digests are committed in ``signoff/digests``, one file a level,
+       each naming the run that made it (``make digests``,
+       ``make digest-check`` in ``make signoff`` and CI for every level). The
+       landing that changes a layout renews them with a run record.
+     - CI on the landing; run ``release-1.5`` against the committed digests.
+     - passing: digests moved before any layout change (release 1.3's for
+       the grades, 1.4's for ``rmsc_l1``), renewed from runs ``signoff-9``,
+       ``signoff-1200-8`` and ``signoff-l1-3`` (``runs/signoff-1.5.rst``);
+       RELEASE_LINE
+   * - M2
+     - The hand-off carried no derived memory view, so a chip timing the
+       block flat (shift mode, netlist and SPEF) would use the typical view
+       with 10%: 196 ps of clock to output on hold at FF where sign-off used
+       136 ps, 240 ps at SS where it used 373 ps.
+     - high
+     - ``make views`` writes both derived views of each memory into the
+       views folder, the hand-off SDC reads at one corner with either view,
+       and the integration notes say how to load them.
+     - ``make view-memory-check``: the worst kernel read into ``coef_q`` on
+       the hand-off set at SS and FF against sign-off's slack, within 5 ps,
+       and the same with the kit's typical view, which must fail.
+     - passing in runs ``signoff-9``, ``signoff-1200-8`` and
+       ``signoff-l1-3``: the hand-off set agrees with sign-off
+       within +2.3 ps at SS and -1.1 ps at FF in every level (arcs 373.4 to
+       373.5 ps and 135.9 ps as timed); with the kit's typical view it is
+       off by +134.8 to +137.9 ps at SS and +59.5 to +60.4 ps at FF and
+       fails
+   * - M3
+     - The lead was to be derived without the macro clock gates, whose
+       enable loses what the lead gains (75.8 ps of enable setup at SS in
+       release 1.3's trial of ``rmsc_1200``).
+     - medium
+     - The clock check derives, for each macro clock pin, the lead at which
+       the paths into the macro, out of it or its gate's enable would run
+       out of slack, at SS for setup and at FF for hold, and the design's
+       window must lie inside their intersection. No enable needed an
+       earlier register.
+     - The clock check at SS and FF on every level, with each gate's enable
+       slack; seen to fail with a design window of 40 to 300 ps.
+     - passing: the design's 40 to 60 ps lies inside the derived
+       window at SS (``rmsc`` -389.9 to 254.9 ps, ``rmsc_1200`` -170.4 to
+       166.8 ps, ``rmsc_l1`` -372.3 to 301.7 ps) and 15 to 50 ps inside it
+       at FF; tightest enable at SS 205.8, 122.0 and 253.9 ps (line-buffer
+       read gates), every gate's figure in ``runs/signoff-1.5.rst``; the
+       check fails with a design window of 40 to 300 ps
+   * - M4
+     - The scaling was not bounded: the plan's 1.46 and 0.72 were not the
+       extremes of its own rule, the SRAM flavour was left out, and the
+       flops' setup grows faster than their delay.
+     - medium
+     - The ratios are measured over the SRAM flavour and R, L and SL, flop
+       and buffer, rise and fall apart, largest at SS and smallest at FF;
+       the slow view's setup takes the flops' setup ratio where larger;
+       hold at FF stays typical, as an assumption; the 10% stays.
+     - The specification's ratio table; run ``memory-gap`` showing a
+       kernel read arc at its derived value; ``make memory-views-check``.
+     - passing: 1.557 at SS and 0.693 at FF (SRAM flavour's flop, fall),
+       setup 1.930 (SL flop); the arc is 373.5 ps at SS and 166.1 ps late
+       at FF in run ``memory-gap`` against 239.8 ps on the 10% model; five
+       damaged copies refused

@@ -3,10 +3,11 @@ Rysy-RMSC integration notes
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
 flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
-with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.4, the
-present one, adds the one-lane derivative ``rmsc_l1`` on a smaller die and
-keeps both grades as released in 1.3; its section below covers the
-derivative. Release 1.3 was a full-layer revision of both grades with the
+with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.5, the
+present one, times the SRAM macros at SS and FF on views derived from the
+kit's typical one, re-closes all three levels on them and hands the views
+off with each level; its section below says how the chip loads them.
+Release 1.4 added the one-lane derivative ``rmsc_l1`` on a smaller die. Release 1.3 was a full-layer revision of both grades with the
 held interrupt in the RTL and gated SRAM clocks, and its section gives what
 changed for the chip and the figures of its runs. Elsewhere every figure is from run ``signoff-4`` of release
 1.0 unless another run is named; the interface, pins, outline and budgets
@@ -31,6 +32,8 @@ File                                 Contents
 ``build/rmsc/views/rmsc.spef``       parasitics of the final layout
 ``build/rmsc/views/rmsc_func.sdc``   constraints of the functional mode
 ``build/rmsc/views/rmsc_shift.sdc``  constraints of the scan shift mode
+``build/rmsc/views/*_slow.lib``      derived SS views of both SRAM macros (1.5)
+``build/rmsc/views/*_fast.lib``      derived FF views of both SRAM macros (1.5)
 ===================================  ==============================================
 
 Each timing model is written in a session of its own with only its corner
@@ -50,8 +53,9 @@ commands and need no other file. Drivers and loads are those of the block's
 sign-off.
 
 The SRAM macros of the kit have no layout, so the chip's GDS merge must
-supply them, and the kit's typical-only SRAM timing makes every path through
-them an estimate.
+supply them. Their timing at SS and FF comes from views derived from the
+kit's typical one, so every path through them is an estimate (section
+Release 1.5).
 
 View checks
 ~~~~~~~~~~~
@@ -82,6 +86,11 @@ Target                   What must hold
                          queries, and gives the same slack at every port and
                          the same worst slacks at SS and FF as the
                          repository's constraints.
+``view-memory-check``    The worst kernel read into ``coef_q`` on the
+                         hand-off set with the derived memory views is
+                         within 5 ps of sign-off's slack at SS (setup) and
+                         FF (hold), and is not with the kit's typical view
+                         (release 1.5).
 =======================  ====================================================
 
 The Liberty check times the block on the final database with the final
@@ -181,15 +190,16 @@ SRAM layouts
 The kit's ``fakeram_256x128`` (kernel store, 4) and ``fakeregfile_128x64``
 (line buffers, 4) have LEF and typical Liberty only and no layout. They are
 empty cells in the block's GDS, so the chip's GDS merge must supply their
-layouts, and every timing figure through them is an estimate with a 10%
-derate.
+layouts. Every timing figure through them rests on the derived slow and fast
+views of release 1.5 with a 10% derate, and is an estimate.
 
 Known limits
 ------------
 
-- SRAM timing is typical only, and the SRAM power is the kit models'
-  clock-pin energy plus the specification's figure per macro, so power and
-  IR drop are estimates.
+- SRAM timing at SS and FF rests on views derived from the kit's typical
+  one (hold at FF kept typical by assumption), and the SRAM power is the kit
+  models' clock-pin energy plus the specification's figure per macro, so
+  timing through the SRAMs, power and IR drop are estimates.
 - ASAP7 has no antenna rules and no LVS deck; sign-off traced the GDS's
   metal and vias to the cells' pins, and its DRC deck ran on 46 of the die's
   228 windows.
@@ -198,6 +208,86 @@ Known limits
   the block's netlist and SPEF sees the same paths.
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
+
+Release 1.5: memory timing at the corners
+-----------------------------------------
+
+Up to release 1.4 every level timed the SRAM macros from the kit's single
+typical view at every corner, with a 10% derate on them in the constraints.
+Release 1.5 gives each macro a slow and a fast timing view derived from the
+typical one by the kit's own corner ratios (the specification's section
+Memory timing at the corners), and re-closes ``rmsc``, ``rmsc_1200`` and
+``rmsc_l1`` on them. The RTL, the interface, the outlines, the pins and the
+supply grids are release 1.4's; the layouts inside are new.
+
+=====================  ==========  ====================  ====================
+SRAM clock to output   typical     slow view, at SS      fast view, at FF
+=====================  ==========  ====================  ====================
+view                   218 ps      339.5 ps              151.0 ps
+with the 10% derate    196-240 ps  373.4 ps (late)       135.9 ps (early)
+setup, hold            50, 50 ps   96.5, 77.9 ps         50, 50 ps
+=====================  ==========  ====================  ====================
+
+Memory views in the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the derived views beside the block's other views:
+
+========================================================  ============================
+File                                                      Contents
+========================================================  ============================
+``build/LEVEL/views/fakeram_256x128_slow.lib``            kernel-store macro at SS
+``build/LEVEL/views/fakeram_256x128_fast.lib``            kernel-store macro at FF
+``build/LEVEL/views/fakeregfile_128x64_slow.lib``         line-buffer macro at SS
+``build/LEVEL/views/fakeregfile_128x64_fast.lib``         line-buffer macro at FF
+========================================================  ============================
+
+Each library keeps the macro's cell name and pins and is named after its
+view (``fakeram_256x128_slow`` and so on). Flat timing of the block at the
+chip must load them by corner: the shift mode, which the block's timing
+models do not describe, and any timing on the hand-off netlist and SPEF. The
+hand-off SDC keeps the 10% derate on both macros
+(``get_lib_cells {*/fakeram_256x128}``), so it applies with whichever view
+is loaded, and it names no library of the block's session, so each corner's
+files read alone. With the kit's typical view in their place the chip would
+time a kernel read into ``coef_q`` at 240 ps at SS where sign-off used
+373 ps, and at 196 ps on hold at FF where sign-off used 136 ps.
+
+The block's own timing models (``rmsc_ss.lib``, ``rmsc_ff.lib``) do not
+change with the memory views: every port starts or ends at a register, so
+no arc of the model passes through a macro.
+
+``make view-memory-check`` (one of the view checks, now seven) times the
+worst kernel read path into ``coef_q`` on the hand-off set alone (netlist,
+SPEF, functional SDC and the memory views of the views folder) at SS for
+setup and at FF for hold, and compares it with sign-off's slack at the same
+endpoint, within 5 ps. It must fail with the kit's typical view loaded in
+place of the derived ones, and does, by about 135 ps at SS and 60 ps at FF.
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Runs ``signoff-9``, ``signoff-1200-8`` and ``signoff-l1-3`` (release 1.4's
+figures in brackets):
+
+==================================  =====================  =====================  =====================
+Figure                              ``rmsc``               ``rmsc_1200``          ``rmsc_l1``
+==================================  =====================  =====================  =====================
+setup at SS                         +47.4 ps (+52.3)       +54.8 ps (+39.1)       +47.1 ps (+44.9)
+hold at FF                          +1.5 ps (+3.2)         +3.9 ps (+4.5)         +5.1 ps (+2.5)
+kernel read into ``coef_q``, SS     +582.3 ps              +420.4 ps              +583.9 ps
+SRAM clock pins' lead at SS         44.4 to 51.7 ps        42.0 to 49.7 ps        45.3 to 51.7 ps
+SRAM clock pins' lead at FF         28.1 to 38.0 ps        24.7 to 36.6 ps        27.4 to 35.6 ps
+streaming power at TT               48.69 mW (47.82)       59.51 mW (58.75)       27.84 mW (27.88)
+idle power at TT                    15.21 mW (14.89)       18.03 mW (17.97)       10.89 mW (10.78)
+static drop, VDD / VSS              0.98 / 1.48%           0.72 / 1.10%           0.54 / 0.36%
+==================================  =====================  =====================  =====================
+
+The mean flop insertion at SS is 221.2, 231.0 and 205.7 ps for ``clk`` and
+226.1, 241.1 and 213.5 ps for ``aclk`` (``rmsc``, ``rmsc_1200``,
+``rmsc_l1``), so the chip's tree can still treat both clocks of a level as
+one sink group. ``runs/signoff-1.5.rst`` gives the rest, and the hold
+buffers by class.
 
 Release 1.4: the one-lane derivative ``rmsc_l1``
 ------------------------------------------------

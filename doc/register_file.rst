@@ -107,10 +107,11 @@ shows where the cycle goes. At FF the worst hold slack of a read path is
 |wrf_hold_worst|, from |wrf_hold_start| (|wrf_hold_kind|) to
 |wrf_hold_end|.
 
-The SRAM macros of the kit have a typical timing view only, which the
-constraints derate by twice the cells' derate at every corner. A figure that
-rests on such a view is an estimate, and the report marks it so when a pin
-of a macro lies on the data or launch clock path of a read path. In run
+The SRAM macros are timed at SS and FF on the slow and fast views derived
+from the kit's typical one (specification, section Memory timing at the
+corners), with the constraints' 10% derate on top. A figure that rests on
+such a view is an estimate, and the report marks it so when a pin of a macro
+lies on the data or launch clock path of a read path. In run
 |wrf_run| |wrf_sram|. The read paths run from flops to flops of the standard
 cell array.
 

@@ -1,6 +1,62 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 times the SRAM macros at SS and FF on slow and fast views
+derived from the kit's typical view by the kit's own corner ratios, and
+re-closes ``rmsc``, ``rmsc_1200`` and ``rmsc_l1`` on them. The RTL, the
+interface, the outlines, the pins and the supply grids are release 1.4's;
+the netlists and layouts are new. It is the commit tagged ``v1.5``, signed
+off at all three levels in run ``release-1.5`` from clean checkouts of
+``f92571e``.
+
+Contents
+~~~~~~~~
+
+- The derived memory views (``make memory-views``): clock to output, output
+  transitions, minimum period and hold times scaled by 1.557 at SS and setup
+  by 1.930; clock to output and transitions by 0.693 at FF, with typical
+  setup and hold. Synthesis, the flow, every own timing report and sign-off
+  read them; the 10% derate stays in the constraints.
+- Run ``memory-gap``: release 1.4's layouts pass on the derived views, with
+  every memory path by class beside the typical view's.
+- The three levels laid out again on the views and signed off (runs
+  ``signoff-9``, ``signoff-1200-8``, ``signoff-l1-3``); the clock check now
+  derives the SRAM clock lead window from the paths into and out of the
+  macros and the clock gates' enables.
+- ``rmsc_l1``'s scan hops: the reorder finishes a clock branch before it
+  crosses to one whose path parts at the root (hold buffers on scan hops 98
+  to 36), and its ``aclk`` balance takes one more stage where it came out
+  6.8 ps short.
+- Hand-off: both derived views of each SRAM in the views folder, a view
+  check on a kernel read into ``coef_q`` against sign-off, and a hand-off SDC
+  that reads at one corner with either view.
+- Committed digests (``signoff/digests``) for all three levels, renewed by
+  the landing that changes a layout, in place of run ``release-1.3``'s.
+- The power windows leave out units that a level does not contain.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table, where each figure names its run. Setup at SS is
++47.4, +54.8 and +47.1 ps and hold at FF +1.5, +3.9 and +5.1 ps (``rmsc``,
+``rmsc_1200``, ``rmsc_l1``). The memory paths keep at least 137.5 ps of
+setup at SS and 6.3 ps of hold at FF. Streaming power is 48.69, 59.51 and
+27.84 mW (47.82, 58.75 and 27.88 in release 1.4).
+
+Known limits
+~~~~~~~~~~~~
+
+- The derived views are estimates: the middle of the kit's tables, hold at
+  FF kept typical by assumption, and typical SRAM power.
+- Hold at FF has 1.5 ps to spare in ``rmsc``, on a crossing into a kernel
+  store's stage register; that crossing class took 143 hold buffers.
+- As in release 1.4: no antenna rules or LVS deck, black boxes for the SRAMs
+  in the GDS, DRC on a sample of windows, timing models for ``func`` only,
+  and two mutant survivors whose visibility at the ports is undecided.
+
 Release 1.4
 -----------
 

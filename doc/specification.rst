@@ -549,8 +549,8 @@ Clock trees
 paths between them need no hold padding. The eight macros are clocked about
 50 ps earlier than the mean of the flops, which helps hold into their inputs
 and gives the macro read paths more time, while their address and write
-paths have more than 0.5 ns to spare. Every macro input needs 50 ps of hold
-at every corner.
+paths have more than 0.13 ns to spare at SS on the derived views. Every
+macro input needs 50 ps of hold at TT and FF, and 77.9 ps at SS.
 
 Each of the 12 macro clock pins has a clock gate of its own (section Macro
 clock gates). The gates come off the tree before it is built. Each macro then
@@ -582,9 +582,9 @@ Timing margins
 
 A ``clk`` path has 1,000 ps less 30 ps of setup uncertainty, with cells and
 wires 5% slower than nominal (10% for the macros, whose timing views are
-typical only, so figures that rest on them are estimates). The macro read
-data comes 218 ps after the clock (240 ps with the derate), which leaves
-about 700 ps to register the coefficients at the lanes. Port budgets are the
+derived estimates, section Memory timing at the corners). The macro read
+data comes 339.5 ps after the clock at SS (373.4 ps with the derate), which
+leaves about 580 ps to register the coefficients at the lanes. Port budgets are the
 specification's: 400 ps on the west ports, 450 ps on the east ports with a
 10 fF load, and 1.0 ns on the AXI ports on the 2.0 ns ``aclk``. The east
 output budget leaves about 520 ps for the path from ``out_ready`` through the
@@ -1128,6 +1128,133 @@ cells, the macro pins 43.4 to 49.8 ps ahead of the flops at SS, and a static
 drop of 0.36% at the streaming power of 27.88 mW.
 
 
+Memory timing at the corners
+----------------------------
+
+The kit gives both memories one timing view, at the typical corner (0.7 V,
+25 C): clock to output 218 ps and setup and hold 50 ps, flat over slew and
+load, with an output transition that follows the load (9 ps at 5 fF, 227 ps
+at 500 fF). Up to release 1.4 every corner read that view, and the
+constraints' 10% cell derate on the memories stood for the corners. The
+kit's own cells move much further, so release 1.5 derives a slow and a fast
+view of each memory from the typical one by the kit's own corner ratios,
+and every timing run of every level reads them.
+
+Ratios
+~~~~~~
+
+``scripts/memory_views.py`` reads the kit's Liberty files as installed and
+measures, at the middle of each table (40 ps input slew, 5.76 fF load, or
+40 ps on both pins of a check), the delay at SS and at FF against TT of a
+flop's clock to output (``DFFHQNx1``) and a buffer's input to output
+(``BUFx2``), rise and fall apart. It does so for the kit's SRAM flavour,
+whose devices are the nearest to a memory array, and for every Vt flavour
+that the flow may place (R, L, SL). The largest SS ratio and the smallest
+FF ratio are taken. The flops' setup times are measured in the same way, and
+a ratio is formed only where the typical value is positive.
+
+=======  ============================  ==============  ==============  =============
+flavour  arc                           SS/TT rise      SS/TT fall      FF/TT (r, f)
+=======  ============================  ==============  ==============  =============
+SRAM     ``DFFHQNx1`` clock to output  1.519           **1.557**       0.695, **0.693**
+SRAM     ``BUFx2``                     1.471           1.466           0.717, 0.723
+R        ``DFFHQNx1`` clock to output  1.468           1.483           0.713, 0.714
+R        ``BUFx2``                     1.444           1.381           0.722, 0.747
+L        ``DFFHQNx1`` clock to output  1.423           1.431           0.738, 0.740
+L        ``BUFx2``                     1.419           1.344           0.740, 0.770
+SL       ``DFFHQNx1`` clock to output  1.387           1.389           0.767, 0.768
+SL       ``BUFx2``                     1.390           1.316           0.762, 0.796
+SL       ``DFFHQNx1`` setup            **1.930**       0.546           1.000, 0.854
+L        ``DFFHQNx1`` setup            1.708           (0 at TT)       0.667, -
+R        ``DFFHQNx1`` setup            1.572           (0 at TT)       0.615, -
+SRAM     ``DFFHQNx1`` setup            1.508           (-5 ps at TT)   0.679, -
+=======  ============================  ==============  ==============  =============
+
+The SRAM flavour's flop falls slowest, so the slow view takes 1.557 and the
+fast view 0.693. Over the whole table the same flop's ratio runs from 1.39
+to 1.65 at SS, so the middle point is an estimate, and the 10% derate on top
+(1.71 in all) covers the table's worst. The flops' setup grows by up to
+1.930 at SS, faster than their delay, so the slow view's setup takes that
+ratio. The flops' hold at FF moves by -4.2 to +2.2 ps against TT, about as
+much in either direction, so the fast view keeps the typical hold and setup.
+That is an assumption, not a measurement of a memory.
+
+The views
+~~~~~~~~~
+
+The slow view multiplies the typical view's clock-to-output delays, output
+transitions, minimum period and hold times by 1.557 and its setup times by
+1.930; the fast view multiplies delays and output transitions by 0.693.
+Power tables, capacitances and the 227 ps ``max_transition`` stay typical,
+and each view takes the nominal voltage and temperature of the kit's
+corner. The resulting arcs, with the constraints' derate where it applies:
+
+=====================  ==========  ================  ================
+figure                 typical     slow view (SS)    fast view (FF)
+=====================  ==========  ================  ================
+clock to output        218 ps      339.5 ps          151.0 ps
+with the 10% derate    196-240 ps  373.4 ps (late)   135.9 ps (early)
+output transition      9-227 ps    14.0-353.5 ps     6.2-157.2 ps
+setup                  50 ps       96.5 ps           50 ps
+hold                   50 ps       77.9 ps           50 ps
+minimum period         157 ps      244.5 ps          157 ps
+=====================  ==========  ================  ================
+
+``make memory-views`` writes both views of each memory into
+``build/memory`` at build time from the kit's installed files, never into
+the repository, and again only when the script or a kit file changes. The
+script stops on a unit, template, library group, pin attribute, arc or
+table that it does not know, and ``make memory-views-check`` shows it
+refusing five damaged copies of the typical views (a time unit in ps, a
+falling-edge arc, a transition table in a setup arc, a template with a load
+axis on a check, and a pulse-width limit on the clock pin).
+
+Synthesis, every stage of the flow, the project's timing reports (timing
+classes, clock check, register file report, hold correlation, memory paths,
+the block's timing models) and sign-off read the same files: sign-off
+through the configuration's ``[[macro]]`` entries, which give a view by role
+(slow, typical, fast) at a path outside the layout folder, so that a
+released layout is judged by the same views with ``-D layout=``. Power and
+IR stay at TT on the typical view. The 10% derate stays in both modes'
+constraints, because the views remain estimates.
+
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The macro clock pins lead the flops (section Clock trees), which gives the
+read paths time and takes it from the paths into the macros and from each
+macro clock gate's enable, since the gate stands ahead of its trim buffer.
+The lead is therefore bounded by three groups. For each macro clock pin the
+clock check takes the worst slack of the paths into the macro, of the paths
+out of it and of its gate's enable, and from them the lead at which the
+first of the three would reach zero: at SS a larger lead costs the inputs
+and the enable, a smaller one the outputs; at FF a larger lead costs hold
+out of the macro and a smaller one the enable's hold. Hold into a macro at
+FF bounds nothing, because it is repaired by buffers, counted as their own
+class, which a smaller lead would add to. The intersection over all pins is
+the derived window, and the design's window of 40 to 60 ps at SS (15 to
+50 ps at FF) must lie inside it.
+
+On the derived views the windows are wide (runs ``signoff-9``,
+``signoff-1200-8``, ``signoff-l1-3``):
+
+=================================  =================  =================  =================
+At SS                              ``rmsc``           ``rmsc_1200``      ``rmsc_l1``
+=================================  =================  =================  =================
+derived window                     -389.9 to 254.9    -170.4 to 166.8    -372.3 to 301.7
+kernel-store gate enables          378.3 to 421.8     197.4 to 297.7     430.2 to 430.7
+line-buffer read gate enables      205.8 to 210.8     122.0 to 126.6     253.9 to 258.6
+line-buffer write gate enables     484.3 to 494.1     252.5 to 264.5     493.1 to 507.6
+=================================  =================  =================  =================
+
+Figures are in ps; the enables' figures are their setup slack at SS. The
+line-buffer read gates bound the window above and the kernel reads below,
+and at FF the window is -108.5 to 99.6 ps, -128.4 to 104.2 ps and -107.5 to
+108.6 ps. The design's windows lie inside with at least 106 ps to spare at
+SS (``rmsc_1200``, 166.8 against 60 ps) and 49 ps at FF, so the lead stays
+as it was, and no enable is taken from a register one cycle earlier.
+
 RTL freeze
 ----------
 
@@ -1204,3 +1331,12 @@ with the FIFO's head in entry 0 assumed two beats in flight, which holds only
 at the full rate, so with one lane the run passed without reaching that
 state. The generator now places it by the lane count, and the state is held
 for 566 cycles (the verification document's section on the one-lane set).
+
+Changes in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+No RTL line changed. Synthesis reads the memories' slow views (section
+Memory timing at the corners), so every level's synthesized netlist differs
+from release 1.4's (``rmsc`` 25,037 cells against 25,052, ``rmsc_1200``
+24,876 against 25,223, ``rmsc_l1`` 19,155 against 19,151), each proved
+equal to the RTL by sign-off's ``rtl`` and ``equiv`` checks in its run.

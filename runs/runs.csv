@@ -53,3 +53,11 @@ signoff-l1-0b,2026-12-20,aeff18a,signoff,n/a,n/a,n/a,0,n/a,n/a,n/a,rmsc_l1: stop
 signoff-l1-1,2026-12-20,b967eaf,signoff,44.9,0.0,2.5,0,0,4001.6,60.1,rmsc_l1 first sign-off: SIGNOFF PASS func and shift at SS TT FF with the record written; own checks: utilization and register-file checks failed on their one-lane reading and were corrected (layout byte for byte the same); streaming power 27.88 mW; IR 0.36%; 227 hold buffers (scan hop 98); SLVT 2.2%; macro leads 43.4-49.8 ps SS
 release-1.4,2026-12-20,2ce6e73,signoff,44.9,0.0,2.5,0,0,n/a,n/a,clean checkouts: make signoff RELEASE=1 for rmsc rmsc_1200 and rmsc_l1 all SIGNOFF PASS with record 17 of 17 and every own check; grades' seven files equal to release-1.3's digests; rmsc_l1's seven files byte for byte those of signoff-l1-1; WNS and hold columns are rmsc_l1's
 memory-gap,2026-12-21,0177fff,timing,52.25,0.0,3.21,n/a,n/a,n/a,n/a,release 1.4's three layouts timed by sign-off's timing group on the derived memory views: all pass (rmsc_1200 +39.10/+4.54; rmsc_l1 +44.93/+2.53); memory paths by class in runs/memory-gap.rst; kernel read arc 373.5 ps SS against 239.8 on the 10% model; WNS and hold columns are rmsc's
+signoff-8,2026-12-21,0177fff,signoff,47.4,0.0,1.5,0,0,4825.5,58.4,rmsc on the derived memory views: SIGNOFF PASS; own checks ran on a later Makefile; superseded by signoff-9 (same layout flow for rmsc)
+signoff-1200-7a,2026-12-21,0177fff,route,n/a,n/a,n/a,3,n/a,n/a,n/a,rmsc_1200 on the derived memory views: stopped at the incremental global route after repair with three vertical gcell edges in lane 0's adders one track over (free tracks); M5 keeps 20% in the grade
+signoff-1200-7,2026-12-21,3a5dad0,signoff,54.8,0.0,3.9,0,0,4897.4,58.5,rmsc_1200 with M5 reserve 0.20: SIGNOFF PASS; every own check but the digests; own checks rebuilt the layout on the later scripts byte for byte (final odb 7c9a0a04)
+signoff-l1-2a,2026-12-21,0177fff,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,rmsc_l1 on the derived memory views: stopped after the tree stage to take the scan reorder fix (aclk balance left 6.8 ps)
+signoff-l1-2,2026-12-21,fd8f1a9,signoff,47.1,0.0,5.1,0,0,3758.2,58.3,rmsc_l1 with the parting-aware scan reorder and the extra aclk balance stage: every check but the record (cell area and wire length changed); every own check but the digests; 105 hold buffers (scan hop 36)
+signoff-9,2026-12-21,fd8f1a9,signoff,47.4,0.0,1.5,0,0,4825.5,58.4,rmsc make signoff RECORD=1 on the derived memory views: SIGNOFF PASS; record renewed; own checks pass but digests (renewed from this run); power 48.69 mW; IR 0.98/1.48%; 301 hold buffers (crossings 143); SLVT 3.1%
+signoff-1200-8,2026-12-21,fd8f1a9,signoff,54.8,0.0,3.9,0,0,4897.4,58.5,rmsc_1200 make signoff RECORD=1: SIGNOFF PASS; record renewed; own checks pass but digests (renewed from this run); power 59.51 mW; IR 0.72/1.10%; 196 hold buffers; SLVT 23.9%; tightest gate enable 122.0 ps SS
+signoff-l1-3,2026-12-21,fd8f1a9,signoff,47.1,0.0,5.1,0,0,3758.2,58.3,rmsc_l1 make signoff RECORD=1: SIGNOFF PASS; record renewed; own checks pass but digests (renewed from this run); power 27.84 mW; IR 0.54/0.36%; 105 hold buffers (scan hop 36 against 98); SLVT 2.2%
