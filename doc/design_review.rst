@@ -486,7 +486,10 @@ or run stands.
      - passing: digests moved before any layout change (release 1.3's for
        the grades, 1.4's for ``rmsc_l1``), renewed from runs ``signoff-9``,
        ``signoff-1200-8`` and ``signoff-l1-3`` (``runs/signoff-1.5.rst``);
-       RELEASE_LINE
+       run ``release-1.5``: seven of seven files
+       equal in every level; CI on a clean clone of
+       ``044c9d3``: 36 steps passed, 0 failed, in 12.5 minutes, the digests
+       of every level among them
    * - M2
      - The hand-off carried no derived memory view, so a chip timing the
        block flat (shift mode, netlist and SPEF) would use the typical view

@@ -552,6 +552,20 @@ netlist must hold no instance under ``g_lane1``, and a two-lane netlist must
 hold some. ``LEVEL_NETLIST`` names another netlist, and the two-lane netlist
 of ``rmsc`` judged as ``rmsc_l1`` fails.
 
+Memory views
+~~~~~~~~~~~~
+
+The derived memory views are checked where they are made and where they
+leave. ``make memory-views-check`` derives them and then runs the
+derivation on five damaged copies of the kit's typical views, each of which
+must be refused with its reason (``tests/memory_views``): a time unit in ps,
+a falling-edge read arc, a transition table in a setup arc, a load axis on a
+check template and a pulse-width limit on a clock pin. CI runs it first.
+``make view-memory-check`` times the worst kernel read into ``coef_q`` on
+the hand-off set against sign-off's slack at that endpoint, and must fail
+with the kit's typical view in their place (specification, section Memory
+timing at the corners).
+
 Run size
 --------
 

@@ -61,3 +61,5 @@ signoff-l1-2,2026-12-21,fd8f1a9,signoff,47.1,0.0,5.1,0,0,3758.2,58.3,rmsc_l1 wit
 signoff-9,2026-12-21,fd8f1a9,signoff,47.4,0.0,1.5,0,0,4825.5,58.4,rmsc make signoff RECORD=1 on the derived memory views: SIGNOFF PASS; record renewed; own checks pass but digests (renewed from this run); power 48.69 mW; IR 0.98/1.48%; 301 hold buffers (crossings 143); SLVT 3.1%
 signoff-1200-8,2026-12-21,fd8f1a9,signoff,54.8,0.0,3.9,0,0,4897.4,58.5,rmsc_1200 make signoff RECORD=1: SIGNOFF PASS; record renewed; own checks pass but digests (renewed from this run); power 59.51 mW; IR 0.72/1.10%; 196 hold buffers; SLVT 23.9%; tightest gate enable 122.0 ps SS
 signoff-l1-3,2026-12-21,fd8f1a9,signoff,47.1,0.0,5.1,0,0,3758.2,58.3,rmsc_l1 make signoff RECORD=1: SIGNOFF PASS; record renewed; own checks pass but digests (renewed from this run); power 27.84 mW; IR 0.54/0.36%; 105 hold buffers (scan hop 36 against 98); SLVT 2.2%
+release-1.5,2026-12-21,f92571e,signoff,47.4,0.0,1.5,0,0,n/a,n/a,clean checkouts: make signoff RELEASE=1 for rmsc rmsc_1200 and rmsc_l1 all SIGNOFF PASS with record 17 of 17 and every own check; every level's seven files equal to the committed digests of signoff-9 signoff-1200-8 and signoff-l1-3; 45/47/42 min side by side; WNS and hold columns are rmsc's
+ci-1.5,2026-12-21,044c9d3,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 36 passed 0 failed in 12.5 min; memory views derived once then the three levels side by side; every level's synthesized netlist and placed DEF equal to the committed digests
