@@ -26,7 +26,10 @@ for vt in LVT SLVT RVT; do
   done
   libs+=("$nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
-libs+=("$nldm/fakeram_256x128.lib" "$nldm/fakeregfile_128x64.lib")
+# The level's memories (EQ_MEMORIES, names from its design file)
+for memory in ${EQ_MEMORIES:-fakeram_256x128 fakeregfile_128x64}; do
+  libs+=("$nldm/$memory.lib")
+done
 
 # JOB
 # Both sides are gate netlists of the same layout, so the job names no mode

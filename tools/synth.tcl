@@ -2,7 +2,8 @@
 set units {rmsc_seq rmsc_lb rmsc_wrf rmsc_cls rmsc_ks rmsc_lane rmsc_out rmsc_regs}
 set settings [dict create top rmsc out build/rmsc/synth sdc constraints/rmsc_func.sdc \
                           keep $units resets {rst_n aresetn} effort high threads 4 dont_use {} \
-                          defines {} memory_views build/memory]
+                          defines {} memory_views build/memory \
+                          memories fakeram_256x128,fakeregfile_128x64]
 set rtl_files {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -29,15 +30,18 @@ foreach vt {LVT SLVT} {
   read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach memory {fakeram_256x128 fakeregfile_128x64} {
+# memories=NAME,... from the level's design file
+set memories [split [dict get $settings memories] ,]
+foreach memory $memories {
   read_liberty [dict get $settings memory_views]/${memory}_slow.lib
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+foreach memory $memories {
+  read_lef $platform/lef/$memory.lef
+}
 
 # CELL CHOICE
 # Registers map to DFFHQNx1-x3 only, the flops that the layout swaps for SDFH scan flops.

@@ -25,6 +25,8 @@ empty :=
 space := $(empty) $(empty)
 SYN_DEFINES = $(if $(DEFINES),defines=$(subst $(space),$(comma),$(strip $(DEFINES))))
 SIM_DEFINES = $(addprefix -D,$(DEFINES))
+# and the level's memories (LEVEL_MEMORIES, from its design file)
+SYN_MEMORIES = $(if $(LEVEL_MEMORIES),memories=$(subst $(space),$(comma),$(strip $(LEVEL_MEMORIES))))
 
 # scan shift simulation of a netlist
 SCAN_SIM := tools/scan_sim.sh
