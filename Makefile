@@ -4,11 +4,13 @@ SHELL := /bin/bash
 
 # LEVEL
 # rmsc is the 1.0 GHz block; rmsc_1200 is its 1.2 GHz speed grade; rmsc_l1 is
-# the one-lane derivative at 1.0 GHz (release 1.4). A change in
+# the one-lane derivative at 1.0 GHz (release 1.4); rmsc_k256 is the two-lane
+# derivative with each lane's kernel store in one 256x256 memory (release
+# 1.6). A change in
 # metal alone on the routed base of a grade is a level NAME_eco, with its own
 # configuration signoff/NAME_eco.toml (release 1.2 shipped two, see the README).
 # Every target builds or judges the level that LEVEL names.
-LEVELS := rmsc rmsc_1200 rmsc_l1 $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
+LEVELS := rmsc rmsc_1200 rmsc_l1 rmsc_k256 $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
 LEVEL ?= rmsc
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
@@ -27,12 +29,20 @@ include tools/tools.mk
 # MEMORY VIEWS
 # The kit times the memories at the typical corner only. Their slow and fast
 # views are derived at build time from that view and the kit's own corner
-# ratios, and every timing run of every level reads them from here.
+# ratios, and every timing run of every level reads them from here. The
+# views of every level's memories are derived together; a level's runs read
+# those of the memories that its design file names (LEVEL_MEMORIES).
 MEMORY_VIEWS := build/memory
-MEMORY_MASTERS := fakeram_256x128 fakeregfile_128x64
+LEVEL_MEMORIES := $(shell python3 -c 'import json; print(" ".join(m["name"] for m in json.load(open("$(DESIGN)"))["macros"]))')
+ifeq ($(LEVEL_MEMORIES),)
+$(error $(DESIGN) names no memories, or cannot be read)
+endif
+MEMORY_MASTERS := $(sort $(foreach design,design.json $(wildcard designs/*.json),\
+                    $(shell python3 -c 'import json; print(" ".join(m["name"] for m in json.load(open("$(design)"))["macros"]))')))
 KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MEMORY_TYPICAL := $(addprefix $(KIT_NLDM)/,$(addsuffix .lib,$(MEMORY_MASTERS)))
-MEMORY_LIBS := $(foreach master,$(MEMORY_MASTERS),$(MEMORY_VIEWS)/$(master)_slow.lib $(MEMORY_VIEWS)/$(master)_fast.lib)
+MEMORY_LIBS := $(foreach master,$(LEVEL_MEMORIES),$(MEMORY_VIEWS)/$(master)_slow.lib $(MEMORY_VIEWS)/$(master)_fast.lib)
+MEMORY_ALL_LIBS := $(foreach master,$(MEMORY_MASTERS),$(MEMORY_VIEWS)/$(master)_slow.lib $(MEMORY_VIEWS)/$(master)_fast.lib)
 MEMORY_KIT_FILES := $(sort $(wildcard $(addprefix $(KIT_NLDM)/asap7sc7p5t_,$(foreach group,SEQ INVBUF,\
                       $(foreach flavour,RVT LVT SLVT SRAM,$(group)_$(flavour)_*_nldm_2*.lib*)))))
 MEMORY_VIEWS_PATCHES := $(sort $(wildcard tests/memory_views/*.patch))
@@ -105,7 +115,7 @@ memory-views:
 	  python3 scripts/memory_views.py --kit $(KIT_NLDM) $(addprefix --memory ,$(MEMORY_TYPICAL)) \
 	    --out $(MEMORY_VIEWS))
 
-$(MEMORY_LIBS): memory-views ;
+$(MEMORY_ALL_LIBS): memory-views ;
 
 # Each patch in tests/memory_views damages a copy of a typical view, and the
 # derivation must refuse it.
@@ -126,7 +136,7 @@ memory-views-check: memory-views
 # SYNTHESIS
 synth: $(if $(ECO_BASE),eco-src) memory-views
 	$(call stage,$(BUILD)/synth/stamp,$(RTL) $(SDC) $(SYN_SCRIPT) tools/tools.mk $(MEMORY_LIBS),\
-	  $(SYN_RUN) $(SYN_DEFINES) out=$(BUILD)/synth sdc=constraints/$(GRADE)_func.sdc memory_views=$(MEMORY_VIEWS) $(RTL) \
+	  $(SYN_RUN) $(SYN_DEFINES) $(SYN_MEMORIES) out=$(BUILD)/synth sdc=constraints/$(GRADE)_func.sdc memory_views=$(MEMORY_VIEWS) $(RTL) \
 	  > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/synth/synth.log; false; })
 
@@ -146,16 +156,19 @@ mutants: bench
 # Sequential equivalence at the ports from reset of the RTL and a copy with each fault
 # that the mutants check leaves alive; both runs have so far ended with no answer (exit 3).
 # The inverted irq must come back as a difference, which shows that the run can fail.
-MUTANT_PROOF := build/mutant-proof
+# The memories of the level (LEVEL) are black boxes, and its defines reach both copies.
+MUTANT_PROOF := $(BUILD)/mutant-proof
+MUTANT_BOXES := $(subst $(space),$(comma),$(LEVEL_MEMORIES))
+MUTANT_PROOF_RUN := scripts/mutant_proof.sh --design $(DESIGN) $(addprefix --define ,$(DEFINES))
 
 .PHONY: mutant-proof
 mutant-proof:
-	@status=0; scripts/mutant_proof.sh --boxes fakeram_256x128,fakeregfile_128x64 --seconds 900 \
+	@status=0; $(MUTANT_PROOF_RUN) --boxes $(MUTANT_BOXES) --seconds 900 \
 	  tests/mutants/irq_inverted.patch $(MUTANT_PROOF)/irq_inverted || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "mutant-proof: the inverted irq was not found (exit $$status)"; false; fi
-	scripts/mutant_proof.sh --boxes fakeram_256x128,fakeregfile_128x64 \
+	$(MUTANT_PROOF_RUN) --boxes $(MUTANT_BOXES) \
 	  tests/mutants/start_now_window.patch $(MUTANT_PROOF)/start_now_window
-	scripts/mutant_proof.sh --boxes fakeregfile_128x64 \
+	$(MUTANT_PROOF_RUN) --boxes $(filter fakeregfile%,$(LEVEL_MEMORIES)) \
 	  tests/mutants/phase_stuck_high.patch $(MUTANT_PROOF)/phase_stuck_high
 
 # FOUR-STATE RESET CHECK
@@ -327,7 +340,7 @@ digest-check:
 # PLACED DESIGN
 equiv: place
 	$(call stage,$(BUILD)/equiv/stamp,$(PLACED_NETLIST) $(BUILD)/synth/stamp $(RTL) $(EQ),\
-	  RTL_DEFINES="$(DEFINES)" $(EQ) $(PLACED_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv/run $(RTL) \
+	  RTL_DEFINES="$(DEFINES)" EQ_MEMORIES="$(LEVEL_MEMORIES)" $(EQ) $(PLACED_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv/run $(RTL) \
 	  > $(BUILD)/equiv/equiv.log 2>&1 || { tail -n 30 $(BUILD)/equiv/equiv.log; false; })
 
 early: place
@@ -343,8 +356,10 @@ SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 # later release has changed; rmsc_l1 is released first in 1.4 and has no
 # earlier layout to match. Every level is held to its committed digests.
 RELEASED_LEVELS := rmsc rmsc_1200
+# A level is held to its digests once it has committed ones (rmsc_k256 gets its
+# first from its record run).
 RELEASE_CHECKS := $(if $(filter $(GRADE),$(RELEASED_LEVELS)),supply-check release-match-check) \
-                  $(if $(ECO_BASE),,digest-check)
+                  $(if $(ECO_BASE),,$(if $(wildcard $(DIGEST_SHA)),digest-check))
 OWN_CHECKS := layout-checks xcheck level-check floorplan-check macro-vias-check scan-check $(RELEASE_CHECKS) \
               held-case macro-edges macro-edges-final
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v \
@@ -412,7 +427,7 @@ endef
 # The levels run side by side, each in its own make with its own steps, and
 # each level's synthesized netlist and placed DEF must equal its committed
 # digests.
-CI_LEVELS := rmsc rmsc_1200 rmsc_l1
+CI_LEVELS := rmsc rmsc_1200 rmsc_l1 rmsc_k256
 STEP := $(if $(filter rmsc,$(LEVEL)),,-$(LEVEL))
 
 ci:
@@ -431,7 +446,7 @@ ci:
 
 .PHONY: ci-level
 ci-level:
-ifneq ($(filter rmsc rmsc_l1,$(LEVEL)),)
+ifneq ($(filter rmsc rmsc_l1 rmsc_k256,$(LEVEL)),)
 	@$(call ci_step,bench$(STEP),,$(MAKE) --no-print-directory bench)
 	@$(call ci_step,mutants$(STEP),bench$(STEP),$(MAKE) --no-print-directory mutants,$(BENCH_PASSED))
 	@$(call ci_step,xcheck$(STEP),,$(MAKE) --no-print-directory xcheck)
@@ -445,7 +460,7 @@ endif
 	@$(call ci_step,level-check$(STEP),synth$(STEP),$(MAKE) --no-print-directory level-check)
 	@$(call ci_step,place$(STEP),synth$(STEP),$(MAKE) --no-print-directory place)
 	@$(call ci_step,digests$(STEP),place$(STEP),$(MAKE) --no-print-directory digest-check \
-	  DIGEST_FILES="synth/rmsc.v place/rmsc.def")
+	  DIGEST_FILES="synth/rmsc.v place/rmsc.def",test -f $(DIGEST_SHA))
 	@$(call ci_step,early$(STEP),place$(STEP),$(MAKE) --no-print-directory early)
 	@$(call ci_step,equiv$(STEP),place$(STEP),$(MAKE) --no-print-directory equiv)
 	@$(call ci_step,floorplan-check$(STEP),place$(STEP),$(MAKE) --no-print-directory floorplan-check)

@@ -30,33 +30,5 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # gates' test enables carry no functional path.
 set_case_analysis 0 [get_ports scan_en]
 
-source [file join [file dirname [info script]] rmsc_ports.sdc]
-
-# PORT BUDGETS
-source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set axi_clock [at_mean_arrival aclk]
-
-# pixel input
-set_input_delay {*}$core_clock -max 400 $pixel_in_inputs
-set_input_delay {*}$core_clock -min 0 $pixel_in_inputs
-set_output_delay {*}$core_clock -max 400 $pixel_in_outputs
-set_output_delay {*}$core_clock -min 0 $pixel_in_outputs
-
-# pixel output
-set_input_delay {*}$core_clock -max 450 $pixel_out_inputs
-set_input_delay {*}$core_clock -min 0 $pixel_out_inputs
-set_output_delay {*}$core_clock -max 450 $pixel_out_outputs
-set_output_delay {*}$core_clock -min 0 $pixel_out_outputs
-
-# AXI4-Lite and irq
-set_input_delay {*}$axi_clock -max 1000 $axi_inputs
-set_input_delay {*}$axi_clock -min 0 $axi_inputs
-set_output_delay {*}$axi_clock -max 1000 $axi_outputs
-set_output_delay {*}$axi_clock -min 0 $axi_outputs
-
-# core reset and scan
-set_input_delay {*}$core_clock -max 400 $control_inputs
-set_input_delay {*}$core_clock -min 0 $control_inputs
-set_output_delay {*}$core_clock -max 400 $control_outputs
-set_output_delay {*}$core_clock -min 0 $control_outputs
+# Port groups and budgets
+source [file join [file dirname [info script]] rmsc_func_budgets.sdc]

@@ -19,11 +19,16 @@ ECO_BASE_BUILD := $(if $(ECO_BASE),build/$(ECO_BASE))
 START_BUILD := $(or $(ECO_BASE_BUILD),$(RMSC_BUILD))
 # The level's constraints and the files that they source
 FLOW_SDC := $(sort constraints/$(FLOW_GRADE)_func.sdc constraints/$(FLOW_GRADE)_shift.sdc constraints/rmsc_ports.sdc \
-              $(if $(filter rmsc_l1,$(FLOW_GRADE)),constraints/rmsc_func.sdc constraints/rmsc_shift.sdc))
+              $(if $(filter rmsc_l1,$(FLOW_GRADE)),constraints/rmsc_func.sdc constraints/rmsc_shift.sdc) \
+              $(if $(filter rmsc rmsc_l1 rmsc_k256,$(FLOW_GRADE)),constraints/rmsc_func_budgets.sdc \
+                constraints/rmsc_shift_budgets.sdc))
 FLOW_COMMON := $(wildcard flow/lib/*.tcl) $(FLOW_HOOKS) flow/rmsc/setup.tcl flow/rmsc/scan.tcl \
                $(FLOW_LEVEL_SETTINGS) $(FLOW_SDC) $(MEMORY_LIBS)
+# The level's memories, from its design file
+FLOW_MEMORIES := $(LEVEL_MEMORIES)
+FLOW_MEMORY_ENV = FLOW_MEMORIES="$(FLOW_MEMORIES)"
 FLOW_ENV = RMSC_BUILD=$(RMSC_BUILD) RMSC_NETLIST=$(RMSC_NETLIST) FLOW_LEVEL=$(FLOW_LEVEL) FLOW_HOOKS=$(FLOW_HOOKS) \
-           PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
+           PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_MEMORY_ENV)
 
 # A stage's hash file is rewritten only when the content of its inputs, or
 # the command that runs it, changes; make then reruns the stage, and a touched
@@ -72,7 +77,7 @@ $(RMSC_BUILD)/place/rmsc.def $(RMSC_BUILD)/place/rmsc.v: $(RMSC_BUILD)/place/rms
 # The drawing needs openroad itself; the pictures are small enough to commit.
 layout-images: $(RMSC_BUILD)/place/rmsc.def scripts/layout_image.tcl
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGES=doc/img/$(FLOW_LEVEL)_place \
+	QT_QPA_PLATFORM=offscreen $(FLOW_MEMORY_ENV) LAYOUT_DEF=$< LAYOUT_IMAGES=doc/img/$(FLOW_LEVEL)_place \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	  scripts/layout_image.tcl > $(RMSC_BUILD)/place/images.log 2>&1 || \
 	  { tail -n 20 $(RMSC_BUILD)/place/images.log; exit 1; }
@@ -173,12 +178,14 @@ $(RMSC_BUILD)/final/rmsc.def $(RMSC_BUILD)/final/rmsc.v $(RMSC_BUILD)/final/rmsc
   $(RMSC_BUILD)/final/rmsc.odb
 
 # GDS
-# The cell layouts come from the platform; the fakeram and fakeregfile
-# macros have none there and stay empty cells.
+# The cell layouts come from the platform; the level's memories have none
+# there and stay empty cells (every fakeram and fakeregfile family).
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MEMORY_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(FLOW_MEMORIES)))
+GDS_EMPTY_CELLS := 'fake(ram[0-9]*|regfile)_.*'
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-            $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+            $(MEMORY_LEFS)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
@@ -189,7 +196,7 @@ $(RMSC_BUILD)/final/gds.sha: $(RMSC_BUILD)/final/rmsc.def scripts/merge_gds.py f
 
 $(RMSC_BUILD)/final/rmsc.gds: $(RMSC_BUILD)/final/gds.sha
 	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RMSC_BUILD)/final/rmsc.def --tech $(GDS_TECH) \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake(ram|regfile)_.*' \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty $(GDS_EMPTY_CELLS) \
 	  --out $@ > $(@D)/gds.log 2>&1 || { rm -f $@; cat $(@D)/gds.log; exit 1; }
 	@tail -n 1 $(@D)/gds.log
 
@@ -249,7 +256,7 @@ $(VIEW_MEMORY_LIBS): $(VIEW_DIR)/%.lib: $(VIEW_DIR)/memory.sha
 # ROUTED PICTURE
 route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/$(FLOW_LEVEL)_route.png \
+	QT_QPA_PLATFORM=offscreen $(FLOW_MEMORY_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/$(FLOW_LEVEL)_route.png \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	  scripts/route_image.tcl > $(RMSC_BUILD)/final/images.log 2>&1 || \
 	  { tail -n 20 $(RMSC_BUILD)/final/images.log; exit 1; }
@@ -260,7 +267,7 @@ route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
 .PHONY: congestion-map
 congestion-map: $(RMSC_BUILD)/final/rmsc.def scripts/congestion_map.tcl
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/$(FLOW_LEVEL)_congestion.png \
+	QT_QPA_PLATFORM=offscreen $(FLOW_MEMORY_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=doc/img/$(FLOW_LEVEL)_congestion.png \
 	  LAYOUT_TABLE=$(RMSC_BUILD)/final/congestion.csv \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	  scripts/congestion_map.tcl > $(RMSC_BUILD)/final/congestion.log 2>&1 || \
@@ -372,7 +379,7 @@ view-liberty-check: $(VIEW_DIR)/rmsc_ss.lib $(VIEW_DIR)/rmsc_ff.lib $(VIEW_DIR)/
 
 view-netlist-check: $(VIEW_DIR)/rmsc.v $(RMSC_BUILD)/final/rmsc.v
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@$(EQ_NETLISTS) $(RMSC_BUILD)/final/rmsc.v $(VIEW_DIR)/rmsc.v $(VIEW_CHECK_DIR)/equiv $(VIEW_CELL) \
+	@EQ_MEMORIES="$(FLOW_MEMORIES)" $(EQ_NETLISTS) $(RMSC_BUILD)/final/rmsc.v $(VIEW_DIR)/rmsc.v $(VIEW_CHECK_DIR)/equiv $(VIEW_CELL) \
 	  > $(VIEW_CHECK_DIR)/equiv.log 2>&1 || \
 	  { tail -n 12 $(VIEW_CHECK_DIR)/equiv.log; echo "the hand-off netlist is not proved equal to the final one"; exit 1; }
 	@echo "the hand-off netlist is proved equal to the final one, see $(VIEW_CHECK_DIR)/equiv.log"
@@ -504,11 +511,11 @@ hold-correlation: $(RMSC_BUILD)/final/rmsc.odb
 .PHONY: macro-vias-check
 macro-vias-check: $(RMSC_BUILD)/final/rmsc.def
 	@mkdir -p $(CHECK_DIR)
-	@$(PYTHON) scripts/check_macro_vias.py $< $(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeregfile_128x64.lef,$(GDS_LEFS))) \
+	@$(PYTHON) scripts/check_macro_vias.py $< $(addprefix --lef ,$(MEMORY_LEFS)) \
 	  --report $(CHECK_DIR)/macro_vias.rpt
 	@sed 's/VIA45/VIA4X/g' $< > $(CHECK_DIR)/macro_vias_removed.def
 	@if $(PYTHON) scripts/check_macro_vias.py $(CHECK_DIR)/macro_vias_removed.def \
-	    $(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeregfile_128x64.lef,$(GDS_LEFS))) \
+	    $(addprefix --lef ,$(MEMORY_LEFS)) \
 	    > $(CHECK_DIR)/macro_vias_removed.log; then \
 	  echo "macro-vias-check passed on a layout without M4 to M5 vias"; rm -f $(CHECK_DIR)/macro_vias_removed.def; exit 1; fi
 	@rm -f $(CHECK_DIR)/macro_vias_removed.def

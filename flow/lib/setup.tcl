@@ -30,6 +30,26 @@ proc flow_cell_lefs {} {
   return $lefs
 }
 
+# MEMORIES
+# The level's memory masters, in the order of its design file. Make reads
+# them from there and passes them as FLOW_MEMORIES; no script names one.
+proc flow_memories {} {
+  if {![info exists ::env(FLOW_MEMORIES)] || [string trim $::env(FLOW_MEMORIES)] eq ""} {
+    error "FLOW_MEMORIES is not set: make passes the memories that the level's design file names"
+  }
+  return $::env(FLOW_MEMORIES)
+}
+
+# The master of a family (fakeram*, fakeregfile*) among the level's memories,
+# which must hold exactly one of it
+proc flow_memory_of {family} {
+  set found [lsearch -all -inline -glob [flow_memories] $family]
+  if {[llength $found] != 1} {
+    error "expected one memory of the family $family among the level's memories ([flow_memories]), found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
 proc flow_read_lefs {macro_masters} {
   global tech_lef platform_dir
   read_lef $tech_lef

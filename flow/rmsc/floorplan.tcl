@@ -92,8 +92,15 @@ set pair_counts [dict create 1 {0 2 1 0} 2 {0 2 1 2}]
 if {![dict exists $pair_counts $kernel_pairs]} {
   error "kernel_pairs must be 1 or 2, not $kernel_pairs"
 }
-foreach {group count} [list kernel0 [dict get $pair_counts $kernel_pairs 0] \
-                            kernel1 [dict get $pair_counts $kernel_pairs 1] line_buffers 4] {
+if {$kernel_macros ni {1 2}} {
+  error "kernel_macros must be 1 or 2, not $kernel_macros"
+}
+if {$kernel_macros == 1 && $kernel_pairs != 2} {
+  error "one kernel macro a lane is laid out for two lanes only"
+}
+foreach {group count} [list kernel0 [expr {[dict get $pair_counts $kernel_pairs 0] * $kernel_macros / 2}] \
+                            kernel1 [expr {[dict get $pair_counts $kernel_pairs 1] * $kernel_macros / 2}] \
+                            line_buffers 4] {
   if {[llength [set $group]] != $count} {
     error "expected $count macros for $group, found: [set $group]"
   }
@@ -140,7 +147,22 @@ set kernel0_far $west_width
 set kernel0_near [expr {$west_width + $ram_width + $kernel_pin_channel}]
 set kernel1_near [expr {$core_width - 2 * $ram_width - $kernel_pin_channel}]
 set kernel1_far [expr {$core_width - $ram_width}]
-if {$kernel_pairs == 2} {
+
+# One macro a lane stands where the lane's pair stood, against the line
+# buffers' column and flush with the east edge, pins facing the lane. With
+# the read bits on the north half (kernel_read_edge north) each is mirrored
+# top to bottom as well: lane 0 in R180, lane 1 in MX.
+array set kernel_orient {south,0 MY south,1 R0 north,0 R180 north,1 MX}
+if {$kernel_macros == 1 && ![info exists kernel_orient($kernel_read_edge,0)]} {
+  error "kernel_read_edge must be south or north, not $kernel_read_edge"
+}
+if {$kernel_macros == 1} {
+  set macro_places [list \
+    [lindex $kernel0 0] $kernel0_far 0 $kernel_orient($kernel_read_edge,0) \
+    [lindex $kernel1 0] $kernel1_far 0 $kernel_orient($kernel_read_edge,1)]
+  set kernel_spans [list $kernel0_far [expr {$kernel0_far + $ram_width}] \
+                         $kernel1_far [expr {$kernel1_far + $ram_width}]]
+} elseif {$kernel_pairs == 2} {
   set macro_places [list \
     [lindex $kernel0 0] $kernel0_near 0 MY \
     [lindex $kernel0 1] $kernel0_far 0 MY \
@@ -167,12 +189,33 @@ foreach name $line_buffers {x y orient} $buffer_places {
 
 # The macro pins are M4 bars at the track pitch, so each macro's y is rounded
 # down onto the M4 grid; a macro on the north edge then stays inside the core.
+# A macro mirrored top to bottom has its pins' centres half a pitch off that
+# grid, so it moves up until its first signal pin's centre is on an M4 track
+# (none moves in R0 or MY).
 set pin_pitch [[[$db getTech] findLayer $pin_layer_horizontal] getPitch]
+lassign [[$block findTrackGrid [[$db getTech] findLayer $pin_layer_horizontal]] getGridPatternY 0] \
+  track_origin track_count track_step
+proc macro_pin_centre_y {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  error "macro [$inst getName] has no signal pin"
+}
 foreach {name x y orient} $macro_places {
   set x_dbu [expr {round(($core_margin + $x) * $dbu)}]
   set y_dbu [expr {int(floor(($core_margin + $y) * $dbu / $pin_pitch + 1e-6)) * $pin_pitch}]
   place_macro -macro_name $name -orientation $orient -exact \
     -location [list [expr {double($x_dbu) / $dbu}] [expr {double($y_dbu) / $dbu}]]
+  set off [expr {([macro_pin_centre_y [$block findInst $name]] - $track_origin) % $track_step}]
+  if {$off != 0 && $macro_pins_on_tracks} {
+    set y_dbu [expr {$y_dbu + $track_step - $off}]
+    place_macro -macro_name $name -orientation $orient -exact \
+      -location [list [expr {double($x_dbu) / $dbu}] [expr {double($y_dbu) / $dbu}]]
+    puts "macro $name in $orient moved up [expr {$track_step - $off}] dbu onto the $pin_layer_horizontal tracks"
+  }
 }
 
 set report [open $stage_dir/macros.rpt w]

@@ -16,8 +16,9 @@ if {[info exists ::env(RMSC_NETLIST)]} {
 set sdc_file constraints/rmsc_func.sdc
 set sdc_by_mode {func constraints/rmsc_func.sdc shift constraints/rmsc_shift.sdc}
 
-set ram_master fakeram_256x128               ;# kernel store, pins on the west edge
-set regfile_master fakeregfile_128x64        ;# line buffers, pins on the west edge
+# The memories of the level's design file (FLOW_MEMORIES)
+set ram_master [flow_memory_of fakeram*]     ;# kernel store, pins on the west edge
+set regfile_master [flow_memory_of fakeregfile*] ;# line buffers, pins on the west edge
 set macro_masters [list $ram_master $regfile_master]
 set macro_clock_pin_count 12                 ;# two a line buffer, one a kernel macro
 set wrf_select_registers {*_sel*}            ;# register-file registers that steer its reads
@@ -40,6 +41,9 @@ set band_min_height 120.0                    ;# kernel macros, line buffers and 
 set west_share 0.08                          ;# input logic west of kernel pair 0
 set west_min_width 16.2
 set kernel_pairs 2                           ;# one per lane
+set kernel_macros 2                          ;# kernel macros a lane
+set kernel_read_edge south                   ;# with one macro a lane: read bits south (R0, MY) or north
+set macro_pins_on_tracks 1                   ;# 0 keeps the plain rounding, for the floorplan check's trial
 set kernel_cap_min_height 10.8               ;# rows above a kernel pair, lower strips are cut
 
 # Scan twins of the mapped flops, by drive strength
