@@ -248,7 +248,8 @@ SCAN_CHAINS ?= $(BUILD)/place/scan_chains.rpt
 
 .PHONY: scan-check
 scan-check: $(SCAN_NETLIST)
-	SCAN_SIM=$(SCAN_SIM) python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BUILD)/scan
+	SCAN_SIM=$(SCAN_SIM) python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --design $(DESIGN) \
+	  --work $(BUILD)/scan
 
 # BENCH RUN ON A NETLIST
 # One bench run on a gate netlist, from three drawn starts and from all ones.

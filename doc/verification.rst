@@ -538,19 +538,28 @@ Level check
 ~~~~~~~~~~~
 
 ``make level-check`` counts the macros of the level's synthesized netlist
-by master and compares them with the lane count of the level's design file:
+by master and compares them with the level's design file. The design file
+names one memory of each family (``fakeram*`` for the kernel store,
+``fakeregfile*`` for the line buffers) and gives the lane count. A lane's
+kernel store is two macros, or one where the design file defines
+``RMSC_KERNEL_WIDE``:
 
-==================  =========  ========
-Master              Two lanes  One lane
-==================  =========  ========
-fakeram_256x128     4          2
-fakeregfile_128x64  4          4
-==================  =========  ========
+=============================  ======================  ========================
+Level                          Kernel store            Line buffers
+=============================  ======================  ========================
+``rmsc``, ``rmsc_1200``        4 ``fakeram_256x128``   4 ``fakeregfile_128x64``
+``rmsc_l1``                    2 ``fakeram_256x128``   4 ``fakeregfile_128x64``
+``rmsc_k256``                  2 ``fakeram7_256x256``  4 ``fakeregfile_128x64``
+=============================  ======================  ========================
 
-Both kernel-store macros of every lane must be present by name. A one-lane
-netlist must hold no instance under ``g_lane1``, and a two-lane netlist must
-hold some. ``LEVEL_NETLIST`` names another netlist, and the two-lane netlist
-of ``rmsc`` judged as ``rmsc_l1`` fails.
+Every macro must stand at its instance path: ``u_sram_a.u_mem`` and
+``u_sram_b.u_mem`` of each lane's kernel store, or ``u_sram.u_mem`` in the
+wide store (under ``u_ks0`` and ``g_lane1.u_ks1``), and
+``u_lb.g_buffer[i].u_mem.u_mem``. A macro of a master that the design file
+does not name fails the check. A one-lane netlist must hold no instance
+under ``g_lane1``, and a two-lane netlist must hold some. ``LEVEL_NETLIST``
+names another netlist. The two-lane netlist of ``rmsc`` fails when judged
+as ``rmsc_l1`` or as ``rmsc_k256``.
 
 Memory views
 ~~~~~~~~~~~~

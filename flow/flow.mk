@@ -86,7 +86,7 @@ layout-images: $(RMSC_BUILD)/place/rmsc.def scripts/layout_image.tcl
 floorplan-check: $(START_BUILD)/floorplan/rmsc.def $(START_BUILD)/place/rmsc.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/rmsc/setup.tcl $(addprefix --settings ,$(FLOW_LEVEL_SETTINGS)) \
 	  --floorplan $(START_BUILD)/floorplan/rmsc.def --placed $(START_BUILD)/place/rmsc.def \
-	  --platform $(PLATFORM_DIR)
+	  --platform $(PLATFORM_DIR) --design $(DESIGN)
 
 $(RMSC_BUILD)/floorplan/rmsc.def: $(RMSC_BUILD)/floorplan/rmsc.odb
 
@@ -335,7 +335,7 @@ spare-check: $(START_BUILD)/place/rmsc.def $(SPARE_DEF)
 
 utilization-check: $(START_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/final/rmsc.def
 	$(PYTHON) scripts/check_utilization.py --floorplan $(START_BUILD)/floorplan/rmsc.def \
-	  --final $(RMSC_BUILD)/final/rmsc.def --platform $(PLATFORM_DIR)
+	  --final $(RMSC_BUILD)/final/rmsc.def --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MEMORY_LEFS))
 
 # HAND-OFF CHECKS
 # The views against the layout that they come from: the abstract's outline,

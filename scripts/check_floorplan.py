@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import json
 import math
 import re
 import sys
@@ -27,32 +28,51 @@ PIN_SIDES = [
     ("clk", "S"), ("rst_n", "S"), ("scan_*", "S"),
 ]
 
-RAM = "fakeram_256x128"
-REGFILE = "fakeregfile_128x64"
+# The design file names one memory of each family, as the flow takes them.
+ROLES = (("kernel store", "fakeram*"), ("line buffer", "fakeregfile*"))
 
 
 # LEF
+# Pin shapes are kept per pin as (layer, x0, y0, x1, y1) in um from the
+# macro's origin; the obstructions are skipped.
 def read_lef(path, masters):
     name = None
     pin = None
+    layer = None
+    in_obstruction = False
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if not words:
             continue
-        if words[0] == "MACRO":
+        if words[0] == "MACRO" and words[-1] != ";":
             name = words[1]
-            masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            masters[name] = {"size": (0.0, 0.0), "origin": (0.0, 0.0), "class": "", "pins": {},
+                             "uses": {}, "shapes": defaultdict(list)}
         elif name is None:
             continue
         elif words[0] == "SIZE":
             masters[name]["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "ORIGIN":
+            masters[name]["origin"] = (float(words[1]), float(words[2]))
         elif words[0] == "CLASS" and pin is None:
             masters[name]["class"] = words[1]
         elif words[0] == "PIN":
             pin = words[1]
             masters[name]["pins"][pin] = "INPUT"
+            masters[name]["uses"][pin] = "SIGNAL"
+        elif words[0] == "OBS":
+            in_obstruction = True
         elif words[0] == "DIRECTION" and pin is not None:
             masters[name]["pins"][pin] = words[1]
+        elif words[0] == "USE" and pin is not None:
+            masters[name]["uses"][pin] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and pin is not None and not in_obstruction:
+            x0, y0, x1, y1 = (float(v) for v in words[1:5])
+            masters[name]["shapes"][pin].append((layer, x0, y0, x1, y1))
+        elif words[0] == "END" and len(words) == 1:
+            in_obstruction = False
         elif words[0] == "END" and len(words) > 1:
             if words[1] == pin:
                 pin = None
@@ -60,14 +80,31 @@ def read_lef(path, masters):
                 name = None
 
 
-def read_platform(platform):
+def read_platform(platform, memories):
     masters = {}
     lef_dir = Path(platform) / "lef"
     for vt in ("R", "L", "SL"):
         read_lef(lef_dir / f"asap7sc7p5t_28_{vt}_1x_220121a.lef", masters)
-    for macro in (RAM, REGFILE):
-        read_lef(lef_dir / f"{macro}.lef", masters)
+    for memory in memories:
+        read_lef(lef_dir / f"{memory}.lef", masters)
+        if memory not in masters:
+            raise SystemExit(f"check_floorplan: no macro {memory} in {lef_dir / f'{memory}.lef'}")
     return masters
+
+
+# The level's memories by role, from its design file
+def read_memories(path):
+    masters = [macro["name"] for macro in json.loads(Path(path).read_text()).get("macros", [])]
+    roles = {}
+    for role, family in ROLES:
+        found = fnmatch.filter(masters, family)
+        if len(found) != 1:
+            raise SystemExit(f"check_floorplan: {path} names {len(found)} memories of the family {family} "
+                             f"({', '.join(masters) or 'none'}), the block has one")
+        roles[role] = found[0]
+    if len(masters) != len(roles):
+        raise SystemExit(f"check_floorplan: {path} names memories of no known family: {', '.join(masters)}")
+    return roles
 
 
 # DEF
@@ -91,6 +128,12 @@ def read_def(path):
     rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
     design["rows"] = [tuple(float(v) for v in (x, y)) + (int(n), int(m), float(sx), float(sy))
                       for x, y, _, n, m, sx, sy in rows]
+    tracks = defaultdict(list)
+    for axis, start, count, step, layers in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER ([^;]+);", text, re.M):
+        for layer in layers.split():
+            tracks[(layer, axis)].append((int(start), int(count), int(step)))
+    design["tracks"] = tracks
 
     components = {}
     for words in statements(text, "COMPONENTS"):
@@ -213,10 +256,7 @@ def check_outline(checker, floorplan, masters):
     cell_area = 0.0
     macro_area = 0.0
     for component in floorplan["components"].values():
-        master = masters.get(component["master"])
-        if master is None:
-            checker.check("known masters", False, component["master"])
-            return core
+        master = masters[component["master"]]
         area = master["size"][0] * master["size"][1]
         if master["class"] == "BLOCK":
             macro_area += area
@@ -235,7 +275,8 @@ def check_outline(checker, floorplan, masters):
 
 
 # A level with one kernel pair stands it west of the lanes, facing east as
-# lane 0's pair does in two, or flush with the east edge facing west.
+# lane 0's pair does in two, or flush with the east edge facing west. One
+# kernel macro a lane (kernel_macros 1) stands where the lane's pair stood.
 def kernel_layout(settings):
     pairs = int(settings.get("kernel_pairs", 2))
     if pairs == 2:
@@ -243,21 +284,28 @@ def kernel_layout(settings):
     return [(0, "E" if settings.get("kernel_side") == "west" else "W")]
 
 
-def check_macros(checker, placed, masters, core, settings):
+def check_macros(checker, placed, masters, core, settings, memories):
     halo = float(settings.get("macro_halo", 2.0))
     macros = {name: c for name, c in placed["components"].items()
               if masters[c["master"]]["class"] == "BLOCK"}
     turned = [f"{n} {c['place'][2]}" for n, c in sorted(macros.items()) if c["place"][2] not in UPRIGHT]
     checker.check("macros upright (R0, MX, MY or R180)", not turned, "; ".join(turned[:5]))
     layout = kernel_layout(settings)
-    kernel = {lane: sorted((n for n, c in macros.items()
-                            if c["master"] == RAM and re.search(rf"(^|[./])u_ks{lane}[./]", n)),
+    per_lane = int(settings.get("kernel_macros", 2))
+    if per_lane not in (1, 2) or (per_lane == 1 and len(layout) != 2):
+        checker.check("kernel macros a lane", False, f"{per_lane} with {len(layout)} kernel groups")
+        return
+    group = "pair" if per_lane == 2 else "macro"
+    kernel = {lane: sorted((n for n, c in macros.items() if c["master"] == memories["kernel store"] and
+                            re.search(rf"(^|[./])u_ks{lane}[./]", n)),
                            key=lambda n: inst_box(macros[n], masters)[0]) for lane in (0, 1)}
-    buffers = sorted(n for n, c in macros.items() if c["master"] == REGFILE and re.search(r"(^|[./])u_lb[./]", n))
-    expected = {lane: 2 if lane < len(layout) else 0 for lane in (0, 1)}
+    buffers = sorted(n for n, c in macros.items()
+                     if c["master"] == memories["line buffer"] and re.search(r"(^|[./])u_lb[./]", n))
+    expected = {lane: per_lane if lane < len(layout) else 0 for lane in (0, 1)}
+    count = per_lane * len(layout) + 4
     found = all(len(kernel[lane]) == expected[lane] for lane in (0, 1)) and len(buffers) == 4 and \
-        len(macros) == 2 * len(layout) + 4
-    checker.check(f"{2 * len(layout) + 4} macros found", found,
+        len(macros) == count
+    checker.check(f"{count} macros found", found,
                   f"kernel {kernel[0]} {kernel[1]}, line buffers {len(buffers)}, macros {len(macros)}")
     if not found:
         return
@@ -265,27 +313,30 @@ def check_macros(checker, placed, masters, core, settings):
     edge = {n: pin_edge(macros[n]["place"][2]) for n in macros}
     centre = (core[0] + core[2]) / 2
 
-    # kernel pairs
+    # kernel pairs, or one macro a lane
     for lane, facing in layout:
-        far, near = kernel[lane] if facing == "E" else kernel[lane][::-1]
-        checker.check(f"kernel pair {lane} pins face {facing}",
+        far, near = kernel[lane][0], kernel[lane][-1]
+        if facing == "W":
+            far, near = near, far
+        checker.check(f"kernel {group} {lane} pins face {facing}",
                       edge[far] == facing and edge[near] == facing,
-                      f"{far} {edge[far]}, {near} {edge[near]}")
+                      ", ".join(f"{n} {edge[n]}" for n in dict.fromkeys((far, near))))
         side = box[near][2] <= centre if facing == "E" else box[near][0] >= centre
         if len(layout) == 1:
             middle = (box[far][0] + box[far][2] + box[near][0] + box[near][2]) / 4
             side = middle <= centre if facing == "E" else middle >= centre
-        checker.check(f"kernel pair {lane} on its side of the lanes", side)
+        checker.check(f"kernel {group} {lane} on its side of the lanes", side)
         flush = all(abs(box[n][1] - core[1]) <= FLUSH_TOLERANCE for n in (far, near))
-        checker.check(f"kernel pair {lane} flush with the south edge", flush)
-        channel = box[near][0] - box[far][2] if facing == "E" else box[far][0] - box[near][2]
-        checker.check(f"kernel pair {lane} pin channel", channel >= KERNEL_PIN_CHANNEL,
-                      f"{channel:.2f} um (at least {KERNEL_PIN_CHANNEL})")
+        checker.check(f"kernel {group} {lane} flush with the south edge", flush)
+        if per_lane == 2:
+            channel = box[near][0] - box[far][2] if facing == "E" else box[far][0] - box[near][2]
+            checker.check(f"kernel pair {lane} pin channel", channel >= KERNEL_PIN_CHANNEL,
+                          f"{channel:.2f} um (at least {KERNEL_PIN_CHANNEL})")
         if facing == "W":
-            checker.check(f"kernel pair {lane} flush with the east edge",
+            checker.check(f"kernel {group} {lane} flush with the east edge",
                           abs(max(box[n][2] for n in kernel[lane]) - core[2]) <= FLUSH_TOLERANCE)
     if len(layout) == 2:
-        checker.check("kernel pair 0 west of pair 1", box[kernel[0][1]][2] < box[kernel[1][0]][0])
+        checker.check(f"kernel {group} 0 west of {group} 1", box[kernel[0][-1]][2] < box[kernel[1][0]][0])
     kernel_macros = [n for lane, _ in layout for n in kernel[lane]]
 
     # line buffers
@@ -346,7 +397,63 @@ def check_macros(checker, placed, masters, core, settings):
     checker.check("narrow channels hold no cells", not gaps, "; ".join(gaps[:5]))
 
 
-def check_pins(checker, placed, masters, settings):
+# Every macro signal pin is a bar on the horizontal pin layer, and its
+# centre must lie on one of that layer's tracks, or the router reaches it
+# off grid. Shapes are compared in twice the DEF units, so that a centre
+# half a unit off a track still shows.
+def check_pin_tracks(checker, placed, masters, settings):
+    layer = settings.get("pin_layer_horizontal", "")
+    units = placed["units"]
+    tracks = placed["tracks"].get((layer, "Y"), [])
+    if not tracks:
+        checker.check("macro signal pins on the tracks", False, f"no TRACKS Y statement for layer '{layer}'")
+        return
+
+    def on_track(twice_centre):
+        for start, count, step in tracks:
+            offset = twice_centre - 2 * start
+            if offset % (2 * step) == 0 and 0 <= offset // (2 * step) < count:
+                return True
+        return False
+
+    shapes = 0
+    off = []
+    faults = []
+    for name, component in sorted(placed["components"].items()):
+        master = masters[component["master"]]
+        if master["class"] != "BLOCK":
+            continue
+        if component["place"] is None:
+            faults.append(f"{name} not placed")
+            continue
+        _, y, orient = component["place"]
+        if orient not in UPRIGHT:
+            faults.append(f"{name} turned ({orient})")
+            continue
+        height = round(master["size"][1] * units)
+        origin_y = round(master["origin"][1] * units)
+        for pin, use in sorted(master["uses"].items()):
+            if use in ("POWER", "GROUND"):
+                continue
+            bars = [shape for shape in master["shapes"][pin] if shape[0] == layer]
+            if not bars:
+                faults.append(f"{name}/{pin} has no shape on {layer}")
+                continue
+            for _, _, y0, _, y1 in bars:
+                sum_y = round(y0 * units) + round(y1 * units) + 2 * origin_y
+                if orient in ("S", "FS"):
+                    sum_y = 2 * height - sum_y
+                twice_centre = 2 * round(y * units) + sum_y
+                shapes += 1
+                if not on_track(twice_centre):
+                    off.append(f"{name}/{pin} ({orient}) centre at y {twice_centre / 2 / units:.4f} um")
+    start, _, step = tracks[0]
+    checker.check(f"macro signal pins on the {layer} tracks", shapes > 0 and not off and not faults,
+                  f"{shapes - len(off)} of {shapes} shapes on the tracks from {start / units:.3f} um "
+                  f"every {step / units:.3f} um" + "".join(f"; {fault}" for fault in (faults + off)[:3]))
+
+
+def check_pins(checker, placed, masters, settings, memories):
     x0, y0, x1, y1 = placed["die"]
     wrong = []
     missing = []
@@ -371,7 +478,7 @@ def check_pins(checker, placed, masters, settings):
     if len(kernel_layout(settings)) == 1:
         halo = float(settings.get("macro_halo", 2.0))
         boxes = [inst_box(c, masters) for n, c in placed["components"].items()
-                 if c["master"] == RAM and c["place"] and re.search(r"(^|[./])u_ks0[./]", n)]
+                 if c["master"] == memories["kernel store"] and c["place"] and re.search(r"(^|[./])u_ks0[./]", n)]
         above = []
         if boxes:
             west = min(b[0] for b in boxes) - halo
@@ -547,10 +654,12 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--design", required=True, help="the level's design file, for its memories")
     args = parser.parse_args()
 
     checker = Checker()
-    masters = read_platform(args.platform)
+    memories = read_memories(args.design)
+    masters = read_platform(args.platform, memories.values())
     settings = {}
     for path in args.settings:
         settings.update(read_settings(path))
@@ -561,9 +670,16 @@ def main():
                   f"utilization {settings.get('core_utilization')}, die aspect {settings.get('die_aspect')}")
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
+    unknown = sorted({c["master"] for layout in (floorplan, placed) for c in layout["components"].values()}
+                     - set(masters))
+    checker.check("known masters", not unknown, " ".join(unknown[:5]))
+    if unknown:
+        print(f"check_floorplan: {checker.passed} passed, {checker.failed} failed")
+        return 1
     core = check_outline(checker, floorplan, masters)
-    check_macros(checker, placed, masters, core, settings)
-    check_pins(checker, placed, masters, settings)
+    check_macros(checker, placed, masters, core, settings, memories)
+    check_pin_tracks(checker, placed, masters, settings)
+    check_pins(checker, placed, masters, settings, memories)
     check_layers(checker, placed, settings)
     check_scan(checker, placed, masters)
     print(f"check_floorplan: {checker.passed} passed, {checker.failed} failed")

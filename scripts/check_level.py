@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -7,15 +8,17 @@ from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-KERNEL_MACRO = "fakeram_256x128"
-LINE_BUFFER_MACRO = "fakeregfile_128x64"
-KERNEL_MACROS_PER_LANE = 2
-LINE_BUFFERS = 4
-KERNEL_STORE_MACROS = {
-    0: ["u_ks0.u_sram_a.u_mem", "u_ks0.u_sram_b.u_mem"],
-    1: ["g_lane1.u_ks1.u_sram_a.u_mem", "g_lane1.u_ks1.u_sram_b.u_mem"],
-}
+
+# MEMORIES
+# The design file names one master of each family, as the flow takes them.
+# The wide kernel store (RMSC_KERNEL_WIDE) holds a lane's words in one macro.
+ROLES = (("kernel store", "fakeram*"), ("line buffer", "fakeregfile*"))
+WIDE_DEFINE = "RMSC_KERNEL_WIDE"
+KERNEL_STORE_PATHS = {"wide": ["u_sram.u_mem"], "narrow": ["u_sram_a.u_mem", "u_sram_b.u_mem"]}
+LANE_PREFIXES = {0: "u_ks0.", 1: "g_lane1.u_ks1."}
+LINE_BUFFER_PATHS = [f"u_lb.g_buffer[{index}].u_mem.u_mem" for index in range(4)]
 SECOND_LANE = "g_lane1"
+CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
             "parameter", "localparam", "defparam", "specify", "endspecify", "initial", "always", "tri"}
@@ -66,8 +69,28 @@ def leaf_instances(modules, top, macros):
     return leaves
 
 
+def memory_roles(design, design_path):
+    masters = [macro["name"] for macro in design.get("macros", [])]
+    roles = {}
+    for role, family in ROLES:
+        found = fnmatch.filter(masters, family)
+        if len(found) != 1:
+            raise SystemExit(f"check_level: {design_path} names {len(found)} memories of the family {family} "
+                             f"({', '.join(masters) or 'none'}), the block has one")
+        roles[role] = found[0]
+    unknown = sorted(set(masters) - set(roles.values()))
+    if unknown:
+        raise SystemExit(f"check_level: {design_path} names the memories {', '.join(unknown)} of no known family")
+    return roles
+
+
+def kernel_width(design):
+    names = [define.partition("=")[0] for define in design.get("defines", [])]
+    return "wide" if WIDE_DEFINE in names else "narrow"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Checks the macros of a level's netlist against its lane count.")
+    parser = argparse.ArgumentParser(description="Checks the macros of a level's netlist against its design file.")
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--design", type=Path, required=True, help="the level's design file")
     args = parser.parse_args()
@@ -83,14 +106,12 @@ def main():
         return 1
 
     # EXPECTED MACROS
-    expected = {KERNEL_MACRO: KERNEL_MACROS_PER_LANE * lanes, LINE_BUFFER_MACRO: LINE_BUFFERS}
-    macros = [macro["name"] for macro in design.get("macros", [])]
-    unknown = sorted(set(macros) - set(expected))
-    if not macros or unknown:
-        print(f"check_level: {args.design} lists the macros {', '.join(macros) or 'none'}, "
-              f"and the check knows {', '.join(sorted(expected))}")
-        return 1
-    stores = [name for lane in range(lanes) for name in KERNEL_STORE_MACROS[lane]]
+    roles = memory_roles(design, args.design)
+    width = kernel_width(design)
+    store_paths = [LANE_PREFIXES[lane] + path for lane in range(lanes) for path in KERNEL_STORE_PATHS[width]]
+    expected = {roles["kernel store"]: len(store_paths), roles["line buffer"]: len(LINE_BUFFER_PATHS)}
+    expected_paths = {path: roles["kernel store"] for path in store_paths}
+    expected_paths.update({path: roles["line buffer"] for path in LINE_BUFFER_PATHS})
 
     # NETLIST
     top = design.get("top", "rmsc")
@@ -99,21 +120,25 @@ def main():
         print(f"check_level: no module {top} in {args.netlist}")
         return 1
     leaves = leaf_instances(modules, top, expected)
-    found = Counter(master for master, _ in leaves if master in expected)
-    paths = {path for master, path in leaves if master == KERNEL_MACRO}
+    macros = [(master, path) for master, path in leaves if not CELL.search(master)]
+    found = Counter(master for master, _ in macros)
+    master_at = {path: master for master, path in macros}
     second_lane = [path for _, path in leaves if path.split(".")[0] == SECOND_LANE]
 
     # RESULTS
     failures = []
-    print(f"level check of {args.netlist}: lane count {lanes} from {source}, {len(leaves)} cells")
-    print(f"{'master':<20} {'expected':>8} {'found':>6}")
-    for master in sorted(expected):
-        print(f"{master:<20} {expected[master]:>8} {found[master]:>6}")
-        if found[master] != expected[master]:
-            failures.append(f"{found[master]} {master}, expected {expected[master]}")
-    for name in stores:
-        if name not in paths:
-            failures.append(f"no kernel store macro {name}")
+    print(f"level check of {args.netlist}: lane count {lanes} from {source}, {width} kernel store, "
+          f"{len(leaves)} cells")
+    print(f"{'master':<20} {'role':<13} {'expected':>8} {'found':>6}")
+    role_of = {master: role for role, master in roles.items()}
+    for master in sorted(set(expected) | set(found)):
+        print(f"{master:<20} {role_of.get(master, 'not listed'):<13} {expected.get(master, 0):>8} "
+              f"{found[master]:>6}")
+        if found[master] != expected.get(master, 0):
+            failures.append(f"{found[master]} {master}, expected {expected.get(master, 0)}")
+    for path, master in expected_paths.items():
+        if master_at.get(path) != master:
+            failures.append(f"no {master} at {path}" + (f" ({master_at[path]})" if path in master_at else ""))
     print(f"{SECOND_LANE} instances: {len(second_lane)}")
     if lanes == 1 and second_lane:
         failures.append(f"{len(second_lane)} {SECOND_LANE} instances in a one-lane netlist, first {second_lane[0]}")

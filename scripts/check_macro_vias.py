@@ -80,7 +80,8 @@ def main():
     parser.add_argument("--report")
     args = parser.parse_args()
     try:
-        macros, vias = read_def(args.def_file, block_sizes(args.lef))
+        sizes = block_sizes(args.lef)
+        macros, vias = read_def(args.def_file, sizes)
     except (OSError, ValueError, Unreadable) as error:
         print(f"check_macro_vias: {error}")
         print("check_macro_vias: failed")
@@ -88,6 +89,12 @@ def main():
 
     lines = [f"{'macro':44s} {'master':20s} {'VDD':>5s} {'VSS':>5s}"]
     faults = []
+
+    # A macro whose LEF is missing would go unseen, so every LEF given must
+    # be placed.
+    placed = {master for master, _ in macros.values()}
+    for master in sorted(set(sizes) - placed):
+        faults.append(f"no instance of {master}, whose LEF was given")
     for name, (master, (x0, y0, x1, y1)) in sorted(macros.items()):
         counts = Counter()
         for net in SUPPLIES:

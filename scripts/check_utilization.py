@@ -14,19 +14,20 @@ TAP = re.compile(r"^TAPCELL")
 SPARE = re.compile(r"^spare_(tie_)?\d+_\d+$")
 
 
-def read_sizes(platform):
+# The level's memories come as LEF files of their own (--lef).
+def read_sizes(platform, memory_lefs):
     sizes = {}
     blocks = set()
     lef_dir = Path(platform) / "lef"
     files = [lef_dir / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    files += [lef_dir / "fakeram_256x128.lef", lef_dir / "fakeregfile_128x64.lef"]
+    files += [Path(path) for path in memory_lefs]
     for path in files:
         name = None
         for line in path.read_text().splitlines():
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "MACRO" and words[-1] != ";":
                 name = words[1]
             elif name and words[0] == "CLASS" and words[1] == "BLOCK":
                 blocks.add(name)
@@ -119,11 +120,17 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="LEF of one of the level's memories")
     args = parser.parse_args()
 
-    sizes, blocks = read_sizes(args.platform)
-    floorplan = read_def(args.floorplan)
-    final = read_def(args.final)
+    try:
+        sizes, blocks = read_sizes(args.platform, args.lef)
+        floorplan = read_def(args.floorplan)
+        final = read_def(args.final)
+    except (OSError, ValueError) as error:
+        print(f"check_utilization: {error}")
+        print("check_utilization: failed")
+        return 1
     faults = []
 
     core = core_of(floorplan)

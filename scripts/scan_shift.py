@@ -520,8 +520,9 @@ def main():
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("PLATFORM_DIR")
                                      or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
+    parser.add_argument("--design", type=Path, help="the level's design file, whose memories' models give the stubs")
     parser.add_argument("--macro-model", type=Path, action="append",
-                        help="model of a macro, for the ports of its stub (default: the models in design.json)")
+                        help="model of a macro, for the ports of its stub (instead of the design file's)")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -533,8 +534,17 @@ def main():
         return 1
     macro_models = args.macro_model
     if macro_models is None:
-        design = json.loads((root / "design.json").read_text())
-        macro_models = [root / model for macro in design["macros"] for model in macro["model"]]
+        if args.design is None:
+            print("scan_shift: give the level's design file (--design) or the memories' models (--macro-model)")
+            return 1
+        if not args.design.is_file():
+            print(f"scan_shift: {args.design} is missing")
+            return 1
+        design = json.loads(args.design.read_text())
+        macro_models = [root / model for macro in design.get("macros", []) for model in macro["model"]]
+        if not macro_models:
+            print(f"scan_shift: {args.design} names no memory model")
+            return 1
     started = time.monotonic()
 
     ports, masters = read_netlist(args.netlist, args.top)

@@ -212,6 +212,7 @@ foreach {name x y orient} $macro_places {
   set off [expr {([macro_pin_centre_y [$block findInst $name]] - $track_origin) % $track_step}]
   if {$off != 0 && $macro_pins_on_tracks} {
     set y_dbu [expr {$y_dbu + $track_step - $off}]
+    [$block findInst $name] setPlacementStatus PLACED
     place_macro -macro_name $name -orientation $orient -exact \
       -location [list [expr {double($x_dbu) / $dbu}] [expr {double($y_dbu) / $dbu}]]
     puts "macro $name in $orient moved up [expr {$track_step - $off}] dbu onto the $pin_layer_horizontal tracks"
