@@ -26,7 +26,11 @@ for vt in LVT SLVT RVT; do
   libs+=("$nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
 # The level's memories (EQ_MEMORIES, names from its design file)
-for memory in ${EQ_MEMORIES:-fakeram_256x128 fakeregfile_128x64}; do
+if [ -z "${EQ_MEMORIES:-}" ]; then
+  echo "$(basename "$0"): EQ_MEMORIES is not set: make passes the memories of the level's design file" >&2
+  exit 2
+fi
+for memory in $EQ_MEMORIES; do
   libs+=("$nldm/$memory.lib")
 done
 

@@ -2,8 +2,7 @@
 set units {rmsc_seq rmsc_lb rmsc_wrf rmsc_cls rmsc_ks rmsc_lane rmsc_out rmsc_regs}
 set settings [dict create top rmsc out build/rmsc/synth sdc constraints/rmsc_func.sdc \
                           keep $units resets {rst_n aresetn} effort high threads 4 dont_use {} \
-                          defines {} memory_views build/memory \
-                          memories fakeram_256x128,fakeregfile_128x64]
+                          defines {} memory_views build/memory memories {}]
 set rtl_files {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -32,6 +31,9 @@ foreach vt {LVT SLVT} {
 read_liberty $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 # memories=NAME,... from the level's design file
 set memories [split [dict get $settings memories] ,]
+if {[llength $memories] == 0} {
+  error "memories is not set: make passes the memories of the level's design file"
+}
 foreach memory $memories {
   read_liberty [dict get $settings memory_views]/${memory}_slow.lib
 }
