@@ -152,14 +152,18 @@ set kernel1_far [expr {$core_width - $ram_width}]
 # buffers' column and flush with the east edge, pins facing the lane. With
 # the read bits on the north half (kernel_read_edge north) each is mirrored
 # top to bottom as well: lane 0 in R180, lane 1 in MX.
+# kernel_read_edge gives one edge for both lanes or one for each.
 array set kernel_orient {south,0 MY south,1 R0 north,0 R180 north,1 MX}
-if {$kernel_macros == 1 && ![info exists kernel_orient($kernel_read_edge,0)]} {
-  error "kernel_read_edge must be south or north, not $kernel_read_edge"
+set read_edges [lrange [concat $kernel_read_edge $kernel_read_edge] 0 1]
+foreach lane {0 1} edge $read_edges {
+  if {$kernel_macros == 1 && ![info exists kernel_orient($edge,$lane)]} {
+    error "kernel_read_edge must be south or north, not $edge"
+  }
 }
 if {$kernel_macros == 1} {
   set macro_places [list \
-    [lindex $kernel0 0] $kernel0_far 0 $kernel_orient($kernel_read_edge,0) \
-    [lindex $kernel1 0] $kernel1_far 0 $kernel_orient($kernel_read_edge,1)]
+    [lindex $kernel0 0] $kernel0_far 0 $kernel_orient([lindex $read_edges 0],0) \
+    [lindex $kernel1 0] $kernel1_far 0 $kernel_orient([lindex $read_edges 1],1)]
   set kernel_spans [list $kernel0_far [expr {$kernel0_far + $ram_width}] \
                          $kernel1_far [expr {$kernel1_far + $ram_width}]]
 } elseif {$kernel_pairs == 2} {
