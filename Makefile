@@ -154,7 +154,8 @@ mutants: bench
 
 # MUTANT PROOFS
 # Sequential equivalence at the ports from reset of the RTL and a copy with each fault
-# that the mutants check leaves alive; both runs have so far ended with no answer (exit 3).
+# that the mutants check leaves alive; both runs have so far ended with no answer (exit 3),
+# which fails the target after both have run.
 # The inverted irq must come back as a difference, which shows that the run can fail.
 # The memories of the level (LEVEL) are black boxes, and its defines reach both copies.
 MUTANT_PROOF := $(BUILD)/mutant-proof
@@ -166,10 +167,12 @@ mutant-proof:
 	@status=0; $(MUTANT_PROOF_RUN) --boxes $(MUTANT_BOXES) --seconds 900 \
 	  tests/mutants/irq_inverted.patch $(MUTANT_PROOF)/irq_inverted || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "mutant-proof: the inverted irq was not found (exit $$status)"; false; fi
-	$(MUTANT_PROOF_RUN) --boxes $(MUTANT_BOXES) \
-	  tests/mutants/start_now_window.patch $(MUTANT_PROOF)/start_now_window
-	$(MUTANT_PROOF_RUN) --boxes $(filter fakeregfile%,$(LEVEL_MEMORIES)) \
-	  tests/mutants/phase_stuck_high.patch $(MUTANT_PROOF)/phase_stuck_high
+	@result=0; \
+	for run in "start_now_window $(MUTANT_BOXES)" "phase_stuck_high $(filter fakeregfile%,$(LEVEL_MEMORIES))"; do \
+	  set -- $$run; status=0; \
+	  $(MUTANT_PROOF_RUN) --boxes $$2 tests/mutants/$$1.patch $(MUTANT_PROOF)/$$1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then echo "mutant-proof: $$1 not proved (exit $$status)"; result=1; fi; \
+	done; exit $$result
 
 # FOUR-STATE RESET CHECK
 # No control output may be unknown after reset. The run without reset must fail,
@@ -195,14 +198,25 @@ MACRO_EDGES := $(BUILD)/macro-edges
 MACRO_EDGES_BENCH := tests/macro_edges/rmsc_macro_edges_tb.sv
 MACRO_EDGES_PATCHES := $(sort $(wildcard tests/macro_edges/*.patch))
 MACRO_EDGES_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
+# The bench probes the level's memory masters, which it takes as defines: in a file
+# ahead of it on the RTL, as options of the script on a netlist.
+MACRO_EDGES_KERNEL := $(filter fakeram%,$(LEVEL_MEMORIES))
+MACRO_EDGES_BUFFER := $(filter fakeregfile%,$(LEVEL_MEMORIES))
+MACRO_EDGES_MEMORIES := RMSC_KERNEL_MEMORY=$(MACRO_EDGES_KERNEL) RMSC_BUFFER_MEMORY=$(MACRO_EDGES_BUFFER)
+MACRO_EDGES_MEMORY_FILE := $(MACRO_EDGES)/memories.sv
 MACRO_EDGES_OTHERS := $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(MACRO_EDGES_BENCH)
+  $(MACRO_EDGES_MEMORY_FILE) $(MACRO_EDGES_BENCH)
 MACRO_EDGES_RUN := --top rmsc_macro_edges_tb --seed 1
 MACRO_EDGES_NETLIST ?= $(BUILD)/synth/rmsc_flat.v
 
-.PHONY: macro-edges macro-edges-netlist
-macro-edges: $(if $(ECO_BASE),eco-src)
-	@mkdir -p $(MACRO_EDGES) && printf '%s\n' $(RTL) $(MACRO_EDGES_OTHERS) > $(MACRO_EDGES)/files.f
+.PHONY: macro-edges macro-edges-netlist macro-edges-memories
+macro-edges-memories:
+	@test $(words $(MACRO_EDGES_KERNEL)) = 1 -a $(words $(MACRO_EDGES_BUFFER)) = 1 || \
+	  { echo "macro clock edge check: $(DESIGN) must name one kernel-store and one line-buffer memory"; false; }
+
+macro-edges: macro-edges-memories $(if $(ECO_BASE),eco-src)
+	@mkdir -p $(MACRO_EDGES) && printf '`define %s %s\n' $(subst =, ,$(MACRO_EDGES_MEMORIES)) > $(MACRO_EDGES_MEMORY_FILE)
+	@printf '%s\n' $(RTL) $(MACRO_EDGES_OTHERS) > $(MACRO_EDGES)/files.f
 	@$(SIM) $(SIM_DEFINES) -f $(MACRO_EDGES)/files.f $(MACRO_EDGES_RUN) > $(MACRO_EDGES)/rtl.log 2>&1 \
 	  && grep -qx "BENCH PASS" $(MACRO_EDGES)/rtl.log \
 	  || { grep -m 20 "BENCH FAIL" $(MACRO_EDGES)/rtl.log || tail -n 20 $(MACRO_EDGES)/rtl.log; \
@@ -222,9 +236,10 @@ macro-edges: $(if $(ECO_BASE),eco-src)
 
 # The same bench on a gate netlist, two-state from drawn starts and from all ones. Give
 # MACRO_EDGES_NETLIST=$(BUILD)/place/rmsc.v for the stitched scan chains.
-macro-edges-netlist: $(if $(filter $(BUILD)/synth/%,$(MACRO_EDGES_NETLIST)),synth)
-	NETLIST_SIM=$(NETLIST_SIM) python3 tests/macro_edges/netlist_edges.py $(MACRO_EDGES_NETLIST) \
-	  $(addprefix --define ,$(DEFINES)) --work $(MACRO_EDGES)/$(notdir $(patsubst %/,%,$(dir $(MACRO_EDGES_NETLIST))))
+macro-edges-netlist: macro-edges-memories $(if $(filter $(BUILD)/synth/%,$(MACRO_EDGES_NETLIST)),synth)
+	NETLIST_SIM=$(NETLIST_SIM) python3 tests/macro_edges/netlist_edges.py $(MACRO_EDGES_NETLIST) --design $(DESIGN) \
+	  $(addprefix --define ,$(DEFINES) $(MACRO_EDGES_MEMORIES)) \
+	  --work $(MACRO_EDGES)/$(notdir $(patsubst %/,%,$(dir $(MACRO_EDGES_NETLIST))))
 
 # The final netlist, with its scan chains, clock tree and gates
 .PHONY: macro-edges-final

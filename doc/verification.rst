@@ -491,8 +491,12 @@ own bench (``tests/macro_edges``, ``make macro-edges``) counts the rising
 edges at the macro clock pins, by probes bound to the macro models, so
 that the same bench runs on the RTL and on gate netlists. The block has 12
 pins with two lanes and 10 with one (``rmsc_l1``), where the second lane's
-kernel store is gone. The bench takes the lane count from ``RMSC_LANES``,
-with the RTL's default of 2, and stops if it finds another number of pins.
+kernel store is gone. ``rmsc_k256`` also has 10, since each lane's kernel
+store is one macro (``RMSC_KERNEL_WIDE``). The probes go on the memory
+masters that the level's design file names, which make passes to the bench
+as defines. The bench takes the lane count from ``RMSC_LANES``, with the
+RTL's default of 2, and stops if it finds another number of pins or misses
+a kernel-store pin by its instance name.
 Each phase must give the counts below, with every edge in a cycle whose
 macro enable is 1:
 
@@ -520,8 +524,9 @@ the 16 x 8 frame, against 64 with two lanes).
 A kernel read after the core reset returns the word written before it, so
 the kernels are kept. ``make macro-edges`` also builds the RTL with each
 patch of ``tests/macro_edges`` and must see the check fail: a gate left
-open fails 436 items with two lanes and 364 with one, and a gate without
-its ``scan_en`` term fails in the mid-frame shift. ``make macro-edges-final``
+open fails 436 items in ``rmsc``, 364 in ``rmsc_l1`` and 366 in
+``rmsc_k256``, and a gate without its ``scan_en`` term fails in the
+mid-frame shift. ``make macro-edges-final``
 runs the same bench on the final netlist from three drawn starts and from
 all ones, with its scan chains, within ``make signoff``. A netlist keeps no
 lane count, so these runs are given the level's defines. CI runs the bench

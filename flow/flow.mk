@@ -263,7 +263,8 @@ route-images: $(RMSC_BUILD)/final/rmsc.def scripts/route_image.tcl
 
 # CONGESTION MAP
 # The final netlist routed globally once more: a picture of the gcell usage
-# and its figures between the kernel pairs and in the band above them.
+# and its figures between the kernel pairs and in the band above them, and
+# along the read edge of each kernel store that is one macro.
 .PHONY: congestion-map
 congestion-map: $(RMSC_BUILD)/final/rmsc.def scripts/congestion_map.tcl
 	@mkdir -p doc/img

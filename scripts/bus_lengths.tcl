@@ -2,7 +2,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 
 set report_file $::env(CHECK_REPORT)
 
-flow_read_lefs {fakeram_256x128 fakeregfile_128x64}
+flow_read_lefs [flow_memories]
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
@@ -93,13 +93,15 @@ proc bus_length {sources sink} {
 
 # BUSES
 # The line buffers' pack logic writes the window register file, which
-# drives the taps of the lane; the kernel macros drive its coefficients.
+# drives the taps of the lane; the read bits of the kernel macros, one or
+# two a lane, drive its coefficient registers.
+set kernel_master [flow_memory_of fakeram*]
 set pack {}
 set window {}
 set kernel {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "fakeram_256x128"} {
+  if {[$master getName] eq $kernel_master} {
     lappend kernel $inst
   } elseif {[$master isBlock]} {
     continue

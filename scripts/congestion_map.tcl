@@ -4,7 +4,7 @@ set def_file $::env(LAYOUT_DEF)
 set image $::env(LAYOUT_IMAGE)
 set table $::env(LAYOUT_TABLE)
 
-flow_read_lefs {fakeram_256x128 fakeregfile_128x64}
+flow_read_lefs [flow_memories]
 read_def $def_file
 
 # GLOBAL ROUTE
@@ -25,34 +25,70 @@ save_image -width 700 \
 gui::dump_heatmap Routing $table
 
 # BETWEEN THE KERNEL PAIRS
-# Gcell usage over the span between the facing edges of the two pairs, up
-# to the top of the kernel macros, and over the band above them. With one
-# pair the span runs from the pair, or from the line-buffer column when the
-# pair faces west, to the far edge of the core.
+# Gcell usage over the span between the facing edges of the two lanes'
+# kernel macros, up to their top, and over the band above them. With one
+# lane the span runs from its pair, or from the line-buffer column when the
+# pair faces west, to the far edge of the core. A macro faces the side of
+# its read pins, whatever its orientation.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set kernel_master [flow_memory_of fakeram*]
+set buffer_master [flow_memory_of fakeregfile*]
+
+# Outline of the read pins (rd_out) of a kernel macro that drive a load, in
+# dbu. Synthesis leaves a net of its own on each unused read bit.
+proc read_pin_box {inst} {
+  set outline {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match {rd_out*} [[$iterm getMTerm] getName]] || $net eq "NULL" ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {$outline eq {}} {
+      set outline [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $outline west south east north
+      set outline [list [expr {min($west, [$pin xMin])}] [expr {min($south, [$pin yMin])}] \
+                        [expr {max($east, [$pin xMax])}] [expr {max($north, [$pin yMax])}]]
+    }
+  }
+  if {$outline eq {}} {
+    error "congestion_map: no read pin of [$inst getName] drives a load"
+  }
+  return $outline
+}
+
 set pair_east {}
 set pair_west {}
 set buffers_east {}
 set kernel_top 0
+set stores [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
-  if {$master eq "fakeregfile_128x64"} {
+  if {$master eq $buffer_master} {
     lappend buffers_east [expr {double([$box xMax]) / $dbu}]
   }
-  if {$master ne "fakeram_256x128"} {
+  if {$master ne $kernel_master} {
     continue
   }
   set kernel_top [expr {max($kernel_top, double([$box yMax]) / $dbu)}]
-  if {[$inst getOrient] eq "MY"} {
+  lassign [read_pin_box $inst] pins_west pins_south pins_east pins_north
+  set faces_east [expr {$pins_west + $pins_east > [$box xMin] + [$box xMax]}]
+  if {$faces_east} {
     lappend pair_east [expr {double([$box xMax]) / $dbu}]
   } else {
     lappend pair_west [expr {double([$box xMin]) / $dbu}]
   }
+  if {![regexp {(?:^|[./])u_(ks[0-9]+)[./]} [$inst getName] -> store]} {
+    error "congestion_map: kernel macro [$inst getName] belongs to no kernel store"
+  }
+  dict lappend stores $store [list $inst $faces_east $pins_south $pins_north]
 }
 set core [$block getCoreArea]
-if {[llength $pair_east] + [llength $pair_west] == 2 && [llength $buffers_east] > 0} {
+if {([llength $pair_east] == 0 || [llength $pair_west] == 0) && [llength $buffers_east] > 0} {
   lappend pair_east {*}$buffers_east
   lappend pair_west [expr {double([$core xMax]) / $dbu}]
 }
@@ -63,6 +99,28 @@ set span_west [tcl::mathfunc::max {*}$pair_east]
 set span_east [tcl::mathfunc::min {*}$pair_west]
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set regions [list between $span_west 0 $span_east $kernel_top above $span_west $kernel_top $span_east $die_top]
+
+# READ EDGES
+# Where a lane's kernel store is one macro, its read bits leave on a short
+# stretch of the lane-facing edge. Each such edge gets a region over the
+# span of its loaded read pins, this deep into the lane.
+set read_edge_depth 10.8                     ;# um from the macro edge
+foreach store [lsort [dict keys $stores]] {
+  set macros [dict get $stores $store]
+  if {[llength $macros] != 1} {
+    continue
+  }
+  lassign [lindex $macros 0] inst faces_east pins_south pins_north
+  set box [$inst getBBox]
+  if {$faces_east} {
+    set west [expr {double([$box xMax]) / $dbu}]
+    set east [expr {$west + $read_edge_depth}]
+  } else {
+    set east [expr {double([$box xMin]) / $dbu}]
+    set west [expr {$east - $read_edge_depth}]
+  }
+  lappend regions ${store}_read $west [expr {double($pins_south) / $dbu}] $east [expr {double($pins_north) / $dbu}]
+}
 
 set channel [open $table]
 gets $channel

@@ -3,7 +3,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 set def_file $::env(LAYOUT_DEF)
 set prefix $::env(LAYOUT_IMAGES)
 
-flow_read_lefs {fakeram_256x128 fakeregfile_128x64}
+flow_read_lefs [flow_memories]
 read_def $def_file
 
 # PLACED CELLS

@@ -1,5 +1,6 @@
 # Runs inside Yosys (yosys -y), on MUTANT_WORK/pair.il, with the cut macros in MUTANT_BOXES
 
+import fnmatch
 import os
 import sys
 
@@ -158,26 +159,36 @@ for gate in gates.values():
 
 # MACROS CUT AT THEIR PINS
 # Both copies read the same free data, so every pin that decides what a macro holds or
-# returns must agree. That check joins the port comparison.
-rules = {
-    "\\fakeregfile_128x64": {
+# returns must agree. That check joins the port comparison. The rules go by memory
+# family: every kernel-store master is a single-port memory with the same pins.
+families = [
+    ("fakeregfile*", {
         "output": "\\rdata_out",
         "always": ["\\ren_in", "\\wen_in", "\\wmask_in"],
         "when": {"\\ren_in": ["\\raddr_in"], "\\wen_in": ["\\waddr_in", "\\wdata_in"]},
-    },
-    "\\fakeram_256x128": {
+    }),
+    ("fakeram*", {
         "output": "\\rd_out",
         "always": ["\\ce_in"],
         "when": {"\\ce_in": ["\\we_in", "\\addr_in"], "\\we_in": ["\\wd_in"]},
-    },
-}
+    }),
+]
+
+
+def rule_of(kind):
+    for family, rule in families:
+        if fnmatch.fnmatchcase(kind[1:], family):
+            return rule
+    return None
+
 
 bad_terms = [ys.SigSpec(wire("\\differ"))]
 cut = 0
 for cell in list(module.cells_.values()):
     kind = cell.type.str()
-    if kind not in rules or kind[1:] not in boxed:
-        if kind in rules:
+    rule = rule_of(kind)
+    if rule is None or kind[1:] not in boxed:
+        if rule is not None:
             fail(f"macro {cell.name.str()} has no model and is not cut")
         continue
     name = cell.name.str()
@@ -186,7 +197,6 @@ for cell in list(module.cells_.values()):
     partner = module.cell(ID(name.replace("u_orig.", "u_mut.", 1)))
     if partner is None or partner.type != cell.type:
         fail("no partner for macro " + name)
-    rule = rules[kind]
     data = fresh("macro_data", cell.getPort(ID(rule["output"])).size())
     module.connect(cell.getPort(ID(rule["output"])), ys.SigSpec(data))
     module.connect(partner.getPort(ID(rule["output"])), ys.SigSpec(data))
@@ -209,7 +219,7 @@ for cell in list(module.cells_.values()):
     cut += 1
 note(f"macro pairs cut: {cut}")
 for cell in module.cells_.values():
-    if cell.type.str() in rules:
+    if rule_of(cell.type.str()) is not None:
         fail("macro left behind: " + cell.name.str())
 
 # SHARED START STATE

@@ -4,23 +4,32 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: scripts/mutant_proof.sh [--boxes MACROS] [--seconds N] PATCH WORK" >&2
+  echo "usage: scripts/mutant_proof.sh [--design FILE] [--define NAME=VALUE]... [--boxes MACROS] [--seconds N] PATCH WORK" >&2
   exit 2
 }
 
+root=$(cd "$(dirname "$0")/.." && pwd)
+design=$root/design.json
+defines=()
 boxes=""
 seconds=1800
 while [ $# -gt 0 ]; do
   case $1 in
-    --boxes) boxes=$2; shift 2 ;;
-    --seconds) seconds=$2; shift 2 ;;
+    --design) [ $# -ge 2 ] || usage; design=$2; shift 2 ;;
+    --define)
+      [ $# -ge 2 ] || usage
+      [[ $2 =~ ^[A-Za-z_][A-Za-z0-9_]*=[^[:space:]]*$ ]] || { echo "mutant_proof: cannot read the define '$2'" >&2; exit 2; }
+      defines+=("$2"); shift 2 ;;
+    --boxes) [ $# -ge 2 ] || usage; boxes=$2; shift 2 ;;
+    --seconds) [ $# -ge 2 ] || usage; seconds=$2; shift 2 ;;
     -*) usage ;;
     *) break ;;
   esac
 done
 [ $# -eq 2 ] || usage
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+[ -f "$design" ] || { echo "mutant_proof: no design file $design" >&2; exit 2; }
+design=$(realpath "$design")
 patch_file=$(realpath "$1")
 work=$(realpath -m "$2")
 export TMPDIR=/tmp
@@ -33,7 +42,19 @@ rm -rf "$work"
 mkdir -p "$work/orig" "$work/mutant"
 
 # SOURCES
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+# The RTL files and the memories, each with its models, as the design file lists them
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t memories < <(python3 -c 'import json, sys
+for memory in json.load(open(sys.argv[1]))["macros"]:
+    print(memory["name"], *memory["model"])' "$design")
+if [ ${#rtl[@]} -eq 0 ] || [ ${#memories[@]} -eq 0 ]; then
+  echo "mutant_proof: $design names no RTL files or no memories" >&2
+  exit 2
+fi
+for box in ${boxes//,/ }; do
+  printf '%s\n' "${memories[@]}" | grep -q "^$box " || {
+    echo "mutant_proof: $box is not a memory of $design" >&2; exit 2; }
+done
 for file in "${rtl[@]}"; do
   mkdir -p "$work/orig/$(dirname "$file")" "$work/mutant/$(dirname "$file")"
   cp "$root/$file" "$work/orig/$file"
@@ -56,11 +77,14 @@ done
 nldm=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 macro_files=()
 macro_libs=()
-for macro in fakeram_256x128 fakeregfile_128x64; do
+for memory in "${memories[@]}"; do
+  read -r macro models <<< "$memory"
   if [[ ",$boxes," == *",$macro,"* ]]; then
     macro_libs+=("read_liberty -lib $nldm/$macro.lib")
   else
-    macro_files+=("$root/sim/$macro.sv")
+    for model in $models; do
+      macro_files+=("$root/$model")
+    done
   fi
 done
 
@@ -69,6 +93,7 @@ done
   echo "read_liberty -lib $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
   printf '%s\n' "${macro_libs[@]}"
   echo -n "read_slang --ignore-assertions --top mutant_miter"
+  for define in "${defines[@]}"; do echo -n " -D $define"; done
   for file in "${rtl[@]}"; do echo -n " orig/$file mutant/$file"; done
   echo " ${macro_files[*]} $root/scripts/mutant_miter.sv"
   echo "hierarchy -top mutant_miter"

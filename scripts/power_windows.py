@@ -50,6 +50,18 @@ def need(path, what):
 
 # SETTINGS OF THE LEVEL
 
+def flow_setting(root, grade, name):
+    """A value of the layout flow's settings, where the grade's own file overrides rmsc's."""
+    value = None
+    for path in (root / "flow" / "rmsc" / "setup.tcl", root / "flow" / grade / "settings.tcl"):
+        if path.is_file():
+            for match in re.finditer(rf"^\s*set\s+{name}\s+(\S+)", path.read_text(), re.M):
+                value = match.group(1)
+    if value is None:
+        raise PowerError(f"the flow settings of {grade} give no {name}")
+    return value
+
+
 def level_settings(root, level):
     config = need(root / "signoff" / f"{level}.toml", "configuration")
     settings = tomllib.loads(config.read_text())
@@ -57,11 +69,17 @@ def level_settings(root, level):
     macro_mw = tomllib.loads(limits.read_text()).get("power", {}).get("macro_mw", {})
     if not macro_mw:
         raise PowerError(f"{limits} has no [power] macro_mw")
-    design_name = settings.get("design", "design.json")
+    grade = level.removesuffix("_eco")
+    # The configuration names the design file, or else the grade's own is taken
+    level_design = "design.json" if grade == "rmsc" else f"designs/{grade}.json"
+    design_name = settings.get("design", level_design)
     if design_name.startswith("$"):
-        design_name = settings.get("vars", {}).get(design_name[1:], "")
+        design_name = settings.get("vars", {}).get(design_name[1:], level_design)
     design = need(root / design_name, "design file")
     design_text = json.loads(design.read_text())
+    memories = design_text.get("macros", [])
+    if not memories or not all(memory.get("model") for memory in memories):
+        raise PowerError(f"{design} names no memories, or a memory without its model")
     clocks = design_text["clocks"]
     defines = dict(word.split("=", 1) if "=" in word else (word, "") for word in design_text.get("defines", []))
     workload = settings.get("power", {}).get("workload")
@@ -76,11 +94,12 @@ def level_settings(root, level):
         if sorted(named) == sorted(plusargs):
             plusargs = words
             break
-    grade = level.removesuffix("_eco")
     need(root / "constraints" / f"{grade}_func.sdc", "constraints")
     return {
         "design": design,
         "files": design_text["files"],
+        "models": [need(root / model, "memory model") for memory in memories for model in memory["model"]],
+        "macro_clock_pins": int(flow_setting(root, grade, "macro_clock_pin_count")),
         "defines": defines,
         "lanes": int(defines.get("RMSC_LANES", 2)),
         "period_ns": clocks[0]["period_ns"],
@@ -403,7 +422,7 @@ def main():
         simulator[0] = str(Path(simulator[0]).resolve())
 
     # FILE LISTS
-    models = sorted((root / "sim").glob("*.sv"))
+    models = settings["models"]
     macros = macro_names(models)
     ports, masters = read_netlist(netlist, TOP)
     cells = {master: count for master, count in masters.items() if master not in macros}
@@ -450,10 +469,16 @@ def main():
         raise PowerError(f"the netlist run lasts {whole_ps} ps and the RTL run {run_ps} ps")
 
     clock_nets = macro_clock_nets(netlist, macros)
-    # Eight line-buffer pins and two for each lane's kernel store
-    expected_pins = 8 + 2 * settings["lanes"]
+    # Two pins a line buffer and one a kernel macro, as the level's flow settings count
+    # them. Each lane's kernel store, of one macro or two, gets rows of its own.
+    expected_pins = settings["macro_clock_pins"]
     if len(clock_nets) != expected_pins:
         raise PowerError(f"found {len(clock_nets)} memory clock pins in {netlist}, not {expected_pins}")
+    stores = {store: [pin for pin in clock_nets if unit_of(pin) == store]
+              for store in ("u_ks0", "u_ks1")[:settings["lanes"]]}
+    if not all(stores.values()) or len({len(pins) for pins in stores.values()}) != 1:
+        raise PowerError(f"the lanes' kernel stores in {netlist} differ in clock pins, or have none: "
+                         + ", ".join(f"{store} {len(pins)}" for store, pins in stores.items()))
     names = list(windows)
     for index, name in enumerate(names):
         span = windows[name]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -43,6 +44,8 @@ def main():
                         default=Path(os.environ.get("PLATFORM_DIR")
                                      or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
     parser.add_argument("--starts", default=STARTS, help="start states, random:SEED or ones, with commas between them")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="the level's design file, which names its memories and their models")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
                         help="a define of the level, such as RMSC_LANES=1, given to the bench")
     args = parser.parse_args()
@@ -50,9 +53,10 @@ def main():
     if not args.simulator:
         print("netlist_edges: no simulator given (--simulator or NETLIST_SIM)")
         return 1
-    if not args.netlist.is_file():
-        print(f"netlist_edges: {args.netlist} is missing")
-        return 1
+    for needed in (args.netlist, args.design):
+        if not needed.is_file():
+            print(f"netlist_edges: {needed} is missing")
+            return 1
     starts = [start for start in args.starts.split(",") if start]
     if not starts or not all(START.match(start) for start in starts):
         print(f"netlist_edges: cannot read the starts {args.starts}")
@@ -63,14 +67,23 @@ def main():
         return 1
 
     # MODELS AND FILE LIST
-    macro_models = sorted((ROOT / "sim").glob("*.sv"))
-    macros = set()
-    for model in macro_models:
-        macros |= set(re.findall(r"^\s*module\s+(\w+)", model.read_text(), re.M))
+    # The netlist must hold the memories of the level's design file and no other model of sim/
+    design = json.loads(args.design.read_text())
+    macros = {memory["name"] for memory in design.get("macros", [])}
+    macro_models = [ROOT / model for memory in design.get("macros", []) for model in memory.get("model", [])]
+    missing = [model for model in macro_models if not model.is_file()]
+    if not macros or not macro_models or missing:
+        print(f"netlist_edges: {args.design} names no memories, or models that are missing "
+              f"({', '.join(str(model) for model in missing)})")
+        return 1
+    models_in_sim = set()
+    for model in sorted((ROOT / "sim").glob("*.sv")):
+        models_in_sim |= set(re.findall(r"^\s*module\s+(\w+)", model.read_text(), re.M))
     _, masters = read_netlist(args.netlist, TOP)
-    memories = {master: count for master, count in masters.items() if master in macros}
-    if not memories:
-        print(f"netlist_edges: {args.netlist} instantiates none of the memories in {ROOT / 'sim'}")
+    memories = {master: count for master, count in masters.items() if master in macros | models_in_sim}
+    if set(memories) != macros:
+        print(f"netlist_edges: {args.netlist} instantiates the memories {', '.join(sorted(memories)) or 'none'}, "
+              f"and {args.design} names {', '.join(sorted(macros))}")
         return 1
     cells = {master: count for master, count in masters.items() if master not in macros}
 

@@ -6,6 +6,9 @@
 `define RMSC_LANES 2
 `endif
 
+// The level's memory masters, RMSC_KERNEL_MEMORY and RMSC_BUFFER_MEMORY, are defined
+// ahead of the bench from its design file. A run without them does not compile.
+
 package macro_edges_pkg;
 
   int rises [string];                      // clean 0 to 1 at the pin
@@ -52,14 +55,19 @@ module macro_edge_probe (
 endmodule
 
 // Probes go on the macro models, so the same bench runs on the RTL and on a netlist
-bind fakeregfile_128x64 macro_edge_probe u_rclk_edges (.pin(rclk), .enable(ren_in), .sample(rmsc_macro_edges_tb.clk));
-bind fakeregfile_128x64 macro_edge_probe u_wclk_edges (.pin(wclk), .enable(wen_in), .sample(rmsc_macro_edges_tb.clk));
-bind fakeram_256x128 macro_edge_probe u_clk_edges (.pin(clk), .enable(ce_in), .sample(rmsc_macro_edges_tb.clk));
+bind `RMSC_BUFFER_MEMORY macro_edge_probe u_rclk_edges (.pin(rclk), .enable(ren_in), .sample(rmsc_macro_edges_tb.clk));
+bind `RMSC_BUFFER_MEMORY macro_edge_probe u_wclk_edges (.pin(wclk), .enable(wen_in), .sample(rmsc_macro_edges_tb.clk));
+bind `RMSC_KERNEL_MEMORY macro_edge_probe u_clk_edges (.pin(clk), .enable(ce_in), .sample(rmsc_macro_edges_tb.clk));
 
 module rmsc_macro_edges_tb;
 
   localparam int LANES         = `RMSC_LANES;
-  localparam int PINS          = 8 + 2 * LANES;  // four line buffers, a kernel store a lane
+`ifdef RMSC_KERNEL_WIDE
+  localparam int KERNEL_MACROS = 1;        // kernel-store macros a lane
+`else
+  localparam int KERNEL_MACROS = 2;
+`endif
+  localparam int PINS          = 8 + KERNEL_MACROS * LANES;  // four line buffers, a kernel store a lane
   localparam int SETTLE_CYCLES = 4;        // power-up edges before the reset reaches the enables
   localparam int RESET_CYCLES  = 60;
   localparam int IDLE_CYCLES   = 600;
@@ -380,6 +388,20 @@ module rmsc_macro_edges_tb;
     return word == pin;
   endfunction
 
+  // First of the names that is not among the pins, or "" when all are
+  function automatic string absent(input string names, input string pins);
+    string word;
+    word = "";
+    foreach (names[i]) begin
+      if (names[i] != " ") word = {word, string'(names[i])};
+      if (names[i] == " " || i == names.len() - 1) begin
+        if (word != "" && !listed(pins, word)) return word;
+        word = "";
+      end
+    end
+    return "";
+  endfunction
+
   function automatic int enabled_in_phase();
     int total;
     total = 0;
@@ -431,9 +453,14 @@ module rmsc_macro_edges_tb;
 
   // SEQUENCE
   // With one lane the store of lane 0 also answers a read of lane 1
+`ifdef RMSC_KERNEL_WIDE
+  localparam string KS0_PINS = "u_ks0.u_sram.u_mem.clk";
+  localparam string KS1_OWN  = "g_lane1.u_ks1.u_sram.u_mem.clk";
+`else
   localparam string KS0_PINS = "u_ks0.u_sram_a.u_mem.clk u_ks0.u_sram_b.u_mem.clk";
-  localparam string KS1_PINS = LANES == 1 ? KS0_PINS
-                             : "g_lane1.u_ks1.u_sram_a.u_mem.clk g_lane1.u_ks1.u_sram_b.u_mem.clk";
+  localparam string KS1_OWN  = "g_lane1.u_ks1.u_sram_a.u_mem.clk g_lane1.u_ks1.u_sram_b.u_mem.clk";
+`endif
+  localparam string KS1_PINS = LANES == 1 ? KS0_PINS : KS1_OWN;
   localparam string KS_PINS  = LANES == 1 ? KS0_PINS : {KS0_PINS, " ", KS1_PINS};
 
   logic [31:0] data;
@@ -447,6 +474,9 @@ module rmsc_macro_edges_tb;
     end
     all_pins = "";
     foreach (macro_edges_pkg::rises[probe]) all_pins = {all_pins, pin_name(probe), " "};
+    if (absent(KS_PINS, all_pins) != "") begin
+      abort($sformatf("kernel-store clock pin %s not found, the pins are %s", absent(KS_PINS, all_pins), all_pins));
+    end
 
     // Power-up with both resets low
     phase_start();
