@@ -470,17 +470,19 @@ timing-classes: $(RMSC_BUILD)/$(TIMING_STAGE)/rmsc.odb
 # readback, line buffer) at SS and FF, setup and hold, on the derived views
 # and on the kit's typical view with the constraints' 10% alone, with one
 # kernel read arc as timed. It reads the parasitics of a sign-off run; give
-# MEMORY_PATHS_DB and MEMORY_PATHS_DIR to judge another layout. A report,
-# not a check.
+# MEMORY_PATHS_DB and MEMORY_PATHS_DIR to judge another layout, and
+# MEMORY_PATHS_SPEF=placement for a placed one on placement estimates. A
+# report, not a check.
 .PHONY: memory-paths
 MEMORY_PATHS_DB ?= $(RMSC_BUILD)/final/rmsc.odb
 MEMORY_PATHS_DIR ?= $(CHECK_DIR)/memory_paths
+MEMORY_PATHS_SPEF ?=
 
 memory-paths: $(MEMORY_LIBS)
 	@mkdir -p $(MEMORY_PATHS_DIR)
 	@for model in derived typical; do for corner in ss ff; do \
 	  tag=$$(echo $$corner | tr a-z A-Z); views=$(MEMORY_VIEWS); [ $$model = typical ] && views=typical; \
-	  CHECK_DB=$(MEMORY_PATHS_DB) CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$tag.spef \
+	  CHECK_DB=$(MEMORY_PATHS_DB) CHECK_SPEF=$(or $(MEMORY_PATHS_SPEF),$(SIGNOFF_PARASITICS)/$$tag.spef) \
 	  CHECK_SDC=constraints/$(FLOW_GRADE)_func.sdc CHECK_CORNER=$$corner MEMORY_VIEWS=$$views \
 	  CHECK_REPORT=$(MEMORY_PATHS_DIR)/$${model}_$$corner.rpt $(FLOW_ENV) $(PNR) scripts/memory_paths.tcl \
 	    > $(MEMORY_PATHS_DIR)/$${model}_$$corner.log 2>&1 || { tail -n 12 $(MEMORY_PATHS_DIR)/$${model}_$$corner.log; exit 1; }; \

@@ -112,8 +112,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+set buses [list window $pack u_wrf taps $window u_lane0 kernel $kernel u_lane0]
+if {[llength [lsearch -all -inline -regexp [lmap inst $kernel {$inst getName}] {(^|[./])u_ks1[./]}]] > 0} {
+  lappend buses kernel $kernel u_lane1
+}
 set report [open $report_file w]
-foreach {name sources sink} [list window $pack u_wrf taps $window u_lane0 kernel $kernel u_lane0] {
+foreach {name sources sink} $buses {
   lassign [bus_length $sources $sink] bits length
   if {$bits == 0} {
     error "bus_lengths: no $name bit reaches $sink"

@@ -3,13 +3,20 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 # INPUTS
 # A routed database, the functional constraints and one corner's parasitics.
 # MEMORY_VIEWS picks the memories' model (the derived views, or "typical"
-# for the kit's typical view at every corner).
+# for the kit's typical view at every corner). CHECK_SPEF=placement times a
+# placed database on placement estimates with ideal clocks, for floorplan
+# trials.
 foreach name {CHECK_DB CHECK_SPEF CHECK_SDC CHECK_CORNER CHECK_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "memory_paths: $name is not set"
   }
 }
-foreach file_name [list $::env(CHECK_DB) $::env(CHECK_SDC) $::env(CHECK_SPEF)] {
+set estimated [expr {$::env(CHECK_SPEF) eq "placement"}]
+set inputs [list $::env(CHECK_DB) $::env(CHECK_SDC)]
+if {!$estimated} {
+  lappend inputs $::env(CHECK_SPEF)
+}
+foreach file_name $inputs {
   if {![file exists $file_name]} {
     error "memory_paths: $file_name is missing"
   }
@@ -22,14 +29,18 @@ if {$corner ni {ss ff}} {
 set flow_corners [list $corner]
 flow_read_libraries $macro_masters
 read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$estimated}]
 flow_read_sdc $::env(CHECK_SDC)
 flow_set_rc
-read_spef $::env(CHECK_SPEF)
+if {$estimated} {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CHECK_SPEF)
+}
 
 set report [open $::env(CHECK_REPORT) w]
 set model [expr {$memory_views eq "typical" ? "typical view at every corner" : "derived views from $memory_views"}]
-puts $report "corner $corner constraints [file tail $::env(CHECK_SDC)] memories: $model"
+puts $report "corner $corner constraints [file tail $::env(CHECK_SDC)] memories: $model[expr {$estimated ? ", placement estimates, ideal clocks" : ""}]"
 foreach master $macro_masters {
   puts $report "library of $master: [flow_macro_lib $master $corner]"
 }
@@ -106,7 +117,7 @@ foreach memory $memories {
     set path_end [worst_path max -through $outputs]
     set point [lindex [get_property $path_end points] 0]
     set pin_name [get_full_name [get_property $point pin]]
-    set clock_arrival [get_property [get_pins $inst/clk] arrival_max_rise]
+    set clock_arrival [expr {$estimated ? 0.0 : [get_property [get_pins $inst/clk] arrival_max_rise]}]
     if {$pin_name in [lmap pin $outputs {get_full_name $pin}]} {
       puts $report [format "arc %s/clk to %s: %.1f ps as timed, late derate included (clock pin at %.1f ps)" \
                       $inst $pin_name [expr {[get_property $point arrival] - $clock_arrival}] $clock_arrival]

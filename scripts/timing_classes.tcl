@@ -203,6 +203,7 @@ foreach row [path_rows $delay $path_count] {
 # A hold buffer is counted once, under the class of the first sink past its
 # chain; a chain that reaches several classes is counted as mixed.
 set counts [dict create]
+set sink_groups [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp {(^|/)hold\d+$} [$inst getName]]} {
@@ -227,6 +228,10 @@ foreach inst [$block getInsts] {
     dict incr counts "no sink"
   } elseif {[llength $classes] == 1} {
     dict incr counts [lindex $classes 0]
+    foreach sink [buffered_sinks [$output getNet]] {
+      regsub -all {\\?\[\d+\\?\]|\$_\w+$} [[$sink getInst] getName] {} register
+      dict incr sink_groups [list [lindex $classes 0] $register]
+    }
   } else {
     dict incr counts "mixed"
   }
@@ -235,6 +240,21 @@ puts $report ""
 puts $report "hold buffers $total"
 foreach class [lsort [dict keys $counts]] {
   puts $report [format "  %-14s %5d" $class [dict get $counts $class]]
+}
+
+# The registers behind the buffers of each class (bit indices dropped), the
+# six with the most sinks
+puts $report ""
+puts $report "sinks of the hold buffers by class and register (the six most)"
+set groups {}
+dict for {key count} $sink_groups {
+  lappend groups [list {*}$key $count]
+}
+foreach class [lsort -unique [lmap group $groups {lindex $group 0}]] {
+  set rows [lsort -integer -decreasing -index 2 [lsort -index 1 [lsearch -all -inline -exact -index 0 $groups $class]]]
+  foreach row [lrange $rows 0 5] {
+    puts $report [format "  %-14s %5d  %s" $class [lindex $row 2] [lindex $row 1]]
+  }
 }
 
 # SCAN HOPS
