@@ -34,9 +34,21 @@ report_worst_slack -min >> $stage_dir/global_route_wns.rpt
 # routed again when the incremental route closes.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-if {[sta::worst_slack -min] < 0} {
-  flow_repair_hold 0
+if {$route_hold_margin eq ""} {
+  repair_timing -setup -setup_margin 0
+  if {[sta::worst_slack -min] < 0} {
+    flow_repair_hold 0
+  }
+} else {
+  # A level that gives route_hold_margin leaves hold to the ECO stage
+  # unless it misses by more than that here. Setup is then repaired only
+  # where it misses, since the setup repair also mends hold at 0 ps.
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {[sta::worst_slack -min] < $route_hold_margin} {
+    flow_repair_hold $route_hold_margin
+  }
 }
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt

@@ -79,6 +79,9 @@ set line_buffer_strap_pitch {}               ;# M5 over the line-buffer macros, 
 set clock_balance_allowance 7.0
 set clock_balance_tolerance 2.0              ;# ps left after the chain before one more stage is tried
 
+# ROUTE STAGE
+set route_hold_margin {}                     ;# ps; empty: the repair's own default of 0
+
 # ECO
 # Hold under these margins on the flow's extracted wires is repaired, in ps.
 # Against sign-off, the flow read hold up to 3.3 ps better between registers,

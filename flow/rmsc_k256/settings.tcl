@@ -22,3 +22,16 @@ set pin_order [file join $flow_dir rmsc pins-1.2.txt]
 # CLOCK TREE
 # Four line buffers with two clock pins each and one kernel macro a lane
 set macro_clock_pin_count 10
+
+# ROUTE STAGE
+# The staging words of the register block (aclk) cross into the kernel
+# stores' stage registers (clk), which sit under a clock gate at the end of
+# the clk tree. At the route stage, both corners loaded and the clock nets
+# timed on global-route estimates, the clk tree's latency at FF read up to
+# 22 ps over its extracted value at those registers (9 ps on the small aclk
+# tree), and 230 of these crossings read hold misses of up to 16 ps that the
+# extracted wires do not show: run signoff-k256-1 padded them with 207 hold
+# buffers. Hold is left to the ECO stage, on extracted wires with the
+# crossings' own margin, unless it misses by more than 15 ps here.
+set route_hold_margin -15.0
+
