@@ -61,19 +61,19 @@ rmsc_eco,timed_endpoints,28416
 rmsc_eco,wire_length_um,290063
 rmsc_k256,bench_cycles,20729
 rmsc_k256,bench_px_per_kcycle,2000
-rmsc_k256,cell_area_um2,4802
+rmsc_k256,cell_area_um2,4786.83
 rmsc_k256,core_area_um2,19797.9
 rmsc_k256,die_area_um2,21068.1
 rmsc_k256,die_aspect,1.6
 rmsc_k256,excepted_endpoints,0
 rmsc_k256,exceptions,1
-rmsc_k256,hold_slack_ns,0.00326
+rmsc_k256,hold_slack_ns,0.002493
 rmsc_k256,period_ns,1
-rmsc_k256,power_mw,42.1146
-rmsc_k256,setup_slack_ns,0.03782
+rmsc_k256,power_mw,42.1075
+rmsc_k256,setup_slack_ns,0.038523
 rmsc_k256,synth_cells,24725
 rmsc_k256,timed_endpoints,28405
-rmsc_k256,wire_length_um,290440
+rmsc_k256,wire_length_um,290122
 rmsc_l1,bench_cycles,26490
 rmsc_l1,bench_px_per_kcycle,1000
 rmsc_l1,cell_area_um2,3758.21
