@@ -576,6 +576,6 @@ POWER_SIGNOFF ?= $(wildcard build/signoff/$(FLOW_LEVEL)/report.json)
 
 .PHONY: power-windows
 power-windows:
-	NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) $(FLOW_MEMORY_ENV) \
 	  $(PYTHON) scripts/power_windows.py --level $(FLOW_LEVEL) --layout $(POWER_LAYOUT) \
 	  --spef $(POWER_SPEF) --work $(POWER_DIR) $(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF))

@@ -340,7 +340,12 @@ def unit_of(name):
 
 
 CLOCK_PINS = "of which register clock pins"
-ROWS = (["macros, fixed", "macros, Liberty", "clock tree and gates", "registers", CLOCK_PINS]
+# The kit's memory models put their internal energy on the clock pin, so the
+# kernel stores' internal power is their clock-pin energy (their outputs'
+# switching stays in the row above).
+KERNEL_STORES = "of which kernel stores' clock pins"
+SUBROWS = (CLOCK_PINS, KERNEL_STORES)
+ROWS = (["macros, fixed", "macros, Liberty", KERNEL_STORES, "clock tree and gates", "registers", CLOCK_PINS]
         + [unit for unit, _ in UNITS] + ["other", "setup buffers", "hold buffers", "leakage"])
 NUMBER = r"(-?\d+\.\d+e[-+]\d+)"
 INSTANCE_LINE = re.compile(r"^(\S+)\t(\S+)\t" + "\t".join([NUMBER] * 3) + "$")
@@ -358,6 +363,8 @@ def read_instances(path, macros):
         name, master = match.group(1).replace("\\", ""), match.group(2)
         internal, switching, leakage = (float(value) for value in match.group(3, 4, 5))
         rows[category(name, master, macros)] += (internal + switching) * 1e3
+        if master in macros and master.startswith("fakeram"):
+            rows[KERNEL_STORES] += internal * 1e3
         rows["leakage"] += leakage * 1e3
         units.add(unit_of(name))
         count += 1
@@ -530,7 +537,7 @@ def main():
                                                f"{windows[name]['to_ps'] / 1000:.3f}" for name in names) + " |")
     lines.append("| cycles | " + " | ".join(f"{windows[name]['first']} to {windows[name]['last']} "
                                             f"({windows[name]['cycles']})" for name in names) + " |")
-    totals = {name: sum(value for row, value in table[name].items() if row != CLOCK_PINS)
+    totals = {name: sum(value for row, value in table[name].items() if row not in SUBROWS)
               for name in names}
     lines.append("| total, mW | " + " | ".join(f"**{totals[name]:.2f}**" for name in names) + " |")
     # A unit that the level does not contain (the second lane of rmsc_l1) gets no row
