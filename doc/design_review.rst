@@ -12,8 +12,10 @@ tests now show it. R13 needed a change of the register block. The plan of the
 (spare cells, decap and a change in metal alone) gave E1 to E3, and the
 plan of release 1.3 (the held event in the RTL, gated macro clocks and the
 hold repair) gave P1 to P4, the plan of release 1.4 (the one-lane
-derivative ``rmsc_l1``) gave D1 to D5, and the plan of release 1.5 (the
-memories timed at the corners on derived views) gave M1 to M4. The last column says where each test
+derivative ``rmsc_l1``) gave D1 to D5, the plan of release 1.5 (the
+memories timed at the corners on derived views) gave M1 to M4, and the plan
+of release 1.6 (the derivative ``rmsc_k256``, each lane's kernel store in
+one 256x256 memory) gave K1 and K2. The last column says where each test
 or run stands.
 
 .. list-table::
@@ -541,3 +543,43 @@ or run stands.
        setup 1.930 (SL flop); the arc is 373.5 ps at SS and 166.1 ps late
        at FF in run ``memory-gap`` against 239.8 ps on the 10% model; five
        damaged copies refused
+   * - K1
+     - The plan's list of scripts that name a memory missed the
+       constraints' derate (on ``fakeram_256x128`` only: the flow stops on
+       the derivative, or the wide macro loses its 10%), the equivalence
+       runs' memory views, the scan shift simulation's macro models, the
+       GDS merge's black-box pattern, and the congestion map, bus-length
+       and picture scripts.
+     - high
+     - Every script, rule and constraint takes the level's memories from
+       its design file (make's ``LEVEL_MEMORIES``, the flow's
+       ``FLOW_MEMORIES``); none names a master. The derivative's
+       constraints put the derate on its masters and source the port
+       budgets shared with ``rmsc`` and ``rmsc_l1``, which are inputs of
+       every layout stage. Found by searching for the memory families and
+       the default design file.
+     - CI on ``rmsc_k256`` through equivalence, scan shift, floorplan check
+       and early sign-off; ``make gds`` and ``make congestion-map`` with
+       ``LEVEL=rmsc_k256``; ``make memory-paths`` showing the wide read arc
+       at its derived value with the derate; the three released levels
+       equal to their committed digests; each changed check seen to fail
+       on the derivative.
+     - passing: CI_K1_STATUS
+   * - K2
+     - A macro mirrored top to bottom puts all its signal pins half a track
+       off M4 at the floorplan's rounding (``rd_out[0]`` 83.940 um above the
+       origin in MX or R180, against tracks at 0.012 + 0.048k um), on the
+       densest pin edge of the design.
+     - medium
+     - The floorplan moves a macro up until its first signal pin's centre
+       is on an M4 track (24 nm in MX and R180, nothing in R0 and MY); the
+       floorplan check holds every macro signal pin's centre on an M4
+       track.
+     - The floorplan check on a trial in R180 and MX at the plain rounding,
+       and on the chosen floorplan; the router's pin access on the kernel
+       macros.
+     - passing: the trial at the plain rounding fails the check with all
+       1,046 kernel-macro signal pins off the tracks (run ``place-k256``);
+       the chosen floorplan (R0 and MY) passes with 1,886 of 1,886 on them,
+       as do the released levels (1,908, 1,908 and 1,374); the router's
+       logs of run ``signoff-k256-2`` hold no pin-access warning or error

@@ -3,11 +3,15 @@ Rysy-RMSC integration notes
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
 flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
-with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.5, the
-present one, times the SRAM macros at SS and FF on views derived from the
-kit's typical one, re-closes all three levels on them and hands the views
-off with each level; its section below says how the chip loads them.
-Release 1.4 added the one-lane derivative ``rmsc_l1`` on a smaller die. Release 1.3 was a full-layer revision of both grades with the
+with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.6, the
+present one, adds the derivative ``rmsc_k256`` for a chip whose memory set
+has a 256x256 single-port memory: the two-lane block with each lane's
+kernel store in one such macro, on ``rmsc``'s outline; its section below
+says what differs for the chip. ``rmsc``, ``rmsc_1200`` and ``rmsc_l1`` are
+release 1.5's, byte for byte. Release 1.5 timed the SRAM macros at SS and
+FF on views derived from the kit's typical one, re-closed all three levels
+on them and handed the views off with each level; its section says how the
+chip loads them. Release 1.4 added the one-lane derivative ``rmsc_l1`` on a smaller die. Release 1.3 was a full-layer revision of both grades with the
 held interrupt in the RTL and gated SRAM clocks, and its section gives what
 changed for the chip and the figures of its runs. Elsewhere every figure is from run ``signoff-4`` of release
 1.0 unless another run is named; the interface, pins, outline and budgets
@@ -32,8 +36,8 @@ File                                 Contents
 ``build/rmsc/views/rmsc.spef``       parasitics of the final layout
 ``build/rmsc/views/rmsc_func.sdc``   constraints of the functional mode
 ``build/rmsc/views/rmsc_shift.sdc``  constraints of the scan shift mode
-``build/rmsc/views/*_slow.lib``      derived SS views of both SRAM macros (1.5)
-``build/rmsc/views/*_fast.lib``      derived FF views of both SRAM macros (1.5)
+``build/rmsc/views/*_slow.lib``      derived SS views of the level's SRAM macros (1.5)
+``build/rmsc/views/*_fast.lib``      derived FF views of the level's SRAM macros (1.5)
 ===================================  ==============================================
 
 Each timing model is written in a session of its own with only its corner
@@ -208,6 +212,83 @@ Known limits
   the block's netlist and SPEF sees the same paths.
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
+
+Release 1.6: the derivative ``rmsc_k256``
+-----------------------------------------
+
+Release 1.6 adds a fourth hard macro: ``rmsc_k256``, the two-lane block at
+1.0 GHz with each lane's kernel store in one ``fakeram7_256x256`` (256
+words of 256 bits, 33.25 x 84 um) in place of two ``fakeram_256x128``.
+``rmsc``, ``rmsc_1200`` and ``rmsc_l1`` are release 1.5's, rebuilt byte for
+byte from the release 1.6 sources (run ``release-1.6``), so nothing changes
+for a chip that uses them. The figures below are from run
+``signoff-k256-2``.
+
+What differs from ``rmsc``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Six SRAM macros: two ``fakeram7_256x256`` (``u_ks0/u_sram.u_mem`` and
+  ``g_lane1.u_ks1/u_sram.u_mem``) and the four line buffers
+  (``fakeregfile_128x64``), 6,709.6 um2. The chip's GDS merge fills six
+  black boxes, and its memory set must provide ``fakeram7_256x256``. Each
+  clock pin has its own clock gate; ten pins in all.
+- A kernel word is written with its 56 spare bits at zero and read as bits
+  199 to 0. The ports, their names and widths, the budgets, the register
+  map, the resets, the cycle behaviour, the rate (2.0 Gpixel/s) and the
+  bit-exact output are ``rmsc``'s.
+- The die is ``rmsc``'s, 183.600 x 114.750 um (the outline rule lands on
+  it), and so are the pins' edges and order, but not their places: the
+  floorplan spreads each edge's pins over its free span, so they stand 7.2
+  um from ``rmsc``'s on average and up to 20.2 um (``clk`` and the middle
+  scan ports on the south edge). The block is therefore no drop-in for
+  ``rmsc``'s abstract; the abstract gives the places.
+  The supply grid is ``rmsc``'s. The views carry the cell name
+  ``rmsc_k256``, and ``make views LEVEL=rmsc_k256`` writes them under the
+  grades' file names, with the derived views of ``fakeram7_256x256`` and
+  ``fakeregfile_128x64``.
+
+=========================================  =====================  =====================
+Figure                                     ``rmsc_k256``          ``rmsc`` (1.5)
+=========================================  =====================  =====================
+setup at SS                                +38.5 ps               +47.4 ps
+hold at SS / FF                            +15.9 / +2.5 ps        +20.1 / +1.5 ps
+kernel read into ``coef_q``, SS            +587.6 ps              +582.3 ps
+SRAM clock pins' lead at SS                45.7 to 52.7 ps        44.4 to 51.7 ps
+SRAM clock pins' lead at FF                29.8 to 38.9 ps        28.1 to 38.0 ps
+mean flop insertion, clk / aclk, SS        224.5 / 235.6 ps       221.2 / 226.1 ps
+streaming power at TT                      42.11 mW               48.69 mW
+idle power at TT                           14.89 mW               15.21 mW
+static drop, VDD / VSS                     0.95 / 0.84%           0.98 / 1.48%
+=========================================  =====================  =====================
+
+The streaming power is 6.6 mW lower mostly because the kit's model gives a
+wide macro the same energy a clock edge as a narrow one, and each lane now
+clocks one macro where it clocked two. A real 256-bit access costs more than
+a 128-bit one, so that saving is the model's, and the IR analysis keeps the
+specification's 4.0 mW a wide macro, the two narrow ones' figure, until the
+memory's own figure is known. The chip's tree can treat both clocks as one
+sink group with about 230 ps of latency at SS.
+
+Memory views
+~~~~~~~~~~~~
+
+The derived views of ``fakeram7_256x256`` come from the kit's typical view
+by release 1.5's script and ratios, and its arcs equal the narrow macro's
+(339.5 ps clock to output at SS, 151.0 ps at FF). The hand-off SDC puts
+the 10% derate on ``*/fakeram7_256x256`` and ``*/fakeregfile_128x64``. The
+view check times the kernel read into ``coef_q`` on the hand-off set
+within 1.6 ps of sign-off at SS and 0.2 ps at FF.
+
+Known limits of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The wide macro's power is the kit model's (the same clock-edge energy as
+  the narrow one) and its IR figure an estimate.
+- Lane 1's coefficient registers stand 11 to 38 um from its read pins, not
+  in front of them (the specification's floorplan trials).
+- As in the other levels: derived SRAM views are estimates, timing models
+  for ``func`` only, no antenna rules or LVS deck, black-box SRAMs in the
+  GDS.
 
 Release 1.5: memory timing at the corners
 -----------------------------------------

@@ -1,6 +1,67 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.6
+-----------
+
+Release 1.6 adds the level ``rmsc_k256``: the two-lane engine at 1.0 GHz
+with each lane's kernel store in one ``fakeram7_256x256`` in place of two
+``fakeram_256x128``, signed off on its own outline (which the outline rule
+lands on ``rmsc``'s die). ``rmsc``, ``rmsc_1200`` and ``rmsc_l1`` are
+release 1.5's, rebuilt byte for byte. It is the commit tagged ``v1.6``,
+signed off at all four levels in run ``release-1.6`` from clean checkouts
+of ``62f19aa``.
+
+Contents
+~~~~~~~~
+
+- RTL: the define ``RMSC_KERNEL_WIDE``, set by the derivative's design file
+  only, gives each lane one wide macro behind one macro clock gate, written
+  with the 56 spare bits at zero and read as bits 199 to 0; without it the
+  RTL is release 1.5's token for token. A simulation model of the wide
+  memory; its derived slow and fast views.
+- Scripts, make rules and constraints take the level's memories from its
+  design file (review finding K1); the derivative's constraints source the
+  port budgets shared with ``rmsc`` and ``rmsc_l1``.
+- Floorplan: each lane's macro where its pair stood, read bits south
+  (three trials at placement in the specification); a macro mirrored top
+  to bottom is moved onto the M4 tracks, and the floorplan check holds
+  every macro signal pin on a track (K2).
+- Closure of ``rmsc_k256`` (runs ``signoff-k256-1``, ``signoff-k256-2``):
+  hold is left to the ECO stage unless the route stage reads a miss over
+  15 ps, which took the crossings into the kernel stores' stage registers
+  from 207 hold buffers to none.
+- Reports: power windows give the kernel stores' clock-pin energy apart;
+  bus lengths give both lanes' kernel buses; memory paths time a placed
+  database; timing classes name the registers behind each class's hold
+  buffers.
+- Committed digests of ``rmsc_k256``; the digest check compares a level
+  once it has them. CI covers the four levels side by side.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table. ``rmsc_k256``: setup at SS +38.5 ps, hold at SS
++15.9 ps and at FF +2.5 ps, 90 hold buffers, 4.2% SLVT, static drop 0.95%
+(VDD) and 0.84% (VSS), streaming power 42.11 mW (``rmsc`` 48.69 mW) and
+21.1 pJ an output pixel.
+
+Known limits
+~~~~~~~~~~~~
+
+- The wide macro's power is the kit model's, with the same energy a clock
+  edge as the narrow one; a real 256-bit access costs more, so the 6.6 mW
+  saved while streaming is the model's. Its 4.0 mW for IR is an estimate.
+- Lane 1's coefficient registers stand 11 to 38 um from its read pins; the
+  trial that brought them in front of the pins overflowed at the route
+  stage.
+- The derivative's pins keep ``rmsc``'s edges and order on the same die
+  but not its places (up to 20.2 um apart).
+- As in release 1.5: derived SRAM views are estimates, timing models for
+  ``func`` only, no antenna rules or LVS deck, black-box SRAMs in the GDS,
+  DRC on a sample of windows, and two mutant survivors whose visibility at
+  the ports is undecided.
+
 Release 1.5
 -----------
 

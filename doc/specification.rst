@@ -1187,7 +1187,10 @@ transitions, minimum period and hold times by 1.557 and its setup times by
 1.930; the fast view multiplies delays and output transitions by 0.693.
 Power tables, capacitances and the 227 ps ``max_transition`` stay typical,
 and each view takes the nominal voltage and temperature of the kit's
-corner. The resulting arcs, with the constraints' derate where it applies:
+corner. The kit gives ``fakeram_256x128``, ``fakeregfile_128x64`` and, from
+release 1.6, ``fakeram7_256x256`` the same typical arcs, so the three
+memories' derived arcs are equal; with the constraints' derate where it
+applies:
 
 =====================  ==========  ================  ================
 figure                 typical     slow view (SS)    fast view (FF)
@@ -1199,6 +1202,11 @@ setup                  50 ps       96.5 ps           50 ps
 hold                   50 ps       77.9 ps           50 ps
 minimum period         157 ps      244.5 ps          157 ps
 =====================  ==========  ================  ================
+
+The wide memory differs from the narrow one only in its names, its data
+width (256 bits) and its area (2,751.9 um2 in the Liberty view, 33.25 x 84
+um in the abstract), and the script derives its views unchanged. Each
+view's power tables keep the kit's 1.345 pJ a clock edge for every memory.
 
 ``make memory-views`` writes both views of each memory into
 ``build/memory`` at build time from the kit's installed files, never into
@@ -1254,6 +1262,292 @@ and at FF the window is -108.5 to 99.6 ps, -128.4 to 104.2 ps and -107.5 to
 108.6 ps. The design's windows lie inside with at least 106 ps to spare at
 SS (``rmsc_1200``, 166.8 against 60 ps) and 49 ps at FF, so the lead stays
 as it was, and no enable is taken from a register one cycle earlier.
+
+Kernel store in one 256x256 memory a lane ``rmsc_k256``
+-------------------------------------------------------
+
+The level ``rmsc_k256`` is the two-lane engine at 1.0 GHz for a chip whose
+memory set offers a single-port memory of 256 words of 256 bits,
+``fakeram7_256x256`` (33.25 x 84 um, 2,793 um2), which holds a class's 200
+coefficient bits in one word. Each lane's kernel store is one such macro in
+place of two ``fakeram_256x128``, so six macros remain: two kernel stores
+and the four line buffers, 6,709.6 um2 against 6,741.5. The ports, the
+register map, the cycle behaviour and the bit-exact output are ``rmsc``'s,
+and the locked bench runs the two-lane vector set unchanged. The layout is
+in ``build/rmsc_k256``, its settings in ``flow/rmsc_k256``, and its views
+carry the cell name ``rmsc_k256``.
+
+The kernel store chooses by the define ``RMSC_KERNEL_WIDE``, which only the
+derivative's design file sets: one wrapper ``rmsc_sram_256x256`` (instance
+``u_sram``) with one macro clock gate, written with ``{56'd0, stage_data}``
+and read as ``rdata[199:0]``. The address, the enables, the staging words,
+the readback and the read phase are those of the pair, whose words it
+concatenates. Without the define the preprocessed RTL is release 1.5's,
+token for token, and the three released levels rebuild byte for byte.
+
+The define reaches every run that reads the RTL: synthesis, the equivalence
+checks, the four-state reset check, the held run, the macro clock edge
+bench (ten macro clock pins: one a kernel store, two a line buffer),
+coverage, mutants and the mutant proof, and the sign-off command reads it
+from the design file. Every script, make rule and constraint that names a
+memory takes the level's memories from its design file (section Scripts
+that name a memory below).
+
+Synthesis
+~~~~~~~~~
+
+The first synthesis of the derivative (commit ``29ecfd0``) against the
+plan's estimate:
+
+=====================================  ==============  ==============
+Figure                                 estimate        synthesized
+=====================================  ==============  ==============
+cells, macros included                 about 25,000    24,731
+flops                                  as ``rmsc``     5,309
+cell area, flops counted as ``SDFH``   about 4,360     4,356.8 um2
+macro area                             6,709.6 um2     6,709.6 um2
+=====================================  ==============  ==============
+
+``rmsc``'s netlist of the same sources has 25,045 cells. Each kernel store
+has one macro and one macro clock gate fewer (617 cells against 619), and
+the rest of the difference is the window register file (5,452 cells
+against 5,741), which synthesis maps differently when its loads change; the
+flops are the same 5,309.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the Outline section on this netlist.
+
+==============================================  ======================
+Figure                                          Value
+==============================================  ======================
+cell area, flops counted as ``SDFH``            4,356.8 um2
+macro area, 2 x 2,793.0 + 4 x 280.9             6,709.6 um2
+core area, ``(4,356.8 + 6,709.6) / 0.56``       19,761 um2
+core height on the row grid                     110.43 um, 409 rows
+core width, ``1.6 x (110.43 + 4.32) - 4.32``    179.28 um (3,320 sites)
+die, width x height                             183.600 x 114.750 um
+die area                                        21,068 um2 (limit 21,250)
+die aspect                                      1.6000
+starting utilization                            55.90%
+==============================================  ======================
+
+The rule lands on ``rmsc``'s frozen die to the row and the site: the
+derivative's netlist is 0.3% smaller in cells and its macros 0.5% smaller
+in area, which the rounding onto the row grid takes up.
+
+Floorplan
+~~~~~~~~~
+
+The line buffers stand as in ``rmsc``: two stacked pairs in a column at the
+west edge with the input logic below. Each lane's kernel macro stands where
+its pair stood, flush with the south edge: lane 0's against the line-buffer
+column, its pins facing east into the lane, lane 1's flush with the east
+edge, its pins facing west. The pair's 5.4 um pin channel and the kernel
+bus that crossed the farther macro on M6 are gone, and lane 0 gains 5.6 um
+of rows. Every pin of the wide macro is on M4 on one edge: its 200 live
+read bits on a 0.144 um pitch over the lowest 28.7 um, the write bits above
+them, address, enables and clock at the top.
+
+The read bits can face the lane low (R0 and MY, read bits south) or high
+(mirrored top to bottom: MX and R180, read bits north); the macro is never
+turned by 90 degrees, since its supply bars are horizontal M4. Three
+placements were made, with scan flops, clock gates, OCV and uncertainty in
+the timing at SS on the slow memory view (``kernel_read_edge`` in the
+derivative's settings):
+
+- (a) both read edges south: lane 0's macro in MY, lane 1's in R0;
+- (b) both north: lane 0's in R180, lane 1's in MX;
+- (c) lane 0's south (MY) and lane 1's north (MX), where each lane's
+  coefficient registers stood in (a) and (b).
+
+==============================================  ==============  ==============  ==============
+Figure at placement                             (a) south       (b) north       (c) mixed
+==============================================  ==============  ==============  ==============
+setup WNS / TNS at SS                           +46.9 ps / 0    +42.9 ps / 0    +45.7 ps / 0
+hold WNS at FF (before the tree)                +1.3 ps         +2.8 ps         +1.4 ps
+kernel read into ``coef_q``, worst, SS          +544.2 ps       +553.2 ps       +555.7 ps
+global-route wire estimate                      324,752 um      330,482 um      333,221 um
+tightest gcell area                             97%             97%             104%
+congestion at lane 0's read edge, mean / p90    61.1 / 78.4%    70.2 / 77.8%    59.9 / 77.8%
+congestion at lane 1's read edge, mean / p90    48.7 / 58.3%    67.6 / 80.6%    67.0 / 81.1%
+congestion between the macros, mean / p90       63.5 / 82.9%    60.5 / 80.6%    63.0 / 83.3%
+congestion above the macros, mean / p90         57.2 / 72.2%    68.2 / 83.3%    61.4 / 80.6%
+kernel bus to lane 0, mean a bit                12.2 um         26.1 um         12.2 um
+kernel bus to lane 1, mean a bit                34.9 um         20.1 um         15.8 um
+==============================================  ==============  ==============  ==============
+
+The read path runs 373.5 ps of the macro's arc (the slow view's 339.5 ps
+with the late 10%) and keeps more than 540 ps in every trial, so it decides
+nothing. In (a) both read edges are the least crowded and the rest of the
+lane keeps the most slack and the least wire. In (b) the read bits land
+where the lanes' upper halves already crowd, and the band above the macros
+fills. The mixed trial (c) brings lane 1's coefficient registers to face
+its read pins and gives the shortest buses, but piles lane 1's registers
+into its upper half: global routing at the route stage then left one M5
+gcell edge one track over at (118.6, 74.1) um, and the flow stops there.
+We chose (a). Lane 0's coefficient registers face its read pins (x 72.6 to
+94.1 um against the pin edge at 70.5 um, y 3.0 to 35.4 um over the read
+bits' 2.2 to 30.9 um); lane 1's stand 11 to 38 um west of its read pins and
+reach 24 um above them (y 20.0 to 55.1 um), where the lane's multipliers
+pull them. Regions at the read edge are 10.8 um deep over the span of the
+read pins that drive a load (``make congestion-map``); bus lengths are
+half-perimeter lengths of placed pins (``scripts/bus_lengths.tcl``); the
+read path is from ``make memory-paths MEMORY_PATHS_SPEF=placement``.
+
+Placing a mirrored macro took one change: the floorplan rounds each
+macro's y down onto the 0.048 um M4 pitch, and the tracks lie at 0.012 +
+0.048k um. In R0 and MY the wide macro's pin centres (``rd_out[0]`` at
+0.060 um) fall on them; in MX and R180 they are 83.940 um above the origin,
+half a track off, and so are all 523 signal pins. The floorplan now moves a
+macro up until its first signal pin's centre is on an M4 track (24 nm in
+MX and R180, nothing in R0 and MY, so the released levels are unchanged),
+and the floorplan check holds every macro signal pin's centre on an M4
+track. On a trial in R180 and MX at the plain rounding
+(``macro_pins_on_tracks 0``) the check fails (1,046 of 1,886 pin shapes off,
+every signal pin of both kernel macros, are off
+the tracks); on the chosen floorplan all 1,886 are on them, and on the
+released levels' all 1,908 and 1,374.
+
+Scripts that name a memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No script names a memory master. Make reads the level's memories from the
+``macros`` list of its design file (``LEVEL_MEMORIES``) and passes them on:
+to synthesis (Liberty and abstracts), to the flow (``FLOW_MEMORIES``, from
+which every stage and the project's timing scripts take the kernel store's
+and the line buffers' masters by family), to the equivalence runs (their
+memory views), to the GDS merge (the memories' abstracts; the black-box
+pattern covers the ``fakeram7`` family), to the mutant proof (design file,
+defines and boxes), to the macro clock edge bench (the masters it probes),
+and to the floorplan, level, utilization, macro-via and scan shift checks.
+The memory views of every level's memories are derived together, and each
+level's runs read only its own. The derivative's constraints put the
+memories' derate on ``fakeram7_256x256`` and ``fakeregfile_128x64`` and
+source the port groups and budgets that ``rmsc`` and ``rmsc_l1`` source,
+and those files are inputs of every layout stage of the three levels. A
+master that the design file does not name stops synthesis, the flow and the
+checks. The list was found by searching the repository for the memory
+families and the default design file.
+
+Each changed check was seen to fail on the derivative: the level check on
+``rmsc``'s netlist under the derivative's design file (no
+``fakeram7_256x256``, four ``fakeram_256x128``), the floorplan check on the
+trial at the plain rounding, the utilization and macro-via checks given
+``rmsc``'s memory abstracts, the scan shift simulation given the default
+design file, the edge bench with a wrong pin name and without its memory
+defines, and the mutant proof with a memory that the design file does not
+name. The three released levels rebuilt byte for byte on these scripts.
+
+Power grid
+~~~~~~~~~~
+
+``rmsc``'s grid serves: 21.6 um M8 pitch, core M5 straps at 5.4 um, and
+the macro grid's M4 to M5 vias where the straps cross each macro's M4
+bars. A wide macro takes the same straps across its 33.25 um as the pair
+did across its two macros, 654 to 770 vias a rail on each (88 on each line
+buffer's, ``make macro-vias-check``). With 4.0 mW on each wide macro and
+1.2 mW on each line buffer the static drop is 0.95% on ``VDD`` and 0.84%
+on ``VSS`` at the streaming power (sign-off's ``ir`` check).
+
+Clock trees and closure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in ``rmsc``: a clock gate for each of the ten macro
+clock pins between the macro's branch buffer and its trim, the scan chains
+reordered by clock leaf in the tree stage, ``aclk`` balanced to ``clk``. The
+first layout signed off (run ``signoff-k256-1``) with 303 hold buffers, 207
+of them on crossings from the register block's staging words (``aclk``)
+into the kernel stores' stage registers (``clk``), which sit under their
+clock gates at the end of the ``clk`` tree. At the route stage, with both
+corners loaded and the clock nets timed on global-route estimates, the
+``clk`` tree's latency at FF read up to 22 ps over its extracted value at
+those registers, against 9 ps on the small ``aclk`` tree, so 230 crossings
+read hold misses of up to 16 ps that the extracted wires do not show, and
+the route stage's repair padded them. The derivative's settings therefore
+leave hold to the ECO stage, on extracted wires with each class's margin,
+unless the route stage reads a miss of more than 15 ps
+(``route_hold_margin``); setup is then repaired there only where it misses.
+The second layout (run ``signoff-k256-2``) has 90 hold buffers and none on
+a crossing, and its crossings keep 5.8 ps of hold at FF on the flow's
+extracted wires.
+
+=========================================  ==================  ==================
+Figure, at SS unless named                 ``signoff-k256-2``  ``signoff-k256-1``
+=========================================  ==================  ==================
+setup                                      +38.5 ps            +37.8 ps
+hold at SS / at FF                         +15.9 / +2.5 ps     +16.9 / +3.3 ps
+scan shift                                 +4,803.7 ps         +4,802.8 ps
+hold buffers, all                          90                  303
+of them on scan hops                       37                  38
+of them on crossings                       0                   207
+of them on memory pins                     0                   0
+of them elsewhere                          53                  58
+SLVT share of cells                        4.2%
+macro clock pins' lead at SS               45.7 to 52.7 ps
+macro clock pins' lead at FF               29.8 to 38.9 ps
+derived lead window at SS                  -327.0 to 290.1 ps
+derived lead window at FF                  -128.1 to 103.7 ps
+tightest gate enable (line-buffer read)    242.4 ps
+``aclk`` minus ``clk`` at SS / FF          11.0 / -0.1 ps
+utilization, start / final                 55.90 / 57.92%
+with spares and decap                      61.16%
+=========================================  ==================  ==================
+
+Against ``rmsc``'s release 1.4 (scan hop 20, crossings 10, memory pins 0,
+other 113), the crossings are no longer above it; the 37 scan-hop buffers
+stand on hops whose capture clock is within 5 ps of the launch (16 of them
+in the window register file's pair slots), short hops rather than clock
+branches that part. The kernel gates' enables keep 402.4 and 451.3 ps, the
+line buffers' write gates 393.7 to 413.3 ps, and no enable needed an
+earlier register. Spares are 799 gates in 65 clusters (238 near the
+register block) and decap 4,663 cells (545.6 um2), by release 1.2's rules
+(``make spare-check``).
+
+Power
+~~~~~
+
+Power at TT by window (``make power-windows``, release 1.3's windows), on
+the layouts of runs ``signoff-k256-2`` and ``signoff-9``:
+
+==========================================  ============  ============
+Window, mW at TT                            rmsc_k256     rmsc
+==========================================  ============  ============
+streaming (sign-off's power figure)         42.11         48.69
+kernel load                                 15.03         15.42
+whole workload run                          21.06         22.80
+idle, clocks running                        14.89         15.21
+of streaming: memory figures                12.80         12.80
+of streaming: memory Liberty energy         10.14         15.58
+of which the kernel stores' clock pins      5.38          10.76
+of streaming: clock tree and gates          2.63          3.01
+of streaming: leakage                       0.80          1.07
+energy per output pixel, streaming          21.1 pJ       24.3 pJ
+==========================================  ============  ============
+
+Each kernel macro takes a clock edge in every streaming cycle, as each
+macro of a pair did, and the kit's model gives the wide macro the same
+1.345 pJ a clock edge as the narrow one, so the kernel stores' clock-pin
+energy halves with half the macros, and with it most of the 6.6 mW. That
+saving is the model's: a real 256-bit access reads and drives twice the
+bits of a 128-bit one and costs more than it, so the figure is an estimate
+until the memory's own figure is known, as the 4.0 mW a macro for IR is.
+The memory figures are the specification's 4.0 mW a wide macro (2.0 a
+narrow one in ``rmsc``) and 1.2 mW a line buffer. The macros take no clock
+edge at idle.
+
+Hand-off
+~~~~~~~~
+
+``make views LEVEL=rmsc_k256`` writes the derivative's views under the
+grades' file names with the cell name ``rmsc_k256``, and the derived slow
+and fast views of ``fakeram7_256x256`` and ``fakeregfile_128x64`` beside
+them. The view check on the kernel read into ``coef_q`` finds the hand-off
+set within 1.6 ps of sign-off at SS (589.1 against 587.6 ps) and 0.2 ps at
+FF (64.7 against 64.9 ps), and fails with the kit's typical view, by 136.9
+and 60.1 ps.
+
 
 RTL freeze
 ----------
@@ -1340,3 +1634,16 @@ Memory timing at the corners), so every level's synthesized netlist differs
 from release 1.4's (``rmsc`` 25,037 cells against 25,052, ``rmsc_1200``
 24,876 against 25,223, ``rmsc_l1`` 19,155 against 19,151), each proved
 equal to the RTL by sign-off's ``rtl`` and ``equiv`` checks in its run.
+
+Changes in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel store takes the define ``RMSC_KERNEL_WIDE`` (section Kernel
+store in one 256x256 memory a lane), a new wrapper ``rmsc_sram_256x256``
+holds the wide macro behind one macro clock gate, and the simulation model
+of ``fakeram7_256x256`` stands beside the other two. Without the define the
+preprocessed RTL is release 1.5's token for token, so the released levels'
+synthesized netlists are byte for byte release 1.5's (committed digests).
+The derivative's RTL is proved equal to its synthesized and placed
+netlists by the equivalence check and sign-off's ``rtl`` and ``equiv``
+checks (run ``signoff-k256-2``).
