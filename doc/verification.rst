@@ -257,6 +257,23 @@ twelve runs alone; the missed branch is the default of a constant function
 in ``rmsc_lane``), and the mutants check catches 29 of 30 mutants and 19 of
 20 in control logic, the two survivors being those of the grades.
 
+The wide kernel store
+~~~~~~~~~~~~~~~~~~~~~
+
+``rmsc_k256`` runs the two-lane set unchanged: its ports, register map,
+cycle behaviour and output are ``rmsc``'s, and only the kernel store's
+macros differ. Its configuration reads the design file with the define
+``RMSC_KERNEL_WIDE`` and the model of ``fakeram7_256x256``, so the bench,
+coverage and mutants run the wide branch of the kernel store and not the
+pair's. In run ``signoff-k256-2`` the twelve runs and the held run passed
+on the RTL and on the synthesized and final netlists (2,000 output pixels
+per 1,000 cycles), coverage reached 100% of 808 lines and 99.7% of 297
+branches (the one branch missed is the lane's, as in ``rmsc``), and the
+mutants check caught 29 of 30 and 19 of 20 in control, with ``rmsc``'s two
+survivors. The four-state reset check, the equivalence check of the RTL
+with the placed netlist and the mutant proof (the inverted ``irq`` found,
+the two survivors undecided as in ``rmsc``) take the define too.
+
 Input ready and timed commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
