@@ -66,7 +66,7 @@ derivative's limit differs, the limit column gives it.
 | Power, streaming window (sign-off's figure) | report | 48.69 mW | 59.51 mW | 27.84 mW | 42.11 mW |
 | Energy per output pixel, streaming | report | 24.3 pJ | 24.8 pJ | 27.8 pJ | 21.1 pJ |
 | Power, kernel load / whole run / idle | report; no SRAM clock edge at idle | 15.42 / 22.80 / 15.21 mW, no edge | 18.29 / 27.43 / 18.03 mW, no edge | 11.01 / 16.82 / 10.89 mW, no edge | 15.03 / 21.06 / 14.89 mW, no edge |
-| Kernel stores' clock-pin energy, streaming | report | 10.76 mW | | | 5.38 mW (the kit model's figure) |
+| Kernel stores' clock-pin energy, streaming | report | 10.76 mW | 12.90 mW | 5.38 mW | 5.38 mW (the kit model's figure) |
 | Hold buffers by class | report | 301: scan hop 53, crossings 143, SRAM pins 0, other 105 | 196: 28, 53, 0, 115 | 105: 36, 11, 0, 58 | 90: 37, 0, 0, 53 |
 | Cells | at most 50,000; `rmsc_l1` 38,000 | 25,037 synthesized, 31,434 placed with taps, ties and spares | 24,876, 31,082 | 19,155, 23,418 | 24,725, 29,445 |
 | Macros | eight; `rmsc_l1` exactly six (3,932.5 um2); `rmsc_k256` two 256x256 and four 128x64 (6,709 to 6,710 um2) | 8 | 8 | 6, 3,932.5 um2 | 6, 6,709.6 um2 |
