@@ -564,7 +564,17 @@ or run stands.
        at its derived value with the derate; the three released levels
        equal to their committed digests; each changed check seen to fail
        on the derivative.
-     - passing: CI_K1_STATUS
+     - passing: CI on a clean clone of ``16d81e2`` (run ``ci-1.6``) ran
+       ``rmsc_k256`` through bench, mutants, four-state check, held run,
+       edge bench, synthesis, level check, placement, digests, early
+       sign-off, equivalence, floorplan check and scan shift, 49 steps of
+       four levels passed; ``make gds`` and ``make congestion-map`` with
+       ``LEVEL=rmsc_k256`` in run ``signoff-k256-2`` (read edges 61.7% and
+       48.3% mean, none over capacity); ``make memory-paths`` times the
+       wide read arc at 373.4 ps at SS (the slow view's 339.5 ps with the
+       late 10%); the three released levels equal to their committed
+       digests in run ``release-1.6``; each changed check failed on the
+       derivative (specification, section Scripts that name a memory)
    * - K2
      - A macro mirrored top to bottom puts all its signal pins half a track
        off M4 at the floorplan's rounding (``rd_out[0]`` 83.940 um above the

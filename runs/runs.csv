@@ -67,3 +67,4 @@ place-k256,2026-12-21,c1a107c,place,46.9,0.0,1.3,0,n/a,11454,58,rmsc_k256 floorp
 signoff-k256-1,2026-12-21,c1a107c,signoff,37.8,0.0,3.3,0,0,4802,58.4,rmsc_k256 make signoff RECORD=1: SIGNOFF PASS and every own check; first digests; power 42.11 mW; IR 0.95/0.84%; 303 hold buffers (crossings 207 into the kernel stores' stage registers traced to the route stage's global-route clock estimate)
 signoff-k256-2,2026-12-21,26c1c74,signoff,38.5,0.0,2.5,0,0,4786.8,58.4,rmsc_k256 with route_hold_margin -15: SIGNOFF PASS; own checks pass but digests (renewed from this run); 90 hold buffers (scan hop 37 crossings 0 memory 0 other 53); SLVT 4.2%; power 42.11 mW; lead 45.7-52.7 ps SS
 release-1.6,2026-12-21,62f19aa,signoff,47.4,0.0,1.5,0,0,n/a,n/a,clean checkouts: make signoff RELEASE=1 for rmsc rmsc_1200 rmsc_l1 and rmsc_k256 all SIGNOFF PASS with record 17 of 17 and every own check; every level's seven files equal to its committed digests; rmsc and rmsc_k256 run again after the out-of-memory killer stopped their sign-off with four levels and two reports side by side; 34/42/35/36 min; WNS and hold columns are rmsc's
+ci-1.6,2026-12-21,16d81e2,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 49 passed 0 failed in 13.9 min; memory views derived once then the four levels side by side; every level's synthesized netlist and placed DEF equal to the committed digests

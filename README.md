@@ -310,8 +310,8 @@ synthesized netlist and placed DEF with the committed digests
 and CI says so. Before the levels start, it derives the memories' slow
 and fast views once (`make memory-views-check`, which also shows the
 derivation refusing five damaged copies of the kit's typical views).
-Its 36 steps passed in 12.5 minutes on a clean clone of commit `044c9d3`
-with only `PATH` set and an empty home.
+Its 49 steps passed in 13.9 minutes on a clean clone of commit `16d81e2`
+with only `PATH` set and an empty home (run `ci-1.6`).
 
 Every target builds or judges the level that `LEVEL` names, `rmsc` by
 default, each signed off from `signoff/LEVEL.toml` with its layout in
