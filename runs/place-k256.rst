@@ -61,9 +61,10 @@ x 148.2) and above their span. In (b) lane 0's at y 38.3 to 71.0 and lane
 Trial (c) to the route stage
 ----------------------------
 
-``make finish`` on trial (c) stopped in the route stage::
+``make finish`` on trial (c) stopped in the route stage, where the global
+router left one gcell edge one track over its adjusted capacity, with free
+tracks, and the stage's own check refused it::
 
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
     Error: route.tcl, 25 global routing left 1 gcell edges over capacity, see build/rmsc_k256/route/congestion.rpt
 
 The edge is on M5 at (118.6, 74.1) um, the area that placement already

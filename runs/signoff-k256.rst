@@ -38,14 +38,12 @@ clock 129.9 ps (early, behind the staging word's clock gate), capture
 clock 153.8 ps (late, behind the stage register's gate at the end of the
 ``clk`` tree), 31.2 ps of hold buffer in a 78 ps path, 39.1 ps of slack;
 without the buffer about 8 ps. The route stage's log shows where the
-buffers came from::
-
-    [INFO RSZ-0046] Found 230 endpoints with hold violations.
-        final |       2 |     167 |            0 |    +0.1% |  -0.568 |  -4.017 | u_ks0/stage_data\[94\]$_DFF_P_/D
-    [INFO RSZ-0032] Inserted 167 hold buffers.
-
-(inside the setup repair on global routes, which also mends hold at 0 ps;
-the tree stage added 43 hold buffers and the ECO stage 35). The same path
+buffers came from: its repair on global routes found 230 endpoints with
+hold misses (the worst -16.0 ps, on a scan input in the output stage) and
+inserted 167 hold buffers, after which the worst stood at -0.6 ps on
+``u_ks0/stage_data[94]``. That repair ran inside the setup repair on
+global routes, which also mends hold at 0 ps; the tree stage added 43 hold
+buffers and the ECO stage 35 cells. The same path
 timed as the route stage times it, on the tree stage's database with both
 corners loaded and global-route parasitics, read the launch clock at
 139.0 ps and the capture clock at 175.7 ps, a miss of 3.0 ps; with
