@@ -489,6 +489,45 @@ memory-paths: $(MEMORY_LIBS)
 	done; done
 	@for report in $(MEMORY_PATHS_DIR)/*.rpt; do echo "== $$report"; cat $$report; done
 
+# WIRE STUDY
+# The clock trees on the flow's two wire estimates against its extraction,
+# each pair read from one database: the route stage's, timed on placement
+# estimates as the tree stage times it, on the route stage's global routes
+# (kept in that database), and on the ECO stage's first extraction of it
+# (eco/before.spef), before the ECO stage changes anything; beside
+# them the final layout on a sign-off run's parasitics, one corner a
+# session. It reads the layout that stands in the build tree and rebuilds
+# nothing. A report, not a check; WIRE_BAR=1 fails it where an estimate
+# misses the bars of the wire figures (scripts/wire_study.py).
+# WIRE_ESTIMATES=platform times the estimates on the platform's per-layer
+# figures alone, as the flow did up to release 1.6.
+.PHONY: wire-study
+WIRE_ESTIMATES ?= rules
+WIRE_DIR ?= $(CHECK_DIR)/wires$(if $(filter platform,$(WIRE_ESTIMATES)),-platform)
+WIRE_SOURCES := tree route extracted signoff_ss signoff_ff
+
+wire-study:
+	@for file in $(RMSC_BUILD)/route/rmsc.odb $(RMSC_BUILD)/eco/before.spef $(RMSC_BUILD)/final/rmsc.odb \
+	             $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef; do \
+	  test -f $$file || { echo "wire-study: $$file is missing"; exit 1; }; done
+	@mkdir -p $(WIRE_DIR)
+	@for src in $(WIRE_SOURCES); do \
+	  case $$src in \
+	    signoff_*) corner=$${src#signoff_}; tag=$$(echo $$corner | tr a-z A-Z); \
+	      env STUDY_SOURCE=signoff STUDY_CORNER=$$corner STUDY_DB=$(RMSC_BUILD)/final/rmsc.odb \
+	        STUDY_SPEF=$(SIGNOFF_PARASITICS)/$$tag.spef > $(WIRE_DIR)/$$src.env;; \
+	    *) env STUDY_SOURCE=$$src STUDY_DB=$(RMSC_BUILD)/route/rmsc.odb \
+	        STUDY_SPEF=$(RMSC_BUILD)/eco/before.spef > $(WIRE_DIR)/$$src.env;; \
+	  esac; \
+	  ( env $$(grep '^STUDY_' $(WIRE_DIR)/$$src.env) STUDY_SDC=constraints/$(FLOW_GRADE)_func.sdc STUDY_ESTIMATES=$(WIRE_ESTIMATES) \
+	    STUDY_OUT=$(WIRE_DIR)/$$src $(FLOW_ENV) $(PNR) scripts/wire_study.tcl > $(WIRE_DIR)/$$src.log 2>&1 || \
+	    { tail -n 12 $(WIRE_DIR)/$$src.log; echo "wire-study: session $$src failed"; exit 1; } ) & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  rm -f $(WIRE_DIR)/*.env; test $$status = 0
+	@$(PYTHON) scripts/wire_study.py --dir $(WIRE_DIR) --level $(FLOW_LEVEL) \
+	  --route-db $(RMSC_BUILD)/route/rmsc.odb --route-def $(RMSC_BUILD)/route/rmsc.def \
+	  --final-db $(RMSC_BUILD)/final/rmsc.odb $(if $(WIRE_BAR),--bar) | tee $(WIRE_DIR)/study.rpt
+
 # HOLD CORRELATION
 # Hold at FF as the ECO stage reads it (both corners, the flow's own
 # extraction) against sign-off's reading (FF alone, the parasitics of a
