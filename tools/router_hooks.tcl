@@ -7,3 +7,16 @@
 proc flow_repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# WIRE ESTIMATES
+# laypnr's estimates go by the per-layer figures (set_wire_rc, set_layer_rc)
+# until set_extraction_rules_file names a rules file; they then foretell the
+# extraction from those rules and the cuts' resistances in the technology.
+# A later set_wire_rc or set_layer_rc turns them back to plain figures
+# unless -flow was given. Without the rules, its placement estimates price
+# clock trunks by the per-layer figures of the layers that they are to be
+# routed on, and clock leaves by the signal wire; set_wire_rc -clock changes
+# nothing (its message EST-0326).
+proc flow_estimate_from_rules {rules} {
+  set_extraction_rules_file -flow $rules
+}
