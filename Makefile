@@ -255,6 +255,21 @@ LEVEL_NETLIST ?= $(BUILD)/synth/rmsc.v
 level-check: $(if $(filter $(BUILD)/synth/%,$(LEVEL_NETLIST)),synth)
 	python3 scripts/check_level.py $(LEVEL_NETLIST) --design $(DESIGN)
 
+# CLOCK ALLOWANCES
+# The tree stage's two clock allowances, fitted to the wire study's pairs of
+# the grades (make wire-study LEVEL=rmsc and LEVEL=rmsc_1200 first), with
+# what the same derivation gives on the other levels printed beside them.
+# Run wires-1.7 fitted them on release 1.6's layouts; a refit rewrites
+# flow/lib/clock_settings.tcl, which every layout stage takes as an input.
+CLOCK_FIT_LEVELS ?= rmsc rmsc_1200
+CLOCK_CHECK_LEVELS ?= rmsc_l1 rmsc_k256
+
+.PHONY: clock-settings
+clock-settings:
+	python3 scripts/derive_clock_settings.py --output flow/lib/clock_settings.tcl \
+	  --fit $(foreach level,$(CLOCK_FIT_LEVELS),$(level)=build/$(level)/checks/wires) \
+	  --check $(foreach level,$(CLOCK_CHECK_LEVELS),$(level)=build/$(level)/checks/wires)
+
 # SCAN SHIFT
 # The tree stage reorders the flops inside each chain, so a netlist from the
 # tree stage on is checked against that stage's chain report.

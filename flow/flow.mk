@@ -96,7 +96,7 @@ $(RMSC_BUILD)/floorplan/rmsc.def: $(RMSC_BUILD)/floorplan/rmsc.odb
 .PHONY: cts route eco finish gds views route-images layout-checks \
         clock-check wrf-check vt-check utilization-check
 
-FLOW_STAGE_COMMON := $(wildcard flow/lib/*.tcl) flow/rmsc/setup.tcl $(FLOW_LEVEL_SETTINGS) \
+FLOW_STAGE_COMMON := $(wildcard flow/lib/*.tcl) $(FLOW_HOOKS) flow/rmsc/setup.tcl $(FLOW_LEVEL_SETTINGS) \
                      $(FLOW_SDC) $(MEMORY_LIBS)
 
 # As flow_stage, with more environment ($(2)) and a log of its own name ($(3)).

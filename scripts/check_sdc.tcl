@@ -84,8 +84,6 @@ flow_read_libraries $macro_masters
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 flow_set_rc
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 read_spef $::env(CHECK_SPEF)
 flow_read_sdc $::env(CHECK_SDC)
 

@@ -36,7 +36,6 @@ set ::clock_tree_built 1
 flow_read_sdc $::env(CHECK_SDC)
 flow_set_rc
 if {$estimated} {
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   read_spef $::env(CHECK_SPEF)

@@ -13,7 +13,8 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 # The tree, route and extracted sessions load both corners, as the stages
 # do. Tables (STUDY_OUT is their prefix):
 #   .pins.tsv   every pin of the clk and aclk trees: clock, tree level,
-#               kind (cell input or sink), arrival at SS and FF
+#               kind (cell input or sink), its net and a cell's output net,
+#               arrival at SS and FF
 #   .pairs.tsv  register-to-register crossings between clk and aclk (launch
 #               clock pin, capture clock pin, hold slack at FF)
 #   .slack.tsv  worst setup at SS, and worst hold at FF by class
@@ -116,7 +117,7 @@ proc scene_arrival {pin corner} {
 }
 
 set channel [open $out.pins.tsv w]
-puts $channel "pin\tclock\tlevel\tkind\tnet\tss\tff"
+puts $channel "pin\tclock\tlevel\tkind\tnet\tout\tss\tff"
 foreach clock_name {clk aclk} {
   set todo [list [[$block findBTerm $clock_name] getNet] 0]
   set seen [dict create]
@@ -136,6 +137,7 @@ foreach clock_name {clk aclk} {
       set inst [$iterm getInst]
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       set output [tree_cell_output $inst]
+      set out_net -
       if {$output ne "" && $output ne "NULL"} {
         # A clock gate's enable is no clock pin
         if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
@@ -144,13 +146,14 @@ foreach clock_name {clk aclk} {
         set kind cell
         if {[$output getNet] ne "NULL"} {
           lappend todo [$output getNet] [expr {$level + 1}]
+          set out_net [[$output getNet] getName]
         }
       } elseif {[[$inst getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
         set kind sink
       } else {
         continue
       }
-      puts $channel [join [list $pin $clock_name $level $kind [$net getName] \
+      puts $channel [join [list $pin $clock_name $level $kind [$net getName] $out_net \
         [scene_arrival $pin ss] [scene_arrival $pin ff]] "\t"]
     }
   }

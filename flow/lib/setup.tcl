@@ -110,38 +110,62 @@ proc flow_read_libraries {macro_masters} {
   }
 }
 
+# WIRE FIGURES
+# The figures that the flow's wire estimates and its extraction use, for
+# every stage and every script that times on them (run wires-1.7). The
+# platform's RC settings give per-layer figures that the estimates alone
+# use; on release 1.6's layouts they read the clk tree up to 34 ps late
+# against the extraction on global routes and up to 20 ps late on placement,
+# and no set of per-layer figures brought both within 3 ps (clock trunks on
+# double spacing, the global router's trunks on M4 and M5 where the
+# detailed router takes M6 and M7, leaves priced by the signal wire). The
+# estimates therefore foretell the extraction from its own rules and cut
+# resistances, where the router can (flow_estimate_from_rules, one of the
+# router's hooks); the platform's figures stay beneath for any that cannot.
+#   flow_extraction_rules  the extraction rules, in the platform's folder
+#   flow_cut_resistances   ohm a cut; the technology LEF gives the cuts none,
+#                          and these are the platform's via figures, which
+#                          sign-off's extraction takes too
+#   flow_layer_figures     ohm/um of layers that the platform leaves without
+#                          resistance (the supply straps), from the rules
+set flow_extraction_rules rcx_patterns.rules
+set flow_cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+set flow_layer_figures {M8 8.4 M9 8.9}
+
+proc flow_set_cut_resistances {} {
+  global flow_cut_resistances
+  set tech [ord::get_db_tech]
+  dict for {cut ohm} $flow_cut_resistances {
+    set layer [$tech findLayer $cut]
+    if {$layer eq "NULL"} {
+      error "cut resistance given for an unknown layer $cut"
+    }
+    $layer setResistance $ohm
+  }
+}
+
+# RC: applied after the technology is read (read_db), before any timing.
 proc flow_set_rc {} {
-  global platform_dir
+  global platform_dir flow_extraction_rules flow_layer_figures
   source [file join $platform_dir setRC.tcl]
+  dict for {layer ohm_um} $flow_layer_figures {
+    set_layer_rc -layer $layer -resistance [expr {$ohm_um / 1000.0}]
+  }
+  flow_set_cut_resistances
+  set rules [file join $platform_dir $flow_extraction_rules]
+  if {![file exists $rules]} {
+    error "no extraction rules $rules"
+  }
+  flow_estimate_from_rules $rules
 }
 
 # EXTRACTION
-# The technology LEF gives the cut layers no resistance, so the extractor
-# would count every via as a short. The cuts take the platform's via
-# resistances (its RC settings give them in kohm) before the wires are
-# extracted; without them the clock arrivals came out about 10 ps early
-# against the sign-off extraction.
+# The cuts carry the library's resistances (flow_set_rc); without them the
+# clock arrivals came out about 10 ps early against the sign-off extraction.
 proc flow_extract {spef_file} {
-  global platform_dir
-  set channel [open [file join $platform_dir setRC.tcl]]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set tech [ord::get_db_tech]
-  set cuts 0
-  foreach line $lines {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
-      set layer [$tech findLayer $cut]
-      if {$layer eq "NULL"} {
-        error "via resistance given for an unknown layer $cut"
-      }
-      $layer setResistance [expr {$kohm * 1000.0}]
-      incr cuts
-    }
-  }
-  if {$cuts == 0} {
-    error "no via resistance found in the platform's RC settings"
-  }
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  global platform_dir flow_extraction_rules
+  flow_set_cut_resistances
+  extract_parasitics -ext_model_file [file join $platform_dir $flow_extraction_rules]
   write_spef $spef_file
   read_spef $spef_file
 }
@@ -234,6 +258,15 @@ proc flow_read_sdc {sdc_file} {
 # hooks may replace this with its own form of the same repair.
 proc flow_repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
+}
+
+# WIRE ESTIMATES FROM THE RULES
+# A router whose estimates can foretell extraction from its rules file does
+# so in its hook of this name; without one, its estimates keep the
+# platform's per-layer figures, and the wire study (make wire-study) shows
+# how far these miss.
+proc flow_estimate_from_rules {rules} {
+  puts "flow: this router's estimates keep the platform's per-layer figures"
 }
 
 # ROUTER HOOKS

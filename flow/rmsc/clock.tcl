@@ -15,9 +15,6 @@ flow_set_rc
 flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The platform's clock wire is 51 ohm/um; the trunks run on M5 at 19.
-set_wire_rc -clock -layer M5
-
 # MACRO CLOCK GATES
 # Every macro clock pin is alone on the output of its own clock gate, whose
 # clock input is on a clock port's net. The gates come off that net before
@@ -77,95 +74,6 @@ proc pin_arrival {name} {
   return [flow_clock_arrival $name]
 }
 
-# AXI CLOCK BALANCE
-# The aclk tree is far smaller than the clk tree. Buffers at its root bring
-# its flops to the same mean arrival at FF, where the hold of the crossings is
-# judged, so that they need no hold padding.
-set balance_master BUFx4_ASAP7_75t_L
-set aclk_port [$block findBTerm aclk]
-set aclk_box [$aclk_port getBBox]
-set balance_location [list [expr {double([$aclk_box xMin]) / $dbu}] [expr {double([$aclk_box yMin]) / $dbu - 3.0}]]
-set stage_delay 15.0
-for {set step 0} {$step < 16} {incr step} {
-  set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
-  if {$gap < $stage_delay / 2} {
-    break
-  }
-  set newest [insert_buffer -net [get_nets [[$aclk_port getNet] getName]] -buffer_cell $balance_master \
-    -buffer_name clock_balance_$step -net_name clock_balance_net_$step -location $balance_location]
-  estimate_parasitics -placement
-  set stage_delay [expr {$gap - ([flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance)}]
-}
-
-# The first buffer of the chain is then sized for the smallest gap left.
-set db [ord::get_db]
-if {$step > 0} {
-  set first [$block findInst [get_full_name $newest]]
-  set best [list [expr {abs($gap)}] [[$first getMaster] getName]]
-  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-    $first swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set trial [expr {abs([flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance)}]
-    if {$trial < [lindex $best 0]} {
-      set best [list $trial $master]
-    }
-  }
-  $first swapMaster [$db findMaster [lindex $best 1]]
-  estimate_parasitics -placement
-  set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
-}
-
-# The chain stops within half a stage of the target, and sizing its first
-# buffer moves it by a few ps only. Where more than the tolerance is left,
-# one more stage, sized in the same way, is kept if it comes closer; the
-# crossings pay for every ps left in hold buffers.
-proc balance_size_first {inst masters} {
-  global clock_balance_allowance
-  set db [ord::get_db]
-  set best {}
-  foreach master $masters {
-    $inst swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set trial [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
-    if {$best eq "" || abs($trial) < abs([lindex $best 0])} {
-      set best [list $trial $master]
-    }
-  }
-  $inst swapMaster [$db findMaster [lindex $best 1]]
-  estimate_parasitics -placement
-  return [lindex $best 0]
-}
-
-set balance_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-if {$step > 0 && abs($gap) > $clock_balance_tolerance} {
-  set extra [insert_buffer -net [get_nets [[$aclk_port getNet] getName]] -buffer_cell $balance_master \
-    -buffer_name clock_balance_$step -net_name clock_balance_net_$step -location $balance_location]
-  estimate_parasitics -placement
-  set extra_inst [$block findInst [get_full_name $extra]]
-  set extra_gap [balance_size_first $extra_inst $balance_masters]
-  if {abs($extra_gap) < abs($gap)} {
-    set gap $extra_gap
-    incr step
-  } else {
-    # Back to the chain as it was: the extra buffer's loads return to the port's net
-    set input_net [[$extra_inst findITerm A] getNet]
-    set output_net [[$extra_inst findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $extra_inst} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $extra_inst
-    odb::dbNet_destroy $output_net
-    estimate_parasitics -placement
-    set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
-  }
-}
-set report [open $stage_dir/clock_balance.rpt w]
-puts $report [format "aclk buffers %d clk_minus_aclk %.1f" $step $gap]
-close $report
-
 # MACRO BRANCHES
 # Each macro hangs on a branch buffer whose input is tapped from the ungated
 # tree of the same clock. The buffer drives the macro's clock gates, one for
@@ -193,8 +101,9 @@ set macro_buffer_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L B
 set macro_trim_master BUFx8_ASAP7_75t_L
 
 # The trim can slow a branch by about 30 ps but speed it up by a few only,
-# so the tree aims 5 ps early and leaves the rest to the ECO stage.
-set tree_lead [expr {$macro_lead + 5.0}]
+# so the tree aims early by what the estimate can read a pin late
+# (macro_lead_allowance) and leaves the rest to the ECO stage.
+set tree_lead [expr {$macro_lead + $macro_lead_allowance}]
 
 # Pins by macro
 set by_macro [dict create]
@@ -408,6 +317,98 @@ foreach branch_entry $branches {
 }
 close $branch_report
 estimate_parasitics -placement
+detailed_placement
+
+# AXI CLOCK BALANCE
+# The aclk tree is far smaller than the clk tree. Buffers at its root bring
+# its flops to the same mean arrival at FF, where the hold of the crossings is
+# judged, so that they need no hold padding. The balance follows the macro
+# branches, whose taps slow the clk tree (by about 6 ps at FF in release 1.6,
+# where it came first and the allowance took that up as well).
+set balance_master BUFx4_ASAP7_75t_L
+set aclk_port [$block findBTerm aclk]
+set aclk_box [$aclk_port getBBox]
+set balance_location [list [expr {double([$aclk_box xMin]) / $dbu}] [expr {double([$aclk_box yMin]) / $dbu - 3.0}]]
+set stage_delay 15.0
+for {set step 0} {$step < 16} {incr step} {
+  set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
+  if {$gap < $stage_delay / 2} {
+    break
+  }
+  set newest [insert_buffer -net [get_nets [[$aclk_port getNet] getName]] -buffer_cell $balance_master \
+    -buffer_name clock_balance_$step -net_name clock_balance_net_$step -location $balance_location]
+  estimate_parasitics -placement
+  set stage_delay [expr {$gap - ([flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance)}]
+}
+
+# The first buffer of the chain is then sized for the smallest gap left.
+set db [ord::get_db]
+if {$step > 0} {
+  set first [$block findInst [get_full_name $newest]]
+  set best [list [expr {abs($gap)}] [[$first getMaster] getName]]
+  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+    $first swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set trial [expr {abs([flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance)}]
+    if {$trial < [lindex $best 0]} {
+      set best [list $trial $master]
+    }
+  }
+  $first swapMaster [$db findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
+}
+
+# The chain stops within half a stage of the target, and sizing its first
+# buffer moves it by a few ps only. Where more than the tolerance is left,
+# one more stage, sized in the same way, is kept if it comes closer; the
+# crossings pay for every ps left in hold buffers.
+proc balance_size_first {inst masters} {
+  global clock_balance_allowance
+  set db [ord::get_db]
+  set best {}
+  foreach master $masters {
+    $inst swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set trial [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
+    if {$best eq "" || abs($trial) < abs([lindex $best 0])} {
+      set best [list $trial $master]
+    }
+  }
+  $inst swapMaster [$db findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  return [lindex $best 0]
+}
+
+set balance_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+if {$step > 0 && abs($gap) > $clock_balance_tolerance} {
+  set extra [insert_buffer -net [get_nets [[$aclk_port getNet] getName]] -buffer_cell $balance_master \
+    -buffer_name clock_balance_$step -net_name clock_balance_net_$step -location $balance_location]
+  estimate_parasitics -placement
+  set extra_inst [$block findInst [get_full_name $extra]]
+  set extra_gap [balance_size_first $extra_inst $balance_masters]
+  if {abs($extra_gap) < abs($gap)} {
+    set gap $extra_gap
+    incr step
+  } else {
+    # Back to the chain as it was: the extra buffer's loads return to the port's net
+    set input_net [[$extra_inst findITerm A] getNet]
+    set output_net [[$extra_inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $extra_inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $extra_inst
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    set gap [expr {[flow_flop_mean_arrival clk ff] - [flow_flop_mean_arrival aclk ff] + $clock_balance_allowance}]
+  }
+}
+set report [open $stage_dir/clock_balance.rpt w]
+puts $report [format "aclk buffers %d clk_minus_aclk %.1f" $step $gap]
+close $report
 detailed_placement
 
 # TIMING REPAIR

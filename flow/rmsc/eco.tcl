@@ -148,8 +148,13 @@ if {[llength $trims] != $macro_clock_pin_count} {
 # The first two balance buffers are sized again in the same rounds, on the
 # extracted wires at FF, where the hold of the paths between the clocks is
 # judged. The first drives the second alone, and its slowest sizes are the
-# delay cells.
+# delay cells. The gap is checked at SS too, where the clock check holds it
+# to 15 ps as at FF: the aclk tree's few large stages and the clk tree's
+# many small ones scale apart, so that a gap of +2.9 ps at FF has come with
+# 14.4 to 17.0 ps at SS. A size is then taken only if it leaves the SS gap
+# within balance_ss_limit, the check's 15 ps less the FF tolerance.
 set balance_tolerance 3.0
+set balance_ss_limit 12.0
 set balance_ladder {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L}
@@ -177,11 +182,13 @@ for {set round 0} {$round <= $macro_rounds} {incr round} {
   }
   set off {}
   set balance_clk [flow_flop_mean_arrival clk $balance_corner]
+  set balance_clk_ss [flow_flop_mean_arrival clk ss]
   set gap [expr {[flow_flop_mean_arrival aclk $balance_corner] - $balance_clk}]
+  set gap_ss [expr {[flow_flop_mean_arrival aclk ss] - $balance_clk_ss}]
   if {$balance_buffer ne ""} {
-    puts $branch_report [format "round %d %-20s %-20s aclk_minus_clk %5.1f ps" $round $balance_buffer \
-      [[[$block findInst $balance_buffer] getMaster] getName] $gap]
-    if {abs($gap) > $balance_tolerance} {
+    puts $branch_report [format "round %d %-20s %-20s aclk_minus_clk %5.1f ps ss %5.1f ps" $round $balance_buffer \
+      [[[$block findInst $balance_buffer] getMaster] getName] $gap $gap_ss]
+    if {abs($gap) > $balance_tolerance || abs($gap_ss) > $balance_ss_limit} {
       lappend off $balance_buffer
     }
   }
@@ -215,13 +222,17 @@ for {set round 0} {$round <= $macro_rounds} {incr round} {
       foreach master $balance_ladder {
         $inst swapMaster [$db findMaster $master]
         set trial [expr {[flow_flop_mean_arrival aclk $balance_corner] - $balance_clk}]
-        if {$best eq "" || abs($trial) < [lindex $best 0]} {
-          set best [list [expr {abs($trial)}] $master $trial]
+        set trial_ss [expr {[flow_flop_mean_arrival aclk ss] - $balance_clk_ss}]
+        # A size that leaves SS over its limit ranks behind every one within it
+        set cost [expr {abs($trial_ss) > $balance_ss_limit ? 1000.0 + abs($trial_ss) : abs($trial)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $master $trial $trial_ss]
         }
       }
-      lassign $best error master trial
+      lassign $best cost master trial trial_ss
       $inst swapMaster [$db findMaster $master]
-      puts $branch_report [format "  %-20s -> %-20s predicted aclk_minus_clk %5.1f ps" $name $master $trial]
+      puts $branch_report [format "  %-20s -> %-20s predicted aclk_minus_clk %5.1f ps ss %5.1f ps" \
+        $name $master $trial $trial_ss]
     }
     set new_masters [lmap name [lsort -unique $balance_cells] {[[$block findInst $name] getMaster] getName}]
     if {$new_masters ne $old_masters} {

@@ -79,10 +79,6 @@ write_def $stage_dir/$design.def
 write_verilog -remove_cells $filler_masters $stage_dir/$design.v
 
 # TIMING ON EXTRACTED WIRES
-# The platform gives M8 and M9 no resistance; these are the values of the
-# extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 flow_extract $stage_dir/$design.spef
 
 set report [open $stage_dir/summary.rpt w]

@@ -479,8 +479,6 @@ if {!$grown} {
 }
 
 # TIMING ON EXTRACTED WIRES
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 flow_extract $stage_dir/$design.spef
 flow_check_timing_setup $stage_dir/check_setup.rpt
 set report [open $stage_dir/eco_timing.rpt w]

@@ -73,10 +73,9 @@ set line_buffer_strap_pitch {}               ;# M5 over the line-buffer macros, 
 
 # CLOCK TREES
 # The aclk tree is balanced to the clk tree at FF on placement estimates, with
-# aclk later by this allowance for the routed clk tree's extra delay, in ps.
-# Routed, the clk tree came out 6 to 11 ps slower than its estimate at SS in
-# both grades of release 1.1, which scales to about 7 ps at FF.
-set clock_balance_allowance 7.0
+# aclk later by clock_balance_allowance, and the macro branches aim early by
+# macro_lead_allowance: both are fitted to the wire study's pairs in the
+# flow library (clock_settings.tcl, make clock-settings).
 set clock_balance_tolerance 2.0              ;# ps left after the chain before one more stage is tried
 
 # ROUTE STAGE

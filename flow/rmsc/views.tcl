@@ -56,8 +56,6 @@ flow_read_libraries $macro_masters
 read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
 flow_set_rc
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 
 # ASAP7 has one set of extraction rules, so both corners read the same file.
 # The parasitics are read ahead of the constraints, as sign-off does, so

@@ -24,14 +24,8 @@ set pin_order [file join $flow_dir rmsc pins-1.2.txt]
 set macro_clock_pin_count 10
 
 # ROUTE STAGE
-# The staging words of the register block (aclk) cross into the kernel
-# stores' stage registers (clk), which sit under a clock gate at the end of
-# the clk tree. At the route stage, both corners loaded and the clock nets
-# timed on global-route estimates, the clk tree's latency at FF read up to
-# 22 ps over its extracted value at those registers (9 ps on the small aclk
-# tree), and 230 of these crossings read hold misses of up to 16 ps that the
-# extracted wires do not show: run signoff-k256-1 padded them with 207 hold
-# buffers. Hold is left to the ECO stage, on extracted wires with the
-# crossings' own margin, unless it misses by more than 15 ps here.
-set route_hold_margin -15.0
+# Release 1.6 left hold to the ECO stage here (route_hold_margin -15), since
+# the global-route estimates then read the clk tree up to 22 ps late at FF
+# and padded false crossings. The estimates now foretell the extraction
+# (run wires-1.7), and the route stage repairs hold as at the other levels.
 
