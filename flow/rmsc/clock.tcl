@@ -64,8 +64,17 @@ foreach entry $macro_pins {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
+# At most seven sinks a leaf. Left to itself, on the estimates that foretell
+# the extraction, the tree builder gave rmsc 459 leaf buffers of 11.6 sinks
+# each (release 1.6: 804 of 6.6), and its flops' mean arrival came 18 ps
+# earlier, ahead of what the line buffers' branches can reach from the root
+# (their leads came out 30 to 33 ps against the 40 to 60 ps of the clock
+# check). Seven sinks gave 966 leaves and line-buffer branches within 6 to
+# 11 ps of their aim at the tree stage.
+set clock_sink_cluster 7
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_buffer BUFx4_ASAP7_75t_L -max_skew $clock_max_skew
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_sink_cluster
 report_cts -out_file $stage_dir/cts.rpt
 estimate_parasitics -placement
 
