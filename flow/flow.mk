@@ -500,7 +500,8 @@ memory-paths: $(MEMORY_LIBS)
 # nothing. A report, not a check; WIRE_BAR=1 fails it where an estimate
 # misses the bars of the wire figures (scripts/wire_study.py).
 # WIRE_ESTIMATES=platform times the estimates on the platform's per-layer
-# figures alone, as the flow did up to release 1.6.
+# figures alone, as the flow did up to release 1.6; WIRE_TRIAL gives Tcl to
+# run after the figures (a trial of others), with WIRE_DIR set apart.
 .PHONY: wire-study
 WIRE_ESTIMATES ?= rules
 WIRE_DIR ?= $(CHECK_DIR)/wires$(if $(filter platform,$(WIRE_ESTIMATES)),-platform)
@@ -511,6 +512,10 @@ wire-study:
 	             $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef; do \
 	  test -f $$file || { echo "wire-study: $$file is missing"; exit 1; }; done
 	@mkdir -p $(WIRE_DIR)
+	@sed '/^GROUPS /,/^END GROUPS/d' $(RMSC_BUILD)/final/rmsc.def > $(WIRE_DIR)/final.def.cmp; \
+	  sed '/^GROUPS /,/^END GROUPS/d' $(SIGNOFF_PARASITICS)/../layout/final.def > $(WIRE_DIR)/signoff.def.cmp; \
+	  cmp -s $(WIRE_DIR)/final.def.cmp $(WIRE_DIR)/signoff.def.cmp; same=$$?; rm -f $(WIRE_DIR)/*.def.cmp; \
+	  test $$same = 0 || { echo "wire-study: the sign-off run's parasitics in $(SIGNOFF_PARASITICS) are not of this final layout"; exit 1; }
 	@for src in $(WIRE_SOURCES); do \
 	  case $$src in \
 	    signoff_*) corner=$${src#signoff_}; tag=$$(echo $$corner | tr a-z A-Z); \
@@ -519,7 +524,7 @@ wire-study:
 	    *) env STUDY_SOURCE=$$src STUDY_DB=$(RMSC_BUILD)/route/rmsc.odb \
 	        STUDY_SPEF=$(RMSC_BUILD)/eco/before.spef > $(WIRE_DIR)/$$src.env;; \
 	  esac; \
-	  ( env $$(grep '^STUDY_' $(WIRE_DIR)/$$src.env) STUDY_SDC=constraints/$(FLOW_GRADE)_func.sdc STUDY_ESTIMATES=$(WIRE_ESTIMATES) \
+	  ( env $$(grep '^STUDY_' $(WIRE_DIR)/$$src.env) STUDY_SDC=constraints/$(FLOW_GRADE)_func.sdc STUDY_ESTIMATES=$(WIRE_ESTIMATES) STUDY_TRIAL='$(WIRE_TRIAL)' \
 	    STUDY_OUT=$(WIRE_DIR)/$$src $(FLOW_ENV) $(PNR) scripts/wire_study.tcl > $(WIRE_DIR)/$$src.log 2>&1 || \
 	    { tail -n 12 $(WIRE_DIR)/$$src.log; echo "wire-study: session $$src failed"; exit 1; } ) & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \

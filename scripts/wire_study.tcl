@@ -65,6 +65,12 @@ read_db $::env(STUDY_DB)
 set ::clock_tree_built 1
 flow_read_sdc $::env(STUDY_SDC)
 flow_set_rc
+# STUDY_TRIAL: Tcl run after the wire figures are applied, for a trial of
+# other figures (the probes of run wires-1.7)
+if {[info exists ::env(STUDY_TRIAL)] && $::env(STUDY_TRIAL) ne ""} {
+  puts "wire_study: trial [string trim $::env(STUDY_TRIAL)]"
+  uplevel #0 $::env(STUDY_TRIAL)
+}
 switch $source_kind {
   tree {
     estimate_parasitics -placement -spef_file $out.spef
