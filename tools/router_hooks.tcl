@@ -12,11 +12,14 @@ proc flow_repair_hold {margin} {
 # laypnr's estimates go by the per-layer figures (set_wire_rc, set_layer_rc)
 # until set_extraction_rules_file names a rules file; they then foretell the
 # extraction from those rules and the cuts' resistances in the technology.
-# A later set_wire_rc or set_layer_rc turns them back to plain figures
-# unless -flow was given. Without the rules, its placement estimates price
+# A later set_wire_rc or set_layer_rc turns them back to plain figures (no
+# -flow here), which flow_estimate_from_figures in flow/lib/setup.tcl uses.
+# set_estimate_model openroad is another thing: it also prices clock nets by
+# set_wire_rc -clock, the platform's 51 ohm/um, and read the clk flops' mean
+# 72 ps later than the figures did on rmsc. Without the rules, its placement estimates price
 # clock trunks by the per-layer figures of the layers that they are to be
 # routed on, and clock leaves by the signal wire; set_wire_rc -clock changes
 # nothing (its message EST-0326).
 proc flow_estimate_from_rules {rules} {
-  set_extraction_rules_file -flow $rules
+  set_extraction_rules_file $rules
 }
