@@ -146,12 +146,23 @@ proc flow_set_cut_resistances {} {
 
 # RC: applied after the technology is read (read_db), before any timing.
 proc flow_set_rc {} {
-  global platform_dir flow_extraction_rules flow_layer_figures
+  flow_set_figures
+  flow_set_cut_resistances
+  flow_estimate_on_rules
+}
+
+# The per-layer figures: the platform's, and the supply layers' resistances
+proc flow_set_figures {} {
+  global platform_dir flow_layer_figures
   source [file join $platform_dir setRC.tcl]
   dict for {layer ohm_um} $flow_layer_figures {
     set_layer_rc -layer $layer -resistance [expr {$ohm_um / 1000.0}]
   }
-  flow_set_cut_resistances
+}
+
+# The estimates foretell the extraction from its rules, where the router can
+proc flow_estimate_on_rules {} {
+  global platform_dir flow_extraction_rules
   set rules [file join $platform_dir $flow_extraction_rules]
   if {![file exists $rules]} {
     error "no extraction rules $rules"
@@ -267,6 +278,13 @@ proc flow_repair_hold {margin} {
 # how far these miss.
 proc flow_estimate_from_rules {rules} {
   puts "flow: this router's estimates keep the platform's per-layer figures"
+}
+
+# The estimates on the per-layer figures alone, until the next
+# flow_estimate_on_rules: figures given again after the rules replace them.
+# The tree stage builds its tree on them.
+proc flow_estimate_from_figures {} {
+  flow_set_figures
 }
 
 # ROUTER HOOKS

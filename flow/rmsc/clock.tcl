@@ -64,18 +64,43 @@ foreach entry $macro_pins {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
-# At most seven sinks a leaf. Left to itself, on the estimates that foretell
-# the extraction, the tree builder gave rmsc 459 leaf buffers of 11.6 sinks
-# each (release 1.6: 804 of 6.6), and its flops' mean arrival came 18 ps
-# earlier, ahead of what the line buffers' branches can reach from the root
-# (their leads came out 30 to 33 ps against the 40 to 60 ps of the clock
-# check). Seven sinks gave 966 leaves and line-buffer branches within 6 to
-# 11 ps of their aim at the tree stage.
-set clock_sink_cluster 7
+# The tree builder builds on the platform's figures, as up to release 1.6,
+# and the tree is timed on the estimates that foretell the extraction from
+# here on. Built on those estimates, its trees came out 18 to 46 ps faster
+# at the flops (rmsc 549 buffers against 974, with leaves of 11.6 sinks),
+# ahead of what the macro branches reach from the root: leads of 30 to 33 ps
+# (rmsc), 20 to 26 ps (rmsc_l1) and -27 to -5 ps (rmsc_k256) at the ECO
+# stage against the clock check's 40 to 60 (run wires-1.7).
+flow_estimate_from_figures
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_buffer BUFx4_ASAP7_75t_L -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_sink_cluster
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L -max_skew $clock_max_skew
 report_cts -out_file $stage_dir/cts.rpt
+flow_estimate_on_rules
+
+# ROOT STAGE
+# One more buffer under the clk tree's root, for the flops' branches only:
+# the macro branches tap the root's own net ahead of it. On the estimates
+# that foretell the extraction the line buffers' branches, the farthest
+# from the root, arrived 8 to 16 ps after their aim even from the root's
+# net (rmsc, rmsc_l1 and rmsc_k256 at this stage), so that their leads would
+# have come out under the clock check's 40 ps; the old estimates read the
+# flops late enough to hide that. The stage puts the flops about 20 ps later
+# and the branches ahead of their aim, where the ECO stage's trim buffers
+# slow them (run wires-1.7).
+set root_driver ""
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_driver [$iterm getInst]
+  }
+}
+if {$root_driver eq "" || ![regexp {^(BUF)} [[$root_driver getMaster] getName]]} {
+  error "the clk port does not drive one root buffer"
+}
+set root_box [$root_driver getBBox]
+insert_buffer -net [get_nets [[[$root_driver findITerm Y] getNet] getName]] -buffer_cell $clock_root_buffer \
+  -buffer_name clock_root_stage -net_name clock_root_stage_net \
+  -location [list [expr {double([$root_box xMin]) / $dbu}] [expr {double([$root_box yMin]) / $dbu}]]
+estimate_parasitics -placement
 estimate_parasitics -placement
 
 # ARRIVALS

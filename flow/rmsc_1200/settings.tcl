@@ -24,8 +24,11 @@ set line_buffer_strap_pitch 1.08
 # again on the derived memory views, the incremental route after the repair
 # left three vertical edges in lane 0's adders at the south edge one track
 # over, with free tracks (run signoff-1200-7a). M5, the least used vertical
-# layer (16%), keeps 20%.
-set global_route_adjustments {M2 0.20 M3 0.25 M4 0.15 M5 0.20 M6 0.10 M7 0.25}
+# layer (16%), keeps 20%. Laid out again on the estimates that foretell the
+# extraction (release 1.7), one vertical edge in lane 1's adders
+# (116.3, 33.6 um) ended one track over with free tracks, M5 at 16% again:
+# M5 keeps 15%.
+set global_route_adjustments {M2 0.20 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.25}
 
 # PINS
 set pin_list [file join $flow_dir rmsc_1200 pins-1.2.txt]
