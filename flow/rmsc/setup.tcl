@@ -82,14 +82,16 @@ set clock_balance_tolerance 2.0              ;# ps left after the chain before o
 set route_hold_margin {}                     ;# ps; empty: the repair's own default of 0
 
 # ECO
-# Hold under these margins on the flow's extracted wires is repaired, in ps.
-# Against sign-off, the flow read hold up to 3.3 ps better between registers,
-# 4.7 ps at macro inputs and 13.2 ps from input ports. On the bases of release
-# 1.2 it read the paths between clk and aclk up to 5.4 ps better.
-set eco_hold_margin 3.5
-set eco_crossing_hold_margin 5.5
-set eco_macro_hold_margin 5.0
-set eco_port_hold_margin 14.0
+# Hold under these margins on the flow's extracted wires is repaired, in ps:
+# the most that the flow read hold better than sign-off at FF on a class
+# (make hold-correlation on rmsc's and rmsc_1200's layouts of release 1.7,
+# run signoff-1.7: between registers 3.15 ps, on crossings 4.30, at macro
+# inputs 2.43, from input ports 5.32), rounded up to 0.1 ps, plus a guard
+# of 1.0 ps, so that sign-off keeps at least 1.0 ps of hold at FF.
+set eco_hold_margin 4.2
+set eco_crossing_hold_margin 5.3
+set eco_macro_hold_margin 3.5
+set eco_port_hold_margin 6.4
 
 # TAPS
 set tap_distance 25.0
