@@ -1,34 +1,34 @@
 name,figure,value
 rmsc,bench_cycles,20729
 rmsc,bench_px_per_kcycle,2000
-rmsc,cell_area_um2,4825.47
+rmsc,cell_area_um2,4780.87
 rmsc,core_area_um2,19797.9
 rmsc,die_area_um2,21068.1
 rmsc,die_aspect,1.6
 rmsc,excepted_endpoints,0
 rmsc,exceptions,1
-rmsc,hold_slack_ns,0.001454
+rmsc,hold_slack_ns,0.003793
 rmsc,period_ns,1
-rmsc,power_mw,48.693
-rmsc,setup_slack_ns,0.047364
+rmsc,power_mw,47.7237
+rmsc,setup_slack_ns,0.043781
 rmsc,synth_cells,25037
 rmsc,timed_endpoints,28449
-rmsc,wire_length_um,307585
+rmsc,wire_length_um,299912
 rmsc_1200,bench_cycles,20729
 rmsc_1200,bench_px_per_kcycle,2000
-rmsc_1200,cell_area_um2,4897.41
+rmsc_1200,cell_area_um2,4819.56
 rmsc_1200,core_area_um2,19894.1
 rmsc_1200,die_area_um2,21167.4
 rmsc_1200,die_aspect,1.6
 rmsc_1200,excepted_endpoints,0
 rmsc_1200,exceptions,1
-rmsc_1200,hold_slack_ns,0.003929
+rmsc_1200,hold_slack_ns,0.004579
 rmsc_1200,period_ns,0.833334
-rmsc_1200,power_mw,59.5131
-rmsc_1200,setup_slack_ns,0.054811
+rmsc_1200,power_mw,58.3114
+rmsc_1200,setup_slack_ns,0.037985
 rmsc_1200,synth_cells,24876
 rmsc_1200,timed_endpoints,28449
-rmsc_1200,wire_length_um,313091
+rmsc_1200,wire_length_um,314538
 rmsc_1200_eco,bench_cycles,20729
 rmsc_1200_eco,bench_px_per_kcycle,2000
 rmsc_1200_eco,cell_area_um2,4888.5
@@ -61,31 +61,31 @@ rmsc_eco,timed_endpoints,28416
 rmsc_eco,wire_length_um,290063
 rmsc_k256,bench_cycles,20729
 rmsc_k256,bench_px_per_kcycle,2000
-rmsc_k256,cell_area_um2,4786.83
+rmsc_k256,cell_area_um2,4794.28
 rmsc_k256,core_area_um2,19797.9
 rmsc_k256,die_area_um2,21068.1
 rmsc_k256,die_aspect,1.6
 rmsc_k256,excepted_endpoints,0
 rmsc_k256,exceptions,1
-rmsc_k256,hold_slack_ns,0.002493
+rmsc_k256,hold_slack_ns,0.004771
 rmsc_k256,period_ns,1
-rmsc_k256,power_mw,42.1075
-rmsc_k256,setup_slack_ns,0.038523
+rmsc_k256,power_mw,42.5839
+rmsc_k256,setup_slack_ns,0.031218
 rmsc_k256,synth_cells,24725
 rmsc_k256,timed_endpoints,28405
-rmsc_k256,wire_length_um,290122
+rmsc_k256,wire_length_um,287505
 rmsc_l1,bench_cycles,26490
 rmsc_l1,bench_px_per_kcycle,1000
-rmsc_l1,cell_area_um2,3758.21
+rmsc_l1,cell_area_um2,3744.95
 rmsc_l1,core_area_um2,9491.8
 rmsc_l1,die_area_um2,14206.9
 rmsc_l1,die_aspect,1.6
 rmsc_l1,excepted_endpoints,0
 rmsc_l1,exceptions,1
-rmsc_l1,hold_slack_ns,0.005053
+rmsc_l1,hold_slack_ns,0.00465
 rmsc_l1,period_ns,1
-rmsc_l1,power_mw,27.8397
-rmsc_l1,setup_slack_ns,0.047055
+rmsc_l1,power_mw,27.7242
+rmsc_l1,setup_slack_ns,0.060397
 rmsc_l1,synth_cells,19155
 rmsc_l1,timed_endpoints,23826
-rmsc_l1,wire_length_um,194064
+rmsc_l1,wire_length_um,191382
