@@ -15,8 +15,9 @@ hold repair) gave P1 to P4, the plan of release 1.4 (the one-lane
 derivative ``rmsc_l1``) gave D1 to D5, the plan of release 1.5 (the
 memories timed at the corners on derived views) gave M1 to M4, and the plan
 of release 1.6 (the derivative ``rmsc_k256``, each lane's kernel store in
-one 256x256 memory) gave K1 and K2. The last column says where each test
-or run stands.
+one 256x256 memory) gave K1 and K2, and the plan of release 1.7 (the
+flow's wire estimates against extraction) gave W1 to W5. The last column
+says where each test or run stands.
 
 .. list-table::
    :header-rows: 1
@@ -593,3 +594,83 @@ or run stands.
        the chosen floorplan (R0 and MY) passes with 1,886 of 1,886 on them,
        as do the released levels (1,908, 1,908 and 1,374); the router's
        logs of run ``signoff-k256-2`` hold no pin-access warning or error
+   * - W1
+     - One set of per-layer figures cannot correct both estimates: the tree
+       stage's clock wire and the route stage's per-layer figures err in
+       their own ways, and a fitted clock wire is overwritten by the tree
+       stage's and the timing classes script's own M5 line.
+     - high
+     - Each estimate studied on its own; the figures live in the flow
+       library, and no script sets its own.
+     - The study's table on each level's pairs, both estimates by tree
+       level at SS and FF (run ``wires-1.7``).
+     - open on the worst: the study found the M5 clock wire unused by the
+       router's placement estimates and no set of per-layer figures that
+       served both (the best left the global-route estimate 12 ps late);
+       the estimates now foretell the extraction from its rules. The means
+       come within 3 ps at every tree level and within 2 ps on the
+       crossings at FF on all four levels (release 1.6's layouts), at SS
+       five means miss by 0.3 to 1.8 ps, and single sinks and crossings lie
+       up to 6.2 and 6.7 ps off (``make wire-study WIRE_BAR=1`` fails on
+       them); on release 1.7's layouts the same (runs ``wires-1.7``,
+       ``signoff-1.7``)
+   * - W2
+     - The tree stage's settings (the ``aclk`` allowance of 7 ps, the macro
+       branches' 55 ps aim, the trim buffer's starting size, ``rmsc_l1``'s
+       reorder tolerance) stand in for today's error, and the ECO stage
+       resizes the balance buffers on the FF gap alone.
+     - medium
+     - The settings derived again from the study in the landing that
+       changes the figures; the ECO stage's balance checks the gap at SS
+       too.
+     - The derivation in the run record; the clock check on every new
+       layout.
+     - passing: allowance 0.8 ps and aim 53.4 ps fitted to the grades'
+       pairs (``make clock-settings``), trim start and reorder tolerance
+       kept with their derivations (run ``wires-1.7``); the balance follows
+       the macro branches; the ECO stage holds the SS gap within 12 ps. The
+       clock check passes on every new layout: leads 45.9 to 52.4 ps at SS,
+       ``aclk`` within 4.2 ps of ``clk`` at SS and 1.2 ps at FF (runs
+       ``signoff-10``, ``signoff-1200-9``, ``signoff-l1-4``,
+       ``signoff-k256-3``)
+   * - W3
+     - A comparison against the final layout spans the ECO stage's balance
+       change, so an exact estimate would fail or a fit would take the
+       resize into the figures.
+     - medium
+     - Each estimate paired with the flow's extraction of the route
+       database before the ECO stage changes it.
+     - The study names, for every pair, the database that both sides read.
+     - passing: every pair reads one route database, named with its
+       digest, against the ECO stage's first extraction of it; the final
+       layout stands beside them, never paired (run ``wires-1.7``)
+   * - W4
+     - The hold bars rested on figures that the change lowers: the ECO
+       margins left 0.1 to 0.2 ps over the flow-to-sign-off gap, so hold at
+       FF was above that floor by chance.
+     - high
+     - The ECO stage's class margins from the measured gap plus a stated
+       guard; hold buffers judged by total and crossings, a class rising
+       over 10% traced.
+     - ``make hold-correlation`` on each new layout; sign-off's hold at FF
+       at least +1.0 ps at every level.
+     - passing: margins 4.2 / 5.3 / 3.5 / 6.4 ps (gap on the grades' new
+       layouts plus 1.0 ps); hold at FF +3.8, +4.6, +4.6 and +4.8 ps at
+       sign-off, each worst path named; ``rmsc_l1``'s macro inputs' gap
+       (2.95 ps) leaves them 0.55 ps of guard; the rising classes are
+       traced in run ``signoff-1.7`` (``rmsc_l1``'s and ``rmsc_k256``'s
+       crossings open)
+   * - W5
+     - A table outside the flow library is in no stage's inputs, so a refit
+       reruns nothing and a record run renews the digests from the old
+       layout.
+     - high
+     - The figures as Tcl data in the flow library, applied by its RC
+       procedure after the technology is read.
+     - A changed figure reruns the stages in a used build tree; the release
+       run's clean builds equal the committed digests.
+     - passing: a changed allowance in ``flow/lib/clock_settings.tcl`` ran
+       the floorplan, place, clock, route, ECO and finish stages again in a
+       used build tree, and an unchanged one nothing (run ``wires-1.7``);
+       the router's hooks joined the stages' inputs; run ``release-1.7``
+       rebuilt every level equal to its committed digests

@@ -213,6 +213,40 @@ Known limits
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
 
+Release 1.7: every level laid out again
+---------------------------------------
+
+Release 1.7 renews the layouts of all four levels; their abstracts do not
+change. The die, core, rows, pins (places and layers), macro places and
+supply grid of each level are release 1.6's, and the grades' supply shapes
+and abstracts still equal release 1.2's (the supply and abstract checks of
+runs ``signoff-10`` and ``signoff-1200-9``). The netlists inside are new,
+so the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by
+mode) are renewed from runs ``signoff-10``, ``signoff-1200-9``,
+``signoff-l1-4`` and ``signoff-k256-3``.
+
+=========================================  ==============  ==============  ==============  ==============
+Figure, at SS unless named                 ``rmsc``        ``rmsc_1200``   ``rmsc_l1``     ``rmsc_k256``
+=========================================  ==============  ==============  ==============  ==============
+setup                                      +43.8 ps        +38.0 ps        +60.4 ps        +31.2 ps
+hold at SS / FF                            +18.9 / +3.8    +15.5 / +4.6    +20.9 / +4.6    +16.5 / +4.8
+mean flop insertion, clk / aclk            229.8 / 234.0   245.5 / 248.9   215.0 / 218.1   229.5 / 232.0
+SRAM clock pins' lead                      47.1 to 50.9    45.9 to 50.7    46.8 to 52.4    46.7 to 51.6
+streaming power at TT, mW                  47.72           58.31           27.72           42.58
+memory view check, SS / FF, ps             +1.6 / -1.4     -0.7 / -0.1     +3.3 / -1.5     +0.1 / -0.1
+=========================================  ==============  ==============  ==============  ==============
+
+The memory view check times the kernel read into ``coef_q`` on the
+hand-off set (the block's Liberty, netlist and SPEF with the derived SRAM
+views) against sign-off, within 5 ps at SS and FF at every level, and
+fails with the kit's typical SRAM view by 134 to 139 ps at SS and 59 to 61
+ps at FF. The mean ``clk`` insertion at SS is 8.6 ps (``rmsc``), 14.5 ps
+(``rmsc_1200``), 9.3 ps (``rmsc_l1``) and 5.0 ps (``rmsc_k256``) later than
+release 1.6's (221.2, 231.0, 205.7 and 224.5 ps), and ``aclk`` now lies
+within 4.2 ps of ``clk`` at SS (up to 11.0 ps before); a chip tree that
+treats each clock's pins as one sink group takes the new figures. Hold at
+FF inside the block keeps +3.8 to +4.8 ps.
+
 Release 1.6: the derivative ``rmsc_k256``
 -----------------------------------------
 

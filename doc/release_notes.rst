@@ -1,6 +1,71 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.7
+-----------
+
+Release 1.7 lays all four levels out again on wire estimates that agree
+with the flow's extraction, and sets hold at FF by design. The RTL, the
+bench, the limits, the synthesized netlists and each level's die, core,
+rows, pins, macro places and supply grid are release 1.6's; every layout
+is new. It is the commit tagged ``v1.7``, signed off at all four levels in
+run ``release-1.7`` from clean checkouts.
+
+Contents
+~~~~~~~~
+
+- The study (run ``wires-1.7``, ``make wire-study``): on release 1.6's
+  layouts the global-route estimate read the ``clk`` tree 13 to 27 ps late
+  at its sinks at SS against the ECO stage's first extraction of the same
+  database, and the placement estimate 1 to 10 ps late; causes named
+  (clock trunks globally routed low that the detailed router lays on M6
+  and M7 on double spacing, M2 to M4 resistances over the rules', the tree
+  stage's M5 clock wire unused by the router's placement estimates).
+- The estimates of every stage and report script foretell the extraction
+  from its rules and cut resistances, as data of the flow library applied
+  by its RC procedure; no script sets its own clock wire (review findings
+  W1, W3, W5).
+- Tree stage: the tree built on the platform's figures and timed on the
+  rules; a root stage for the flops so that the macro branches reach their
+  lead; the ``aclk`` balance after the macro branches with a fitted 0.8 ps
+  allowance; the macro branches' aim 53.4 ps (fitted, ``make
+  clock-settings``). ECO stage: the ``aclk`` balance also holds the gap at
+  SS; hold margins 4.2 / 5.3 / 3.5 / 6.4 ps from the measured gap plus a
+  1.0 ps guard (W2, W4). ``rmsc_k256`` drops ``route_hold_margin``;
+  ``rmsc_1200`` keeps 15% of M5 in global routing.
+- New committed digests of every level (runs ``signoff-10``,
+  ``signoff-1200-9``, ``signoff-l1-4``, ``signoff-k256-3``).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table. Setup at SS / hold at FF: ``rmsc`` +43.8 / +3.8
+ps, ``rmsc_1200`` +38.0 / +4.6, ``rmsc_l1`` +60.4 / +4.6, ``rmsc_k256``
++31.2 / +4.8. Hold buffers 94, 81, 116 and 155 (release 1.6: 301, 196, 105,
+90); ``rmsc``'s crossings from 143 to none. Streaming power 47.72, 58.31,
+27.72 and 42.58 mW.
+
+Known limits
+~~~~~~~~~~~~
+
+- Single sinks and crossings still lie up to 6.2 and 6.7 ps from the
+  extraction on the estimates; the bars of 3 and 2 ps hold on the mean at
+  nearly every tree level, not at every sink.
+- ``rmsc_l1``'s and ``rmsc_k256``'s crossings took 57 and 94 hold buffers
+  at the tree stage: its ``aclk`` aim follows ``clk``'s mean, not the late
+  leaves of the crossings' capture registers.
+- ``rmsc_1200``'s setup at SS fell to +38.0 ps (+54.8 ps), since its route
+  stage no longer repairs against the old estimate's pessimism;
+  ``rmsc_k256``'s to +31.2 ps (+38.5 ps), from a new placement, not traced
+  further.
+- The estimates use one of the router's own modes; another router keeps
+  the platform's figures.
+- As in release 1.6: the wide macro's power is the kit model's, derived
+  SRAM views are estimates, timing models for ``func`` only, no antenna
+  rules or LVS deck, black-box SRAMs in the GDS, DRC on a sample of
+  windows, and two mutant survivors whose visibility at the ports is
+  undecided.
+
 Release 1.6
 -----------
 

@@ -562,7 +562,8 @@ slew limit itself. A line buffer's read and write gates share the branch
 buffer, so the tree keeps eight taps. The branch buffer stands half way
 along the tap wire. The tree stage picks the tap and the branch buffer's
 size (BUFx3 to BUFx16f) on placement estimates, aiming for a lead of 55 ps
-at the pins, with the gate's delay in the branch and the flops' mean taken
+at the pins (53.4 ps from release 1.7, section Wire estimates and the clock
+trees), with the gate's delay in the branch and the flops' mean taken
 again before each branch is tuned, since a branch on the root's net slows
 the tree below it. The routed arrival differs from that estimate by up to
 20 ps, so the ECO stage measures every macro pin on the extracted wires and
@@ -575,7 +576,9 @@ at SS. It must lie between 40 and 60 ps at SS.
 The ``aclk`` tree is balanced to the ``clk`` tree by buffers at the ``aclk``
 port, which the tree stage adds on placement estimates. The routed ``clk``
 tree came out about 14 ps slower than its estimate, so the ECO stage sizes
-the first of these buffers again on the extracted wires.
+the first of these buffers again on the extracted wires. Release 1.7 traced
+that difference to the estimates themselves and corrected them (section Wire
+estimates and the clock trees).
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -790,6 +793,8 @@ minimum input delay), in its own session only, in place of the grade's 8 ps
 everywhere. The tree and ECO stages balance ``aclk`` to ``clk`` at FF, where
 the crossings' hold is judged, with an allowance of 7 ps for the routed
 tree's extra delay, and the ECO stage sizes the first two balance buffers.
+Release 1.7 derives the margins and the allowance again (section Wire
+estimates and the clock trees).
 
 The global router keeps a quarter of the vertical layers' tracks in
 reserve, a fifth of M2 and M4 and a tenth of M6. Release 1.1 ended one track
@@ -917,7 +922,8 @@ zero on the global routes. The ECO stage repairs on extracted wires to
 3.5 ps between registers, 5.5 ps between ``clk`` and ``aclk`` (release 1.2's
 comparison read the crossings up to 5.4 ps better in the flow than in
 sign-off; set as hold uncertainty between the two clocks), 5 ps at macro
-inputs and 14 ps from input ports.
+inputs and 14 ps from input ports (release 1.7: 4.2, 5.3, 3.5 and 6.4 ps,
+section Wire estimates and the clock trees).
 
 The cells
 ~~~~~~~~~
@@ -1469,6 +1475,8 @@ the route stage's repair padded them. The derivative's settings therefore
 leave hold to the ECO stage, on extracted wires with each class's margin,
 unless the route stage reads a miss of more than 15 ps
 (``route_hold_margin``); setup is then repaired there only where it misses.
+Release 1.7 corrected the estimates for every level, and the derivative's
+setting went (section Wire estimates and the clock trees).
 The second layout (run ``signoff-k256-2``) has 90 hold buffers and none on
 a crossing, and its crossings keep 5.8 ps of hold at FF on the flow's
 extracted wires.
@@ -1547,6 +1555,113 @@ them. The view check on the kernel read into ``coef_q`` finds the hand-off
 set within 1.6 ps of sign-off at SS (589.1 against 587.6 ps) and 0.2 ps at
 FF (64.7 against 64.9 ps), and fails with the kit's typical view, by 136.9
 and 60.1 ps.
+
+
+Wire estimates and the clock trees
+----------------------------------
+
+Release 1.7 lays every level out again on wire estimates that agree with
+the flow's extraction; the RTL, the bench, the limits, the synthesized
+netlists and each level's die, core, rows, pins, macro places and supply
+grid are release 1.6's.
+
+The estimates
+~~~~~~~~~~~~~
+
+The tree stage times the clock on placement estimates and the route stage
+on the global routes; both read the platform's per-layer figures. Paired
+with the ECO stage's first extraction of the same route database on
+release 1.6's four layouts (run ``wires-1.7``), the global-route estimate
+read the ``clk`` tree 13 to 27 ps late at its sinks at SS on the mean (up
+to 34.5 ps at one sink) and ``aclk`` 4 to 9 ps late, so the crossings from
+``aclk`` into ``clk`` read 9 to 21 ps less hold than they have; the
+placement estimate read ``clk`` 1 to 10 ps late. The causes: the global
+router gives clock trunks M3 to M5 where the detailed router lays them on
+M6 and M7 on double spacing; the platform's resistances of M2 to M4 lie
+13 to 58% over the extraction rules'; the trunks' double spacing gives
+them 0.13 to 0.17 fF/um where the figures give 0.15 to 0.19; and the tree
+stage's M5 clock wire changed nothing, since the router's placement
+estimates price trunks by the per-layer figures and leaves by the signal
+wire. The same per-layer figures price the trunks in both estimates, so
+no set of them mends both (the best left the global-route estimate 12 ps
+late).
+
+The estimates now foretell the extraction from its own rules file and cut
+resistances, which the router can do (one of its hooks). The flow library
+applies, after the technology is read: the platform's figures, the supply
+layers' resistances (M8 8.4, M9 8.9 ohm/um), the cut resistances (V1 to V3
+17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm, the platform's via figures,
+which sign-off's extraction takes too) and then the rules. These are data
+of the flow library, inputs of every stage and of every script that times
+on estimates; no script sets its own. On release 1.6's layouts the means
+came within 3 ps of the extraction at every tree level and within 2 ps on
+the crossings at FF at all four levels, and at SS on ``rmsc``; at SS five
+means missed by 0.3 to 1.8 ps (crossings of ``rmsc_1200``, ``rmsc_l1`` and
+``rmsc_k256``, ``rmsc_k256``'s sinks at tree level 6). Single sinks still
+lie up to 6.2 ps off and single crossings up to 6.7 ps, where a routed leaf
+takes another way than the estimate's tree.
+
+The clock trees
+~~~~~~~~~~~~~~~
+
+- The tree builder builds on the platform's figures, as before, and the
+  tree is timed on the rules from there on. Built on the rules its trees
+  came out 18 to 46 ps faster at the flops, ahead of what the macro
+  branches reach from the root.
+- One buffer stands under the ``clk`` root for the flops' branches, and the
+  macro branches tap the root's own net ahead of it: built on the figures,
+  the line buffers' branches came 8 to 16 ps after their aim even from the
+  root, where the old estimates' late reading of the flops had hidden it.
+  The flops come about 20 ps later and the branches ahead of their aim,
+  and the ECO stage's trim buffers slow them to the lead.
+- The ``aclk`` balance follows the macro branches, whose taps slow the
+  flops, and aims ``aclk`` 0.8 ps behind ``clk`` at FF on the estimate (was
+  7 ps, which also stood for the branches); the macro branches aim 3.4 ps
+  early of the 50 ps lead (was 5 ps). Both come from the grades' pairs
+  (``make clock-settings``, ``flow/lib/clock_settings.tcl``, generated).
+- The ECO stage's ``aclk`` balance holds the gap at SS within 12 ps as well
+  as at FF within 3 ps; the clock check holds both to 15 ps.
+- ``rmsc_1200``'s global router keeps 15% of M5 (was 20%): one vertical edge
+  in lane 1's adders ended one track over with free tracks.
+
+Hold margins
+~~~~~~~~~~~~
+
+The ECO stage repairs hold on the extracted wires to the most that the
+flow reads hold better than sign-off at FF on each class (``make
+hold-correlation`` on the new layouts of ``rmsc`` and ``rmsc_1200``),
+rounded up to 0.1 ps, plus a guard of 1.0 ps: 4.2 ps between registers,
+5.3 ps on crossings, 3.5 ps at macro inputs and 6.4 ps from input ports
+(were 3.5, 5.5, 5.0 and 14.0). Every level keeps +3.8 to +4.8 ps of hold at
+FF at sign-off. ``rmsc_k256``'s ``route_hold_margin`` went: its route stage
+repairs hold as the others' do.
+
+Results
+~~~~~~~
+
+Runs ``signoff-10``, ``signoff-1200-9``, ``signoff-l1-4`` and
+``signoff-k256-3`` (commit ``123bc00``); release 1.6's in brackets:
+
+==========================================  ==================  ==================  ==================  ==================
+Figure                                      ``rmsc``            ``rmsc_1200``       ``rmsc_l1``         ``rmsc_k256``
+==========================================  ==================  ==================  ==================  ==================
+setup at SS, ps                             +43.8 (+47.4)       +38.0 (+54.8)       +60.4 (+47.1)       +31.2 (+38.5)
+hold at SS / FF, ps                         +18.9 / +3.8        +15.5 / +4.6        +20.9 / +4.6        +16.5 / +4.8
+hold buffers (on crossings)                 94 (0), was 301     81 (0), was 196     116 (57), was 105   155 (94), was 90
+                                            (143)               (53)                (11)                (0)
+SLVT share                                  4.6% (3.1%)         19.2% (23.9%)       2.9% (2.2%)         5.0% (4.2%)
+streaming power, mW                         47.72 (48.69)       58.31 (59.51)       27.72 (27.84)       42.58 (42.11)
+macro lead at SS, ps                        47.1 to 50.9        45.9 to 50.7        46.8 to 52.4        46.7 to 51.6
+==========================================  ==================  ==================  ==================  ==================
+
+``rmsc_1200``'s setup came from its route stage's repair against the old
+global-route estimate's pessimism (+0.78 ps read where the extraction gave
++42.9); the corrected estimate misses nothing there, and its SLVT share
+fell with it. ``rmsc_l1``'s and ``rmsc_k256``'s crossing buffers come from
+the tree stage's repair at 5.5 ps on placement estimates into the kernel
+stores' stage registers and the sequencer's sampled thresholds, which the
+old allowance of 7 ps had left about 3 ps of extra hold. The record of
+release 1.7's sign-off runs gives every figure by level.
 
 
 RTL freeze
@@ -1647,3 +1762,11 @@ synthesized netlists are byte for byte release 1.5's (committed digests).
 The derivative's RTL is proved equal to its synthesized and placed
 netlists by the equivalence check and sign-off's ``rtl`` and ``equiv``
 checks (run ``signoff-k256-2``).
+
+Changes in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+No RTL line changed, and every level's synthesized netlist is release
+1.6's byte for byte (committed digests). The flow library, the tree and
+ECO stages and ``rmsc_1200``'s and ``rmsc_k256``'s settings changed
+(section Wire estimates and the clock trees), so every layout is new.

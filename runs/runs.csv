@@ -68,3 +68,12 @@ signoff-k256-1,2026-12-21,c1a107c,signoff,37.8,0.0,3.3,0,0,4802,58.4,rmsc_k256 m
 signoff-k256-2,2026-12-21,26c1c74,signoff,38.5,0.0,2.5,0,0,4786.8,58.4,rmsc_k256 with route_hold_margin -15: SIGNOFF PASS; own checks pass but digests (renewed from this run); 90 hold buffers (scan hop 37 crossings 0 memory 0 other 53); SLVT 4.2%; power 42.11 mW; lead 45.7-52.7 ps SS
 release-1.6,2026-12-21,62f19aa,signoff,47.4,0.0,1.5,0,0,n/a,n/a,clean checkouts: make signoff RELEASE=1 for rmsc rmsc_1200 rmsc_l1 and rmsc_k256 all SIGNOFF PASS with record 17 of 17 and every own check; every level's seven files equal to its committed digests; rmsc and rmsc_k256 run again after the out-of-memory killer stopped their sign-off with four levels and two reports side by side; 34/42/35/36 min; WNS and hold columns are rmsc's
 ci-1.6,2026-12-21,16d81e2,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 49 passed 0 failed in 13.9 min; memory views derived once then the four levels side by side; every level's synthesized netlist and placed DEF equal to the committed digests
+wires-1.7,2026-12-21,550a622,study,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make wire-study on release 1.6's four layouts: on the platform's figures the global-route estimate read clk 13 to 27 ps late at the sinks at SS (mean) and the placement estimate 1 to 10 ps; on the rules (7e7b64c) means within 3 ps at nearly every tree level; worst sinks up to 6.2 ps; probes and causes in runs/wires-1.7.rst
+signoff-10a,2026-12-21,c7d597e,signoff,n/a,0.0,n/a,0,0,n/a,n/a,rmsc first layout on the rules with a seven-sink cap: SIGNOFF PASS but record; own checks spoiled by a rebuild during the run; figures dropped
+signoff-1200-9a,2026-12-21,c7d597e,signoff,n/a,0.0,n/a,0,0,n/a,n/a,rmsc_1200 as signoff-10a
+signoff-10b,2026-12-21,cddfdf4,signoff,43.8,0.0,3.8,0,0,4783.2,n/a,rmsc tree on the figures with the root stage: SIGNOFF PASS but record; hold-correlation gap set the ECO margins; own checks stopped
+signoff-1200-9b,2026-12-21,cddfdf4,signoff,38.0,0.0,4.6,0,0,4820.9,n/a,rmsc_1200 as signoff-10b (M5 at 15%)
+signoff-10,2026-12-21,123bc00,signoff,43.8,0.0,3.8,0,0,4780.9,58.1,rmsc release 1.7 layout make signoff RECORD=1: SIGNOFF PASS; own checks pass but digests (renewed from this run); 94 hold buffers (scan 21 crossings 0 memory 5 other 68); SLVT 4.6%; 47.72 mW; IR 0.97/1.04%; lead 47.1-50.9 ps SS
+signoff-1200-9,2026-12-21,123bc00,signoff,38.0,0.0,4.6,0,0,4819.6,58.1,rmsc_1200 as signoff-10: 81 hold buffers (33 0 0 48); SLVT 19.2%; 58.31 mW; IR 0.75/1.11%; lead 45.9-50.7 ps
+signoff-l1-4,2026-12-21,123bc00,signoff,60.4,0.0,4.6,0,0,n/a,58.2,rmsc_l1 as signoff-10: 116 hold buffers (33 57 0 26); SLVT 2.9%; 27.72 mW; IR 0.47/0.35%; lead 46.8-52.4 ps
+signoff-k256-3,2026-12-21,123bc00,signoff,31.2,0.0,4.8,0,0,4794.3,58.0,rmsc_k256 as signoff-10 without route_hold_margin: 155 hold buffers (47 94 0 14); SLVT 5.0%; 42.58 mW; IR 0.95/0.84%; lead 46.7-51.6 ps

@@ -14,39 +14,43 @@ lane's kernel store in one 256x256 SRAM (six macros). Each has an
 AXI4-Lite register block on a clock of half the core rate, full scan and
 clock gating.
 
-**Status: release 1.6 signed off at all four levels.** Release 1.6 adds
-`rmsc_k256`: each lane's kernel store in one `fakeram7_256x256` (256 words
-of 256 bits) in place of two `fakeram_256x128`, chosen by a define that
-only its design file sets, on the outline of the specification's rule
-(which lands on `rmsc`'s die). It gave SIGNOFF PASS in both modes (`func`
-and `shift`) at SS, TT and FF in run `signoff-k256-2` (commit `26c1c74`),
-with every own check, and its files became its first committed digests.
-`rmsc`, `rmsc_1200` and `rmsc_l1` are release 1.5's byte for byte. Run
-`release-1.6` rebuilt all four levels from clean checkouts of `62f19aa`
-with the release bars: SIGNOFF PASS and every own check at each, each equal
-to its committed digests. Closed in 1.6: the wide macro's model and derived
-views, the define through every run that reads the RTL, every script that
-names a memory taking the level's memories from its design file (review
-finding K1), the floorplan trials of the read edge, macro pins on the M4
-tracks in every orientation (K2), the closure with the crossings' hold
-buffers traced and removed, power by window and the hand-off. Open items
+**Status: release 1.7 signed off at all four levels.** Release 1.7 lays
+every level out again on wire estimates that agree with the flow's
+extraction (specification, section Wire estimates and the clock trees). On
+release 1.6's layouts the route stage's global-route estimate had read the
+`clk` tree 13 to 27 ps late at its sinks, which padded false hold misses
+(run `wires-1.7`); the estimates now foretell the extraction from its own
+rules, the tree stage's allowances are fitted to the grades' pairs, a root
+stage under the `clk` root gives the macro branches their lead, and the ECO
+stage's hold margins come from the measured flow-to-sign-off gap plus a
+1.0 ps guard. All four levels gave SIGNOFF PASS in both modes (`func` and
+`shift`) at SS, TT and FF with the record in runs `signoff-10`,
+`signoff-1200-9`, `signoff-l1-4` and `signoff-k256-3` (commit `123bc00`),
+with every own check, and their files are the committed digests; each
+synthesized netlist is release 1.6's byte for byte. Run `release-1.7`
+rebuilt the four levels from clean checkouts with the release bars. Closed
+in 1.7: the study of both estimates against the extraction with the causes
+named (review findings W1, W3), the corrected estimates as data of the flow
+library in every stage's inputs (W5), the tree stage's settings derived
+again (W2), hold at FF at least +1.0 ps by design at every level (W4; +3.8
+to +4.8 ps), `rmsc`'s crossings from 143 hold buffers to none. Open items
 are listed under Limits of these results. Earlier releases are built from
 their commits (section Earlier releases).
 
 <img src="doc/img/rmsc_route.png" alt="Routed layout" width="480">
 
-*Routed layout of `rmsc`, run `signoff-9`: kernel-store pairs on the south
+*Routed layout of `rmsc`, run `signoff-10`: kernel-store pairs on the south
 edge, pair 1 on the east edge, line buffers in the west column, signals on
 M2 to M7. The grade has the same arrangement (`doc/img/rmsc_1200_route.png`);
 `rmsc_l1` has its one kernel pair on the east edge
 (`doc/img/rmsc_l1_route.png`); `rmsc_k256` has one wide macro where each
-pair stood (`doc/img/rmsc_k256_route.png`, run `signoff-k256-2`).*
+pair stood (`doc/img/rmsc_k256_route.png`, run `signoff-k256-3`).*
 
 ## Targets and results
 
-Each figure names its run: `signoff-9` (`rmsc`), `signoff-1200-8`
-(`rmsc_1200`) and `signoff-l1-3` (`rmsc_l1`), all at commit `fd8f1a9`, and
-`signoff-k256-2` (`rmsc_k256`, commit `26c1c74`), with power by window from
+Each figure names its run: `signoff-10` (`rmsc`), `signoff-1200-9`
+(`rmsc_1200`), `signoff-l1-4` (`rmsc_l1`) and `signoff-k256-3`
+(`rmsc_k256`), all at commit `123bc00`, with power by window from
 `make power-windows`, hold buffers from `make timing-classes` and memory
 paths from `make memory-paths` on the same layouts. All four levels are
 bit-exact with the same bench and the same reference model. Where a
@@ -54,53 +58,57 @@ derivative's limit differs, the limit column gives it.
 
 | Target | Limit | `rmsc` | `rmsc_1200` | `rmsc_l1` | `rmsc_k256` |
 |---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz (`rmsc_1200` 1.2 GHz), setup slack >= 0 | +47.4 ps | +54.8 ps | +47.1 ps | +38.5 ps |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +20.1 ps at SS, +1.5 ps at FF | +18.7, +3.9 ps | +20.5, +5.1 ps | +15.9, +2.5 ps |
-| Scan shift at 100 MHz | slack >= 0 | +4,801.9 ps | +4,828.2 ps | +4,760.5 ps | +4,803.7 ps |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz (`rmsc_1200` 1.2 GHz), setup slack >= 0 | +43.8 ps | +38.0 ps | +60.4 ps | +31.2 ps |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0; at FF at least +1.0 ps by the ECO margins | +18.9 ps at SS, +3.8 ps at FF | +15.5, +4.6 ps | +20.9, +4.6 ps | +16.5, +4.8 ps |
+| Scan shift at 100 MHz | slack >= 0 | +4,794.8 ps | +4,767.8 ps | +4,739.2 ps | +4,838.9 ps |
 | Port budgets | west 0.4 ns, east 0.45 ns, AXI 1.0 ns | met | met | met | met |
 | Memory paths on the derived views | slack >= 0 at SS and FF | see below | see below | see below | see below |
 | Throughput, steady phase | at least 1,995 px per 1,000 cycles; `rmsc_l1` 995 to 1,005; `rmsc_k256` 1,995 to 2,005 | 2,000 | 2,000 | 1,000 | 2,000 |
 | Bit-exact against the reference model | every beat, RTL and netlists | 12 runs and the held run on RTL, synthesized and final netlists | the same | the same, on the one-lane vector set | the same, on the two-lane set |
 | Coverage | 90% of lines and branches | 100% and 99.7% with the held run (99.3% and 98.7% without) | the same | 100% and 99.7% (99.3% and 98.7% without) | 100% and 99.7% (99.3% and 98.7% without) |
 | Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | the same | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Power, streaming window (sign-off's figure) | report | 48.69 mW | 59.51 mW | 27.84 mW | 42.11 mW |
-| Energy per output pixel, streaming | report | 24.3 pJ | 24.8 pJ | 27.8 pJ | 21.1 pJ |
-| Power, kernel load / whole run / idle | report; no SRAM clock edge at idle | 15.42 / 22.80 / 15.21 mW, no edge | 18.29 / 27.43 / 18.03 mW, no edge | 11.01 / 16.82 / 10.89 mW, no edge | 15.03 / 21.06 / 14.89 mW, no edge |
+| Power, streaming window (sign-off's figure) | report | 47.72 mW | 58.31 mW | 27.72 mW | 42.58 mW |
+| Energy per output pixel, streaming | report | 23.9 pJ | 24.3 pJ | 27.7 pJ | 21.3 pJ |
+| Power, kernel load / whole run / idle | report; no SRAM clock edge at idle | 15.17 / 22.40 / 14.96 mW, no edge | 18.14 / 27.05 / 17.88 mW, no edge | 10.94 / 16.74 / 10.82 mW, no edge | 14.89 / 21.05 / 14.75 mW, no edge |
 | Kernel stores' clock-pin energy, streaming | report | 10.76 mW | 12.90 mW | 5.38 mW | 5.38 mW (the kit model's figure) |
-| Hold buffers by class | report | 301: scan hop 53, crossings 143, SRAM pins 0, other 105 | 196: 28, 53, 0, 115 | 105: 36, 11, 0, 58 | 90: 37, 0, 0, 53 |
-| Cells | at most 50,000; `rmsc_l1` 38,000 | 25,037 synthesized, 31,434 placed with taps, ties and spares | 24,876, 31,082 | 19,155, 23,418 | 24,725, 29,445 |
+| Hold buffers by class | report | 94: scan hop 21, crossings 0, SRAM pins 5, other 68 | 81: 33, 0, 0, 48 | 116: 33, 57, 0, 26 | 155: 47, 94, 0, 14 |
+| Cells | at most 50,000; `rmsc_l1` 38,000 | 25,037 synthesized, 30,799 placed with taps, ties and spares (place stage's cell report) | 24,876, 31,105 | 19,155, 23,263 | 24,725, 30,612 |
 | Macros | eight; `rmsc_l1` exactly six (3,932.5 um2); `rmsc_k256` two 256x256 and four 128x64 (6,709 to 6,710 um2) | 8 | 8 | 6, 3,932.5 um2 | 6, 6,709.6 um2 |
-| Outline | 1.6:1, 56% starting utilization; die at most 14,800 um2 (`rmsc_l1`), 21,250 um2 (`rmsc_k256`) | 183.60 x 114.75 um, 56.11% at start, 58.37% final (60.96% with spares and decap) | 184.032 x 115.02 um, 55.89%, 58.45% (61.28%) | 150.768 x 94.230 um (14,207 um2), 55.95%, 58.32% (61.18%) | 183.60 x 114.75 um (21,068 um2), 55.90%, 57.92% (61.16%) |
-| Spare cells, decap | about 2% of the cells | 652 gates (289 near `u_regs`), 4,000 decap | 646 (272), 4,145 | 491 (238), 2,764 | 799 (238), 4,663 |
-| Vt mix | SLVT at most 28% of cells | 3.1% | 23.9% | 2.2% | 4.2% |
+| Outline | 1.6:1, 56% starting utilization; die at most 14,800 um2 (`rmsc_l1`), 21,250 um2 (`rmsc_k256`) | 183.60 x 114.75 um, 56.11% at start, 58.14% final (60.71% with spares and decap) | 184.032 x 115.02 um, 55.89%, 58.06% (60.97%) | 150.768 x 94.230 um (14,207 um2), 55.95%, 58.22% (61.08%) | 183.60 x 114.75 um (21,068 um2), 55.90%, 57.95% (61.15%) |
+| Spare cells, decap | about 2% of the cells | 652 gates (289 near `u_regs`), 3,697 decap | 646 (272), 4,066 | 491 (238), 2,711 | 799 (238), 4,525 |
+| Vt mix | SLVT at most 28% of cells | 4.6% | 19.2% | 2.9% | 5.0% |
 | Global routing | no gcell edge over capacity | none | none | none | none |
-| Static IR drop, at the streaming power | at most 3% per rail | 0.98% VDD, 1.48% VSS | 0.72%, 1.10% | 0.54%, 0.36% | 0.95%, 0.84% |
-| Clock trees | SRAM pins 40 to 60 ps early at SS, aclk balanced to clk | 44.4 to 51.7 ps | 42.0 to 49.7 ps | 45.3 to 51.7 ps | 45.7 to 52.7 ps |
-| SRAM clock lead window | the design's 40 to 60 ps inside the window that the paths into and out of the SRAMs and the gate enables allow | -389.9 to 254.9 ps at SS; tightest enable 205.8 ps | -170.4 to 166.8 ps; 122.0 ps | -372.3 to 301.7 ps; 253.9 ps | -327.0 to 290.1 ps; 242.4 ps |
+| Static IR drop, at the streaming power | at most 3% per rail | 0.97% VDD, 1.04% VSS | 0.75%, 1.11% | 0.47%, 0.35% | 0.95%, 0.84% |
+| Clock trees | SRAM pins 40 to 60 ps early at SS, aclk within 15 ps of clk at SS and FF | 47.1 to 50.9 ps; aclk 4.2 / 0.9 ps | 45.9 to 50.7 ps; 3.4 / -1.2 ps | 46.8 to 52.4 ps; 3.1 / -0.6 ps | 46.7 to 51.6 ps; 2.5 / -1.1 ps |
+| SRAM clock lead window | the design's 40 to 60 ps inside the window that the paths into and out of the SRAMs and the gate enables allow | -318.7 to 233.1 ps at SS; tightest enable 190.9 ps | -166.7 to 139.8 ps; 93.6 ps | -378.2 to 254.7 ps; 205.5 ps | -370.5 to 179.3 ps; 128.9 ps |
 | Scan | 16 chains within 10% | 16 chains of 331 to 332 flops, ordered by clock leaf | the same | 16 chains, 4,475 flops, ordered by clock leaf and where the clock paths part | 16 chains of 331 to 332 flops, ordered by clock leaf |
 | Macro signal pins | on the M4 tracks | 1,908 of 1,908 | 1,908 of 1,908 | 1,374 of 1,374 | 1,886 of 1,886 |
 | DRC, LVS | no marker beyond a stock block's | 0 violations | 0 violations | 0 violations | 0 violations |
-| Committed digests | seven files byte for byte | 7 of 7 (`release-1.6`) | 7 of 7 | 7 of 7 | 7 of 7 |
+| Committed digests | seven files byte for byte | 7 of 7 (`release-1.7`) | 7 of 7 | 7 of 7 | 7 of 7 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, derived SRAM views | cell `rmsc` | cell `rmsc_1200` | cell `rmsc_l1` | cell `rmsc_k256` |
 
 The SRAM paths, worst slack in ps over their classes (kernel store,
-readback, line buffer), on the layouts of release 1.5 (the same in 1.6) and
-of release 1.4 (run `memory-gap`: the same released layouts on the derived
-views, and on the typical view with 10% on which they were signed off), and
-on `rmsc_k256`'s layout of run `signoff-k256-2`:
+readback, line buffer), on release 1.7's layouts, on those of release 1.5
+(the same in 1.6) and of release 1.4 (run `memory-gap`: the same released
+layouts on the derived views, and on the typical view with 10% on which
+they were signed off), and on `rmsc_k256`'s layout of release 1.6:
 
 | Level | Release, model | Into, setup at SS | Out of, setup at SS | Into, hold at FF | Out of, hold at FF |
 |---|---|---|---|---|---|
-| `rmsc` | 1.5, derived views | 219.0 | 441.7 | 8.0 | 68.4 |
+| `rmsc` | 1.7, derived views | 184.7 | 369.6 | 5.1 | 70.5 |
+| | 1.5, derived views | 219.0 | 441.7 | 8.0 | 68.4 |
 | | 1.4, derived views | 221.3 | 384.8 | 10.9 | 70.1 |
 | | 1.4, typical with 10% | 267.8 | 520.0 | 10.9 | 130.6 |
-| `rmsc_1200` | 1.5, derived views | 137.5 | 219.7 | 6.3 | 67.6 |
+| `rmsc_1200` | 1.7, derived views | 93.6 | 214.5 | 7.6 | 70.0 |
+| | 1.5, derived views | 137.5 | 219.7 | 6.3 | 67.6 |
 | | 1.4, derived views | 133.6 | 223.0 | 11.9 | 68.9 |
 | | 1.4, typical with 10% | 180.1 | 358.4 | 11.9 | 129.2 |
-| `rmsc_l1` | 1.5, derived views | 266.4 | 420.2 | 8.1 | 78.5 |
+| `rmsc_l1` | 1.7, derived views | 224.7 | 426.0 | 9.2 | 68.3 |
+| | 1.5, derived views | 266.4 | 420.2 | 8.1 | 78.5 |
 | | 1.4, derived views | 199.7 | 359.7 | 8.1 | 80.5 |
 | | 1.4, typical with 10% | 246.2 | 495.0 | 8.1 | 141.1 |
-| `rmsc_k256` | 1.6, derived views | 254.7 | 379.8 | 11.2 | 64.9 |
+| `rmsc_k256` | 1.7, derived views | 156.5 | 419.1 | 7.4 | 74.6 |
+| | 1.6, derived views | 254.7 | 379.8 | 11.2 | 64.9 |
 | | 1.6, typical with 10% | 301.2 | 515.1 | 11.2 | 125.5 |
 
 A kernel read arc is timed at 373.5 ps at SS (the slow view's 339.5 ps with
@@ -126,21 +134,33 @@ figures, the clock tree and the leakage) weighs more, so an output pixel of
 kit's model gives the wide macro the same energy a clock edge as the narrow
 one, and each lane clocks one macro where it clocked two. A real 256-bit
 access costs more than a 128-bit one, so that saving is the model's.
+Against release 1.6 the streaming power fell by 0.97 mW in `rmsc` and
+1.20 mW in `rmsc_1200` and by 0.12 mW in `rmsc_l1`, and rose by 0.47 mW in
+`rmsc_k256` (runs `signoff-10`, `signoff-1200-9`, `signoff-l1-4`,
+`signoff-k256-3`).
 
-Hold buffers against release 1.4: `rmsc` 301 (143), `rmsc_1200` 196 (225),
-`rmsc_l1` 105 (227). `rmsc_l1`'s scan hops fell from 98 to 36: its chains
-crossed between clock branches that part at the root, where the derate on
-the unshared clock path cost each hop 13 to 25 ps of hold, and the reorder
-now finishes a branch before it crosses. `rmsc`'s crossings rose from 10 to
-143, on paths from the register block's staging words into the kernel
-stores' stage registers, whose leaf the new tree clocks 8.8 ps later at FF
-(`runs/signoff-1.5.rst`). `rmsc_k256`'s first layout had 207 hold buffers
-on those crossings; they came from the route stage, where the `clk` tree's
-latency on global-route estimates read up to 22 ps over its extracted value
-at the stage registers, and its settings now leave hold to the ECO stage's
-extracted wires unless the route stage reads a miss over 15 ps: 90 hold
-buffers, none on crossings (`runs/signoff-k256.rst`). `rmsc`'s 143 may have
-the same cause; that was not traced, and `rmsc` stays as released.
+The tightest SRAM paths moved with the new placements: the line buffers'
+read enables (from the sequencer) keep 93.6 ps at SS in `rmsc_1200` (137.5
+in release 1.5) and 156.5 ps in `rmsc_k256` (254.7), well clear of the
+lead window's 60 ps.
+
+Hold buffers in release 1.7 (release 1.6, release 1.4): `rmsc` 94 (301,
+143), `rmsc_1200` 81 (196, 225), `rmsc_l1` 116 (105, 227), `rmsc_k256` 155
+(90). `rmsc`'s crossings from the register block's staging words into the
+kernel stores' stage registers fell from 143 to none, and `rmsc_1200`'s
+from 53 to none: the route stage's global-route estimate had read the
+`clk` tree up to 27 ps late against the extraction, padding hold misses
+that the extracted wires did not have (run `wires-1.7`), and the estimates
+now agree with the extraction. `rmsc_l1`'s crossings rose from 11 to 57 and
+`rmsc_k256`'s from 0 to 94: the tree stage's hold repair at 5.5 ps on
+placement estimates pads crossings into the kernel stores' stage
+registers and the sequencer's sampled thresholds, which sit under their
+clock gates late in the `clk` tree. Up to release 1.6 the `aclk`
+allowance of 7 ps, which also stood for the macro branches, left `aclk`
+about 3 ps behind `clk` at FF and spared them; the fitted 0.8 ps puts
+`aclk` on `clk`'s mean. These buffers are needed on the layouts that stand
+(`rmsc_k256`'s worst hold path at FF is one such crossing, +4.8 ps); an
+aim by the crossings' capture leaves is open (`runs/signoff-1.7.rst`).
 
 The planned size was 50,000 cells. The first synthesis of the full RTL with
 two lanes gave about 24,650 cells (run `synth-1`), and `LANES` is already at
@@ -154,7 +174,7 @@ macros) against about 25,000.
 
 Each release is built from its commit, on a clean checkout with the locked
 limits beside it (the tags are kept on the team's clones; the commits are
-given here). Release 1.6 is the present one:
+given here). Release 1.7 is the present one:
 
 | Release | Commit (tag) | Levels | SRAM timing model | Build |
 |---|---|---|---|---|
@@ -188,7 +208,8 @@ from release 1.4's because synthesis reads the SRAMs' slow views. Release
 1.6 gives the kernel store the define `RMSC_KERNEL_WIDE` (one 256x256 macro
 a lane, set by `rmsc_k256`'s design file only); without it the
 preprocessed RTL is release 1.5's token for token, and the other levels'
-netlists are byte for byte release 1.5's. The outline stays release 1.2's
+netlists are byte for byte release 1.5's. Release 1.7 changes no RTL line,
+and every level's synthesized netlist is release 1.6's byte for byte. The outline stays release 1.2's
 in both grades; the specification's sections Outline, One-lane derivative
 and Kernel store in one 256x256 memory a lane give the derivations.
 
@@ -204,10 +225,33 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   (`runs/place-k256.rst`). Its pins keep `rmsc`'s edges and order on the
   same die but not `rmsc`'s places (up to 20.2 um apart), so it does not
   drop into `rmsc`'s abstract.
-- `rmsc_k256`'s hold at FF has 2.5 ps to spare (a scan hop from lane 1
-  into the classifier), and its 37 scan-hop hold buffers stand on hops
-  whose capture clock is within 5 ps of the launch, against 20 in `rmsc`'s
-  release 1.4; they were not traced further.
+- `rmsc_k256`'s 47 scan-hop hold buffers (37 in release 1.6) and
+  `rmsc_1200`'s 33 (28) stand on hops whose capture clock is within 5 ps
+  of the launch; they come from the tree stage's 5.5 ps margin on placement
+  estimates and were not traced further. `rmsc`'s 5 hold buffers at SRAM
+  inputs (none in 1.6) were not traced either.
+- `rmsc_l1`'s crossings took 57 hold buffers (11 in release 1.6) and
+  `rmsc_k256`'s 94 (none), into the kernel stores' stage registers and the
+  sequencer's sampled thresholds, from the tree stage's repair: its `aclk`
+  balance aims at `clk`'s mean (allowance 0.8 ps, fitted to the grades'
+  pairs), where those registers' leaves come later. An aim by the
+  crossings' capture leaves is open (`runs/signoff-1.7.rst`).
+- The wire estimates meet the bars of 3 ps at the sinks and 2 ps on the
+  crossings on the mean at nearly every tree level, but not at single
+  sinks and crossings: up to 6.2 ps off at a sink and 6.7 ps on a crossing
+  on release 1.6's layouts, 5.6 and 6.7 ps on release 1.7's (run
+  `wires-1.7`), where a routed leaf takes another way than the estimate's
+  tree. The estimates foretell the extraction through one of the router's
+  own modes (`tools/README.rst`); another router keeps the platform's
+  figures, which read the `clk` tree 13 to 27 ps late on global routes.
+- The tree builder builds on the platform's figures: on the estimates that
+  foretell the extraction it built trees 18 to 46 ps faster, ahead of what
+  the macro branches reach. A root stage under the `clk` root then gives the
+  line buffers' branches their lead, at about 20 ps more insertion delay.
+- Setup at SS fell against release 1.6 in `rmsc_1200` (+38.0 against +54.8
+  ps: its route stage no longer repairs against the old estimate's
+  pessimism) and in `rmsc_k256` (+31.2 against +38.5 ps, from a new
+  placement of the classifier, not traced further).
 - The SRAM macros' slow and fast views are derived from the kit's typical
   view by the middle of the kit's flop and buffer tables (the ratio runs
   from 1.39 to 1.65 over the SRAM flavour flop's table at SS), and hold at
@@ -221,14 +265,13 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   `rmsc_k256`: 46 of 228), as the sign-off command draws them.
 - The IR drop is fed over the block's M9 pins; the drop in the grid above
   the block adds to it.
-- Hold at FF has 1.5 ps to spare in `rmsc` (a crossing into a kernel
-  store's stage register), 3.9 ps in `rmsc_1200` and 5.1 ps in `rmsc_l1`,
-  since hold is repaired only at ends under each stage's margin (3.5 ps
-  between registers, 5.5 ps on crossings, 5 ps at macro inputs, 14 ps from
-  input ports on the flow's extraction).
-- `rmsc` took 143 hold buffers on the crossings into the kernel stores'
-  stage registers (10 in release 1.4), because the new tree clocks their
-  leaf 8.8 ps later at FF; we traced the leaf but did not move it.
+- Hold at FF has 3.8 ps to spare in `rmsc`, 4.6 ps in `rmsc_1200` and
+  `rmsc_l1` and 4.8 ps in `rmsc_k256`: hold is repaired only at ends under
+  each class's margin on the flow's extraction (4.2 ps between registers,
+  5.3 ps on crossings, 3.5 ps at macro inputs, 6.4 ps from input ports),
+  which is the grades' measured flow-to-sign-off gap plus a 1.0 ps guard.
+  `rmsc_l1`'s macro inputs read up to 2.95 ps better in the flow than at
+  sign-off, so their guard is 0.55 ps (run `signoff-l1-4`).
 - On the SRAM clock pins sign-off judges slew by its electrical check, which
   holds every pin to its Liberty's `max_transition`, 227 ps for both SRAM
   macros (the derived views keep it), at SS, TT and FF; its clocks check
