@@ -276,8 +276,10 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   holds every pin to its Liberty's `max_transition`, 227 ps for both SRAM
   macros (the derived views keep it), at SS, TT and FF; its clocks check
   holds clock-pin slew to 60 ps at TT at the register pins. The SRAM clock
-  pins' worst slew at SS is 37.5 ps in `rmsc`, 63.4 ps in `rmsc_1200`,
-  52.4 ps in `rmsc_l1` and 37.4 ps in `rmsc_k256` (own clock check).
+  pins' worst slew at SS is 65.0 ps in `rmsc`, 62.1 ps in `rmsc_1200`,
+  75.4 ps in `rmsc_l1` and 63.6 ps in `rmsc_k256` (own clock check of
+  release 1.7; 37.5, 63.4, 52.4 and 37.4 ps in release 1.6), where the ECO
+  stage's trim buffers now slow the early branches with smaller sizes.
 - The one-lane rate is an average over a frame's steady phase: `rmsc_l1`
   takes input beats back to back at a frame start and drains its output
   FIFO at one beat a cycle after back pressure.
