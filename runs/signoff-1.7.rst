@@ -30,6 +30,12 @@ signoff-k256-3               check, whose files these runs renew; each synthesiz
                              release 1.6's (committed digests).
 =================  ========  =========================================================================
 
+Each level's floorplan database written as DEF (die, core, rows, pins,
+macro places and supply grid) is byte for byte release 1.6's: compared
+with release 1.6's build trees, rebuilt from the committed digests, for
+``rmsc`` before its first new layout and for the other three after their
+record runs.
+
 The layouts of ``123bc00`` were first built in separate build trees
 (``make finish BUILD=...``) from ``cddfdf4`` on and were byte for byte the
 same in the record runs' trees (rmsc's final database 49281870 in both
@@ -143,9 +149,10 @@ more than 10% over release 1.6, traced:
 
 - rmsc_k256's crossings, 0 to 94 (88 into ``u_ks0/stage_data``, 7 into
   ``g_lane1.u_ks1/stage_data``), and rmsc_l1's, 11 to 57 (30 into
-  ``u_seq/sample_thresh``, 20 into ``u_ks0/stage_data``): all from the tree
-  stage's hold repair at 5.5 ps on placement estimates (rmsc_k256: 142 hold
-  buffers there, the route stage 2, the ECO stage 3 and 8). The kernel
+  ``u_seq/sample_thresh``, 20 into ``u_ks0/stage_data``): at least 83 and
+  52 of them from the tree stage's hold repair at 5.5 ps on placement
+  estimates, which inserted 144 of rmsc_k256's 155 hold buffers (route
+  stage 3, ECO stage 8) and 111 of rmsc_l1's 116 (2 and 3). The kernel
   stores' stage registers sit under their clock gate at the end of the clk
   tree, so their capture clock is later than clk's mean. Up to release 1.6
   the aclk allowance of 7 ps also took up the macro branches' 6 ps and so
