@@ -26,11 +26,12 @@ stage's hold margins come from the measured flow-to-sign-off gap plus a
 1.0 ps guard. All four levels gave SIGNOFF PASS in both modes (`func` and
 `shift`) at SS, TT and FF with the record in runs `signoff-10`,
 `signoff-1200-9`, `signoff-l1-4` and `signoff-k256-3` (commit `123bc00`),
-with every own check, and their files are the committed digests; each
+with every own check but the digest check, whose files they renewed; each
 synthesized netlist is release 1.6's byte for byte. Run `release-1.7`
-rebuilt the four levels from clean checkouts with the release bars. Closed
-in 1.7: the study of both estimates against the extraction with the causes
-named (review findings W1, W3), the corrected estimates as data of the flow
+rebuilt the four levels from clean checkouts with the release bars, each
+equal to its committed digests. Closed in 1.7: the study of both estimates
+against the extraction with the causes named (review finding W3; W1 on the
+mean, its bar on single sinks stays open), the corrected estimates as data of the flow
 library in every stage's inputs (W5), the tree stage's settings derived
 again (W2), hold at FF at least +1.0 ps by design at every level (W4; +3.8
 to +4.8 ps), `rmsc`'s crossings from 143 hold buffers to none. Open items
