@@ -28,11 +28,11 @@ Result
 Item                        ``rmsc``                  ``rmsc_1200``             ``rmsc_l1``               ``rmsc_k256``
 ==========================  ========================  ========================  ========================  ========================
 commit                      6b8962c                   6b8962c                   41b1c43                   41b1c43
-verdict                     SIGNOFF PASS, 29 passed   SIGNOFF PASS, 29 passed   SIGNOFF PASS, 29 passed         SIGNOFF PASS, 29 passed
-record                      17 of 17                  17 of 17                  17 of 17          17 of 17
-own checks                  all passed                all passed                all passed             all passed
-committed digests           7 of 7 equal              7 of 7 equal              7 of 7 equal         7 of 7 equal
-time                        38 min                    39 min                    30 min            36 min
+verdict                     SIGNOFF PASS, 29 passed   SIGNOFF PASS, 29 passed   SIGNOFF PASS, 29 passed   SIGNOFF PASS, 29 passed
+record                      17 of 17                  17 of 17                  17 of 17                  17 of 17
+own checks                  all passed                all passed                all passed                all passed
+committed digests           7 of 7 equal              7 of 7 equal              7 of 7 equal              7 of 7 equal
+time                        38 min                    39 min                    30 min                    36 min
 ==========================  ========================  ========================  ========================  ========================
 
 Each ended with::
