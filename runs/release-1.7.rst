@@ -90,5 +90,6 @@ CI (ci-1.7)
 home: 49 passed, 0 failed in 14.6 minutes (11:50:27 to 12:05:04), the
 memory views derived once and the four levels side by side, every level's
 synthesized netlist and placed DEF equal to its committed digests. It ran
-beside the two release sign-offs of ``rmsc`` and ``rmsc_1200``. Later
-commits change the README, ``doc/`` and ``runs/`` only.
+beside the two release sign-offs of ``rmsc`` and ``rmsc_1200``. Again on a
+clean clone of ``f49ee68``, after the release runs: 49 passed, 0 failed in
+15.3 minutes (12:38:02 to 12:53:22). Later commits change ``runs/`` only.
