@@ -318,6 +318,7 @@ def output_pixel(fetch, r, c, config, store, stats=None):
     y = lane_output(w, kernel)
     if stats is not None:
         stats["classes"][index] += 1
+        stats["reads"].append((c & 1, index))
         if (total + 32) >> 6 < 0:
             stats["clamp_low"] += 1
         elif (total + 32) >> 6 > PIXEL_MAX:
@@ -342,7 +343,33 @@ def render(image, config, store, stats=None):
 
 
 def new_stats():
-    return {"classes": Counter(), "clamp_low": 0, "clamp_high": 0}
+    return {"classes": Counter(), "clamp_low": 0, "clamp_high": 0, "reads": []}
+
+
+# KERNEL HOLD
+# A lane keeps the latest class of each column phase (class bit 6), one on the
+# macro outputs and one in the held register. A read of a kept class is a hit
+# and clocks no macro. Any kernel access to the lane's store, and the core
+# reset, forget both.
+
+class KernelHold:
+    def __init__(self):
+        self.clear()
+        self.reads = 0
+        self.hits = 0
+        self.history = []                  # (class, hit) of every read, in order
+
+    def clear(self):
+        self.kept = [None, None]
+
+    def read(self, index):
+        slot = index >> 6 & 1
+        hit = self.kept[slot] == index
+        self.kept[slot] = index
+        self.reads += 1
+        self.hits += hit
+        self.history.append((index, hit))
+        return hit
 
 
 # FRAME
@@ -441,6 +468,7 @@ class Rmsc:
         self.toggles = {"sof": 0, "eol": 0}
         self.log = []
         self.stats = new_stats()
+        self.holds = [KernelHold() for _ in range(lanes)]
         self.reset_axi()
 
     # REGISTER BLOCK
@@ -584,6 +612,8 @@ class Rmsc:
             data &= 0xFF
         self.staging[self.word] = data
         if self.word == KERNEL_WORDS - 1:
+            for hold in self.holds:
+                hold.clear()
             if None in self.staging:
                 self.store.invalidate(self.kernel_class)
             else:
@@ -595,6 +625,7 @@ class Rmsc:
         if not self.held:
             return 0, SLVERR
         data = self.store.word(self.kernel_lane, self.kernel_class, self.word)
+        self.holds[min(self.kernel_lane, self.lanes - 1)].clear()
         self._advance()
         return data, OKAY
 
@@ -647,7 +678,11 @@ class Rmsc:
             self.state = "expect"
 
     def _end_frame(self):
+        first = len(self.stats["reads"])
         beats = self.frame.output_beats(self.store, self.stats)
+        # With one lane the lane reads a pair's left pixel, then its right one
+        for column_parity, index in self.stats["reads"][first:]:
+            self.holds[column_parity if self.lanes == 2 else 0].read(index)
         if beats:
             self.log.append(("frame", self.frame.number))
             self.log += [("beat",) + beat for beat in beats]
@@ -662,6 +697,8 @@ class Rmsc:
             raise ModelError("core reset inside a frame that was not offered whole")
         self.log.append(("resync",))
         self.core_in_reset = True
+        for hold in self.holds:
+            hold.clear()
         self.toggles = {"sof": 0, "eol": 0}
         self.queue.clear()
         self.state = "expect"
