@@ -550,6 +550,28 @@ hold-correlation: $(RMSC_BUILD)/final/rmsc.odb
 	@$(PYTHON) scripts/hold_correlation.py --flow $(CHECK_DIR)/hold/flow.tsv \
 	  --signoff $(CHECK_DIR)/hold/signoff.tsv | tee $(CHECK_DIR)/hold/correlation.rpt
 
+# SETUP CORRELATION
+# Setup at SS as the ECO stage reads it (both corners, the flow's own
+# extraction) against sign-off's own timing table of the func mode at SS (on
+# the parasitics of its run), by path class, for the endpoints that the flow
+# reads under SETUP_NEAR ps: the report behind the ECO stage's power recovery
+# margin. The sign-off run must be of this final layout. A report, not a check.
+.PHONY: setup-correlation
+SETUP_NEAR ?= 100
+SIGNOFF_SETUP_TABLE ?= $(SIGNOFF_PARASITICS)/../timing/func/SS/sta.tsv
+setup-correlation: $(RMSC_BUILD)/final/rmsc.odb
+	@test -f $(SIGNOFF_SETUP_TABLE) || { echo "setup-correlation: $(SIGNOFF_SETUP_TABLE) is missing"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/setup
+	@sed '/^GROUPS /,/^END GROUPS/d' $(RMSC_BUILD)/final/rmsc.def > $(CHECK_DIR)/setup/final.def.cmp; \
+	  sed '/^GROUPS /,/^END GROUPS/d' $(SIGNOFF_PARASITICS)/../layout/final.def > $(CHECK_DIR)/setup/signoff.def.cmp; \
+	  cmp -s $(CHECK_DIR)/setup/final.def.cmp $(CHECK_DIR)/setup/signoff.def.cmp; same=$$?; rm -f $(CHECK_DIR)/setup/*.def.cmp; \
+	  test $$same = 0 || { echo "setup-correlation: the sign-off run in $(SIGNOFF_PARASITICS)/.. is not of this final layout"; exit 1; }
+	@CHECK_DB=$(RMSC_BUILD)/final/rmsc.odb CHECK_SDC=constraints/$(FLOW_GRADE)_func.sdc \
+	  CHECK_TABLE=$(CHECK_DIR)/setup/flow.tsv $(FLOW_ENV) $(PNR) scripts/setup_correlation.tcl \
+	  > $(CHECK_DIR)/setup/flow.log 2>&1 || { tail -n 12 $(CHECK_DIR)/setup/flow.log; exit 1; }
+	@$(PYTHON) scripts/setup_correlation.py --flow $(CHECK_DIR)/setup/flow.tsv \
+	  --signoff $(SIGNOFF_SETUP_TABLE) --near $(SETUP_NEAR) | tee $(CHECK_DIR)/setup/correlation.rpt
+
 # MACRO SUPPLY VIAS
 # Every macro takes its supply through M4 to M5 vias where the grid's M5
 # straps cross its M4 bars; a macro turned by 90 degrees would get none. The

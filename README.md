@@ -379,7 +379,8 @@ RELEASED_LAYOUT=...` proves the RTL against a released level's netlists,
 `TIMING_STAGE=cts` for the tree stage), `make memory-paths` (paths into
 and out of the SRAMs by class, on the derived views and on the 10% model)
 and `make congestion-map` write the reports that the run records quote, `make hold-correlation` compares the
-flow's hold with sign-off's by path class, and `make mutant-proof` runs the
+flow's hold with sign-off's by path class, `make setup-correlation` does the same for
+setup at SS against sign-off's own timing table, and `make mutant-proof` runs the
 sequential equivalence of the two surviving mutants.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
