@@ -323,6 +323,187 @@ dict for {clock_name ports} $ports_by_clock {
     {*}[flow_port_reference $clock_name] $ports
 }
 
+# POWER RECOVERY
+# Data cells on paths with setup slack to spare are downsized or moved to a
+# higher Vt on the extracted wires, before the hold repair, down to
+# eco_power_setup_margin at SS. Every instance is classed once, by name and
+# master, before the step. All but the data cells are held by set_dont_touch
+# for the step, and the change report counts each class, so that a change
+# outside the data cells stops the stage. The delay cells stay barred, so
+# that no data cell turns into one and the hold repair finds its own.
+proc eco_cell_class {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set leaf [lindex [split $name /] end]
+  if {[[$inst getMaster] isBlock]} {
+    return macro
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [[$inst getMaster] getType] ne "CORE"} {
+    return physical
+  }
+  if {[regexp {^spare_} $name]} {
+    return spare
+  }
+  if {[regexp {^(DFF|SDF|DLL|DHL|ASYNC_DFF)} $master]} {
+    return register
+  }
+  if {[regexp {^ICG} $master]} {
+    return clock_gate
+  }
+  if {[regexp {^clock_macro_trim_} $name]} {
+    return trim_buffer
+  }
+  if {[regexp {^clock_balance_} $name]} {
+    return balance_buffer
+  }
+  if {[regexp {^(clkbuf_|clkload|clkinv|clock_)} $leaf]} {
+    return clock_tree
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return clock_tree
+    }
+  }
+  if {[regexp {^scan_} $leaf]} {
+    return scan
+  }
+  if {[regexp {^hold\d+$} $leaf] || [regexp {^HB} $master]} {
+    return hold_buffer
+  }
+  if {[regexp {^(load_slew|wire|split|max_cap|max_length|fanout)\d+$} $leaf]} {
+    return electrical_buffer
+  }
+  if {[regexp {^(input|output)\d+$} $leaf]} {
+    return port_buffer
+  }
+  if {[regexp {^TIE} $master]} {
+    return tie
+  }
+  return data
+}
+
+# Master name without its Vt suffix, and the suffix
+proc eco_master_parts {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+    return [list $master ""]
+  }
+  return [list $base $vt]
+}
+
+set recovery_classes {data macro physical spare register clock_gate trim_buffer balance_buffer clock_tree scan
+  hold_buffer electrical_buffer port_buffer tie}
+if {$eco_power_recovery > 0} {
+  set cell_class [dict create]
+  set cell_master [dict create]
+  set protected {}
+  foreach inst [$block getInsts] {
+    set class [eco_cell_class $inst]
+    dict set cell_class [$inst getName] $class
+    dict set cell_master [$inst getName] [[$inst getMaster] getName]
+    if {$class ne "data" && ![$inst isDoNotTouch]} {
+      lappend protected [$inst getName]
+    }
+  }
+  set recovery_setup_before [sta::worst_slack -max]
+
+  global_route -start_incremental
+  set before [net_signatures]
+  set_dont_touch [get_cells $protected]
+  set_dont_use {HB*xp67_ASAP7*}
+  # No pin swaps, clones or rebuilt cones. Buffering stays allowed, because
+  # with -skip_buffering the recovery changed no cell even at a 0 ps margin,
+  # and the change report below refuses any cell that it adds or removes.
+  set recovery_options [list -recover_power $eco_power_recovery -setup_margin $eco_power_setup_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_remap]
+  if {!$eco_power_vt_swap} {
+    lappend recovery_options -skip_vt_swap
+  }
+  if {!$eco_power_size_down} {
+    lappend recovery_options -skip_size_down
+  }
+  repair_timing {*}$recovery_options
+  unset_dont_use {HB*xp67_ASAP7*}
+  unset_dont_touch [get_cells $protected]
+  detailed_placement
+  global_connect
+  incr touched_total [eco_reroute $before]
+  eco_read_parasitics recovered
+
+  # Changes by class of the instance before the step
+  set counts [dict create]
+  foreach class $recovery_classes {
+    dict set counts $class {cells 0 resized 0 vt_swapped 0 added 0 removed 0}
+  }
+  set after_names [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set after_names $name 1
+    if {![dict exists $cell_class $name]} {
+      set row [dict get $counts data]
+      dict incr row added
+      dict set counts data $row
+      continue
+    }
+    set class [dict get $cell_class $name]
+    set row [dict get $counts $class]
+    dict incr row cells
+    lassign [eco_master_parts [dict get $cell_master $name]] old_base old_vt
+    lassign [eco_master_parts [[$inst getMaster] getName]] new_base new_vt
+    if {$old_base ne $new_base} {
+      dict incr row resized
+    }
+    if {$old_vt ne $new_vt} {
+      dict incr row vt_swapped
+    }
+    dict set counts $class $row
+  }
+  dict for {name class} $cell_class {
+    if {![dict exists $after_names $name]} {
+      set row [dict get $counts $class]
+      dict incr row removed
+      dict set counts $class $row
+    }
+  }
+
+  set report [open $stage_dir/power_changes.rpt w]
+  puts $report [format "setup_margin %.1f recover_power %s vt_swap %d size_down %d" $eco_power_setup_margin \
+    $eco_power_recovery $eco_power_vt_swap $eco_power_size_down]
+  puts $report [format "setup_before %.2f setup_after %.2f" $recovery_setup_before [sta::worst_slack -max]]
+  puts $report [format "%-18s %7s %7s %10s %6s %7s" class cells resized vt_swapped added removed]
+  set faults {}
+  foreach class $recovery_classes {
+    set row [dict get $counts $class]
+    puts $report [format "%-18s %7d %7d %10d %6d %7d" $class [dict get $row cells] [dict get $row resized] \
+      [dict get $row vt_swapped] [dict get $row added] [dict get $row removed]]
+    set changed [expr {[dict get $row resized] + [dict get $row vt_swapped] + [dict get $row added] + \
+      [dict get $row removed]}]
+    if {$class ne "data" && $changed > 0} {
+      lappend faults "$class: $changed changes"
+    }
+  }
+  if {[dict get $counts data added] + [dict get $counts data removed] > 0} {
+    lappend faults "data: cells added or removed"
+  }
+  close $report
+  if {[llength $faults] > 0} {
+    error "power recovery changed protected cells, see $stage_dir/power_changes.rpt:\n[join $faults "\n"]"
+  }
+
+  # ELECTRICAL CHECK
+  # Slew, capacitance and fanout on the wires extracted after the step
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/power_limits.rpt
+  set violators [dict create slew [sta::max_slew_violation_count] capacitance \
+    [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]]
+  set channel [open $stage_dir/power_limits.rpt a]
+  dict for {kind count} $violators {
+    puts $channel "$kind violators $count"
+  }
+  close $channel
+  if {[tcl::mathop::+ {*}[dict values $violators]] > 0} {
+    error "power recovery left limit violators ($violators), see $stage_dir/power_limits.rpt"
+  }
+}
+
 # REPAIR
 # Only ends that miss on extracted wires are repaired; an ECO that finds
 # nothing leaves the routed database as it is.

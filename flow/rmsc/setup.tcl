@@ -93,6 +93,25 @@ set eco_crossing_hold_margin 5.3
 set eco_macro_hold_margin 3.5
 set eco_port_hold_margin 6.4
 
+# Power recovery downsizes data cells, or moves them to a higher Vt, on the
+# extracted wires ahead of the hold repair, down to eco_power_setup_margin
+# at SS. The margin is sign-off's bar of 20 ps, plus the most that the flow
+# read setup better than sign-off on an endpoint it reads under 200 ps (make
+# setup-correlation on rmsc's and rmsc_1200's layouts of release 1.7, run
+# signoff-1.7: 8.03 ps from the input ports of rmsc_1200, while rmsc read
+# every such endpoint at least 4.5 ps worse than sign-off), rounded up to
+# 0.1 ps, plus a guard of 2.0 ps for paths that the recovery slows.
+# At this margin the router's recovery changed no cell on either grade, and
+# both layouts stayed byte for byte those of release 1.7. At 20 ps, below
+# what the correlation allows, it changed 1,216 data cells of rmsc (311 down,
+# 77 up, 828 to another Vt) for 0.05 mW in the streaming window, on the
+# flow's final parasitics. Both fall short of the 0.3 mW asked of a step, so
+# the step is left out.
+set eco_power_recovery 0                     ;# percent of the paths with slack, 0 leaves the step out
+set eco_power_size_down 1
+set eco_power_vt_swap 1
+set eco_power_setup_margin 30.1
+
 # TAPS
 set tap_distance 25.0
 set tap_master TAPCELL_ASAP7_75t_R
