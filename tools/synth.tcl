@@ -1,7 +1,7 @@
 # SETTINGS
 set units {rmsc_seq rmsc_lb rmsc_wrf rmsc_cls rmsc_ks rmsc_lane rmsc_out rmsc_regs}
 set settings [dict create top rmsc out build/rmsc/synth sdc constraints/rmsc_func.sdc \
-                          keep $units resets {rst_n aresetn} effort high threads 4 dont_use {} \
+                          keep $units resets {rst_n aresetn} effort high goal balanced tries 1 seed 0 figures {} threads 4 dont_use {} \
                           defines {} memory_views build/memory memories {}]
 set rtl_files {}
 foreach word $argv {
@@ -78,6 +78,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# figures=NAME,VALUE,... replace single figures of the layout estimate
+if {[dict get $settings figures] ne ""} {
+  set_layout_estimate -figures [split [dict get $settings figures] ,]
+}
+
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
 # Late paths carry a derate of 10%, twice the layout's, to leave the layout room for
@@ -89,7 +94,8 @@ set_timing_derate -late -net_delay 1.10
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # SYNTHESIS
-synthesize -effort [dict get $settings effort] -stages $out/stages
+synthesize -effort [dict get $settings effort] -goal [dict get $settings goal] -tries [dict get $settings tries] \
+  -seed [dict get $settings seed] -stages $out/stages
 
 # Reports are timed with the constraints' own derates
 set_timing_derate -late -cell_delay 1.05
