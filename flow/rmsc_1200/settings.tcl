@@ -7,8 +7,9 @@ set sdc_file constraints/rmsc_1200_func.sdc
 set sdc_by_mode {func constraints/rmsc_1200_func.sdc shift constraints/rmsc_1200_shift.sdc}
 
 # FLOORPLAN
-# The outline follows from this grade's own netlist by the same rule as rmsc's.
-unset die_frozen
+# The outline came from this grade's own netlist by the same rule as rmsc's,
+# and is held at release 1.7's die, as rmsc's is at its RTL freeze.
+set die_frozen {184.032 115.02}              ;# die width and height, um
 
 # POWER GRID
 # The grade's drop peaked at the line-buffer macros and in the band of rows

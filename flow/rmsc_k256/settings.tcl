@@ -7,10 +7,11 @@ set sdc_file constraints/rmsc_k256_func.sdc
 set sdc_by_mode {func constraints/rmsc_k256_func.sdc shift constraints/rmsc_k256_shift.sdc}
 
 # FLOORPLAN
-# The outline follows from this level's own netlist by the rule of rmsc's.
+# The outline came from this level's own netlist by the rule of rmsc's, and
+# is held at release 1.7's die, which is rmsc's.
 # Each lane's kernel store is one 256x256 macro, standing where the lane's
 # pair stood in rmsc, pins facing the lane.
-unset die_frozen
+set die_frozen {183.6 114.75}                ;# die width and height, um
 set kernel_macros 1
 set kernel_read_edge south                   ;# south: R0 and MY; north: MX and R180
 

@@ -7,12 +7,13 @@ set sdc_file constraints/rmsc_l1_func.sdc
 set sdc_by_mode {func constraints/rmsc_l1_func.sdc shift constraints/rmsc_l1_shift.sdc}
 
 # FLOORPLAN
-# The outline follows from this level's own netlist by the rule of rmsc's.
+# The outline came from this level's own netlist by the rule of rmsc's, and
+# is held at release 1.7's die.
 # The one kernel pair stands flush with the east edge facing west, with the
 # output stage beside it. West of the lanes, as lane 0's pair stands in
 # rmsc (kernel_side west), it left 40 ps less setup slack at placement,
 # 30% more wire and an 80% longer kernel bus.
-unset die_frozen
+set die_frozen {150.768 94.23}               ;# die width and height, um
 set kernel_pairs 1
 set kernel_side east                         ;# west or east
 
