@@ -338,6 +338,27 @@ utilization-check: $(START_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/final/rmsc.de
 	$(PYTHON) scripts/check_utilization.py --floorplan $(START_BUILD)/floorplan/rmsc.def \
 	  --final $(RMSC_BUILD)/final/rmsc.def --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MEMORY_LEFS))
 
+# The starting utilization alone, on the floorplan. Each patch in
+# tests/utilization damages a copy of the floorplan, which must fail.
+.PHONY: utilization-start utilization-start-check
+UTILIZATION_PATCHES := $(sort $(wildcard tests/utilization/*.patch))
+
+utilization-start: $(START_BUILD)/floorplan/rmsc.def
+	$(PYTHON) scripts/check_utilization.py --floorplan $< --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MEMORY_LEFS))
+
+utilization-start-check: $(START_BUILD)/floorplan/rmsc.def
+	@test -n "$(UTILIZATION_PATCHES)" || { echo "utilization-start-check: no patch to fail with"; false; }
+	@for patch in $(UTILIZATION_PATCHES); do \
+	  work=$(CHECK_DIR)/utilization/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work && cp $< $$work/ && patch -s -d $$work -p1 < $$patch || exit 1; \
+	  $(PYTHON) scripts/check_utilization.py --floorplan $$work/rmsc.def --platform $(PLATFORM_DIR) \
+	    $(addprefix --lef ,$(MEMORY_LEFS)) > $$work/check.log 2>&1; \
+	  if [ $$? -ne 1 ] || ! grep -q "^FAULT starting utilization" $$work/check.log; then \
+	    cat $$work/check.log; echo "utilization-start-check: no failure with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(grep '^FAULT' $$work/check.log)"; \
+	done
+	@echo "utilization-start-check: each damaged floorplan was refused"
+
 # HAND-OFF CHECKS
 # The views against the layout that they come from: the abstract's outline,
 # pin edges and supply layers, each timing model's port timing against the
@@ -449,6 +470,20 @@ view-memory-check: $(VIEW_DIR)/rmsc.v $(VIEW_DIR)/rmsc.spef $(VIEW_DIR)/rmsc_fun
 # the hold buffers by what they protect, and the clock skew of the scan
 # hops, for the run records. A report, not a check. TIMING_STAGE=cts reads
 # the tree stage's database on placement estimates instead of the final one.
+# PLACED PATHS
+# The lanes' front stage and the kernel reads into the coefficient registers
+# at SS on placement estimates, and the overflow of a global route alone.
+# PLACED_PATHS_DB names another placement, such as a copy of a release's.
+.PHONY: placed-paths
+PLACED_PATHS_DB ?= $(RMSC_BUILD)/place/rmsc.odb
+PLACED_PATHS_REPORT ?= $(CHECK_DIR)/placed_paths.rpt
+
+placed-paths: $(PLACED_PATHS_DB)
+	@mkdir -p $(dir $(PLACED_PATHS_REPORT))
+	@CHECK_DB=$< CHECK_REPORT=$(PLACED_PATHS_REPORT) $(FLOW_ENV) $(PNR) scripts/placed_paths.tcl \
+	  > $(PLACED_PATHS_REPORT:.rpt=.log) 2>&1 || { tail -n 12 $(PLACED_PATHS_REPORT:.rpt=.log); exit 1; }
+	@cat $(PLACED_PATHS_REPORT)
+
 .PHONY: timing-classes
 TIMING_STAGE ?= final
 TIMING_PREFIX := $(CHECK_DIR)/timing_$(if $(filter final,$(TIMING_STAGE)),,$(TIMING_STAGE)_)

@@ -118,7 +118,7 @@ def areas(design, sizes, blocks):
 def main():
     parser = argparse.ArgumentParser(description="Starting and final utilization against the outline.")
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--final", required=True)
+    parser.add_argument("--final", help="final DEF; without it the start alone is checked")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF of one of the level's memories")
     args = parser.parse_args()
@@ -126,7 +126,7 @@ def main():
     try:
         sizes, blocks = read_sizes(args.platform, args.lef)
         floorplan = read_def(args.floorplan)
-        final = read_def(args.final)
+        final = read_def(args.final) if args.final else None
     except (OSError, ValueError) as error:
         print(f"check_utilization: {error}")
         print("check_utilization: failed")
@@ -134,7 +134,7 @@ def main():
     faults = []
 
     core = core_of(floorplan)
-    if core != core_of(final) or floorplan["die"] != final["die"]:
+    if final and (core != core_of(final) or floorplan["die"] != final["die"]):
         faults.append(f"outline changed: core {core} to {core_of(final)}, die {floorplan['die']} to {final['die']}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
@@ -147,18 +147,19 @@ def main():
         faults.append(f"starting utilization {100 * start:.2f}% is not {100 * START_TARGET:.0f}% "
                       f"+- {100 * START_TOLERANCE:.0f}")
 
-    final_areas, final_unknown = areas(final, sizes, blocks)
-    unknown |= final_unknown
-    final_cells = final_areas["cells"]
-    end = (final_cells + final_areas["taps"] + final_areas["macros"]) / core_area
-    total = end + (final_areas["spares"] + final_areas["decap"]) / core_area
-    print(f"final: cells {final_cells:.1f} um2, taps {final_areas['taps']:.1f} um2, "
-          f"macros {final_areas['macros']:.1f} um2, utilization {100 * end:.2f}% (at most {100 * FINAL_LIMIT:.0f}%)")
-    print(f"final with spares {final_areas['spares']:.1f} um2 and decap {final_areas['decap']:.1f} um2: "
-          f"utilization {100 * total:.2f}%")
-    print(f"cell area grew {100 * (final_cells / cells - 1):.1f}% from the floorplan")
-    if end > FINAL_LIMIT:
-        faults.append(f"final utilization {100 * end:.2f}% is over {100 * FINAL_LIMIT:.0f}%")
+    if final:
+        final_areas, final_unknown = areas(final, sizes, blocks)
+        unknown |= final_unknown
+        final_cells = final_areas["cells"]
+        end = (final_cells + final_areas["taps"] + final_areas["macros"]) / core_area
+        total = end + (final_areas["spares"] + final_areas["decap"]) / core_area
+        print(f"final: cells {final_cells:.1f} um2, taps {final_areas['taps']:.1f} um2, "
+              f"macros {final_areas['macros']:.1f} um2, utilization {100 * end:.2f}% (at most {100 * FINAL_LIMIT:.0f}%)")
+        print(f"final with spares {final_areas['spares']:.1f} um2 and decap {final_areas['decap']:.1f} um2: "
+              f"utilization {100 * total:.2f}%")
+        print(f"cell area grew {100 * (final_cells / cells - 1):.1f}% from the floorplan")
+        if end > FINAL_LIMIT:
+            faults.append(f"final utilization {100 * end:.2f}% is over {100 * FINAL_LIMIT:.0f}%")
     if unknown:
         faults.append(f"masters without a LEF size: {' '.join(sorted(unknown)[:5])}")
 
