@@ -13,9 +13,18 @@ out=$5
 from_ps=$6
 shift 6
 
-# START rtl runs the RTL and dumps a value trace of the whole design to OUT
+# SIM_THREADS caps the simulator's threads a run, build included (4 unless set)
+threads=${SIM_THREADS:-4}
+
+# START rtl runs the RTL and dumps a value trace of the whole design to OUT,
+# with its unpacked arrays where TRACE_ARRAYS is 1
 if [ "$start" = rtl ]; then
-  exec poppy sim --threads 4 -f "$file_list" --top "$top" --seed 1 -vcd "$out" "$@"
+  arrays=()
+  if [ "${TRACE_ARRAYS:-0}" = 1 ]; then
+    arrays=(+vcd_arrays)
+  fi
+  exec poppy sim --threads "$threads" --build-threads "$threads" -f "$file_list" --top "$top" --seed 1 \
+    -vcd "$out" "${arrays[@]}" "$@"
 fi
 
 # Otherwise the netlist runs in two states from a drawn start, as in
@@ -30,6 +39,6 @@ case $from_ps in
   ''|*[!0-9]*) echo "tools/netlist_activity.sh: FROM_PS must be a whole number of ps, not $from_ps" >&2; exit 2 ;;
 esac
 
-exec poppy sim --threads 4 -nospecify -f "$file_list" --top "$top" --seed 1 \
+exec poppy sim --threads "$threads" --build-threads "$threads" -nospecify -f "$file_list" --top "$top" --seed 1 \
   --two-state="$state" --two-state-module "$netlist_top" \
   --activity "$out" --activity-scope "$top.dut" --activity-from "$from_ps" "$@"
