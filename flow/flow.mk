@@ -639,9 +639,52 @@ POWER_LAYOUT ?= $(RMSC_BUILD)
 POWER_SPEF ?= build/signoff/$(FLOW_LEVEL)/parasitics/TT.spef
 POWER_DIR ?= $(RMSC_BUILD)/power-windows
 POWER_SIGNOFF ?= $(wildcard build/signoff/$(FLOW_LEVEL)/report.json)
+# A layout of another release is simulated with that release's RTL (a checkout of it)
+POWER_SOURCES ?= $(CURDIR)
 
 .PHONY: power-windows
 power-windows:
 	NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) $(FLOW_MEMORY_ENV) \
 	  $(PYTHON) scripts/power_windows.py --level $(FLOW_LEVEL) --layout $(POWER_LAYOUT) \
-	  --spef $(POWER_SPEF) --work $(POWER_DIR) $(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF))
+	  --spef $(POWER_SPEF) --work $(POWER_DIR) --sources $(POWER_SOURCES) \
+	  $(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF))
+
+# POWER STUDY
+# Kernel hold and register groups clocked with no change, over the streaming
+# window of a power-by-window run that is already in POWER_DIR
+POWER_STUDY_DIR ?= $(POWER_DIR)/study
+
+.PHONY: power-study
+power-study:
+	NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) $(PYTHON) scripts/power_study.py --level $(FLOW_LEVEL) \
+	  --layout $(POWER_LAYOUT) --power $(POWER_DIR) --work $(POWER_STUDY_DIR) --sources $(POWER_SOURCES)
+
+# Each patch in tests/power_study breaks the model's reads, so the study of a
+# two-lane level must fail with it
+POWER_STUDY_PATCHES := $(sort $(wildcard tests/power_study/*.patch))
+POWER_STUDY_COPY := scripts/power_study.py scripts/power_windows.py scripts/netlist_case.py scripts/scan_shift.py \
+  $(wildcard model/*.py)
+
+.PHONY: power-study-patches
+power-study-patches:
+	@test -n "$(POWER_STUDY_PATCHES)" || { echo "power study: no patch to fail with"; false; }
+	@for patch in $(POWER_STUDY_PATCHES); do \
+	  work=$(POWER_STUDY_DIR)-patches/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work && cp --parents $(POWER_STUDY_COPY) $$work/ \
+	    && patch -s -d $$work -p1 < $$patch || exit 1; \
+	  NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) $(PYTHON) $$work/scripts/power_study.py --level $(FLOW_LEVEL) \
+	    --layout $(POWER_LAYOUT) --power $(POWER_DIR) --work $$work/study --sources $(abspath $(POWER_SOURCES)) \
+	    > $$work/study.log 2>&1; \
+	  if ! grep -q "^POWER STUDY FAIL" $$work/study.log; then \
+	    tail -n 5 $$work/study.log; echo "power study did not fail with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(grep -m 1 '^POWER STUDY FAIL' $$work/study.log)"; \
+	done
+	@echo "power study failed as it should with each patch"
+
+# Net gains of every level's study against the aim
+POWER_STUDIES ?= $(wildcard build/power/*/study/power_study.json)
+POWER_GAINS ?= build/power/gains.md
+
+.PHONY: power-gains
+power-gains:
+	$(PYTHON) scripts/power_study.py --combine $(POWER_STUDIES) --out $(POWER_GAINS)

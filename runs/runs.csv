@@ -79,3 +79,4 @@ signoff-l1-4,2026-12-21,123bc00,signoff,60.4,0.0,4.6,0,0,n/a,58.2,rmsc_l1 as sig
 signoff-k256-3,2026-12-21,123bc00,signoff,31.2,0.0,4.8,0,0,4794.3,58.0,rmsc_k256 as signoff-10 without route_hold_margin: 155 hold buffers (47 94 0 14); SLVT 5.0%; 42.58 mW; IR 0.95/0.84%; lead 46.7-51.6 ps
 release-1.7,2026-12-21,6b8962c+41b1c43,signoff,43.8,0.0,3.8,0,0,n/a,n/a,clean checkouts two side by side: make signoff RELEASE=1 for rmsc and rmsc_1200 (6b8962c) and rmsc_l1 and rmsc_k256 (41b1c43) all SIGNOFF PASS with record 17 of 17 and every own check; every level's seven files equal to its committed digests; 38/39/30/36 min; WNS and hold columns are rmsc's
 ci-1.7,2026-12-21,f46ee5b,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 49 passed 0 failed in 14.6 min beside two release sign-offs; every level's synthesized netlist and placed DEF equal to the committed digests
+power-1.8,2026-12-21,f67ff66,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release 1.7 layouts at TT on sign-off parasitics (47.72/58.31/27.72/42.58 mW streaming); net gains rmsc/rmsc_1200: kernel hold 0.355/0.327; gates 0.130/0.155 (best 0.020/0.024); ECO recovery 0.00; sum 0.485/0.482 of 1.909/2.332 mW needed; kernel hold -0.330 at rmsc_k256

@@ -373,7 +373,10 @@ abstract against release 1.2). `make digests DIGEST_RUN=name` renews a
 level's digests from its build, in the landing that changes its layout on
 purpose, with a run record that gives the cause. `make signoff RECORD=1` renews the level's rows of
 `runs/signoff.csv`, and `RELEASE=1` adds the release bars. `make
-power-windows` reports power by window, `make release-equiv
+power-windows` reports power by window (`POWER_SOURCES` names a checkout
+of an older release whose layout it measures), `make power-study` and `make
+power-gains` what the candidates of release 1.8 recover of it
+(`runs/power-1.8.rst`), `make release-equiv
 RELEASED_LAYOUT=...` proves the RTL against a released level's netlists,
 `make wrf-report RUN_NAME=...`, `make timing-classes` (with
 `TIMING_STAGE=cts` for the tree stage), `make memory-paths` (paths into
