@@ -114,7 +114,9 @@ activity on the release 1.7 netlist:
   with one load and its scan hop (0.618 fJ);
 - selects: their output toggles, which are the coefficient changes
   (606,223), at AO221x1's internal energy an output toggle plus one load
-  (1.036 fJ), because the layouts hold few AO22 cells;
+  (1.036 fJ), because the layouts hold few AO22 cells (the five AO22x1 of
+  ``rmsc`` draw 0.348 fJ of internal energy a toggle against AO221x1's
+  0.417 fJ, so the selects stand about 0.014 mW high);
 - tags: 18 flops a lane clocked in every cycle at the coefficient flop's
   clock-pin energy (the 14 tag bits are gated, so this is high);
 - clock gates: three ICGx1 a lane clocked in every cycle, at the most that
