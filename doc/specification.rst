@@ -1664,6 +1664,91 @@ old allowance of 7 ps had left about 3 ps of extra hold. The record of
 release 1.7's sign-off runs gives every figure by level.
 
 
+Release 1.8: streaming power
+----------------------------
+
+Release 1.7 streams at 47.72 mW in ``rmsc`` and 58.31 mW in ``rmsc_1200``
+over the steady phase of the full-width frame at TT (runs ``signoff-10``
+and ``signoff-1200-9``). Release 1.8 aimed at 4% less, 45.81 and 55.98 mW,
+from three candidates. We measured each on release 1.7's layouts before
+any RTL change (run ``power-1.8``) and laid the largest out in full (run
+``hold-1.8``). None reaches the aim, and each falls under the rule that a
+step must gain 0.3 mW at both grades, so release 1.8 keeps release 1.7's
+RTL, netlists and layouts.
+
+=================================  ==================  ==================  ====================
+Candidate                          ``rmsc``            ``rmsc_1200``       Outcome
+=================================  ==================  ==================  ====================
+kernel hold, study                 +0.355 mW           +0.327 mW           not made
+kernel hold, full layout           -0.30 mW            +0.41 mW (grown     not made
+                                                       die)
+clock gates on idle registers      +0.130 mW (all)     +0.155 mW (all)     left out
+ECO power recovery at its margin   0.00 mW             0.00 mW             left out
+=================================  ==================  ==================  ====================
+
+Kernel hold
+~~~~~~~~~~~
+
+A lane's column phase, bit 6 of the class, alternates from one pair to
+the next, because the phase of column ``c`` is ``(c >> 1 ^ c) & 1`` and
+the lanes take a pair's two pixels. A class therefore never repeats on
+the next read of a lane, but it does repeat two pairs back. The hold keeps
+the latest class of each phase with its kernel, one on the macro outputs
+and one in a held register of 200 bits, with the tags written on the edge
+that reads the macros. A read of a kept class would take the kept
+coefficients through a select ahead of the coefficient register and clock
+no macro. The reference model counts these hits (``KernelHold``: two slots
+a lane, cleared by every kernel access and by the core reset).
+
+The hit rate depends on the image. Over the workload frame, by the
+frame's bands:
+
+=======  =============  ==============  =============  ==============
+Style    frame, 2 lanes window, 2 lanes frame, 1 lane  window, 1 lane
+=======  =============  ==============  =============  ==============
+texture  21.2%          10.9%           20.3%          10.4%
+lines    20.2%          11.9%           23.9%          16.2%
+flat     19.9%          11.3%           25.8%          17.3%
+noise    22.7%          13.5%           22.0%          13.2%
+all      21.2%          12.3%           22.9%          14.5%
+=======  =============  ==============  =============  ==============
+
+The first two and the last two output rows hit 37% to 41% of their reads,
+because the edge rule mirrors rows there, and the streaming window holds
+none of them. The workload frame has no ramp band, so these figures say
+nothing of smooth gradients, where classes could repeat far more often.
+
+The hold adds 218 flops and about 420 cells a lane, 226 to 242 um2 of
+scan-counted cells at the two-lane levels. On the frozen dies ``rmsc``
+would start at 57.25%, ``rmsc_1200`` at 57.08% and ``rmsc_k256`` at 57.12%,
+outside the outline's band of 56% plus one point, and synthesis's own area
+recovery gives back 7 to 14 um2 (run ``synth-1.8``). On ``rmsc``'s layout
+the select pulls the coefficient registers toward the macros, the lanes'
+front stage falls from +43.4 to -13.3 ps at placement, and the repair's
+setup buffers cost 0.66 mW. The hold is therefore not made.
+
+Power recovery in the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage can downsize and swap the threshold voltage of data cells
+on the extracted wires before its hold repair (``eco_power_recovery``).
+Hold, clock, macro gate, trim and balance buffers, scan and spare cells
+and the electrical repair's buffers are kept out, every change is listed
+by class, and the stage stops on a change outside the data cells. Its
+setup margin is sign-off's bar of 20 ps plus the largest amount by which
+the flow reads an endpoint better than sign-off (8.03 ps, ``rmsc_1200``'s
+pixel inputs, ``make setup-correlation``) plus a guard of 2.0 ps, so
+30.1 ps. At that margin no cell changes on ``rmsc`` or ``rmsc_1200``, and
+at 20 ps 1,216 cells change for 0.047 mW, so the step is left out.
+
+Clock gates
+~~~~~~~~~~~
+
+From the window's activity, no register group that is clocked while every
+bit holds its value draws more than 0.024 mW at either grade (the
+sequencer's credit counters), and gates on every such group would gain
+0.13 to 0.16 mW net. None is added.
+
 RTL freeze
 ----------
 
@@ -1770,3 +1855,13 @@ No RTL line changed, and every level's synthesized netlist is release
 1.6's byte for byte (committed digests). The flow library, the tree and
 ECO stages and ``rmsc_1200``'s and ``rmsc_k256``'s settings changed
 (section Wire estimates and the clock trees), so every layout is new.
+
+Changes in release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+No RTL line changed, and every level's synthesized netlist and layout is
+release 1.7's byte for byte (committed digests). The kernel hold was
+evaluated and not made (section Release 1.8: streaming power). The
+derivatives' dies are now held by their settings at release 1.7's
+outlines, as ``rmsc``'s is, so that a larger netlist raises the starting
+utilization instead of the die.
