@@ -496,3 +496,7 @@ endif
 	@$(call ci_step,equiv$(STEP),place$(STEP),$(MAKE) --no-print-directory equiv)
 	@$(call ci_step,floorplan-check$(STEP),place$(STEP),$(MAKE) --no-print-directory floorplan-check)
 	@$(call ci_step,scan-check$(STEP),place$(STEP),$(MAKE) --no-print-directory scan-check)
+	@$(call ci_step,utilization-start$(STEP),place$(STEP),$(MAKE) --no-print-directory utilization-start)
+ifeq ($(LEVEL),rmsc_l1)
+	@$(call ci_step,utilization-start-check,place$(STEP),$(MAKE) --no-print-directory utilization-start-check)
+endif
