@@ -16,8 +16,9 @@ derivative ``rmsc_l1``) gave D1 to D5, the plan of release 1.5 (the
 memories timed at the corners on derived views) gave M1 to M4, and the plan
 of release 1.6 (the derivative ``rmsc_k256``, each lane's kernel store in
 one 256x256 memory) gave K1 and K2, and the plan of release 1.7 (the
-flow's wire estimates against extraction) gave W1 to W5. The last column
-says where each test or run stands.
+flow's wire estimates against extraction) gave W1 to W5, and the plan of
+release 1.8 (streaming power) gave H1 to H5. The last column says where
+each test or run stands.
 
 .. list-table::
    :header-rows: 1
@@ -674,3 +675,85 @@ says where each test or run stands.
        used build tree, and an unchanged one nothing (run ``wires-1.7``);
        the router's hooks joined the stages' inputs; run ``release-1.7``
        rebuilt every level equal to its committed digests
+   * - H1
+     - The one-lane level takes the wrong kernel: ``rmsc_l1`` reads the
+       right pixel of a pair and the left pixel of the next in the same
+       phase on consecutive edges, so with Y at column 4k-2, X at 4k+1 and
+       Y at 4k+2 a tag written with the coefficients still says Y when the
+       read of 4k+2 is decided, and it takes X's coefficients.
+     - high
+     - A kept class's tag and valid bit are written on the edge that reads
+       the macros, from the read address.
+     - The Y, X, Y pattern on ``rmsc_l1`` and the grades, an assertion
+       that every hit takes the class last read into the held
+       coefficients, the one-lane vector set on RTL and netlists.
+     - passed on the evaluated hold's RTL at all four levels, where a copy
+       with the tag written with the data failed (two assertion errors and
+       a wrong beat); the hold is not made, so the tests are not in the
+       release (run ``hold-1.8``)
+   * - H2
+     - A select after the coefficient registers sits on the lanes' front
+       stage, whose AO22 and 200-cell select fan-out would take it below
+       the setup floor and spend SLVT and power in repair.
+     - high
+     - The lanes' front stage stays untouched; any select stands before
+       the coefficient register, on the path out of the memories.
+     - Front-stage and memory-out slack at SS on the new placements of
+       ``rmsc`` and ``rmsc_1200``, the SLVT share and the lanes' power
+       against release 1.7.
+     - failing for the hold, which is therefore not made: with the select
+       ahead of the register the placement still pulls the coefficient
+       registers toward the macros, front stage +43.4 to -13.3 ps
+       (``rmsc``) and +2.8 to -1.4 ps (``rmsc_1200``), memory out +547.4
+       to +457.1 and +382.6 to +291.1 ps (run ``synth-1.8``); on the full
+       layout of ``rmsc`` SLVT 4.6 to 6.5%, lanes' power -0.03 mW, setup
+       buffers +0.66 mW (run ``hold-1.8``)
+   * - H3
+     - The added cells break the starting-utilization check on the frozen
+       die: ``rmsc`` starts at 56.11% with 176 um2 of room, and the hold
+       adds about 211 um2.
+     - high
+     - Synthesis recovers area on paths with spare setup until every
+       level's start falls in its band; a structure that fits no band is
+       not made.
+     - ``make floorplan`` and ``make utilization-start`` on each level's
+       new netlist before layout, with the added and recovered area.
+     - failing for the hold, which is not made: starts of 57.25, 57.08,
+       56.87 and 57.12% (``rmsc``, ``rmsc_1200``, ``rmsc_l1``,
+       ``rmsc_k256``) after 226, 237, 121 and 242 um2 added, and the best
+       setting recovers 7.1, 11.0, 23.0 and 13.9 um2 (run ``synth-1.8``);
+       the derivatives' dies are now held by their settings, and CI runs
+       the start check at every level
+   * - H4
+     - The aim rested on steps without a figure: at 21.2% hits the held
+       kernels save at most 2.28 mW at ``rmsc`` before their own power,
+       and clock gating and flow recovery had no estimate.
+     - medium
+     - The study gives each step's net gain at both grades and the sum
+       against the aim before any RTL lands; the 0.3 mW rule applies at
+       each grade.
+     - The study's table by step and grade, and each change's window
+       figures.
+     - done, aim missed: the window hits 12.3% of its reads, not 21.2%;
+       net gains 0.355 / 0.327 mW (hold), 0.130 / 0.155 (every gate),
+       0.00 (ECO recovery), 0.485 / 0.482 mW in all against 1.909 / 2.332
+       (run ``power-1.8``); the hold measured on ``rmsc``'s full layout
+       loses 0.30 mW (run ``hold-1.8``); the aim stays listed
+   * - H5
+     - Buffer removal in the ECO stage would take out hold and
+       electrical-repair buffers, which sit on the paths with the most
+       setup to spare.
+     - high
+     - Downsizing and Vt swap of data cells only, every other class under
+       ``set_dont_touch``, an electrical check after it, the margin from
+       the setup correlation plus a guard.
+     - The ECO stage's change report by class, hold buffers by class
+       against release 1.7, sign-off's electrical check, hold at FF at
+       least +1.0 ps.
+     - done and left out: at the 30.1 ps margin (20 ps bar, 8.03 ps worst
+       flow-to-sign-off gap, 2.0 ps guard) no cell changes on ``rmsc`` or
+       ``rmsc_1200``; at 20 ps 1,216 data cells and none of another class
+       change for 0.047 mW (``eco/power_changes.rpt``); the step gains
+       under 0.3 mW, so ``eco_power_recovery`` is 0 and the layouts, hold
+       buffers and electrical figures are release 1.7's (run
+       ``release-1.8``)

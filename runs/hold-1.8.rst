@@ -37,6 +37,12 @@ edges a kernel macro, window          3069 to 2699    3069 to 2699    6138 to 52
 
 (*) on a grown die, see above.
 
+The flow's own figures of the same layouts (``final/summary.rpt``, ``make
+vt-check``): setup at SS +50.46 ps in ``rmsc`` (release 1.7's layout
++34.41 on the same reading), +30.02 in ``rmsc_1200`` (+18.89) and +39.49
+in ``rmsc_l1``, hold at FF +4.31 to +4.39 ps, SLVT 6.5% of cells in
+``rmsc`` (4.6%) and 17.2% in ``rmsc_1200`` (19.2%).
+
 The macro edges agree with the model. Lane 0 saves 370 edges and lane 1
 382, the 752 hits that the model counts over the window's 6,138 reads, and
 ``rmsc_l1``'s one lane saves the model's 889. The saving is what the study
