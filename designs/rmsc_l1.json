@@ -98,6 +98,7 @@
     "documents": []
   },
   "defines": [
-    "RMSC_LANES=1"
+    "RMSC_LANES=1",
+    "RMSC_KERNEL_HOLD=1"
   ]
 }
