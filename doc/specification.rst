@@ -1671,36 +1671,56 @@ Release 1.7 streams at 47.72 mW in ``rmsc`` and 58.31 mW in ``rmsc_1200``
 over the steady phase of the full-width frame at TT (runs ``signoff-10``
 and ``signoff-1200-9``). Release 1.8 aimed at 4% less, 45.81 and 55.98 mW,
 from three candidates. We measured each on release 1.7's layouts before
-any RTL change (run ``power-1.8``) and laid the largest out in full (run
-``hold-1.8``). None reaches the aim, and each falls under the rule that a
-step must gain 0.3 mW at both grades, so release 1.8 keeps release 1.7's
-RTL, netlists and layouts.
+any RTL change (run ``power-1.8``) and laid the largest, the kernel hold,
+out in full (run ``hold-1.8``). None reaches the aim at the grades, where
+each falls under the rule that a step must gain 0.3 mW at both. The
+kernel hold is made at ``rmsc_l1`` alone, where it gains 0.48 mW, and the
+two-lane levels keep release 1.7's netlists and layouts.
 
-=================================  ==================  ==================  ====================
-Candidate                          ``rmsc``            ``rmsc_1200``       Outcome
-=================================  ==================  ==================  ====================
-kernel hold, study                 +0.355 mW           +0.327 mW           not made
-kernel hold, full layout           -0.30 mW            +0.41 mW (grown     not made
-                                                       die)
-clock gates on idle registers      +0.130 mW (all)     +0.155 mW (all)     left out
-ECO power recovery at its margin   0.00 mW             0.00 mW             left out
-=================================  ==================  ==================  ====================
+=================================  ==============  ===============  ==============  ===================
+Candidate                          ``rmsc``        ``rmsc_1200``    ``rmsc_l1``     Outcome
+=================================  ==============  ===============  ==============  ===================
+kernel hold, study                 +0.355 mW       +0.327 mW        +0.442 mW       see below
+kernel hold, full layout           -0.30 mW        +0.41 mW (grown  +0.48 mW        made at ``rmsc_l1``
+                                                   die)
+clock gates on idle registers      +0.130 mW       +0.155 mW        +0.135 mW       left out
+ECO power recovery at its margin   0.00 mW         0.00 mW          not run         left out
+=================================  ==============  ===============  ==============  ===================
 
 Kernel hold
 ~~~~~~~~~~~
 
 A lane's column phase, bit 6 of the class, alternates from one pair to
-the next, because the phase of column ``c`` is ``(c >> 1 ^ c) & 1`` and
-the lanes take a pair's two pixels. A class therefore never repeats on
-the next read of a lane, but it does repeat two pairs back. The hold keeps
-the latest class of each phase with its kernel, one on the macro outputs
-and one in a held register of 200 bits, with the tags written on the edge
-that reads the macros. A read of a kept class would take the kept
-coefficients through a select ahead of the coefficient register and clock
-no macro. The reference model counts these hits (``KernelHold``: two slots
-a lane, cleared by every kernel access and by the core reset).
+the next in the two-lane design, because the phase of column ``c`` is
+``(c >> 1 ^ c) & 1`` and the lanes take a pair's two pixels. A class never
+repeats on a lane's next read there, but it does repeat two pairs back.
+The one lane of ``rmsc_l1`` reads a pair's two classes on consecutive
+edges, phases 0, 1, 1, 0 along a row. Where the level's design file
+defines ``RMSC_KERNEL_HOLD`` (``rmsc_l1``), each kernel store keeps the
+latest class of each phase with its kernel, one on the macro outputs and
+one in a held register of 200 bits. A read of a kept class is a hit. It
+takes the kept coefficients through a select ahead of the coefficient
+register, and the macros' chip enable stays low, so they see no clock
+edge in that cycle.
 
-The hit rate depends on the image. Over the workload frame, by the
+- The outputs, their cycles and the 10-cycle bound are unchanged, and
+  the lane's front stage (the coefficient register into the partial
+  products) is the same.
+- A kept class's tag and valid bit are written on the edge that reads the
+  macros, from the read address, and its coefficients arrive one edge
+  later. A tag written with the coefficients would let the next read of
+  ``rmsc_l1``, one edge later in the same phase, hit on the class before
+  and take the new coefficients.
+- Every kernel access (a write or a read-back word) forgets the kept
+  classes, because a write changes a kernel and a read-back changes the
+  macro outputs. The core reset forgets them too. The AXI reset never
+  reaches the core and keeps them.
+- The held register and the tags are scanned. After scan the block is
+  reset before function, which forgets them.
+
+The reference model counts the hits (``KernelHold``: two slots a lane,
+cleared by every kernel access and by the core reset) at every level, and
+the hit rate depends on the image. Over the workload frame, by the
 frame's bands:
 
 =======  =============  ==============  =============  ==============
@@ -1717,15 +1737,19 @@ The first two and the last two output rows hit 37% to 41% of their reads,
 because the edge rule mirrors rows there, and the streaming window holds
 none of them. The workload frame has no ramp band, so these figures say
 nothing of smooth gradients, where classes could repeat far more often.
+Each hit saves two macro edges of 2.69 pJ, so ``rmsc_l1``'s streaming
+power falls by about 0.54 mW for every 10% of its reads that hit, before
+the held register's own power.
 
-The hold adds 218 flops and about 420 cells a lane, 226 to 242 um2 of
-scan-counted cells at the two-lane levels. On the frozen dies ``rmsc``
-would start at 57.25%, ``rmsc_1200`` at 57.08% and ``rmsc_k256`` at 57.12%,
+At the two-lane levels the hold adds 218 flops and about 420 cells a lane,
+226 to 242 um2 of scan-counted cells. On the frozen dies ``rmsc`` would
+start at 57.25%, ``rmsc_1200`` at 57.08% and ``rmsc_k256`` at 57.12%,
 outside the outline's band of 56% plus one point, and synthesis's own area
 recovery gives back 7 to 14 um2 (run ``synth-1.8``). On ``rmsc``'s layout
 the select pulls the coefficient registers toward the macros, the lanes'
 front stage falls from +43.4 to -13.3 ps at placement, and the repair's
-setup buffers cost 0.66 mW. The hold is therefore not made.
+setup buffers cost 0.66 mW. The hold is therefore not made there.
+``rmsc_l1``'s hold adds 121 um2 and starts at 56.87%.
 
 Power recovery in the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1859,9 +1883,10 @@ ECO stages and ``rmsc_1200``'s and ``rmsc_k256``'s settings changed
 Changes in release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~
 
-No RTL line changed, and every level's synthesized netlist and layout is
-release 1.7's byte for byte (committed digests). The kernel hold was
-evaluated and not made (section Release 1.8: streaming power). The
-derivatives' dies are now held by their settings at release 1.7's
-outlines, as ``rmsc``'s is, so that a larger netlist raises the starting
-utilization instead of the die.
+The kernel store takes the define ``RMSC_KERNEL_HOLD``, which only
+``rmsc_l1``'s design file sets (section Release 1.8: streaming power).
+Without it the synthesized netlists of ``rmsc``, ``rmsc_1200`` and
+``rmsc_k256`` are release 1.7's byte for byte, and so are their layouts
+(committed digests). The derivatives' dies are now held by their settings
+at release 1.7's outlines, as ``rmsc``'s is, so that a larger netlist
+raises the starting utilization instead of the die.

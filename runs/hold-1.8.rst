@@ -1,46 +1,47 @@
-hold-1.8: the kernel hold laid out, and why it is not made
-==========================================================
+hold-1.8: the kernel hold laid out, made at rmsc_l1 alone
+========================================================
 
 The kernel hold keeps, in each lane's kernel store, the latest class of
 each column phase with its kernel: one kernel on the macro outputs and one
 in a held register of 200 bits, with a select ahead of the lane's
 coefficient register. A read of a kept class clocks no macro. We laid the
 RTL change (``hold-1.8/kernel_hold.patch``, applied to release 1.7's
-kernel store) out in full on ``rmsc``, ``rmsc_1200`` and ``rmsc_l1`` with
-``make gds``, extracted each layout with the sign-off command's
-``--only parasitics``, and ran ``make power-windows`` on the TT parasitics,
-as release 1.7's figures were made (run ``power-1.8``). The generated
-window tables stand beside this record (``hold-1.8/<level>-power.md``).
+kernel store) out in full with ``make gds``, extracted each layout with
+the sign-off command's ``--only parasitics``, and ran ``make
+power-windows`` on the TT parasitics, as release 1.7's figures were made
+(run ``power-1.8``). The generated window tables stand beside this record
+(``hold-1.8/<level>-power.md``).
 
-Only ``rmsc``'s layout stands on its frozen die. The checkout that laid
-out the other two did not yet hold the derivatives' outlines, so the flow
-grew ``rmsc_1200``'s die to 185.76 x 116.10 um (1.9% over its frozen
-21,167 um2) and ``rmsc_l1``'s to 152.064 x 95.04 um (1.7% over). Their
-figures are estimates for a die that the hold may not have.
+``rmsc`` and ``rmsc_l1`` were laid out on their frozen dies. The first
+layouts of ``rmsc_1200`` and ``rmsc_l1`` came from a checkout that did not
+yet hold the derivatives' outlines, so the flow grew ``rmsc_1200``'s die to
+185.76 x 116.10 um (1.9% over its frozen 21,167 um2) and ``rmsc_l1``'s to
+152.064 x 95.04 um (1.7% over). Those two stand as estimates
+(``*-grown-power.md``); ``rmsc_l1`` was laid out again on its frozen die.
 
 Streaming window
 ----------------
 
 ====================================  ==============  ==============  ==============
-mW, release 1.7 to the hold           rmsc            rmsc_1200 (*)   rmsc_l1 (*)
+mW, release 1.7 to the hold           rmsc            rmsc_1200 (*)   rmsc_l1
 ====================================  ==============  ==============  ==============
-total                                 47.72 to 48.02  58.31 to 57.90  27.72 to 27.23
+total                                 47.72 to 48.02  58.31 to 57.90  27.72 to 27.24
 kernel stores' clock pins             -1.307          -1.568          -0.773
-registers                             +0.543          +0.691          +0.196
-of which register clock pins          +0.457          +0.433          +0.123
-setup buffers                         +0.659          +0.137          +0.022
-clock tree and gates                  +0.079          -0.071          -0.070
-idle window total                     14.96 to 15.10  17.88 to 17.96  10.82 to 10.74
+registers                             +0.543          +0.691          +0.210
+of which register clock pins          +0.457          +0.433          +0.126
+setup buffers                         +0.659          +0.137          +0.043
+clock tree and gates                  +0.079          -0.071          -0.079
+idle window total                     14.96 to 15.10  17.88 to 17.96  10.82 to 10.80
 edges a kernel macro, window          3069 to 2699    3069 to 2699    6138 to 5249
                                       and 2687        and 2687
 ====================================  ==============  ==============  ==============
 
-(*) on a grown die, see above.
+(*) on a grown die, see above. On the grown die ``rmsc_l1`` gave 27.23 mW.
 
 The flow's own figures of the same layouts (``final/summary.rpt``, ``make
 vt-check``): setup at SS +50.46 ps in ``rmsc`` (release 1.7's layout
-+34.41 on the same reading), +30.02 in ``rmsc_1200`` (+18.89) and +39.49
-in ``rmsc_l1``, hold at FF +4.31 to +4.39 ps, SLVT 6.5% of cells in
++34.41 on the same reading), +30.02 in ``rmsc_1200`` (+18.89) and +65.14
+in ``rmsc_l1``, hold at FF +4.34, +4.39 and +5.08 ps, SLVT 6.5% of cells in
 ``rmsc`` (4.6%) and 17.2% in ``rmsc_1200`` (19.2%).
 
 The macro edges agree with the model. Lane 0 saves 370 edges and lane 1
@@ -49,16 +50,18 @@ The macro edges agree with the model. Lane 0 saves 370 edges and lane 1
 foretold (1.318, 1.581 and 0.779 mW against 1.307, 1.568 and 0.773
 measured).
 
-The cost is larger. On ``rmsc``'s frozen die the setup buffers rose by
-0.66 mW. The lane's coefficient register now takes its input from the
-select, which sits with the held register beside the kernel macros, and
-the placement pulls the register away from the partial products. The
-lane's front stage, which had +43.4 ps at placement, came to -13.3 ps (run
-``synth-1.8``, ``make placed-paths``), and the repair bought it back with
-buffers. The held register is loaded on 89% of the misses, so its clock
-pins and data draw about 0.5 mW at 1.0 GHz. Idle power rose by 0.14 mW in
-``rmsc``, from the three added clock gates a lane, whose clock pins are
-never shut.
+The cost is larger at the two-lane levels. On ``rmsc``'s frozen die the
+setup buffers rose by 0.66 mW. The lane's coefficient register now takes
+its input from the select, which sits with the held register beside the
+kernel macros, and the placement pulls the register away from the partial
+products. The lane's front stage, which had +43.4 ps at placement, came to
+-13.3 ps (run ``synth-1.8``, ``make placed-paths``), and the repair bought
+it back with buffers. The held register is loaded on 89% of the misses, so
+its clock pins and data draw about 0.5 mW at 1.0 GHz. Idle power rose by
+0.14 mW in ``rmsc``, from the three added clock gates a lane, whose clock
+pins are never shut. ``rmsc_l1`` has one lane at half the rate, its held
+register is loaded on 2,965 of the window's 6,138 cycles, and its setup
+buffers rose by 0.04 mW only.
 
 Starting utilization
 --------------------
@@ -69,33 +72,30 @@ and 121 um2 at ``rmsc_l1`` (run ``synth-1.8``). On the frozen dies
 57.12%, against the band's 57.00%. Synthesis's best setting recovers 7.1,
 11.0 and 13.9 um2 of the 49.5, 16 and 24 um2 needed, because the paths
 have setup to spare and synthesis has already spent little area on them.
-``rmsc_l1`` starts at 56.87%, in its band.
+``rmsc_l1`` starts at 56.87%, in its band, with no recovery.
 
 Decision
 --------
 
-The hold is not made at any level. At the grades it fits no band on the
-frozen dies, and on ``rmsc``'s frozen die the full layout streams 0.30 mW
-higher than release 1.7 and idles 0.14 mW higher. ``rmsc_k256``'s study
-figure is a loss of 0.33 mW, since a hit there saves one macro edge
-instead of two. ``rmsc_l1`` alone fits its band and gains about 0.49 mW on
-a die 1.7% larger. We do not fork the kernel store between levels for
-1.8% of the one-lane derivative's power, which lies outside the release's
-aim. The RTL returns to release 1.7's (commit ``27b916a``), and the patch
-stays with this record so that the figures can be made again.
+The hold is made at ``rmsc_l1`` alone, behind the define
+``RMSC_KERNEL_HOLD`` that its design file sets (commit ``803826d``). There
+it fits its band, gains 0.48 mW in the streaming window (1.7%), and idles
+no higher. Without the define the other levels' synthesized netlists are
+release 1.7's byte for byte.
 
-The hold's own tests (six cases a level with the macro edges that the
-model expects, five damaged copies of the hold that they must fail) were
-written and passed on the hold's RTL at all four levels. With the hold not
-made they expect edges that release 1.7's RTL does not save, so they are
-not part of the release.
+It is not made at the two-lane levels. At the grades it fits no band on
+the frozen dies, and on ``rmsc``'s frozen die the full layout streams
+0.30 mW higher than release 1.7 and idles 0.14 mW higher. ``rmsc_k256``'s
+study figure is a loss of 0.33 mW, since a hit there saves one macro edge
+instead of two. The patch stays with this record so that the grades'
+figures can be made again.
 
 What was not run
 ----------------
 
-- No sign-off run of any hold layout, and no layout of the hold on
-  ``rmsc_k256``.
-- ``rmsc_1200``'s and ``rmsc_l1``'s hold layouts on their frozen dies.
+- No sign-off run of the two-lane hold layouts, and no layout of the hold
+  on ``rmsc_k256``.
+- ``rmsc_1200``'s hold layout on its frozen die.
 - A placement that keeps the coefficient registers by the partial
   products (a region for the held register by the macros), which might
-  win back the setup buffers but not the area.
+  win back the setup buffers at the two-lane levels but not the area.
