@@ -246,6 +246,89 @@ macro-edges-netlist: macro-edges-memories $(if $(filter $(BUILD)/synth/%,$(MACRO
 macro-edges-final:
 	$(MAKE) --no-print-directory macro-edges-netlist MACRO_EDGES_NETLIST=$(BUILD)/final/rmsc.v
 
+# KERNEL HOLD
+# The hold cases stand in tests/hold, and the one-lane derivative's in tests/hold/l1,
+# written by model/gen_hold_cases.py. The hold bench runs each case at the ports, and
+# counts the rising edges at every kernel macro's clock pin against the model's reads,
+# hits and kernel accesses. On the RTL a shadow bound into each kernel store also checks
+# that every read hands the lane the kernel of the class it read. Each patch in
+# tests/hold, and at one lane each in tests/hold/l1, breaks the hold in a copy of the
+# RTL, and some case must fail with it.
+HOLD := $(BUILD)/hold
+HOLD_BENCH := tests/hold/rmsc_hold_tb.sv
+HOLD_PREFIX := $(if $(filter 1,$(LANES)),l1/)
+HOLD_CASES := $(sort $(patsubst tests/hold/$(HOLD_PREFIX)%/stim.txt,%,$(wildcard tests/hold/$(HOLD_PREFIX)*/stim.txt)))
+HOLD_PATCHES := $(sort $(wildcard tests/hold/*.patch)) $(if $(HOLD_PREFIX),$(sort $(wildcard tests/hold/$(HOLD_PREFIX)*.patch)))
+HOLD_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
+HOLD_MEMORY_FILE := $(HOLD)/memories.sv
+HOLD_OTHERS := $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(HOLD_MEMORY_FILE) $(HOLD_BENCH)
+HOLD_RUN = --top rmsc_hold_tb --seed 1 +seed=1 +period_ns=$(PERIOD_NS)
+HOLD_NETLIST ?= $(BUILD)/synth/rmsc_flat.v
+HOLD_CASES_DIR := build/hold-cases
+
+# $(1) file list, $(2) case, $(3) log
+HOLD_PASSES = $(SIM) $(SIM_DEFINES) -f $(1) $(HOLD_RUN) +case=$(HOLD_PREFIX)$(2) > $(3) 2>&1 \
+  && grep -qx "BENCH PASS" $(3) && ! grep -q "^BENCH FAIL" $(3)
+
+.PHONY: hold-cases hold-bench hold-bench-netlist hold-bench-final
+hold-cases:
+	@rm -rf $(HOLD_CASES_DIR) && mkdir -p $(HOLD_CASES_DIR)
+	python3 model/gen_hold_cases.py --out $(HOLD_CASES_DIR)/two
+	python3 model/gen_hold_cases.py --lanes 1 --out $(HOLD_CASES_DIR)/one
+	@status=0; \
+	for set in "two tests/hold" "one tests/hold/l1"; do \
+	  set -- $$set; \
+	  for folder in $$(cd $(HOLD_CASES_DIR)/$$1 && ls); do \
+	    diff -r $(HOLD_CASES_DIR)/$$1/$$folder $$2/$$folder > /dev/null || { echo "hold-cases: $$2/$$folder differs"; status=1; }; \
+	  done; \
+	  for stim in $$2/*/stim.txt; do \
+	    test -d $(HOLD_CASES_DIR)/$$1/$$(basename $$(dirname $$stim)) || { echo "hold-cases: $$stim is not generated"; status=1; }; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "hold-cases: the committed cases differ from the generator's"; exit 1; fi
+	@echo "hold-cases: the committed cases equal the generator's"
+
+hold-bench: macro-edges-memories $(if $(ECO_BASE),eco-src)
+	@test -n "$(HOLD_CASES)" || { echo "hold bench: no case in tests/hold/$(HOLD_PREFIX)"; false; }
+	@mkdir -p $(HOLD) && printf '`define RMSC_KERNEL_MEMORY %s\n' $(MACRO_EDGES_KERNEL) > $(HOLD_MEMORY_FILE)
+	@printf '%s\n' $(RTL) $(HOLD_OTHERS) > $(HOLD)/files.f
+	@for case in $(HOLD_CASES); do \
+	  log=$(HOLD)/rtl.$$case.log; began=$$(date +%s%N); \
+	  $(call HOLD_PASSES,$(HOLD)/files.f,$$case,$$log) \
+	    || { grep -m 5 "^BENCH FAIL\|ERROR" $$log || tail -n 20 $$log; echo "hold bench failed on the RTL in case $$case"; exit 1; }; \
+	  echo "$$case: BENCH PASS in $$(( ($$(date +%s%N) - began) / 1000000 )) ms, $$(awk '/^HOLD READS/ {reads += $$5; hits += $$7} \
+	    /^HOLD EDGES/ {edges[$$5] = $$7} END {printf "%d reads, %d hits, macro edges", reads, hits; \
+	    for (store in edges) printf " %d", edges[store]}' $$log)"; \
+	done
+	@test -n "$(HOLD_PATCHES)" || { echo "hold bench: no patch to fail with"; false; }
+	@for patch in $(HOLD_PATCHES); do \
+	  work=$(HOLD)/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work && cp --parents $(RTL) $$work/ \
+	    && patch -s -d $$work/$(HOLD_ROOT) -p1 < $$patch || exit 1; \
+	  printf '%s\n' $(addprefix $$work/,$(RTL)) $(HOLD_OTHERS) > $$work/files.f; \
+	  caught=""; \
+	  for case in $(HOLD_CASES); do \
+	    $(call HOLD_PASSES,$$work/files.f,$$case,$$work/$$case.log) || { caught=$$case; break; }; \
+	  done; \
+	  test -n "$$caught" || { echo "hold bench did not fail with $$patch"; exit 1; }; \
+	  log=$$work/$$caught.log; \
+	  echo "$$patch: fails in case $$caught, $$(grep -c '^ERROR: .*u_hold_shadow' $$log) shadow errors" \
+	    "(first: $$(grep -m 1 '^ERROR: .*u_hold_shadow' $$log | sed 's/.*u_hold_shadow: //')), bench: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	done
+	@echo "hold bench passed on the RTL, and failed as it should with each patch"
+
+# The same cases on a gate netlist, two-state from drawn starts and from all ones. Give
+# HOLD_NETLIST=$(BUILD)/final/rmsc.v for the final netlist (make hold-bench-final).
+hold-bench-netlist: macro-edges-memories $(if $(filter $(BUILD)/synth/%,$(HOLD_NETLIST)),synth)
+	NETLIST_SIM=$(NETLIST_SIM) python3 tests/hold/netlist_hold.py $(HOLD_NETLIST) --design $(DESIGN) \
+	  --cases $(subst $(space),$(comma),$(addprefix $(HOLD_PREFIX),$(HOLD_CASES))) --period-ns $(PERIOD_NS) \
+	  $(addprefix --define ,$(DEFINES) RMSC_KERNEL_MEMORY=$(MACRO_EDGES_KERNEL)) \
+	  --work $(HOLD)/$(notdir $(patsubst %/,%,$(dir $(HOLD_NETLIST))))
+
+hold-bench-final:
+	$(MAKE) --no-print-directory hold-bench-netlist HOLD_NETLIST=$(BUILD)/final/rmsc.v
+
 # LEVEL CHECK
 # The macros of the level's synthesized netlist, by master, against the lane count
 # that its design file gives, and no instance of the second lane with one lane.
