@@ -3,7 +3,11 @@
 
 // The level's kernel-store memory master, RMSC_KERNEL_MEMORY, is defined ahead of the
 // bench: by the sign-off configuration, or in a file ahead of it. A run without it
-// does not compile.
+// does not compile. A netlist keeps no lane count, so the RTL's default of two
+// stands where the level gives none.
+`ifndef RMSC_LANES
+`define RMSC_LANES 2
+`endif
 
 package hold_pkg;
 
@@ -653,6 +657,8 @@ module rmsc_hold_tb;
   endtask
 
   // COMMANDS
+  bit ended = 1'b0;
+
   task automatic run_command(input string word, input string text, input int line);
     string       name, path, token;
     string       beat_lines [$];
@@ -731,6 +737,7 @@ module rmsc_hold_tb;
         check_edges();
         $display("FIGURE cycles %0d", cycle);
         if (!failed) $display("BENCH PASS");
+        ended = 1'b1;
         $finish;
       end
       default: fail($sformatf("stim line %0d: cannot read '%s'", line, text));
@@ -759,11 +766,14 @@ module rmsc_hold_tb;
     tick();
     if (in_ready !== 1'b1) fail("in_ready is low in the first cycle after the core reset");
 
+    // The loop stops itself, because $finish takes effect only at the end of the
+    // time step in some simulators
     foreach (cmd_word[pc]) begin
+      if (ended) break;
       run_command(cmd_word[pc], cmd_text[pc], cmd_line[pc]);
       quiet = 0;
     end
-    fail("stim.txt ends without end");
+    if (!ended) fail("stim.txt ends without end");
   end
 
 endmodule
