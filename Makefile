@@ -65,6 +65,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 CASES := $(shell find tests/cases -type f 2>/dev/null | sort)
+HOLD_FILES := $(shell find tests/hold -type f ! -name '*.patch' ! -name '*.py' 2>/dev/null | sort)
 SIGNOFF_FILES := $(CONFIG) signoff/$(GRADE).limits.toml signoff/pending $(DESIGN)
 BENCH_CHECKS := lock,design,bench,coverage
 
@@ -145,11 +146,11 @@ $(BUILD)/synth/rmsc.v: synth ;
 
 # BENCH AND MUTANTS
 bench: $(if $(ECO_BASE),eco-src)
-	$(call stage,$(REPORTS)/bench$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
+	$(call stage,$(REPORTS)/bench$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(HOLD_FILES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
 	  $(SIGNOFF) run $(CONFIG) --only $(BENCH_CHECKS) --out $(REPORTS)/bench$(LEVEL_TAG))
 
 mutants: bench
-	$(call stage,$(REPORTS)/mutants$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
+	$(call stage,$(REPORTS)/mutants$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(HOLD_FILES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
 	  $(SIGNOFF) run $(CONFIG) --only mutants --out $(REPORTS)/mutants$(LEVEL_TAG))
 
 # MUTANT PROOFS
@@ -272,21 +273,20 @@ HOLD_PASSES = $(SIM) $(SIM_DEFINES) -f $(1) $(HOLD_RUN) +case=$(HOLD_PREFIX)$(2)
   && grep -qx "BENCH PASS" $(3) && ! grep -q "^BENCH FAIL" $(3)
 
 .PHONY: hold-cases hold-bench hold-bench-netlist hold-bench-final
+HOLD_COMPARE = diff -r -q -x '*.patch' -x '*.py' -x '*.sv' -x l1 -x checks $(HOLD_CASES_DIR)/two $(1)/tests/hold \
+  && diff -r -q -x '*.patch' $(HOLD_CASES_DIR)/one $(1)/tests/hold/l1
+
+# A copy of the cases with one edges.txt line edited must differ
 hold-cases:
-	@rm -rf $(HOLD_CASES_DIR) && mkdir -p $(HOLD_CASES_DIR)
+	@rm -rf $(HOLD_CASES_DIR) && mkdir -p $(HOLD_CASES_DIR)/edited
 	python3 model/gen_hold_cases.py --out $(HOLD_CASES_DIR)/two
 	python3 model/gen_hold_cases.py --lanes 1 --out $(HOLD_CASES_DIR)/one
-	@status=0; \
-	for set in "two tests/hold" "one tests/hold/l1"; do \
-	  set -- $$set; \
-	  for folder in $$(cd $(HOLD_CASES_DIR)/$$1 && ls); do \
-	    diff -r $(HOLD_CASES_DIR)/$$1/$$folder $$2/$$folder > /dev/null || { echo "hold-cases: $$2/$$folder differs"; status=1; }; \
-	  done; \
-	  for stim in $$2/*/stim.txt; do \
-	    test -d $(HOLD_CASES_DIR)/$$1/$$(basename $$(dirname $$stim)) || { echo "hold-cases: $$stim is not generated"; status=1; }; \
-	  done; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "hold-cases: the committed cases differ from the generator's"; exit 1; fi
+	@$(call HOLD_COMPARE,.) || { echo "hold-cases: the committed cases differ from the generator's"; exit 1; }
+	@cp -r --parents tests/hold $(HOLD_CASES_DIR)/edited/ \
+	  && patch -s -d $(HOLD_CASES_DIR)/edited -p1 < tests/hold/checks/edited_edges.patch || exit 1
+	@if { $(call HOLD_COMPARE,$(HOLD_CASES_DIR)/edited); } > $(HOLD_CASES_DIR)/edited.log 2>&1; then \
+	  echo "hold-cases: no difference found in the edited copy"; exit 1; fi
+	@echo "tests/hold/checks/edited_edges.patch: $$(head -n 1 $(HOLD_CASES_DIR)/edited.log)"
 	@echo "hold-cases: the committed cases equal the generator's"
 
 hold-bench: macro-edges-memories $(if $(ECO_BASE),eco-src)
@@ -566,6 +566,10 @@ ifneq ($(filter rmsc rmsc_l1 rmsc_k256,$(LEVEL)),)
 	@$(call ci_step,xcheck$(STEP),,$(MAKE) --no-print-directory xcheck)
 	@$(call ci_step,held-case-rtl$(STEP),,$(MAKE) --no-print-directory held-case-rtl)
 	@$(call ci_step,macro-edges$(STEP),,$(MAKE) --no-print-directory macro-edges)
+	@$(call ci_step,hold-bench$(STEP),,$(MAKE) --no-print-directory hold-bench)
+endif
+ifeq ($(LEVEL),rmsc)
+	@$(call ci_step,hold-cases,,$(MAKE) --no-print-directory hold-cases)
 endif
 ifeq ($(LEVEL),rmsc_l1)
 	@$(call ci_step,cases-compare,,$(MAKE) --no-print-directory cases-compare)
