@@ -556,6 +556,152 @@ kernel-store macros whatever the resets, since the enables then come from
 flops that the shift loaded; a capture is a functional cycle with scanned
 state, so this is expected.
 
+Kernel hold
+~~~~~~~~~~~
+
+From release 1.8 each kernel store keeps the latest class of each column
+phase, one kernel on the macro outputs and one in a held register, and a
+read of a kept class clocks no macro. A held class's tag and valid bit are
+written on the edge that reads the macros, and its coefficients arrive one
+edge later. Every kernel access and the core reset clear the lane's valid
+bits, and the AXI reset does not. A hit changes no output beat, so the
+top-level testbench cannot tell a hit from a miss, and the hold has its own
+bench (``tests/hold/rmsc_hold_tb.sv``, ``make hold-bench``).
+
+``model/gen_hold_cases.py`` writes six cases in the testbench's format into
+``tests/hold``, and the same six for one lane into ``tests/hold/l1``. Next to
+the stimulus and expected output, each case has ``edges.txt``, which gives
+for each kernel store the model's reads, hits and kernel accesses, and the
+clock edges that each of its macros must see (reads less hits, plus
+accesses). The generator stops if a case lacks the pattern that it was
+written for. ``make hold-cases`` writes the cases again and compares them
+with the committed ones.
+
+The bench replays a case at the ports, checks every output beat bit-exact
+and counts the rising edges at each kernel macro's clock pin with a probe
+bound to the level's kernel master (``RMSC_KERNEL_MEMORY``). Every count
+must equal ``edges.txt``, no edge may come from or go to an unknown level,
+and none may fall in a shift. On the RTL a shadow is also bound into each
+kernel store. It follows which class's kernel is on the macro outputs and
+which is in the held register, with the access epoch in which each was
+read, and asserts:
+
+- on every hit, the slot's tag equals the class last read into that slot's
+  kernel, and that kernel was read since the last access, core reset or
+  shift,
+- on the edge after every read, the coefficients that the lane takes belong
+  to the class that was read.
+
+=========  ============================================================
+Case       Content
+=========  ============================================================
+repeat     three frames with at least 20 patterns each of Y at column
+           4k-2, X at 4k+1 and Y at 4k+2 in one row, long runs of one
+           class under high thresholds, a noise frame and the first frame
+           again
+rewrite    a read-back of a class that lane 1 keeps, new kernels for
+           every kept class with a read-back, a write to a kept class of
+           another frame, each between frames with the stream held
+resets     a core reset (the next frame misses where it hit before), an
+           AXI reset with the set written again (the next frame still
+           hits) and both resets together
+stalls     output back pressure, input gaps and both at once, on frames
+           with the Y, X, Y pattern and on long runs of repeats
+stripes    a 96-column frame and five stripes of it, three with an
+           interior edge
+shift      a scan shift with the block idle, both resets, the kernels
+           loaded again and a frame, then a shorter shift after a sloped
+           frame with the resets in the other order
+=========  ============================================================
+
+The two-lane cases run at ``rmsc``, ``rmsc_1200`` and ``rmsc_k256``, the
+one-lane cases at ``rmsc_l1``. With one lane a pair's two classes are read on
+consecutive edges (phases 0, 1, 1, 0 along a row), so the Y, X, Y pattern
+puts the second Y on the edge after X.
+
+=========  ==========================  ==========================
+Case       Two lanes: reads, hits,     One lane: reads, hits,
+           edges of store 0 / 1        edges
+=========  ==========================  ==========================
+repeat     3840, 2336, 908 / 900       3840, 1846, 2146
+rewrite    1920, 1494, 303 / 298       1920, 1578, 440
+resets     1536, 1266, 209 / 209       1536, 1257, 353
+stalls     1664, 732, 531 / 521        1664, 757, 967
+stripes    2304, 1491, 459 / 446       2304, 1669, 681
+shift      1024, 780, 212 / 200        1024, 778, 330
+=========  ==========================  ==========================
+
+``make hold-bench`` then builds a copy of the RTL with each patch of
+``tests/hold``, and of ``tests/hold/l1`` at one lane, and some case must
+fail with it:
+
+=====================  ==============================  =====================================
+Patch                  Fault                           First failure
+=====================  ==============================  =====================================
+hits_as_misses         a hit is never found            repeat: 2072 edges at a lane 1 macro
+                                                       for 900 (one lane: 3992 for 2146)
+held_never_hits        only the outputs' slot hits     repeat: 2072 edges for 900 (one
+                                                       lane: 3055 for 2146)
+access_keeps_valid     an access leaves the valid      rewrite: 74 shadow errors (one lane:
+                       bits                            111), wrong beat at frame 2 beat 0
+reset_keeps_valid      the core reset leaves the       resets: 128 shadow errors, 205 edges
+                       valid bits                      for 209
+late_tag (one lane)    tags written one edge after     repeat: 2 shadow errors, wrong beat
+                       the read                        at frame 0 beat 3
+=====================  ==============================  =====================================
+
+The first two faults change no output beat and are caught only by the edge
+counts, and the reset fault is seen only by the counts and the shadow. A
+copy of the cases with one line of ``edges.txt`` changed must make ``make
+hold-cases`` fail.
+
+Each level's sign-off configuration runs the six cases as an extra bench,
+which the coverage and mutant checks count, and the bench check and a
+release do not. On one draw of ``rmsc``'s mutants:
+
+======================  ================  ==============  ==============
+Item                    release 1.7 RTL   1.8, no hold    1.8, with hold
+                                          runs            runs
+======================  ================  ==============  ==============
+lines, branches         not run           100%, 99.7%     100%, 99.7%
+mutants, all            29 of 30          27 of 30        28 of 30
+mutants, control        19 of 20          19 of 20        19 of 20
+coverage, mutants time                    238 s, 253 s    311 s, 330 s
+======================  ================  ==============  ==============
+
+The extra catch is ``u_regs.phase`` stuck at 1, a survivor since run
+``signoff-1``, whose repeated kernel access clocks the kernel macros
+twice (492 edges for 446 in the ``stripes`` case). ``rmsc_l1`` and
+``rmsc_k256`` give the same with the hold runs: 100% of lines and 99.7% of
+branches, 28 of 30 and 19 of 20, with ``u_regs.phase`` caught in the
+``resets`` and the ``stalls`` case. The draw placed
+two mutants in ``rmsc_ks`` (one on ``outputs_slot``'s reset), and the
+twelve runs catch both.
+
+Two survivors are new against release 1.7. The 1.8 tags (``kept_tag``,
+two words written by two gated clocks) are read as a memory that the
+prover cannot model, so no survivor is tried for equivalence. Release 1.7's
+run proved ``u_lb.step_valid`` stuck at 1 in a clock-gate enable and a
+constant in ``u_seq.track_col_penult``'s reset equivalent, and both now stay
+survivors.
+
+``make hold-bench-netlist`` runs the cases on the synthesized netlist from
+two drawn starts and from all ones, with the level's defines, and ``make
+hold-bench-final`` on the final netlist. A netlist holds no ``rmsc_ks``, so
+only the ports and the edge counts are checked there. On ``rmsc`` and
+``rmsc_l1`` all 18 runs pass (3 min 54 s and 2 min 56 s). CI runs ``make
+hold-cases`` once and ``make hold-bench`` at ``rmsc``, ``rmsc_l1`` and
+``rmsc_k256``, 20 to 24 s each.
+
+Two things are not checked:
+
+- The edge counts come from the model's hold, which follows the same rule
+  as the RTL, so a fault shared by both would pass.
+- The shift case loads the kernels again after each shift, because a
+  netlist may write a kernel in the first capture cycle. The hold after a
+  shift is therefore only seen through the core reset and the reload, which
+  both clear it.
+
 Level check
 ~~~~~~~~~~~
 
@@ -675,6 +821,8 @@ Limits
     class, word and data, the two done toggles cancel before the register
     block samples them again, and the first toggle is seen at the same
     ``aclk`` edge as before, so the response and its data are unchanged.
+    From release 1.8 the hold bench catches it by the kernel macros' clock
+    edges that the second access adds, which no port shows.
   - ``u_seq.start_now`` stuck at 0 in ``issue_window`` makes an SOF taken in
     the first or steady phase (an SOF error) also write a column pair into
     the window register file. Every release addresses its slots back from
