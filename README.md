@@ -387,7 +387,9 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish`, `gds`, `views`, `bench`, `mutants`, `xcheck`, `equiv`, `early`,
 `floorplan-check`, `scan-check`, `spare-check`, `supply-check`,
 `release-match-check`, `digest-check`, `memory-views`, `level-check`, `held-case`,
-`macro-edges`, `macro-edges-final`, `layout-checks`, `layout-images`,
+`macro-edges`, `macro-edges-final`, `hold-cases`, `hold-bench`,
+`hold-bench-netlist`, `hold-bench-final` (the kernel hold's own bench),
+`layout-checks`, `layout-images`,
 `route-images`, `cases` (regenerates both vector sets from the model) and
 `cases-compare`. A stage is rebuilt when the content of its
 inputs changes. Results go to `build/`, which is never committed.
