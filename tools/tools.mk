@@ -18,6 +18,10 @@ FLOW_HOOKS := tools/router_hooks.tcl
 
 # the simulator
 SIM := poppy sim --threads $(THREADS)
+# and one run on one thread, for targets that run several side by side; runs of the
+# same sources share one compile in the cache
+SIM_CACHE ?= build/sim-cache
+SIM_SINGLE = poppy sim --threads 1 --build-threads 1 --cache $(abspath $(SIM_CACHE))
 
 # the level's defines (DEFINES, NAME=VALUE words) in each tool's own form
 comma := ,
