@@ -321,6 +321,42 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the RTL"; false; }
 	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
 
+# KERNEL HOLD AGAINST RELEASE 1.7
+# Release 1.7's RTL (HOLD_RELEASE) and the present RTL run side by side under the
+# locked bench, each with its modules renamed, and every output port is compared in
+# every cycle after reset. Every case of the level's set runs with two seeds. Each
+# patch in tests/hold_compare changes a copy of the present RTL, and the comparison
+# must fail on it. HOLD_COMPARE_BEATS=1 compares the stream and AXI payloads only
+# while their valid is high, which sets apart a difference in the beats from one in
+# the data between them.
+HOLD_RELEASE := f67ff66
+HOLD_JOBS ?= 2
+HOLD_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
+HOLD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+HOLD_COMPARE := $(BUILD)/hold-compare
+HOLD_COMPARE_PATCHES := $(sort $(wildcard tests/hold_compare/*.patch))
+HOLD_COMPARE_CASES := held
+HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_compare.py \
+  --design $(DESIGN) --release $(HOLD_RELEASE) $(addprefix --model ,$(MODELS)) $(addprefix --cell ,$(HOLD_CELLS)) \
+  --run "$(HELD_RUN)" --jobs $(HOLD_JOBS) $(if $(HOLD_COMPARE_BEATS),--beats)
+
+.PHONY: hold-compare
+hold-compare: $(if $(ECO_BASE),eco-src)
+	@test -n "$(HOLD_COMPARE_PATCHES)" || { echo "hold-compare: no patch to fail with"; false; }
+	@status=0; $(HOLD_COMPARE_RUN) --present-root $(HOLD_ROOT) --work $(HOLD_COMPARE)/rtl || status=1; \
+	for patch in $(HOLD_COMPARE_PATCHES); do \
+	  work=$(HOLD_COMPARE)/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work/src && cp -r $(HOLD_ROOT)/rtl $$work/src/ \
+	    && patch -s -d $$work/src -p1 < $$patch || exit 1; \
+	  $(HOLD_COMPARE_RUN) --present-root $$work/src --only $(HOLD_COMPARE_CASES) --first-failure \
+	    --work $$work > $$work/compare.log 2>&1; \
+	  if [ $$? -ne 1 ] || ! grep -q "^HOLD COMPARE FAIL" $$work/compare.log; then \
+	    tail -n 5 $$work/compare.log; echo "hold-compare did not fail with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(cat $$work/logs/*.log | grep -m 1 '^COMPARE FAIL' || grep -m 1 '^HOLD COMPARE FAIL' $$work/compare.log)"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "hold-compare failed on the RTL, and as it should with each patch"; exit 1; fi
+	@echo "hold-compare passed, and failed as it should with each patch"
+
 # EQUIVALENCE WITH A RELEASED LAYOUT
 # The present RTL against a released level's netlists: sign-off's rtl check
 # proves the RTL equal to the release's synthesized netlist, and its equiv
@@ -483,6 +519,7 @@ ifneq ($(filter rmsc rmsc_l1 rmsc_k256,$(LEVEL)),)
 	@$(call ci_step,xcheck$(STEP),,$(MAKE) --no-print-directory xcheck)
 	@$(call ci_step,held-case-rtl$(STEP),,$(MAKE) --no-print-directory held-case-rtl)
 	@$(call ci_step,macro-edges$(STEP),,$(MAKE) --no-print-directory macro-edges)
+	@$(call ci_step,hold-compare$(STEP),,$(MAKE) --no-print-directory hold-compare)
 endif
 ifeq ($(LEVEL),rmsc_l1)
 	@$(call ci_step,cases-compare,,$(MAKE) --no-print-directory cases-compare)
