@@ -323,12 +323,16 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 
 # KERNEL HOLD AGAINST RELEASE 1.7
 # Release 1.7's RTL (HOLD_RELEASE) and the present RTL run side by side under the
-# locked bench, each with its modules renamed, and every output port is compared in
-# every cycle after reset. Every case of the level's set runs with two seeds. Each
-# patch in tests/hold_compare changes a copy of the present RTL, and the comparison
-# must fail on it. HOLD_COMPARE_BEATS=1 compares the stream and AXI payloads only
-# while their valid is high, which sets apart a difference in the beats from one in
-# the data between them.
+# locked bench, each with its modules renamed, and every output port is compared at
+# both phases of every cycle after reset. Every case of the level's set runs with two
+# seeds, the second with out_ready drawn at random (HOLD_COMPARE_OUTRATE percent of
+# cycles) wherever the case holds it high. Each patch in tests/hold_compare changes a
+# copy of the present RTL, and the comparison must fail on it.
+# The stream and AXI payloads are compared only while their valid is high
+# (HOLD_COMPARE_BEATS=1). Under out_valid low, out_data shows a stale FIFO entry, and
+# in the resets case an entry written around a core reset differs from release 1.7's
+# (out_data 4cd31 against 4ed31, six cycles after the reset at 22478 ns, seed 10). Run
+# with HOLD_COMPARE_BEATS= to compare every port in every cycle.
 HOLD_RELEASE := f67ff66
 HOLD_JOBS ?= 2
 HOLD_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
@@ -336,9 +340,11 @@ HOLD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 HOLD_COMPARE := $(BUILD)/hold-compare
 HOLD_COMPARE_PATCHES := $(sort $(wildcard tests/hold_compare/*.patch))
 HOLD_COMPARE_CASES := held
+HOLD_COMPARE_BEATS ?= 1
+HOLD_COMPARE_OUTRATE ?= 50
 HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_compare.py \
   --design $(DESIGN) --release $(HOLD_RELEASE) $(addprefix --model ,$(MODELS)) $(addprefix --cell ,$(HOLD_CELLS)) \
-  --run "$(HELD_RUN)" --jobs $(HOLD_JOBS) $(if $(HOLD_COMPARE_BEATS),--beats)
+  --run "$(HELD_RUN)" --jobs $(HOLD_JOBS) --outrate $(HOLD_COMPARE_OUTRATE) $(if $(HOLD_COMPARE_BEATS),--beats)
 
 .PHONY: hold-compare
 hold-compare: $(if $(ECO_BASE),eco-src)

@@ -17,6 +17,7 @@ BENCH_TOP = "rmsc_tb"
 SIM_TIMEOUT_S = 600
 SEED_STEP = 100
 SUMMARY = re.compile(r"^COMPARE cycles (\d+) ports (\d+) differences (\d+)$")
+OUT_RATE = re.compile(r"^(\s*outrate\s+)100(\s*(#.*)?)$")
 
 
 def verdict(log, status, compared):
@@ -74,13 +75,13 @@ def level_runs(root, design, extra, seeds):
             raise CompareError(f"the run '{plusargs}' names no +case=NAME")
         others = [word for word in words if not word.startswith(("+case=", "+seed="))]
         for index in range(seeds):
-            runs.append((case, seed + index * SEED_STEP, others))
+            runs.append((case, seed + index * SEED_STEP, others, index > 0))
     return runs
 
 
 def case_folders(root, runs):
     """Every case folder beside the runs' cases, which must all be run."""
-    folders = {str(Path(case).parent) for case, _, _ in runs}
+    folders = {str(Path(case).parent) for case, *_ in runs}
     if len(folders) != 1:
         raise CompareError(f"the runs' cases lie in more than one folder: {', '.join(sorted(folders))}")
     base = root / "tests" / "cases" / folders.pop()
@@ -89,6 +90,41 @@ def case_folders(root, runs):
     if not found:
         raise CompareError(f"{base} holds no cases")
     return found
+
+
+def stalled_cases(root, cases, rate, out):
+    """Copies the cases with out_ready lowered to rate wherever a case holds it high
+    (outrate 100) ahead of its first outrate line of another value. A case's own stalls,
+    and the output timing that it checks after them, stay as written. Returns the folder
+    to run the bench in and the number of lines changed."""
+    changed = 0
+    for case in sorted(cases):
+        source = root / "tests" / "cases" / case
+        target = out / "tests" / "cases" / case
+        target.mkdir(parents=True, exist_ok=True)
+        lowered = 0
+        for path in source.iterdir():
+            if not path.is_file():
+                continue
+            text = path.read_text()
+            if path.name == "stim.txt":
+                lines = []
+                own_rate = False
+                for line in text.splitlines(keepends=True):
+                    words = line.split("#", 1)[0].split()
+                    if words[:1] == ["outrate"] and words[1:] != ["100"]:
+                        own_rate = True
+                    match = OUT_RATE.match(line.rstrip("\n"))
+                    if match and not own_rate:
+                        line = f"{match.group(1)}{rate}{match.group(2)}\n"
+                        lowered += 1
+                    lines.append(line)
+                text = "".join(lines)
+            (target / path.name).write_text(text)
+        if not lowered:
+            raise CompareError(f"case {case} never holds out_ready high ahead of its own stalls")
+        changed += lowered
+    return out, changed
 
 
 def main():
@@ -102,6 +138,9 @@ def main():
     parser.add_argument("--cell", action="append", default=[])
     parser.add_argument("--run", action="append", default=[], help="plusargs of a run beside the design file's")
     parser.add_argument("--seeds", type=int, default=2, help="seeds of each case (its own, then steps of 100)")
+    parser.add_argument("--outrate", type=int, default=100,
+                        help="percentage of cycles with out_ready high where a case holds it high ahead of its "
+                             "own stalls, in the runs after each case's first seed (default 100: as written)")
     parser.add_argument("--only", default="", help="cases to run, with commas between them (default: all)")
     parser.add_argument("--beats", action="store_true",
                         help="compare the stream and AXI payloads only while their valid is high")
@@ -119,7 +158,7 @@ def main():
     period = design["clocks"][0]["period_ns"]
     try:
         runs = level_runs(root, args.design, args.run, args.seeds)
-        cases = {case for case, _, _ in runs}
+        cases = {case for case, *_ in runs}
         missing = case_folders(root, runs) - cases
         if missing:
             raise CompareError(f"cases never run: {', '.join(sorted(missing))}")
@@ -128,6 +167,11 @@ def main():
             runs = [run for run in runs if Path(run[0]).name in wanted]
             if not runs:
                 raise CompareError(f"no run of the cases {args.only}")
+        if not 0 <= args.outrate <= 100:
+            raise CompareError(f"--outrate {args.outrate} is not a percentage")
+        stalled_root, stalled_lines = root, 0
+        if args.outrate < 100 and args.seeds > 1:
+            stalled_root, stalled_lines = stalled_cases(root, cases, args.outrate, args.work / "stalled")
         file_list, ports = generate(root, args.design, args.release, args.present_root.resolve(),
                                     args.work / "src", args.model, args.cell, root / "tb" / f"{BENCH_TOP}.sv",
                                     args.beats)
@@ -137,6 +181,9 @@ def main():
     mode = "payloads while valid" if args.beats else "every port in every cycle"
     print(f"release {args.release} against the RTL in {args.present_root}, {ports} output ports "
           f"({mode}), {len(runs)} runs at {period} ns")
+    if stalled_lines:
+        print(f"runs after each case's first seed draw out_ready at {args.outrate}% where the case holds "
+              f"it high ahead of its own stalls ({stalled_lines} stim lines)")
 
     # RUNS
     command = args.simulator.split()
@@ -146,13 +193,15 @@ def main():
 
     def run(entry):
         nonlocal stop
-        case, seed, others = entry
-        name = f"{case.replace('/', '.')}.seed{seed}"
+        case, seed, others, late = entry
+        stalled = late and stalled_lines > 0
+        name = f"{case.replace('/', '.')}.seed{seed}{'.out' + str(args.outrate) if stalled else ''}"
         if stop:
             return name, "not run", 0, 0.0, ""
         log = logs / f"{name}.log"
         plusargs = [f"+case={case}", f"+seed={seed}"] + others + [f"+period_ns={period}"]
-        status, seconds = run_one(command, file_list.resolve(), BENCH_TOP, plusargs, log, root)
+        status, seconds = run_one(command, file_list.resolve(), BENCH_TOP, plusargs, log,
+                                  stalled_root if stalled else root)
         result, cycles, detail = verdict(log, status, compared=True)
         if result != "pass" and args.first_failure:
             stop = True
