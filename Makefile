@@ -342,9 +342,10 @@ HOLD_COMPARE_PATCHES := $(sort $(wildcard tests/hold_compare/*.patch))
 HOLD_COMPARE_CASES := held
 HOLD_COMPARE_BEATS ?= 1
 HOLD_COMPARE_OUTRATE ?= 50
-HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_compare.py \
-  --design $(DESIGN) --release $(HOLD_RELEASE) $(addprefix --model ,$(MODELS)) $(addprefix --cell ,$(HOLD_CELLS)) \
-  --run "$(HELD_RUN)" --jobs $(HOLD_JOBS) --outrate $(HOLD_COMPARE_OUTRATE) $(if $(HOLD_COMPARE_BEATS),--beats)
+HOLD_COMPARE_COMMAND := python3 scripts/hold_compare.py --design $(DESIGN) --release $(HOLD_RELEASE) \
+  $(addprefix --model ,$(MODELS)) $(addprefix --cell ,$(HOLD_CELLS)) --run '$(HELD_RUN)' --jobs $(HOLD_JOBS) \
+  --outrate $(HOLD_COMPARE_OUTRATE) $(if $(HOLD_COMPARE_BEATS),--beats)
+HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" $(HOLD_COMPARE_COMMAND)
 
 .PHONY: hold-compare
 hold-compare: $(if $(ECO_BASE),eco-src)
@@ -362,6 +363,30 @@ hold-compare: $(if $(ECO_BASE),eco-src)
 	done; \
 	if [ $$status -ne 0 ]; then echo "hold-compare failed on the RTL, and as it should with each patch"; exit 1; fi
 	@echo "hold-compare passed, and failed as it should with each patch"
+
+# KERNEL HOLD MUTANTS
+# Each patch in tests/hold_mutants puts one fault into a copy of the kernel hold. Every
+# mutant runs the locked bench alone (the level's runs and the held run, one seed each)
+# and the comparison with release 1.7 above, each up to its first failing run. A mutant
+# that neither catches must be listed for the level in survivors.toml with its reason,
+# and a listed one that is caught fails the target too, so the list stays exact.
+# phase_bit_inverted changes no output and must survive, which shows that a fault is
+# counted as caught only where a run fails.
+HOLD_MUTANTS := $(BUILD)/hold-mutants
+HOLD_MUTANT_PATCHES := $(sort $(wildcard tests/hold_mutants/*.patch))
+HOLD_MUTANT_TESTS ?= bench,compare
+HOLD_MUTANT_SEEDS ?= 2
+# CI runs the comparison alone on each case's own seed. It judges the bench's verdict
+# on the present RTL too, and catches the same mutants as both tests with two seeds.
+HOLD_MUTANTS_CI := HOLD_MUTANT_TESTS=compare HOLD_MUTANT_SEEDS=1
+
+.PHONY: hold-mutants
+hold-mutants: $(if $(ECO_BASE),eco-src)
+	@test -n "$(HOLD_MUTANT_PATCHES)" || { echo "hold-mutants: no mutant"; false; }
+	@HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_mutants.py --level $(LEVEL) \
+	  --rtl $(HOLD_ROOT)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
+	  --compare "$(HOLD_COMPARE_COMMAND)" --tests $(HOLD_MUTANT_TESTS) --seeds $(HOLD_MUTANT_SEEDS) \
+	  $(HOLD_MUTANT_PATCHES)
 
 # EQUIVALENCE WITH A RELEASED LAYOUT
 # The present RTL against a released level's netlists: sign-off's rtl check
@@ -526,6 +551,9 @@ ifneq ($(filter rmsc rmsc_l1 rmsc_k256,$(LEVEL)),)
 	@$(call ci_step,held-case-rtl$(STEP),,$(MAKE) --no-print-directory held-case-rtl)
 	@$(call ci_step,macro-edges$(STEP),,$(MAKE) --no-print-directory macro-edges)
 	@$(call ci_step,hold-compare$(STEP),,$(MAKE) --no-print-directory hold-compare)
+endif
+ifneq ($(filter rmsc rmsc_l1,$(LEVEL)),)
+	@$(call ci_step,hold-mutants$(STEP),,$(MAKE) --no-print-directory hold-mutants $(HOLD_MUTANTS_CI))
 endif
 ifeq ($(LEVEL),rmsc_l1)
 	@$(call ci_step,cases-compare,,$(MAKE) --no-print-directory cases-compare)

@@ -64,10 +64,10 @@ def run_one(command, file_list, top, plusargs, log, root, timeout=SIM_TIMEOUT_S)
 
 
 def level_runs(root, design, extra, seeds):
-    """The design file's bench runs and the extra ones, each with every seed."""
+    """The extra runs and the design file's bench runs, each with every seed."""
     bench = json.loads((root / design).read_text())["bench"]
     runs = []
-    for plusargs in list(bench["plusargs"]) + list(extra):
+    for plusargs in list(extra) + list(bench["plusargs"]):
         words = plusargs.split()
         case = next((word.split("=", 1)[1] for word in words if word.startswith("+case=")), None)
         seed = next((int(word.split("=", 1)[1]) for word in words if word.startswith("+seed=")), 1)
@@ -90,6 +90,19 @@ def case_folders(root, runs):
     if not found:
         raise CompareError(f"{base} holds no cases")
     return found
+
+
+def alone_files(root, design, present_root, out, models, cells, bench):
+    """Writes the file list of the present RTL under the bench with no release beside it."""
+    files = [present_root / path for path in json.loads((root / design).read_text())["files"]]
+    files += [Path(path) for path in list(models) + list(cells)] + [bench]
+    for needed in files:
+        if not needed.is_file():
+            raise CompareError(f"{needed} is missing")
+    out.mkdir(parents=True, exist_ok=True)
+    file_list = out / "files.f"
+    file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
+    return file_list
 
 
 def stalled_cases(root, cases, rate, out):
@@ -144,6 +157,8 @@ def main():
     parser.add_argument("--only", default="", help="cases to run, with commas between them (default: all)")
     parser.add_argument("--beats", action="store_true",
                         help="compare the stream and AXI payloads only while their valid is high")
+    parser.add_argument("--alone", action="store_true",
+                        help="run the present RTL under the bench alone, with no release beside it")
     parser.add_argument("--first-failure", action="store_true", help="start no run after a failure")
     parser.add_argument("--simulator", default=os.environ.get("HOLD_COMPARE_SIM"),
                         help="simulator command with the level's defines (default: $HOLD_COMPARE_SIM)")
@@ -172,15 +187,22 @@ def main():
         stalled_root, stalled_lines = root, 0
         if args.outrate < 100 and args.seeds > 1:
             stalled_root, stalled_lines = stalled_cases(root, cases, args.outrate, args.work / "stalled")
-        file_list, ports = generate(root, args.design, args.release, args.present_root.resolve(),
-                                    args.work / "src", args.model, args.cell, root / "tb" / f"{BENCH_TOP}.sv",
-                                    args.beats)
+        if args.alone:
+            file_list = alone_files(root, args.design, args.present_root.resolve(), args.work / "src",
+                                    args.model, args.cell, root / "tb" / f"{BENCH_TOP}.sv")
+        else:
+            file_list, ports = generate(root, args.design, args.release, args.present_root.resolve(),
+                                        args.work / "src", args.model, args.cell, root / "tb" / f"{BENCH_TOP}.sv",
+                                        args.beats)
     except CompareError as error:
         print(f"hold_compare: {error}")
         return 1
-    mode = "payloads while valid" if args.beats else "every port in every cycle"
-    print(f"release {args.release} against the RTL in {args.present_root}, {ports} output ports "
-          f"({mode}), {len(runs)} runs at {period} ns")
+    if args.alone:
+        print(f"the RTL in {args.present_root} alone under the bench, {len(runs)} runs at {period} ns")
+    else:
+        mode = "payloads while valid" if args.beats else "every port in every cycle"
+        print(f"release {args.release} against the RTL in {args.present_root}, {ports} output ports "
+              f"({mode}), {len(runs)} runs at {period} ns")
     if stalled_lines:
         print(f"runs after each case's first seed draw out_ready at {args.outrate}% where the case holds "
               f"it high ahead of its own stalls ({stalled_lines} stim lines)")
@@ -202,7 +224,7 @@ def main():
         plusargs = [f"+case={case}", f"+seed={seed}"] + others + [f"+period_ns={period}"]
         status, seconds = run_one(command, file_list.resolve(), BENCH_TOP, plusargs, log,
                                   stalled_root if stalled else root)
-        result, cycles, detail = verdict(log, status, compared=True)
+        result, cycles, detail = verdict(log, status, compared=not args.alone)
         if result != "pass" and args.first_failure:
             stop = True
         return name, result, cycles, seconds, detail
@@ -220,11 +242,14 @@ def main():
     total = sum(cycles for _, _, cycles, _, _ in results)
     ran = sum(1 for _, result, *_ in results if result != "not run")
     if failed:
-        print(f"HOLD COMPARE FAIL: {len(failed)} of {ran} runs fail ({', '.join(failed)}), "
-              f"logs in {logs}")
+        print(f"{'BENCH' if args.alone else 'HOLD COMPARE'} FAIL: {len(failed)} of {ran} runs fail "
+              f"({', '.join(failed)}), logs in {logs}")
         return 1
-    print(f"HOLD COMPARE PASS: {ran} runs, {total} cycles compared at {ports} output ports "
-          f"against release {args.release}, {wall:.0f} s")
+    if args.alone:
+        print(f"BENCH PASS: {ran} runs, {wall:.0f} s")
+    else:
+        print(f"HOLD COMPARE PASS: {ran} runs, {total} cycles compared at {ports} output ports "
+              f"against release {args.release}, {wall:.0f} s")
     return 0
 
 
