@@ -368,10 +368,10 @@ hold-compare: $(if $(ECO_BASE),eco-src)
 # Each patch in tests/hold_mutants puts one fault into a copy of the kernel hold. Every
 # mutant runs the locked bench alone (the level's runs and the held run, one seed each)
 # and the comparison with release 1.7 above, each up to its first failing run. A mutant
-# that neither catches must be listed for the level in survivors.toml with its reason,
-# and a listed one that is caught fails the target too, so the list stays exact.
-# phase_bit_inverted changes no output and must survive, which shows that a fault is
-# counted as caught only where a run fails.
+# that the run's tests all miss must be listed for the level in survivors.toml, with
+# those tests and the reason, and a listed one that is caught fails the target too, so
+# the list stays exact. phase_bit_inverted changes no output and must survive the bench
+# and the comparison, which shows that a fault counts as caught only where a run fails.
 HOLD_MUTANTS := $(BUILD)/hold-mutants
 HOLD_MUTANT_PATCHES := $(sort $(wildcard tests/hold_mutants/*.patch))
 HOLD_MUTANT_TESTS ?= bench,compare
@@ -380,13 +380,27 @@ HOLD_MUTANT_SEEDS ?= 2
 # on the present RTL too, and catches the same mutants as both tests with two seeds.
 HOLD_MUTANTS_CI := HOLD_MUTANT_TESTS=compare HOLD_MUTANT_SEEDS=1
 
+# Where the hold bench stands (tests/hold), every hold case of the level runs on each
+# copy too, as the test named hold. Its shadow checks see inside the kernel store, so
+# it also catches phase_bit_inverted.
+HOLD_MUTANT_BENCH := $(wildcard tests/hold/rmsc_hold_tb.sv)
+HOLD_MUTANT_SCRIPT := $(HOLD_MUTANTS)/hold.sh
+HOLD_MUTANT_HOLD = test -n "$(HOLD_CASES)" || exit 2; \
+  printf '%s\n' $(addprefix "$$1"/,$(RTL)) $(HOLD_OTHERS) > "$$1"/hold.f || exit 2; \
+  for case in $(HOLD_CASES); do \
+    $(call HOLD_PASSES,"$$1"/hold.f,$$case,"$$1"/hold.$$case.log) \
+      || { echo "case $$case: $$(grep -m 1 '^BENCH FAIL\|^ERROR' "$$1"/hold.$$case.log)"; exit 1; }; \
+  done
+
 .PHONY: hold-mutants
-hold-mutants: $(if $(ECO_BASE),eco-src)
+hold-mutants: $(if $(ECO_BASE),eco-src) $(if $(HOLD_MUTANT_BENCH),macro-edges-memories)
 	@test -n "$(HOLD_MUTANT_PATCHES)" || { echo "hold-mutants: no mutant"; false; }
+	$(if $(HOLD_MUTANT_BENCH),@mkdir -p $(HOLD) && printf '`define RMSC_KERNEL_MEMORY %s\n' $(MACRO_EDGES_KERNEL) > $(HOLD_MEMORY_FILE))
+	$(if $(HOLD_MUTANT_BENCH),$(shell mkdir -p $(HOLD_MUTANTS))$(file >$(HOLD_MUTANT_SCRIPT),$(HOLD_MUTANT_HOLD)))
 	@HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_mutants.py --level $(LEVEL) \
 	  --rtl $(HOLD_ROOT)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
 	  --compare "$(HOLD_COMPARE_COMMAND)" --tests $(HOLD_MUTANT_TESTS) --seeds $(HOLD_MUTANT_SEEDS) \
-	  $(HOLD_MUTANT_PATCHES)
+	  $(if $(HOLD_MUTANT_BENCH),--test "hold=bash $(abspath $(HOLD_MUTANT_SCRIPT)) {root}") $(HOLD_MUTANT_PATCHES)
 
 # EQUIVALENCE WITH A RELEASED LAYOUT
 # The present RTL against a released level's netlists: sign-off's rtl check

@@ -47,14 +47,15 @@ def run_command(command, source, work):
 
 
 def listed_survivors(path, level):
+    """Returns each listed mutant of the level with the tests that miss it and why."""
     entries = tomllib.loads(path.read_text()).get("survivor", [])
     survivors = {}
     for entry in entries:
-        for key in ("mutant", "levels", "reason"):
+        for key in ("mutant", "levels", "missed_by", "reason"):
             if key not in entry:
                 raise RuntimeError(f"{path}: a survivor has no {key}")
         if level in entry["levels"]:
-            survivors[entry["mutant"]] = entry["reason"]
+            survivors[entry["mutant"]] = (set(entry["missed_by"]), entry["reason"])
     return survivors
 
 
@@ -135,19 +136,23 @@ def main():
     print(f"{'mutant':{width}}  " + "".join(f"{test:8} " for test in tests) + " first failure")
     for name, results in rows:
         marks = "".join(f"{'caught' if results[test][0] else 'missed':8} " for test in tests)
-        detail = next((results[test][1] for test in tests if results[test][0]), survivors.get(name, "no test fails"))
+        detail = next((results[test][1] for test in tests if results[test][0]),
+                      survivors[name][1] if name in survivors else "no test fails")
         print(f"{name:{width}}  {marks} {detail}")
     for test in tests:
         count = sum(1 for _, results in rows if results[test][0])
         print(f"{test} catches {count} of {len(rows)}")
 
+    # A listed mutant must survive exactly where every test of the run is one that misses it
     survived = {name for name, results in rows if not any(results[test][0] for test in tests)}
-    unlisted = sorted(survived - set(survivors))
-    now_caught = sorted(set(survivors) - survived)
+    expected = {name for name, (missed_by, _) in survivors.items() if set(tests) <= missed_by}
+    unlisted = sorted(survived - expected)
+    now_caught = sorted(expected - survived)
     wall = time.monotonic() - began
     if unlisted or now_caught:
         if unlisted:
-            print(f"HOLD MUTANTS FAIL: survivors not listed in {args.survivors}: {', '.join(unlisted)}")
+            print(f"HOLD MUTANTS FAIL: survivors not listed in {args.survivors} as missed by "
+                  f"{', '.join(tests)}: {', '.join(unlisted)}")
         if now_caught:
             print(f"HOLD MUTANTS FAIL: listed survivors now caught: {', '.join(now_caught)}")
         return 1
