@@ -556,6 +556,62 @@ kernel-store macros whatever the resets, since the enables then come from
 flops that the shift loaded; a capture is a functional cycle with scanned
 state, so this is expected.
 
+The kernel hold against release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel hold of release 1.8 must leave the ports as they were: the same
+beats in the same cycles, with every stall of ``out_ready``. ``make
+hold-compare`` runs release 1.7's RTL (``f67ff66``) and the present RTL side
+by side under the locked testbench, each copy with its modules renamed, on the
+same inputs. Every case of the level's set and the held run go twice, first
+as written and then with the next seed (plus 100) and ``out_ready`` drawn high
+in 50% of cycles wherever the case holds it at 100% ahead of its own stalls.
+A case's own stalls stay as written, because the output timing that it checks
+after them (``expect_valid`` in ``fifo``) counts on them. Every output port is
+compared at the rising edge and just before the falling edge of every cycle
+after reset, the stream and AXI payloads while their valid is high. The run
+fails on the first difference, and on any bench failure of the present RTL.
+
+Under ``out_valid`` low, ``out_data`` shows a stale FIFO entry (see the output
+register in ``rtl/rmsc_out.sv``). In the resets case one such entry, written
+around a core reset, differs from release 1.7's. No beat differs. The full
+comparison of every port in every cycle is ``make hold-compare
+HOLD_COMPARE_BEATS=``.
+
+``make hold-mutants`` runs the mutants of ``tests/hold_mutants`` against the
+locked bench alone and against the comparison. Each is one fault in the
+kernel hold of ``rtl/rmsc_ks.sv``:
+
+============================  ===========================================================
+Mutant                        Fault
+============================  ===========================================================
+``tag_bit_dropped``           the tag compare ignores class bit 7
+``kept_through_access``       a kernel access leaves the kept classes valid
+``kept_through_read_access``  only kernel writes clear the kept classes
+``kept_through_reset``        a core reset leaves the kept classes valid
+``kept_wrong_slot``           a miss marks the other phase's slot as kept
+``tag_wrong_slot``            a miss writes its tag into the other phase's slot
+``take_held_unregistered``    the held select acts in the read cycle
+``take_held_slot_inverted``   the held kernel is taken for the phase on the macro outputs
+``outputs_slot_on_hit``       the phase of the macro outputs follows hits too
+``held_gate_inverted``        the held register loads on a miss of the same phase
+``ce_ignores_hit``            the macros are read on hits too
+``phase_bit_inverted``        the slots are named by the inverted phase bit
+============================  ===========================================================
+
+``phase_bit_inverted`` changes no output, since a slot is filled by a miss
+before it can hit, and it must survive both tests. Each survivor is listed in
+``tests/hold_mutants/survivors.toml`` with its level, the tests that miss it
+and the reason. A survivor missing from the list fails the target, and so does
+a listed one that is caught. CI runs the comparison alone on each case's own
+seed at ``rmsc`` and ``rmsc_l1``. The comparison judges the bench's verdict on
+the present RTL in every run, so it catches every mutant that the bench
+catches.
+
+Where the hold bench (``tests/hold``) is present, its cases run on every mutant
+as a third test. Its shadow checks see inside the kernel store, so it also
+catches ``phase_bit_inverted``.
+
 Level check
 ~~~~~~~~~~~
 
