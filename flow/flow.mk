@@ -338,6 +338,27 @@ utilization-check: $(START_BUILD)/floorplan/rmsc.def $(RMSC_BUILD)/final/rmsc.de
 	$(PYTHON) scripts/check_utilization.py --floorplan $(START_BUILD)/floorplan/rmsc.def \
 	  --final $(RMSC_BUILD)/final/rmsc.def --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MEMORY_LEFS))
 
+# The starting utilization alone, on the floorplan. Each patch in
+# tests/utilization damages a copy of the floorplan, which must fail.
+.PHONY: utilization-start utilization-start-check
+UTILIZATION_PATCHES := $(sort $(wildcard tests/utilization/*.patch))
+
+utilization-start: $(START_BUILD)/floorplan/rmsc.def
+	$(PYTHON) scripts/check_utilization.py --floorplan $< --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MEMORY_LEFS))
+
+utilization-start-check: $(START_BUILD)/floorplan/rmsc.def
+	@test -n "$(UTILIZATION_PATCHES)" || { echo "utilization-start-check: no patch to fail with"; false; }
+	@for patch in $(UTILIZATION_PATCHES); do \
+	  work=$(CHECK_DIR)/utilization/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work && cp $< $$work/ && patch -s -d $$work -p1 < $$patch || exit 1; \
+	  $(PYTHON) scripts/check_utilization.py --floorplan $$work/rmsc.def --platform $(PLATFORM_DIR) \
+	    $(addprefix --lef ,$(MEMORY_LEFS)) > $$work/check.log 2>&1; \
+	  if [ $$? -ne 1 ] || ! grep -q "^FAULT starting utilization" $$work/check.log; then \
+	    cat $$work/check.log; echo "utilization-start-check: no failure with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(grep '^FAULT' $$work/check.log)"; \
+	done
+	@echo "utilization-start-check: each damaged floorplan was refused"
+
 # HAND-OFF CHECKS
 # The views against the layout that they come from: the abstract's outline,
 # pin edges and supply layers, each timing model's port timing against the
@@ -449,6 +470,20 @@ view-memory-check: $(VIEW_DIR)/rmsc.v $(VIEW_DIR)/rmsc.spef $(VIEW_DIR)/rmsc_fun
 # the hold buffers by what they protect, and the clock skew of the scan
 # hops, for the run records. A report, not a check. TIMING_STAGE=cts reads
 # the tree stage's database on placement estimates instead of the final one.
+# PLACED PATHS
+# The lanes' front stage and the kernel reads into the coefficient registers
+# at SS on placement estimates, and the overflow of a global route alone.
+# PLACED_PATHS_DB names another placement, such as a copy of a release's.
+.PHONY: placed-paths
+PLACED_PATHS_DB ?= $(RMSC_BUILD)/place/rmsc.odb
+PLACED_PATHS_REPORT ?= $(CHECK_DIR)/placed_paths.rpt
+
+placed-paths: $(PLACED_PATHS_DB)
+	@mkdir -p $(dir $(PLACED_PATHS_REPORT))
+	@CHECK_DB=$< CHECK_REPORT=$(PLACED_PATHS_REPORT) $(FLOW_ENV) $(PNR) scripts/placed_paths.tcl \
+	  > $(PLACED_PATHS_REPORT:.rpt=.log) 2>&1 || { tail -n 12 $(PLACED_PATHS_REPORT:.rpt=.log); exit 1; }
+	@cat $(PLACED_PATHS_REPORT)
+
 .PHONY: timing-classes
 TIMING_STAGE ?= final
 TIMING_PREFIX := $(CHECK_DIR)/timing_$(if $(filter final,$(TIMING_STAGE)),,$(TIMING_STAGE)_)
@@ -639,9 +674,52 @@ POWER_LAYOUT ?= $(RMSC_BUILD)
 POWER_SPEF ?= build/signoff/$(FLOW_LEVEL)/parasitics/TT.spef
 POWER_DIR ?= $(RMSC_BUILD)/power-windows
 POWER_SIGNOFF ?= $(wildcard build/signoff/$(FLOW_LEVEL)/report.json)
+# A layout of another release is simulated with that release's RTL (a checkout of it)
+POWER_SOURCES ?= $(CURDIR)
 
 .PHONY: power-windows
 power-windows:
 	NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) $(FLOW_MEMORY_ENV) \
 	  $(PYTHON) scripts/power_windows.py --level $(FLOW_LEVEL) --layout $(POWER_LAYOUT) \
-	  --spef $(POWER_SPEF) --work $(POWER_DIR) $(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF))
+	  --spef $(POWER_SPEF) --work $(POWER_DIR) --sources $(POWER_SOURCES) \
+	  $(if $(POWER_SIGNOFF),--signoff-report $(POWER_SIGNOFF))
+
+# POWER STUDY
+# Kernel hold and register groups clocked with no change, over the streaming
+# window of a power-by-window run that is already in POWER_DIR
+POWER_STUDY_DIR ?= $(POWER_DIR)/study
+
+.PHONY: power-study
+power-study:
+	NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) $(PYTHON) scripts/power_study.py --level $(FLOW_LEVEL) \
+	  --layout $(POWER_LAYOUT) --power $(POWER_DIR) --work $(POWER_STUDY_DIR) --sources $(POWER_SOURCES)
+
+# Each patch in tests/power_study breaks the model's reads, so the study of a
+# two-lane level must fail with it
+POWER_STUDY_PATCHES := $(sort $(wildcard tests/power_study/*.patch))
+POWER_STUDY_COPY := scripts/power_study.py scripts/power_windows.py scripts/netlist_case.py scripts/scan_shift.py \
+  $(wildcard model/*.py)
+
+.PHONY: power-study-patches
+power-study-patches:
+	@test -n "$(POWER_STUDY_PATCHES)" || { echo "power study: no patch to fail with"; false; }
+	@for patch in $(POWER_STUDY_PATCHES); do \
+	  work=$(POWER_STUDY_DIR)-patches/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work && cp --parents $(POWER_STUDY_COPY) $$work/ \
+	    && patch -s -d $$work -p1 < $$patch || exit 1; \
+	  NETLIST_ACTIVITY=$(NETLIST_ACTIVITY) $(PYTHON) $$work/scripts/power_study.py --level $(FLOW_LEVEL) \
+	    --layout $(POWER_LAYOUT) --power $(POWER_DIR) --work $$work/study --sources $(abspath $(POWER_SOURCES)) \
+	    > $$work/study.log 2>&1; \
+	  if ! grep -q "^POWER STUDY FAIL" $$work/study.log; then \
+	    tail -n 5 $$work/study.log; echo "power study did not fail with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(grep -m 1 '^POWER STUDY FAIL' $$work/study.log)"; \
+	done
+	@echo "power study failed as it should with each patch"
+
+# Net gains of every level's study against the aim
+POWER_STUDIES ?= $(wildcard build/power/*/study/power_study.json)
+POWER_GAINS ?= build/power/gains.md
+
+.PHONY: power-gains
+power-gains:
+	$(PYTHON) scripts/power_study.py --combine $(POWER_STUDIES) --out $(POWER_GAINS)
