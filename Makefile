@@ -322,12 +322,15 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
 
 # KERNEL HOLD AGAINST RELEASE 1.7
-# Release 1.7's RTL (HOLD_RELEASE) and the present RTL run side by side under the
+# The kernel hold is not made (run hold-1.8), so its targets apply the patch that the
+# run record keeps (HOLD_CANDIDATE) to a copy of the present RTL. Should the RTL take
+# the hold, the patch no longer applies, and HOLD_CANDIDATE must then be left empty.
+# Release 1.7's RTL (HOLD_RELEASE) and the candidate run side by side under the
 # locked bench, each with its modules renamed, and every output port is compared at
 # both phases of every cycle after reset. Every case of the level's set runs with two
 # seeds, the second with out_ready drawn at random (HOLD_COMPARE_OUTRATE percent of
 # cycles) wherever the case holds it high. Each patch in tests/hold_compare changes a
-# copy of the present RTL, and the comparison must fail on it.
+# copy of the candidate, and the comparison must fail on it.
 # The stream and AXI payloads are compared only while their valid is high
 # (HOLD_COMPARE_BEATS=1). Under out_valid low, out_data shows a stale FIFO entry, and
 # in the resets case an entry written around a core reset differs from release 1.7's
@@ -337,6 +340,8 @@ HOLD_RELEASE := f67ff66
 HOLD_JOBS ?= 2
 HOLD_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
 HOLD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+HOLD_CANDIDATE := runs/hold-1.8/kernel_hold.patch
+HOLD_SRC := $(BUILD)/hold-candidate/src
 HOLD_COMPARE := $(BUILD)/hold-compare
 HOLD_COMPARE_PATCHES := $(sort $(wildcard tests/hold_compare/*.patch))
 HOLD_COMPARE_CASES := held
@@ -347,13 +352,18 @@ HOLD_COMPARE_COMMAND := python3 scripts/hold_compare.py --design $(DESIGN) --rel
   --outrate $(HOLD_COMPARE_OUTRATE) $(if $(HOLD_COMPARE_BEATS),--beats)
 HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" $(HOLD_COMPARE_COMMAND)
 
-.PHONY: hold-compare
-hold-compare: $(if $(ECO_BASE),eco-src)
+.PHONY: hold-candidate hold-compare
+hold-candidate: $(if $(ECO_BASE),eco-src)
+	@rm -rf $(HOLD_SRC) && mkdir -p $(HOLD_SRC) && cp -r $(HOLD_ROOT)/rtl $(HOLD_SRC)/
+	@$(if $(HOLD_CANDIDATE),patch -s -N -d $(HOLD_SRC) -p1 < $(HOLD_CANDIDATE) \
+	  || { echo "hold-candidate: $(HOLD_CANDIDATE) does not apply to the RTL"; false; })
+
+hold-compare: hold-candidate
 	@test -n "$(HOLD_COMPARE_PATCHES)" || { echo "hold-compare: no patch to fail with"; false; }
-	@status=0; $(HOLD_COMPARE_RUN) --present-root $(HOLD_ROOT) --work $(HOLD_COMPARE)/rtl || status=1; \
+	@status=0; $(HOLD_COMPARE_RUN) --present-root $(HOLD_SRC) --work $(HOLD_COMPARE)/rtl || status=1; \
 	for patch in $(HOLD_COMPARE_PATCHES); do \
 	  work=$(HOLD_COMPARE)/$$(basename $$patch .patch); \
-	  rm -rf $$work && mkdir -p $$work/src && cp -r $(HOLD_ROOT)/rtl $$work/src/ \
+	  rm -rf $$work && mkdir -p $$work/src && cp -r $(HOLD_SRC)/rtl $$work/src/ \
 	    && patch -s -d $$work/src -p1 < $$patch || exit 1; \
 	  $(HOLD_COMPARE_RUN) --present-root $$work/src --only $(HOLD_COMPARE_CASES) --first-failure \
 	    --work $$work > $$work/compare.log 2>&1; \
@@ -361,11 +371,11 @@ hold-compare: $(if $(ECO_BASE),eco-src)
 	    tail -n 5 $$work/compare.log; echo "hold-compare did not fail with $$patch"; exit 1; fi; \
 	  echo "$$patch: $$(cat $$work/logs/*.log | grep -m 1 '^COMPARE FAIL' || grep -m 1 '^HOLD COMPARE FAIL' $$work/compare.log)"; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "hold-compare failed on the RTL, and as it should with each patch"; exit 1; fi
+	if [ $$status -ne 0 ]; then echo "hold-compare failed on the candidate, and as it should with each patch"; exit 1; fi
 	@echo "hold-compare passed, and failed as it should with each patch"
 
 # KERNEL HOLD MUTANTS
-# Each patch in tests/hold_mutants puts one fault into a copy of the kernel hold. Every
+# Each patch in tests/hold_mutants puts one fault into a copy of the candidate. Every
 # mutant runs the locked bench alone (the level's runs and the held run, one seed each)
 # and the comparison with release 1.7 above, each up to its first failing run. A mutant
 # that the run's tests all miss must be listed for the level in survivors.toml, with
@@ -393,12 +403,12 @@ HOLD_MUTANT_HOLD = test -n "$(HOLD_CASES)" || exit 2; \
   done
 
 .PHONY: hold-mutants
-hold-mutants: $(if $(ECO_BASE),eco-src) $(if $(HOLD_MUTANT_BENCH),macro-edges-memories)
+hold-mutants: hold-candidate $(if $(HOLD_MUTANT_BENCH),macro-edges-memories)
 	@test -n "$(HOLD_MUTANT_PATCHES)" || { echo "hold-mutants: no mutant"; false; }
 	$(if $(HOLD_MUTANT_BENCH),@mkdir -p $(HOLD) && printf '`define RMSC_KERNEL_MEMORY %s\n' $(MACRO_EDGES_KERNEL) > $(HOLD_MEMORY_FILE))
 	$(if $(HOLD_MUTANT_BENCH),$(shell mkdir -p $(HOLD_MUTANTS))$(file >$(HOLD_MUTANT_SCRIPT),$(HOLD_MUTANT_HOLD)))
 	@HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_mutants.py --level $(LEVEL) \
-	  --rtl $(HOLD_ROOT)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
+	  --rtl $(HOLD_SRC)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
 	  --compare "$(HOLD_COMPARE_COMMAND)" --tests $(HOLD_MUTANT_TESTS) --seeds $(HOLD_MUTANT_SEEDS) \
 	  $(if $(HOLD_MUTANT_BENCH),--test "hold=bash $(abspath $(HOLD_MUTANT_SCRIPT)) {root}") $(HOLD_MUTANT_PATCHES)
 
