@@ -559,18 +559,19 @@ state, so this is expected.
 The kernel hold against release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kernel hold of release 1.8 must leave the ports as they were: the same
-beats in the same cycles, with every stall of ``out_ready``. ``make
-hold-compare`` runs release 1.7's RTL (``f67ff66``) and the present RTL side
-by side under the locked testbench, each copy with its modules renamed, on the
-same inputs. Every case of the level's set and the held run go twice, first
+The kernel hold must leave the ports as they were: the same beats in the same
+cycles, with every stall of ``out_ready``. It is not made in release 1.8 (run
+``hold-1.8``), and its RTL stands as that run's patch, which both targets below
+apply to a copy of the RTL. ``make hold-compare`` runs release 1.7's RTL
+(``f67ff66``) and that candidate side by side under the locked testbench, each
+copy with its modules renamed, on the same inputs. Every case of the level's set and the held run go twice, first
 as written and then with the next seed (plus 100) and ``out_ready`` drawn high
 in 50% of cycles wherever the case holds it at 100% ahead of its own stalls.
 A case's own stalls stay as written, because the output timing that it checks
 after them (``expect_valid`` in ``fifo``) counts on them. Every output port is
 compared at the rising edge and just before the falling edge of every cycle
 after reset, the stream and AXI payloads while their valid is high. The run
-fails on the first difference, and on any bench failure of the present RTL.
+fails on the first difference, and on any bench failure of the candidate.
 
 Under ``out_valid`` low, ``out_data`` shows a stale FIFO entry (see the output
 register in ``rtl/rmsc_out.sv``). In the resets case one such entry, written
@@ -605,7 +606,7 @@ before it can hit, and it must survive both tests. Each survivor is listed in
 and the reason. A survivor missing from the list fails the target, and so does
 a listed one that is caught. CI runs the comparison alone on each case's own
 seed at ``rmsc`` and ``rmsc_l1``. The comparison judges the bench's verdict on
-the present RTL in every run, so it catches every mutant that the bench
+the candidate in every run, so it catches every mutant that the bench
 catches.
 
 Where the hold bench (``tests/hold``) is present, its cases run on every mutant

@@ -7,6 +7,12 @@ catch them, and sign-off's coverage and mutants checks were run on it at
 ``rmsc`` and ``rmsc_l1``. ``rmsc_1200`` has ``rmsc``'s RTL and no defines, so
 its cycles are ``rmsc``'s and it was not run.
 
+The hold was then left out of release 1.8 (run ``hold-1.8``), and the RTL
+went back to release 1.7's. That run's patch applied to the RTL gives
+``9d36b4b``'s kernel store byte for byte, so ``make hold-compare`` and ``make
+hold-mutants`` now apply it to a copy (``make hold-candidate``). The figures
+below were taken on ``9d36b4b``'s RTL unless a later commit is named.
+
 Comparison with release 1.7
 ---------------------------
 
@@ -36,7 +42,10 @@ Level          Runs  Cycles       Comparison  Target (patches)  Each patch fails
 =============  ====  ===========  ==========  ================  ===========================
 
 Two seeds are kept, since the three CI steps run beside one another in about
-a minute and a half each.
+a minute and a half each. On the candidate after the merge of main
+(``ccf87d7`` and the target's change) the target passed again in 1 min 42 s
+(``rmsc``), 1 min 34 s (``rmsc_l1``) and 1 min 30 s (``rmsc_k256``), with the
+same cycles and failures.
 
 Mutants of the kernel hold
 --------------------------
@@ -45,7 +54,8 @@ Mutants of the kernel hold
 9 min 58 s at ``rmsc`` and 5 min 41 s at ``rmsc_l1``. The bench alone and the
 comparison agreed on every mutant. The CI form (comparison alone, each case's
 own seed) gave the same verdicts in 3 min 17 s at ``rmsc``, 2 min 52 s at
-``rmsc_l1`` and 3 min 34 s at ``rmsc_k256``. The hold bench is not on main.
+``rmsc_l1`` and 3 min 34 s at ``rmsc_k256``, and on the candidate after the
+merge 3 min 27 s at ``rmsc`` and 3 min 33 s at ``rmsc_l1``. The hold bench is not on main.
 On a merge with its branch (``b132899``) its six cases were run on every
 mutant as a third test, in the CI form:
 
@@ -67,8 +77,8 @@ Mutant                        ``rmsc``    ``rmsc_l1``  with hold bench
 caught                        6 of 12     9 of 12      12 of 12
 ============================  ==========  ===========  ==============
 
-``rmsc_k256`` gave ``rmsc``'s column. With the hold bench the run took
-3 min 40 s at ``rmsc`` and 3 min 3 s at ``rmsc_l1``. The hold bench caught
+``rmsc_k256`` gave ``rmsc``'s column. With the hold bench the run passed in
+3 min 45 s at ``rmsc`` and 3 min 3 s at ``rmsc_l1``. The hold bench caught
 ``ce_ignores_hit`` by its edge count (``2072 clock edges, the model expects
 900`` in case repeat) and the others by its shadow of the kernel store,
 for example::
