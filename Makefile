@@ -404,6 +404,97 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the RTL"; false; }
 	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
 
+# KERNEL HOLD AGAINST RELEASE 1.7
+# The kernel hold is not made (run hold-1.8), so its targets apply the patch that the
+# run record keeps (HOLD_CANDIDATE) to a copy of the present RTL. Should the RTL take
+# the hold, the patch no longer applies, and HOLD_CANDIDATE must then be left empty.
+# Release 1.7's RTL (HOLD_RELEASE) and the candidate run side by side under the
+# locked bench, each with its modules renamed, and every output port is compared at
+# both phases of every cycle after reset. Every case of the level's set runs with two
+# seeds, the second with out_ready drawn at random (HOLD_COMPARE_OUTRATE percent of
+# cycles) wherever the case holds it high. Each patch in tests/hold_compare changes a
+# copy of the candidate, and the comparison must fail on it.
+# The stream and AXI payloads are compared only while their valid is high
+# (HOLD_COMPARE_BEATS=1). Under out_valid low, out_data shows a stale FIFO entry, and
+# in the resets case an entry written around a core reset differs from release 1.7's
+# (out_data 4cd31 against 4ed31, six cycles after the reset at 22478 ns, seed 10). Run
+# with HOLD_COMPARE_BEATS= to compare every port in every cycle.
+HOLD_RELEASE := f67ff66
+HOLD_JOBS ?= 2
+HOLD_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
+HOLD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+HOLD_CANDIDATE := runs/hold-1.8/kernel_hold.patch
+HOLD_SRC := $(BUILD)/hold-candidate/src
+HOLD_COMPARE := $(BUILD)/hold-compare
+HOLD_COMPARE_PATCHES := $(sort $(wildcard tests/hold_compare/*.patch))
+HOLD_COMPARE_CASES := held
+HOLD_COMPARE_BEATS ?= 1
+HOLD_COMPARE_OUTRATE ?= 50
+HOLD_COMPARE_COMMAND := python3 scripts/hold_compare.py --design $(DESIGN) --release $(HOLD_RELEASE) \
+  $(addprefix --model ,$(MODELS)) $(addprefix --cell ,$(HOLD_CELLS)) --run '$(HELD_RUN)' --jobs $(HOLD_JOBS) \
+  --outrate $(HOLD_COMPARE_OUTRATE) $(if $(HOLD_COMPARE_BEATS),--beats)
+HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" $(HOLD_COMPARE_COMMAND)
+
+.PHONY: hold-candidate hold-compare
+hold-candidate: $(if $(ECO_BASE),eco-src)
+	@rm -rf $(HOLD_SRC) && mkdir -p $(HOLD_SRC) && cp -r $(HOLD_ROOT)/rtl $(HOLD_SRC)/
+	@$(if $(HOLD_CANDIDATE),patch -s -N -d $(HOLD_SRC) -p1 < $(HOLD_CANDIDATE) \
+	  || { echo "hold-candidate: $(HOLD_CANDIDATE) does not apply to the RTL"; false; })
+
+hold-compare: hold-candidate
+	@test -n "$(HOLD_COMPARE_PATCHES)" || { echo "hold-compare: no patch to fail with"; false; }
+	@status=0; $(HOLD_COMPARE_RUN) --present-root $(HOLD_SRC) --work $(HOLD_COMPARE)/rtl || status=1; \
+	for patch in $(HOLD_COMPARE_PATCHES); do \
+	  work=$(HOLD_COMPARE)/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work/src && cp -r $(HOLD_SRC)/rtl $$work/src/ \
+	    && patch -s -d $$work/src -p1 < $$patch || exit 1; \
+	  $(HOLD_COMPARE_RUN) --present-root $$work/src --only $(HOLD_COMPARE_CASES) --first-failure \
+	    --work $$work > $$work/compare.log 2>&1; \
+	  if [ $$? -ne 1 ] || ! grep -q "^HOLD COMPARE FAIL" $$work/compare.log; then \
+	    tail -n 5 $$work/compare.log; echo "hold-compare did not fail with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(cat $$work/logs/*.log | grep -m 1 '^COMPARE FAIL' || grep -m 1 '^HOLD COMPARE FAIL' $$work/compare.log)"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "hold-compare failed on the candidate, and as it should with each patch"; exit 1; fi
+	@echo "hold-compare passed, and failed as it should with each patch"
+
+# KERNEL HOLD MUTANTS
+# Each patch in tests/hold_mutants puts one fault into a copy of the candidate. Every
+# mutant runs the locked bench alone (the level's runs and the held run, one seed each)
+# and the comparison with release 1.7 above, each up to its first failing run. A mutant
+# that the run's tests all miss must be listed for the level in survivors.toml, with
+# those tests and the reason, and a listed one that is caught fails the target too, so
+# the list stays exact. phase_bit_inverted changes no output and must survive the bench
+# and the comparison, which shows that a fault counts as caught only where a run fails.
+HOLD_MUTANTS := $(BUILD)/hold-mutants
+HOLD_MUTANT_PATCHES := $(sort $(wildcard tests/hold_mutants/*.patch))
+HOLD_MUTANT_TESTS ?= bench,compare
+HOLD_MUTANT_SEEDS ?= 2
+# CI runs the comparison alone on each case's own seed. It judges the bench's verdict
+# on the present RTL too, and catches the same mutants as both tests with two seeds.
+HOLD_MUTANTS_CI := HOLD_MUTANT_TESTS=compare HOLD_MUTANT_SEEDS=1
+
+# Where the hold bench stands (tests/hold), every hold case of the level runs on each
+# copy too, as the test named hold. Its shadow checks see inside the kernel store, so
+# it also catches phase_bit_inverted.
+HOLD_MUTANT_BENCH := $(wildcard tests/hold/rmsc_hold_tb.sv)
+HOLD_MUTANT_SCRIPT := $(HOLD_MUTANTS)/hold.sh
+HOLD_MUTANT_HOLD = test -n "$(HOLD_CASES)" || exit 2; \
+  printf '%s\n' $(addprefix "$$1"/,$(RTL)) $(HOLD_OTHERS) > "$$1"/hold.f || exit 2; \
+  for case in $(HOLD_CASES); do \
+    $(call HOLD_PASSES,"$$1"/hold.f,$$case,"$$1"/hold.$$case.log) \
+      || { echo "case $$case: $$(grep -m 1 '^BENCH FAIL\|^ERROR' "$$1"/hold.$$case.log)"; exit 1; }; \
+  done
+
+.PHONY: hold-mutants
+hold-mutants: hold-candidate $(if $(HOLD_MUTANT_BENCH),macro-edges-memories)
+	@test -n "$(HOLD_MUTANT_PATCHES)" || { echo "hold-mutants: no mutant"; false; }
+	$(if $(HOLD_MUTANT_BENCH),@mkdir -p $(HOLD) && printf '`define RMSC_KERNEL_MEMORY %s\n' $(MACRO_EDGES_KERNEL) > $(HOLD_MEMORY_FILE))
+	$(if $(HOLD_MUTANT_BENCH),$(shell mkdir -p $(HOLD_MUTANTS))$(file >$(HOLD_MUTANT_SCRIPT),$(HOLD_MUTANT_HOLD)))
+	@HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_mutants.py --level $(LEVEL) \
+	  --rtl $(HOLD_SRC)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
+	  --compare "$(HOLD_COMPARE_COMMAND)" --tests $(HOLD_MUTANT_TESTS) --seeds $(HOLD_MUTANT_SEEDS) \
+	  $(if $(HOLD_MUTANT_BENCH),--test "hold=bash $(abspath $(HOLD_MUTANT_SCRIPT)) {root}") $(HOLD_MUTANT_PATCHES)
+
 # EQUIVALENCE WITH A RELEASED LAYOUT
 # The present RTL against a released level's netlists: sign-off's rtl check
 # proves the RTL equal to the release's synthesized netlist, and its equiv
@@ -567,9 +658,13 @@ ifneq ($(filter rmsc rmsc_l1 rmsc_k256,$(LEVEL)),)
 	@$(call ci_step,held-case-rtl$(STEP),,$(MAKE) --no-print-directory held-case-rtl)
 	@$(call ci_step,macro-edges$(STEP),,$(MAKE) --no-print-directory macro-edges)
 	@$(call ci_step,hold-bench$(STEP),,$(MAKE) --no-print-directory hold-bench)
+	@$(call ci_step,hold-compare$(STEP),,$(MAKE) --no-print-directory hold-compare)
 endif
 ifeq ($(LEVEL),rmsc)
 	@$(call ci_step,hold-cases,,$(MAKE) --no-print-directory hold-cases)
+endif
+ifneq ($(filter rmsc rmsc_l1,$(LEVEL)),)
+	@$(call ci_step,hold-mutants$(STEP),,$(MAKE) --no-print-directory hold-mutants $(HOLD_MUTANTS_CI))
 endif
 ifeq ($(LEVEL),rmsc_l1)
 	@$(call ci_step,cases-compare,,$(MAKE) --no-print-directory cases-compare)
