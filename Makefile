@@ -248,18 +248,21 @@ macro-edges-final:
 	$(MAKE) --no-print-directory macro-edges-netlist MACRO_EDGES_NETLIST=$(BUILD)/final/rmsc.v
 
 # KERNEL HOLD
-# The hold cases stand in tests/hold, and the one-lane derivative's in tests/hold/l1,
-# written by model/gen_hold_cases.py. The hold bench runs each case at the ports, and
-# counts the rising edges at every kernel macro's clock pin against the model's reads,
-# hits and kernel accesses. On the RTL a shadow bound into each kernel store also checks
-# that every read hands the lane the kernel of the class it read. Each patch in
-# tests/hold, and at one lane each in tests/hold/l1, breaks the hold in a copy of the
+# The kernel hold is made only where the level's design file sets RMSC_KERNEL_HOLD=1
+# (rmsc_l1), and its targets refuse any other level. The one-lane hold cases stand in
+# tests/hold/l1, written by model/gen_hold_cases.py --lanes 1. The hold bench runs each
+# case at the ports, and counts the rising edges at every kernel macro's clock pin
+# against the model's reads, hits and kernel accesses. On the RTL a shadow bound into
+# each kernel store also checks that every read hands the lane the kernel of the class
+# it read. Each patch in tests/hold and tests/hold/l1 breaks the hold in a copy of the
 # RTL, and some case must fail with it.
 HOLD := $(BUILD)/hold
 HOLD_BENCH := tests/hold/rmsc_hold_tb.sv
-HOLD_PREFIX := $(if $(filter 1,$(LANES)),l1/)
+HOLD_LEVEL := $(filter RMSC_KERNEL_HOLD=1,$(DEFINES))
+HOLD_REFUSE = @test -n "$(HOLD_LEVEL)" || { echo "$@: $(LEVEL) has no kernel hold (RMSC_KERNEL_HOLD=1 is not in $(DESIGN))"; false; }
+HOLD_PREFIX := l1/
 HOLD_CASES := $(sort $(patsubst tests/hold/$(HOLD_PREFIX)%/stim.txt,%,$(wildcard tests/hold/$(HOLD_PREFIX)*/stim.txt)))
-HOLD_PATCHES := $(sort $(wildcard tests/hold/*.patch)) $(if $(HOLD_PREFIX),$(sort $(wildcard tests/hold/$(HOLD_PREFIX)*.patch)))
+HOLD_PATCHES := $(sort $(wildcard tests/hold/*.patch tests/hold/$(HOLD_PREFIX)*.patch))
 HOLD_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
 HOLD_MEMORY_FILE := $(HOLD)/memories.sv
 HOLD_OTHERS := $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -273,23 +276,23 @@ HOLD_PASSES = $(SIM) $(SIM_DEFINES) -f $(1) $(HOLD_RUN) +case=$(HOLD_PREFIX)$(2)
   && grep -qx "BENCH PASS" $(3) && ! grep -q "^BENCH FAIL" $(3)
 
 .PHONY: hold-cases hold-bench hold-bench-netlist hold-bench-final
-HOLD_COMPARE = diff -r -q -x '*.patch' -x '*.py' -x '*.sv' -x l1 -x checks $(HOLD_CASES_DIR)/two $(1)/tests/hold \
-  && diff -r -q -x '*.patch' $(HOLD_CASES_DIR)/one $(1)/tests/hold/l1
+HOLD_CASES_DIFF = diff -r -q -x '*.patch' $(HOLD_CASES_DIR)/one $(1)/tests/hold/l1
 
-# A copy of the cases with one edges.txt line edited must differ
+# Only the one-lane set is committed, since no two-lane level has the hold. A copy of
+# the cases with one edges.txt line edited must differ.
 hold-cases:
 	@rm -rf $(HOLD_CASES_DIR) && mkdir -p $(HOLD_CASES_DIR)/edited
-	python3 model/gen_hold_cases.py --out $(HOLD_CASES_DIR)/two
 	python3 model/gen_hold_cases.py --lanes 1 --out $(HOLD_CASES_DIR)/one
-	@$(call HOLD_COMPARE,.) || { echo "hold-cases: the committed cases differ from the generator's"; exit 1; }
+	@$(call HOLD_CASES_DIFF,.) || { echo "hold-cases: the committed cases differ from the generator's"; exit 1; }
 	@cp -r --parents tests/hold $(HOLD_CASES_DIR)/edited/ \
 	  && patch -s -d $(HOLD_CASES_DIR)/edited -p1 < tests/hold/checks/edited_edges.patch || exit 1
-	@if { $(call HOLD_COMPARE,$(HOLD_CASES_DIR)/edited); } > $(HOLD_CASES_DIR)/edited.log 2>&1; then \
+	@if { $(call HOLD_CASES_DIFF,$(HOLD_CASES_DIR)/edited); } > $(HOLD_CASES_DIR)/edited.log 2>&1; then \
 	  echo "hold-cases: no difference found in the edited copy"; exit 1; fi
 	@echo "tests/hold/checks/edited_edges.patch: $$(head -n 1 $(HOLD_CASES_DIR)/edited.log)"
 	@echo "hold-cases: the committed cases equal the generator's"
 
 hold-bench: macro-edges-memories $(if $(ECO_BASE),eco-src)
+	$(HOLD_REFUSE)
 	@test -n "$(HOLD_CASES)" || { echo "hold bench: no case in tests/hold/$(HOLD_PREFIX)"; false; }
 	@mkdir -p $(HOLD) && printf '`define RMSC_KERNEL_MEMORY %s\n' $(MACRO_EDGES_KERNEL) > $(HOLD_MEMORY_FILE)
 	@printf '%s\n' $(RTL) $(HOLD_OTHERS) > $(HOLD)/files.f
@@ -321,6 +324,7 @@ hold-bench: macro-edges-memories $(if $(ECO_BASE),eco-src)
 # The same cases on a gate netlist, two-state from drawn starts and from all ones. Give
 # HOLD_NETLIST=$(BUILD)/final/rmsc.v for the final netlist (make hold-bench-final).
 hold-bench-netlist: macro-edges-memories $(if $(filter $(BUILD)/synth/%,$(HOLD_NETLIST)),synth)
+	$(HOLD_REFUSE)
 	NETLIST_SIM=$(NETLIST_SIM) python3 tests/hold/netlist_hold.py $(HOLD_NETLIST) --design $(DESIGN) \
 	  --cases $(subst $(space),$(comma),$(addprefix $(HOLD_PREFIX),$(HOLD_CASES))) --period-ns $(PERIOD_NS) \
 	  $(addprefix --define ,$(DEFINES) RMSC_KERNEL_MEMORY=$(MACRO_EDGES_KERNEL)) \
@@ -405,15 +409,12 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
 
 # KERNEL HOLD AGAINST RELEASE 1.7
-# The kernel hold is not made (run hold-1.8), so its targets apply the patch that the
-# run record keeps (HOLD_CANDIDATE) to a copy of the present RTL. Should the RTL take
-# the hold, the patch no longer applies, and HOLD_CANDIDATE must then be left empty.
-# Release 1.7's RTL (HOLD_RELEASE) and the candidate run side by side under the
+# Release 1.7's RTL (HOLD_RELEASE) and the present RTL run side by side under the
 # locked bench, each with its modules renamed, and every output port is compared at
 # both phases of every cycle after reset. Every case of the level's set runs with two
 # seeds, the second with out_ready drawn at random (HOLD_COMPARE_OUTRATE percent of
 # cycles) wherever the case holds it high. Each patch in tests/hold_compare changes a
-# copy of the candidate, and the comparison must fail on it.
+# copy of the present RTL, and the comparison must fail on it.
 # The stream and AXI payloads are compared only while their valid is high
 # (HOLD_COMPARE_BEATS=1). Under out_valid low, out_data shows a stale FIFO entry, and
 # in the resets case an entry written around a core reset differs from release 1.7's
@@ -421,10 +422,7 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 # with HOLD_COMPARE_BEATS= to compare every port in every cycle.
 HOLD_RELEASE := f67ff66
 HOLD_JOBS ?= 2
-HOLD_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
 HOLD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-HOLD_CANDIDATE := runs/hold-1.8/kernel_hold.patch
-HOLD_SRC := $(BUILD)/hold-candidate/src
 HOLD_COMPARE := $(BUILD)/hold-compare
 HOLD_COMPARE_PATCHES := $(sort $(wildcard tests/hold_compare/*.patch))
 HOLD_COMPARE_CASES := held
@@ -435,18 +433,14 @@ HOLD_COMPARE_COMMAND := python3 scripts/hold_compare.py --design $(DESIGN) --rel
   --outrate $(HOLD_COMPARE_OUTRATE) $(if $(HOLD_COMPARE_BEATS),--beats)
 HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" $(HOLD_COMPARE_COMMAND)
 
-.PHONY: hold-candidate hold-compare
-hold-candidate: $(if $(ECO_BASE),eco-src)
-	@rm -rf $(HOLD_SRC) && mkdir -p $(HOLD_SRC) && cp -r $(HOLD_ROOT)/rtl $(HOLD_SRC)/
-	@$(if $(HOLD_CANDIDATE),patch -s -N -d $(HOLD_SRC) -p1 < $(HOLD_CANDIDATE) \
-	  || { echo "hold-candidate: $(HOLD_CANDIDATE) does not apply to the RTL"; false; })
-
-hold-compare: hold-candidate
+.PHONY: hold-compare
+hold-compare: $(if $(ECO_BASE),eco-src)
+	$(HOLD_REFUSE)
 	@test -n "$(HOLD_COMPARE_PATCHES)" || { echo "hold-compare: no patch to fail with"; false; }
-	@status=0; $(HOLD_COMPARE_RUN) --present-root $(HOLD_SRC) --work $(HOLD_COMPARE)/rtl || status=1; \
+	@status=0; $(HOLD_COMPARE_RUN) --present-root $(HOLD_ROOT) --work $(HOLD_COMPARE)/rtl || status=1; \
 	for patch in $(HOLD_COMPARE_PATCHES); do \
 	  work=$(HOLD_COMPARE)/$$(basename $$patch .patch); \
-	  rm -rf $$work && mkdir -p $$work/src && cp -r $(HOLD_SRC)/rtl $$work/src/ \
+	  rm -rf $$work && mkdir -p $$work/src && cp -r $(HOLD_ROOT)/rtl $$work/src/ \
 	    && patch -s -d $$work/src -p1 < $$patch || exit 1; \
 	  $(HOLD_COMPARE_RUN) --present-root $$work/src --only $(HOLD_COMPARE_CASES) --first-failure \
 	    --work $$work > $$work/compare.log 2>&1; \
@@ -454,11 +448,11 @@ hold-compare: hold-candidate
 	    tail -n 5 $$work/compare.log; echo "hold-compare did not fail with $$patch"; exit 1; fi; \
 	  echo "$$patch: $$(cat $$work/logs/*.log | grep -m 1 '^COMPARE FAIL' || grep -m 1 '^HOLD COMPARE FAIL' $$work/compare.log)"; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "hold-compare failed on the candidate, and as it should with each patch"; exit 1; fi
+	if [ $$status -ne 0 ]; then echo "hold-compare failed on the RTL, and as it should with each patch"; exit 1; fi
 	@echo "hold-compare passed, and failed as it should with each patch"
 
 # KERNEL HOLD MUTANTS
-# Each patch in tests/hold_mutants puts one fault into a copy of the candidate. Every
+# Each patch in tests/hold_mutants puts one fault into a copy of the RTL. Every
 # mutant runs the locked bench alone (the level's runs and the held run, one seed each)
 # and the comparison with release 1.7 above, each up to its first failing run. A mutant
 # that the run's tests all miss must be listed for the level in survivors.toml, with
@@ -486,12 +480,13 @@ HOLD_MUTANT_HOLD = test -n "$(HOLD_CASES)" || exit 2; \
   done
 
 .PHONY: hold-mutants
-hold-mutants: hold-candidate $(if $(HOLD_MUTANT_BENCH),macro-edges-memories)
+hold-mutants: $(if $(ECO_BASE),eco-src) $(if $(HOLD_MUTANT_BENCH),macro-edges-memories)
+	$(HOLD_REFUSE)
 	@test -n "$(HOLD_MUTANT_PATCHES)" || { echo "hold-mutants: no mutant"; false; }
 	$(if $(HOLD_MUTANT_BENCH),@mkdir -p $(HOLD) && printf '`define RMSC_KERNEL_MEMORY %s\n' $(MACRO_EDGES_KERNEL) > $(HOLD_MEMORY_FILE))
 	$(if $(HOLD_MUTANT_BENCH),$(shell mkdir -p $(HOLD_MUTANTS))$(file >$(HOLD_MUTANT_SCRIPT),$(HOLD_MUTANT_HOLD)))
 	@HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_mutants.py --level $(LEVEL) \
-	  --rtl $(HOLD_SRC)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
+	  --rtl $(HOLD_ROOT)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
 	  --compare "$(HOLD_COMPARE_COMMAND)" --tests $(HOLD_MUTANT_TESTS) --seeds $(HOLD_MUTANT_SEEDS) \
 	  $(if $(HOLD_MUTANT_BENCH),--test "hold=bash $(abspath $(HOLD_MUTANT_SCRIPT)) {root}") $(HOLD_MUTANT_PATCHES)
 
@@ -566,7 +561,7 @@ RELEASED_LEVELS := rmsc rmsc_1200
 RELEASE_CHECKS := $(if $(filter $(GRADE),$(RELEASED_LEVELS)),supply-check release-match-check) \
                   $(if $(ECO_BASE),,$(if $(wildcard $(DIGEST_SHA)),digest-check))
 OWN_CHECKS := layout-checks xcheck level-check floorplan-check macro-vias-check scan-check $(RELEASE_CHECKS) \
-              held-case macro-edges macro-edges-final
+              held-case macro-edges macro-edges-final $(if $(HOLD_LEVEL),hold-bench hold-bench-final)
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v \
               SCAN_CHAINS=$(BUILD)/$(if $(ECO_BASE),final,cts)/scan_chains.rpt
 
@@ -657,17 +652,13 @@ ifneq ($(filter rmsc rmsc_l1 rmsc_k256,$(LEVEL)),)
 	@$(call ci_step,xcheck$(STEP),,$(MAKE) --no-print-directory xcheck)
 	@$(call ci_step,held-case-rtl$(STEP),,$(MAKE) --no-print-directory held-case-rtl)
 	@$(call ci_step,macro-edges$(STEP),,$(MAKE) --no-print-directory macro-edges)
-	@$(call ci_step,hold-bench$(STEP),,$(MAKE) --no-print-directory hold-bench)
-	@$(call ci_step,hold-compare$(STEP),,$(MAKE) --no-print-directory hold-compare)
-endif
-ifeq ($(LEVEL),rmsc)
-	@$(call ci_step,hold-cases,,$(MAKE) --no-print-directory hold-cases)
-endif
-ifneq ($(filter rmsc rmsc_l1,$(LEVEL)),)
-	@$(call ci_step,hold-mutants$(STEP),,$(MAKE) --no-print-directory hold-mutants $(HOLD_MUTANTS_CI))
 endif
 ifeq ($(LEVEL),rmsc_l1)
 	@$(call ci_step,cases-compare,,$(MAKE) --no-print-directory cases-compare)
+	@$(call ci_step,hold-cases,,$(MAKE) --no-print-directory hold-cases)
+	@$(call ci_step,hold-bench$(STEP),,$(MAKE) --no-print-directory hold-bench)
+	@$(call ci_step,hold-compare$(STEP),,$(MAKE) --no-print-directory hold-compare)
+	@$(call ci_step,hold-mutants$(STEP),,$(MAKE) --no-print-directory hold-mutants $(HOLD_MUTANTS_CI))
 endif
 	@$(call ci_step,synth$(STEP),,$(MAKE) --no-print-directory synth)
 	@$(call ci_step,level-check$(STEP),synth$(STEP),$(MAKE) --no-print-directory level-check)

@@ -79,16 +79,3 @@ top = "rmsc_tb"
 files = ["tb/rmsc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=held +seed=13"]
-
-# KERNEL HOLD RUNS
-# The hold bench counts the kernel macros' clock edges and checks, by a shadow bound
-# into each kernel store, the kernel that every read hands its lane. Only the coverage
-# and mutant checks run it, since the bench check takes the design's own bench alone.
-
-[[extra_bench]]
-top = "rmsc_hold_tb"
-files = ["tests/hold/rmsc_hold_tb.sv"]
-timescale = "1ns/1ps"
-defines = ["RMSC_KERNEL_MEMORY=fakeram_256x128"]
-plusargs = ["+case=repeat +seed=1", "+case=rewrite +seed=2", "+case=resets +seed=3",
-            "+case=stalls +seed=4", "+case=stripes +seed=5", "+case=shift +seed=6"]

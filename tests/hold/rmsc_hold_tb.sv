@@ -156,8 +156,8 @@ bind rmsc_ks hold_shadow u_hold_shadow (
   .outputs_slot (outputs_slot),
   .take_held    (take_held),
   .held_gclk    (held_gclk),
-  .tag0         (kept_tag[0]),
-  .tag1         (kept_tag[1])
+  .tag0         (kept_tags[6:0]),
+  .tag1         (kept_tags[13:7])
 );
 `endif
 

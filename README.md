@@ -386,19 +386,11 @@ flow's hold with sign-off's by path class, `make setup-correlation` does the sam
 setup at SS against sign-off's own timing table, and `make mutant-proof` runs the
 sequential equivalence of the two surviving mutants.
 
-The kernel hold, which release 1.8 does not make, stands as the patch of run
-`hold-1.8`. `make hold-compare` runs it beside release 1.7's RTL on every case
-of the level, with random back pressure on the second seed, and `make
-hold-mutants` runs its mutants against the bench and that comparison
-(*Rysy-RMSC verification*, section The kernel hold against release 1.7).
-
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish`, `gds`, `views`, `bench`, `mutants`, `xcheck`, `equiv`, `early`,
 `floorplan-check`, `scan-check`, `spare-check`, `supply-check`,
 `release-match-check`, `digest-check`, `memory-views`, `level-check`, `held-case`,
-`macro-edges`, `macro-edges-final`, `hold-cases`, `hold-bench`,
-`hold-bench-netlist`, `hold-bench-final` (the kernel hold's own bench),
-`layout-checks`, `layout-images`,
+`macro-edges`, `macro-edges-final`, `layout-checks`, `layout-images`,
 `route-images`, `cases` (regenerates both vector sets from the model) and
 `cases-compare`. A stage is rebuilt when the content of its
 inputs changes. Results go to `build/`, which is never committed.
