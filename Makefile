@@ -463,9 +463,9 @@ HOLD_MUTANTS := $(BUILD)/hold-mutants
 HOLD_MUTANT_PATCHES := $(sort $(wildcard tests/hold_mutants/*.patch))
 HOLD_MUTANT_TESTS ?= bench,compare
 HOLD_MUTANT_SEEDS ?= 2
-# CI runs the comparison alone on each case's own seed. It judges the bench's verdict
-# on the present RTL too, and catches the same mutants as both tests with two seeds.
-HOLD_MUTANTS_CI := HOLD_MUTANT_TESTS=compare HOLD_MUTANT_SEEDS=1
+# CI runs the hold cases alone, which catch every mutant that the full run catches, to
+# keep rmsc_l1's stream short. hold-compare runs the comparison on the RTL in CI.
+HOLD_MUTANTS_CI := HOLD_MUTANT_TESTS= HOLD_MUTANT_SEEDS=1
 
 # Where the hold bench stands (tests/hold), every hold case of the level runs on each
 # copy too, as the test named hold. Its shadow checks see inside the kernel store, so
@@ -487,7 +487,7 @@ hold-mutants: $(if $(ECO_BASE),eco-src) $(if $(HOLD_MUTANT_BENCH),macro-edges-me
 	$(if $(HOLD_MUTANT_BENCH),$(shell mkdir -p $(HOLD_MUTANTS))$(file >$(HOLD_MUTANT_SCRIPT),$(HOLD_MUTANT_HOLD)))
 	@HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_mutants.py --level $(LEVEL) \
 	  --rtl $(HOLD_ROOT)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
-	  --compare "$(HOLD_COMPARE_COMMAND)" --tests $(HOLD_MUTANT_TESTS) --seeds $(HOLD_MUTANT_SEEDS) \
+	  --compare "$(HOLD_COMPARE_COMMAND)" --tests '$(HOLD_MUTANT_TESTS)' --seeds $(HOLD_MUTANT_SEEDS) \
 	  $(if $(HOLD_MUTANT_BENCH),--test "hold=bash $(abspath $(HOLD_MUTANT_SCRIPT)) {root}") $(HOLD_MUTANT_PATCHES)
 
 # EQUIVALENCE WITH A RELEASED LAYOUT
