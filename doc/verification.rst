@@ -559,29 +559,70 @@ state, so this is expected.
 Kernel hold
 ~~~~~~~~~~~
 
-From release 1.8 each kernel store keeps the latest class of each column
-phase, one kernel on the macro outputs and one in a held register, and a
-read of a kept class clocks no macro. A held class's tag and valid bit are
-written on the edge that reads the macros, and its coefficients arrive one
-edge later. Every kernel access and the core reset clear the lane's valid
-bits, and the AXI reset does not. A hit changes no output beat, so the
-top-level testbench cannot tell a hit from a miss, and the hold has its own
-bench (``tests/hold/rmsc_hold_tb.sv``, ``make hold-bench``).
+From release 1.8 the kernel store of ``rmsc_l1`` keeps the latest class of
+each column phase, one kernel on the macro outputs and one in a held
+register, and a read of a kept class clocks no macro. The hold is made only
+where the level's design file sets ``RMSC_KERNEL_HOLD=1``, which only
+``rmsc_l1`` does. The other levels build release 1.7's kernel store, so the
+hold's tests run at ``rmsc_l1`` alone, and their targets refuse any level
+without the define.
 
-``model/gen_hold_cases.py`` writes six cases in the testbench's format into
-``tests/hold``, and the same six for one lane into ``tests/hold/l1``. Next to
-the stimulus and expected output, each case has ``edges.txt``, which gives
-for each kernel store the model's reads, hits and kernel accesses, and the
-clock edges that each of its macros must see (reads less hits, plus
-accesses). The generator stops if a case lacks the pattern that it was
-written for. ``make hold-cases`` writes the cases again and compares them
-with the committed ones.
+A kept class's tag (a slice of ``kept_tags``, phase 1 high) and valid bit
+are written on the edge that reads the macros, and its coefficients arrive
+one edge later. Every kernel access and the core reset clear the valid bits,
+and the AXI reset does not. A hit changes no output beat, so the top-level
+testbench cannot tell a hit from a miss, and the hold has its own bench
+(``tests/hold/rmsc_hold_tb.sv``).
+
+Cases
+^^^^^
+
+``model/gen_hold_cases.py --lanes 1`` writes six cases in the testbench's
+format into ``tests/hold/l1``. Next to the stimulus and expected output,
+each case has ``edges.txt``, which gives the model's reads, hits and kernel
+accesses, and the clock edges that each kernel macro must see (reads less
+hits, plus accesses). The generator stops if a case lacks the pattern that
+it was written for. ``make hold-cases`` writes the cases again and compares
+them with the committed ones, and must find the difference in a copy with
+one line of ``edges.txt`` changed (``tests/hold/checks/edited_edges.patch``).
+The generator still writes a two-lane set with ``--lanes 2``, which is not
+committed because no two-lane level has the hold.
+
+With one lane a pair's two classes are read on consecutive edges (phases 0,
+1, 1, 0 along a row), so the Y, X, Y pattern puts the second Y on the edge
+after X.
+
+=========  ======================================================  =====  ====  =====
+Case       Content                                                 Reads  Hits  Edges
+=========  ======================================================  =====  ====  =====
+repeat     three frames with at least 20 patterns each of Y at     3840   1846  2146
+           column 4k-2, X at 4k+1 and Y at 4k+2 in one row, long
+           runs of one class under high thresholds, a noise frame
+           and the first frame again
+rewrite    a read-back of a kept class, new kernels for every      1920   1578  440
+           kept class with a read-back, a write to a kept class
+           of another frame, each between frames with the stream
+           held
+resets     a core reset (the next frame misses where it hit        1536   1257  353
+           before), an AXI reset with the set written again (the
+           next frame still hits) and both resets together
+stalls     output back pressure, input gaps and both at once, on   1664   757   967
+           frames with the Y, X, Y pattern and on long runs
+stripes    a 96-column frame and five stripes of it, three with    2304   1669  681
+           an interior edge
+shift      a scan shift with the block idle, both resets, the      1024   778   330
+           kernels loaded again and a frame, then a shorter shift
+           after a sloped frame, the resets in the other order
+=========  ======================================================  =====  ====  =====
+
+Hold bench
+^^^^^^^^^^
 
 The bench replays a case at the ports, checks every output beat bit-exact
 and counts the rising edges at each kernel macro's clock pin with a probe
 bound to the level's kernel master (``RMSC_KERNEL_MEMORY``). Every count
 must equal ``edges.txt``, no edge may come from or go to an unknown level,
-and none may fall in a shift. On the RTL a shadow is also bound into each
+and none may fall in a shift. On the RTL a shadow is also bound into the
 kernel store. It follows which class's kernel is on the macro outputs and
 which is in the held register, with the access epoch in which each was
 read, and asserts:
@@ -592,108 +633,155 @@ read, and asserts:
 - on the edge after every read, the coefficients that the lane takes belong
   to the class that was read.
 
-=========  ============================================================
-Case       Content
-=========  ============================================================
-repeat     three frames with at least 20 patterns each of Y at column
-           4k-2, X at 4k+1 and Y at 4k+2 in one row, long runs of one
-           class under high thresholds, a noise frame and the first frame
-           again
-rewrite    a read-back of a class that lane 1 keeps, new kernels for
-           every kept class with a read-back, a write to a kept class of
-           another frame, each between frames with the stream held
-resets     a core reset (the next frame misses where it hit before), an
-           AXI reset with the set written again (the next frame still
-           hits) and both resets together
-stalls     output back pressure, input gaps and both at once, on frames
-           with the Y, X, Y pattern and on long runs of repeats
-stripes    a 96-column frame and five stripes of it, three with an
-           interior edge
-shift      a scan shift with the block idle, both resets, the kernels
-           loaded again and a frame, then a shorter shift after a sloped
-           frame with the resets in the other order
-=========  ============================================================
+``make hold-bench LEVEL=rmsc_l1`` runs the six cases (16 s), then builds a
+copy of the RTL with each patch of ``tests/hold`` and ``tests/hold/l1``,
+and some case must fail with it:
 
-The two-lane cases run at ``rmsc``, ``rmsc_1200`` and ``rmsc_k256``, the
-one-lane cases at ``rmsc_l1``. With one lane a pair's two classes are read on
-consecutive edges (phases 0, 1, 1, 0 along a row), so the Y, X, Y pattern
-puts the second Y on the edge after X.
-
-=========  ==========================  ==========================
-Case       Two lanes: reads, hits,     One lane: reads, hits,
-           edges of store 0 / 1        edges
-=========  ==========================  ==========================
-repeat     3840, 2336, 908 / 900       3840, 1846, 2146
-rewrite    1920, 1494, 303 / 298       1920, 1578, 440
-resets     1536, 1266, 209 / 209       1536, 1257, 353
-stalls     1664, 732, 531 / 521        1664, 757, 967
-stripes    2304, 1491, 459 / 446       2304, 1669, 681
-shift      1024, 780, 212 / 200        1024, 778, 330
-=========  ==========================  ==========================
-
-``make hold-bench`` then builds a copy of the RTL with each patch of
-``tests/hold``, and of ``tests/hold/l1`` at one lane, and some case must
-fail with it:
-
-=====================  ==============================  =====================================
-Patch                  Fault                           First failure
-=====================  ==============================  =====================================
-hits_as_misses         a hit is never found            repeat: 2072 edges at a lane 1 macro
-                                                       for 900 (one lane: 3992 for 2146)
-held_never_hits        only the outputs' slot hits     repeat: 2072 edges for 900 (one
-                                                       lane: 3055 for 2146)
-access_keeps_valid     an access leaves the valid      rewrite: 74 shadow errors (one lane:
-                       bits                            111), wrong beat at frame 2 beat 0
-reset_keeps_valid      the core reset leaves the       resets: 128 shadow errors, 205 edges
-                       valid bits                      for 209
-late_tag (one lane)    tags written one edge after     repeat: 2 shadow errors, wrong beat
-                       the read                        at frame 0 beat 3
-=====================  ==============================  =====================================
+======================  ================================  ======================================
+Patch                   Fault                             First failure
+======================  ================================  ======================================
+``hits_as_misses``      a hit is never found              repeat: 3992 edges for 2146
+``held_never_hits``     only the outputs' slot hits       repeat: 3055 edges for 2146
+``access_keeps_valid``  an access leaves the valid bits   rewrite: 111 shadow errors, wrong beat
+                                                          at frame 2 beat 0
+``reset_keeps_valid``   the core reset leaves the valid   resets: 128 shadow errors, 349 edges
+                        bits                              for 353
+``late_tag``            tags written one edge after the   repeat: 2 shadow errors, wrong beat
+                        read                              at frame 0 beat 3
+======================  ================================  ======================================
 
 The first two faults change no output beat and are caught only by the edge
-counts, and the reset fault is seen only by the counts and the shadow. A
-copy of the cases with one line of ``edges.txt`` changed must make ``make
-hold-cases`` fail.
+counts, and the reset fault is seen only by the counts and the shadow.
 
-Each level's sign-off configuration runs the six cases as an extra bench,
-which the coverage and mutant checks count, and the bench check and a
-release do not. On one draw of ``rmsc``'s mutants:
+``make hold-bench-netlist LEVEL=rmsc_l1`` runs the cases on the synthesized
+netlist from two drawn starts and from all ones, with the level's defines,
+and ``make hold-bench-final`` on the final netlist. A netlist holds no
+``rmsc_ks``, so only the ports and the edge counts are checked there. Both
+join the level's own checks in ``make signoff`` wherever the design file
+sets ``RMSC_KERNEL_HOLD``. On ``rmsc_l1`` the 18 runs
+pass on the synthesized netlist (2 min 43 s) and on the final netlist of its
+layout (2 min 50 s).
 
-======================  ================  ==============  ==============
-Item                    release 1.7 RTL   1.8, no hold    1.8, with hold
-                                          runs            runs
-======================  ================  ==============  ==============
-lines, branches         not run           100%, 99.7%     100%, 99.7%
-mutants, all            29 of 30          27 of 30        28 of 30
-mutants, control        19 of 20          19 of 20        19 of 20
-coverage, mutants time                    238 s, 253 s    311 s, 330 s
-======================  ================  ==============  ==============
+Comparison with release 1.7
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The extra catch is ``u_regs.phase`` stuck at 1, a survivor since run
-``signoff-1``, whose repeated kernel access clocks the kernel macros
-twice (492 edges for 446 in the ``stripes`` case). ``rmsc_l1`` and
-``rmsc_k256`` give the same with the hold runs: 100% of lines and 99.7% of
-branches, 28 of 30 and 19 of 20, with ``u_regs.phase`` caught in the
-``resets`` and the ``stalls`` case. The draw placed
-two mutants in ``rmsc_ks`` (one on ``outputs_slot``'s reset), and the
-twelve runs catch both.
+The hold must leave the ports as they were: the same beats in the same
+cycles, with every stall of ``out_ready``. ``make hold-compare
+LEVEL=rmsc_l1`` runs release 1.7's RTL (``f67ff66``) and the present RTL
+side by side under the locked testbench, each with the level's defines and
+its modules renamed in a generated copy, on the same inputs. Every case of
+the one-lane set and the held run go twice, first as written and then with
+the next seed (plus 100) and ``out_ready`` drawn high in 50% of cycles
+wherever the case holds it at 100% ahead of its own stalls. A case's own
+stalls stay as written, because the output timing that it checks after them
+(``expect_valid`` in ``fifo``) counts on them. Every output port is compared
+at the rising edge and just before the falling edge of every cycle after
+reset, the stream and AXI payloads while their valid is high. The run fails
+on the first difference, and on any bench failure of the present RTL.
 
-Two survivors are new against release 1.7. The 1.8 tags (``kept_tag``,
-two words written by two gated clocks) are read as a memory that the
-prover cannot model, so no survivor is tried for equivalence. Release 1.7's
-run proved ``u_lb.step_valid`` stuck at 1 in a clock-gate enable and a
-constant in ``u_seq.track_col_penult``'s reset equivalent, and both now stay
-survivors.
+Under ``out_valid`` low, ``out_data`` shows a stale FIFO entry, and in the
+resets case one such entry, written around a core reset, differs from
+release 1.7's. No beat differs. ``make hold-compare HOLD_COMPARE_BEATS=``
+compares every port in every cycle.
 
-``make hold-bench-netlist`` runs the cases on the synthesized netlist from
-two drawn starts and from all ones, with the level's defines, and ``make
-hold-bench-final`` on the final netlist. A netlist holds no ``rmsc_ks``, so
-only the ports and the edge counts are checked there. On ``rmsc`` and
-``rmsc_l1`` all 18 runs pass (3 min 54 s and 2 min 56 s). CI runs ``make
-hold-cases`` once and ``make hold-bench`` at ``rmsc``, ``rmsc_l1`` and
-``rmsc_k256``, 20 to 24 s each.
+The 26 runs compare 586,128 cycles (1 min 2 s). Each patch in
+``tests/hold_compare`` must make the comparison fail, and both do at cycle
+2549 (``out_data`` 71598 against 5ed98):
 
-Two things are not checked:
+- ``take_held_late``, the held select a cycle late,
+- ``held_every_read``, the held register loading on every read.
+
+Mutants
+^^^^^^^
+
+``make hold-mutants LEVEL=rmsc_l1`` puts each fault of
+``tests/hold_mutants`` into a copy of the RTL and runs three tests on it:
+the locked bench alone (the level's runs and the held run), the comparison
+with release 1.7 and the six hold cases (the test named hold). The full
+form gives the comparison two seeds.
+
+============================  ============================================  ======  =======  ======
+Mutant                        Fault                                         Bench   Compare  Hold
+============================  ============================================  ======  =======  ======
+``tag_bit_dropped``           the tag compare ignores class bit 7           caught  caught   caught
+``kept_through_access``       a kernel access leaves the kept classes       caught  caught   caught
+                              valid
+``kept_through_read_access``  only kernel writes clear the kept classes     missed  missed   caught
+``kept_through_reset``        a core reset leaves the kept classes valid    missed  missed   caught
+``kept_wrong_slot``           a miss marks the other phase's slot as kept   caught  caught   caught
+``tag_wrong_slot``            a miss writes its tag into the other          caught  caught   caught
+                              phase's slot
+``take_held_unregistered``    the held select acts in the read cycle        caught  caught   caught
+``take_held_slot_inverted``   the held kernel is taken for the phase on     caught  caught   caught
+                              the macro outputs
+``outputs_slot_on_hit``       the phase of the macro outputs follows hits   caught  caught   caught
+                              too
+``held_gate_inverted``        the held register loads on a miss of the      caught  caught   caught
+                              same phase
+``ce_ignores_hit``            the macros are read on hits too               caught  caught   caught
+``phase_bit_inverted``        the slots are named by the inverted phase     missed  missed   caught
+                              bit
+============================  ============================================  ======  =======  ======
+
+The full form catches 12 of 12 (6 min 42 s), the bench and the comparison 9
+each. The hold cases catch most mutants by the shadow, for example
+``kept_through_reset`` in the resets case (``hit on class 0 with tag 00,
+the slot's kernel is of class 0 (none)``), and ``ce_ignores_hit`` and
+``take_held_unregistered`` by a wrong beat.
+
+A mutant that the run's tests all miss must be listed in
+``tests/hold_mutants/survivors.toml`` for the level, with the tests that
+miss it and the reason. A survivor missing from the list fails the target,
+and so does a listed one that is caught. ``phase_bit_inverted`` changes no
+output, since a slot is filled by a miss before it can hit, so only the
+hold bench's shadow, which checks the slot of each class, sees it. With the
+hold cases no mutant survives at ``rmsc_l1``, and the listed survivors are
+those of the locked bench and the comparison without them. The entries for
+``rmsc`` and ``rmsc_k256`` were found on the earlier kernel store that every
+level had, and stay as its record.
+
+Sign-off's checks
+^^^^^^^^^^^^^^^^^
+
+``signoff/rmsc_l1.toml`` runs the six cases as an extra bench, which the
+coverage and mutant checks count, and the bench check and a release do not.
+No other level's configuration has them. At ``rmsc_l1``:
+
+======================  =====================  =====================
+Item                    release 1.7            1.8 with the hold
+======================  =====================  =====================
+lines                   100%                   100% (847 of 847)
+branches                99.7%                  99.7% (316 of 317)
+mutants, all            29 of 30               30 of 30
+mutants, control        19 of 20               19 of 20
+======================  =====================  =====================
+
+The missed branch is the lane's (``rtl/rmsc_lane.sv:250``, else), as in
+release 1.7. By the design's own bench alone, which is what binds at a
+release, the figures are 99.3% of lines, 98.7% of branches and 93.3% and
+95.0% of mutants, since only the hold cases reach some of the hold's
+logic. The draw placed ``u_regs.phase`` stuck at 1, a survivor of release
+1.7, and the hold bench caught it in the stalls case by the kernel macros'
+clock edges. It also placed two mutants in ``rmsc_ks``
+(``macro_coef[178]`` stuck at 0 at the held select, ``rst`` stuck at 1 at
+``outputs_slot``), and the level's own runs caught both. Two mutants were
+proved equivalent (``u_lb.step_valid`` stuck at 1 in a line-buffer clock
+gate enable, a constant inverted in ``u_seq.track_col_penult``'s reset).
+
+CI
+^^
+
+CI runs ``hold-cases``, ``hold-bench``, ``hold-compare`` and the CI form of
+``hold-mutants`` (the comparison on each case's own seed, and the hold
+cases) in ``rmsc_l1``'s stream only. The CI form runs the hold cases alone on
+every mutant, since they catch all twelve, and the comparison of the
+unmutated RTL stays in ``hold-compare``. Timed alone at four threads, the
+steps take 2 s, 16 s, 1 min 2 s and 21 s, about 1 min 41 s added to
+``rmsc_l1``'s stream. With the comparison in the mutants step as well, that
+step alone took 3 min 1 s.
+
+Not checked
+^^^^^^^^^^^
 
 - The edge counts come from the model's hold, which follows the same rule
   as the RTL, so a fault shared by both would pass.
@@ -701,63 +789,7 @@ Two things are not checked:
   netlist may write a kernel in the first capture cycle. The hold after a
   shift is therefore only seen through the core reset and the reload, which
   both clear it.
-
-The kernel hold against release 1.7
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The kernel hold must leave the ports as they were: the same beats in the same
-cycles, with every stall of ``out_ready``. It is not made in release 1.8 (run
-``hold-1.8``), and its RTL stands as that run's patch, which both targets below
-apply to a copy of the RTL. ``make hold-compare`` runs release 1.7's RTL
-(``f67ff66``) and that candidate side by side under the locked testbench, each
-copy with its modules renamed, on the same inputs. Every case of the level's set and the held run go twice, first
-as written and then with the next seed (plus 100) and ``out_ready`` drawn high
-in 50% of cycles wherever the case holds it at 100% ahead of its own stalls.
-A case's own stalls stay as written, because the output timing that it checks
-after them (``expect_valid`` in ``fifo``) counts on them. Every output port is
-compared at the rising edge and just before the falling edge of every cycle
-after reset, the stream and AXI payloads while their valid is high. The run
-fails on the first difference, and on any bench failure of the candidate.
-
-Under ``out_valid`` low, ``out_data`` shows a stale FIFO entry (see the output
-register in ``rtl/rmsc_out.sv``). In the resets case one such entry, written
-around a core reset, differs from release 1.7's. No beat differs. The full
-comparison of every port in every cycle is ``make hold-compare
-HOLD_COMPARE_BEATS=``.
-
-``make hold-mutants`` runs the mutants of ``tests/hold_mutants`` against the
-locked bench alone and against the comparison. Each is one fault in the
-kernel hold of ``rtl/rmsc_ks.sv``:
-
-============================  ===========================================================
-Mutant                        Fault
-============================  ===========================================================
-``tag_bit_dropped``           the tag compare ignores class bit 7
-``kept_through_access``       a kernel access leaves the kept classes valid
-``kept_through_read_access``  only kernel writes clear the kept classes
-``kept_through_reset``        a core reset leaves the kept classes valid
-``kept_wrong_slot``           a miss marks the other phase's slot as kept
-``tag_wrong_slot``            a miss writes its tag into the other phase's slot
-``take_held_unregistered``    the held select acts in the read cycle
-``take_held_slot_inverted``   the held kernel is taken for the phase on the macro outputs
-``outputs_slot_on_hit``       the phase of the macro outputs follows hits too
-``held_gate_inverted``        the held register loads on a miss of the same phase
-``ce_ignores_hit``            the macros are read on hits too
-``phase_bit_inverted``        the slots are named by the inverted phase bit
-============================  ===========================================================
-
-``phase_bit_inverted`` changes no output, since a slot is filled by a miss
-before it can hit, and it must survive both tests. Each survivor is listed in
-``tests/hold_mutants/survivors.toml`` with its level, the tests that miss it
-and the reason. A survivor missing from the list fails the target, and so does
-a listed one that is caught. CI runs the comparison alone on each case's own
-seed at ``rmsc`` and ``rmsc_l1``. The comparison judges the bench's verdict on
-the candidate in every run, so it catches every mutant that the bench
-catches.
-
-Where the hold bench (``tests/hold``) is present, its cases run on every mutant
-as a third test. Its shadow checks see inside the kernel store, so it also
-catches ``phase_bit_inverted``.
+- The two-lane hold is not tested, because no level builds it.
 
 Level check
 ~~~~~~~~~~~
@@ -878,8 +910,9 @@ Limits
     class, word and data, the two done toggles cancel before the register
     block samples them again, and the first toggle is seen at the same
     ``aclk`` edge as before, so the response and its data are unchanged.
-    From release 1.8 the hold bench catches it by the kernel macros' clock
-    edges that the second access adds, which no port shows.
+    At ``rmsc_l1`` from release 1.8 the hold bench catches it by the
+    kernel macros' clock edges that the second access adds, which no port
+    shows. It stays a survivor at the other levels.
   - ``u_seq.start_now`` stuck at 0 in ``issue_window`` makes an SOF taken in
     the first or steady phase (an SOF error) also write a column pair into
     the window register file. Every release addresses its slots back from

@@ -1,141 +1,137 @@
-kernel-hold-1: the kernel hold against release 1.7, its mutants and sign-off's scores
-=====================================================================================
+kernel-hold-1: the kernel hold at rmsc_l1 against release 1.7, its mutants and sign-off's scores
+================================================================================================
 
-The kernel hold (RTL of ``9d36b4b``) was run cycle for cycle against release
-1.7's RTL (``f67ff66``), its own mutants were run against the tests that should
-catch them, and sign-off's coverage and mutants checks were run on it at
-``rmsc`` and ``rmsc_l1``. ``rmsc_1200`` has ``rmsc``'s RTL and no defines, so
-its cycles are ``rmsc``'s and it was not run.
+The kernel hold is made at ``rmsc_l1`` alone, behind ``RMSC_KERNEL_HOLD=1``
+in its design file (``803826d``, runs ``hold-1.8`` and ``power-1.8``). The
+other levels build release 1.7's kernel store, so the hold's tests were
+moved to ``rmsc_l1`` and run there on the present RTL: the hold bench, the
+side-by-side run against release 1.7's RTL (``f67ff66``), the hold's
+mutants, and sign-off's coverage and mutants checks.
 
-The hold was then left out of release 1.8 (run ``hold-1.8``), and the RTL
-went back to release 1.7's. That run's patch applied to the RTL gives
-``9d36b4b``'s kernel store byte for byte, so ``make hold-compare`` and ``make
-hold-mutants`` now apply it to a copy (``make hold-candidate``). The figures
-below were taken on ``9d36b4b``'s RTL unless a later commit is named.
+The tests were first written for an earlier kernel store in which every
+level had the hold and the tags were two words (``kept_tag[2]``, commit
+``9d36b4b``). Their patches were written again against the ifdef'd store
+and the packed ``kept_tags[13:0]``, and each applies with no offset. The
+hold bench's shadow reads the two tags as ``kept_tags[6:0]`` and
+``kept_tags[13:7]``. The two-lane hold cases were removed.
+
+Hold cases and bench
+--------------------
+
+``make hold-cases`` (2.3 s) writes the one-lane set again and finds it
+equal to ``tests/hold/l1``, and finds the edited copy different::
+
+    tests/hold/checks/edited_edges.patch: Files build/hold-cases/one/repeat/edges.txt and build/hold-cases/edited/tests/hold/l1/repeat/edges.txt differ
+
+``make hold-bench LEVEL=rmsc_l1`` passes the six cases in 16 s, with the
+reads, hits and edges of ``edges.txt`` (repeat 3840, 1846, 2146), and fails
+with each patch::
+
+    tests/hold/access_keeps_valid.patch: fails in case rewrite, 111 shadow errors (first: hit on class 0 with tag 00, the slot's kernel is of class 0 (stale)), ...
+    tests/hold/held_never_hits.patch: fails in case repeat, 0 shadow errors (first: ), bench: BENCH FAIL ...u_hold_edges: 3055 clock edges, the model expects 2146
+    tests/hold/hits_as_misses.patch: fails in case repeat, 0 shadow errors (first: ), bench: BENCH FAIL ...u_hold_edges: 3992 clock edges, the model expects 2146
+    tests/hold/l1/late_tag.patch: fails in case repeat, 2 shadow errors (first: hit on class 72 with tag 08, the slot's kernel is of class 76 (current)), ...
+    tests/hold/reset_keeps_valid.patch: fails in case resets, 128 shadow errors (first: hit on class 0 with tag 00, the slot's kernel is of class 0 (none)), ...
+
+``make hold-bench-netlist LEVEL=rmsc_l1`` passes the 18 runs (six cases
+from two drawn starts and from all ones) on the synthesized netlist, which
+equals the one of the level's layout byte for byte, in 2 min 43 s::
+
+    HOLD PASS on build/rmsc_l1/synth/rmsc_flat.v: 6 cases from 3 starts each
+
+The final netlist of ``rmsc_l1``'s layout (28,124 cells, a copy) passes
+the same 18 runs in 2 min 50 s. The run was ``make hold-bench-netlist`` with
+``HOLD_NETLIST`` set to the copy, which is what ``make hold-bench-final``
+runs on the level's own build::
+
+    HOLD PASS on build/lead-final/rmsc.v: 6 cases from 3 starts each
 
 Comparison with release 1.7
 ---------------------------
 
-The first side-by-side run (``4702f5d``, every port in every cycle, cases as
-written) failed at ``rmsc`` in both seeds of the resets case::
+The first side-by-side run on the earlier store (every port in every cycle,
+cases as written) failed in both seeds of the resets case::
 
     resets.seed10     fail  COMPARE FAIL out_data differs in cycle 22474 after reset (high phase, 22484.999 ns): present 4cd31, release f67ff66 4ed31
 
 The difference stands six cycles after a core reset (22478 ns), with
-``out_valid`` low. The output register then takes a stale FIFO entry, and
-the entry written around the reset differs. With the payloads compared only
-while their valid is high, both seeds pass (47,470 cycles). No beat differs.
+``out_valid`` low, where the output register takes a stale FIFO entry. No
+beat differs, so the payloads are compared only while their valid is high.
+Lowering every ``outrate 100`` line for the second seed failed the bench
+itself (``l1.fifo.seed111.out50  BENCH FAIL out_valid is low at stim line
+1155``), because the fifo case checks output timing after its own stalls, so
+only the stretch of each case ahead of its first other rate is lowered.
 
-The second seed of each case now draws ``out_ready`` at 50%. Lowering every
-``outrate 100`` line failed the bench itself at ``rmsc_l1``
-(``l1.fifo.seed111.out50  BENCH FAIL out_valid is low at stim line 1155``),
-because the fifo case checks output timing after its own stalls. Only the
-stretch of each case ahead of its first other rate is lowered now (13 stim
-lines in 13 cases). ``make hold-compare LEVEL=...`` at ``032dbe9``:
+``make hold-compare LEVEL=rmsc_l1`` on the present RTL::
 
-=============  ====  ===========  ==========  ================  ===========================
-Level          Runs  Cycles       Comparison  Target (patches)  Each patch fails at
-=============  ====  ===========  ==========  ================  ===========================
-``rmsc``       26    523,198      85 s        1 min 32 s        cycle 2521, ``out_data``
-``rmsc_l1``    26    586,128      98 s        1 min 45 s        cycle 2549, ``out_data``
-``rmsc_k256``  26    523,198      89 s        1 min 38 s        cycle 2521, ``out_data``
-=============  ====  ===========  ==========  ================  ===========================
+    HOLD COMPARE PASS: 26 runs, 586128 cycles compared at 15 output ports against release f67ff66, 58 s
+    tests/hold_compare/held_every_read.patch: COMPARE FAIL out_data differs in cycle 2549 after reset (high phase, 2559.999 ns): present 71598, release f67ff66 5ed98
+    tests/hold_compare/take_held_late.patch: COMPARE FAIL out_data differs in cycle 2549 after reset (high phase, 2559.999 ns): present 71598, release f67ff66 5ed98
 
-Two seeds are kept, since the three CI steps run beside one another in about
-a minute and a half each. On the candidate after the merge of main
-(``ccf87d7`` and the target's change) the target passed again in 1 min 42 s
-(``rmsc``), 1 min 34 s (``rmsc_l1``) and 1 min 30 s (``rmsc_k256``), with the
-same cycles and failures.
+The target took 1 min 2 s.
 
 Mutants of the kernel hold
 --------------------------
 
-``make hold-mutants`` with both tests and two seeds (``90108b4``) took
-9 min 58 s at ``rmsc`` and 5 min 41 s at ``rmsc_l1``. The bench alone and the
-comparison agreed on every mutant. The CI form (comparison alone, each case's
-own seed) gave the same verdicts in 3 min 17 s at ``rmsc``, 2 min 52 s at
-``rmsc_l1`` and 3 min 34 s at ``rmsc_k256``, and on the candidate after the
-merge 3 min 27 s at ``rmsc`` and 3 min 33 s at ``rmsc_l1``. The hold bench is not on main.
-On a merge with its branch (``b132899``) its six cases were run on every
-mutant as a third test, in the CI form:
+``make hold-mutants LEVEL=rmsc_l1`` with the locked bench, the comparison
+on two seeds and the hold cases passed in 6 min 42 s::
 
-============================  ==========  ===========  ==============
-Mutant                        ``rmsc``    ``rmsc_l1``  with hold bench
-============================  ==========  ===========  ==============
-``tag_bit_dropped``           caught      caught       caught
-``kept_through_access``       survives    caught       caught
-``kept_through_read_access``  survives    survives     caught
-``kept_through_reset``        survives    survives     caught
-``kept_wrong_slot``           survives    caught       caught
-``tag_wrong_slot``            caught      caught       caught
-``take_held_unregistered``    caught      caught       caught
-``take_held_slot_inverted``   caught      caught       caught
-``outputs_slot_on_hit``       caught      caught       caught
-``held_gate_inverted``        caught      caught       caught
-``ce_ignores_hit``            survives    caught       caught
-``phase_bit_inverted``        survives    survives     caught
-caught                        6 of 12     9 of 12      12 of 12
-============================  ==========  ===========  ==============
+    bench catches 9 of 12
+    compare catches 9 of 12
+    hold catches 12 of 12
+    HOLD MUTANTS PASS: 12 of 12 caught at rmsc_l1 by bench, compare, hold, 0 listed survivors, 400 s
 
-``rmsc_k256`` gave ``rmsc``'s column. With the hold bench the run passed in
-3 min 45 s at ``rmsc`` and 3 min 3 s at ``rmsc_l1``. The hold bench caught
-``ce_ignores_hit`` by its edge count (``2072 clock edges, the model expects
-900`` in case repeat) and the others by its shadow of the kernel store,
-for example::
+The bench and the comparison miss ``kept_through_read_access``,
+``kept_through_reset`` and ``phase_bit_inverted``, as they did on the
+earlier store at this level, and ``tests/hold_mutants/survivors.toml`` lists
+the three for ``rmsc_l1`` as missed by those two. The hold cases catch all
+three by the shadow::
 
-    case rewrite: kernel store rmsc_hold_tb.dut.g_lane1.u_ks1.u_hold_shadow: hit on class 64 with tag 00, the slot's kernel is of class 64 (stale)
+    kept_through_reset        missed   missed   caught    case resets: ERROR: tests/hold/rmsc_hold_tb.sv:121: kernel store rmsc_hold_tb.dut.u_ks0.u_hold_shadow: hit on class 0 with tag 00, the slot's kernel is of class 0 (none)
 
-Every survivor of the locked bench and the comparison is listed in
-``tests/hold_mutants/survivors.toml``. ``phase_bit_inverted`` changes no
-output, and the hold bench's shadow catches it because it checks the slot of
-each class.
+The CI form first ran the comparison on each case's own seed with the hold
+cases (12 of 12, the comparison 9, 3 min 1 s). Since the hold cases catch
+every mutant alone, CI now runs them alone: 12 of 12 in 21 s.
 
 Sign-off's coverage and mutants
 -------------------------------
 
-One level at a time, four cores, at ``032dbe9``::
+Four cores, after ``signoff run signoff/rmsc_l1.toml --only design,bench -j 4``
+passed (design 14 of 14, bench 16 of 16, 36 s)::
 
-    signoff run signoff/LEVEL.toml -j 4 --only coverage,mutants --out build/so-cm-LEVEL
+    signoff run signoff/rmsc_l1.toml --only coverage,mutants -j 4 --out build/so-cm-l1
 
 =====================  ==================  ==================  ========================
-Item                   ``rmsc``            ``rmsc_l1``         release 1.7 (both)
+Item                   earlier store       present RTL         release 1.7
 =====================  ==================  ==================  ========================
-lines                  100% (827 of 827)   100% (848 of 848)   100%
-branches               99.7% (305 of 306)  99.7% (316 of 317)  99.7%
-mutants, all           27 of 30            27 of 30            29 of 30
+lines                  100% (848 of 848)   100% (847 of 847)   100%
+branches               99.7% (316 of 317)  99.7% (316 of 317)  99.7%
+mutants, all           27 of 30            30 of 30            29 of 30
 mutants, control       19 of 20            19 of 20            19 of 20
-time                   179 s               144 s
+time                   144 s               130 s, 266 s
 =====================  ==================  ==================  ========================
 
-The missed branch is the lane's (``rtl/rmsc_lane.sv:250``, else), as in
-release 1.7. Both draws put two mutants into the kernel store
+The earlier store's column was taken at ``032dbe9``, without the hold
+runs. The missed branch is the lane's (``rtl/rmsc_lane.sv:250``, else), as in
+release 1.7. The control survivor is release 1.7's ``u_seq.start_now``
+stuck at 0. ``u_regs.phase`` stuck at 1, release 1.7's other survivor, was
+caught by the hold bench in the stalls case (``rmsc_hold_tb.case=stalls,
+seed=4``). The earlier store's two new survivors came from ``kept_tag``,
+which synthesis read as a memory written on two gated clocks, so the
+prover skipped every survivor. With the tags packed, ``u_lb.step_valid``
+stuck at 1 and the inverted constant in ``u_seq.track_col_penult``'s reset
+are proved equivalent again. Two mutants fell in the kernel store
 (``macro_coef[178]`` stuck at 0 at the held select, ``rst`` stuck at 1 at
-``outputs_slot``), and both were caught.
+``outputs_slot``), and the level's own runs caught both.
 
-The two new survivors lie outside the hold: ``u_lb.step_valid`` stuck at 1 in
-a line-buffer clock gate enable, and a constant inverted in the reset of
-``u_seq.track_col_penult``. They were not tried for equivalence, which the
-report gives as::
-
-    note: survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model
-    note: survivors were not tried for differences that no output uses: the design has a cell that cannot be modelled, $mem_v2
-
-    Not mapping memory \u_ks0.kept_tag in module \proof (write clock 1 is incompatible with other clocks).
-
-``kept_tag`` is an unpacked array, which synthesis reads as a memory whose two
-words are written on two gated clocks. In a copy of the sources with
-``logic [1:0][6:0] kept_tag`` and nothing else changed, the mutants check at
-``rmsc`` (304 s) proved both equivalent and caught 29 of 30 and 19 of 20,
-with release 1.7's two survivors (``u_regs.phase`` stuck at 1,
-``u_seq.start_now`` stuck at 0). The RTL was not changed here.
+By the design's own bench alone, which binds at a release, the report
+gives 99.3% of lines, 98.7% of branches, 93.3% and 95.0% of mutants.
 
 Not checked
 -----------
 
-- ``rmsc_1200`` was not run (its RTL is ``rmsc``'s).
-- The mutants were not run with the hold bench at ``rmsc_k256``, nor at
-  any level with two seeds.
-- The cause of the stale entry's value after the core reset was not traced
-  further than the reset's cycle.
-- CI as a whole was not run. By the step times above, ``rmsc``'s steps grow
-  by about 5 minutes (comparison and mutants).
+- The other levels have no hold and were not run.
+- ``make ci`` as a whole was not run. Timed alone, the four hold
+  steps that CI adds to ``rmsc_l1``'s stream take 2 s, 16 s, 1 min 2 s and
+  21 s (about 1 min 41 s). Whether that stream sets CI's length was not
+  measured.
