@@ -65,6 +65,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 CASES := $(shell find tests/cases -type f 2>/dev/null | sort)
+HOLD_FILES := $(shell find tests/hold -type f ! -name '*.patch' ! -name '*.py' 2>/dev/null | sort)
 SIGNOFF_FILES := $(CONFIG) signoff/$(GRADE).limits.toml signoff/pending $(DESIGN)
 BENCH_CHECKS := lock,design,bench,coverage
 
@@ -145,11 +146,11 @@ $(BUILD)/synth/rmsc.v: synth ;
 
 # BENCH AND MUTANTS
 bench: $(if $(ECO_BASE),eco-src)
-	$(call stage,$(REPORTS)/bench$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
+	$(call stage,$(REPORTS)/bench$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(HOLD_FILES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
 	  $(SIGNOFF) run $(CONFIG) --only $(BENCH_CHECKS) --out $(REPORTS)/bench$(LEVEL_TAG))
 
 mutants: bench
-	$(call stage,$(REPORTS)/mutants$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
+	$(call stage,$(REPORTS)/mutants$(LEVEL_TAG).stamp,$(RTL) $(MODELS) $(BENCH) $(CASES) $(HOLD_FILES) $(LEVEL_PATCHES) $(SIGNOFF_FILES),\
 	  $(SIGNOFF) run $(CONFIG) --only mutants --out $(REPORTS)/mutants$(LEVEL_TAG))
 
 # MUTANT PROOFS
@@ -246,6 +247,92 @@ macro-edges-netlist: macro-edges-memories $(if $(filter $(BUILD)/synth/%,$(MACRO
 macro-edges-final:
 	$(MAKE) --no-print-directory macro-edges-netlist MACRO_EDGES_NETLIST=$(BUILD)/final/rmsc.v
 
+# KERNEL HOLD
+# The kernel hold is made only where the level's design file sets RMSC_KERNEL_HOLD=1
+# (rmsc_l1), and its targets refuse any other level. The one-lane hold cases stand in
+# tests/hold/l1, written by model/gen_hold_cases.py --lanes 1. The hold bench runs each
+# case at the ports, and counts the rising edges at every kernel macro's clock pin
+# against the model's reads, hits and kernel accesses. On the RTL a shadow bound into
+# each kernel store also checks that every read hands the lane the kernel of the class
+# it read. Each patch in tests/hold and tests/hold/l1 breaks the hold in a copy of the
+# RTL, and some case must fail with it.
+HOLD := $(BUILD)/hold
+HOLD_BENCH := tests/hold/rmsc_hold_tb.sv
+HOLD_LEVEL := $(filter RMSC_KERNEL_HOLD=1,$(DEFINES))
+HOLD_REFUSE = @test -n "$(HOLD_LEVEL)" || { echo "$@: $(LEVEL) has no kernel hold (RMSC_KERNEL_HOLD=1 is not in $(DESIGN))"; false; }
+HOLD_PREFIX := l1/
+HOLD_CASES := $(sort $(patsubst tests/hold/$(HOLD_PREFIX)%/stim.txt,%,$(wildcard tests/hold/$(HOLD_PREFIX)*/stim.txt)))
+HOLD_PATCHES := $(sort $(wildcard tests/hold/*.patch tests/hold/$(HOLD_PREFIX)*.patch))
+HOLD_ROOT := $(if $(ECO_BASE),$(ECO_SRC),.)
+HOLD_MEMORY_FILE := $(HOLD)/memories.sv
+HOLD_OTHERS := $(MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(HOLD_MEMORY_FILE) $(HOLD_BENCH)
+HOLD_RUN = --top rmsc_hold_tb --seed 1 +seed=1 +period_ns=$(PERIOD_NS)
+HOLD_NETLIST ?= $(BUILD)/synth/rmsc_flat.v
+HOLD_CASES_DIR := build/hold-cases
+
+# $(1) file list, $(2) case, $(3) log
+HOLD_PASSES = $(SIM) $(SIM_DEFINES) -f $(1) $(HOLD_RUN) +case=$(HOLD_PREFIX)$(2) > $(3) 2>&1 \
+  && grep -qx "BENCH PASS" $(3) && ! grep -q "^BENCH FAIL" $(3)
+
+.PHONY: hold-cases hold-bench hold-bench-netlist hold-bench-final
+HOLD_CASES_DIFF = diff -r -q -x '*.patch' $(HOLD_CASES_DIR)/one $(1)/tests/hold/l1
+
+# Only the one-lane set is committed, since no two-lane level has the hold. A copy of
+# the cases with one edges.txt line edited must differ.
+hold-cases:
+	@rm -rf $(HOLD_CASES_DIR) && mkdir -p $(HOLD_CASES_DIR)/edited
+	python3 model/gen_hold_cases.py --lanes 1 --out $(HOLD_CASES_DIR)/one
+	@$(call HOLD_CASES_DIFF,.) || { echo "hold-cases: the committed cases differ from the generator's"; exit 1; }
+	@cp -r --parents tests/hold $(HOLD_CASES_DIR)/edited/ \
+	  && patch -s -d $(HOLD_CASES_DIR)/edited -p1 < tests/hold/checks/edited_edges.patch || exit 1
+	@if { $(call HOLD_CASES_DIFF,$(HOLD_CASES_DIR)/edited); } > $(HOLD_CASES_DIR)/edited.log 2>&1; then \
+	  echo "hold-cases: no difference found in the edited copy"; exit 1; fi
+	@echo "tests/hold/checks/edited_edges.patch: $$(head -n 1 $(HOLD_CASES_DIR)/edited.log)"
+	@echo "hold-cases: the committed cases equal the generator's"
+
+hold-bench: macro-edges-memories $(if $(ECO_BASE),eco-src)
+	$(HOLD_REFUSE)
+	@test -n "$(HOLD_CASES)" || { echo "hold bench: no case in tests/hold/$(HOLD_PREFIX)"; false; }
+	@mkdir -p $(HOLD) && printf '`define RMSC_KERNEL_MEMORY %s\n' $(MACRO_EDGES_KERNEL) > $(HOLD_MEMORY_FILE)
+	@printf '%s\n' $(RTL) $(HOLD_OTHERS) > $(HOLD)/files.f
+	@for case in $(HOLD_CASES); do \
+	  log=$(HOLD)/rtl.$$case.log; began=$$(date +%s%N); \
+	  $(call HOLD_PASSES,$(HOLD)/files.f,$$case,$$log) \
+	    || { grep -m 5 "^BENCH FAIL\|ERROR" $$log || tail -n 20 $$log; echo "hold bench failed on the RTL in case $$case"; exit 1; }; \
+	  echo "$$case: BENCH PASS in $$(( ($$(date +%s%N) - began) / 1000000 )) ms, $$(awk '/^HOLD READS/ {reads += $$5; hits += $$7} \
+	    /^HOLD EDGES/ {edges[$$5] = $$7} END {printf "%d reads, %d hits, macro edges", reads, hits; \
+	    for (store in edges) printf " %d", edges[store]}' $$log)"; \
+	done
+	@test -n "$(HOLD_PATCHES)" || { echo "hold bench: no patch to fail with"; false; }
+	@for patch in $(HOLD_PATCHES); do \
+	  work=$(HOLD)/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work && cp --parents $(RTL) $$work/ \
+	    && patch -s -d $$work/$(HOLD_ROOT) -p1 < $$patch || exit 1; \
+	  printf '%s\n' $(addprefix $$work/,$(RTL)) $(HOLD_OTHERS) > $$work/files.f; \
+	  caught=""; \
+	  for case in $(HOLD_CASES); do \
+	    $(call HOLD_PASSES,$$work/files.f,$$case,$$work/$$case.log) || { caught=$$case; break; }; \
+	  done; \
+	  test -n "$$caught" || { echo "hold bench did not fail with $$patch"; exit 1; }; \
+	  log=$$work/$$caught.log; \
+	  echo "$$patch: fails in case $$caught, $$(grep -c '^ERROR: .*u_hold_shadow' $$log) shadow errors" \
+	    "(first: $$(grep -m 1 '^ERROR: .*u_hold_shadow' $$log | sed 's/.*u_hold_shadow: //')), bench: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	done
+	@echo "hold bench passed on the RTL, and failed as it should with each patch"
+
+# The same cases on a gate netlist, two-state from drawn starts and from all ones. Give
+# HOLD_NETLIST=$(BUILD)/final/rmsc.v for the final netlist (make hold-bench-final).
+hold-bench-netlist: macro-edges-memories $(if $(filter $(BUILD)/synth/%,$(HOLD_NETLIST)),synth)
+	$(HOLD_REFUSE)
+	NETLIST_SIM=$(NETLIST_SIM) python3 tests/hold/netlist_hold.py $(HOLD_NETLIST) --design $(DESIGN) \
+	  --cases $(subst $(space),$(comma),$(addprefix $(HOLD_PREFIX),$(HOLD_CASES))) --period-ns $(PERIOD_NS) \
+	  $(addprefix --define ,$(DEFINES) RMSC_KERNEL_MEMORY=$(MACRO_EDGES_KERNEL)) \
+	  --work $(HOLD)/$(notdir $(patsubst %/,%,$(dir $(HOLD_NETLIST))))
+
+hold-bench-final:
+	$(MAKE) --no-print-directory hold-bench-netlist HOLD_NETLIST=$(BUILD)/final/rmsc.v
+
 # LEVEL CHECK
 # The macros of the level's synthesized netlist, by master, against the lane count
 # that its design file gives, and no instance of the second lane with one lane.
@@ -321,6 +408,88 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the RTL"; false; }
 	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
 
+# KERNEL HOLD AGAINST RELEASE 1.7
+# Release 1.7's RTL (HOLD_RELEASE) and the present RTL run side by side under the
+# locked bench, each with its modules renamed, and every output port is compared at
+# both phases of every cycle after reset. Every case of the level's set runs with two
+# seeds, the second with out_ready drawn at random (HOLD_COMPARE_OUTRATE percent of
+# cycles) wherever the case holds it high. Each patch in tests/hold_compare changes a
+# copy of the present RTL, and the comparison must fail on it.
+# The stream and AXI payloads are compared only while their valid is high
+# (HOLD_COMPARE_BEATS=1). Under out_valid low, out_data shows a stale FIFO entry, and
+# in the resets case an entry written around a core reset differs from release 1.7's
+# (out_data 4cd31 against 4ed31, six cycles after the reset at 22478 ns, seed 10). Run
+# with HOLD_COMPARE_BEATS= to compare every port in every cycle.
+HOLD_RELEASE := f67ff66
+HOLD_JOBS ?= 2
+HOLD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+HOLD_COMPARE := $(BUILD)/hold-compare
+HOLD_COMPARE_PATCHES := $(sort $(wildcard tests/hold_compare/*.patch))
+HOLD_COMPARE_CASES := held
+HOLD_COMPARE_BEATS ?= 1
+HOLD_COMPARE_OUTRATE ?= 50
+HOLD_COMPARE_COMMAND := python3 scripts/hold_compare.py --design $(DESIGN) --release $(HOLD_RELEASE) \
+  $(addprefix --model ,$(MODELS)) $(addprefix --cell ,$(HOLD_CELLS)) --run '$(HELD_RUN)' --jobs $(HOLD_JOBS) \
+  --outrate $(HOLD_COMPARE_OUTRATE) $(if $(HOLD_COMPARE_BEATS),--beats)
+HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" $(HOLD_COMPARE_COMMAND)
+
+.PHONY: hold-compare
+hold-compare: $(if $(ECO_BASE),eco-src)
+	$(HOLD_REFUSE)
+	@test -n "$(HOLD_COMPARE_PATCHES)" || { echo "hold-compare: no patch to fail with"; false; }
+	@status=0; $(HOLD_COMPARE_RUN) --present-root $(HOLD_ROOT) --work $(HOLD_COMPARE)/rtl || status=1; \
+	for patch in $(HOLD_COMPARE_PATCHES); do \
+	  work=$(HOLD_COMPARE)/$$(basename $$patch .patch); \
+	  rm -rf $$work && mkdir -p $$work/src && cp -r $(HOLD_ROOT)/rtl $$work/src/ \
+	    && patch -s -d $$work/src -p1 < $$patch || exit 1; \
+	  $(HOLD_COMPARE_RUN) --present-root $$work/src --only $(HOLD_COMPARE_CASES) --first-failure \
+	    --work $$work > $$work/compare.log 2>&1; \
+	  if [ $$? -ne 1 ] || ! grep -q "^HOLD COMPARE FAIL" $$work/compare.log; then \
+	    tail -n 5 $$work/compare.log; echo "hold-compare did not fail with $$patch"; exit 1; fi; \
+	  echo "$$patch: $$(cat $$work/logs/*.log | grep -m 1 '^COMPARE FAIL' || grep -m 1 '^HOLD COMPARE FAIL' $$work/compare.log)"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "hold-compare failed on the RTL, and as it should with each patch"; exit 1; fi
+	@echo "hold-compare passed, and failed as it should with each patch"
+
+# KERNEL HOLD MUTANTS
+# Each patch in tests/hold_mutants puts one fault into a copy of the RTL. Every
+# mutant runs the locked bench alone (the level's runs and the held run, one seed each)
+# and the comparison with release 1.7 above, each up to its first failing run. A mutant
+# that the run's tests all miss must be listed for the level in survivors.toml, with
+# those tests and the reason, and a listed one that is caught fails the target too, so
+# the list stays exact. phase_bit_inverted changes no output and must survive the bench
+# and the comparison, which shows that a fault counts as caught only where a run fails.
+HOLD_MUTANTS := $(BUILD)/hold-mutants
+HOLD_MUTANT_PATCHES := $(sort $(wildcard tests/hold_mutants/*.patch))
+HOLD_MUTANT_TESTS ?= bench,compare
+HOLD_MUTANT_SEEDS ?= 2
+# CI runs the hold cases alone, which catch every mutant that the full run catches, to
+# keep rmsc_l1's stream short. hold-compare runs the comparison on the RTL in CI.
+HOLD_MUTANTS_CI := HOLD_MUTANT_TESTS= HOLD_MUTANT_SEEDS=1
+
+# Where the hold bench stands (tests/hold), every hold case of the level runs on each
+# copy too, as the test named hold. Its shadow checks see inside the kernel store, so
+# it also catches phase_bit_inverted.
+HOLD_MUTANT_BENCH := $(wildcard tests/hold/rmsc_hold_tb.sv)
+HOLD_MUTANT_SCRIPT := $(HOLD_MUTANTS)/hold.sh
+HOLD_MUTANT_HOLD = test -n "$(HOLD_CASES)" || exit 2; \
+  printf '%s\n' $(addprefix "$$1"/,$(RTL)) $(HOLD_OTHERS) > "$$1"/hold.f || exit 2; \
+  for case in $(HOLD_CASES); do \
+    $(call HOLD_PASSES,"$$1"/hold.f,$$case,"$$1"/hold.$$case.log) \
+      || { echo "case $$case: $$(grep -m 1 '^BENCH FAIL\|^ERROR' "$$1"/hold.$$case.log)"; exit 1; }; \
+  done
+
+.PHONY: hold-mutants
+hold-mutants: $(if $(ECO_BASE),eco-src) $(if $(HOLD_MUTANT_BENCH),macro-edges-memories)
+	$(HOLD_REFUSE)
+	@test -n "$(HOLD_MUTANT_PATCHES)" || { echo "hold-mutants: no mutant"; false; }
+	$(if $(HOLD_MUTANT_BENCH),@mkdir -p $(HOLD) && printf '`define RMSC_KERNEL_MEMORY %s\n' $(MACRO_EDGES_KERNEL) > $(HOLD_MEMORY_FILE))
+	$(if $(HOLD_MUTANT_BENCH),$(shell mkdir -p $(HOLD_MUTANTS))$(file >$(HOLD_MUTANT_SCRIPT),$(HOLD_MUTANT_HOLD)))
+	@HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" python3 scripts/hold_mutants.py --level $(LEVEL) \
+	  --rtl $(HOLD_ROOT)/rtl --survivors tests/hold_mutants/survivors.toml --work $(HOLD_MUTANTS) \
+	  --compare "$(HOLD_COMPARE_COMMAND)" --tests '$(HOLD_MUTANT_TESTS)' --seeds $(HOLD_MUTANT_SEEDS) \
+	  $(if $(HOLD_MUTANT_BENCH),--test "hold=bash $(abspath $(HOLD_MUTANT_SCRIPT)) {root}") $(HOLD_MUTANT_PATCHES)
+
 # EQUIVALENCE WITH A RELEASED LAYOUT
 # The present RTL against a released level's netlists: sign-off's rtl check
 # proves the RTL equal to the release's synthesized netlist, and its equiv
@@ -392,7 +561,7 @@ RELEASED_LEVELS := rmsc rmsc_1200
 RELEASE_CHECKS := $(if $(filter $(GRADE),$(RELEASED_LEVELS)),supply-check release-match-check) \
                   $(if $(ECO_BASE),,$(if $(wildcard $(DIGEST_SHA)),digest-check))
 OWN_CHECKS := layout-checks xcheck level-check floorplan-check macro-vias-check scan-check $(RELEASE_CHECKS) \
-              held-case macro-edges macro-edges-final
+              held-case macro-edges macro-edges-final $(if $(HOLD_LEVEL),hold-bench hold-bench-final)
 FINAL_SCAN := SCAN_NETLIST=$(BUILD)/final/rmsc.v \
               SCAN_CHAINS=$(BUILD)/$(if $(ECO_BASE),final,cts)/scan_chains.rpt
 
@@ -486,6 +655,10 @@ ifneq ($(filter rmsc rmsc_l1 rmsc_k256,$(LEVEL)),)
 endif
 ifeq ($(LEVEL),rmsc_l1)
 	@$(call ci_step,cases-compare,,$(MAKE) --no-print-directory cases-compare)
+	@$(call ci_step,hold-cases,,$(MAKE) --no-print-directory hold-cases)
+	@$(call ci_step,hold-bench$(STEP),,$(MAKE) --no-print-directory hold-bench)
+	@$(call ci_step,hold-compare$(STEP),,$(MAKE) --no-print-directory hold-compare)
+	@$(call ci_step,hold-mutants$(STEP),,$(MAKE) --no-print-directory hold-mutants $(HOLD_MUTANTS_CI))
 endif
 	@$(call ci_step,synth$(STEP),,$(MAKE) --no-print-directory synth)
 	@$(call ci_step,level-check$(STEP),synth$(STEP),$(MAKE) --no-print-directory level-check)
