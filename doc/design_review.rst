@@ -687,10 +687,13 @@ each test or run stands.
      - The Y, X, Y pattern on ``rmsc_l1`` and the grades, an assertion
        that every hit takes the class last read into the held
        coefficients, the one-lane vector set on RTL and netlists.
-     - passed on the evaluated hold's RTL at all four levels, where a copy
-       with the tag written with the data failed (two assertion errors and
-       a wrong beat); the hold is not made, so the tests are not in the
-       release (run ``hold-1.8``)
+     - passing at ``rmsc_l1``, the one level with the hold: the six hold
+       cases with their macro edges on the RTL (shadow assertion bound into
+       the store), the synthesized and the final netlist, and as an extra
+       bench in its sign-off configuration; a copy with the tag written
+       with the data fails (two assertion errors); the locked one-lane set
+       on RTL and netlists in sign-off (run ``kernel-hold-1``, ``make
+       hold-bench``, ``hold-bench-final``)
    * - H2
      - A select after the coefficient registers sits on the lanes' front
        stage, whose AO22 and 200-cell select fan-out would take it below
@@ -701,13 +704,15 @@ each test or run stands.
      - Front-stage and memory-out slack at SS on the new placements of
        ``rmsc`` and ``rmsc_1200``, the SLVT share and the lanes' power
        against release 1.7.
-     - failing for the hold, which is therefore not made: with the select
-       ahead of the register the placement still pulls the coefficient
-       registers toward the macros, front stage +43.4 to -13.3 ps
-       (``rmsc``) and +2.8 to -1.4 ps (``rmsc_1200``), memory out +547.4
-       to +457.1 and +382.6 to +291.1 ps (run ``synth-1.8``); on the full
-       layout of ``rmsc`` SLVT 4.6 to 6.5%, lanes' power -0.03 mW, setup
-       buffers +0.66 mW (run ``hold-1.8``)
+     - failing at the grades, where the hold is therefore not made: with
+       the select ahead of the register the placement still pulls the
+       coefficient registers toward the macros, front stage +43.4 to -13.3
+       ps (``rmsc``) and +2.8 to -1.4 ps (``rmsc_1200``), memory out
+       +547.4 to +457.1 and +382.6 to +291.1 ps (run ``synth-1.8``); on the
+       full layout of ``rmsc`` SLVT 4.6 to 6.5%, lanes' power -0.03 mW,
+       setup buffers +0.66 mW (run ``hold-1.8``); passing at ``rmsc_l1``,
+       front stage +59.2 to +79.2 ps and memory out +556.8 to +472.4 ps at
+       placement (``make placed-paths``), setup buffers +0.04 mW
    * - H3
      - The added cells break the starting-utilization check on the frozen
        die: ``rmsc`` starts at 56.11% with 176 um2 of room, and the hold
@@ -718,12 +723,13 @@ each test or run stands.
        not made.
      - ``make floorplan`` and ``make utilization-start`` on each level's
        new netlist before layout, with the added and recovered area.
-     - failing for the hold, which is not made: starts of 57.25, 57.08,
-       56.87 and 57.12% (``rmsc``, ``rmsc_1200``, ``rmsc_l1``,
-       ``rmsc_k256``) after 226, 237, 121 and 242 um2 added, and the best
-       setting recovers 7.1, 11.0, 23.0 and 13.9 um2 (run ``synth-1.8``);
-       the derivatives' dies are now held by their settings, and CI runs
-       the start check at every level
+     - failing at the two-lane levels, where the hold is not made: starts
+       of 57.25, 57.08 and 57.12% (``rmsc``, ``rmsc_1200``, ``rmsc_k256``)
+       after 226, 237 and 242 um2 added, and the best setting recovers
+       7.1, 11.0 and 13.9 um2 (run ``synth-1.8``); passing at ``rmsc_l1``,
+       56.87% after 121 um2 added, with no recovery; the derivatives' dies
+       are now held by their settings, and CI runs the start check at
+       every level
    * - H4
      - The aim rested on steps without a figure: at 21.2% hits the held
        kernels save at most 2.28 mW at ``rmsc`` before their own power,
