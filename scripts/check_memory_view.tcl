@@ -52,19 +52,64 @@ foreach kernel $kernels {
 }
 set output_names [lmap pin $outputs {get_full_name $pin}]
 
-set worst ""
-foreach path_end [find_timing_paths -path_delay $delay -through $outputs -sort_by_slack \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-  if {[regexp {(^|/)coef_q\[} [get_full_name [get_property $path_end endpoint]]]} {
-    set worst $path_end
-    break
+# SIGN-OFF
+# One row per endpoint: slack, max or min, check, 0, slack in ns, endpoint,
+# startpoint
+set signoff_rows [dict create]
+set signoff_worst ""
+set channel [open $::env(CHECK_SIGNOFF)]
+while {[gets $channel line] >= 0} {
+  set fields [split $line "\t"]
+  if {[lrange $fields 0 2] ne [list slack $delay $check] || [llength $fields] != 7} {
+    continue
+  }
+  lassign $fields - - - - value end start
+  set value [expr {$value * 1000.0}]
+  dict set signoff_rows $end [list $value $start]
+  if {[regexp {(^|/)coef_q\[} $end] && [file dirname $start] in $kernels &&
+      ($signoff_worst eq "" || $value < [lindex $signoff_worst 0])} {
+    set signoff_worst [list $value $end]
   }
 }
+close $channel
+
+# The worst kernel read to a coefficient register whose sign-off row is a
+# kernel read too. With the kernel hold a register's worst path at FF can
+# start at the held register instead, and that row says nothing of the
+# memory view; where every coefficient register's row does, the worst other
+# register behind the read pins (the read-back word) stands in.
+set worst ""
+set fallback ""
+set others 0
+foreach path_end [find_timing_paths -path_delay $delay -through $outputs -sort_by_slack \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  set end [get_full_name [get_property $path_end endpoint]]
+  if {![dict exists $signoff_rows $end]} {
+    continue
+  }
+  set from_kernel [expr {[file dirname [lindex [dict get $signoff_rows $end] 1]] in $kernels}]
+  if {![regexp {(^|/)coef_q\[} $end]} {
+    if {$from_kernel && $fallback eq ""} {
+      set fallback $path_end
+    }
+    continue
+  }
+  if {!$from_kernel} {
+    incr others
+    continue
+  }
+  set worst $path_end
+  break
+}
+if {$worst eq "" && $others > 0} {
+  set worst $fallback
+}
 if {$worst eq ""} {
-  error "check_memory_view: no $check path from a kernel macro to coef_q at $corner"
+  error "check_memory_view: no $check path from a kernel macro to a register at $corner whose sign-off row is a kernel read"
 }
 set endpoint [get_full_name [get_property $worst endpoint]]
 set slack [get_property $worst slack]
+lassign [dict get $signoff_rows $endpoint] signoff_slack signoff_start
 
 # The memory's clock-to-output arc on that path: the read data's arrival less
 # the clock pin's, derate included
@@ -81,36 +126,6 @@ foreach point [get_property $worst points] {
 if {$arc eq ""} {
   error "check_memory_view: the path to $endpoint passes no kernel read pin"
 }
-
-# SIGN-OFF
-# One row per endpoint: slack, max or min, check, 0, slack in ns, endpoint,
-# startpoint
-set signoff ""
-set signoff_worst ""
-set channel [open $::env(CHECK_SIGNOFF)]
-while {[gets $channel line] >= 0} {
-  set fields [split $line "\t"]
-  if {[lrange $fields 0 2] ne [list slack $delay $check] || [llength $fields] != 7} {
-    continue
-  }
-  lassign $fields - - - - value end start
-  set value [expr {$value * 1000.0}]
-  if {$end eq $endpoint} {
-    set signoff [list $value $start]
-  }
-  if {[regexp {(^|/)coef_q\[} $end] && [file dirname $start] in $kernels &&
-      ($signoff_worst eq "" || $value < [lindex $signoff_worst 0])} {
-    set signoff_worst [list $value $end]
-  }
-}
-close $channel
-if {$signoff eq ""} {
-  error "check_memory_view: no $check row for $endpoint in $::env(CHECK_SIGNOFF)"
-}
-lassign $signoff signoff_slack signoff_start
-if {[file dirname $signoff_start] ni $kernels} {
-  error "check_memory_view: sign-off's worst path to $endpoint starts at $signoff_start, no kernel macro"
-}
 set difference [expr {$slack - $signoff_slack}]
 
 # REPORT
@@ -124,6 +139,10 @@ puts $report [format "hand-off %8.1f ps  %s from %s" $slack $endpoint $pin_name]
 puts $report [format "sign-off %8.1f ps  %s from %s" $signoff_slack $endpoint $signoff_start]
 if {$signoff_worst ne ""} {
   puts $report [format "sign-off's worst kernel read to coef_q: %.1f ps at %s" {*}$signoff_worst]
+}
+if {$others > 0} {
+  puts $report "passed over $others coefficient registers whose sign-off row starts at the held register"
+  puts $report "the register behind the read pins is $endpoint"
 }
 puts $report [format "difference %+.1f ps, tolerance %.1f ps" $difference $tolerance]
 close $report
