@@ -76,16 +76,16 @@ rmsc_k256,timed_endpoints,28405
 rmsc_k256,wire_length_um,287505
 rmsc_l1,bench_cycles,26490
 rmsc_l1,bench_px_per_kcycle,1000
-rmsc_l1,cell_area_um2,3744.95
+rmsc_l1,cell_area_um2,3896.91
 rmsc_l1,core_area_um2,9491.8
 rmsc_l1,die_area_um2,14206.9
 rmsc_l1,die_aspect,1.6
 rmsc_l1,excepted_endpoints,0
 rmsc_l1,exceptions,1
-rmsc_l1,hold_slack_ns,0.00465
+rmsc_l1,hold_slack_ns,0.004019
 rmsc_l1,period_ns,1
-rmsc_l1,power_mw,27.7242
-rmsc_l1,setup_slack_ns,0.060397
-rmsc_l1,synth_cells,19155
-rmsc_l1,timed_endpoints,23826
-rmsc_l1,wire_length_um,191382
+rmsc_l1,power_mw,27.5124
+rmsc_l1,setup_slack_ns,0.072749
+rmsc_l1,synth_cells,20071
+rmsc_l1,timed_endpoints,24925
+rmsc_l1,wire_length_um,203149
