@@ -83,3 +83,4 @@ synth-1.8,2026-12-21,9d36b4b+work,place,-13.31,n/a,n/a,0,n/a,4593.0,57.25,kernel
 power-1.8,2026-12-21,f67ff66,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release 1.7 layouts at TT on sign-off parasitics (47.72/58.31/27.72/42.58 mW streaming); net gains rmsc/rmsc_1200: kernel hold 0.355/0.327; gates 0.130/0.155 (best 0.020/0.024); ECO recovery 0.00; sum 0.485/0.482 of 1.909/2.332 mW needed; kernel hold -0.330 at rmsc_k256
 hold-1.8,2026-12-21,9d36b4b+803826d,layout,50.46,0.0,4.34,0,n/a,4593.0,57.25,kernel hold laid out in full: rmsc 47.72 to 48.02 mW streaming on its frozen die (setup buffers +0.66 from the front stage at placement -13.3 ps); rmsc_l1 27.72 to 27.24 on its frozen die (start 56.87%); rmsc_1200 58.31 to 57.90 on a die 1.9% grown; macro edges equal to the model (752 and 889 hits); made at rmsc_l1 alone; WNS and hold columns are the flow's on rmsc
 kernel-hold-1,2026-12-21,fdad936,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,kernel hold at rmsc_l1 alone (RMSC_KERNEL_HOLD): hold bench 6 cases pass and 5 patches fail; hold-compare 26 runs 586128 cycles equal to release 1.7 with out_ready at 50% on the second seed; hold mutants 12 of 12 (bench 9 compare 9 hold cases 12); sign-off coverage 100%/99.7% and mutants 30 of 30 and 19 of 20 against release 1.7's 29 of 30 and 19 of 20; synthesized netlist 18 hold runs pass
+signoff-l1-5,2026-12-21,3ead93b,signoff,72.7,0.0,4.0,0,0,3896.9,56.87,rmsc_l1 with the kernel hold: SIGNOFF PASS func and shift at SS/TT/FF with the record; own checks pass after the memory view check's fix (3b53b23); streaming 27.51 mW against 27.72; idle 10.85 against 10.82; hold buffers 82 (116); new digests
