@@ -3,12 +3,15 @@ Rysy-RMSC integration notes
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
 flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
-with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.6, the
-present one, adds the derivative ``rmsc_k256`` for a chip whose memory set
-has a 256x256 single-port memory: the two-lane block with each lane's
-kernel store in one such macro, on ``rmsc``'s outline; its section below
-says what differs for the chip. ``rmsc``, ``rmsc_1200`` and ``rmsc_l1`` are
-release 1.5's, byte for byte. Release 1.5 timed the SRAM macros at SS and
+with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.8,
+the present one, renews ``rmsc_l1`` with a kernel hold, which makes its
+streaming power depend on the image; its section below gives the figures.
+``rmsc``, ``rmsc_1200`` and ``rmsc_k256`` are release 1.7's, which laid
+every level out again on unchanged abstracts. Release 1.6 added the
+derivative ``rmsc_k256`` for a chip whose memory set has a 256x256
+single-port memory: the two-lane block with each lane's kernel store in
+one such macro, on ``rmsc``'s outline; its section below says what differs
+for the chip. Release 1.5 timed the SRAM macros at SS and
 FF on views derived from the kit's typical one, re-closed all three levels
 on them and handed the views off with each level; its section says how the
 chip loads them. Release 1.4 added the one-lane derivative ``rmsc_l1`` on a smaller die. Release 1.3 was a full-layer revision of both grades with the
@@ -212,6 +215,41 @@ Known limits
   the block's netlist and SPEF sees the same paths.
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
+
+Release 1.8: the kernel hold in ``rmsc_l1``
+------------------------------------------
+
+Release 1.8 renews ``rmsc_l1`` alone. Its die, core, rows, pins, macro
+places and supply grid are release 1.7's, so its abstract does not
+change, and its hand-off views (GDS, LEF, Liberty at SS and FF, netlist,
+SPEF, SDC by mode) are renewed from run ``signoff-l1-5``. The views of
+``rmsc``, ``rmsc_1200`` and ``rmsc_k256`` are release 1.7's, byte for
+byte in what they are built from (committed digests, run
+``release-1.8``).
+
+=========================================  ======================  ======================
+``rmsc_l1``, at SS unless named            release 1.7             release 1.8
+=========================================  ======================  ======================
+setup                                      +60.4 ps                +72.7 ps
+hold at SS / FF                            +20.9 / +4.6            +23.3 / +4.0
+mean flop insertion, clk / aclk            215.0 / 218.1           215.9 / 212.1
+SRAM clock pins' lead                      46.8 to 52.4            47.0 to 51.6
+streaming / idle power at TT, mW           27.72 / 10.82           27.51 / 10.85
+memory view check, SS / FF, ps             +3.3 / -1.5             -1.3 / -0.2
+=========================================  ======================  ======================
+
+The kernel store of ``rmsc_l1`` now keeps the latest kernel of each column
+phase, and a read of a kept class clocks neither kernel macro. The ports,
+their cycles and the register map are unchanged. The block's streaming
+power therefore depends on the image: each 10% of kernel reads that hit
+saves about 0.54 mW, and the workload frame's streaming window hits 14.5%
+(10.4% on texture, 16.2% on lines, 17.3% on flat areas, 13.2% on noise;
+specification, section Release 1.8: streaming power). Smooth gradients
+were not measured and may hit far more often. A power budget for the chip
+should take the no-hit figure, about 28.3 mW, as its bound. At FF the
+memory view check now times the read into the held register, because the
+held register sets every coefficient register's worst hold path at
+sign-off. ``aclk`` lies 3.8 ps before ``clk`` at SS.
 
 Release 1.7: every level laid out again
 ---------------------------------------

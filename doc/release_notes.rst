@@ -1,6 +1,62 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.8
+-----------
+
+Release 1.8 studies the streaming power of every level and makes the one
+change that pays: a kernel hold in ``rmsc_l1``. The bench, the limits and
+each level's die, core, rows, pins, macro places and supply grid are
+release 1.7's. ``rmsc``, ``rmsc_1200`` and ``rmsc_k256`` keep release
+1.7's netlists and layouts byte for byte. It is the commit tagged
+``v1.8``, signed off at all four levels in run ``release-1.8`` from clean
+checkouts.
+
+Contents
+~~~~~~~~
+
+- The study (run ``power-1.8``, ``make power-study`` and ``power-gains``):
+  on release 1.7's layouts, the kernel hold would gain 0.355 and 0.327 mW
+  net at the grades, clock gates on registers clocked while holding 0.130
+  and 0.155 mW together, and power recovery in the ECO stage nothing at
+  its margin. The aim of 4% at the grades (1.91 and 2.33 mW) is missed.
+- The kernel hold (define ``RMSC_KERNEL_HOLD``, set by ``rmsc_l1``'s design
+  file): each kernel store keeps the latest kernel of each column phase,
+  and a read of a kept class takes it and clocks no macro. Laid out at the
+  grades it fits no starting-utilization band on the frozen dies (run
+  ``synth-1.8``) and streamed ``rmsc`` 0.30 mW higher (run ``hold-1.8``),
+  so it is made at ``rmsc_l1`` alone (review findings H1 to H4).
+- The hold's tests at ``rmsc_l1``: six hold cases with the macro edges
+  that the model expects, in CI and as an extra bench in its sign-off
+  configuration, a run side by side with release 1.7's RTL, twelve
+  mutants (run ``kernel-hold-1``).
+- The ECO stage's power recovery of data cells (``eco_power_recovery``,
+  off) and ``make setup-correlation`` for its margin (H5).
+- The derivatives' dies held by their settings at release 1.7's outlines;
+  ``make utilization-start`` in CI at every level; ``make placed-paths``.
+- The memory view check compares a kernel read whose sign-off row is a
+  kernel read, since the held register now sets the coefficient
+  registers' worst hold at FF in ``rmsc_l1``.
+- New committed digests of ``rmsc_l1`` (run ``signoff-l1-5``).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table. ``rmsc_l1``: setup at SS +72.7 ps, hold at FF
++4.0 ps, 82 hold buffers (116 in 1.7), streaming power 27.51 mW (27.72),
+idle 10.85 mW (10.82), start 56.87% (55.95%). The other levels' figures
+are release 1.7's.
+
+Known limits
+~~~~~~~~~~~~
+
+- The grades' streaming power is release 1.7's, 47.72 and 58.31 mW, short
+  of the aim by 1.91 and 2.33 mW.
+- ``rmsc_l1``'s hold gains 0.21 mW on its signed-off layout (0.48 on a
+  trial layout), and its idle power is 0.03 mW higher than release 1.7's.
+- The tag compare leaves ``rmsc_l1``'s kernel clock gate enables 86.6 ps
+  of setup at SS, against 205.5 ps.
+
 Release 1.7
 -----------
 
