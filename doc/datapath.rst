@@ -130,8 +130,40 @@ address, chip enable and write enable. The chip enable is high only in a
 stream read or a kernel access.
 
 A stream read presents ``rd_class`` to the macros in cycle 6. The coefficients
-come straight from the macro outputs in cycle 7 as ``coef`` (tap ``t`` at
-``[8t+7:8t]``).
+come from the macro outputs in cycle 7 as ``coef`` (tap ``t`` at
+``[8t+7:8t]``), or from the held register where the level has the kernel
+hold.
+
+Kernel hold
+~~~~~~~~~~~
+
+Where the level's design file defines ``RMSC_KERNEL_HOLD`` (``rmsc_l1``),
+the store keeps the latest class of each column phase (class bit 6). One
+kernel is on the macro outputs, and the other in the held register. A read of a kept class is a hit:
+the chip enable stays low, the macro clock gates stay shut, and the
+coefficients come from wherever that class is kept.
+
+==================  =====  ============================================================
+Register            Flops  Loaded at the end of cycle 6
+==================  =====  ============================================================
+``kept``            2      read's phase set on a miss, both cleared by ``acc_req`` or
+                           ``rst``
+``kept_tags``       14     class bits 7 and 5:0 of a miss, in its phase's seven bits
+                           (phase 1 high, one gate a phase)
+``outputs_slot``    1      phase of a miss
+``take_held``       1      hit whose phase is not ``outputs_slot``
+``held_coef``       200    macro outputs, on a miss whose phase is not ``outputs_slot``
+                           (one gate)
+==================  =====  ============================================================
+
+``coef`` is ``held_coef`` when ``take_held`` is set and the macro outputs
+otherwise. The select stands ahead of the lane's coefficient register, on the
+path out of the memories, so the lane's front stage is unchanged. The tags are
+written on the edge that reads the macros, one edge ahead of the coefficients.
+With one lane the next pair's left pixel is read on the next edge in the
+same phase as the right pixel before it, and a tag written with the data would
+let it hit on the class before.
+The read-back word is taken from the macro outputs.
 
 A kernel access takes a fixed four cycles. The staging register (write data,
 class, word and direction, 212 flops behind one gate) is loaded at ``acc_req``,
@@ -157,7 +189,10 @@ access sequence, and no ``acc_done`` follows.
 
 Kernel accesses come only while the core is held and idle, so the store has no
 arbitration. Assertions check that no stream read meets an access and that no
-second ``acc_req`` comes before ``acc_done``.
+second ``acc_req`` comes before ``acc_done``. With the hold, every access
+clears the lane's kept classes, since a write changes a kernel and a
+read-back changes the macro outputs. A write reaches both lanes' stores and a read-back one. The AXI reset
+never reaches the core and leaves them.
 
 Tap lanes
 ---------
