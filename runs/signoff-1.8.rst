@@ -79,10 +79,12 @@ edges at 2.69 pJ), 28.29 mW, and with every read a hit about 4.61 mW less,
 register's activity of this run.
 
 Idle power is 0.03 mW over release 1.7's. Of that, the hold's flops on the
-free-running clock and its leakage account for about 0.01 mW. The window
-register file shows 0.02 mW of activity in the idle window of this run
-(none in release 1.7's, none in the trial layout's), and the hold buffers
-0.005 mW more. No macro clock edge falls in the idle window.
+free-running clock and its leakage account for about 0.01 mW, and the hold
+buffers 0.005 mW. The 0.020 mW that the table puts under ``u_wrf`` at idle
+is one root-stage clock buffer of the new tree
+(``u_wrf/clock_root_stage2864``, BUFx16f), which the report files under
+the unit by its name, so the clock tree draws about 0.017 mW more at idle
+than release 1.7's. No macro clock edge falls in the idle window.
 
 The kernel macros' gate enables lost slack, 205.5 to 86.6 ps at SS,
 because the chip enable now waits for the tag compare. The lead window's
