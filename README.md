@@ -9,34 +9,32 @@ flat on ASAP7 at four levels from the same RTL: `rmsc` at 1.0 GHz and
 `rmsc_1200` at 1.2 GHz, with two tap lanes (two pixels per cycle) and eight
 SRAM macros (four kernel-store, four line-buffer); the one-lane derivative
 `rmsc_l1` at 1.0 GHz (one pixel per cycle) with six macros on a smaller
-die; and the derivative `rmsc_k256` at 1.0 GHz with two lanes and each
+die, whose kernel store skips the macros on a read of a class that it
+already holds; and the derivative `rmsc_k256` at 1.0 GHz with two lanes and each
 lane's kernel store in one 256x256 SRAM (six macros). Each has an
 AXI4-Lite register block on a clock of half the core rate, full scan and
 clock gating.
 
-**Status: release 1.7 signed off at all four levels.** Release 1.7 lays
-every level out again on wire estimates that agree with the flow's
-extraction (specification, section Wire estimates and the clock trees). On
-release 1.6's layouts the route stage's global-route estimate had read the
-`clk` tree 13 to 27 ps late at its sinks, which padded false hold misses
-(run `wires-1.7`); the estimates now foretell the extraction from its own
-rules, the tree stage's allowances are fitted to the grades' pairs, a root
-stage under the `clk` root gives the macro branches their lead, and the ECO
-stage's hold margins come from the measured flow-to-sign-off gap plus a
-1.0 ps guard. All four levels gave SIGNOFF PASS in both modes (`func` and
-`shift`) at SS, TT and FF with the record in runs `signoff-10`,
-`signoff-1200-9`, `signoff-l1-4` and `signoff-k256-3` (commit `123bc00`),
-with every own check but the digest check, whose files they renewed; each
-synthesized netlist is release 1.6's byte for byte. Run `release-1.7`
-rebuilt the four levels from clean checkouts with the release bars, each
-equal to its committed digests. Closed in 1.7: the study of both estimates
-against the extraction with the causes named (review finding W3; W1 on the
-mean, its bar on single sinks stays open), the corrected estimates as data of the flow
-library in every stage's inputs (W5), the tree stage's settings derived
-again (W2), hold at FF at least +1.0 ps by design at every level (W4; +3.8
-to +4.8 ps), `rmsc`'s crossings from 143 hold buffers to none. Open items
-are listed under Limits of these results. Earlier releases are built from
-their commits (section Earlier releases).
+**Status: release 1.8 signed off at all four levels.** Release 1.8 set
+out to cut the streaming power of the grades by 4% (to 45.81 mW in
+`rmsc` and 55.98 mW in `rmsc_1200`) and misses that aim. Its study (run
+`power-1.8`) measured three candidates on release 1.7's layouts: a kernel
+hold that lets a lane reuse the coefficients of a class it already holds,
+clock gates on registers clocked while holding, and power recovery of
+data cells in the ECO stage. At the grades they recover 0.49 mW at most
+together. The hold, laid out in full, fits no starting-utilization band
+on the grades' frozen dies and streamed `rmsc` 0.30 mW higher (run
+`hold-1.8`), so it is made at the one-lane derivative `rmsc_l1` alone,
+behind a define that only its design file sets. There it fits its band
+and its window falls from 27.72 to 27.51 mW, with idle 0.03 mW higher
+(run `signoff-l1-5`). The gates and the recovery gain under 0.3 mW and
+are left out with their figures. `rmsc`, `rmsc_1200` and `rmsc_k256` keep
+release 1.7's netlists and layouts byte for byte. All four levels gave
+SIGNOFF PASS in both modes (`func` and `shift`) at SS, TT and FF with the
+release bars from clean checkouts (run `release-1.8`), each equal to its
+committed digests, with every own check. Open items are listed under
+Limits of these results. Earlier releases are built from their commits
+(section Earlier releases).
 
 <img src="doc/img/rmsc_route.png" alt="Routed layout" width="480">
 
@@ -44,52 +42,55 @@ their commits (section Earlier releases).
 edge, pair 1 on the east edge, line buffers in the west column, signals on
 M2 to M7. The grade has the same arrangement (`doc/img/rmsc_1200_route.png`);
 `rmsc_l1` has its one kernel pair on the east edge
-(`doc/img/rmsc_l1_route.png`); `rmsc_k256` has one wide macro where each
+(`doc/img/rmsc_l1_route.png`, run `signoff-l1-5`); `rmsc_k256` has one wide macro where each
 pair stood (`doc/img/rmsc_k256_route.png`, run `signoff-k256-3`).*
 
 ## Targets and results
 
 Each figure names its run: `signoff-10` (`rmsc`), `signoff-1200-9`
-(`rmsc_1200`), `signoff-l1-4` (`rmsc_l1`) and `signoff-k256-3`
-(`rmsc_k256`), all at commit `123bc00`, with power by window from
-`make power-windows`, hold buffers from `make timing-classes` and memory
-paths from `make memory-paths` on the same layouts. All four levels are
+(`rmsc_1200`) and `signoff-k256-3` (`rmsc_k256`) at commit `123bc00`,
+whose layouts release 1.8 keeps byte for byte, and `signoff-l1-5`
+(`rmsc_l1`, commit `3ead93b`), with power by window from `make
+power-windows`, hold buffers from `make timing-classes` and memory paths
+from `make memory-paths` on the same layouts. Run `release-1.8` rebuilt
+all four from clean checkouts equal to these. All four levels are
 bit-exact with the same bench and the same reference model. Where a
 derivative's limit differs, the limit column gives it.
 
 | Target | Limit | `rmsc` | `rmsc_1200` | `rmsc_l1` | `rmsc_k256` |
 |---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz (`rmsc_1200` 1.2 GHz), setup slack >= 0 | +43.8 ps | +38.0 ps | +60.4 ps | +31.2 ps |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0; at FF at least +1.0 ps by the ECO margins | +18.9 ps at SS, +3.8 ps at FF | +15.5, +4.6 ps | +20.9, +4.6 ps | +16.5, +4.8 ps |
-| Scan shift at 100 MHz | slack >= 0 | +4,794.8 ps | +4,767.8 ps | +4,739.2 ps | +4,838.9 ps |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz (`rmsc_1200` 1.2 GHz), setup slack >= 0 | +43.8 ps | +38.0 ps | +72.7 ps | +31.2 ps |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0; at FF at least +1.0 ps by the ECO margins | +18.9 ps at SS, +3.8 ps at FF | +15.5, +4.6 ps | +23.3, +4.0 ps | +16.5, +4.8 ps |
+| Scan shift at 100 MHz | slack >= 0 | +4,794.8 ps | +4,767.8 ps | +4,761.0 ps | +4,838.9 ps |
 | Port budgets | west 0.4 ns, east 0.45 ns, AXI 1.0 ns | met | met | met | met |
 | Memory paths on the derived views | slack >= 0 at SS and FF | see below | see below | see below | see below |
 | Throughput, steady phase | at least 1,995 px per 1,000 cycles; `rmsc_l1` 995 to 1,005; `rmsc_k256` 1,995 to 2,005 | 2,000 | 2,000 | 1,000 | 2,000 |
-| Bit-exact against the reference model | every beat, RTL and netlists | 12 runs and the held run on RTL, synthesized and final netlists | the same | the same, on the one-lane vector set | the same, on the two-lane set |
-| Coverage | 90% of lines and branches | 100% and 99.7% with the held run (99.3% and 98.7% without) | the same | 100% and 99.7% (99.3% and 98.7% without) | 100% and 99.7% (99.3% and 98.7% without) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | the same | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Power, streaming window (sign-off's figure) | report | 47.72 mW | 58.31 mW | 27.72 mW | 42.58 mW |
-| Energy per output pixel, streaming | report | 23.9 pJ | 24.3 pJ | 27.7 pJ | 21.3 pJ |
-| Power, kernel load / whole run / idle | report; no SRAM clock edge at idle | 15.17 / 22.40 / 14.96 mW, no edge | 18.14 / 27.05 / 17.88 mW, no edge | 10.94 / 16.74 / 10.82 mW, no edge | 14.89 / 21.05 / 14.75 mW, no edge |
-| Kernel stores' clock-pin energy, streaming | report | 10.76 mW | 12.90 mW | 5.38 mW | 5.38 mW (the kit model's figure) |
-| Hold buffers by class | report | 94: scan hop 21, crossings 0, SRAM pins 5, other 68 | 81: 33, 0, 0, 48 | 116: 33, 57, 0, 26 | 155: 47, 94, 0, 14 |
-| Cells | at most 50,000; `rmsc_l1` 38,000 | 25,037 synthesized, 30,799 placed with taps, ties and spares (place stage's cell report) | 24,876, 31,105 | 19,155, 23,263 | 24,725, 30,612 |
+| Bit-exact against the reference model | every beat, RTL and netlists | 12 runs and the held run on RTL, synthesized and final netlists | the same | the same, on the one-lane vector set, and the six kernel hold runs | the same, on the two-lane set |
+| Coverage | 90% of lines and branches | 100% and 99.7% with the held run (99.3% and 98.7% without) | the same | 100% and 99.7% with the held and hold runs (99.3% and 98.7% without) | 100% and 99.7% (99.3% and 98.7% without) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | the same | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Power, streaming window (sign-off's figure) | report; release 1.8's aim 4% below release 1.7 at the grades (45.81 and 55.98 mW) | 47.72 mW, aim missed | 58.31 mW, aim missed | 27.51 mW (27.72 in 1.7) | 42.58 mW |
+| Energy per output pixel, streaming | report | 23.9 pJ | 24.3 pJ | 27.5 pJ | 21.3 pJ |
+| Power, kernel load / whole run / idle | report; no SRAM clock edge at idle | 15.17 / 22.40 / 14.96 mW, no edge | 18.14 / 27.05 / 17.88 mW, no edge | 10.97 / 16.52 / 10.85 mW, no edge (idle 10.82 in 1.7) | 14.89 / 21.05 / 14.75 mW, no edge |
+| Kernel stores' clock-pin energy, streaming | report | 10.76 mW | 12.90 mW | 4.61 mW, 5,249 edges a macro for the model's 6,138 reads less 889 hits | 5.38 mW (the kit model's figure) |
+| Hold buffers by class | report | 94: scan hop 21, crossings 0, SRAM pins 5, other 68 | 81: 33, 0, 0, 48 | 82: 23, 6, 0, 53 | 155: 47, 94, 0, 14 |
+| Cells | at most 50,000; `rmsc_l1` 38,000 | 25,037 synthesized, 30,799 placed with taps, ties and spares (place stage's cell report) | 24,876, 31,105 | 20,071, 23,699 | 24,725, 30,612 |
 | Macros | eight; `rmsc_l1` exactly six (3,932.5 um2); `rmsc_k256` two 256x256 and four 128x64 (6,709 to 6,710 um2) | 8 | 8 | 6, 3,932.5 um2 | 6, 6,709.6 um2 |
-| Outline | 1.6:1, 56% starting utilization; die at most 14,800 um2 (`rmsc_l1`), 21,250 um2 (`rmsc_k256`) | 183.60 x 114.75 um, 56.11% at start, 58.14% final (60.71% with spares and decap) | 184.032 x 115.02 um, 55.89%, 58.06% (60.97%) | 150.768 x 94.230 um (14,207 um2), 55.95%, 58.22% (61.08%) | 183.60 x 114.75 um (21,068 um2), 55.90%, 57.95% (61.15%) |
-| Spare cells, decap | about 2% of the cells | 652 gates (289 near `u_regs`), 3,697 decap | 646 (272), 4,066 | 491 (238), 2,711 | 799 (238), 4,525 |
-| Vt mix | SLVT at most 28% of cells | 4.6% | 19.2% | 2.9% | 5.0% |
+| Outline | 1.6:1, 56% starting utilization; die at most 14,800 um2 (`rmsc_l1`), 21,250 um2 (`rmsc_k256`) | 183.60 x 114.75 um, 56.11% at start, 58.14% final (60.71% with spares and decap) | 184.032 x 115.02 um, 55.89%, 58.06% (60.97%) | 150.768 x 94.230 um (14,207 um2), 56.87%, 59.29% | 183.60 x 114.75 um (21,068 um2), 55.90%, 57.95% (61.15%) |
+| Spare cells, decap | about 2% of the cells | 652 gates (289 near `u_regs`), 3,697 decap | 646 (272), 4,066 | 585 (255), 2,825 | 799 (238), 4,525 |
+| Vt mix | SLVT at most 28% of cells | 4.6% | 19.2% | 3.2% | 5.0% |
 | Global routing | no gcell edge over capacity | none | none | none | none |
-| Static IR drop, at the streaming power | at most 3% per rail | 0.97% VDD, 1.04% VSS | 0.75%, 1.11% | 0.47%, 0.35% | 0.95%, 0.84% |
-| Clock trees | SRAM pins 40 to 60 ps early at SS, aclk within 15 ps of clk at SS and FF | 47.1 to 50.9 ps; aclk 4.2 / 0.9 ps | 45.9 to 50.7 ps; 3.4 / -1.2 ps | 46.8 to 52.4 ps; 3.1 / -0.6 ps | 46.7 to 51.6 ps; 2.5 / -1.1 ps |
-| SRAM clock lead window | the design's 40 to 60 ps inside the window that the paths into and out of the SRAMs and the gate enables allow | -318.7 to 233.1 ps at SS; tightest enable 190.9 ps | -166.7 to 139.8 ps; 93.6 ps | -378.2 to 254.7 ps; 205.5 ps | -370.5 to 179.3 ps; 128.9 ps |
-| Scan | 16 chains within 10% | 16 chains of 331 to 332 flops, ordered by clock leaf | the same | 16 chains, 4,475 flops, ordered by clock leaf and where the clock paths part | 16 chains of 331 to 332 flops, ordered by clock leaf |
+| Static IR drop, at the streaming power | at most 3% per rail | 0.97% VDD, 1.04% VSS | 0.75%, 1.11% | 0.36%, 0.35% | 0.95%, 0.84% |
+| Clock trees | SRAM pins 40 to 60 ps early at SS, aclk within 15 ps of clk at SS and FF | 47.1 to 50.9 ps; aclk 4.2 / 0.9 ps | 45.9 to 50.7 ps; 3.4 / -1.2 ps | 47.0 to 51.6 ps; -3.8 / -2.6 ps | 46.7 to 51.6 ps; 2.5 / -1.1 ps |
+| SRAM clock lead window | the design's 40 to 60 ps inside the window that the paths into and out of the SRAMs and the gate enables allow | -318.7 to 233.1 ps at SS; tightest enable 190.9 ps | -166.7 to 139.8 ps; 93.6 ps | -370.2 to 136.6 ps; 86.6 ps | -370.5 to 179.3 ps; 128.9 ps |
+| Scan | 16 chains within 10% | 16 chains of 331 to 332 flops, ordered by clock leaf | the same | 16 chains, 4,692 flops (293 to 294), ordered by clock leaf and where the clock paths part | 16 chains of 331 to 332 flops, ordered by clock leaf |
 | Macro signal pins | on the M4 tracks | 1,908 of 1,908 | 1,908 of 1,908 | 1,374 of 1,374 | 1,886 of 1,886 |
 | DRC, LVS | no marker beyond a stock block's | 0 violations | 0 violations | 0 violations | 0 violations |
-| Committed digests | seven files byte for byte | 7 of 7 (`release-1.7`) | 7 of 7 | 7 of 7 | 7 of 7 |
+| Committed digests | seven files byte for byte | 7 of 7 (`release-1.8`) | 7 of 7 | 7 of 7 (new, run `signoff-l1-5`) | 7 of 7 |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, derived SRAM views | cell `rmsc` | cell `rmsc_1200` | cell `rmsc_l1` | cell `rmsc_k256` |
 
 The SRAM paths, worst slack in ps over their classes (kernel store,
-readback, line buffer), on release 1.7's layouts, on those of release 1.5
+readback, line buffer), on release 1.8's layout of `rmsc_l1` and release
+1.7's layouts (which the other levels keep in 1.8), on those of release 1.5
 (the same in 1.6) and of release 1.4 (run `memory-gap`: the same released
 layouts on the derived views, and on the typical view with 10% on which
 they were signed off), and on `rmsc_k256`'s layout of release 1.6:
@@ -104,7 +105,8 @@ they were signed off), and on `rmsc_k256`'s layout of release 1.6:
 | | 1.5, derived views | 137.5 | 219.7 | 6.3 | 67.6 |
 | | 1.4, derived views | 133.6 | 223.0 | 11.9 | 68.9 |
 | | 1.4, typical with 10% | 180.1 | 358.4 | 11.9 | 129.2 |
-| `rmsc_l1` | 1.7, derived views | 224.7 | 426.0 | 9.2 | 68.3 |
+| `rmsc_l1` | 1.8, derived views | 154.5 | 421.4 | 15.2 | 67.1 |
+| | 1.7, derived views | 224.7 | 426.0 | 9.2 | 68.3 |
 | | 1.5, derived views | 266.4 | 420.2 | 8.1 | 78.5 |
 | | 1.4, derived views | 199.7 | 359.7 | 8.1 | 80.5 |
 | | 1.4, typical with 10% | 246.2 | 495.0 | 8.1 | 141.1 |
@@ -140,6 +142,19 @@ Against release 1.6 the streaming power fell by 0.97 mW in `rmsc` and
 `rmsc_k256` (runs `signoff-10`, `signoff-1200-9`, `signoff-l1-4`,
 `signoff-k256-3`).
 
+In release 1.8 `rmsc_l1`'s kernel hold takes 889 of the window's 6,138
+reads from held coefficients, so its kernel macros see 5,249 edges each
+instead of 6,138 and their clock pins draw 0.77 mW less. The held register,
+the tags and the selects add 0.30 mW, and the new layout's setup buffers
+and clock tree 0.24 mW, so the window falls by 0.21 mW, to 27.51 mW (run
+`signoff-l1-5`); a trial layout of the same logic gave 27.24 mW (run
+`hold-1.8`). The hit rate follows the image: over the workload frame's
+bands it runs from 10.4% (texture) to 17.3% (flat areas) in the window,
+about 0.54 mW for every 10% of reads (specification, section Release 1.8:
+streaming power). With no hit the window would draw about 28.3 mW and with
+every read a hit about 22.9 mW. The grades' and `rmsc_k256`'s figures are
+release 1.7's.
+
 The tightest SRAM paths moved with the new placements: the line buffers'
 read enables (from the sequencer) keep 93.6 ps at SS in `rmsc_1200` (137.5
 in release 1.5) and 156.5 ps in `rmsc_k256` (254.7), well clear of the
@@ -147,7 +162,7 @@ lead window's 60 ps.
 
 Hold buffers in release 1.7 (release 1.6, release 1.4): `rmsc` 94 (301,
 143), `rmsc_1200` 81 (196, 225), `rmsc_l1` 116 (105, 227), `rmsc_k256` 155
-(90). `rmsc`'s crossings from the register block's staging words into the
+(90); in release 1.8 `rmsc_l1` has 82, its crossings 6 where they were 57. `rmsc`'s crossings from the register block's staging words into the
 kernel stores' stage registers fell from 143 to none, and `rmsc_1200`'s
 from 53 to none: the route stage's global-route estimate had read the
 `clk` tree up to 27 ps late against the extraction, padding hold misses
@@ -175,7 +190,7 @@ macros) against about 25,000.
 
 Each release is built from its commit, on a clean checkout with the locked
 limits beside it (the tags are kept on the team's clones; the commits are
-given here). Release 1.7 is the present one:
+given here). Release 1.8 is the present one:
 
 | Release | Commit (tag) | Levels | SRAM timing model | Build |
 |---|---|---|---|---|
@@ -187,8 +202,9 @@ given here). Release 1.7 is the present one:
 | 1.5 | tag `v1.5` (sources of `f92571e`, which run `release-1.5` built) | `rmsc`, `rmsc_1200`, `rmsc_l1` | derived slow and fast views, 10% on top | `make signoff`, `make signoff LEVEL=rmsc_1200`, `make signoff LEVEL=rmsc_l1` |
 | 1.6 | tag `v1.6` (sources of `62f19aa`, which run `release-1.6` built) | `rmsc`, `rmsc_1200`, `rmsc_l1` (as in 1.5), `rmsc_k256` | the same | `make signoff`, `make signoff LEVEL=rmsc_1200`, `make signoff LEVEL=rmsc_l1`, `make signoff LEVEL=rmsc_k256` |
 | 1.7 | tag `v1.7` (layout sources of `123bc00`; run `release-1.7` built `6b8962c` for `rmsc` and `rmsc_1200` and `41b1c43` for `rmsc_l1` and `rmsc_k256`, which differ from it in records and documents only) | `rmsc`, `rmsc_1200`, `rmsc_l1`, `rmsc_k256`, laid out again | the same | the same four |
+| 1.8 | tag `v1.8` (see run `release-1.8`) | `rmsc`, `rmsc_1200`, `rmsc_k256` (as in 1.7), `rmsc_l1` with the kernel hold | the same | the same four |
 
-`RELEASE=1` adds the release bars, as runs `release-1.0` to `release-1.7`
+`RELEASE=1` adds the release bars, as runs `release-1.0` to `release-1.8`
 did. Releases 1.0 to 1.4 read the kit's typical SRAM view at every corner,
 and their commits build them so. Release 1.2's change levels left the
 repository with release 1.3; the metal stage (`flow/rmsc/metal_eco.tcl`)
@@ -211,12 +227,54 @@ from release 1.4's because synthesis reads the SRAMs' slow views. Release
 a lane, set by `rmsc_k256`'s design file only); without it the
 preprocessed RTL is release 1.5's token for token, and the other levels'
 netlists are byte for byte release 1.5's. Release 1.7 changes no RTL line,
-and every level's synthesized netlist is release 1.6's byte for byte. The outline stays release 1.2's
+and every level's synthesized netlist is release 1.6's byte for byte.
+Release 1.8 gives the kernel store the define `RMSC_KERNEL_HOLD`, set by
+`rmsc_l1`'s design file only: each store keeps the latest kernel of each
+column phase, and a read of a kept class takes it and clocks no macro.
+The reason is the power report: the kernel stores' clock pins drew 5.38 of
+`rmsc_l1`'s 27.72 mW streaming window (run `power-1.8`), and 14.5% of its
+reads there repeat a kept class. At the two-lane levels the hold fits no
+starting-utilization band on the frozen dies and its full layout of
+`rmsc` streamed 0.30 mW higher (run `hold-1.8`), so it is not made there,
+and their netlists stay release 1.7's byte for byte. The outline stays release 1.2's
 in both grades; the specification's sections Outline, One-lane derivative
 and Kernel store in one 256x256 memory a lane give the derivations.
 
 ## Limits of these results
 
+- Release 1.8's aim, streaming power 4% below release 1.7's at the grades
+  (45.81 and 55.98 mW), is missed: the grades stream at 47.72 and
+  58.31 mW, release 1.7's figures. The kernel hold recovers 1.3 and 1.6 mW
+  of macro edges there but costs about 1 mW of its own, fits no
+  starting-utilization band on the frozen dies (57.25% and 57.08% against
+  57.00%, synthesis recovering 7 and 11 um2), and its full layout of
+  `rmsc` streamed 0.30 mW higher (runs `power-1.8`, `synth-1.8`,
+  `hold-1.8`). The streaming window hits 12.3% of its reads, not the
+  frame's 21.2%, since the frame's first and last rows, where classes
+  repeat most, lie outside it. Clock gates on registers clocked while
+  holding would gain 0.13 and 0.16 mW together, and the ECO stage's power
+  recovery nothing at its 30.1 ps margin, so both are left out
+  (`eco_power_recovery` is 0).
+- `rmsc_l1`'s hold gains 0.21 mW on its signed-off layout and 0.48 mW on a
+  trial layout of the same logic: the gain lies within the spread of the
+  clock tree and setup buffers between layouts. Its idle window draws
+  0.03 mW more than release 1.7's (10.85 against 10.82 mW), which misses
+  the aim of an idle power no higher: about 0.01 mW of it is the hold's
+  own flops and leakage, and most of the rest the new layout's clock tree
+  (`runs/signoff-1.8.rst`).
+- The tag compare now drives the kernel macros' clock gate enables in
+  `rmsc_l1`: their setup slack at SS fell from 205.5 to 86.6 ps.
+- The hold's tests run at `rmsc_l1` alone. The netlist runs of the hold
+  bench check ports and macro edges, without the shadow that checks each
+  hit on the RTL, and the expected edges come from the reference model's
+  own count, so a fault shared by the model and the RTL would pass. The
+  shift case reloads the kernels. The comparison with release 1.7 checks
+  payloads only while their valid is high (after a core reset a stale
+  `out_data` differs with `out_valid` low) and lowers `out_ready` only in
+  each case's opening stretch, since the fifo run checks the output timing
+  after its own stalls. Three of the hold's twelve mutants pass the locked
+  bench and the comparison and are caught only by the hold cases
+  (`tests/hold_mutants/survivors.toml`).
 - `rmsc_k256`'s kernel macros take the kit model's energy, the same a
   clock edge as the narrow macro's, so its 6.6 mW less streaming power is
   the model's; a real 256-bit access costs more. Its 4.0 mW a macro for IR
@@ -267,13 +325,15 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   `rmsc_k256`: 46 of 228), as the sign-off command draws them.
 - The IR drop is fed over the block's M9 pins; the drop in the grid above
   the block adds to it.
-- Hold at FF has 3.8 ps to spare in `rmsc`, 4.6 ps in `rmsc_1200` and
-  `rmsc_l1` and 4.8 ps in `rmsc_k256`: hold is repaired only at ends under
+- Hold at FF has 3.8 ps to spare in `rmsc`, 4.6 ps in `rmsc_1200`, 4.0 ps
+  in `rmsc_l1` and 4.8 ps in `rmsc_k256`: hold is repaired only at ends under
   each class's margin on the flow's extraction (4.2 ps between registers,
   5.3 ps on crossings, 3.5 ps at macro inputs, 6.4 ps from input ports),
   which is the grades' measured flow-to-sign-off gap plus a 1.0 ps guard.
   `rmsc_l1`'s macro inputs read up to 2.95 ps better in the flow than at
-  sign-off, so their guard is 0.55 ps (run `signoff-l1-4`).
+  sign-off in release 1.7, so their guard was 0.55 ps (run `signoff-l1-4`);
+  on release 1.8's layout the most is 1.81 ps there and 4.31 ps on
+  crossings, whose guard is then 1.0 ps (run `signoff-l1-5`).
 - On the SRAM clock pins sign-off judges slew by its electrical check, which
   holds every pin to its Liberty's `max_transition`, 227 ps for both SRAM
   macros (the derived views keep it), at SS, TT and FF; its clocks check
@@ -299,6 +359,10 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   either, so whether an input sequence shows them is open
   (`doc/verification.rst`, `make mutant-proof`), in `rmsc_k256` too. The
   proof engine ran past its 1,800 s limit on both before it was stopped.
+  At `rmsc_l1` the hold cases catch `u_regs.phase` stuck at 1 (its doubled
+  kernel access shows in the macro edges), so one survives there; with
+  the design's own bench alone, which binds at a release, `rmsc_l1`
+  catches 28 of 30 (93.3%).
 - The timing models describe the `func` mode only; shift timing at the chip
   needs the netlist, the SPEF and the shift SDC.
 - The four-state reset check tests control outputs only. `out_data` and
@@ -316,13 +380,15 @@ and Kernel store in one 256x256 memory a lane give the derivations.
 - `doc/specification.rst`: the function, pipeline, frame phases, clocks,
   resets, modes, floorplan and clocking, with the main sizes derived, and
   sections on the speed grade, releases 1.2 and 1.3, the one-lane
-  derivative, the memories' timing at the corners (release 1.5) and the
-  derivative with one 256x256 kernel macro a lane (release 1.6).
+  derivative, the memories' timing at the corners (release 1.5), the
+  derivative with one 256x256 kernel macro a lane (release 1.6), the wire
+  estimates (release 1.7) and the streaming power with the kernel hold
+  (release 1.8).
 - `doc/interface.rst`: every port and register, the reset edges and the
   order of requests that meet.
 - `doc/design_review.rst`: the review findings R1 to R16, S1 to S3, E1 to
-  E3, P1 to P4, D1 to D5, M1 to M4 and K1 and K2 and the test or run that
-  covers each.
+  E3, P1 to P4, D1 to D5, M1 to M4, K1 and K2, W1 to W5 and H1 to H5 and
+  the test or run that covers each.
 - `doc/datapath.rst`, `doc/control.rst`: unit notes.
 - `doc/integration.rst`: the hand-off views and their checks, clocks,
   resets, pins, budgets, scan, power and the known limits, for the chip's
@@ -347,18 +413,23 @@ levels side by side, each in a make of its own on four threads a step. For
 `rmsc`, `rmsc_l1` and `rmsc_k256` it runs the sign-off command on the lock, design, bench
 and coverage (and the mutants once every bench run passes), the four-state
 reset check, the held run and the macro clock edge bench on the RTL; for
-`rmsc_l1` also the comparison of its vector set with the two-lane set. For
-every level it runs synthesis and the level check, the layout flow through
-placement with scan and spares, the early sign-off on the placed DEF, the
-equivalence check of the placed netlist against the RTL, the floorplan check
-and the scan shift through every chain, and it compares each level's
+`rmsc_l1` also the comparison of its vector set with the two-lane set and
+the kernel hold's tests (the hold cases against the generator, the hold
+bench, the run side by side with release 1.7's RTL and the hold's
+mutants). For every level it runs synthesis and the level check, the
+layout flow through placement with scan and spares, the early sign-off on
+the placed DEF, the equivalence check of the placed netlist against the
+RTL, the floorplan check, the scan shift through every chain and the
+starting utilization on the floorplan (once also refusing a shrunk die),
+and it compares each level's
 synthesized netlist and placed DEF with the committed digests
 (`signoff/digests`); a level without committed digests skips that step,
 and CI says so. Before the levels start, it derives the memories' slow
 and fast views once (`make memory-views-check`, which also shows the
 derivation refusing five damaged copies of the kit's typical views).
-Its 49 steps passed in 13.9 minutes on a clean clone of commit `16d81e2`
-with only `PATH` set and an empty home (run `ci-1.6`).
+Its 58 steps passed in 15.6 minutes on a clean clone of commit `a795b93`
+with only `PATH` set and an empty home, beside two release sign-offs (run
+`ci-1.8`).
 
 Every target builds or judges the level that `LEVEL` names, `rmsc` by
 default, each signed off from `signoff/LEVEL.toml` with its layout in
@@ -384,7 +455,15 @@ and out of the SRAMs by class, on the derived views and on the 10% model)
 and `make congestion-map` write the reports that the run records quote, `make hold-correlation` compares the
 flow's hold with sign-off's by path class, `make setup-correlation` does the same for
 setup at SS against sign-off's own timing table, and `make mutant-proof` runs the
-sequential equivalence of the two surviving mutants.
+sequential equivalence of the two surviving mutants. At a level with the
+kernel hold (`rmsc_l1`), `make hold-cases`, `hold-bench`,
+`hold-bench-netlist`, `hold-bench-final`, `hold-compare` (release 1.7's
+RTL against the present one under the locked bench) and `hold-mutants`
+(`tests/hold_mutants`, survivors listed in `survivors.toml`) test the
+hold, and `make signoff` runs the hold bench on the RTL and the final
+netlist among the level's own checks. `make utilization-start` checks the
+starting utilization on the floorplan alone, and `make placed-paths`
+reports the lanes' front stage and the kernel reads at SS on a placement.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish`, `gds`, `views`, `bench`, `mutants`, `xcheck`, `equiv`, `early`,
