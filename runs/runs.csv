@@ -84,3 +84,5 @@ power-1.8,2026-12-21,f67ff66,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release 1.7 layou
 hold-1.8,2026-12-21,9d36b4b+803826d,layout,50.46,0.0,4.34,0,n/a,4593.0,57.25,kernel hold laid out in full: rmsc 47.72 to 48.02 mW streaming on its frozen die (setup buffers +0.66 from the front stage at placement -13.3 ps); rmsc_l1 27.72 to 27.24 on its frozen die (start 56.87%); rmsc_1200 58.31 to 57.90 on a die 1.9% grown; macro edges equal to the model (752 and 889 hits); made at rmsc_l1 alone; WNS and hold columns are the flow's on rmsc
 kernel-hold-1,2026-12-21,fdad936,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,kernel hold at rmsc_l1 alone (RMSC_KERNEL_HOLD): hold bench 6 cases pass and 5 patches fail; hold-compare 26 runs 586128 cycles equal to release 1.7 with out_ready at 50% on the second seed; hold mutants 12 of 12 (bench 9 compare 9 hold cases 12); sign-off coverage 100%/99.7% and mutants 30 of 30 and 19 of 20 against release 1.7's 29 of 30 and 19 of 20; synthesized netlist 18 hold runs pass
 signoff-l1-5,2026-12-21,3ead93b,signoff,72.7,0.0,4.0,0,0,3896.9,56.87,rmsc_l1 with the kernel hold: SIGNOFF PASS func and shift at SS/TT/FF with the record; own checks pass after the memory view check's fix (3b53b23); streaming 27.51 mW against 27.72; idle 10.85 against 10.82; hold buffers 82 (116); new digests
+release-1.8,2026-12-21,55f127e,signoff,43.8,0.0,3.8,0,0,n/a,n/a,clean checkouts two side by side: make signoff RELEASE=1 for rmsc_l1 and rmsc_k256 then rmsc and rmsc_1200 all SIGNOFF PASS with record 17 of 17 and every own check; every level's seven files equal to its committed digests (rmsc_l1 to signoff-l1-5 and the others to release 1.7's runs); 23/23/19/18 min; WNS and hold columns are rmsc's
+ci-1.8,2026-12-21,a795b93,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 58 passed 0 failed in 15.6 min beside two release sign-offs; every level's synthesized netlist and placed DEF equal to the committed digests
