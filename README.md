@@ -202,7 +202,7 @@ given here). Release 1.8 is the present one:
 | 1.5 | tag `v1.5` (sources of `f92571e`, which run `release-1.5` built) | `rmsc`, `rmsc_1200`, `rmsc_l1` | derived slow and fast views, 10% on top | `make signoff`, `make signoff LEVEL=rmsc_1200`, `make signoff LEVEL=rmsc_l1` |
 | 1.6 | tag `v1.6` (sources of `62f19aa`, which run `release-1.6` built) | `rmsc`, `rmsc_1200`, `rmsc_l1` (as in 1.5), `rmsc_k256` | the same | `make signoff`, `make signoff LEVEL=rmsc_1200`, `make signoff LEVEL=rmsc_l1`, `make signoff LEVEL=rmsc_k256` |
 | 1.7 | tag `v1.7` (layout sources of `123bc00`; run `release-1.7` built `6b8962c` for `rmsc` and `rmsc_1200` and `41b1c43` for `rmsc_l1` and `rmsc_k256`, which differ from it in records and documents only) | `rmsc`, `rmsc_1200`, `rmsc_l1`, `rmsc_k256`, laid out again | the same | the same four |
-| 1.8 | tag `v1.8` (see run `release-1.8`) | `rmsc`, `rmsc_1200`, `rmsc_k256` (as in 1.7), `rmsc_l1` with the kernel hold | the same | the same four |
+| 1.8 | tag `v1.8` (sources of `55f127e`, which run `release-1.8` built; later commits change documents and records only) | `rmsc`, `rmsc_1200`, `rmsc_k256` (as in 1.7), `rmsc_l1` with the kernel hold | the same | the same four |
 
 `RELEASE=1` adds the release bars, as runs `release-1.0` to `release-1.8`
 did. Releases 1.0 to 1.4 read the kit's typical SRAM view at every corner,
