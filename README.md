@@ -402,7 +402,8 @@ and Kernel store in one 256x256 memory a lane give the derivations.
 - `doc/release_notes.rst`: what each release contains and its known limits.
 - `doc/verification.rst`: the reference model, the bench cases, the
   one-lane vector set and its comparison with the two-lane set, the held
-  run, the macro clock edge bench, the level check and the vector format.
+  run, the macro clock edge bench, the level check, the kernel hold's tests
+  at `rmsc_l1` and the vector format.
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run
   that decided something.
 
