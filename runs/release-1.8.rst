@@ -97,4 +97,6 @@ synthesized netlist and placed DEF equal to its committed digests. The
 nine steps added since release 1.7 are the starting utilization at each
 level, its check on a shrunk die, and at ``rmsc_l1`` the hold cases, the
 hold bench, the comparison with release 1.7's RTL and the hold's mutants.
-Later commits change documents and records only.
+Again on a clean clone of ``b6ed23b``, after the release runs and alone on
+the machine: 58 passed, 0 failed in 8.0 minutes. Later commits change
+documents and records only.
