@@ -303,6 +303,12 @@ class Run:
     def align(self):
         self.stim.append("align")
 
+    def edges(self, count, between):
+        # The last count beats were taken on consecutive clk edges, the first of
+        # them on an aclk edge (between 0) or on the clk edge after one (1)
+        self._check_settled("edges checked")
+        self.stim.append(f"edges {count} {int(between)}")
+
     def expect_valid(self):
         self.stim.append("expect_valid")
 
@@ -1219,6 +1225,60 @@ def case_errors():
     run.read(STATUS, ERRORS)
     run.cycles_wait(10)
     run.irq(0)
+
+    # aclk samples the error toggles at every second clk edge, so each pair
+    # runs with its first beat on the clk edge after an aclk edge and on an
+    # aclk edge. Inside a frame the pair follows two rows and a pause that
+    # empties the input buffer, so that it is taken on consecutive edges at
+    # either lane count.
+    run.say("error pairs on consecutive clk edges, each at both aclk alignments")
+    run.write(CTRL, CTRL_IRQ_EN)
+    rows = beats[0][:32]
+    early = set_eol(beats[0], 2, 0, 32, 1)[32]
+    frame = beats[2]
+    sof_eol = (frame[0][0], 1, 1)
+    sof = (frame[0][0], 1, 0)
+
+    def pair(note, lead, taken, rest, bits, between, in_frame):
+        run.wait_all_out()
+        if in_frame:
+            run.beats(lead, note)
+            run.wait_all_in()
+            run.cycles_wait(30)
+        else:
+            run.say(note)
+        run.align()
+        # the beats are taken from the second clk edge after the align on
+        if between != (len(taken) == 3):
+            run.cycles_wait(1)
+        run.beats(taken, "pair" if len(taken) == 2 else "three SOFs")
+        run.wait_all_in()
+        run.edges(len(taken), between if len(taken) == 2 else not between)
+        if rest:
+            run.beats(rest, "rest of the frame")
+            run.wait_all_in()
+        run.poll(ERRORS, bits)
+        run.cycles_wait(10)
+        run.irq(1)
+        run.write(STATUS, ERRORS)
+        run.read(STATUS, ERRORS)
+        run.cycles_wait(10)
+        run.irq(0)
+
+    for between in (True, False):
+        side = "the clk edge after an aclk edge" if between else "an aclk edge"
+        pair(f"in a frame, SOF and EOL twice, the first on {side}: two EOL errors and an SOF error",
+             rows, [sof_eol, sof_eol], None, ERRORS, between, True)
+        pair(f"in a frame, SOF twice, the first on {side}: two SOF errors",
+             rows, [sof, frame[0]], frame[1:], STATUS_SOF_ERR, between, True)
+        pair(f"in a frame, early EOL on the first beat of row 2, then SOF and EOL, the first on {side}: two EOL errors",
+             rows, [early, sof_eol], None, STATUS_EOL_ERR, between, True)
+        pair(f"between frames, SOF and EOL twice, the first on {side}: two EOL errors",
+             None, [sof_eol, sof_eol], None, STATUS_EOL_ERR, between, False)
+        pair(f"between frames, three SOFs, the second on {side}: two SOF errors",
+             None, [sof, sof, frame[0]], frame[1:], STATUS_SOF_ERR, between, False)
+    run.write(CTRL, 0)
+    run.wait_all_out()
     run.end()
     return run
 
@@ -1703,6 +1763,22 @@ def case_held():
     run.read(EVENTS)
     run.cycles_wait(10)
     run.irq(0)
+    for late in (False, True):
+        edge = "an aclk edge" if late else "the clk edge after an aclk edge"
+        run.say(f"a one-cycle core reset with hold set, first sampled low at {edge}: "
+                "held falls and rises, and sets the event")
+        run.align()
+        if late:
+            run.cycles_wait(1)
+        run.rst_core(1)
+        run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD, 50)
+        run.read(EVENTS)
+        run.cycles_wait(10)
+        run.irq(1)
+        run.write(EVENTS, 0x0000_0101)
+        run.read(EVENTS)
+        run.cycles_wait(10)
+        run.irq(0)
     run.say("a core reset of ten cycles with hold set, the rise seen by the poll")
     run.rst_core(10)
     run.poll(0xFFFF_FFFF, STATUS_IDLE | STATUS_HELD, 50)
