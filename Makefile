@@ -420,7 +420,12 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 # in the resets case an entry written around a core reset differs from release 1.7's
 # (out_data 4cd31 against 4ed31, six cycles after the reset at 22478 ns, seed 10). Run
 # with HOLD_COMPARE_BEATS= to compare every port in every cycle.
+# Release 1.7's RTL is compared with each patch in tests/hold_reference applied: a
+# change made to every level since, which must leave the files it touches equal to the
+# present ones (crossing.patch: the clk-to-aclk crossing of the error toggles and held,
+# the difference of rtl/rmsc_seq.sv and rtl/rmsc_regs.sv from release 1.7's).
 HOLD_RELEASE := f67ff66
+HOLD_RELEASE_PATCHES := $(sort $(wildcard tests/hold_reference/*.patch))
 HOLD_JOBS ?= 2
 HOLD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 HOLD_COMPARE := $(BUILD)/hold-compare
@@ -429,6 +434,7 @@ HOLD_COMPARE_CASES := held
 HOLD_COMPARE_BEATS ?= 1
 HOLD_COMPARE_OUTRATE ?= 50
 HOLD_COMPARE_COMMAND := python3 scripts/hold_compare.py --design $(DESIGN) --release $(HOLD_RELEASE) \
+  $(addprefix --release-patch ,$(HOLD_RELEASE_PATCHES)) \
   $(addprefix --model ,$(MODELS)) $(addprefix --cell ,$(HOLD_CELLS)) --run '$(HELD_RUN)' --jobs $(HOLD_JOBS) \
   --outrate $(HOLD_COMPARE_OUTRATE) $(if $(HOLD_COMPARE_BEATS),--beats)
 HOLD_COMPARE_RUN := HOLD_COMPARE_SIM="$(SIM_SINGLE) $(SIM_DEFINES)" $(HOLD_COMPARE_COMMAND)

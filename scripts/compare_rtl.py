@@ -4,6 +4,7 @@ import json
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 TOP = "rmsc"
@@ -28,6 +29,34 @@ def git_text(root, commit, path):
     if result.returncode != 0:
         raise CompareError(f"{path} at {commit}: {result.stderr.strip()}")
     return result.stdout
+
+
+def patched(root, texts, patches):
+    """Applies each patch (paths from the repository's root, one leading folder) to the
+    released texts. A file that a patch changes must then equal the repository's own copy,
+    so that the patch carries a change of the present RTL into the release and nothing else."""
+    for patch in patches:
+        patch = Path(patch)
+        if not patch.is_file():
+            raise CompareError(f"{patch} is missing")
+        touched = re.findall(r"^\+\+\+ [^/\s]+/(\S+)", patch.read_text(), re.M)
+        if not touched:
+            raise CompareError(f"{patch} changes no file")
+        with tempfile.TemporaryDirectory() as work:
+            for path, text in texts.items():
+                (Path(work) / path).parent.mkdir(parents=True, exist_ok=True)
+                (Path(work) / path).write_text(text)
+            result = subprocess.run(["patch", "-s", "-p1", "-d", work, "-i", str(patch.resolve())],
+                                    capture_output=True, text=True)
+            if result.returncode != 0:
+                raise CompareError(f"{patch} does not apply to the release: {(result.stdout + result.stderr).strip()}")
+            for path in touched:
+                if path not in texts:
+                    raise CompareError(f"{patch} changes {path}, which the release's design file does not name")
+                texts[path] = (Path(work) / path).read_text()
+                if texts[path] != (root / path).read_text():
+                    raise CompareError(f"{path} from {patch} differs from the repository's {path}")
+    return texts
 
 
 def top_ports(text, where):
@@ -155,11 +184,13 @@ def wrapper(ports, release, beats=False):
     return "\n".join(lines)
 
 
-def generate(root, design, release, present_root, out, models, cells, bench, beats=False):
+def generate(root, design, release, present_root, out, models, cells, bench, beats=False,
+             release_patches=()):
     """Writes both copies, the wrapper and the file list; returns the file list's path."""
     present_design = json.loads((root / design).read_text())
     released_design = json.loads(git_text(root, release, design))
     released = {path: git_text(root, release, path) for path in released_design["files"]}
+    released = patched(root, released, release_patches)
     present = {}
     for path in present_design["files"]:
         source = present_root / path
@@ -205,11 +236,14 @@ def main():
     parser.add_argument("--bench", default="tb/rmsc_tb.sv")
     parser.add_argument("--beats", action="store_true",
                         help="compare the stream and AXI payloads only while their valid is high")
+    parser.add_argument("--release-patch", action="append", default=[],
+                        help="patch applied to the released RTL, whose files must then equal the repository's")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     try:
         file_list, outputs = generate(root, args.design, args.release, args.present_root, args.out,
-                                      args.model, args.cell, root / args.bench, args.beats)
+                                      args.model, args.cell, root / args.bench, args.beats,
+                                      args.release_patch)
     except CompareError as error:
         print(f"compare_rtl: {error}")
         return 1

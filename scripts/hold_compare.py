@@ -146,6 +146,8 @@ def main():
                                                  "present RTL side by side, comparing every output in every cycle.")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--release", required=True, help="commit of the released RTL")
+    parser.add_argument("--release-patch", action="append", default=[],
+                        help="patch applied to the released RTL, whose files must then equal the repository's")
     parser.add_argument("--present-root", type=Path, default=root)
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--cell", action="append", default=[])
@@ -193,7 +195,7 @@ def main():
         else:
             file_list, ports = generate(root, args.design, args.release, args.present_root.resolve(),
                                         args.work / "src", args.model, args.cell, root / "tb" / f"{BENCH_TOP}.sv",
-                                        args.beats)
+                                        args.beats, args.release_patch)
     except CompareError as error:
         print(f"hold_compare: {error}")
         return 1
