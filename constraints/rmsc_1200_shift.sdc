@@ -22,7 +22,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The memories have a typical timing view only, so they carry twice the cells' derate
+# The memories are timed on slow and fast views derived from the kit's typical one,
+# which remain estimates, so they carry twice the cells' derate
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]

@@ -28,7 +28,7 @@ report_worst_slack -max > $stage_dir/global_route_wns.rpt
 report_worst_slack -min >> $stage_dir/global_route_wns.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# The tree stage left hold 8 ps in hand, so hold is repaired here only
+# The tree stage left hold cts_hold_margin (5.5 ps) in hand, so hold is repaired here only
 # where the routes made it miss; the ECO stage mends what the extracted
 # wires show. The nets that the repairs change are
 # routed again when the incremental route closes.
