@@ -21,6 +21,14 @@ set kernel_side east                         ;# west or east
 # input stage, away from its AXI pins, so it is fenced under them.
 set north_fence {u_regs 10.8}
 
+# GLOBAL ROUTE
+# Laid out again with the mended clk-to-aclk crossing (run signoff-l1-6a),
+# the global route left one M2 and one M4 edge in lane 0's adders (80.4,
+# 25.1 and 26.2 um) one track over, with free tracks, at M2 14% and M4 30%
+# use.
+# Both horizontal layers keep 15% here, as M4 does in rmsc_1200.
+set global_route_adjustments {M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
+
 # PINS
 # The grades' edges and order on this die
 set pin_list {}
