@@ -25,9 +25,11 @@ set north_fence {u_regs 10.8}
 # Laid out again with the mended clk-to-aclk crossing (run signoff-l1-6a),
 # the global route left one M2 and one M4 edge in lane 0's adders (80.4,
 # 25.1 and 26.2 um) one track over, with free tracks, at M2 14% and M4 30%
-# use.
-# Both horizontal layers keep 15% here, as M4 does in rmsc_1200.
-set global_route_adjustments {M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
+# use. Both horizontal layers kept 15%, and one M4 edge at the south end of
+# the adders (75.2, 8.0 um) still ended one track over with free tracks, at
+# a capacity of 13 tracks where the others have 17 or 18: the vias of this
+# level's doubled M5 straps take M4 tracks over the lane. M4 keeps 10%.
+set global_route_adjustments {M2 0.15 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # PINS
 # The grades' edges and order on this die
