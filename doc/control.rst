@@ -268,12 +268,25 @@ kernel request          aclk to clk   one ``aclk`` cycle, taken once with the
                                       phase flag
 kernel class, word,     aclk to clk   levels, stable while the access waits
 data, lane
-kernel done             clk to aclk   toggle
+kernel done             clk to aclk   toggle, once for each access; the next
+                                      access starts after ``aclk`` has seen it
 kernel read data        clk to aclk   register loaded at done, read after the
                                       toggle
-SOF and EOL errors      clk to aclk   toggles
-``idle``, ``held``      clk to aclk   levels, sampled every ``aclk`` edge
-core in reset           clk to aclk   registered level
+SOF and EOL errors      clk to aclk   toggles, each flipping at most every
+                                      second ``clk`` cycle; an error in the
+                                      cycle after a flip waits one cycle, and
+                                      errors that come while one waits merge
+                                      with it (the STATUS bits are sticky)
+``idle``                clk to aclk   level, sampled every ``aclk`` edge
+``held``                clk to aclk   level, sampled every ``aclk`` edge as
+                                      ``held`` and not in reset, which is 0
+                                      for at least two ``clk`` cycles in every
+                                      core reset; otherwise ``held`` falls
+                                      only when ``hold`` is cleared, so a rise
+                                      lasts until ``aclk`` samples it unless
+                                      ``hold`` is cleared at that edge
+core in reset           clk to aclk   registered level, at least two ``clk``
+                                      cycles long
 ======================  ============  =========================================
 
 The phase flag is the XOR of an ``aclk`` toggle flop and its ``clk`` sample. It
@@ -321,6 +334,9 @@ The RTL asserts the hazards of the control path:
   at most ten writes behind the write count (``u_seq``),
 - kernel requests come only while the core is idle, and never in two cycles in
   a row (``u_regs``),
+- the error toggles never flip in two cycles in a row (``u_seq``), and the
+  ``held`` sample and the core-in-reset sample never read 1 together
+  (``u_regs``),
 - the lane output follows its input by ``LANE_DEPTH`` cycles (``rmsc``).
 
 With ``LANES = 2`` the second store and lane stand in the generate block

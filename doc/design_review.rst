@@ -49,7 +49,8 @@ each test or run stands.
        the frame never leaves and the core never goes idle.
      - high
      - After the frame's last write ``u_seq`` issues one release with no
-       write. A frame takes ``H+3`` row times and one cycle.
+       write. A frame takes ``H+3`` row times and three cycles
+       (specification, section Frame phases).
      - Bench run ``single``: one frame followed by silence, every beat and
        the final ``out_eol`` checked, then ``STATUS.idle`` polled.
      - passing in the bench

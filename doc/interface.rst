@@ -141,8 +141,8 @@ Bits   Field           Access  Reset  Description
 
 The read-only bits follow the core within four ``aclk`` cycles. An error bit is
 set within four ``aclk`` cycles of the beat that caused it, and a write of 1
-clears it. An error event that comes in the same cycle as the clearing write
-leaves the bit set. ``irq`` is ``irq_en & (sof_err | eol_err)``, registered,
+clears it. A write clears the bit at the edge that raises its
+``s_axi_bvalid``, and a bit that is set at that edge or later stays set. ``irq`` is ``irq_en & (sof_err | eol_err)``, registered,
 and from release 1.2 on also ``held_irq_en & held_event`` (see EVENTS).
 
 EVENTS
@@ -162,8 +162,8 @@ Bits   Field            Access  Reset  Description
 ``irq`` is the OR of ``irq_en & (sof_err | eol_err)`` and
 ``held_irq_en & held_event``, so either source keeps it high while the
 other is cleared. A write with ``s_axi_wstrb[1]`` and bit 8 set clears the
-event, and a rise of ``held`` in the same cycle as that write leaves it
-set. A write with ``s_axi_wstrb[0]`` sets the enable to bit 0. Software that
+event at the edge that raises its ``s_axi_bvalid``, and an event that is set
+at that edge or later stays set. A write with ``s_axi_wstrb[0]`` sets the enable to bit 0. Software that
 enables the interrupt clears a stale event in the same write (0x0000_0101).
 
 Firmware that loads kernels sets ``CTRL.hold`` and waits for ``irq`` in
@@ -186,8 +186,9 @@ GEOM      17     ``right_edge``  1      the stripe's right side is a frame edge
 HEIGHT    13:0   ``height``      3000   stripe height ``H``, bits 1:0 read 0
 ========  =====  ==============  =====  ===========================================
 
-A frame with ``W`` or ``H`` outside its range (16 to 768, 8 to 16380) gives
-undefined pixels, but the streams keep their protocol.
+A frame with ``W`` or ``H`` outside its range (16 to 768, 8 to 16380) keeps
+only the handshake rules. Its output beats, error bits and end are undefined,
+and it can stay in progress until the next SOF.
 
 THRESH0 and THRESH1
 ~~~~~~~~~~~~~~~~~~~
@@ -213,8 +214,9 @@ SOF beat, and to the next frame otherwise. A commit made while ``hold`` keeps
 a waiting SOF out therefore applies to the frame behind that SOF.
 
 The same CTRL write sets ``hold`` and ``irq_en``, so one write can commit an
-update and clear ``hold``. Both sets take the reset values at ``aresetn``, so
-frames that follow a reset with no commit run with the reset values.
+update and clear ``hold``. Both sets take the reset values at the first
+``aclk`` edge after an AXI reset's edge E (section AXI reset), so frames that
+follow a reset with no commit run with the reset values.
 
 KCLASS and KDATA
 ~~~~~~~~~~~~~~~~
@@ -263,7 +265,8 @@ SOF beat is taken until the frame's last output beat has left, even where the
 input pauses or the frame is still filling its line buffers and the pipeline
 is empty. A frame that a stream error ends counts as ended once the output
 beats that it released have left. A kernel access in that time answers
-SLVERR.
+SLVERR. A beat that is taken between frames and dropped clears ``idle`` for
+two ``clk`` cycles.
 
 AXI4-Lite behaviour
 -------------------
@@ -275,8 +278,9 @@ AXI4-Lite behaviour
 - A read address is taken when no read is outstanding, and the data follows.
 - A read and a write may be outstanding together. Where they meet on one
   register, the read returns the value from before or after the write, except
-  for KDATA: when a KDATA read and a KDATA write wait together, the write is
-  carried out first. A KDATA access and a CTRL write that changes ``hold``,
+  for KDATA. A write of KCLASS or KDATA whose address and data are both taken
+  at or before the edge that takes a KDATA read's address is carried out
+  before that read, and otherwise either order can occur. A KDATA access and a CTRL write that changes ``hold``,
   taken together, may see ``hold`` before or after the write.
 - ``s_axi_bready`` and ``s_axi_rready`` may be held high. Each request gets
   exactly one response.
@@ -302,7 +306,8 @@ edge R the first one that samples it high again.
 - ``STATUS.core_reset`` reads 1 from within four ``aclk`` cycles of E until
   two ``clk`` cycles after R, plus up to four ``aclk`` cycles. The register
   block, the error bits and the kernel store keep their values. So does
-  EVENTS; ``STATUS.held`` reads 0 while the core is in reset, and if
+  EVENTS. ``STATUS.idle`` reads 1 and ``STATUS.held`` reads 0 while the core
+  is in reset, and if
   ``CTRL.hold`` is still set, ``held`` rises again after R and sets
   ``held_event`` again.
 
@@ -313,7 +318,9 @@ Let edge E be the first rising ``aclk`` edge that samples ``aresetn`` low,
 and edge R the first one that samples it high again.
 
 - A request offered at E is not taken, and a response not yet taken at E is
-  dropped.
+  dropped. A KDATA access whose response the reset drops may or may not have
+  been carried out, so a class written by a cut word-6 write holds its old or
+  its new coefficients.
 - From E until R, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
   ``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
 - In the first ``aclk`` cycle after R, ``s_axi_awready``, ``s_axi_wready`` and
@@ -327,4 +334,6 @@ and edge R the first one that samples it high again.
   R is no rise and records no event; ``CTRL.hold`` is clear after the reset,
   so ``held`` falls soon after.
 - The core finishes the frame in progress with its own copies of the
-  geometry and thresholds, and the next frame takes the reset values.
+  geometry and thresholds. Both sets take the reset values at the first
+  ``aclk`` edge after E. As for a commit, a frame gets them when that edge is
+  at or before the ``clk`` edge that takes its SOF beat.

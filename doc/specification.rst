@@ -312,17 +312,24 @@ flush    none (``in_ready`` low)   rows ``H-2`` and ``H-1``
 =======  ========================  ============================
 
 Inside the steady phase a beat is taken and an output pair released in every
-cycle, with no bubble between rows. A frame takes ``H+3`` row times of ``W/2``
-cycles and one cycle more, which is 99.9% of the peak rate at ``H = 3000``.
-The next frame's SOF is taken after the flush phase.
+cycle, with no bubble between rows. The next frame's SOF is taken after the
+flush phase. With ``out_ready`` held high and frames offered back to back,
+the SOF beats of consecutive frames are taken ``(H+3)*W/2 + 3`` cycles
+apart, ``(H+3)*W/2 + 2`` with an interior right side, which is 99.9% of the
+peak rate at ``H = 3000``. With one lane (``rmsc_l1``) they are taken
+``(H+3)*W + 3`` cycles apart, ``(H+3)*W + 1`` with an interior right side
+(run ``probe-1.9``).
 
 Stream errors
 ~~~~~~~~~~~~~
 
 ``u_seq`` counts beats against the geometry of the frame:
 
-- A beat with ``in_sof`` always starts a new frame. If a frame was in
-  progress, the SOF error is set and the old frame ends where it stands.
+- A beat with ``in_sof`` and without ``in_eol`` starts a new frame. If a
+  frame was in progress, the SOF error is set and the old frame ends where it
+  stands.
+- A beat with both ``in_sof`` and ``in_eol`` is dropped and sets the EOL
+  error, and the SOF error if a frame was in progress, which ends there.
 - A beat without ``in_sof`` when a frame is expected sets the SOF error and is
   dropped.
 - ``in_eol`` on any beat but the last of a row, or missing on the last beat of
@@ -388,7 +395,11 @@ tree is balanced to the ``clk`` tree. Events between the clocks follow three
 rules:
 
 - A one-cycle ``clk`` event that ``aclk`` must see is held for two ``clk``
-  cycles or sent as a toggle.
+  cycles or sent as a toggle. ``aclk`` samples at every second ``clk`` edge,
+  so a toggle changes at most once in any two ``clk`` cycles (events that
+  come faster wait and merge, where the receiver keeps a sticky bit), and a
+  level whose every change ``aclk`` must see holds each value for at least
+  two ``clk`` cycles.
 - A toggle receiver follows its sender's current value in every cycle, and
   is never reset to a constant. A reset of the receiver's side alone therefore
   creates no event. A reset of the sender's side returns the sender to 0,

@@ -93,9 +93,14 @@ The frame with the interior left side is 12 rows high. Its output row 4 lacks
 its last pair and its ``out_eol``, because the write that releases them is the
 first beat of input row 7.
 
-A beat that carries ``in_sof`` and a wrong ``in_eol`` together is not
-specified. The model starts the new frame and then ends it on the EOL error
-with no output. No case sends such a beat.
+``aclk`` samples the error toggles at every second ``clk`` edge, so the case
+ends with error pairs taken on consecutive ``clk`` edges: SOF and EOL twice,
+SOF twice, and an early EOL followed by SOF and EOL inside a frame, and SOF
+and EOL twice and three SOFs between frames. Each runs with its first error
+between ``aclk`` edges and on one, with STATUS polled and ``irq`` checked,
+and the ``edges`` command checks that the beats were taken as planned. Inside
+a frame the pair follows two rows and a pause of 30 cycles that empties the
+input buffer, so that both lane sets take it on consecutive edges.
 
 Other decisions
 ~~~~~~~~~~~~~~~
@@ -187,6 +192,9 @@ Command              Action
 ``expect_valid``     fail unless ``out_valid`` is high in this cycle
 ``align``            wait for the falling ``clk`` edge at which ``aclk`` is high, so
                      that the next rising ``clk`` edge falls between ``aclk`` edges
+``edges N P``        fail unless the last N input beats were taken on consecutive
+                     ``clk`` edges, the first of them on an ``aclk`` edge (P = 0)
+                     or between two (P = 1)
 ``skew D``           time the next write, a commit, against the next queued beat,
                      an SOF: the SOF is taken D (decimal, -2 to 16) ``clk`` edges
                      after the edge that gives the commit's B response
@@ -405,7 +413,9 @@ Case           Content                                                          
                bits, W1C with and without strobes and of one bit while both
                are set, ``irq`` with ``irq_en``, partial output of every cut
                frame, SOF of a stripe with other geometry taken while the cut
-               frame waits behind a blocked output
+               frame waits behind a blocked output, ten error pairs on
+               consecutive ``clk`` edges (inside a frame and between frames,
+               each with its first error between ``aclk`` edges and on one)
 ``resets``     one-cycle core reset between ``aclk`` edges with both error       R3, R7, R10,
                levels high, core and AXI reset after a sticky error, with        R14, R16
                ``irq_en`` set one SOF error and then one EOL error cleared
@@ -485,6 +495,9 @@ all ones, on the synthesized and the final netlist of the level. It takes
   write posted right after a second reset then keeps the event, and one
   posted an ``aclk`` edge later clears it. The offsets were measured on the
   RTL, so a change of the reset latency fails the ``irq`` check.
+- A one-cycle core reset with hold set, first sampled low on the ``clk``
+  edge after an ``aclk`` edge and on an ``aclk`` edge: STATUS polled back to
+  0x0000_0003, EVENTS read 0x0000_0101 and ``irq`` high, then cleared.
 
 On the RTL of release 1.1 the run fails at its first EVENTS read, which
 answers SLVERR. With the held run, coverage is 100% of lines and 99.7% of
