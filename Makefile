@@ -408,6 +408,37 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 	  || { tail -n 20 $(HELD_DIR)/rtl.log; echo "held run failed on the RTL"; false; }
 	@echo "held run passed on the RTL, see $(HELD_DIR)/rtl.log"
 
+# CROSSING CASES
+# The errors and held cases end with the events that the clk-to-aclk crossing lost
+# before its mend (tests/hold_reference/crossing.patch): error pairs on consecutive
+# clk edges and one-cycle core resets while held, each at both aclk alignments. With
+# the mend taken back from a copy of the RTL, each case must fail inside its section.
+CROSSING := $(BUILD)/crossing-cases
+CROSSING_PATCH := tests/hold_reference/crossing.patch
+# Each case runs with the seed of its bench run.
+CROSSING_CASES := errors held
+CROSSING_SEED_errors := 9
+CROSSING_SEED_held := 13
+CROSSING_SECTION_errors := error pairs on consecutive clk edges
+CROSSING_SECTION_held := a one-cycle core reset with hold set
+CROSSING_FILES = $(addprefix $(CROSSING)/src/,$(RTL)) $(MODELS) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/rmsc_tb.sv
+
+.PHONY: crossing-cases
+crossing-cases: $(if $(ECO_BASE),eco-src)
+	@rm -rf $(CROSSING) && mkdir -p $(CROSSING)/src && cp -r rtl $(CROSSING)/src/ \
+	  && patch -s -R -d $(CROSSING)/src -p1 < $(CROSSING_PATCH) \
+	  || { echo "crossing-cases: $(CROSSING_PATCH) does not come off the RTL"; exit 1; }
+	@printf '%s\n' $(CROSSING_FILES) > $(CROSSING)/files.f
+	@status=0; \
+	$(foreach case,$(CROSSING_CASES),\
+	$(SIM) $(SIM_DEFINES) -f $(CROSSING)/files.f --top rmsc_tb --seed 1 +case=$(CASE_PREFIX)$(case) \
+	  +seed=$(CROSSING_SEED_$(case)) +period_ns=$(PERIOD_NS) > $(CROSSING)/$(case).log 2>&1; \
+	python3 scripts/crossing_cases.py --stim tests/cases/$(CASE_PREFIX)$(case)/stim.txt \
+	  --section "$(CROSSING_SECTION_$(case))" --log $(CROSSING)/$(case).log || status=1;) \
+	if [ $$status -ne 0 ]; then echo "crossing-cases: a case passed the RTL without the mend, or failed elsewhere"; exit 1; fi
+	@echo "crossing-cases: every case fails inside its section on the RTL without the mend"
+
 # KERNEL HOLD AGAINST RELEASE 1.7
 # Release 1.7's RTL (HOLD_RELEASE) and the present RTL run side by side under the
 # locked bench, each with its modules renamed, and every output port is compared at
@@ -657,6 +688,7 @@ ifneq ($(filter rmsc rmsc_l1 rmsc_k256,$(LEVEL)),)
 	@$(call ci_step,mutants$(STEP),bench$(STEP),$(MAKE) --no-print-directory mutants,$(BENCH_PASSED))
 	@$(call ci_step,xcheck$(STEP),,$(MAKE) --no-print-directory xcheck)
 	@$(call ci_step,held-case-rtl$(STEP),,$(MAKE) --no-print-directory held-case-rtl)
+	@$(call ci_step,crossing-cases$(STEP),,$(MAKE) --no-print-directory crossing-cases)
 	@$(call ci_step,macro-edges$(STEP),,$(MAKE) --no-print-directory macro-edges)
 endif
 ifeq ($(LEVEL),rmsc_l1)

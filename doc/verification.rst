@@ -97,10 +97,14 @@ first beat of input row 7.
 ends with error pairs taken on consecutive ``clk`` edges: SOF and EOL twice,
 SOF twice, and an early EOL followed by SOF and EOL inside a frame, and SOF
 and EOL twice and three SOFs between frames. Each runs with its first error
-between ``aclk`` edges and on one, with STATUS polled and ``irq`` checked,
-and the ``edges`` command checks that the beats were taken as planned. Inside
-a frame the pair follows two rows and a pause of 30 cycles that empties the
-input buffer, so that both lane sets take it on consecutive edges.
+between ``aclk`` edges and on one, with STATUS polled and ``irq`` checked.
+Inside a frame the pair follows two rows and a pause of 30 cycles that
+empties the input buffer, so that both lane sets take it on consecutive
+edges. The bench does not report the edge that takes a beat, so ``make
+crossing-cases`` stands in for that check: on a copy of the RTL with the
+crossing's mend taken back (``tests/hold_reference/crossing.patch``) the
+errors case must fail inside these pairs and the held case inside its
+one-cycle resets, at both lane counts (CI at ``rmsc`` and ``rmsc_l1``).
 
 Other decisions
 ~~~~~~~~~~~~~~~
@@ -192,9 +196,6 @@ Command              Action
 ``expect_valid``     fail unless ``out_valid`` is high in this cycle
 ``align``            wait for the falling ``clk`` edge at which ``aclk`` is high, so
                      that the next rising ``clk`` edge falls between ``aclk`` edges
-``edges N P``        fail unless the last N input beats were taken on consecutive
-                     ``clk`` edges, the first of them on an ``aclk`` edge (P = 0)
-                     or between two (P = 1)
 ``skew D``           time the next write, a commit, against the next queued beat,
                      an SOF: the SOF is taken D (decimal, -2 to 16) ``clk`` edges
                      after the edge that gives the commit's B response

@@ -303,12 +303,6 @@ class Run:
     def align(self):
         self.stim.append("align")
 
-    def edges(self, count, between):
-        # The last count beats were taken on consecutive clk edges, the first of
-        # them on an aclk edge (between 0) or on the clk edge after one (1)
-        self._check_settled("edges checked")
-        self.stim.append(f"edges {count} {int(between)}")
-
     def expect_valid(self):
         self.stim.append("expect_valid")
 
@@ -1230,7 +1224,9 @@ def case_errors():
     # runs with its first beat on the clk edge after an aclk edge and on an
     # aclk edge. Inside a frame the pair follows two rows and a pause that
     # empties the input buffer, so that it is taken on consecutive edges at
-    # either lane count.
+    # either lane count. After an align the next beat is taken at the second
+    # clk edge, an aclk edge. make crossing-cases shows that the pairs between
+    # aclk edges fail on the RTL without the toggle spacing.
     run.say("error pairs on consecutive clk edges, each at both aclk alignments")
     run.write(CTRL, CTRL_IRQ_EN)
     rows = beats[0][:32]
@@ -1248,12 +1244,10 @@ def case_errors():
         else:
             run.say(note)
         run.align()
-        # the beats are taken from the second clk edge after the align on
         if between != (len(taken) == 3):
             run.cycles_wait(1)
         run.beats(taken, "pair" if len(taken) == 2 else "three SOFs")
         run.wait_all_in()
-        run.edges(len(taken), between if len(taken) == 2 else not between)
         if rest:
             run.beats(rest, "rest of the frame")
             run.wait_all_in()
