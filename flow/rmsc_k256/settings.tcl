@@ -24,6 +24,13 @@ set pin_order [file join $flow_dir rmsc pins-1.2.txt]
 # Four line buffers with two clock pins each and one kernel macro a lane
 set macro_clock_pin_count 10
 
+# GLOBAL ROUTE
+# Laid out again with the mended clk-to-aclk crossing (run signoff-k256-4a),
+# global routing left one horizontal edge in lane 1 (94.0, 18.2 um) one M2
+# and one M4 track over, with free tracks, under an M5 strap pair whose vias
+# take M2 and M4 tracks. Both layers keep 15% here.
+set global_route_adjustments {M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
+
 # ROUTE STAGE
 # Release 1.6 left hold to the ECO stage here (route_hold_margin -15), since
 # the global-route estimates then read the clk tree up to 22 ps late at FF
