@@ -28,8 +28,9 @@ set macro_clock_pin_count 10
 # Laid out again with the mended clk-to-aclk crossing (run signoff-k256-4a),
 # global routing left one horizontal edge in lane 1 (94.0, 18.2 um) one M2
 # and one M4 track over, with free tracks, under an M5 strap pair whose vias
-# take M2 and M4 tracks. Both layers keep 15% here.
-set global_route_adjustments {M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
+# take M2 and M4 tracks. With both layers at 15% the same edge kept one M2
+# track over (M2 at 14% use), so M2 keeps 10% and M4 15%.
+set global_route_adjustments {M2 0.10 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
 
 # ROUTE STAGE
 # Release 1.6 left hold to the ECO stage here (route_hold_margin -15), since
