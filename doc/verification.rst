@@ -104,7 +104,8 @@ edges. The bench does not report the edge that takes a beat, so ``make
 crossing-cases`` stands in for that check: on a copy of the RTL with the
 crossing's mend taken back (``tests/hold_reference/crossing.patch``) the
 errors case must fail inside these pairs and the held case inside its
-one-cycle resets, at both lane counts (CI at ``rmsc`` and ``rmsc_l1``).
+one-cycle resets, at both lane counts (CI at ``rmsc``, ``rmsc_l1`` and
+``rmsc_k256``).
 
 Other decisions
 ~~~~~~~~~~~~~~~
