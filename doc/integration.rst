@@ -3,11 +3,13 @@ Rysy-RMSC integration notes
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
 flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
-with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.8,
-the present one, renews ``rmsc_l1`` with a kernel hold, which makes its
-streaming power depend on the image; its section below gives the figures.
-``rmsc``, ``rmsc_1200`` and ``rmsc_k256`` are release 1.7's, which laid
-every level out again on unchanged abstracts. Release 1.6 added the
+with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.9,
+the present one, mends the crossing of the stream errors and of ``held``
+into the register block and lays every level out again on unchanged
+abstracts; its section below gives what changes for the chip. Release 1.8
+renewed ``rmsc_l1`` with a kernel hold, which makes its streaming power
+depend on the image. Release 1.7 laid every level out again on unchanged
+abstracts. Release 1.6 added the
 derivative ``rmsc_k256`` for a chip whose memory set has a 256x256
 single-port memory: the two-lane block with each lane's kernel store in
 one such macro, on ``rmsc``'s outline; its section below says what differs
@@ -215,6 +217,40 @@ Known limits
   the block's netlist and SPEF sees the same paths.
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
+
+Release 1.9: the clk-to-aclk crossing mended
+--------------------------------------------
+
+Release 1.9 renews all four levels. Each level's die, core, rows, pins,
+macro places and supply grid are release 1.8's, so no abstract changes
+(the grades' abstracts still match release 1.2's), and every hand-off view
+is renewed from runs ``signoff-11``, ``signoff-1200-10``, ``signoff-l1-6``
+and ``signoff-k256-4``. The ports, their cycles and the register map are
+unchanged. At the registers:
+
+- Two stream errors of one kind taken on consecutive ``clk`` edges now set
+  their STATUS bit, and ``irq`` where enabled, at both ``aclk``
+  alignments; before, a pair whose first error came between ``aclk``
+  edges left the bit clear. A bit can be set one ``clk`` cycle later than
+  before, still within four ``aclk`` cycles of the beat.
+- ``STATUS.held`` reads 0 while ``STATUS.core_reset`` reads 1, and a
+  one-cycle core reset while ``hold`` stays set sets ``held_event`` again.
+
+Firmware written to the interface needs no change.
+
+======================================  =============  =============  =============  =============
+At SS unless named, release 1.8 / 1.9   rmsc           rmsc_1200      rmsc_l1        rmsc_k256
+======================================  =============  =============  =============  =============
+setup, ps                               +43.8 / +50.0  +38.0 / +39.3  +72.7 / +52.2  +31.2 / +52.6
+hold at FF, ps                          +3.8 / +2.6    +4.6 / +3.5    +4.0 / +3.1    +4.8 / +4.1
+SRAM clock pins' lead, 1.8, ps          47.1 to 50.9   45.9 to 50.7   47.0 to 51.6   46.7 to 51.6
+SRAM clock pins' lead, 1.9, ps          46.4 to 51.8   45.1 to 53.0   47.2 to 52.7   47.2 to 51.4
+``aclk`` against ``clk``, SS / FF, 1.8  4.2 / 0.9      3.4 / -1.2     -3.8 / -2.6    2.5 / -1.1
+``aclk`` against ``clk``, SS / FF, 1.9  7.2 / -1.2     4.3 / -0.6     2.9 / 0.7      7.9 / -0.5
+streaming power at TT, mW               47.72 / 48.69  58.31 / 57.66  27.51 / 27.26  42.58 / 42.36
+idle power at TT, mW                    14.96 / 15.12  17.88 / 17.91  10.85 / 10.67  14.75 / 14.81
+hold buffers                            94 / 108       81 / 87        82 / 75        155 / 252
+======================================  =============  =============  =============  =============
 
 Release 1.8: the kernel hold in ``rmsc_l1``
 ------------------------------------------

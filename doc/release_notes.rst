@@ -1,6 +1,66 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.9
+-----------
+
+Release 1.9 mends the ``clk``-to-``aclk`` crossing of the stream errors and
+of ``held`` at every level, and lays every level out again. The bench, the
+limits and each level's die, core, rows, pins, macro places and supply grid
+are release 1.8's. It is the commit tagged ``v1.9``, signed off at all four
+levels in run ``release-1.9`` from clean checkouts.
+
+Contents
+~~~~~~~~
+
+- Each SOF and EOL error toggle flips at most every second ``clk`` cycle,
+  so two errors of one kind on consecutive ``clk`` edges set their STATUS
+  bit and ``irq`` at every ``aclk`` alignment; before, a pair whose first
+  error came between ``aclk`` edges left the bit clear.
+- ``STATUS.held`` is sampled with the core-in-reset level, so it reads 0
+  for as long as ``STATUS.core_reset`` reads 1, and a one-cycle core reset
+  while ``hold`` stays set sets ``held_event`` again at every alignment.
+- The errors case ends with ten error pairs and the held case with two
+  one-cycle core resets while held, each at both ``aclk`` alignments, at
+  both lane counts; ``make crossing-cases`` shows in CI that they fail on
+  the RTL without the mend. Assertions check the toggles' spacing and that
+  ``held`` and ``core_reset`` never read 1 together.
+- The specification's crossing rules and the control notes' crossing table
+  state the condition that each crossing relies on. The interface states the
+  AXI reset's effect on the committed set, out-of-range geometry, the beat
+  with both SOF and EOL, the order of a kernel-register write and a KDATA
+  read, a KDATA access cut by an AXI reset, the W1C edge of STATUS and
+  EVENTS and ``idle`` in a core reset and after a dropped beat; the
+  specification the frame time at both lane counts (run ``probe-1.9``).
+- ``rmsc_l1`` keeps 15% of M2 and 10% of M4 and ``rmsc_k256`` 10% of M2 and
+  15% of M4 in global routing, where the new placements left an edge under
+  an M5 strap pair one track over with free tracks.
+- New committed digests of every level (runs ``signoff-11``,
+  ``signoff-1200-10``, ``signoff-l1-6``, ``signoff-k256-4``).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table. Setup at SS / hold at FF: ``rmsc`` +50.0 / +2.6
+ps, ``rmsc_1200`` +39.3 / +3.5, ``rmsc_l1`` +52.2 / +3.1, ``rmsc_k256``
++52.6 / +4.1. Streaming power 48.69, 57.66, 27.26 and 42.36 mW (release
+1.8: 47.72, 58.31, 27.51, 42.58).
+
+Known limits
+~~~~~~~~~~~~
+
+- The grades' streaming power is 48.69 and 57.66 mW, so release 1.8's aim
+  stays missed; ``rmsc``'s is 0.97 mW above release 1.8's, from the new
+  layout's setup buffers and clock tree.
+- New hold buffers that were not traced: 57 on ``rmsc``'s crossings, whose
+  worst hold at FF is +2.6 ps, and 202 at the inputs of ``rmsc_k256``'s
+  lane 1 kernel macro.
+- The locked testbench does not report the edge that takes a beat, so the
+  error pairs' alignment is checked only through ``make crossing-cases``
+  on the RTL without the mend.
+- Run ``probe-1.9``'s figures come from a copy of the testbench that is not
+  committed.
+
 Release 1.8
 -----------
 
