@@ -86,3 +86,8 @@ kernel-hold-1,2026-12-21,fdad936,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,kernel hol
 signoff-l1-5,2026-12-21,3ead93b,signoff,72.7,0.0,4.0,0,0,3896.9,56.87,rmsc_l1 with the kernel hold: SIGNOFF PASS func and shift at SS/TT/FF with the record; own checks pass after the memory view check's fix (3b53b23); streaming 27.51 mW against 27.72; idle 10.85 against 10.82; hold buffers 82 (116); new digests
 release-1.8,2026-12-21,55f127e,signoff,43.8,0.0,3.8,0,0,n/a,n/a,clean checkouts two side by side: make signoff RELEASE=1 for rmsc_l1 and rmsc_k256 then rmsc and rmsc_1200 all SIGNOFF PASS with record 17 of 17 and every own check; every level's seven files equal to its committed digests (rmsc_l1 to signoff-l1-5 and the others to release 1.7's runs); 23/23/19/18 min; WNS and hold columns are rmsc's
 ci-1.8,2026-12-21,a795b93,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 58 passed 0 failed in 15.6 min beside two release sign-offs; every level's synthesized netlist and placed DEF equal to the committed digests
+probe-1.9,2026-12-22,523cf85,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,interface statements measured on the RTL with a private copy of the bench: SOF spacing (H+3)*W/2+3 (+2 with an interior right side) and (H+3)*W+3 (+1) with one lane; the AXI reset's values reach a frame whose SOF is taken from E+2 on; idle reads 1 in a core reset and 0 for two clk cycles after a dropped beat
+signoff-11,2026-12-22,a2d1208,signoff,50.0,0.0,2.6,0,0,4809.4,56.08,rmsc with the clk-to-aclk crossing mended: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 48.69 mW (47.72); hold buffers 108 (57 on crossings); after signoff-11a failed the lock check on an edited testbench
+signoff-l1-6,2026-12-22,a2d1208,signoff,52.2,0.0,3.1,0,0,3897.0,56.87,rmsc_l1 with the crossing mended: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 27.26 mW (27.51); idle 10.67 (10.85); after signoff-l1-6a and 6b stopped on one or two gcell edges one track over (M2 0.15 M4 0.10 now)
+signoff-1200-10,2026-12-22,36db742,signoff,39.3,0.0,3.5,0,0,4794.0,55.97,rmsc_1200 with the crossing mended: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 57.66 mW (58.31)
+signoff-k256-4,2026-12-22,36db742,signoff,52.6,0.0,4.1,0,0,4811.0,55.95,rmsc_k256 with the crossing mended: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 42.36 mW (42.58); 202 hold buffers at lane 1's kernel macro inputs; after signoff-k256-4a and 4b stopped on one gcell edge over (M2 0.10 M4 0.15 now)
