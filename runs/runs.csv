@@ -91,3 +91,5 @@ signoff-11,2026-12-22,a2d1208,signoff,50.0,0.0,2.6,0,0,4809.4,56.08,rmsc with th
 signoff-l1-6,2026-12-22,a2d1208,signoff,52.2,0.0,3.1,0,0,3897.0,56.87,rmsc_l1 with the crossing mended: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 27.26 mW (27.51); idle 10.67 (10.85); after signoff-l1-6a and 6b stopped on one or two gcell edges one track over (M2 0.15 M4 0.10 now)
 signoff-1200-10,2026-12-22,36db742,signoff,39.3,0.0,3.5,0,0,4794.0,55.97,rmsc_1200 with the crossing mended: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 57.66 mW (58.31)
 signoff-k256-4,2026-12-22,36db742,signoff,52.6,0.0,4.1,0,0,4811.0,55.95,rmsc_k256 with the crossing mended: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 42.36 mW (42.58); 202 hold buffers at lane 1's kernel macro inputs; after signoff-k256-4a and 4b stopped on one gcell edge over (M2 0.10 M4 0.15 now)
+release-1.9,2026-12-22,bea23b0+a2ce616,signoff,50.0,0.0,2.6,0,0,n/a,n/a,clean checkouts four side by side: make signoff RELEASE=1 for rmsc and rmsc_l1 (bea23b0) then rmsc_1200 and rmsc_k256 (a2ce616) all SIGNOFF PASS with record 17 of 17 and every own check; every level's seven files equal to its committed digests of runs signoff-11 / signoff-1200-10 / signoff-l1-6 / signoff-k256-4; 50/53/51/51 min; WNS and hold columns are rmsc's
+ci-1.9,2026-12-22,7e5dc17,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 61 passed 0 failed in 19 min beside two release sign-offs; crossing-cases at rmsc and rmsc_l1 and rmsc_k256; every level's synthesized netlist and placed DEF equal to the committed digests

@@ -201,7 +201,7 @@ macros) against about 25,000.
 
 Each release is built from its commit, on a clean checkout with the locked
 limits beside it (the tags are kept on the team's clones; the commits are
-given here). Release 1.8 is the present one:
+given here). Release 1.9 is the present one:
 
 | Release | Commit (tag) | Levels | SRAM timing model | Build |
 |---|---|---|---|---|
@@ -214,8 +214,9 @@ given here). Release 1.8 is the present one:
 | 1.6 | tag `v1.6` (sources of `62f19aa`, which run `release-1.6` built) | `rmsc`, `rmsc_1200`, `rmsc_l1` (as in 1.5), `rmsc_k256` | the same | `make signoff`, `make signoff LEVEL=rmsc_1200`, `make signoff LEVEL=rmsc_l1`, `make signoff LEVEL=rmsc_k256` |
 | 1.7 | tag `v1.7` (layout sources of `123bc00`; run `release-1.7` built `6b8962c` for `rmsc` and `rmsc_1200` and `41b1c43` for `rmsc_l1` and `rmsc_k256`, which differ from it in records and documents only) | `rmsc`, `rmsc_1200`, `rmsc_l1`, `rmsc_k256`, laid out again | the same | the same four |
 | 1.8 | tag `v1.8` (sources of `55f127e`, which run `release-1.8` built; later commits change documents and records only) | `rmsc`, `rmsc_1200`, `rmsc_k256` (as in 1.7), `rmsc_l1` with the kernel hold | the same | the same four |
+| 1.9 | tag `v1.9` (run `release-1.9` built `bea23b0` for `rmsc` and `rmsc_l1` and `a2ce616` for `rmsc_1200` and `rmsc_k256`, which differ in records alone; later commits change documents and records only) | all four with the crossing mended, laid out again | the same | the same four |
 
-`RELEASE=1` adds the release bars, as runs `release-1.0` to `release-1.8`
+`RELEASE=1` adds the release bars, as runs `release-1.0` to `release-1.9`
 did. Releases 1.0 to 1.4 read the kit's typical SRAM view at every corner,
 and their commits build them so. Release 1.2's change levels left the
 repository with release 1.3; the metal stage (`flow/rmsc/metal_eco.tcl`)
@@ -467,9 +468,9 @@ synthesized netlist and placed DEF with the committed digests
 and CI says so. Before the levels start, it derives the memories' slow
 and fast views once (`make memory-views-check`, which also shows the
 derivation refusing five damaged copies of the kit's typical views).
-Its 58 steps passed in 15.6 minutes on a clean clone of commit `a795b93`
+Its 61 steps passed in 19 minutes on a clean clone of commit `7e5dc17`
 with only `PATH` set and an empty home, beside two release sign-offs (run
-`ci-1.8`).
+`ci-1.9`).
 
 Every target builds or judges the level that `LEVEL` names, `rmsc` by
 default, each signed off from `signoff/LEVEL.toml` with its layout in
