@@ -214,7 +214,7 @@ given here). Release 1.9 is the present one:
 | 1.6 | tag `v1.6` (sources of `62f19aa`, which run `release-1.6` built) | `rmsc`, `rmsc_1200`, `rmsc_l1` (as in 1.5), `rmsc_k256` | the same | `make signoff`, `make signoff LEVEL=rmsc_1200`, `make signoff LEVEL=rmsc_l1`, `make signoff LEVEL=rmsc_k256` |
 | 1.7 | tag `v1.7` (layout sources of `123bc00`; run `release-1.7` built `6b8962c` for `rmsc` and `rmsc_1200` and `41b1c43` for `rmsc_l1` and `rmsc_k256`, which differ from it in records and documents only) | `rmsc`, `rmsc_1200`, `rmsc_l1`, `rmsc_k256`, laid out again | the same | the same four |
 | 1.8 | tag `v1.8` (sources of `55f127e`, which run `release-1.8` built; later commits change documents and records only) | `rmsc`, `rmsc_1200`, `rmsc_k256` (as in 1.7), `rmsc_l1` with the kernel hold | the same | the same four |
-| 1.9 | tag `v1.9` (run `release-1.9` built `bea23b0` for `rmsc` and `rmsc_l1` and `a2ce616` for `rmsc_1200` and `rmsc_k256`, which differ in records alone; later commits change documents and records only) | all four with the crossing mended, laid out again | the same | the same four |
+| 1.9 | tag `v1.9` (run `release-1.9` built `bea23b0` for `rmsc` and `rmsc_l1` and `a2ce616` for `rmsc_1200` and `rmsc_k256`, which adds only those two levels' records and digests; later commits change documents and records only) | all four with the crossing mended, laid out again | the same | the same four |
 
 `RELEASE=1` adds the release bars, as runs `release-1.0` to `release-1.9`
 did. Releases 1.0 to 1.4 read the kit's typical SRAM view at every corner,
@@ -332,8 +332,8 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   the macro branches reach. A root stage under the `clk` root then gives the
   line buffers' branches their lead, at about 20 ps more insertion delay.
 - Setup at SS in `rmsc_l1` fell from +72.7 to +52.2 ps against release
-  1.8, on a new placement of the classifier's gradient registers, not
-  traced further. `rmsc_1200`'s worst input path (`out_ready` to
+  1.8 on the new placement; its worst path now runs in the classifier
+  (`u_cls/quad_ac` to `u_cls/gradient`) and was not traced further. `rmsc_1200`'s worst input path (`out_ready` to
   `u_out/out_eol`) reads 32.9 ps in `make timing-classes` and 43.7 ps at
   sign-off; the gap was not traced.
 - The SRAM macros' slow and fast views are derived from the kit's typical
@@ -510,7 +510,7 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish`, `gds`, `views`, `bench`, `mutants`, `xcheck`, `equiv`, `early`,
 `floorplan-check`, `scan-check`, `spare-check`, `supply-check`,
 `release-match-check`, `digest-check`, `memory-views`, `level-check`, `held-case`,
-`macro-edges`, `macro-edges-final`, `layout-checks`, `layout-images`,
+`macro-edges`, `macro-edges-final`, `crossing-cases`, `layout-checks`, `layout-images`,
 `route-images`, `cases` (regenerates both vector sets from the model) and
 `cases-compare`. A stage is rebuilt when the content of its
 inputs changes. Results go to `build/`, which is never committed.
