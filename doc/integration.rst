@@ -253,7 +253,7 @@ hold buffers                            94 / 108       81 / 87        82 / 75   
 ======================================  =============  =============  =============  =============
 
 Release 1.8: the kernel hold in ``rmsc_l1``
-------------------------------------------
+-------------------------------------------
 
 Release 1.8 renews ``rmsc_l1`` alone. Its die, core, rows, pins, macro
 places and supply grid are release 1.7's, so its abstract does not

@@ -1734,15 +1734,15 @@ cleared by every kernel access and by the core reset) at every level, and
 the hit rate depends on the image. Over the workload frame, by the
 frame's bands:
 
-=======  =============  ==============  =============  ==============
-Style    frame, 2 lanes window, 2 lanes frame, 1 lane  window, 1 lane
-=======  =============  ==============  =============  ==============
-texture  21.2%          10.9%           20.3%          10.4%
-lines    20.2%          11.9%           23.9%          16.2%
-flat     19.9%          11.3%           25.8%          17.3%
-noise    22.7%          13.5%           22.0%          13.2%
-all      21.2%          12.3%           22.9%          14.5%
-=======  =============  ==============  =============  ==============
+=======  ==============  ===============  =============  ==============
+Style    frame, 2 lanes  window, 2 lanes  frame, 1 lane  window, 1 lane
+=======  ==============  ===============  =============  ==============
+texture  21.2%           10.9%            20.3%          10.4%
+lines    20.2%           11.9%            23.9%          16.2%
+flat     19.9%           11.3%            25.8%          17.3%
+noise    22.7%           13.5%            22.0%          13.2%
+all      21.2%           12.3%            22.9%          14.5%
+=======  ==============  ===============  =============  ==============
 
 The first two and the last two output rows hit 37% to 41% of their reads,
 because the edge rule mirrors rows there, and the streaming window holds
