@@ -410,34 +410,46 @@ held-case-rtl: $(if $(ECO_BASE),eco-src)
 
 # CROSSING CASES
 # The errors and held cases end with the events that the clk-to-aclk crossing lost
-# before its mend (tests/hold_reference/crossing.patch): error pairs on consecutive
-# clk edges and one-cycle core resets while held, each at both aclk alignments. With
-# the mend taken back from a copy of the RTL, each case must fail inside its section.
+# before its mends (tests/hold_reference/crossing.patch: error pairs on consecutive clk
+# edges and one-cycle core resets while held; crossing_reset.patch: an error on the beat
+# before a core reset), each at both aclk alignments. Each run takes its mends back, the
+# later one first, from a copy of the RTL, and its case must fail inside its section.
 CROSSING := $(BUILD)/crossing-cases
-CROSSING_PATCH := tests/hold_reference/crossing.patch
+CROSSING_RUNS := reset pairs held
+CROSSING_CASE_reset := errors
+CROSSING_CASE_pairs := errors
+CROSSING_CASE_held := held
+CROSSING_UNDO_reset := crossing_reset
+CROSSING_UNDO_pairs := crossing_reset crossing
+CROSSING_UNDO_held := crossing_reset crossing
+CROSSING_SECTION_reset := a stream error on the beat before a core reset
+CROSSING_SECTION_pairs := error pairs on consecutive clk edges
+CROSSING_SECTION_held := a one-cycle core reset with hold set
 # Each case runs with the seed of its bench run.
-CROSSING_CASES := errors held
 CROSSING_SEED_errors := 9
 CROSSING_SEED_held := 13
-CROSSING_SECTION_errors := error pairs on consecutive clk edges
-CROSSING_SECTION_held := a one-cycle core reset with hold set
-CROSSING_FILES = $(addprefix $(CROSSING)/src/,$(RTL)) $(MODELS) \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/rmsc_tb.sv
+CROSSING_FILES = $(addprefix src/,$(RTL)) $(abspath $(MODELS) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/rmsc_tb.sv)
 
 .PHONY: crossing-cases
 crossing-cases: $(if $(ECO_BASE),eco-src)
-	@rm -rf $(CROSSING) && mkdir -p $(CROSSING)/src && cp -r rtl $(CROSSING)/src/ \
-	  && patch -s -R -d $(CROSSING)/src -p1 < $(CROSSING_PATCH) \
-	  || { echo "crossing-cases: $(CROSSING_PATCH) does not come off the RTL"; exit 1; }
-	@printf '%s\n' $(CROSSING_FILES) > $(CROSSING)/files.f
+	@rm -rf $(CROSSING)
+	@$(foreach run,$(CROSSING_RUNS),\
+	mkdir -p $(CROSSING)/$(run)/src && cp -r rtl $(CROSSING)/$(run)/src/ || exit 1; \
+	for patch in $(CROSSING_UNDO_$(run)); do \
+	  patch -s -R -d $(CROSSING)/$(run)/src -p1 < tests/hold_reference/$$patch.patch \
+	  || { echo "crossing-cases: $$patch.patch does not come off the RTL in run $(run)"; exit 1; }; \
+	done; \
+	printf '%s\n' $(CROSSING_FILES) > $(CROSSING)/$(run)/files.f;)
 	@status=0; \
-	$(foreach case,$(CROSSING_CASES),\
-	$(SIM) $(SIM_DEFINES) -f $(CROSSING)/files.f --top rmsc_tb --seed 1 +case=$(CASE_PREFIX)$(case) \
-	  +seed=$(CROSSING_SEED_$(case)) +period_ns=$(PERIOD_NS) > $(CROSSING)/$(case).log 2>&1; \
-	python3 scripts/crossing_cases.py --stim tests/cases/$(CASE_PREFIX)$(case)/stim.txt \
-	  --section "$(CROSSING_SECTION_$(case))" --log $(CROSSING)/$(case).log || status=1;) \
-	if [ $$status -ne 0 ]; then echo "crossing-cases: a case passed the RTL without the mend, or failed elsewhere"; exit 1; fi
-	@echo "crossing-cases: every case fails inside its section on the RTL without the mend"
+	$(foreach run,$(CROSSING_RUNS),\
+	(cd $(CROSSING)/$(run) && ln -sfn $(CURDIR)/tests tests \
+	  && $(SIM) $(SIM_DEFINES) -f files.f --top rmsc_tb --seed 1 +case=$(CASE_PREFIX)$(CROSSING_CASE_$(run)) \
+	  +seed=$(CROSSING_SEED_$(CROSSING_CASE_$(run))) +period_ns=$(PERIOD_NS)) > $(CROSSING)/$(run)/case.log 2>&1; \
+	python3 scripts/crossing_cases.py --stim tests/cases/$(CASE_PREFIX)$(CROSSING_CASE_$(run))/stim.txt \
+	  --section "$(CROSSING_SECTION_$(run))" --log $(CROSSING)/$(run)/case.log || status=1;) \
+	if [ $$status -ne 0 ]; then echo "crossing-cases: a case passed the RTL without its mend, or failed elsewhere"; exit 1; fi
+	@echo "crossing-cases: every case fails inside its section on the RTL without its mend"
 
 # KERNEL HOLD AGAINST RELEASE 1.7
 # Release 1.7's RTL (HOLD_RELEASE) and the present RTL run side by side under the
@@ -451,10 +463,11 @@ crossing-cases: $(if $(ECO_BASE),eco-src)
 # in the resets case an entry written around a core reset differs from release 1.7's
 # (out_data 4cd31 against 4ed31, six cycles after the reset at 22478 ns, seed 10). Run
 # with HOLD_COMPARE_BEATS= to compare every port in every cycle.
-# Release 1.7's RTL is compared with each patch in tests/hold_reference applied: a
-# change made to every level since, which must leave the files it touches equal to the
-# present ones (crossing.patch: the clk-to-aclk crossing of the error toggles and held,
-# the difference of rtl/rmsc_seq.sv and rtl/rmsc_regs.sv from release 1.7's).
+# Release 1.7's RTL is compared with the patches in tests/hold_reference applied in
+# turn: changes made to every level since, after which every file that they touch must
+# equal the present one (crossing.patch and crossing_reset.patch: the clk-to-aclk
+# crossing of the error toggles, the done toggle and held in rtl/rmsc_seq.sv and
+# rtl/rmsc_regs.sv).
 HOLD_RELEASE := f67ff66
 HOLD_RELEASE_PATCHES := $(sort $(wildcard tests/hold_reference/*.patch))
 HOLD_JOBS ?= 2

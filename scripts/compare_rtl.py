@@ -32,9 +32,11 @@ def git_text(root, commit, path):
 
 
 def patched(root, texts, patches):
-    """Applies each patch (paths from the repository's root, one leading folder) to the
-    released texts. A file that a patch changes must then equal the repository's own copy,
-    so that the patch carries a change of the present RTL into the release and nothing else."""
+    """Applies the patches in turn (paths from the repository's root, one leading folder) to
+    the released texts. Every file that they change must then equal the repository's own
+    copy, so that the patches carry changes of the present RTL into the release and nothing
+    else."""
+    changed = set()
     for patch in patches:
         patch = Path(patch)
         if not patch.is_file():
@@ -54,8 +56,11 @@ def patched(root, texts, patches):
                 if path not in texts:
                     raise CompareError(f"{patch} changes {path}, which the release's design file does not name")
                 texts[path] = (Path(work) / path).read_text()
-                if texts[path] != (root / path).read_text():
-                    raise CompareError(f"{path} from {patch} differs from the repository's {path}")
+                changed.add(path)
+    for path in sorted(changed):
+        if texts[path] != (root / path).read_text():
+            raise CompareError(f"{path} from {', '.join(str(patch) for patch in patches)} "
+                               f"differs from the repository's {path}")
     return texts
 
 
