@@ -558,6 +558,26 @@ class Run:
             self.stim.append("expect_ready")
         self.cycles += cycles
 
+    def rst_core_after_beat(self, beat, on_edge, cycles, note=""):
+        # One beat taken at the clk edge before the one that first samples
+        # rst_n low. After an align the next beat is taken at an aclk edge, and
+        # rst_n, set low two cycles after the beats command, is first sampled at
+        # the edge after it. Waiting one cycle first puts that edge on an aclk
+        # edge. The bench drops a beat still queued at the reset, so expect_in
+        # shows that this one was taken before it.
+        if self.rates["inrate"] != 100 or self.waited_in < self.queued:
+            raise GeneratorError(f"{self.name}: the beat before the reset must be offered alone at full rate")
+        self.align()
+        if on_edge:
+            self.cycles_wait(1)
+        self.beats([beat], note)
+        if self.model.queue:
+            raise GeneratorError(f"{self.name}: the beat before the reset waits behind hold")
+        self.cycles_wait(2)
+        self.expect_in()
+        self.waited_in = self.queued
+        self.rst_core(cycles)
+
     def rst_core_during(self, address, data=None, cycles=16, delay=None):
         # Without a delay the access is posted and rst_n falls at the next
         # edge, before the access can reach the core. With a delay rst_n falls
@@ -1109,6 +1129,7 @@ def case_errors():
     behind = make_image(run.rng, 32, 8)
     stripe = Config(24, 8, 0, 0, t0=30, t1=150, t2=700, t3=60)
     follower = make_image(run.rng, 24, 8)
+    small = make_image(run.rng, 16, 8)
     run.load_for([(image, plain) for image in images + [behind]]
                  + [(image, inner) for image in narrow] + [(follower, stripe)])
     beats = [frame_beats(image) for image in images]
@@ -1271,6 +1292,47 @@ def case_errors():
              None, [sof_eol, sof_eol], None, STATUS_EOL_ERR, between, False)
         pair(f"between frames, three SOFs, the second on {side}: two SOF errors",
              None, [sof, sof, frame[0]], frame[1:], STATUS_SOF_ERR, between, False)
+
+    # An error made by the beat taken at the clk edge just before the one that
+    # first samples rst_n low must set its STATUS bit whether that reset edge
+    # is an aclk edge or falls between two, since the toggle's flip must reach
+    # aclk before the reset takes it back. Each error runs at both alignments,
+    # with resets of one and three cycles. make crossing-cases shows that the
+    # reset edges on an aclk edge fail on the RTL without the held first edge.
+    run.say("a stream error on the beat before a core reset, the reset first sampled low "
+            "on an aclk edge or between two, for one or three cycles")
+    minimum = Config(16, 8)
+    run.load_for([(small, minimum)])
+    run.configure(minimum)
+    run.read(CTRL)
+    first = frame_beats(small)
+    errors = [("between frames, a beat without SOF: an SOF error",
+               None, (first[1][0], 0, 0), STATUS_SOF_ERR),
+              ("between frames, SOF and EOL on one beat: an EOL error",
+               None, (first[0][0], 1, 1), STATUS_EOL_ERR),
+              ("SOF after the first row of a frame and a pause: an SOF error",
+               first[:8], first[0], STATUS_SOF_ERR)]
+    for on_edge in (False, True):
+        side = "an aclk edge" if on_edge else "the clk edge after an aclk edge"
+        for cycles in (1, 3):
+            length = "one cycle" if cycles == 1 else "three cycles"
+            for note, lead, beat, bit in errors:
+                run.say(f"{note}, then a core reset of {length} first sampled low at {side}")
+                run.send(small)
+                run.wait_all_out()
+                run.write(STATUS, ERRORS)
+                run.poll(0xFFFF_FFFF, STATUS_IDLE, 50)
+                if lead:
+                    run.beats(lead, "first row")
+                    run.wait_all_in()
+                    run.cycles_wait(30)
+                run.rst_core_after_beat(beat, on_edge, cycles, "the beat before the reset")
+                run.cycles_wait(40)
+                run.poll(0xFFFF_FFFF, bit | STATUS_IDLE, 1)
+                run.irq(1)
+                run.write(STATUS, ERRORS)
+                run.cycles_wait(10)
+                run.irq(0)
     run.write(CTRL, 0)
     run.wait_all_out()
     run.end()

@@ -691,10 +691,12 @@ class Rmsc:
     # CORE RESET
 
     def reset_core_begin(self):
-        # The expected stream resumes after the resync marker, so a frame that
-        # the reset cuts must have been offered whole before this call.
+        # The expected stream resumes after the resync marker. A frame still
+        # open here ends as one cut by an error would, with no error bit: the
+        # block can give no more than the beats released so far, and the bench
+        # takes any part of them before it skips to the marker.
         if self.state == "frame":
-            raise ModelError("core reset inside a frame that was not offered whole")
+            self._end_frame()
         self.log.append(("resync",))
         self.core_in_reset = True
         for hold in self.holds:

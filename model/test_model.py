@@ -293,6 +293,21 @@ def test_core_reset_after_odd_errors():
     assert block.read(STATUS)[0] & 0x300 == 0 and block.toggles == {"sof": 0, "eol": 0}
 
 
+def test_core_reset_inside_frame():
+    block = Rmsc()
+    beats = frame_beats(ramp_image(16, 8))
+    for address, value in Config(16, 8).registers().items():
+        block.write(address, value)
+    block.write(CTRL, CTRL_COMMIT)
+    block.offer(beats[:8])
+    block.offer(beats[:1])
+    assert block.read(STATUS)[0] & 0x300 == 0x100
+    block.reset_core()
+    assert block.log[-1] == ("resync",) and block.state == "expect"
+    assert not any(entry[0] == "beat" for entry in block.log)
+    assert block.read(STATUS)[0] & 0x300 == 0x100
+
+
 def test_word6_write_cut_by_core_reset():
     block = Rmsc()
     block.write(CTRL, 1)
