@@ -187,6 +187,12 @@ proc flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICGx*DC_*}
 }
 
+# The padding is no part of the database, so every stage that places sets it
+proc flow_padding {} {
+  set_placement_padding -masters $::adder_padding_masters \
+    -left $::adder_padding_sites -right $::adder_padding_sites
+}
+
 # CONSTRAINTS
 # Every object query in the constraints must match something. The queries are
 # wrapped while the file is read, so that a stale name stops the flow instead

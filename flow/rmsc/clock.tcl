@@ -13,6 +13,7 @@ read_db $build_dir/place/$design.odb
 flow_read_sdc $sdc_file
 flow_set_rc
 flow_dont_use
+flow_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # MACRO CLOCK GATES

@@ -12,6 +12,7 @@ read_db $build_dir/floorplan/$design.odb
 flow_read_sdc $sdc_file
 flow_set_rc
 flow_dont_use
+flow_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST PLACEMENT

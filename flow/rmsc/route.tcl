@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 flow_read_sdc $sdc_file
 flow_set_rc
 flow_dont_use
+flow_padding
 unset_dont_use {HB*xp67_ASAP7*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

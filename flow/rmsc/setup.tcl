@@ -129,6 +129,12 @@ set scan_reorder_tolerance 0.0               ;# ps, how much later a reordered h
 set place_density 0.62
 set setup_margin 0.0
 
+# The full adders carry their pins on M2, and where the lanes' adder trees pack
+# them side by side a single gcell edge can end one M2 track over its share. A
+# free site on each side of every full adder spreads those clusters.
+set adder_padding_masters {FAx1_ASAP7_75t_L FAx1_ASAP7_75t_R FAx1_ASAP7_75t_SL}
+set adder_padding_sites 1
+
 # SPARES
 # Clusters on a grid over the rows, at half the pitch where the control units
 # hold at least the given share of a tile's cells. The pitch is the one of the
