@@ -269,14 +269,20 @@ kernel request          aclk to clk   one ``aclk`` cycle, taken once with the
 kernel class, word,     aclk to clk   levels, stable while the access waits
 data, lane
 kernel done             clk to aclk   toggle, once for each access; the next
-                                      access starts after ``aclk`` has seen it
+                                      access starts after ``aclk`` has seen it;
+                                      returned to 0 as the error toggles, inside
+                                      the core-in-reset level
 kernel read data        clk to aclk   register loaded at done, read after the
                                       toggle
-SOF and EOL errors      clk to aclk   toggles, each flipping at most every
-                                      second ``clk`` cycle; an error in the
-                                      cycle after a flip waits one cycle, and
-                                      errors that come while one waits merge
-                                      with it (the STATUS bits are sticky)
+SOF and EOL errors      clk to aclk   toggles, each changing at most every
+                                      second ``clk`` cycle, resets included; an
+                                      error in the cycle after a flip waits one
+                                      cycle, and errors that come while one
+                                      waits merge with it (the STATUS bits are
+                                      sticky); kept at the first edge of a core
+                                      reset and returned to 0 from the second
+error toggle mask       clk to aclk   registered level, ``rst`` two cycles
+                                      later, as long as the core reset
 ``idle``                clk to aclk   level, sampled every ``aclk`` edge
 ``held``                clk to aclk   level, sampled every ``aclk`` edge as
                                       ``held`` and not in reset, which is 0
@@ -294,10 +300,20 @@ is high in the ``clk`` cycle that starts at an ``aclk`` edge, and the core
 takes the request at the edge that ends that cycle, once. The toggle receivers
 in ``u_regs`` follow their senders at every ``aclk`` edge, which also resets
 them to the sender's value. The core-in-reset level rises one cycle after the
-first ``clk`` edge that samples ``rst_n`` low and falls two cycles after the
-release. While it is set, the error toggles carry no event, a waiting kernel
-access ends with SLVERR and no new one starts. The toggle senders are reset in
-the same cycles, so neither reset alone creates or repeats an event.
+first ``clk`` edge that samples ``rst_n`` low (edge E) and falls two cycles
+after the release (edge R). While it is set, a waiting kernel access ends with
+SLVERR and no new one starts.
+
+The toggle senders keep their values at E+1 and return to 0 at E+2 to R, so a
+reset of one cycle leaves them as they are. A flip made at E therefore stays
+until E+2, and ``aclk`` samples it at E+1 or E+2 before the error toggle mask
+(``rst`` two cycles later, E+2 to R+2) rises. The mask covers the ``aclk``
+edges that can see a return, and the first error after a release flips at
+R+2, which the first ``aclk`` edge after the mask sees. The done toggle's
+return comes while the core-in-reset level is high, when no access waits and
+none starts. Neither reset alone creates, repeats or loses an event. At
+power-up the senders take a known value only from a reset of two cycles or
+more.
 
 Resets as implemented
 ---------------------
@@ -312,7 +328,9 @@ Edge               Effect
 E (core)           no beat taken, ``in_ready``, ``out_valid``, ``out_sof`` and
                    ``out_eol`` cleared by the raw ``rst_n``. A beat on the
                    output at E leaves.
-E+1 to R (core)    the rest of the core is reset by ``rst``
+E+1 to R (core)    the rest of the core is reset by ``rst``, except the error
+                   and done toggles, which keep their values at E+1 and return
+                   to 0 from E+2
 R (core)           ``in_ready`` loaded with ``!hold``, ``out_valid`` stays low
 E (AXI)            no request taken, the readies, ``bvalid``, ``rvalid``, both
                    responses and ``irq`` cleared by the raw ``aresetn``
@@ -334,8 +352,10 @@ The RTL asserts the hazards of the control path:
   at most ten writes behind the write count (``u_seq``),
 - kernel requests come only while the core is idle, and never in two cycles in
   a row (``u_regs``),
-- the error toggles never flip in two cycles in a row (``u_seq``), and the
-  ``held`` sample and the core-in-reset sample never read 1 together
+- the error toggles never flip in two cycles in a row (``u_seq``), and they
+  and the done toggle never change in two cycles in a row, resets included
+  (``u_seq``, ``u_regs``),
+- the ``held`` sample and the core-in-reset sample never read 1 together
   (``u_regs``),
 - the lane output follows its input by ``LANE_DEPTH`` cycles (``rmsc``).
 

@@ -192,14 +192,18 @@ each test or run stands.
        sticky bit, and ``rst_n`` alone returns the sender to 0. A receiver
        that keeps 1 sees a change and raises a false error and ``irq``.
      - medium
-     - While the core is in reset its toggle receivers follow the sender and
-       raise no event, and the core-in-reset level rises at the same edge as
-       the senders return to 0. The RTL already did this. The specification
-       now states the rule for the sender's reset.
+     - The toggle receivers follow the sender and raise no event while a
+       return can reach them: the error toggle mask rises at the edge at
+       which the senders return to 0, the second edge of the reset, and falls
+       two cycles after their release. The specification states the rule for
+       the sender's reset.
      - Bench run ``resets``: with ``irq_en`` set, one SOF error, cleared,
        then ``rst_n`` alone, and the same for one EOL error. The error bits
        read 0 and ``irq`` stays low.
-     - passing in the bench; the design was not changed
+     - passing in the bench. The errors case also takes an error on the
+       beat before a core reset of one and of three cycles at both
+       ``aclk`` alignments, which ``make crossing-cases`` shows failing on
+       the RTL without the held first edge
    * - R15
      - ``hold`` set during frame A with frame B queued. A registered
        ``in_ready`` still high after A's last beat lets B's SOF into the

@@ -143,7 +143,8 @@ Resets
   active low. Each must meet the port budget of its clock (0.4 ns and
   1.0 ns). Either can be asserted alone, and no port takes a transfer while
   the logic behind it is in reset; the interface document gives the exact
-  edges.
+  edges. After power-up, ``rst_n`` must stay low for at least two ``clk``
+  cycles.
 
 Pins and budgets
 ----------------

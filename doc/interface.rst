@@ -306,10 +306,12 @@ edge R the first one that samples it high again.
 - ``STATUS.core_reset`` reads 1 from within four ``aclk`` cycles of E until
   two ``clk`` cycles after R, plus up to four ``aclk`` cycles. The register
   block, the error bits and the kernel store keep their values. So does
-  EVENTS. ``STATUS.idle`` reads 1 and ``STATUS.held`` reads 0 while the core
-  is in reset, and if
-  ``CTRL.hold`` is still set, ``held`` rises again after R and sets
-  ``held_event`` again.
+  EVENTS. A stream error of a beat taken before E sets its bit, and
+  ``irq`` where enabled, as at any other time. ``STATUS.idle`` reads 1 and
+  ``STATUS.held`` reads 0 while the core is in reset, and if ``CTRL.hold``
+  is still set, ``held`` rises again after R and sets ``held_event`` again.
+- After power-up, ``rst_n`` must be held low for at least two ``clk``
+  cycles.
 
 AXI reset
 ~~~~~~~~~

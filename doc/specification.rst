@@ -403,10 +403,16 @@ rules:
 - A toggle receiver follows its sender's current value in every cycle, and
   is never reset to a constant. A reset of the receiver's side alone therefore
   creates no event. A reset of the sender's side returns the sender to 0,
-  which after an odd number of events is a change: while the sender's domain
-  is in reset, its receivers load the sender's value and raise no event. The
-  core-in-reset level that marks this rises at the same ``clk`` edge as the
-  senders return to 0, and falls two ``clk`` cycles after they are released.
+  which after an odd number of events is a change. The sender keeps its
+  value at the first edge of the reset and returns to 0 from the second, so
+  a flip made at the last edge before the reset stays for two ``clk`` cycles
+  and is sampled, and the return keeps the first rule's spacing. A one-cycle
+  reset leaves the sender as it is. The receivers raise no event while a
+  return can reach them: the level that marks this is the reset two ``clk``
+  cycles later, which rises at the edge at which the senders return and
+  falls two ``clk`` cycles after their release. A sender takes a known value
+  only from a reset of at least two ``clk`` cycles, so the first core reset
+  after power-up must last that long.
 - An ``aclk`` event is taken in the core once, qualified by a ``clk``-domain
   phase flag that marks the ``clk`` edge aligned with an ``aclk`` edge.
 

@@ -100,12 +100,26 @@ and EOL twice and three SOFs between frames. Each runs with its first error
 between ``aclk`` edges and on one, with STATUS polled and ``irq`` checked.
 Inside a frame the pair follows two rows and a pause of 30 cycles that
 empties the input buffer, so that both lane sets take it on consecutive
-edges. The bench does not report the edge that takes a beat, so ``make
-crossing-cases`` stands in for that check: on a copy of the RTL with the
-crossing's mend taken back (``tests/hold_reference/crossing.patch``) the
-errors case must fail inside these pairs and the held case inside its
-one-cycle resets, at both lane counts (CI at ``rmsc``, ``rmsc_l1`` and
-``rmsc_k256``).
+edges.
+
+The case then takes one stream error on the ``clk`` edge just before the
+edge E that first samples ``rst_n`` low: a beat without SOF between frames
+(SOF error), a beat with SOF and EOL between frames (EOL error) and an SOF
+after the first row of a 16 x 8 frame and a pause of 30 cycles (SOF error).
+Each runs with E on an ``aclk`` edge and between two, and with a reset of
+one and of three cycles. Forty cycles after the reset STATUS must read
+0x0000_0101 or 0x0000_0201 and ``irq`` must be high. An ``expect_in`` before
+the reset shows that the beat was taken.
+
+The bench does not report the edge that takes a beat, so ``make
+crossing-cases`` stands in for that check. It takes the crossing's mends
+back from copies of the RTL (``tests/hold_reference/crossing_reset.patch``
+alone, then with ``crossing.patch``), and the errors case must fail inside
+the errors before a reset and inside the pairs, and the held case inside
+its one-cycle resets, at both lane counts (CI at ``rmsc``, ``rmsc_l1`` and
+``rmsc_k256``). On the RTL without the held first edge, the six errors whose
+reset edge falls on an ``aclk`` edge fail (STATUS 0x0000_0001, ``irq``
+low), and the six between ``aclk`` edges pass.
 
 Other decisions
 ~~~~~~~~~~~~~~~
@@ -119,8 +133,12 @@ Other decisions
 - A KDATA read while a class is half staged returns the stored word, not the
   staging register.
 - The core reports each stream error by toggling a level, which a core reset
-  returns to 0. The model counts the errors since the last core reset, so that
-  the resets case can check that a reset after an odd count invents no error.
+  of two cycles or more returns to 0. The model counts the errors since the
+  last core reset, so that the resets case can check that a reset after an
+  odd count invents no error.
+- A core reset inside a frame ends that frame in the model as a stream error
+  would, without an error bit: the bench takes any part of the beats that it
+  released before the resync marker.
 - Hold stops ``in_ready`` at the first frame boundary after it is set. The
   cases never offer beats without SOF while the block is held.
 - A frame waiting behind hold offers its SOF before the CTRL write that
@@ -411,13 +429,15 @@ Case           Content                                                          
                clears ``hold`` at the edge of a KDATA read, the next frame
                on the new kernels and thresholds, refused accesses without
                hold
-``errors``     missing SOF, SOF in mid-frame, early and missing EOL, sticky      R2, R4
+``errors``     missing SOF, SOF in mid-frame, early and missing EOL, sticky      R2, R4, R14
                bits, W1C with and without strobes and of one bit while both
                are set, ``irq`` with ``irq_en``, partial output of every cut
                frame, SOF of a stripe with other geometry taken while the cut
                frame waits behind a blocked output, ten error pairs on
                consecutive ``clk`` edges (inside a frame and between frames,
-               each with its first error between ``aclk`` edges and on one)
+               each with its first error between ``aclk`` edges and on one),
+               twelve errors on the beat before a core reset of one or three
+               cycles, the reset edge on an ``aclk`` edge and between two
 ``resets``     one-cycle core reset between ``aclk`` edges with both error       R3, R7, R10,
                levels high, core and AXI reset after a sticky error, with        R14, R16
                ``irq_en`` set one SOF error and then one EOL error cleared
