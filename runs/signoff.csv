@@ -1,19 +1,19 @@
 name,figure,value
 rmsc,bench_cycles,20729
 rmsc,bench_px_per_kcycle,2000
-rmsc,cell_area_um2,4809.37
+rmsc,cell_area_um2,4816.42
 rmsc,core_area_um2,19797.9
 rmsc,die_area_um2,21068.1
 rmsc,die_aspect,1.6
 rmsc,excepted_endpoints,0
 rmsc,exceptions,1
-rmsc,hold_slack_ns,0.00256
+rmsc,hold_slack_ns,0.003371
 rmsc,period_ns,1
-rmsc,power_mw,48.6926
-rmsc,setup_slack_ns,0.04995
-rmsc,synth_cells,24794
-rmsc,timed_endpoints,28469
-rmsc,wire_length_um,312560
+rmsc,power_mw,48.3337
+rmsc,setup_slack_ns,0.049067
+rmsc,synth_cells,24778
+rmsc,timed_endpoints,28479
+rmsc,wire_length_um,309673
 rmsc_1200,bench_cycles,20729
 rmsc_1200,bench_px_per_kcycle,2000
 rmsc_1200,cell_area_um2,4794.02
@@ -76,16 +76,16 @@ rmsc_k256,timed_endpoints,28425
 rmsc_k256,wire_length_um,292872
 rmsc_l1,bench_cycles,26490
 rmsc_l1,bench_px_per_kcycle,1000
-rmsc_l1,cell_area_um2,3896.99
+rmsc_l1,cell_area_um2,3896.1
 rmsc_l1,core_area_um2,9491.8
 rmsc_l1,die_area_um2,14206.9
 rmsc_l1,die_aspect,1.6
 rmsc_l1,excepted_endpoints,0
 rmsc_l1,exceptions,1
-rmsc_l1,hold_slack_ns,0.003068
+rmsc_l1,hold_slack_ns,0.004284
 rmsc_l1,period_ns,1
-rmsc_l1,power_mw,27.2613
-rmsc_l1,setup_slack_ns,0.052158
-rmsc_l1,synth_cells,20108
-rmsc_l1,timed_endpoints,24945
-rmsc_l1,wire_length_um,195832
+rmsc_l1,power_mw,27.5347
+rmsc_l1,setup_slack_ns,0.055369
+rmsc_l1,synth_cells,20047
+rmsc_l1,timed_endpoints,24955
+rmsc_l1,wire_length_um,198337
