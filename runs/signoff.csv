@@ -16,19 +16,19 @@ rmsc,timed_endpoints,28479
 rmsc,wire_length_um,309673
 rmsc_1200,bench_cycles,20729
 rmsc_1200,bench_px_per_kcycle,2000
-rmsc_1200,cell_area_um2,4794.02
+rmsc_1200,cell_area_um2,4857.09
 rmsc_1200,core_area_um2,19894.1
 rmsc_1200,die_area_um2,21167.4
 rmsc_1200,die_aspect,1.6
 rmsc_1200,excepted_endpoints,0
 rmsc_1200,exceptions,1
-rmsc_1200,hold_slack_ns,0.003485
+rmsc_1200,hold_slack_ns,0.004322
 rmsc_1200,period_ns,0.833334
-rmsc_1200,power_mw,57.6556
-rmsc_1200,setup_slack_ns,0.039277
-rmsc_1200,synth_cells,25357
-rmsc_1200,timed_endpoints,28469
-rmsc_1200,wire_length_um,300904
+rmsc_1200,power_mw,58.9554
+rmsc_1200,setup_slack_ns,0.03764
+rmsc_1200,synth_cells,24846
+rmsc_1200,timed_endpoints,28479
+rmsc_1200,wire_length_um,315745
 rmsc_1200_eco,bench_cycles,20729
 rmsc_1200_eco,bench_px_per_kcycle,2000
 rmsc_1200_eco,cell_area_um2,4888.5
@@ -61,19 +61,19 @@ rmsc_eco,timed_endpoints,28416
 rmsc_eco,wire_length_um,290063
 rmsc_k256,bench_cycles,20729
 rmsc_k256,bench_px_per_kcycle,2000
-rmsc_k256,cell_area_um2,4811.04
+rmsc_k256,cell_area_um2,4831.59
 rmsc_k256,core_area_um2,19797.9
 rmsc_k256,die_area_um2,21068.1
 rmsc_k256,die_aspect,1.6
 rmsc_k256,excepted_endpoints,0
 rmsc_k256,exceptions,1
-rmsc_k256,hold_slack_ns,0.004127
+rmsc_k256,hold_slack_ns,0.003483
 rmsc_k256,period_ns,1
-rmsc_k256,power_mw,42.3599
-rmsc_k256,setup_slack_ns,0.05259
-rmsc_k256,synth_cells,25049
-rmsc_k256,timed_endpoints,28425
-rmsc_k256,wire_length_um,292872
+rmsc_k256,power_mw,42.6344
+rmsc_k256,setup_slack_ns,0.060552
+rmsc_k256,synth_cells,24842
+rmsc_k256,timed_endpoints,28435
+rmsc_k256,wire_length_um,284381
 rmsc_l1,bench_cycles,26490
 rmsc_l1,bench_px_per_kcycle,1000
 rmsc_l1,cell_area_um2,3896.1
