@@ -3,10 +3,11 @@ Rysy-RMSC integration notes
 
 These notes are for the team that places ``rmsc`` in the ISP. The block is a
 flat hard macro of 183.60 x 114.75 um (1.6:1, long side east-west) on ASAP7,
-with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.9,
-the present one, mends the crossing of the stream errors and of ``held``
-into the register block and lays every level out again on unchanged
-abstracts; its section below gives what changes for the chip. Release 1.8
+with signals on M2 to M7 and its supply pins on M8 and M9. Release 1.10,
+the present one, mends the crossing of the stream errors into the register
+block at a core reset and lays every level out again on unchanged
+abstracts; its section below gives what changes for the chip. Release 1.9
+mended the same crossing for error pairs and ``held``. Release 1.8
 renewed ``rmsc_l1`` with a kernel hold, which makes its streaming power
 depend on the image. Release 1.7 laid every level out again on unchanged
 abstracts. Release 1.6 added the
@@ -218,6 +219,37 @@ Known limits
   the block's netlist and SPEF sees the same paths.
 - ``out_data`` and ``s_axi_rdata`` are unknown after reset until their
   first beat.
+
+Release 1.10: stream errors before a core reset
+-----------------------------------------------
+
+Release 1.10 renews all four levels. Each level's die, core, rows, pins,
+macro places and supply grid are release 1.9's, so no abstract changes
+(the grades' abstracts still match release 1.2's), and every hand-off view
+is renewed from runs ``signoff-12``, ``signoff-1200-11``, ``signoff-l1-7``
+and ``signoff-k256-5``. The ports, their cycles and the register map are
+unchanged. At the registers and resets:
+
+- A stream error of a beat taken at the ``clk`` edge before a core reset
+  now sets its STATUS bit, and ``irq`` where enabled, wherever the reset's
+  first edge falls against ``aclk``; before, where that edge was an
+  ``aclk`` edge, the bit stayed clear.
+- The first core reset after power-up must hold ``rst_n`` low for at least
+  two ``clk`` cycles (section Resets).
+
+Firmware written to the interface needs no change.
+
+=======================================  =============  =============  =============  =============
+At SS unless named, release 1.9 / 1.10   rmsc           rmsc_1200      rmsc_l1        rmsc_k256
+=======================================  =============  =============  =============  =============
+setup, ps                                +50.0 / +49.1  +39.3 / +37.6  +52.2 / +55.4  +52.6 / +60.6
+hold at FF, ps                           +2.6 / +3.4    +3.5 / +4.3    +3.1 / +4.3    +4.1 / +3.5
+SRAM clock pins' lead, 1.10, ps          45.7 to 51.2   42.3 to 49.3   47.7 to 55.1   47.3 to 52.5
+``aclk`` against ``clk``, SS / FF, 1.10  5.6 / -1.5     8.8 / 0.5      5.5 / 0.9      2.8 / 0.1
+streaming power at TT, mW                48.69 / 48.33  57.66 / 58.96  27.26 / 27.53  42.36 / 42.63
+idle power at TT, mW                     15.12 / 15.21  17.91 / 18.10  10.67 / 10.88  14.81 / 14.88
+hold buffers                             108 / 99       87 / 139       75 / 42        252 / 158
+=======================================  =============  =============  =============  =============
 
 Release 1.9: the clk-to-aclk crossing mended
 --------------------------------------------

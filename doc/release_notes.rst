@@ -1,6 +1,66 @@
 Rysy-RMSC release notes
 =======================
 
+Release 1.10
+------------
+
+Release 1.10 mends the ``clk``-to-``aclk`` crossing of the stream errors at
+a core reset, at every level, and lays every level out again. The bench,
+the limits and each level's die, core, rows, pins, macro places and supply
+grid are release 1.9's. It is the commit tagged ``v1.10``, signed off at all
+four levels in run ``release-1.10`` from clean checkouts.
+
+Contents
+~~~~~~~~
+
+- A stream error of the beat taken at the ``clk`` edge before a core reset
+  now sets its STATUS bit, and ``irq`` where enabled, at both ``aclk``
+  alignments; before, where the reset's first edge fell on an ``aclk``
+  edge, the reset took the error toggle's flip back before ``aclk``
+  sampled it and the bit stayed clear. The error toggles and the kernel
+  done toggle keep their values at the first edge of a core reset and
+  return to 0 from the second; a one-cycle reset leaves them as they are.
+  The error events are masked by the reset two cycles later. Assertions
+  check that no toggle changes in two cycles in a row, resets included.
+- After power-up, ``rst_n`` must be held low for at least two ``clk``
+  cycles, since the toggles take a known value only from such a reset.
+- The errors case ends with twelve errors on the beat before a core reset
+  (three kinds, both alignments, resets of one and three cycles) at both
+  lane counts, and ``make crossing-cases`` shows in CI that the six on an
+  ``aclk`` edge fail on the RTL without the mend. The reference model ends
+  a frame that a core reset cuts as an error would.
+- The layout keeps a free site on each side of every full adder, whose M2
+  pins had crowded single gcell edges in the lanes' adder trees one M2
+  track over their share in global routing.
+- The specification's crossing rules, the control notes' crossing table,
+  the interface's core reset and the integration notes' resets state the
+  mechanism. The specification's hold-rate table of release 1.8 and the
+  integration notes' release 1.8 title render again.
+- New committed digests of every level (runs ``signoff-12``, ``signoff-1200-11``, ``signoff-l1-7``,
+  ``signoff-k256-5``).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+See the README's table. Setup at SS / hold at FF: ``rmsc`` +49.1 / +3.4
+ps, ``rmsc_1200`` +37.6 / +4.3, ``rmsc_l1`` +55.4 / +4.3, ``rmsc_k256``
++60.6 / +3.5. Streaming power 48.33, 58.96, 27.53 and 42.63 mW (release
+1.9: 48.69, 57.66, 27.26, 42.36).
+
+Known limits
+~~~~~~~~~~~~
+
+- The grades' streaming power is 48.33 and 58.96 mW, so release 1.8's aim
+  stays missed; ``rmsc_1200``'s is 1.30 mW above release 1.9's, mostly in
+  the new layout's clock tree and setup buffers.
+- A one-cycle first core reset after power-up leaves the error and done
+  toggles unknown in four-state simulation.
+- The locked testbench does not report the edge that takes a beat, so the
+  alignment of the errors before a reset is checked only through ``make
+  crossing-cases`` on the RTL without the mend.
+- The changes of the hold buffers (``rmsc_1200`` 139, ``rmsc_k256`` 74 on
+  crossings) were not traced.
+
 Release 1.9
 -----------
 

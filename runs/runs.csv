@@ -93,3 +93,11 @@ signoff-1200-10,2026-12-22,36db742,signoff,39.3,0.0,3.5,0,0,4794.0,55.97,rmsc_12
 signoff-k256-4,2026-12-22,36db742,signoff,52.6,0.0,4.1,0,0,4811.0,55.95,rmsc_k256 with the crossing mended: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 42.36 mW (42.58); 202 hold buffers at lane 1's kernel macro inputs; after signoff-k256-4a and 4b stopped on one gcell edge over (M2 0.10 M4 0.15 now)
 release-1.9,2026-12-22,bea23b0+a2ce616,signoff,50.0,0.0,2.6,0,0,n/a,n/a,clean checkouts four side by side: make signoff RELEASE=1 for rmsc and rmsc_l1 (bea23b0) then rmsc_1200 and rmsc_k256 (a2ce616) all SIGNOFF PASS with record 17 of 17 and every own check; every level's seven files equal to its committed digests of runs signoff-11 / signoff-1200-10 / signoff-l1-6 / signoff-k256-4; 50/53/51/51 min; WNS and hold columns are rmsc's
 ci-1.9,2026-12-22,7e5dc17,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 61 passed 0 failed in 19 min beside two release sign-offs; crossing-cases at rmsc and rmsc_l1 and rmsc_k256; every level's synthesized netlist and placed DEF equal to the committed digests
+signoff-12a,2026-12-22,89d3283,route,n/a,n/a,n/a,1,n/a,n/a,56.08,rmsc with the error toggles held at the first edge of a core reset: global routing left one horizontal edge in lane 0's adder tree one M2 track over with free tracks; fifty full congestion rounds left it too
+signoff-k256-5a,2026-12-22,89d3283,route,n/a,n/a,n/a,1,n/a,n/a,55.93,rmsc_k256: the same at one edge in lane 0's adders under an M5 strap pair
+signoff-1200-11a,2026-12-22,89d3283,slack,7.3,0.0,4.7,0,n/a,n/a,n/a,rmsc_1200 laid out without the adder padding; sign-off's slack check alone; worst path rst_n into the input buffer's entry clock gate
+signoff-l1-7a,2026-12-22,89d3283,slack,41.8,0.0,5.9,0,n/a,n/a,n/a,rmsc_l1 laid out without the adder padding; sign-off's slack check alone
+signoff-12,2026-12-22,3f70c7c,signoff,49.1,0.0,3.4,0,0,4816.4,56.08,rmsc with a free site beside every full adder: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 48.33 mW (48.69); hold buffers 99 (9 on crossings)
+signoff-l1-7,2026-12-22,3f70c7c,signoff,55.4,0.0,4.3,0,0,3896.1,56.87,rmsc_l1: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 27.53 mW (27.26); hold buffers 42
+signoff-1200-11,2026-12-22,3f70c7c,signoff,37.6,0.0,4.3,0,0,4857.1,55.90,rmsc_1200: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 58.96 mW (57.66); hold buffers 139; first attempt killed for lack of memory with four sign-offs side by side
+signoff-k256-5,2026-12-22,3f70c7c,signoff,60.6,0.0,3.5,0,0,4831.6,55.93,rmsc_k256: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 42.63 mW (42.36); hold buffers 158 (74 on crossings) and none at the kernel macro inputs; first attempt killed for lack of memory

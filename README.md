@@ -15,19 +15,19 @@ lane's kernel store in one 256x256 SRAM (six macros). Each has an
 AXI4-Lite register block on a clock of half the core rate, full scan and
 clock gating.
 
-**Status: release 1.9 signed off at all four levels.** Release 1.9 mends
-the crossing from `clk` to `aclk` of the stream errors and of `held` at
-every level. Two stream errors of one kind on consecutive `clk` edges now
-set their STATUS bit and `irq` at both `aclk` alignments, where one
-alignment left the bit clear, and a one-cycle core reset while `hold`
-stays set now sets `held_event` again (`runs/signoff-1.9.rst`). The
-interface also states nine behaviours that it left open or stated wrongly
-(run `probe-1.9`). Every level was laid out again from its new netlist on
-its frozen die, with unchanged pins, macro places and supply grid, and
-signed off (runs `signoff-11`, `signoff-1200-10`, `signoff-l1-6`,
-`signoff-k256-4`). All four levels gave SIGNOFF PASS in both modes
+**Status: release 1.10 signed off at all four levels.** Release 1.10
+mends the crossing from `clk` to `aclk` of the stream errors at a core
+reset, at every level: an error of the beat taken at the `clk` edge before
+a core reset now sets its STATUS bit and `irq` at both `aclk` alignments,
+where a reset whose first edge fell on an `aclk` edge took the error back
+before `aclk` saw it (`runs/signoff-1.10.rst`). After power-up, `rst_n`
+must now be held low for at least two `clk` cycles. Every level was laid
+out again from its new netlist on its frozen die, with unchanged pins,
+macro places and supply grid and a free site beside every full adder, and
+signed off (runs `signoff-12`, `signoff-1200-11`, `signoff-l1-7`,
+`signoff-k256-5`). All four levels gave SIGNOFF PASS in both modes
 (`func` and `shift`) at SS, TT and FF with the release bars from clean
-checkouts (run `release-1.9`), each equal to its committed digests, with
+checkouts (run `release-1.10`), each equal to its committed digests, with
 every own check. Release 1.8's aim of a streaming power 4% below release
 1.7's at the grades stays missed. Open items are listed under Limits of
 these results. Earlier releases are built from their commits (section
@@ -35,57 +35,58 @@ Earlier releases).
 
 <img src="doc/img/rmsc_route.png" alt="Routed layout" width="480">
 
-*Routed layout of `rmsc`, run `signoff-11`: kernel-store pairs on the south
+*Routed layout of `rmsc`, run `signoff-12`: kernel-store pairs on the south
 edge, pair 1 on the east edge, line buffers in the west column, signals on
-M2 to M7. The grade has the same arrangement (`doc/img/rmsc_1200_route.png`);
-`rmsc_l1` has its one kernel pair on the east edge
-(`doc/img/rmsc_l1_route.png`, run `signoff-l1-6`); `rmsc_k256` has one wide macro where each
-pair stood (`doc/img/rmsc_k256_route.png`, run `signoff-k256-4`).*
+M2 to M7. The grade has the same arrangement (`doc/img/rmsc_1200_route.png`,
+run `signoff-1200-11`); `rmsc_l1` has its one kernel pair on the east edge
+(`doc/img/rmsc_l1_route.png`, run `signoff-l1-7`); `rmsc_k256` has one wide
+macro where each pair stood (`doc/img/rmsc_k256_route.png`, run
+`signoff-k256-5`).*
 
 ## Targets and results
 
-Each figure names its run: `signoff-11` (`rmsc`) and `signoff-l1-6`
-(`rmsc_l1`) at commit `a2d1208`, `signoff-1200-10` (`rmsc_1200`) and
-`signoff-k256-4` (`rmsc_k256`) at commit `36db742`, with power by window
-from `make power-windows`, hold buffers from `make timing-classes` and
-memory paths from `make memory-paths` on the same layouts. Run
-`release-1.9` rebuilt all four from clean checkouts equal to these. All four levels are
+Each figure names its run: `signoff-12` (`rmsc`), `signoff-1200-11`
+(`rmsc_1200`), `signoff-l1-7` (`rmsc_l1`) and `signoff-k256-5`
+(`rmsc_k256`), all at commit `3f70c7c`, with power by window from `make
+power-windows`, hold buffers from `make timing-classes` and memory paths
+from `make memory-paths` on the same layouts. Run `release-1.10` rebuilt
+all four from clean checkouts equal to these. All four levels are
 bit-exact with the same bench and the same reference model. Where a
 derivative's limit differs, the limit column gives it.
 
 | Target | Limit | `rmsc` | `rmsc_1200` | `rmsc_l1` | `rmsc_k256` |
 |---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz (`rmsc_1200` 1.2 GHz), setup slack >= 0 | +50.0 ps | +39.3 ps | +52.2 ps | +52.6 ps |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0; at FF at least +1.0 ps by the ECO margins | +17.6 ps at SS, +2.6 ps at FF | +15.5, +3.5 ps | +21.4, +3.1 ps | +17.2, +4.1 ps |
-| Scan shift at 100 MHz | slack >= 0 | +4,807.1 ps | +4,766.1 ps | +4,743.1 ps | +4,832.4 ps |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz (`rmsc_1200` 1.2 GHz), setup slack >= 0 | +49.1 ps | +37.6 ps | +55.4 ps | +60.6 ps |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0; at FF at least +1.0 ps by the ECO margins | +17.8 ps at SS, +3.4 ps at FF | +17.8, +4.3 ps | +18.1, +4.3 ps | +11.2, +3.5 ps |
+| Scan shift at 100 MHz | slack >= 0 | +4,828.0 ps | +4,776.0 ps | +4,743.6 ps | +4,828.9 ps |
 | Port budgets | west 0.4 ns, east 0.45 ns, AXI 1.0 ns | met | met | met | met |
 | Memory paths on the derived views | slack >= 0 at SS and FF | see below | see below | see below | see below |
 | Throughput, steady phase | at least 1,995 px per 1,000 cycles; `rmsc_l1` 995 to 1,005; `rmsc_k256` 1,995 to 2,005 | 2,000 | 2,000 | 1,000 | 2,000 |
 | Bit-exact against the reference model | every beat, RTL and netlists | 12 runs and the held run on RTL, synthesized and final netlists | the same | the same, on the one-lane vector set, and the six kernel hold runs | the same, on the two-lane set |
-| Coverage | 90% of lines and branches | 100% and 99.7% with the held run (99.3% and 98.7% without) | the same | 100% and 99.7% with the held and hold runs (99.3% and 98.7% without) | 100% and 99.7% (99.3% and 98.7% without) |
+| Coverage | 90% of lines and branches | 100% and 99.7% with the held run (99.3% and 98.7% without) | the same | 100% and 99.7% with the held and hold runs (99.3% and 98.8% without) | 100% and 99.7% (99.3% and 98.7% without) |
 | Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | the same | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Power, streaming window (sign-off's figure) | report; release 1.8's aim 4% below release 1.7 at the grades (45.81 and 55.98 mW) | 48.69 mW, aim missed | 57.66 mW, aim missed | 27.26 mW | 42.36 mW |
-| Energy per output pixel, streaming | report | 24.3 pJ | 24.0 pJ | 27.3 pJ | 21.2 pJ |
-| Power, kernel load / whole run / idle | report; no SRAM clock edge at idle | 15.33 / 22.74 / 15.12 mW, no edge | 18.16 / 26.93 / 17.91 mW, no edge | 10.79 / 16.32 / 10.67 mW, no edge | 14.95 / 21.05 / 14.81 mW, no edge |
+| Power, streaming window (sign-off's figure) | report; release 1.8's aim 4% below release 1.7 at the grades (45.81 and 55.98 mW) | 48.33 mW, aim missed | 58.96 mW, aim missed | 27.53 mW | 42.63 mW |
+| Energy per output pixel, streaming | report | 24.2 pJ | 24.6 pJ | 27.5 pJ | 21.3 pJ |
+| Power, kernel load / whole run / idle | report; no SRAM clock edge at idle | 15.42 / 22.73 / 15.21 mW, no edge | 18.35 / 27.36 / 18.10 mW, no edge | 11.00 / 16.55 / 10.88 mW, no edge | 15.02 / 21.17 / 14.88 mW, no edge |
 | Kernel stores' clock-pin energy, streaming | report | 10.76 mW | 12.90 mW | 4.61 mW, 5,249 edges a macro for the model's 6,138 reads less 889 hits | 5.38 mW (the kit model's figure) |
-| Hold buffers by class | report | 108: scan hop 29, crossings 57, SRAM pins 0, other 22 | 87: 23, 2, 0, 62 | 75: 26, 0, 0, 49 | 252: 20, 13, 202, 17 |
-| Cells | at most 50,000; `rmsc_l1` 38,000 | 24,794 synthesized, 30,952 placed with taps, ties and spares (place stage's cell report) | 25,357, 31,513 | 20,108, 24,501 | 25,049, 30,942 |
+| Hold buffers by class | report | 99: scan hop 22, crossings 9, SRAM pins 0, other 68 | 139: 62, 0, 0, 77 | 42: 21, 4, 0, 17 | 158: 32, 74, 0, 52 |
+| Cells | at most 50,000; `rmsc_l1` 38,000 | 24,778 synthesized, 30,904 placed with taps, ties and spares (place stage's cell report) | 24,846, 31,095 | 20,047, 24,396 | 24,842, 31,186 |
 | Macros | eight; `rmsc_l1` exactly six (3,932.5 um2); `rmsc_k256` two 256x256 and four 128x64 (6,709 to 6,710 um2) | 8 | 8 | 6, 3,932.5 um2 | 6, 6,709.6 um2 |
-| Outline | 1.6:1, 56% starting utilization; die at most 14,800 um2 (`rmsc_l1`), 21,250 um2 (`rmsc_k256`) | 183.60 x 114.75 um, 56.08% at start, 58.29% final (60.96% with spares and decap) | 184.032 x 115.02 um, 55.97%, 57.93% (60.53%) | 150.768 x 94.230 um (14,207 um2), 56.87%, 59.26% (62.05%) | 183.60 x 114.75 um (21,068 um2), 55.95%, 58.07% (61.48%) |
-| Spare cells, decap | about 2% of the cells | 652 gates (289 near `u_regs`), 3,871 decap | 652 (289), 3,749 | 618 (255), 2,634 | 755 (238), 4,813 |
-| Vt mix | SLVT at most 28% of cells | 3.3% | 15.2% | 2.5% | 4.8% |
+| Outline | 1.6:1, 56% starting utilization; die at most 14,800 um2 (`rmsc_l1`), 21,250 um2 (`rmsc_k256`) | 183.60 x 114.75 um, 56.08% at start, 58.29% final (60.97% with spares and decap) | 184.032 x 115.02 um, 55.90%, 58.24% (60.94%) | 150.768 x 94.230 um (14,207 um2), 56.87%, 59.26% (62.57%) | 183.60 x 114.75 um (21,068 um2), 55.93%, 57.93% (61.61%) |
+| Spare cells, decap | about 2% of the cells | 702 gates (306 near `u_regs`), 3,869 decap | 656 (238), 3,982 | 607 (255), 3,190 | 1,148 (323), 4,883 |
+| Vt mix | SLVT at most 28% of cells | 3.9% | 21.9% | 3.3% | 3.9% |
 | Global routing | no gcell edge over capacity | none | none | none | none |
-| Static IR drop, at the streaming power | at most 3% per rail | 1.00% VDD, 1.03% VSS | 0.72%, 0.97% | 0.41%, 0.34% | 0.95%, 0.84% |
-| Clock trees | SRAM pins 40 to 60 ps early at SS, aclk within 15 ps of clk at SS and FF | 46.4 to 51.8 ps; aclk 7.2 / -1.2 ps | 45.1 to 53.0 ps; 4.3 / -0.6 ps | 47.2 to 52.7 ps; 2.9 / 0.7 ps | 47.2 to 51.4 ps; 7.9 / -0.5 ps |
-| SRAM clock lead window | the design's 40 to 60 ps inside the window that the paths into and out of the SRAMs and the gate enables allow | -385.5 to 235.0 ps at SS; tightest enable 187.6 ps | -164.5 to 179.2 ps; 128.0 ps | -384.4 to 204.9 ps; 154.6 ps | -319.0 to 266.7 ps; 218.5 ps |
-| Scan | 16 chains within 10% | 16 chains of 332 to 333 flops, ordered by clock leaf | the same | 16 chains, 4,696 flops (293 to 294), ordered by clock leaf and where the clock paths part | 16 chains of 332 to 333 flops, ordered by clock leaf |
+| Static IR drop, at the streaming power | at most 3% per rail | 1.01% VDD, 1.68% VSS | 0.62%, 1.07% | 0.36%, 0.35% | 0.95%, 0.84% |
+| Clock trees | SRAM pins 40 to 60 ps early at SS, aclk within 15 ps of clk at SS and FF | 45.7 to 51.2 ps; aclk 5.6 / -1.5 ps | 42.3 to 49.3 ps; 8.8 / 0.5 ps | 47.7 to 55.1 ps; 5.5 / 0.9 ps | 47.3 to 52.5 ps; 2.8 / 0.1 ps |
+| SRAM clock lead window | the design's 40 to 60 ps inside the window that the paths into and out of the SRAMs and the gate enables allow | -323.9 to 271.7 ps at SS; tightest enable 282.7 ps | -170.7 to 123.5 ps; 75.9 ps | -360.8 to 139.0 ps; 83.9 ps | -383.7 to 176.7 ps; 124.4 ps |
+| Scan | 16 chains within 10% | 16 chains of 332 to 333 flops, ordered by clock leaf | the same | 16 chains, 4,698 flops (293 to 294), ordered by clock leaf and where the clock paths part | 16 chains of 332 to 333 flops, ordered by clock leaf |
 | Macro signal pins | on the M4 tracks | 1,908 of 1,908 | 1,908 of 1,908 | 1,374 of 1,374 | 1,886 of 1,886 |
 | DRC, LVS | no marker beyond a stock block's | 0 violations | 0 violations | 0 violations | 0 violations |
-| Committed digests | seven files byte for byte | 7 of 7 (new, run `signoff-11`) | 7 of 7 (new, `signoff-1200-10`) | 7 of 7 (new, `signoff-l1-6`) | 7 of 7 (new, `signoff-k256-4`) |
+| Committed digests | seven files byte for byte | 7 of 7 (new, run `signoff-12`) | 7 of 7 (new, `signoff-1200-11`) | 7 of 7 (new, `signoff-l1-7`) | 7 of 7 (new, `signoff-k256-5`) |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, derived SRAM views | cell `rmsc` | cell `rmsc_1200` | cell `rmsc_l1` | cell `rmsc_k256` |
 
 The SRAM paths, worst slack in ps over their classes (kernel store,
-readback, line buffer), on release 1.9's layouts, on release 1.8's layout
+readback, line buffer), on release 1.10's and 1.9's layouts, on release 1.8's layout
 of `rmsc_l1` and release 1.7's layouts (which the other levels kept in
 1.8), on those of release 1.5 (the same in 1.6) and of release 1.4 (run `memory-gap`: the same released
 layouts on the derived views, and on the typical view with 10% on which
@@ -93,23 +94,27 @@ they were signed off), and on `rmsc_k256`'s layout of release 1.6:
 
 | Level | Release, model | Into, setup at SS | Out of, setup at SS | Into, hold at FF | Out of, hold at FF |
 |---|---|---|---|---|---|
-| `rmsc` | 1.9, derived views | 201.1 | 433.2 | 6.5 | 67.3 |
+| `rmsc` | 1.10, derived views | 224.2 | 372.6 | 9.8 | 76.3 |
+| | 1.9, derived views | 201.1 | 433.2 | 6.5 | 67.3 |
 | | 1.7, derived views | 184.7 | 369.6 | 5.1 | 70.5 |
 | | 1.5, derived views | 219.0 | 441.7 | 8.0 | 68.4 |
 | | 1.4, derived views | 221.3 | 384.8 | 10.9 | 70.1 |
 | | 1.4, typical with 10% | 267.8 | 520.0 | 10.9 | 130.6 |
-| `rmsc_1200` | 1.9, derived views | 144.1 | 217.5 | 7.4 | 75.6 |
+| `rmsc_1200` | 1.10, derived views | 125.3 | 218.3 | 10.0 | 65.6 |
+| | 1.9, derived views | 144.1 | 217.5 | 7.4 | 75.6 |
 | | 1.7, derived views | 93.6 | 214.5 | 7.6 | 70.0 |
 | | 1.5, derived views | 137.5 | 219.7 | 6.3 | 67.6 |
 | | 1.4, derived views | 133.6 | 223.0 | 11.9 | 68.9 |
 | | 1.4, typical with 10% | 180.1 | 358.4 | 11.9 | 129.2 |
-| `rmsc_l1` | 1.9, derived views | 157.1 | 431.6 | 6.5 | 74.9 |
+| `rmsc_l1` | 1.10, derived views | 161.9 | 412.5 | 11.9 | 66.5 |
+| | 1.9, derived views | 157.1 | 431.6 | 6.5 | 74.9 |
 | | 1.8, derived views | 154.5 | 421.4 | 15.2 | 67.1 |
 | | 1.7, derived views | 224.7 | 426.0 | 9.2 | 68.3 |
 | | 1.5, derived views | 266.4 | 420.2 | 8.1 | 78.5 |
 | | 1.4, derived views | 199.7 | 359.7 | 8.1 | 80.5 |
 | | 1.4, typical with 10% | 246.2 | 495.0 | 8.1 | 141.1 |
-| `rmsc_k256` | 1.9, derived views | 228.6 | 367.5 | 4.5 | 76.2 |
+| `rmsc_k256` | 1.10, derived views | 250.5 | 436.1 | 12.9 | 68.4 |
+| | 1.9, derived views | 228.6 | 367.5 | 4.5 | 76.2 |
 | | 1.7, derived views | 156.5 | 419.1 | 7.4 | 74.6 |
 | | 1.6, derived views | 254.7 | 379.8 | 11.2 | 64.9 |
 | | 1.6, typical with 10% | 301.2 | 515.1 | 11.2 | 125.5 |
@@ -143,11 +148,14 @@ Against release 1.6 the streaming power fell by 0.97 mW in `rmsc` and
 `signoff-k256-3`). Against release 1.8 it rose by 0.97 mW in `rmsc` and
 fell by 0.65 mW in `rmsc_1200`, 0.25 mW in `rmsc_l1` and 0.22 mW in
 `rmsc_k256` (runs `signoff-11`, `signoff-1200-10`, `signoff-l1-6`,
-`signoff-k256-4`). The crossing's mend adds four flops and a few gates,
-about 0.003 mW by the register clock pins' figure a flop; the rest is the
-spread of the new layouts. In `rmsc` the setup buffers drew 0.55 mW more
-and the clock tree 0.16 mW more, on 4.2% more wire
-(`runs/signoff-1.9.rst`).
+`signoff-k256-4`). Against release 1.9 it fell by 0.36 mW in `rmsc` and
+rose by 1.30 mW in `rmsc_1200` and by 0.27 mW in `rmsc_l1` and `rmsc_k256`
+(runs `signoff-12`, `signoff-1200-11`, `signoff-l1-7`, `signoff-k256-5`).
+Release 1.10's mend adds one flop to `u_seq` and one to `u_regs`; the rest
+is the spread of the new layouts, with the full adders spaced. In
+`rmsc_1200` the clock tree drew 0.64 mW and the setup buffers 0.19 mW more
+than in release 1.9; the other 0.47 mW was not traced
+(`runs/signoff-1.10.rst`).
 
 In release 1.8 `rmsc_l1`'s kernel hold takes 889 of the window's 6,138
 reads from held coefficients, so its kernel macros see 5,249 edges each
@@ -155,23 +163,30 @@ instead of 6,138 and their clock pins draw 0.77 mW less. The held register,
 the tags and the selects add 0.30 mW, and the new layout's setup buffers
 and clock tree 0.24 mW, so the window fell by 0.21 mW, to 27.51 mW (run
 `signoff-l1-5`); a trial layout of the same logic gave 27.24 mW (run
-`hold-1.8`) and release 1.9's layout, with the same 5,249 edges, 27.26 mW. The hit rate follows the image: over the workload frame's
+`hold-1.8`), release 1.9's layout 27.26 mW and release 1.10's 27.53 mW,
+both with the same 5,249 edges. The hit rate follows the image: over the workload frame's
 bands it runs from 10.4% (texture) to 17.3% (flat areas) in the window,
 about 0.54 mW for every 10% of reads (specification, section Release 1.8:
-streaming power). On release 1.9's layout the window would draw about
-28.0 mW with no hit and about 22.7 mW with every read a hit, by the edges
+streaming power). On release 1.10's layout the window would draw about
+28.3 mW with no hit and about 22.9 mW with every read a hit, by the edges
 alone at 2.69 pJ an edge.
 
-The tightest SRAM clock gate enable at SS in release 1.9 is a line
-buffer's read gate at every level (187.6, 128.0, 154.6 and 218.5 ps), well
-clear of the lead window's 60 ps; `rmsc_l1`'s kernel gates, whose enables
-the tag compare drives, keep 160.4 and 165.1 ps (86.6 ps in release 1.8).
+The tightest SRAM clock gate enable at SS in release 1.10 is a line
+buffer's read gate in `rmsc`, `rmsc_1200` and `rmsc_k256` (282.7, 75.9 and
+124.4 ps; 187.6, 128.0 and 218.5 ps in release 1.9), clear of the lead
+window's 60 ps; in `rmsc_l1` it is a kernel gate, whose enable the tag
+compare drives, at 83.9 and 114.8 ps (160.4 and 165.1 ps in release 1.9,
+86.6 ps in release 1.8).
 
-Hold buffers in release 1.9: `rmsc` 108, 57 of them on crossings from the
-register block (its worst hold path at FF, +2.6 ps, is one of them),
-`rmsc_1200` 87, `rmsc_l1` 75 and `rmsc_k256` 252, 202 of them at the inputs
-of lane 1's wide kernel macro, where release 1.8's layout had none; neither
-rise was traced (`runs/signoff-1.9.rst`). Hold buffers in release 1.7
+Hold buffers in release 1.10: `rmsc` 99, 9 of them on crossings from the
+register block (its worst hold path at FF, +3.4 ps, is such a crossing),
+and most of its other 68 feed the input buffer's entries (57 sinks) from
+the input ports; `rmsc_1200` 139, 62 of them on scan hops; `rmsc_l1` 42;
+`rmsc_k256` 158, 74 of them on crossings and none at its kernel macros'
+inputs. The changes from release 1.9 come with the new
+placements and were not traced (`runs/signoff-1.10.rst`). In release 1.9:
+`rmsc` 108 (57 on crossings), `rmsc_1200` 87, `rmsc_l1` 75 and `rmsc_k256`
+252, 202 of them at the inputs of lane 1's wide kernel macro. Hold buffers in release 1.7
 (release 1.6, release 1.4): `rmsc` 94 (301,
 143), `rmsc_1200` 81 (196, 225), `rmsc_l1` 116 (105, 227), `rmsc_k256` 155
 (90); in release 1.8 `rmsc_l1` has 82, its crossings 6 where they were 57. `rmsc`'s crossings from the register block's staging words into the
@@ -254,18 +269,25 @@ and their netlists stay release 1.7's byte for byte. Release 1.9 mends the
 consecutive edges between two `aclk` samples cancelled and left the error
 bit clear, and `u_regs` samples `held` together with the core-in-reset
 level, since the one-cycle dip of a one-cycle core reset could fall between
-`aclk` edges and set no `held_event` (`runs/signoff-1.9.rst`). The outline stays release 1.2's
+`aclk` edges and set no `held_event` (`runs/signoff-1.9.rst`). Release 1.10
+mends the same crossing at a core reset: the error toggles of `u_seq` and
+the done toggle of `u_regs` keep their values at the first edge of a core
+reset and return to 0 from the second, and the error events are masked by
+the reset two cycles later, since a flip at the edge before the reset was
+taken back before an `aclk` edge on the reset edge had sampled it and the
+error was lost (`runs/signoff-1.10.rst`). The outline stays release 1.2's
 in both grades; the specification's sections Outline, One-lane derivative
 and Kernel store in one 256x256 memory a lane give the derivations.
 
 ## Limits of these results
 
 - Release 1.8's aim, streaming power 4% below release 1.7's at the grades
-  (45.81 and 55.98 mW), is missed: the grades stream at 48.69 and
-  57.66 mW on release 1.9's layouts (47.72 and 58.31 mW in releases 1.7
-  and 1.8). `rmsc`'s rise of 0.97 mW against release 1.8 is the new
-  layout's setup buffers and clock tree, not the crossing's mend, and
-  was not worked down. The kernel hold recovers 1.3 and 1.6 mW
+  (45.81 and 55.98 mW), is missed: the grades stream at 48.33 and
+  58.96 mW on release 1.10's layouts (48.69 and 57.66 mW in release 1.9,
+  47.72 and 58.31 mW in releases 1.7 and 1.8). `rmsc_1200`'s rise of
+  1.30 mW against release 1.9 is mostly the new layout's clock tree
+  (0.64 mW) and setup buffers (0.19 mW), not the mend, and was not worked
+  down. The kernel hold recovers 1.3 and 1.6 mW
   of macro edges there but costs about 1 mW of its own, fits no
   starting-utilization band on the frozen dies (57.25% and 57.08% against
   57.00%, synthesis recovering 7 and 11 um2), and its full layout of
@@ -277,20 +299,21 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   recovery nothing at its 30.1 ps margin, so both are left out
   (`eco_power_recovery` is 0).
 - `rmsc_l1`'s hold gained 0.21 mW on release 1.8's signed-off layout and
-  0.48 mW on a trial layout of the same logic, and release 1.9's layout
-  streams 0.46 mW below release 1.7's: the gain lies within the spread of
+  0.48 mW on a trial layout of the same logic, and release 1.10's layout
+  streams 0.19 mW below release 1.7's: the gain lies within the spread of
   the clock tree and setup buffers between layouts. Release 1.8's idle
   window drew 0.03 mW more than release 1.7's (10.85 against 10.82 mW);
-  release 1.9's draws 10.67 mW.
+  release 1.10's draws 10.88 mW.
 - The tag compare drives the kernel macros' clock gate enables in
-  `rmsc_l1`: their setup slack at SS is 160.4 ps (205.5 ps in release 1.7,
-  86.6 ps in release 1.8).
+  `rmsc_l1`: their setup slack at SS is 83.9 and 114.8 ps (205.5 ps in
+  release 1.7, 86.6 ps in release 1.8, 160.4 ps in release 1.9).
 - The hold's tests run at `rmsc_l1` alone. The netlist runs of the hold
   bench check ports and macro edges, without the shadow that checks each
   hit on the RTL, and the expected edges come from the reference model's
   own count, so a fault shared by the model and the RTL would pass. The
   shift case reloads the kernels. The comparison with release 1.7 runs
-  release 1.7's RTL with release 1.9's crossing mend applied, and checks
+  release 1.7's RTL with the crossing mends of releases 1.9 and 1.10
+  applied, and checks
   payloads only while their valid is high (after a core reset a stale
   `out_data` differs with `out_valid` low) and lowers `out_ready` only in
   each case's opening stretch, since the fifo run checks the output timing
@@ -307,18 +330,17 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   (`runs/place-k256.rst`). Its pins keep `rmsc`'s edges and order on the
   same die but not `rmsc`'s places (up to 20.2 um apart), so it does not
   drop into `rmsc`'s abstract.
-- The scan-hop hold buffers (29, 23, 26 and 20) stand on hops whose
+- The scan-hop hold buffers (22, 62, 21 and 32) stand on hops whose
   capture clock is within 5 ps of the launch; they come from the tree
   stage's 5.5 ps margin on placement estimates and were not traced
-  further. `rmsc_k256`'s 202 hold buffers at the inputs of lane 1's wide
-  kernel macro (none in release 1.8) were not traced either.
-- `rmsc`'s crossings took 57 hold buffers in release 1.9 (none in 1.7 and
-  1.8), into the kernel stores' stage registers and the sequencer's
-  sampled thresholds, from the tree stage's repair: its `aclk` balance aims
-  at `clk`'s mean (allowance 0.8 ps, fitted to the grades' pairs), where
-  those registers' leaves come later. `rmsc_k256`'s crossings took 13,
-  `rmsc_1200`'s 2 and `rmsc_l1`'s none. An aim by the crossings' capture
-  leaves is open (`runs/signoff-1.7.rst`).
+  further.
+- The crossings took 9 hold buffers in `rmsc`, 74 in `rmsc_k256`, 4 in
+  `rmsc_l1` and none in `rmsc_1200` (release 1.9: 57, 13, 0 and 2), into
+  the kernel stores' stage registers and the sequencer's sampled
+  thresholds, from the tree stage's repair: its `aclk` balance aims at
+  `clk`'s mean (allowance 0.8 ps, fitted to the grades' pairs), where those
+  registers' leaves come later. An aim by the crossings' capture leaves is
+  open (`runs/signoff-1.7.rst`).
 - The wire estimates meet the bars of 3 ps at the sinks and 2 ps on the
   crossings on the mean at nearly every tree level, but not at single
   sinks and crossings: up to 6.2 ps off at a sink and 6.7 ps on a crossing
@@ -331,11 +353,14 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   foretell the extraction it built trees 18 to 46 ps faster, ahead of what
   the macro branches reach. A root stage under the `clk` root then gives the
   line buffers' branches their lead, at about 20 ps more insertion delay.
-- Setup at SS in `rmsc_l1` fell from +72.7 to +52.2 ps against release
-  1.8 on the new placement; its worst path now runs in the classifier
-  (`u_cls/quad_ac` to `u_cls/gradient`) and was not traced further. `rmsc_1200`'s worst input path (`out_ready` to
-  `u_out/out_eol`) reads 32.9 ps in `make timing-classes` and 43.7 ps at
-  sign-off; the gap was not traced.
+- `rmsc_1200`'s worst setup path at SS is the input `rst_n` into the
+  input buffer's entry clock gates (+37.6 ps), through an input buffer
+  that hold repair made an HB1xp67; laid out without the adder padding it
+  read +7.3 ps there (`runs/signoff-1.10.rst`). The margin of this port
+  path follows the placement and was not worked on further. `make
+  timing-classes` reads that path at 39.2 ps and a classifier path
+  (`u_seq/thresh` to `u_cls/reached`) at 34.0 ps, below sign-off's worst;
+  the gap between the two timers was not traced.
 - The SRAM macros' slow and fast views are derived from the kit's typical
   view by the middle of the kit's flop and buffer tables (the ratio runs
   from 1.39 to 1.65 over the SRAM flavour flop's table at SS), and hold at
@@ -349,8 +374,8 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   `rmsc_k256`: 46 of 228), as the sign-off command draws them.
 - The IR drop is fed over the block's M9 pins; the drop in the grid above
   the block adds to it.
-- Hold at FF has 2.6 ps to spare in `rmsc`, 3.5 ps in `rmsc_1200`, 3.1 ps
-  in `rmsc_l1` and 4.1 ps in `rmsc_k256`: hold is repaired only at ends under
+- Hold at FF has 3.4 ps to spare in `rmsc`, 4.3 ps in `rmsc_1200`, 4.3 ps
+  in `rmsc_l1` and 3.5 ps in `rmsc_k256`: hold is repaired only at ends under
   each class's margin on the flow's extraction (4.2 ps between registers,
   5.3 ps on crossings, 3.5 ps at macro inputs, 6.4 ps from input ports),
   which is the grades' measured flow-to-sign-off gap plus a 1.0 ps guard.
@@ -358,14 +383,14 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   sign-off in release 1.7, so their guard was 0.55 ps (run `signoff-l1-4`);
   on release 1.8's layout the most is 1.81 ps there and 4.31 ps on
   crossings, whose guard is then 1.0 ps (run `signoff-l1-5`). The hold
-  correlation was not run on release 1.9's layouts.
+  correlation was not run on release 1.9's or 1.10's layouts.
 - On the SRAM clock pins sign-off judges slew by its electrical check, which
   holds every pin to its Liberty's `max_transition`, 227 ps for both SRAM
   macros (the derived views keep it), at SS, TT and FF; its clocks check
   holds clock-pin slew to 60 ps at TT at the register pins. The SRAM clock
-  pins' worst slew at SS is 53.1 ps in `rmsc`, 80.9 ps in `rmsc_1200`,
-  62.6 ps in `rmsc_l1` and 62.4 ps in `rmsc_k256` (own clock check of
-  release 1.9; 65.0, 62.1, 75.4 and 63.6 ps in release 1.7), where the ECO
+  pins' worst slew at SS is 62.0 ps in `rmsc`, 82.9 ps in `rmsc_1200`,
+  94.8 ps in `rmsc_l1` and 81.3 ps in `rmsc_k256` (own clock check of
+  release 1.10; 53.1, 80.9, 62.6 and 62.4 ps in release 1.9), where the ECO
   stage's trim buffers slow the early branches with smaller sizes.
 - The one-lane rate is an average over a frame's steady phase: `rmsc_l1`
   takes input beats back to back at a frame start and drains its output
@@ -374,13 +399,22 @@ and Kernel store in one 256x256 memory a lane give the derivations.
   power-up, which can reach the SRAMs before the registered reset clears
   their enables. A capture cycle after a scan shift can access the SRAMs.
 - The locked testbench does not report the edge that takes a beat, so the
-  error pairs' alignment is not checked on the present RTL. `make
-  crossing-cases` shows that the errors case fails inside its pairs, and
-  the held case inside its one-cycle resets, on the RTL without the mend;
-  the bench stops at the first failing pair. Each pair's miss was seen
-  once on a copy of the testbench that reports each miss and goes on,
-  which is not committed (`runs/signoff-1.9.rst`). The figures of run
-  `probe-1.9` come from such a copy too, and make does not rebuild them.
+  alignment of the error pairs and of the errors before a core reset is not
+  checked on the present RTL. `make crossing-cases` shows that the errors
+  case fails inside its errors before a reset on the RTL without release
+  1.10's mend, and inside its pairs, and the held case inside its one-cycle
+  resets, on the RTL without both mends; the bench stops at the first
+  failing check. Each miss was seen once on a copy of the testbench that
+  reports each miss and goes on (or shows the edges), which is not
+  committed (`runs/signoff-1.9.rst`, `runs/signoff-1.10.rst`). The figures
+  of run `probe-1.9` come from such a copy too, and make does not rebuild
+  them.
+- The error and done toggles take a known value only from a core reset of
+  at least two `clk` cycles, so the first core reset after power-up must
+  last that long (interface, section Core reset). The four-state check
+  holds both resets low for at least eight `clk` cycles; a copy of it with a
+  one-cycle power-up core reset read STATUS bit 8 unknown. A later
+  one-cycle core reset leaves the toggles as they are, which is correct.
 - Errors of one kind that come in consecutive cycles merge into one flip
   of their toggle. The STATUS bits are sticky and keep no count, so nothing
   is lost at the ports. A rise of `held` at the `clk` edge at which `hold`
@@ -452,7 +486,7 @@ levels side by side, each in a make of its own on four threads a step. For
 `rmsc`, `rmsc_l1` and `rmsc_k256` it runs the sign-off command on the lock, design, bench
 and coverage (and the mutants once every bench run passes), the four-state
 reset check, the held run, the crossing cases (the errors and held cases
-failing on the RTL without release 1.9's crossing mend) and the macro clock
+failing on the RTL without the crossing mends of releases 1.9 and 1.10) and the macro clock
 edge bench on the RTL; for
 `rmsc_l1` also the comparison of its vector set with the two-lane set and
 the kernel hold's tests (the hold cases against the generator, the hold
