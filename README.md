@@ -216,7 +216,7 @@ macros) against about 25,000.
 
 Each release is built from its commit, on a clean checkout with the locked
 limits beside it (the tags are kept on the team's clones; the commits are
-given here). Release 1.9 is the present one:
+given here). Release 1.10 is the present one:
 
 | Release | Commit (tag) | Levels | SRAM timing model | Build |
 |---|---|---|---|---|
@@ -230,8 +230,9 @@ given here). Release 1.9 is the present one:
 | 1.7 | tag `v1.7` (layout sources of `123bc00`; run `release-1.7` built `6b8962c` for `rmsc` and `rmsc_1200` and `41b1c43` for `rmsc_l1` and `rmsc_k256`, which differ from it in records and documents only) | `rmsc`, `rmsc_1200`, `rmsc_l1`, `rmsc_k256`, laid out again | the same | the same four |
 | 1.8 | tag `v1.8` (sources of `55f127e`, which run `release-1.8` built; later commits change documents and records only) | `rmsc`, `rmsc_1200`, `rmsc_k256` (as in 1.7), `rmsc_l1` with the kernel hold | the same | the same four |
 | 1.9 | tag `v1.9` (run `release-1.9` built `bea23b0` for `rmsc` and `rmsc_l1` and `a2ce616` for `rmsc_1200` and `rmsc_k256`, which adds only those two levels' records and digests; later commits change documents and records only) | all four with the crossing mended, laid out again | the same | the same four |
+| 1.10 | tag `v1.10` (run `release-1.10` built `4ed4e20` for `rmsc` and `rmsc_l1` and `8f6a9fc` for `rmsc_1200` and `rmsc_k256`, which adds only those two levels' records and digests; later commits change documents and records only) | all four with the errors before a core reset mended, laid out again with spaced full adders | the same | the same four |
 
-`RELEASE=1` adds the release bars, as runs `release-1.0` to `release-1.9`
+`RELEASE=1` adds the release bars, as runs `release-1.0` to `release-1.10`
 did. Releases 1.0 to 1.4 read the kit's typical SRAM view at every corner,
 and their commits build them so. Release 1.2's change levels left the
 repository with release 1.3; the metal stage (`flow/rmsc/metal_eco.tcl`)
