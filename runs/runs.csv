@@ -102,3 +102,4 @@ signoff-l1-7,2026-12-22,3f70c7c,signoff,55.4,0.0,4.3,0,0,3896.1,56.87,rmsc_l1: S
 signoff-1200-11,2026-12-22,3f70c7c,signoff,37.6,0.0,4.3,0,0,4857.1,55.90,rmsc_1200: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 58.96 mW (57.66); hold buffers 139; first attempt killed for lack of memory with four sign-offs side by side
 signoff-k256-5,2026-12-22,3f70c7c,signoff,60.6,0.0,3.5,0,0,4831.6,55.93,rmsc_k256: SIGNOFF PASS 28 passed with the record; own checks pass but the digest check (renewed); streaming 42.63 mW (42.36); hold buffers 158 (74 on crossings) and none at the kernel macro inputs; first attempt killed for lack of memory
 release-1.10,2026-12-22,4ed4e20+8f6a9fc,signoff,49.1,0.0,3.4,0,0,n/a,n/a,clean checkouts two side by side: make signoff RELEASE=1 for rmsc and rmsc_l1 (4ed4e20) then rmsc_1200 and rmsc_k256 (8f6a9fc) all SIGNOFF PASS 29 passed with record 17 of 17 and every own check; every level's seven files equal to its committed digests of runs signoff-12 / signoff-1200-11 / signoff-l1-7 / signoff-k256-5; 31/36/33/38 min; WNS and hold columns are rmsc's
+ci-1.10,2026-12-22,8f6a9fc,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run on a clean clone with PATH only and an empty home: 61 passed 0 failed in 14 min; crossing-cases at rmsc and rmsc_l1 and rmsc_k256 with both patches; hold-compare at rmsc_l1; every level's synthesized netlist and placed DEF equal to the committed digests

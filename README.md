@@ -503,9 +503,8 @@ synthesized netlist and placed DEF with the committed digests
 and CI says so. Before the levels start, it derives the memories' slow
 and fast views once (`make memory-views-check`, which also shows the
 derivation refusing five damaged copies of the kit's typical views).
-Its 61 steps passed in 19 minutes on a clean clone of commit `7e5dc17`
-with only `PATH` set and an empty home, beside two release sign-offs (run
-`ci-1.9`).
+Its 61 steps passed in 14 minutes on a clean clone of commit `8f6a9fc`
+with only `PATH` set and an empty home (run `ci-1.10`).
 
 Every target builds or judges the level that `LEVEL` names, `rmsc` by
 default, each signed off from `signoff/LEVEL.toml` with its layout in
